@@ -1,0 +1,46 @@
+// ============================================================================
+// fie_pkg.sv : engine-wide sizes, operation codes and latencies
+// ============================================================================
+
+package fie_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Sizing
+  // ---------------------------------------------------------------------------
+  localparam int SPC          = 2;
+  localparam int PARTS        = 4;
+  localparam int SAMPLE_W     = 16;
+  localparam int CPLX_W       = 32;
+  localparam int XBUS_W       = 64;
+  localparam int ARG_W        = 20;
+  localparam int SCAN_PART    = 2;
+  localparam int SCAN_TOP     = 10;
+
+  // ---------------------------------------------------------------------------
+  // Partition operations
+  // ---------------------------------------------------------------------------
+  localparam logic [3:0] OP_NOP            = 4'd0;
+  localparam logic [3:0] OP_FWD_ROW        = 4'd1;
+  localparam logic [3:0] OP_CT             = 4'd2;
+  localparam logic [3:0] OP_FWD_COL        = 4'd3;
+  localparam logic [3:0] OP_WHITEN_INV_COL = 4'd4;
+  localparam logic [3:0] OP_INV_ROW        = 4'd5;
+  localparam logic [3:0] OP_SHIFT          = 4'd6;
+  localparam logic [3:0] OP_READ_ACC       = 4'd7;
+  localparam logic [3:0] OP_PEEK           = 4'd8;
+
+  // ---------------------------------------------------------------------------
+  // Partition latencies (cycles from the start pulse at the partition pin)
+  // ---------------------------------------------------------------------------
+  localparam int WIN_LAT             = 4;
+  localparam int SRC_LAT             = 4;
+  localparam int READ_LAT            = 4;
+  localparam int PEEK_LAT            = 4;
+  localparam int FLUSH_CYCLES        = 32;
+  localparam int DONE_FWD_ROW        = 600;
+  localparam int DONE_CT             = 520;
+  localparam int DONE_FWD_COL        = 600;
+  localparam int DONE_INV_ROW        = 600;
+  localparam int DONE_AFTER_LAST_XIN = 80;
+
+endpackage
