@@ -1,0 +1,150 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan's review and their coverage
+.. ============================================================================
+
+==========================================
+stallion-fie design review
+==========================================
+
+The plan was reviewed before design work by passes that had only the requirements and the plan,
+and that worked concrete cases through it. A second reading of the plan against the requirements
+added R13 to R16. Each finding below gives its failing case, its severity, the fix, and the test
+or run that covers it. A finding whose covering run belongs to a later stage stays open, and the
+table says so.
+
+1. Findings
+===========
+
+The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fie_top_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A corner turn with partner (p + k) mod 4 leaves slots holding rows [0,3,2,1] and
+       [2,1,0,3] after CT1, so CT2 sends half of the blocks to the wrong partition and every
+       peak is wrong.
+     - Partner p XOR k in phase k. One turn gives slot j partition j's rows everywhere, and
+       two turns restore the layout, so CT1 to CT3 are one operation.
+     - Bench ``workload``: every drift record against the model. Partition unit test of the
+       corner-turn addressing.
+   * - R2
+     - high
+     - A reference reset clears only the accumulator, so the first frame of a new scene is
+       measured against the old reference and added at that drift.
+     - Reference-valid flag, cleared by ``rst_n`` and the reference-reset packet, set by
+       REF-COL. While it is clear, W = 0 and the shift step overwrites the accumulator.
+     - Bench ``ref_reset`` and ``core_reset``, records with the flag against the model.
+   * - R3
+     - medium
+     - One mode select drives both Booth operands, so an unsigned window entry 0xFFFF reads
+       as -1 in signed passes.
+     - Window entries Q1.15 in 0 .. 0x7FFF, larger entries taken as 0x7FFF.
+     - Booth multiplier unit test at the range ends in both modes. Bench ``window_max``.
+   * - R4
+     - medium
+     - Pipeline fills of 513 to 571 cycles against 512 make a frame 8,213 to 8,251 cycles.
+     - The second pair of a paired step starts when the first pair's last sample enters the
+       top's lanes, steps start on fixed counts, and a flush ends each pass.
+     - Bench ``throughput``, figure ``frame_cycles``, held to 8,192 by the locked goal.
+   * - R5
+     - high
+     - A configuration packet overtakes a stored frame when processing lags arrival, so it
+       applies to the wrong frame.
+     - The decoder holds ``acq_tready`` low on a configuration header until every frame
+       before it has started FWD-ROW. A packet applies to the frames after it.
+     - Bench ``config``: frames, configuration packets of every type and a readout back to
+       back, against the model.
+   * - R6
+     - high
+     - One domain's reset alone leaves the FIFO pointers inconsistent (stale words decoded),
+       or lets ``acq_tready`` accept words during a reset.
+     - Both FIFO pointers are reset only by ``rst_n`` (in each domain), and ``acq_tready``
+       is 0 from the assertion of either reset until both have released. See also R13.
+     - Bench ``acq_reset`` and ``core_reset``: each reset alone in mid-packet and mid-frame,
+       a transfer in the first cycle after release. Top-control unit test.
+   * - R7
+     - high
+     - Registered ``scan_en``, ``test_mode`` and ``rst_n`` copies on the chains corrupt the
+       shift.
+     - ``scan_en`` and ``test_mode`` unregistered and off the chains. In test mode every
+       reset wrapper passes the ``rst_n`` pin.
+     - Open: the flush simulation of every chain on the routed netlists comes with routing.
+   * - R8
+     - medium
+     - A 32-bit accumulator and a 16-bit slice wrap on bright frames with a large weight.
+     - Saturation of both, and a sticky saturation bit in every record.
+     - Bench ``saturation``, against the model.
+   * - R9
+     - high
+     - A 120 um north column is loaded to 112% of its tracks.
+     - Column widened to 160 um, shared buses run once, no extra register on the crossbar
+       routes there.
+     - Open: the global-route congestion map of the top before detailed routing.
+   * - R10
+     - high
+     - The partition's cells with the window table need 75% starting utilization, not 63%.
+     - Window table moved to the top and streamed on ``win_coef``. The outline follows the
+       first synthesis at 63%.
+     - The placed partition's utilization, recorded in ``runs/``. The utilization script
+       comes with the next stage.
+   * - R11
+     - high
+     - Line buffers in the top overfill the centre-south column (116%).
+     - No line buffers: each lane reads both source rows from the raw SRAMs. Each top region
+       at most 70% cell area.
+     - Open: the per-region utilization script after the top's placement.
+   * - R12
+     - medium
+     - Skew added at the SRAM read registers pushes the insertion delay to 5.1 ns, and the
+       read-path budget left out setup.
+     - SRAM clock pins are tapped earlier in the tree, no sink is pushed later, and the
+       read-path budget includes setup.
+     - Open: the insertion-delay script per instance comes with the clock tree. Slow-corner
+       slack of the DOUT paths at placement.
+   * - R13
+     - high
+     - ``acq_rst_n`` alone, shortly before a ``clk`` edge, clears the FIFO read side and the
+       decoder asynchronously while the sequencer and the configuration registers keep
+       running. They can capture a half-updated state, for example miss a frame's
+       completion, so that a raw half is never freed and the input stalls until ``rst_n``.
+     - ``acq_rst_n`` reaches no core-domain flop. The FIFO pointers are kept, and the first
+       word written after the release carries a marker bit. The decoder drops the packet
+       that it was in and takes the marked word as a header.
+     - Bench ``acq_reset``. Top-control unit test of the marker. The crossing check of the
+       sign-off (the reset reaches only its synchronizers) on the netlist.
+   * - R14
+     - high
+     - With the window table held once, a window packet accepted while frame n runs changes
+       the coefficients in the middle of frame n, and a truncated window packet can't be
+       dropped, since its entries are already in the table.
+     - A pending table receives the packet and becomes active when the next frame starts,
+       and only if the packet's length was right. The active table never changes during a
+       frame.
+     - Bench ``config`` (frame, window packet, frame) and ``malformed`` (short window
+       packet), against the model.
+   * - R15
+     - high
+     - After ``rst_n`` alone in mid-packet the front end still holds the rest of the packet,
+       and the decoder takes its next word as a header, which can be a valid readout or
+       reference-reset packet.
+     - An in-packet flag in the acquisition domain, reset only by ``acq_rst_n`` and updated
+       by accepted beats. After ``rst_n`` alone with the flag set, the beats through the
+       next ``tlast`` are discarded.
+     - Bench ``core_reset`` (rest of a frame after ``rst_n`` in mid-packet). Top-control
+       unit test.
+   * - R16
+     - medium
+     - The north column carries only routes, so it is a plain channel of 160 um against the
+       limit of 40 um, while the top's logic overfills the centre-south column.
+     - The peak tracker, the fit and the pipeline registers of the routes to ``u_part2`` and
+       ``u_part3`` are placed in the north column, so it is a logic region held to 70%.
+     - Open: the per-region utilization and channel-width script after the top's
+       placement.

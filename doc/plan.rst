@@ -1,0 +1,494 @@
+.. ============================================================================
+.. plan.rst : specification of the frame integration engine
+.. ============================================================================
+
+==========================================
+stallion-fie frame integration engine
+==========================================
+
+The frame integration engine (FIE) of the wafer-defect review SEM image processor measures the
+drift of each 64 x 64 frame against a reference by phase correlation, shifts the frame back by
+that drift with bilinear interpolation, adds it into a weighted accumulator, and transforms the
+accumulator into the reference for the next frame. It is built in IHP SG13G2 for a 128 MHz core
+clock (7.81 ns at the slow corner, 1.08 V, 125 C), as four hardened partitions ``fie_part``
+(``u_part0`` to ``u_part3``) and the top level ``fie_top``.
+
+The ports, packets and records are specified in the interface document of this project
+(``doc/interface.rst``). This document gives the function, the arithmetic, the schedule, the
+units and memories, the floorplan, the clocks, the resets and scan.
+
+1. Overview
+===========
+
+Frames arrive as packets on a 16-bit AXI4-Stream in the acquisition clock domain (62.5 MHz).
+Configuration packets (window, weight, reference reset, readout) arrive on the same stream
+between frames. Results leave on a 32-bit AXI4-Stream in the core clock domain: a drift record
+per frame, and the accumulated image when a readout packet asks for it.
+
+Partition ``u_partN`` holds frame rows 16N to 16N + 15. Each partition contains the window
+multiplier, a 64-point FFT pipeline that runs forward and inverse, and five SRAMs. The top level
+contains the input FIFO and packet decoder, the configuration registers with the window table,
+the frame sequencer, a 4 x 4 crossbar for the corner turns, the whitening lanes, the peak tracker
+with its parabolic fit, and the shift-and-accumulate lanes.
+
+The sizing parameter ``SPC`` in ``fie_pkg`` (samples per cycle in each FFT pipeline and in the
+top's pointwise units) is 2. The requirements accept 1 to 2; the value 1 is not built.
+
+2. Arithmetic
+=============
+
+2.1 Number formats
+------------------
+
+The formats below hold at every unit boundary.
+
+============================ =========================================================
+Quantity                     Format
+============================ =========================================================
+Pixel                        16-bit unsigned
+Complex sample               16-bit signed real and imaginary parts, packed {im, re}
+Window entry w(i)            Q1.15 in 0 .. 0x7FFF, i = 0 .. 63
+Twiddle factor               Q1.14, 16-bit signed parts
+Whitened sample W            16-bit signed parts, magnitude about 16,384
+Accumulator word             32-bit unsigned, saturating at 2^32 - 1
+Reference slice              16-bit unsigned, saturating at 0xFFFF
+Weight wt                    16-bit unsigned integer
+Drift                        10-bit signed, in 1/16 pixel, -512 .. 511
+Peak height v0               16-bit signed
+============================ =========================================================
+
+In the rules below ``>>`` is an arithmetic shift (rounding towards minus infinity), sat16 clamps
+to -32,768 .. 32,767 and sat32u clamps to 0 .. 2^32 - 1. The reference model in ``model/``
+implements every rule bit for bit and is the reference for all tests.
+
+2.2 Window multiply
+-------------------
+
+The window multiplier is a 16 x 16 radix-4 modified Booth multiplier with a signed/unsigned
+mode select, as in "Generalized Architecture for Signed and Unsigned Multiplication" (modified
+Booth thesis), chapter 3. One mode select serves both operands (section 3.4), so the window
+entries are limited to 0 .. 0x7FFF, where they read alike in both modes. An entry above 0x7FFF
+in a window packet is taken as 0x7FFF.
+
+* Unsigned mode (pixel or slice x): y = (x * w + 2^15) >> 16, a value of 0 .. 32,767 with a zero
+  imaginary part.
+* Signed mode (complex sample s): each part becomes (s * w + 2^14) >> 15. No saturation is
+  needed, because w < 1.
+
+Each partition has 2 x SPC = 4 multipliers, each with two pipeline stages.
+
+2.3 Fast Fourier transform
+--------------------------
+
+Each pass transforms 64-point rows or columns with a radix-2^2 decimation-in-frequency
+pipeline. Every radix-2 butterfly scales by 1/2 with rounding, so each transform scales by 1/64.
+The arithmetic, applied in place to x[0 .. 63], is:
+
+* Butterfly: (a, b) becomes ((a + b + 1) >> 1, (a - b + 1) >> 1) in each part.
+* Stages s = 0, 1, 2 work on blocks of Ns = 64, 16 and 4 elements. In each block, butterfly I
+  pairs n with n + Ns/2; the last quarter of the block (n >= 3Ns/4) is multiplied by -j
+  (forward) or +j (inverse), with a saturating negation; butterfly II pairs n with n + Ns/4 in
+  each half of the block.
+* After stages 0 and 1, element q * Ns/4 + m of each block (q = 0 .. 3) is multiplied by
+  W(Ns, e) with e = (0, 2, 1, 3)[q] * m. A twiddle with e = 0 is skipped.
+* Twiddles are exp(-2 pi j e / N) (forward) or their conjugates (inverse), in Q1.14:
+  floor(16,384 cos t + 0.5) and floor(16,384 sin t + 0.5).
+* A complex multiply sums both products exactly and rounds once:
+  re = sat16((xr wr - xi wi + 8,192) >> 14), and likewise im.
+* The outputs leave in bit-reversed order. X[k] is x[bitrev6(k)], and the last butterfly's two
+  outputs are X[k] and X[k + 32], which the address generators write to natural addresses.
+
+2.4 Whitening
+-------------
+
+The whitened cross-power W = F conj(R) / \|F conj(R)\| is computed with a shift normalization and
+a CORDIC in 14 iterations, so that it needs no divider.
+
+1. P = F conj(R) exactly: Pr = Fr Rr + Fi Ri and Pi = Fi Rr - Fr Ri (34 bits).
+2. If the reference-valid flag is clear, or P = 0, then W = 0.
+3. s = max(0, bitlen(max(\|Pr\|, \|Pi\|)) - 16); x = Pr >> s, y = Pi >> s.
+4. If x < 0, both x and y are negated and the result is negated at the end (rotation by 180
+   degrees).
+5. The rotation vector starts at (u, v) = (9,949, 0), that is 16,384 times the CORDIC gain
+   correction 0.6072529. In iteration i = 0 .. 13, if y >= 0 the vector (x, y) is rotated by
+   -atan(2^-i) and (u, v) by +atan(2^-i), else both the other way, with shifts ``>> i``.
+6. W = (sat16(u), sat16(v)).
+
+2.5 Peak and fit
+----------------
+
+The correlation surface c(y, x) is the real part of the inverse transform. The peak (py, px) is
+its largest value, and ties go to the lowest index y * 64 + x. Its value v0 is the peak height
+of the record.
+
+For each axis, vm and vp are the neighbours of the peak in that axis, wrapping modulo 64. With
+d = 2 v0 - vm - vp, the fraction is 0 for d = 0, else floor((16 (vp - vm) + d) / (2 d)), in
+1/16 pixel and within -8 .. 8. The drift of an axis is the peak index taken as -32 .. 31, times
+16, plus the fraction, wrapped to 10 bits. While the reference-valid flag is clear, the drift is
+forced to zero.
+
+A frame that equals the reference moved by +d (frame(y) = ref(y - d)) gives the drift +d.
+
+2.6 Shift and accumulate
+------------------------
+
+Each frame is read back at its drift and added into the accumulator:
+
+* The drift splits into integer and fractional parts, dy = 16 iy + fy and dx = 16 ix + fx.
+* bil(r, c) is the bilinear interpolation of the raw frame at (r + dy/16, c + dx/16), with the
+  weights (16 - f) and f in each axis, rounded as (sum + 128) >> 8. Pixels outside the frame
+  count as 0.
+* acc'(r, c) = sat32u(acc(r, c) + wt bil(r, c)). While the reference-valid flag is clear, the old
+  value is not added, so the first frame after the flag is cleared overwrites the accumulator.
+* The reference slice is min(acc' >> shift, 0xFFFF), with the shift of 0 .. 16 from the weight
+  packet.
+
+A saturation of either clamp sets the sticky saturation bit, which every later record reports
+until ``rst_n``. The product wt x bil can add up to 0xFFFE0001 a frame, so with wt = 1 the
+accumulator holds 65,537 frames of full-scale pixels, and with wt = 0xFFFF it can saturate on
+the second frame. A slice with shift s saturates once the accumulator reaches 2^(16 + s).
+
+2.7 Reference
+-------------
+
+The reference R is the 2D forward transform of the windowed slice, computed as the frame's own
+transform is (row pass with w(c), column pass with w(r)). The reference-valid flag is cleared by
+``rst_n`` and by a reference-reset packet, and set when the reference column pass (REF-COL)
+completes. The first frame after the flag is cleared is therefore added at zero drift, and its
+record says so.
+
+2.8 One frame
+-------------
+
+The processing of one frame, in the order of the model, is:
+
+1. Row pass: forward transform of each row of unsigned pixels, windowed with w(c).
+2. Column pass: forward transform of each column, windowed with w(r), giving F.
+3. W from F and R (2.4).
+4. Inverse column pass windowed with w((ky + 32) mod 64), then inverse row pass windowed with
+   w((kx + 32) mod 64). This low-pass weight is centred on DC.
+5. Peak, fit and drift (2.5).
+6. Shift and accumulate (2.6), then the drift record.
+7. Reference row and column passes of the slice, then the reference-valid flag is set.
+
+The window, the weight and the shift of a frame are the active copies taken when the frame
+starts.
+
+3. Frame schedule
+=================
+
+3.1 Steps
+---------
+
+A slot is 512 cycles, which is 1,024 samples of one partition at two samples a cycle. The steps
+below make up one frame.
+
+================== ========================================================= ============== ===========
+Step               Data path                                                 Partitions     Streaming
+================== ========================================================= ============== ===========
+FWD-ROW            raw -> window w(c) -> FFT -> work                         all 4          512
+CT1                work -> crossbar -> work, in place                        all 4          512
+FWD-COL            work -> window w(r) -> FFT -> work                        all 4          512
+WHITEN + INV-COL   work (F), ref (R) -> whitening -> window -> IFFT -> work  (0,1), (2,3)   2 x 1,024
+CT2                as CT1                                                    all 4          512
+INV-ROW            work -> window -> IFFT -> work and peak tracker           all 4          512
+PEAK               four neighbours, parabolic fit, drift                     top            -
+SHIFT + REF-ROW    raw -> bilinear lanes -> acc, and slice -> window -> FFT  dest (0,2),    2 x 1,040
+                   -> work                                                   then (1,3)
+CT3                as CT1                                                    all 4          512
+REF-COL            work -> window w(r) -> FFT -> ref                         all 4          512
+================== ========================================================= ============== ===========
+
+The streaming cycles add up to 7 x 512 + 2,048 + 2,080 = 7,712. The shift step streams 65 beats
+a destination row, because each output column needs the source column beside it.
+
+3.2 Fill cycles and the frame budget
+------------------------------------
+
+A pipeline that advances on valid input never empties by itself, and a 64-point transform gives
+no output before its 64th input. Each pass therefore ends with a flush that advances the FFT
+without input. Steps start on fixed cycle counts, which the frame sequencer takes from the
+latency constants of ``fie_pkg``. The second pair of a paired step starts as soon as the first
+pair's last sample has entered the top's lanes, so the first pair drains underneath it.
+
+The fill cycles of one frame are counted below. The exact counts follow from the latency
+constants in ``fie_pkg`` and are measured by the bench as the figure ``frame_cycles``.
+
+=========================================== ======== =================================
+Item                                        Count    Cycles
+=========================================== ======== =================================
+Full-rate FFT pass (flush, window, writes)  4        about 45 each
+Corner turn (five-edge path)                3        5 each
+Paired step drain (whitening or shift lane,
+window, IFFT or FFT, writes)                2        about 85 each
+Peak tracker drain, PEEK reads and fit      1        at most 40
+=========================================== ======== =================================
+
+The planned fill total is about 405 cycles, so a frame takes about 8,117 of its 8,192-cycle
+budget. The input delivers a frame at most every 8,390 core cycles (4,096 pixels at 62.5 MHz),
+so the engine keeps up with the acquisition rate with 2.4% to spare.
+
+3.3 Frame flow
+--------------
+
+Processing of frame n starts when frame n has fully arrived and the output FIFO has room for
+its record. Frame n + 1 arrives into the other half of the raw ping-pong meanwhile. A half is
+free again once the shift step has read it. When no half is free, ``acq_tready`` falls and no
+frame is dropped. A readout packet is served between frames, and frame processing waits for it.
+
+4. Partition fie_part
+=====================
+
+4.1 Units
+---------
+
+Each partition contains the units below.
+
+=========================== ===============================================================
+Unit                        Function
+=========================== ===============================================================
+Port registers              every port but ``clk``, ``scan_en``, ``test_mode`` and scan
+                            is registered at the partition edge
+Pass sequencer              decodes ``ctl_*`` and runs one operation, reports ``sts_busy``
+Address generators          raw, work, accumulator and reference addresses of each pass
+Pixel packer                packs four pixels into a raw word, two-word write buffer
+Window multiplier           four Booth multipliers, signed and unsigned modes
+FFT pipeline                64 points, two samples a cycle, forward and inverse
+Reorder buffer              32 entries, pairs (c, c + 32) of the shift step's slice stream
+SRAM wrappers               both macros, read data into a register at the macro edge
+=========================== ===============================================================
+
+4.2 Memories
+------------
+
+Each partition has five SRAMs of the kit, with ``*_DLY`` tied to 1 and BIST off. Their roles and
+traffic are listed below.
+
+================================ ============================ ======================================
+Macro                            Role                         Traffic (SPC = 2)
+================================ ============================ ======================================
+RM_IHPSG13_1P_512x64_c2_bm_bist  raw ping-pong, 2 x 1,024     reads up to 34 words in 65 cycles in
+                                 pixels, 4 a word             the shift step, writes 1 in 8
+RM_IHPSG13_1P_512x64_c2_bm_bist  accumulator, 2 values a      read-modify-write, 1 word in 2 cycles
+                                 word
+RM_IHPSG13_1P_512x64_c2_bm_bist  reference spectrum, 2        read 1 word in 2 cycles, write 1 a
+                                 samples a word               cycle
+RM_IHPSG13_2P_512x32_c2_bm_bist  work buffer bank 0           1 read and 1 write a cycle
+RM_IHPSG13_2P_512x32_c2_bm_bist  work buffer bank 1           1 read and 1 write a cycle
+================================ ============================ ======================================
+
+A partition's 1,024 samples have a local address a[9:0]. In row layout a = {t, x} holds row
+16p + t, column x. In column layout a = {t, j, c} holds row 16j + t of column 16p + c, so a
+column is read along y = 16j + t.
+
+The work buffer's bank is the XOR of all ten address bits, and its word address is a[9:1]. Every
+pair that one cycle reads or writes differs in exactly one address bit (a row pair (x, x + 32),
+a column pair (y, y + 32), a corner-turn pair (c, c + 8)), so the two samples always fall in
+different banks.
+
+4.3 Corner turn
+---------------
+
+In phase k (0 .. 3), partition p exchanges blocks with partition p XOR k. It reads its slot
+p XOR k (columns 16(p XOR k) to 16(p XOR k) + 15 of its 16 rows) and sends it, and it writes the
+block that it receives into the same slot, in the same address order. After one turn slot j of
+every partition holds partition j's rows, and a second turn restores the first layout, so CT1,
+CT2 and CT3 are one operation.
+
+The write of a received pair never reaches an address before it has been read, because each
+phase writes the slot that the same phase has just read, five edges behind the read. The path
+from a work SRAM read in one partition to the write port in another is:
+
+===== ==========================================================
+Edge  Register
+===== ==========================================================
+0     read address into the SRAM
+1     read register at the SRAM edge
+2     ``xout`` port register
+3     crossbar register in the top
+4     ``xin`` port register
+5     SRAM write
+===== ==========================================================
+
+This meets the requirement of at most five cycles, and no other register stands on the path.
+
+4.4 Floorplan
+-------------
+
+The partition's outline is set from the first synthesis's cell area at 63% starting utilization
+(first outline 1,480 x 980 um, 1.450 mm2). The north row holds the raw SRAM and work bank 0 with
+pins facing south. The south row holds the accumulator SRAM and work bank 1, mirrored, with pins
+facing north. The reference SRAM lies in the west half of the middle band, pins facing south.
+The FFT and window datapath lies in the east half between the two work banks, and the port
+window is the east edge between the SRAM rows (y 220 to 760 um). Signals use Metal1 to Metal5.
+The grid is on Metal5, with straps across the SRAMs' Metal4 supply pins, and on TopMetal1, where
+the supply pins lie.
+
+5. Top fie_top
+==============
+
+5.1 Units
+---------
+
+The top level contains the units below.
+
+============================= ===============================================================
+Unit                          Function
+============================= ===============================================================
+Acquisition input             input register, ``acq_tready``, in-packet flag, reset marker
+Input FIFO                    16 words x 18 bits, Gray pointers, ``fie_async_fifo``
+Packet decoder                types, lengths, errors, pixel bus, ordering of configuration
+Configuration registers       pending and active window table, weight, shift, reference reset
+Frame sequencer               fixed-count schedule, raw halves, reference-valid flag
+Crossbar                      4 x 4 with registered outputs, top units as sources and sinks
+Whitening                     two lanes, one sample a cycle each
+Peak tracker and fit          eight samples a cycle, sequential fit divider
+Shift and accumulate          two bilinear lanes, one output a cycle each
+Result formatter              drift records and readout packets, 32-word output FIFO
+Reset and clock wrappers      ``fie_reset_sync``, ``fie_sync2``, ``fie_clkgate``
+============================= ===============================================================
+
+5.2 Die and regions
+-------------------
+
+The die is 3,420 x 2,020 um (6.91 mm2, 1.69:1). The keep-out for the chip's process and
+temperature monitor is x 3,120 to 3,420 um, y 1,720 to 2,020 um. It holds no cells and no
+wiring below TopMetal2.
+
+The partitions are placed as listed below.
+
+=========== ============= ============= ==================================
+Instance    Origin (um)   Orientation   Port window faces
+=========== ============= ============= ==================================
+u_part0     (0, 0)        R0            centre-south column
+u_part1     (1,940, 0)    MY            centre-south column
+u_part2     (0, 1,040)    R0            north column
+u_part3     (1,640, 1,040) MY           north column, west of the keep-out
+=========== ============= ============= ==================================
+
+The centre-south column (x 1,480 to 1,940 um) holds the crossbar at its north end, the
+whitening and shift lanes, the sequencer, the FIFO's read side and the decoder. The north column
+(x 1,480 to 1,640 um) carries the routes to ``u_part2`` and ``u_part3`` and holds the peak
+tracker, the fit and the pipeline registers of those routes, so that it is a logic region and
+not a plain channel. The north-east pocket (x 3,120 to 3,420 um, y 1,040 to 1,720 um) holds the
+result formatter, the output FIFO and the result pins. The middle band (y 980 to 1,040 um)
+holds repeaters and the acquisition input registers at its west end, where the acquisition pins
+lie. Each region holds at most 70% cell area after placement, and a plain channel is at most
+40 um wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and TopMetal2, joined
+to the partitions' TopMetal1 pins.
+
+5.3 North column routes
+-----------------------
+
+About 2 x 200 partition nets cross the north column at y = 1,100 um. The ``win_*`` and ``pix_*``
+buses run once for both partitions and branch at their windows, so about 350 nets cross it,
+against about 440 usable tracks on Metal2, Metal4 and TopMetal1 in 160 um. The load is confirmed
+from the global-route congestion map before detailed routing.
+
+6. Clocks
+=========
+
+The clocks and modes are listed below.
+
+============ ========= ========================================================
+Clock        Period    Notes
+============ ========= ========================================================
+clk          7.81 ns   core; setup uncertainty 0.25 ns, hold 0.05 ns
+acq_clk      16.0 ns   acquisition, asynchronous to clk; setup uncertainty 0.45 ns
+shift mode   50 ns     on clk and acq_clk, scan shift at 20 MHz
+============ ========= ========================================================
+
+``clk`` enters at the south edge under the centre-south column. The top's tree balances the four
+partitions' ``clk`` pins and its own crossbar registers to one latency, using the partition
+latency that the abstract gives. The insertion delay is at most 5.1 ns to every flop and SRAM in
+every instance (top part at most 1.8 ns, partition part at most 2.8 ns planned).
+
+The SRAM read path is the tightest one. At the slow corner the clock-to-DOUT time is 6.4 to
+6.7 ns, 7.0 ns with the 5% derate, and a scan flop's setup adds about 0.3 ns, so 7.3 ns are
+needed against 7.56 ns after uncertainty. DOUT therefore goes straight into a register at the
+SRAM edge, and each SRAM's clock pin is tapped 0.3 to 0.5 ns earlier in the tree than its read
+registers. No sink is pushed later for it. The SRAM inputs have over 5 ns to spare.
+
+Only the FIFO's Gray pointers and the reset synchronizers cross between ``acq_clk`` and ``clk``,
+through ``fie_sync2`` and ``fie_reset_sync``.
+
+7. Resets
+=========
+
+7.1 Core reset rst_n
+--------------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the core
+domain, which resets every core flop. The partitions receive a registered copy on their
+``rst_n`` pins and all leave reset in the same cycle. While ``rst_n`` is asserted, ``res_tvalid``
+is 0. A frame in processing is lost, and every register returns to the defaults of the interface
+document.
+
+``rst_n`` also reaches the acquisition domain through a synchronizer there. It holds
+``acq_tready`` at 0 and resets the FIFO's write pointer, so both pointers restart together. The
+in-packet flag of the acquisition side is not reset by ``rst_n``. If a packet was in progress,
+the acquisition side accepts and discards its remaining beats through ``tlast`` before it writes
+a word into the FIFO, so the rest of an interrupted packet is never decoded as a new packet.
+
+7.2 Acquisition reset acq_rst_n
+-------------------------------
+
+``acq_rst_n`` resets only acquisition-domain flops: the input register, ``acq_tready`` and the
+in-packet flag. It never reaches a core-domain flop, so the core keeps running without a
+reset-domain crossing. The FIFO's pointers are kept, and the words already in the FIFO are still
+decoded. The first word written after ``acq_rst_n`` is released carries a marker bit through the
+FIFO. The decoder drops the packet that it was in, without counting an error, and takes the
+marked word as a header.
+
+7.3 Common rules
+----------------
+
+``acq_tready`` is 0 from the assertion of either reset until both domains are out of reset, so
+no port accepts a transfer while the logic behind it is in reset. Three reset synchronizers are
+used: ``rst_n`` in the core domain, ``rst_n`` in the acquisition domain, and ``acq_rst_n`` in the
+acquisition domain. In test mode each reset wrapper passes the ``rst_n`` pin straight through.
+
+8. Scan
+=======
+
+The design has full scan with ``sg13g2_sdfrbp_1`` scan flops, swapped in after the floorplan, and
+clock gates ``sg13g2_slgcp_1`` behind ``fie_clkgate``, with the test enable on ``test_mode``.
+``scan_en`` and ``test_mode`` are not registered and not on any chain. They reach the flops and
+gates by buffer trees. In test mode every flop's reset comes from the ``rst_n`` pin, and the
+tester holds it inactive while shifting.
+
+The chains are listed below.
+
+============= ========================================================================
+Level         Chains
+============= ========================================================================
+fie_part      two chains (``scan_in[1:0]``, ``scan_out[1:0]``), core clock only
+fie_top       ten chains: chain c = 0 .. 7 runs through a segment of the top's core
+              flops into ``u_part(c/2)`` chain c mod 2; chain 8 holds the rest of the
+              core domain; chain 9 the acquisition domain
+============= ========================================================================
+
+No chain mixes clocks without a lockup latch (``sg13g2_dllrq_1``), and none ends on a
+synchronizer's first stage. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode
+``shift`` holds ``test_mode`` at 1 and times ``scan_en``.
+
+9. Budgets
+==========
+
+The budgets of the design are listed below.
+
+=============================== =============================================================
+Budget                          Value
+=============================== =============================================================
+Partition ports, start          input delay 50% of the period, output delay 50%
+Acquisition ports (func)        input 6.4 ns, ``acq_tready`` output 6.4 ns, on ``acq_clk``
+Result ports (func)             output 3.9 ns, ``res_tready`` input 3.9 ns, on ``clk``
+Static IR drop per rail         3% in all: top 1.0%, partition 2.0%
+Cells                           partition about 24,000, top about 28,000, 124,000 in all
+Area                            partition 1.45 mm2 at 63% start, die 6.91 mm2 (under 7 mm2)
+Frame                           8,192 cycles at SPC = 2
+=============================== =============================================================
+
+After the first flat timing run (both levels, extracted parasitics, both modes, slow and fast
+corners), the partition budgets are set once from the worst of the four placed contexts and
+recorded per port group and instance, with the budget before, after, and the flat slack.
