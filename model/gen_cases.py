@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writer of the top-level bench vectors
+# ============================================================================
+"""Bench vectors of the top-level testbench, one pair of files a run.
+
+<run>.in.hex holds one 5-digit hex value a line, bits [19:17] giving the kind:
+0 a word ([16] tlast, [15:0] tdata), 1 an acq_rst_n pulse alone, 2 an rst_n
+pulse alone, 3 a drain (wait for every expected word before the matching
+drain marker), 4 a wait of [15:0] core cycles with tvalid low.
+<run>.out.hex holds one 10-digit hex value a line, bits [39:36] giving the
+kind: 0 an output word ([32] tlast, [31:0] tdata), 1 a drain marker.
+Lines that start with // are comments.
+
+Runs (the bench's +test=NAME):
+
+    workload      Hann window, weight, four frames of one scene, readout
+    throughput    four frames back to back, no readout
+    config        window, weight, reference reset and readout between frames
+    backpressure  three frames and a readout, res_tready dropped by the bench
+    acq_reset     acq_rst_n in the middle of a frame packet, then new packets
+    core_reset    rst_n during a frame's processing and in mid-packet
+    ref_reset     scene A, reference reset, scene B
+    saturation    weight 0xFFFF on bright frames, accumulator and slice clamp
+    malformed     short, long, unknown and short window packets, error count
+    window_max    window entries at, below and above 0x7FFF
+
+Drifts are in pixels, with frame(y, x) = scene(y - dy, x - dx); the first
+frame after a reset or reference reset has no reference.
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fie_model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+DRAIN = [(fie_model.KIND_DRAIN,)]
+ACQ_RESET = [(fie_model.KIND_ACQ_RESET,)]
+CORE_RESET = [(fie_model.KIND_CORE_RESET,)]
+
+
+def wait(cycles):
+    return [(fie_model.KIND_WAIT, cycles)]
+
+
+class Run:
+    def __init__(self, name):
+        self.name = name
+        self.events = []
+        self.notes = []
+        self.frames = 0
+
+    def add(self, events):
+        self.events += events
+
+    def frame(self, scene, dy, dx, **options):
+        image = fie_model.texture(scene, dy, dx, noise_seed=1000 * scene + self.frames, **options)
+        self.notes.append("frame packet %d: scene %d, drift (%+.4f, %+.4f) pixel" % (self.frames, scene, dy, dx))
+        self.frames += 1
+        return fie_model.frame_packet(image)
+
+    def note(self, text):
+        self.notes.append(text)
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def workload():
+    run = Run("workload")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
+    for dy, dx in [(0, 0), (1.5, -2.25), (-3.3, 0.7), (2.0, 4.6)]:
+        run.add(run.frame(1, dy, dx))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    return run
+
+
+def throughput():
+    run = Run("throughput")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
+    for dy, dx in [(0, 0), (-0.75, 1.25), (2.5, -1.0), (-4.125, -3.5)]:
+        run.add(run.frame(2, dy, dx))
+    run.add(DRAIN)
+    return run
+
+
+def config():
+    run = Run("config")
+    dim = {"level": 16000, "contrast": 6000}
+    run.add(run.frame(3, 0, 0, **dim))
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(run.frame(3, 1.25, -0.5, **dim))
+    run.add(fie_model.weight_packet(3, 2))
+    run.add(fie_model.ref_reset_packet())
+    run.add(run.frame(3, -2.0, 3.75, **dim))
+    run.add(fie_model.readout_packet())
+    run.add(run.frame(3, 0.5, 5.0, **dim))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    run.note("frame 0 defaults; window applies from frame 1; weight and reference reset from frame 2")
+    return run
+
+
+def backpressure():
+    run = Run("backpressure")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(8, 5))
+    for dy, dx in [(0, 0), (3.0, 2.5), (-1.6875, -6.0)]:
+        run.add(run.frame(4, dy, dx))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    return run
+
+
+def acq_reset():
+    run = Run("acq_reset")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
+    run.add(run.frame(5, 0, 0))
+    run.add(DRAIN)
+    interrupted = run.frame(5, 7.0, 7.0)
+    run.add(interrupted[:2049])
+    run.add(ACQ_RESET)
+    run.note("frame packet 1 is cut by acq_rst_n after 2,048 pixels and dropped without an error")
+    run.add(fie_model.weight_packet(16, 6))
+    run.add(run.frame(5, 1.75, -2.5))
+    run.add(run.frame(5, -0.25, 3.0))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    return run
+
+
+def core_reset():
+    run = Run("core_reset")
+    dim = {"level": 16000, "contrast": 6000}
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(4, 0))
+    run.add(run.frame(6, 0, 0, **dim))
+    run.add(run.frame(6, 2.25, -1.5, **dim))
+    run.add(DRAIN)
+    run.add(run.frame(6, -3.0, 0.5, **dim))
+    run.add(wait(1500))
+    run.add(CORE_RESET)
+    run.note("frame packet 2 is lost: rst_n 1,500 cycles after its last word")
+    run.note("frame packets 3 and 4 run with the defaults: flat window, weight 1, shift 0, sticky bit clear")
+    run.add(run.frame(6, 1.0, 1.0, **dim))
+    run.add(run.frame(6, -0.5, 4.25, **dim))
+    run.add(DRAIN)
+    interrupted = run.frame(6, 5.0, 5.0, **dim)
+    run.add(interrupted[:1500])
+    run.add(CORE_RESET)
+    run.add(interrupted[1500:])
+    run.note("frame packet 5 is cut by rst_n after 1,499 pixels; its remaining words are sent and discarded")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(run.frame(6, 0, 0, **dim))
+    run.add(run.frame(6, 2.75, -3.25, **dim))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    return run
+
+
+def ref_reset():
+    run = Run("ref_reset")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
+    run.add(run.frame(7, 0, 0))
+    run.add(run.frame(7, 2.5, -1.25))
+    run.add(fie_model.ref_reset_packet())
+    run.add(run.frame(8, 0, 0))
+    run.add(run.frame(8, -4.0, 3.5))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    run.note("scene 7 then, after the reference reset, scene 8")
+    return run
+
+
+def saturation():
+    run = Run("saturation")
+    bright = {"level": 60000, "contrast": 5000}
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(1, 2))
+    run.add(run.frame(9, 0, 0, **bright))
+    run.add(fie_model.weight_packet(0xFFFF, 8))
+    run.add(run.frame(9, 1.0, -1.0, **bright))
+    run.add(run.frame(9, -0.5, 2.0, **bright))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    run.note("frame 0 unclamped; the slice clamps from frame 1, the accumulator from frame 2")
+    return run
+
+
+def malformed():
+    run = Run("malformed")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
+    run.add(run.frame(10, 0, 0))
+    run.add(DRAIN)
+
+    short = run.frame(10, 9.0, 9.0)
+    run.add(short[:600] + [(fie_model.KIND_WORD, short[600][1], True)])
+    run.note("frame packet 1 is short: tlast on pixel 600, one error")
+    run.add(run.frame(10, 1.5, -0.75))
+    run.add(DRAIN)
+
+    long = run.frame(10, 9.0, 9.0)
+    run.add(long[:-1] + [(fie_model.KIND_WORD, long[-1][1], False), (fie_model.KIND_WORD, 0x1234, False), (fie_model.KIND_WORD, 0x5678, True)])
+    run.note("frame packet 3 is long: two words after its last pixel, one error")
+    run.add([(fie_model.KIND_WORD, 0x7ABC, False), (fie_model.KIND_WORD, 0x0001, False), (fie_model.KIND_WORD, 0x0002, True)])
+    run.note("unknown type 7, three words, one error")
+    run.add(fie_model.window_packet([0x2000] * 64))
+    run.add(fie_model.window_packet([0x4000] * 20)[:-1] + [(fie_model.KIND_WORD, 0x4000, True)])
+    run.note("window packet of 20 entries: one error, and the pending flat 0x2000 window is discarded")
+    run.add(run.frame(10, -2.0, 2.5))
+    run.add(DRAIN)
+
+    run.add([(fie_model.KIND_WORD, 0xF000, True)] * 260)
+    run.note("260 one-word packets of type 15: the error count saturates at 255")
+    run.add(run.frame(10, 0.25, 4.0))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    return run
+
+
+def window_max():
+    run = Run("window_max")
+    run.add(fie_model.weight_packet(16, 6))
+    run.add(fie_model.window_packet([0x7FFF] * 64))
+    run.add(run.frame(11, 0, 0))
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(run.frame(11, 1.25, -2.0))
+    above = [0x8000 + 0x1111 * (n % 8) if value >= 0x6000 else value for n, value in enumerate(fie_model.hann_window())]
+    run.add(fie_model.window_packet(above))
+    run.add(run.frame(11, -3.5, 0.75))
+    run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    run.note("window 0: all 0x7FFF; window 1: Hann, peak 0x7FFF; window 2: Hann with entries >= 0x6000 set to 0x8000 .. 0xFFFF")
+    return run
+
+
+RUNS = [workload, throughput, config, backpressure, acq_reset, core_reset, ref_reset, saturation, malformed, window_max]
+
+
+# ============================================================================
+# Files
+# ============================================================================
+
+def header(run, what):
+    lines = [
+        "// %s.%s.hex : %s of the %s run" % (run.name, what, "stimulus" if what == "in" else "expected output", run.name),
+        "// Generated by model/gen_cases.py from fixed seeds. Do not edit: rerun the generator.",
+    ]
+    return lines + ["// " + text for text in run.notes]
+
+
+def write(run, directory):
+    engine = fie_model.simulate(run.events)
+    for record in engine.records:
+        if not record["lost"]:
+            run.note("record %d: dy %+d dx %+d (1/16 pixel), peak %d, ref_valid %d, sticky %d, errors %d" % (
+                record["number"], record["dy"], record["dx"], record["peak"], record["ref_valid"], record["sticky"], record["errors"]))
+
+    inputs = header(run, "in") + ["%05x" % fie_model.encode_event(event) for event in run.events]
+    outputs = header(run, "out") + ["%010x" % fie_model.encode_output(output) for output in engine.outputs]
+    for what, lines in (("in", inputs), ("out", outputs)):
+        with open(os.path.join(directory, "%s.%s.hex" % (run.name, what)), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    words = sum(1 for event in run.events if event[0] == fie_model.KIND_WORD)
+    return words, run.frames, len(engine.outputs)
+
+
+def main():
+    directory = sys.argv[1] if len(sys.argv) > 1 else CASES
+    os.makedirs(directory, exist_ok=True)
+    total = 0
+    for make in RUNS:
+        run = make()
+        words, frames, outputs = write(run, directory)
+        total += frames
+        print("%-13s %6d input words %3d frame packets %6d output lines" % (run.name, words, frames, outputs))
+    print("%-13s %6s %18d frame packets" % ("total", "", total))
+
+
+if __name__ == "__main__":
+    main()
