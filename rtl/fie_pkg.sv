@@ -32,15 +32,26 @@ package fie_pkg;
   // ---------------------------------------------------------------------------
   // Partition latencies (cycles from the start pulse at the partition pin)
   // ---------------------------------------------------------------------------
-  localparam int WIN_LAT             = 4;
-  localparam int SRC_LAT             = 4;
-  localparam int READ_LAT            = 4;
-  localparam int PEEK_LAT            = 4;
-  localparam int FLUSH_CYCLES        = 32;
-  localparam int DONE_FWD_ROW        = 600;
-  localparam int DONE_CT             = 520;
-  localparam int DONE_FWD_COL        = 600;
-  localparam int DONE_INV_ROW        = 600;
-  localparam int DONE_AFTER_LAST_XIN = 80;
+  // The FFT is assumed to show its last output at the latest in the cycle after
+  // its last flush cycle; every DONE figure includes that cycle.
+  localparam int FLUSH_CYCLES        = 42;
+  localparam int WIN_LAT             = 5;
+  localparam int SRC_LAT             = 10;
+  localparam int WHITEN_XOUT_LAT     = 5;
+  localparam int READ_LAT            = 5;
+  localparam int PEEK_LAT            = 6;
+  localparam int DONE_FWD_ROW        = 522 + FLUSH_CYCLES;
+  localparam int DONE_CT             = 519;
+  localparam int DONE_FWD_COL        = 522 + FLUSH_CYCLES;
+  localparam int DONE_INV_ROW        = 522 + FLUSH_CYCLES;
+  localparam int DONE_AFTER_LAST_XIN = 6 + FLUSH_CYCLES;
+
+  // ---------------------------------------------------------------------------
+  // Top unit latencies (cycles from the input on the unit's pins)
+  // ---------------------------------------------------------------------------
+  localparam int WHITEN_LAT          = 13;
+  localparam int PEAK_LAT            = 3;
+  localparam int FIT_LAT             = 9;
+  localparam int SHIFT_LANE_LAT      = 7;
 
 endpackage

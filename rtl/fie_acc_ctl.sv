@@ -1,0 +1,125 @@
+// ============================================================================
+// fie_acc_ctl.sv : accumulator read-modify-write and readout
+// ============================================================================
+
+module fie_acc_ctl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run_shift,
+  input  logic        run_read_acc,
+  input  logic [19:0] arg_held,
+  input  logic [11:0] count,
+  input  logic        lead_valid,
+  input  logic [3:0]  lead_row,
+  input  logic [6:0]  lead_column,
+  input  logic        beat_valid,
+  input  logic [6:0]  beat_column,
+  input  logic        xin_valid,
+  input  logic [31:0] xin_value,
+  input  logic [10:0] xin_count,
+  input  logic [63:0] rdata,
+  output logic        read,
+  output logic        write,
+  output logic [8:0]  addr,
+  output logic [63:0] wdata,
+  output logic        out_valid,
+  output logic [31:0] out_value
+);
+
+  logic dest_on;
+
+  assign dest_on = run_shift && arg_held[3];
+
+  // ---------------------------------------------------------------------------
+  // Reads: the shift destination two cycles before its beats, or a readout
+  // ---------------------------------------------------------------------------
+  logic       dest_read;
+  logic       readout_read;
+  logic [9:0] readout_addr;
+  logic [8:0] read_addr;
+
+  assign dest_read    = dest_on && lead_valid && lead_column[0];
+  assign readout_read = run_read_acc && count < 12'd16;
+  assign readout_addr = arg_held[9:0] + {6'd0, count[3:0]};
+  assign read_addr    = run_read_acc ? readout_addr[9:1] : {lead_row, lead_column[5:1]};
+
+  logic [1:0] readout_pipe;
+  logic [1:0] half_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_pipe <= '0;
+      half_pipe    <= '0;
+    end else begin
+      readout_pipe <= {readout_pipe[0], readout_read};
+      half_pipe    <= {half_pipe[0], readout_addr[0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Values out: acc(t, c) in the beat of column u = c + 1
+  // ---------------------------------------------------------------------------
+  logic [31:0] odd_hold;
+  logic        dest_beat;
+
+  assign dest_beat = dest_on && beat_valid && beat_column != 7'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_hold <= '0;
+    end else if (dest_beat && beat_column[0]) begin
+      odd_hold <= rdata[63:32];
+    end
+  end
+
+  always_comb begin
+    out_valid = 1'b0;
+    out_value = rdata[31:0];
+    if (readout_pipe[1]) begin
+      out_valid = 1'b1;
+      out_value = half_pipe[1] ? rdata[63:32] : rdata[31:0];
+    end else if (dest_beat) begin
+      out_valid = 1'b1;
+      out_value = beat_column[0] ? rdata[31:0] : odd_hold;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Writes of the returned values, a word when its odd value is in
+  // ---------------------------------------------------------------------------
+  logic [31:0] even_hold;
+  logic        pending;
+  logic [8:0]  pending_addr;
+  logic        load;
+  logic        dest_xin;
+
+  assign dest_xin = dest_on && xin_valid;
+  assign load     = dest_xin && xin_count[0];
+  assign read     = dest_read || readout_read;
+  assign write    = pending && !read;
+  assign addr     = read ? read_addr : pending_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_hold    <= '0;
+      wdata        <= '0;
+      pending      <= 1'b0;
+      pending_addr <= '0;
+    end else begin
+      if (dest_xin && !xin_count[0]) begin
+        even_hold <= xin_value;
+      end
+      if (load) begin
+        wdata        <= {xin_value, even_hold};
+        pending_addr <= xin_count[9:1];
+      end
+      pending <= load || (pending && !write);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  a_no_write_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(load && pending && !write));
+
+endmodule
