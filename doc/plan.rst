@@ -84,7 +84,8 @@ Each pass transforms 64-point rows or columns with a radix-2^2 decimation-in-fre
 pipeline. Every radix-2 butterfly scales by 1/2 with rounding, so each transform scales by 1/64.
 The arithmetic, applied in place to x[0 .. 63], is:
 
-* Butterfly: (a, b) becomes ((a + b + 1) >> 1, (a - b + 1) >> 1) in each part.
+* Butterfly: (a, b) becomes (sat16((a + b + 1) >> 1), sat16((a - b + 1) >> 1)) in each part.
+  The clamp acts only on a full-scale difference such as 32,767 - (-32,768).
 * Stages s = 0, 1, 2 work on blocks of Ns = 64, 16 and 4 elements. In each block, butterfly I
   pairs n with n + Ns/2; the last quarter of the block (n >= 3Ns/4) is multiplied by -j
   (forward) or +j (inverse), with a saturating negation; butterfly II pairs n with n + Ns/4 in

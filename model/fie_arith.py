@@ -66,8 +66,8 @@ def cmul(x, w):
 
 
 def butterfly(a, b):
-    total = ((a[0] + b[0] + 1) >> 1, (a[1] + b[1] + 1) >> 1)
-    difference = ((a[0] - b[0] + 1) >> 1, (a[1] - b[1] + 1) >> 1)
+    total = (sat16((a[0] + b[0] + 1) >> 1), sat16((a[1] + b[1] + 1) >> 1))
+    difference = (sat16((a[0] - b[0] + 1) >> 1), sat16((a[1] - b[1] + 1) >> 1))
     return total, difference
 
 

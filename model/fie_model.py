@@ -61,7 +61,7 @@ BITREV = np.array([fie_arith.bitrev6(k) for k in range(SIZE)])
 
 
 def butterfly(a, b):
-    return (a + b + 1) >> 1, (a - b + 1) >> 1
+    return sat16((a + b + 1) >> 1), sat16((a - b + 1) >> 1)
 
 
 def fft_rows(re, im, inverse):
