@@ -1,0 +1,96 @@
+// ============================================================================
+// fie_window.sv : window multiply of two lanes, signed or unsigned
+// ============================================================================
+
+module fie_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        signed_mode,
+  input  logic [31:0] in_lo,
+  input  logic [31:0] in_hi,
+  input  logic [15:0] coef_lo,
+  input  logic [15:0] coef_hi,
+  output logic        out_valid,
+  output logic [31:0] out_lo,
+  output logic [31:0] out_hi
+);
+
+  // ---------------------------------------------------------------------------
+  // Rounding constants
+  // ---------------------------------------------------------------------------
+  // Signed: (s * w + 2^14) >> 15. Unsigned: (x * w + 2^15) >> 16.
+  logic [32:0] round;
+
+  assign round = signed_mode ? 33'h0_0000_4000 : 33'h0_0000_8000;
+
+  // ---------------------------------------------------------------------------
+  // Multipliers
+  // ---------------------------------------------------------------------------
+  logic [31:0] samples      [2];
+  logic [15:0] coefficients [2];
+  logic [32:0] products_re  [2];
+  logic [32:0] products_im  [2];
+
+  assign samples[0]      = in_lo;
+  assign samples[1]      = in_hi;
+  assign coefficients[0] = coef_lo;
+  assign coefficients[1] = coef_hi;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    fie_booth_mul u_mul_re (
+      .clk          (clk),
+      .enable       (1'b1),
+      .signed_mode  (signed_mode),
+      .multiplicand (samples[lane][15:0]),
+      .multiplier   (coefficients[lane]),
+      .addend       (round),
+      .product      (products_re[lane])
+    );
+
+    fie_booth_mul u_mul_im (
+      .clk          (clk),
+      .enable       (1'b1),
+      .signed_mode  (signed_mode),
+      .multiplicand (samples[lane][31:16]),
+      .multiplier   (coefficients[lane]),
+      .addend       (round),
+      .product      (products_im[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mode and valid, two stages
+  // ---------------------------------------------------------------------------
+  logic [1:0] valid_pipe;
+  logic [1:0] signed_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe  <= 2'b00;
+      signed_pipe <= 2'b00;
+    end else begin
+      valid_pipe  <= {valid_pipe[0], in_valid};
+      signed_pipe <= {signed_pipe[0], signed_mode};
+    end
+  end
+
+  assign out_valid = valid_pipe[1];
+
+  // ---------------------------------------------------------------------------
+  // Output alignment
+  // ---------------------------------------------------------------------------
+  // signed: bits 30..15; unsigned: bits 31..16
+  function automatic logic [31:0] align(input logic [16:0] product_re,
+                                        input logic [15:0] product_im,
+                                        input logic        signed_product);
+    if (signed_product) begin
+      return {product_im, product_re[15:0]};
+    end
+    return {16'd0, product_re[16:1]};
+  endfunction
+
+  assign out_lo = align(products_re[0][31:15], products_im[0][30:15], signed_pipe[1]);
+  assign out_hi = align(products_re[1][31:15], products_im[1][30:15], signed_pipe[1]);
+
+endmodule

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : builds and runs the FFT, window and multiplier benches
+# ============================================================================
+# Usage: run.sh [build folder]   (default: build/unit/fft in the checkout)
+
+set -u
+
+HERE="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
+ROOT="$(cd "$HERE/../../.." && pwd)"
+RTL="${RTL_DIR:-$ROOT/rtl}"
+BUILD="${1:-$ROOT/build/unit/fft}"
+VECTORS="$BUILD/vectors"
+SEED="${SEED:-1}"
+
+mkdir -p "$BUILD"
+
+# ----------------------------------------------------------------------------
+# Vectors
+# ----------------------------------------------------------------------------
+if ! python3 "$HERE/gen_vectors.py" "$VECTORS" --seed "$SEED"; then
+    echo "vector generation failed"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+BOOTH_SOURCES=("$RTL/fie_booth_mul.sv")
+WINDOW_SOURCES=("$RTL/fie_booth_mul.sv" "$RTL/fie_window.sv")
+FFT_SOURCES=("$RTL/fie_fft_dot.sv" "$RTL/fie_fft_bf.sv" "$RTL/fie_fft_sdf.sv" "$RTL/fie_cmul.sv"
+             "$RTL/fie_fft_twiddle_rom.sv" "$RTL/fie_fft.sv")
+
+passed=0
+failed=0
+
+run_bench() {
+    local top="$1"
+    shift
+    local objects="$BUILD/obj_$top"
+    local log="$BUILD/$top.log"
+
+    if ! verilator --binary --timing -Wno-fatal -Mdir "$objects" --top-module "$top" -o "$top" \
+            "$@" "$HERE/$top.sv" > "$BUILD/$top.build.log" 2>&1; then
+        echo "$top: build failed (see $BUILD/$top.build.log)"
+        failed=$((failed + 1))
+        return
+    fi
+
+    "$objects/$top" +vectors="$VECTORS" > "$log" 2>&1
+    local status=$?
+    grep -E "^(fie_|fft|window|booth)" "$log" | head -40
+
+    # the bench's own count; a bench that ends without one counts as a failure
+    local summary
+    summary="$(grep -E "^fie_[a-z_]+: [0-9]+ passed, [0-9]+ failed" "$log" | tail -1)"
+    if [ -z "$summary" ]; then
+        echo "$top: no result line (exit $status, see $log)"
+        failed=$((failed + 1))
+        return
+    fi
+    local bench_passed bench_failed
+    bench_passed="$(echo "$summary" | sed -E 's/.*: ([0-9]+) passed.*/\1/')"
+    bench_failed="$(echo "$summary" | sed -E 's/.* ([0-9]+) failed.*/\1/')"
+    passed=$((passed + bench_passed))
+    failed=$((failed + bench_failed))
+    if [ "$status" -ne 0 ] && [ "$bench_failed" -eq 0 ]; then
+        echo "$top: exit $status without a counted failure"
+        failed=$((failed + 1))
+    fi
+}
+
+run_bench fie_booth_mul_tb "${BOOTH_SOURCES[@]}"
+run_bench fie_window_tb "${WINDOW_SOURCES[@]}"
+run_bench fie_fft_tb "${FFT_SOURCES[@]}"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
