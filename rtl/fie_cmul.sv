@@ -4,7 +4,6 @@
 
 module fie_cmul (
   input  logic        clk,
-  input  logic        enable,
   input  logic [31:0] sample,
   input  logic [15:0] twiddle_re,
   input  logic [15:0] twiddle_im,
@@ -16,12 +15,11 @@ module fie_cmul (
   // ---------------------------------------------------------------------------
   // Stages 1 and 2: two dot products, rounding constant included
   // ---------------------------------------------------------------------------
-  logic [32:0] real_part;
-  logic [32:0] imaginary_part;
+  logic [18:0] real_part;
+  logic [18:0] imaginary_part;
 
   fie_fft_dot #(.SUBTRACT(1'b1)) u_real (
     .clk           (clk),
-    .enable        (enable),
     .multiplicand0 (sample[15:0]),
     .multiplier0   (twiddle_re),
     .multiplicand1 (sample[31:16]),
@@ -32,7 +30,6 @@ module fie_cmul (
 
   fie_fft_dot #(.SUBTRACT(1'b0)) u_imaginary (
     .clk           (clk),
-    .enable        (enable),
     .multiplicand0 (sample[15:0]),
     .multiplier0   (twiddle_im),
     .multiplicand1 (sample[31:16]),
@@ -42,7 +39,7 @@ module fie_cmul (
   );
 
   // ---------------------------------------------------------------------------
-  // Stage 3: scale by 2^-14, saturate
+  // Stage 3: saturate
   // ---------------------------------------------------------------------------
   function automatic logic [15:0] scale_saturate(input logic [18:0] scaled);
     if (scaled[18:15] == 4'b0000 || scaled[18:15] == 4'b1111) begin
@@ -52,10 +49,8 @@ module fie_cmul (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      product[15:0]  <= scale_saturate(real_part[32:14]);
-      product[31:16] <= scale_saturate(imaginary_part[32:14]);
-    end
+    product[15:0]  <= scale_saturate(real_part);
+    product[31:16] <= scale_saturate(imaginary_part);
   end
 
 endmodule

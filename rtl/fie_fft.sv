@@ -5,6 +5,7 @@
 module fie_fft (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        inverse,
   input  logic        in_valid,
   input  logic [31:0] in_lo,
@@ -19,24 +20,93 @@ module fie_fft (
   localparam int CMUL_STAGES = 3;
 
   // ---------------------------------------------------------------------------
-  // Advance and input position
+  // Advance clocks
   // ---------------------------------------------------------------------------
-  // Every register moves only on an advance. Flush advances carry no data and
-  // keep counting positions, so the delay-feedback stages drain in step; the
-  // first valid pair after a flush restarts the count at 0.
-  logic       advance;
+  // Every register but out_valid moves only on an advance, so the pipeline
+  // runs on gated clocks, one gate a section. The last butterfly's two
+  // holding registers have gates of their own for even and odd positions.
+  logic advance;
+  logic advance_even;
+  logic advance_odd;
+  logic odd;
+  logic clk_stage0;
+  logic clk_multiply0;
+  logic clk_stage1;
+  logic clk_multiply1;
+  logic clk_stage2;
+  logic clk_even;
+  logic clk_odd;
+
+  assign advance      = in_valid | flush;
+  assign advance_even = advance & ~odd;
+  assign advance_odd  = advance & odd;
+
+  fie_clkgate u_gate_stage0 (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (clk_stage0)
+  );
+
+  fie_clkgate u_gate_multiply0 (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (clk_multiply0)
+  );
+
+  fie_clkgate u_gate_stage1 (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (clk_stage1)
+  );
+
+  fie_clkgate u_gate_multiply1 (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (clk_multiply1)
+  );
+
+  fie_clkgate u_gate_stage2 (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (clk_stage2)
+  );
+
+  fie_clkgate u_gate_even (
+    .clk       (clk),
+    .enable    (advance_even),
+    .test_mode (test_mode),
+    .gated_clk (clk_even)
+  );
+
+  fie_clkgate u_gate_odd (
+    .clk       (clk),
+    .enable    (advance_odd),
+    .test_mode (test_mode),
+    .gated_clk (clk_odd)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Input position
+  // ---------------------------------------------------------------------------
+  // Flush advances carry no data and keep counting positions, so the
+  // delay-feedback stages drain in step; the first valid pair after a flush
+  // restarts the count at 0.
   logic       restart;
   logic [4:0] count;
   logic [4:0] in_tag;
 
-  assign advance = in_valid | flush;
-  assign in_tag  = (restart & in_valid) ? 5'd0 : count;
+  assign in_tag = (restart & in_valid) ? 5'd0 : count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage0 or negedge rst_n) begin
     if (!rst_n) begin
       restart <= 1'b1;
       count   <= 5'd0;
-    end else if (advance) begin
+    end else begin
       restart <= ~in_valid;
       count   <= in_tag + 5'd1;
     end
@@ -62,19 +132,17 @@ module fie_fft (
     .difference (bf0_difference)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      r1_lo <= bf0_sum;
-      r1_hi <= bf0_difference;
-    end
+  always_ff @(posedge clk_stage0) begin
+    r1_lo <= bf0_sum;
+    r1_hi <= bf0_difference;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage0 or negedge rst_n) begin
     if (!rst_n) begin
       r1_valid   <= 1'b0;
       r1_inverse <= 1'b0;
       r1_tag     <= 5'd0;
-    end else if (advance) begin
+    end else begin
       r1_valid   <= in_valid;
       r1_inverse <= inverse;
       r1_tag     <= in_tag;
@@ -91,9 +159,8 @@ module fie_fft (
   logic [4:0]  s16_tag;
 
   fie_fft_sdf #(.DEPTH(16), .ROTATE(1'b0)) u_sdf16 (
-    .clk         (clk),
+    .clk         (clk_stage0),
     .rst_n       (rst_n),
-    .advance     (advance),
     .in_valid    (r1_valid),
     .in_inverse  (r1_inverse),
     .in_tag      (r1_tag),
@@ -142,21 +209,18 @@ module fie_fft (
     .twiddle_im (w64_rom_hi_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      w64_lo_re <= w64_rom_lo_re;
-      w64_lo_im <= w64_rom_lo_im;
-      w64_hi_re <= w64_rom_hi_re;
-      w64_hi_im <= w64_rom_hi_im;
-    end
+  always_ff @(posedge clk_stage0) begin
+    w64_lo_re <= w64_rom_lo_re;
+    w64_lo_im <= w64_rom_lo_im;
+    w64_hi_re <= w64_rom_hi_re;
+    w64_hi_im <= w64_rom_hi_im;
   end
 
   logic [31:0] c64_lo;
   logic [31:0] c64_hi;
 
   fie_cmul u_cmul64_lo (
-    .clk        (clk),
-    .enable     (advance),
+    .clk        (clk_multiply0),
     .sample     (s16_lo),
     .twiddle_re (w64_lo_re),
     .twiddle_im (w64_lo_im),
@@ -164,8 +228,7 @@ module fie_fft (
   );
 
   fie_cmul u_cmul64_hi (
-    .clk        (clk),
-    .enable     (advance),
+    .clk        (clk_multiply0),
     .sample     (s16_hi),
     .twiddle_re (w64_hi_re),
     .twiddle_im (w64_hi_im),
@@ -176,14 +239,14 @@ module fie_fft (
   logic [CMUL_STAGES-1:0] c64_inverse_pipe;
   logic [4:0]             c64_tag_pipe [CMUL_STAGES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_multiply0 or negedge rst_n) begin
     if (!rst_n) begin
       c64_valid_pipe   <= '0;
       c64_inverse_pipe <= '0;
       for (int i = 0; i < CMUL_STAGES; i++) begin
         c64_tag_pipe[i] <= 5'd0;
       end
-    end else if (advance) begin
+    end else begin
       c64_valid_pipe   <= {c64_valid_pipe[CMUL_STAGES-2:0], s16_valid};
       c64_inverse_pipe <= {c64_inverse_pipe[CMUL_STAGES-2:0], s16_inverse};
       c64_tag_pipe[0]  <= s16_tag;
@@ -203,9 +266,8 @@ module fie_fft (
   logic [4:0]  s8_tag;
 
   fie_fft_sdf #(.DEPTH(8), .ROTATE(1'b1)) u_sdf8 (
-    .clk         (clk),
+    .clk         (clk_stage1),
     .rst_n       (rst_n),
-    .advance     (advance),
     .in_valid    (c64_valid_pipe[CMUL_STAGES-1]),
     .in_inverse  (c64_inverse_pipe[CMUL_STAGES-1]),
     .in_tag      (c64_tag_pipe[CMUL_STAGES-1]),
@@ -225,9 +287,8 @@ module fie_fft (
   logic [4:0]  s4_tag;
 
   fie_fft_sdf #(.DEPTH(4), .ROTATE(1'b0)) u_sdf4 (
-    .clk         (clk),
+    .clk         (clk_stage1),
     .rst_n       (rst_n),
-    .advance     (advance),
     .in_valid    (s8_valid),
     .in_inverse  (s8_inverse),
     .in_tag      (s8_tag),
@@ -243,16 +304,13 @@ module fie_fft (
   // ---------------------------------------------------------------------------
   // Stage 1 twiddle W16, shared by both lanes
   // ---------------------------------------------------------------------------
-  // W16^e is read as W64^(4e); e = [0, 2, 1, 3][q] * m for position 4q + m
-  // in each block of 16.
+  // e = [0, 2, 1, 3][q] * m for position 4q + m in each block of 16.
   logic [3:0]  w16_position;
   logic [3:0]  w16_exponent;
-  logic [15:0] w16_rom_re;
-  logic [15:0] w16_rom_im;
-  logic [15:0] w16_re;
-  logic [15:0] w16_im;
+  logic [31:0] c16_lo;
+  logic [31:0] c16_hi;
 
-  assign w16_position = s8_tag[3:0] - 4'd4;
+  assign w16_position = s4_tag[3:0];
 
   always_comb begin
     case (w16_position[3:2])
@@ -263,53 +321,28 @@ module fie_fft (
     endcase
   end
 
-  fie_fft_twiddle_rom u_w16 (
-    .inverse    (s8_inverse),
-    .exponent   ({w16_exponent, 2'b00}),
-    .twiddle_re (w16_rom_re),
-    .twiddle_im (w16_rom_im)
-  );
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      w16_re <= w16_rom_re;
-      w16_im <= w16_rom_im;
-    end
-  end
-
-  logic [31:0] c16_lo;
-  logic [31:0] c16_hi;
-
-  fie_cmul u_cmul16_lo (
-    .clk        (clk),
-    .enable     (advance),
-    .sample     (s4_lo),
-    .twiddle_re (w16_re),
-    .twiddle_im (w16_im),
-    .product    (c16_lo)
-  );
-
-  fie_cmul u_cmul16_hi (
-    .clk        (clk),
-    .enable     (advance),
-    .sample     (s4_hi),
-    .twiddle_re (w16_re),
-    .twiddle_im (w16_im),
-    .product    (c16_hi)
+  fie_fft_w16_mul u_mul16 (
+    .clk        (clk_multiply1),
+    .inverse    (s4_inverse),
+    .exponent   (w16_exponent),
+    .sample_lo  (s4_lo),
+    .sample_hi  (s4_hi),
+    .product_lo (c16_lo),
+    .product_hi (c16_hi)
   );
 
   logic [CMUL_STAGES-1:0] c16_valid_pipe;
   logic [CMUL_STAGES-1:0] c16_inverse_pipe;
   logic [4:0]             c16_tag_pipe [CMUL_STAGES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_multiply1 or negedge rst_n) begin
     if (!rst_n) begin
       c16_valid_pipe   <= '0;
       c16_inverse_pipe <= '0;
       for (int i = 0; i < CMUL_STAGES; i++) begin
         c16_tag_pipe[i] <= 5'd0;
       end
-    end else if (advance) begin
+    end else begin
       c16_valid_pipe   <= {c16_valid_pipe[CMUL_STAGES-2:0], s4_valid};
       c16_inverse_pipe <= {c16_inverse_pipe[CMUL_STAGES-2:0], s4_inverse};
       c16_tag_pipe[0]  <= s4_tag;
@@ -329,9 +362,8 @@ module fie_fft (
   logic [4:0]  s2_tag;
 
   fie_fft_sdf #(.DEPTH(2), .ROTATE(1'b1)) u_sdf2 (
-    .clk         (clk),
+    .clk         (clk_stage2),
     .rst_n       (rst_n),
-    .advance     (advance),
     .in_valid    (c16_valid_pipe[CMUL_STAGES-1]),
     .in_inverse  (c16_inverse_pipe[CMUL_STAGES-1]),
     .in_tag      (c16_tag_pipe[CMUL_STAGES-1]),
@@ -350,7 +382,6 @@ module fie_fft (
   // Positions 2i and 2i+1 of the lower lane are X[k] and X[k+32] with
   // k = bitrev6(2i) (even); those of the upper lane give k + 1. Both lanes
   // finish a pair on the odd position; the upper lane's pair waits one advance.
-  logic        odd;
   logic [31:0] first_lo;
   logic [31:0] first_hi;
   logic [31:0] last_sum_lo;
@@ -362,11 +393,9 @@ module fie_fft (
   assign odd        = s2_tag[0];
   assign pair_index = {s2_tag[1], s2_tag[2], s2_tag[3], s2_tag[4], 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (advance && !odd) begin
-      first_lo <= s2_lo;
-      first_hi <= s2_hi;
-    end
+  always_ff @(posedge clk_even) begin
+    first_lo <= s2_lo;
+    first_hi <= s2_hi;
   end
 
   fie_fft_bf u_bf_last_lo (
@@ -399,32 +428,32 @@ module fie_fft (
   logic [4:0]  result_index;
   logic        result_valid;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (odd) begin
-        result_lo     <= last_sum_lo;
-        result_hi     <= last_difference_lo;
-        result_index  <= pair_index;
-        waiting_lo    <= last_sum_hi;
-        waiting_hi    <= last_difference_hi;
-        waiting_index <= pair_index | 5'd1;
-      end else begin
-        result_lo     <= waiting_lo;
-        result_hi     <= waiting_hi;
-        result_index  <= waiting_index;
-      end
+  always_ff @(posedge clk_odd) begin
+    waiting_lo    <= last_sum_hi;
+    waiting_hi    <= last_difference_hi;
+    waiting_index <= pair_index | 5'd1;
+  end
+
+  always_ff @(posedge clk_stage2) begin
+    result_lo    <= odd ? last_sum_lo : waiting_lo;
+    result_hi    <= odd ? last_difference_lo : waiting_hi;
+    result_index <= odd ? pair_index : waiting_index;
+  end
+
+  always_ff @(posedge clk_stage2 or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= odd & s2_valid;
     end
   end
 
-  // out_valid is high for one cycle per advance that produced a pair
+  // out_valid is high for one cycle per advance that produced a pair, so it
+  // runs on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting_valid <= 1'b0;
-      result_valid  <= 1'b0;
+      result_valid <= 1'b0;
     end else begin
-      if (advance) begin
-        waiting_valid <= odd & s2_valid;
-      end
       result_valid <= advance & (odd ? s2_valid : waiting_valid);
     end
   end

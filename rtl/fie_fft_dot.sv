@@ -1,18 +1,17 @@
 // ============================================================================
-// fie_fft_dot.sv : two-term signed Booth dot product, two stages
+// fie_fft_dot.sv : two-term Booth dot product, bits 32..14, two stages
 // ============================================================================
 
 module fie_fft_dot #(
   parameter bit SUBTRACT = 1'b0     // second product subtracted
 ) (
   input  logic        clk,
-  input  logic        enable,
   input  logic [15:0] multiplicand0,
   input  logic [15:0] multiplier0,
   input  logic [15:0] multiplicand1,
   input  logic [15:0] multiplier1,
   input  logic [32:0] addend,
-  output logic [32:0] result
+  output logic [18:0] result
 );
 
   localparam int WIDTH  = 33;
@@ -111,20 +110,23 @@ module fie_fft_dot #(
   // ---------------------------------------------------------------------------
   // Stage 1 register, stage 2 final adder
   // ---------------------------------------------------------------------------
-  logic [WIDTH-1:0] partial_sum;
-  logic [WIDTH-1:0] partial_carry;
+  // Only bits 32..14 of the result are used; the low 14 bits of the two rows
+  // are reduced to their carry in stage 1.
+  logic [14:0]         low_total;
+  logic [WIDTH-15:0]   partial_sum;
+  logic [WIDTH-15:0]   partial_carry;
+  logic                low_carry;
+
+  assign low_total = {1'b0, tree[LEVELS][0][13:0]} + {1'b0, tree[LEVELS][1][13:0]};
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      partial_sum   <= tree[LEVELS][0];
-      partial_carry <= tree[LEVELS][1];
-    end
+    partial_sum   <= tree[LEVELS][0][WIDTH-1:14];
+    partial_carry <= tree[LEVELS][1][WIDTH-1:14];
+    low_carry     <= low_total[14];
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      result <= partial_sum + partial_carry;
-    end
+    result <= partial_sum + partial_carry + (WIDTH-14)'(low_carry);
   end
 
 endmodule

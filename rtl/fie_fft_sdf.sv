@@ -8,7 +8,6 @@ module fie_fft_sdf #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
   input  logic        in_valid,
   input  logic        in_inverse,
   input  logic [4:0]  in_tag,
@@ -66,13 +65,11 @@ module fie_fft_sdf #(
   );
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      line_lo[0] <= second ? difference_lo : in_lo;
-      line_hi[0] <= second ? difference_hi : in_hi;
-      for (int i = 1; i < DEPTH; i++) begin
-        line_lo[i] <= line_lo[i-1];
-        line_hi[i] <= line_hi[i-1];
-      end
+    line_lo[0] <= second ? difference_lo : in_lo;
+    line_hi[0] <= second ? difference_hi : in_hi;
+    for (int i = 1; i < DEPTH; i++) begin
+      line_lo[i] <= line_lo[i-1];
+      line_hi[i] <= line_hi[i-1];
     end
   end
 
@@ -81,7 +78,7 @@ module fie_fft_sdf #(
       for (int i = 0; i < DEPTH; i++) begin
         line_valid[i] <= 1'b0;
       end
-    end else if (advance) begin
+    end else begin
       line_valid[0] <= in_valid;
       for (int i = 1; i < DEPTH; i++) begin
         line_valid[i] <= line_valid[i-1];
@@ -93,10 +90,8 @@ module fie_fft_sdf #(
   // Output register
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (advance) begin
-      out_lo <= second ? sum_lo : line_lo[DEPTH-1];
-      out_hi <= second ? sum_hi : line_hi[DEPTH-1];
-    end
+    out_lo <= second ? sum_lo : line_lo[DEPTH-1];
+    out_hi <= second ? sum_hi : line_hi[DEPTH-1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,7 +99,7 @@ module fie_fft_sdf #(
       out_valid   <= 1'b0;
       out_inverse <= 1'b0;
       out_tag     <= 5'd0;
-    end else if (advance) begin
+    end else begin
       out_valid   <= second ? in_valid : line_valid[DEPTH-1];
       out_inverse <= in_inverse;
       out_tag     <= in_tag - 5'(DEPTH);

@@ -473,6 +473,7 @@ module fie_part
   fie_fft u_fft (
     .clk       (clk),
     .rst_n     (rst_int_n),
+    .test_mode (test_mode),
     .inverse   (run_inv_row || run_whiten),
     .in_valid  (fft_in_valid),
     .in_lo     (fft_in_lo),

@@ -23,11 +23,6 @@ def hex16(value):
 
 
 def main():
-    # W16 is read at exponent 4e of the W64 table: the values must agree
-    for inverse in (False, True):
-        for exponent in range(16):
-            assert twiddle(16, exponent, inverse) == twiddle(SIZE, 4 * exponent, inverse)
-
     lines = [
         "// ============================================================================",
         "// fie_fft_twiddle_rom.sv : W64 twiddle table, forward and inverse",

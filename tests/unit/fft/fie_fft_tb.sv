@@ -9,6 +9,7 @@ module fie_fft_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic        inverse = 1'b0;
   logic        in_valid = 1'b0;
   logic        flush = 1'b0;
@@ -22,6 +23,7 @@ module fie_fft_tb;
   fie_fft u_dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .inverse   (inverse),
     .in_valid  (in_valid),
     .in_lo     (in_lo),

@@ -104,6 +104,32 @@ def window_vectors(rng):
 
 
 # ============================================================================
+# W16 constant multiplier
+# ============================================================================
+
+W16_EDGES = [-32768, -32767, -32766, -16384, -1, 0, 1, 16383, 32766, 32767]
+
+
+def w16_vectors(rng):
+    lines = []
+
+    def add(inverse, exponent, lanes):
+        words = [pack(fie_arith.cmul(x, fie_arith.twiddle(16, exponent, inverse))) for x in lanes]
+        lines.append(f"{inverse:x} {exponent:x} {pack(lanes[0]):08x} {pack(lanes[1]):08x} "
+                     f"{words[0]:08x} {words[1]:08x}")
+
+    for inverse in (0, 1):
+        for exponent in range(16):
+            for re in W16_EDGES:
+                for im in W16_EDGES:
+                    add(inverse, exponent, [(re, im), (im, re)])
+    for _ in range(20000):
+        lanes = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(2)]
+        add(rng.getrandbits(1), rng.randrange(16), lanes)
+    return lines
+
+
+# ============================================================================
 # FFT
 # ============================================================================
 
@@ -227,6 +253,8 @@ def main():
     stimulus, expected = window_vectors(rng)
     write(args.outdir / "window_in.hex", stimulus)
     write(args.outdir / "window_out.hex", expected)
+
+    write(args.outdir / "w16.hex", w16_vectors(rng))
 
     stimulus, expected, names = fft_vectors(rng)
     write(args.outdir / "fft_in.hex", stimulus)

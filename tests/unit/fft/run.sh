@@ -29,8 +29,9 @@ fi
 # ----------------------------------------------------------------------------
 BOOTH_SOURCES=("$RTL/fie_booth_mul.sv")
 WINDOW_SOURCES=("$RTL/fie_booth_mul.sv" "$RTL/fie_window.sv")
-FFT_SOURCES=("$RTL/fie_fft_dot.sv" "$RTL/fie_fft_bf.sv" "$RTL/fie_fft_sdf.sv" "$RTL/fie_cmul.sv"
-             "$RTL/fie_fft_twiddle_rom.sv" "$RTL/fie_fft.sv")
+CELLS="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+FFT_SOURCES=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" "$RTL/fie_clkgate.sv" "$RTL"/fie_fft_*.sv
+             "$RTL/fie_cmul.sv" "$RTL/fie_fft.sv")
 
 passed=0
 failed=0
@@ -41,7 +42,7 @@ run_bench() {
     local objects="$BUILD/obj_$top"
     local log="$BUILD/$top.log"
 
-    if ! verilator --binary --timing -Wno-fatal -Mdir "$objects" --top-module "$top" -o "$top" \
+    if ! verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Mdir "$objects" --top-module "$top" -o "$top" \
             "$@" "$HERE/$top.sv" > "$BUILD/$top.build.log" 2>&1; then
         echo "$top: build failed (see $BUILD/$top.build.log)"
         failed=$((failed + 1))
@@ -50,11 +51,11 @@ run_bench() {
 
     "$objects/$top" +vectors="$VECTORS" > "$log" 2>&1
     local status=$?
-    grep -E "^(fie_|fft|window|booth)" "$log" | head -40
+    grep -E "^(fie_|fft|w16|window|booth)" "$log" | head -40
 
     # the bench's own count; a bench that ends without one counts as a failure
     local summary
-    summary="$(grep -E "^fie_[a-z_]+: [0-9]+ passed, [0-9]+ failed" "$log" | tail -1)"
+    summary="$(grep -E "^fie_[a-z0-9_]+: [0-9]+ passed, [0-9]+ failed" "$log" | tail -1)"
     if [ -z "$summary" ]; then
         echo "$top: no result line (exit $status, see $log)"
         failed=$((failed + 1))
@@ -73,6 +74,7 @@ run_bench() {
 
 run_bench fie_booth_mul_tb "${BOOTH_SOURCES[@]}"
 run_bench fie_window_tb "${WINDOW_SOURCES[@]}"
+run_bench fie_fft_w16_mul_tb "$RTL/fie_fft_w16_mul.sv"
 run_bench fie_fft_tb "${FFT_SOURCES[@]}"
 
 echo "$passed passed, $failed failed"
