@@ -1,0 +1,205 @@
+# ============================================================================
+# Makefile : synthesis, layout, sign-off and tests of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+THREADS ?= 4
+BUILD   := build
+PYTHON  := python3
+
+export FLOW_THREADS := $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_1P  := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_2P  := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF  := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LEFS := $(SRAM_KIT)/lef/$(SRAM_1P).lef $(SRAM_KIT)/lef/$(SRAM_2P).lef
+SRAM_LIBS := $(SRAM_KIT)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+
+# Synthesis maps to plain flops (the layout swaps in scan flops) and keeps the
+# instantiated clock gates; latches, three-state drivers and physical cells
+# are barred.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+	sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* \
+	sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# ----------------------------------------------------------------------------
+# Sources, by the design descriptions of the sign-off
+# ----------------------------------------------------------------------------
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+PART_RTL := $(call design_files,fie_part)
+TOP_RTL  := $(call design_files,fie_top)
+
+PART := $(BUILD)/fie_part
+TOP  := $(BUILD)/fie_top
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the checksum of its inputs (and of its own
+# command) changes; the stamp file is rewritten only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)' | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+LAYOUT_COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl flow/common/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+$(PART)/synth.sum: FORCE
+	$(call stamp,$(PART_RTL) constraints/fie_part/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE))
+
+$(PART)/synth.v: $(PART)/synth.sum
+	$(call synthesize,fie_part,$(PART_RTL),constraints/fie_part/func.sdc,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_LIB) $(SRAM_LIBS),,$@) > $(PART)/synth.log 2>&1 || { tail -20 $(PART)/synth.log; exit 1; }
+
+$(PART)/floorplan.sum: $(PART)/synth.v FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_part/setup.tcl flow/fie_part/floorplan.tcl constraints/fie_part/func.sdc,)
+
+$(PART)/floorplan.odb: $(PART)/floorplan.sum
+	FLOW_DESIGN=fie_part $(PNR) flow/fie_part/floorplan.tcl > $(PART)/floorplan.log 2>&1 || { tail -20 $(PART)/floorplan.log; exit 1; }
+
+$(PART)/place.sum: $(PART)/floorplan.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/place.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,)
+
+$(PART)/place.odb: $(PART)/place.sum
+	FLOW_DESIGN=fie_part $(PNR) flow/common/place.tcl > $(PART)/place.log 2>&1 || { tail -20 $(PART)/place.log; exit 1; }
+
+$(PART)/place.png: $(PART)/place.odb
+	FLOW_DESIGN=fie_part FLOW_STAGE=place $(VIEWER) flow/common/picture.tcl > $(PART)/picture.log 2>&1
+
+$(PART)/clock.sum: $(PART)/place.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/clock.tcl flow/fie_part/setup.tcl flow/fie_part/clock.tcl constraints/fie_part/func.sdc,)
+
+$(PART)/clock.odb: $(PART)/clock.sum
+	FLOW_DESIGN=fie_part $(PNR) flow/fie_part/clock.tcl > $(PART)/clock.log 2>&1 || { tail -20 $(PART)/clock.log; exit 1; }
+
+$(PART)/eco.sum: $(PART)/clock.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/eco.tcl flow/fie_part/setup.tcl flow/fie_part/eco.tcl constraints/fie_part/func.sdc,)
+
+$(PART)/eco.odb: $(PART)/eco.sum
+	FLOW_DESIGN=fie_part $(PNR) flow/fie_part/eco.tcl > $(PART)/eco.log 2>&1 || { tail -20 $(PART)/eco.log; exit 1; }
+
+# The top reads the partition's latency from these views, so they come from
+# the stage with the clock tree.
+$(PART)/views.sum: $(PART)/clock.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/views.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,)
+
+$(PART)/views/fie_part.lef: $(PART)/views.sum
+	@mkdir -p $(@D)
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  FLOW_DESIGN=fie_part FLOW_STAGE=clock FLOW_CORNER=$$corner \
+	    $(PNR) flow/common/views.tcl > $(PART)/views/$$corner.log 2>&1 || { tail -20 $(PART)/views/$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# The partition is a black box here; the layout reads its abstract.
+$(TOP)/synth.sum: FORCE
+	$(call stamp,$(TOP_RTL) constraints/fie_top/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE))
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	$(call synthesize,fie_top,$(TOP_RTL),constraints/fie_top/func.sdc,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_LIB) $(SRAM_LIBS),fie_part,$@) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(PART)/views/fie_part.lef FORCE
+	$(call stamp,$< $(PART)/views/*.lef $(PART)/views/*.lib $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/floorplan.tcl constraints/fie_top/func.sdc,)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || { tail -20 $(TOP)/floorplan.log; exit 1; }
+
+$(TOP)/place.sum: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/place.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,)
+
+$(TOP)/place.odb: $(TOP)/place.sum
+	FLOW_DESIGN=fie_top $(PNR) flow/common/place.tcl > $(TOP)/place.log 2>&1 || { tail -20 $(TOP)/place.log; exit 1; }
+
+$(TOP)/clock.sum: $(TOP)/place.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/clock.tcl constraints/fie_top/func.sdc,)
+
+$(TOP)/clock.odb: $(TOP)/clock.sum
+	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/clock.tcl > $(TOP)/clock.log 2>&1 || { tail -20 $(TOP)/clock.log; exit 1; }
+
+$(TOP)/eco.sum: $(TOP)/clock.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/eco.tcl flow/fie_top/setup.tcl flow/fie_top/eco.tcl constraints/fie_top/func.sdc,)
+
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
+
+$(TOP)/place.png: $(TOP)/place.odb
+	FLOW_DESIGN=fie_top FLOW_STAGE=place $(VIEWER) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+.PHONY: synth-part synth-top floorplan-part floorplan-top place-part place-top clock-part clock-top \
+	eco-part eco-top views-part cells
+
+synth-part:     $(PART)/synth.v
+synth-top:      $(TOP)/synth.v
+floorplan-part: $(PART)/floorplan.odb
+floorplan-top:  $(TOP)/floorplan.odb
+place-part:     $(PART)/place.odb $(PART)/place.png
+place-top:      $(TOP)/place.odb $(TOP)/place.png
+clock-part:     $(PART)/clock.odb
+clock-top:      $(TOP)/clock.odb
+eco-part:       $(PART)/eco.odb
+eco-top:        $(TOP)/eco.odb
+views-part:     $(PART)/views/fie_part.lef
+
+# standard cells of each level (macros and partitions apart), and the whole
+# engine as four partitions and the top
+count_cells = awk '/^ *sg13g2_/ { n++ } END { print n + 0 }' $(1)
+
+cells: $(PART)/synth.v $(TOP)/synth.v
+	@part=$$($(call count_cells,$(PART)/synth.v)); top=$$($(call count_cells,$(TOP)/synth.v)); \
+	  printf 'fie_part %d\nfie_top  %d\nall      %d\n' $$part $$top $$((4 * part + top)) | tee $(BUILD)/cells.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: lock early-part early-top signoff
+
+lock:
+	$(SIGNOFF) lock
+
+early-part: $(PART)/place.odb
+	$(SIGNOFF) run signoff/fie_part.toml --early $(PART)/place.def
+
+early-top: $(TOP)/place.odb
+	$(SIGNOFF) run signoff/fie_top.toml --early $(TOP)/place.def
+
+signoff:
+	$(SIGNOFF) run signoff/fie_part.toml
+	$(SIGNOFF) run signoff/fie_top.toml
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+.PHONY: test model-test bench coverage
+
+model-test:
+	$(PYTHON) model/fie_model.py --self-test
+
+bench:
+	$(SIGNOFF) run signoff/fie_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/fie_part.toml --only lock,design,bench
+
+coverage:
+	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants
+
+test: model-test lock bench synth-part synth-top cells early-part early-top coverage

@@ -1,0 +1,34 @@
+# ============================================================================
+# eco.tcl : timing repair round on a saved database
+# ============================================================================
+
+# Cells that stand before the round are locked while the new and resized
+# cells are legalized, so that nothing else moves, and freed again after.
+proc placed_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend found [list $inst [[$inst getMaster] getName]]
+        }
+    }
+    return $found
+}
+
+proc repair_round {hold_margin} {
+    set before [placed_cells]
+    repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+
+    set moved {}
+    foreach item $before {
+        lassign $item inst master
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+        }
+    }
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}

@@ -1,0 +1,37 @@
+# ============================================================================
+# place.tcl : scan stitching, global and detailed placement
+# ============================================================================
+
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/common/scan.tcl
+load_stage floorplan
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+global_placement -density $place_density
+stitch_chains
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -incremental
+
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+save_stage place
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $build_dir/place.setup.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/place.paths.rpt
+report_design_area

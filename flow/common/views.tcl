@@ -1,0 +1,27 @@
+# ============================================================================
+# views.tcl : abstract LEF and one corner's Liberty of a saved stage
+# ============================================================================
+
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+read_db $build_dir/$::env(FLOW_STAGE).odb
+
+# The timing model is written without the port drivers of the constraints:
+# they name the slow library, and a driver counted into every arc would show
+# the top a partition slower (or, at hold, faster) than it is.
+set text [read [set channel [open $sdc_func]]]
+close $channel
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set view_sdc $build_dir/views/[file rootname [file tail $sdc_func]].nodrive.sdc
+set channel [open $view_sdc w]
+puts $channel $text
+close $channel
+
+# the views come from a stage with the clock tree, whose latency they carry
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+load_settings
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef

@@ -1,0 +1,30 @@
+# ============================================================================
+# setup.tcl : partition libraries, constraints and build folder
+# ============================================================================
+
+source flow/common/kit.tcl
+
+set design    fie_part
+set build_dir build/fie_part
+set sdc_func  constraints/fie_part/func.sdc
+
+set block_lefs $sram_lefs
+set block_libs $sram_libs
+
+source flow/common/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Two chains on clk, split in placement order; the reset synchronizer's flop
+# never ends one.
+proc stitch_chains {} {
+    set order  [snake_order [scan_flops] 40.0]
+    set chains [split_even $order 2]
+    for {set chain 0} {$chain < 2} {incr chain} {
+        set tail [link_segment [port_net "scan_in\[$chain\]"] [lindex $chains $chain] {*reset*}]
+        drive_port "scan_out\[$chain\]" $tail
+    }
+}
+
+set place_density 0.70

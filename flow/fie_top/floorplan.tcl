@@ -1,0 +1,183 @@
+# ============================================================================
+# floorplan.tcl : die, partitions, keep-out, regions, pins and grid
+# ============================================================================
+
+source flow/fie_top/setup.tcl
+source flow/common/scan.tcl
+load_netlist $build_dir/synth.v
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Two partitions side by side each way. The centre-south column between
+# u_part0 and u_part1 holds the top's logic and the crossbar; the middle band
+# carries the long routes and the acquisition registers; the north column
+# between u_part2 and u_part3 carries their nets; the keep-out takes the
+# north-east corner, east of u_part3, so the north column is the centre
+# column less the keep-out. The band is 16 cell rows (60.48 um), so that the
+# die, like the partitions, is a whole number of rows.
+set partition [[ord::get_db] findMaster fie_part]
+set part_width  [expr {double([$partition getWidth]) / $dbu}]
+set part_height [expr {double([$partition getHeight]) / $dbu}]
+
+lassign [site_size] site_width site_height
+set middle_band [expr {16 * $site_height}]
+set keep_out    300.0
+
+# The centre column is 460 um, or wider where the top's cells (flops at
+# their scan twin's size, and 10% for the buffers and resizing of placement
+# and the clock tree) would fill the columns, the band and the pocket beside
+# the keep-out to more than 70%. With c the centre column, H and W the
+# partition's height and width, b the band and k the keep-out, that area is
+# c H + (c - k) H + b (2 W + c) + k (H - k). The die is a whole number of
+# sites wide, so that the rows run on across the column.
+set region_fill 0.70
+set growth      1.10
+set needed [expr {[scan_cell_area] * $growth / $region_fill}]
+set widest [expr {($needed - 2 * $part_width * $middle_band + $keep_out * $keep_out) / (2 * $part_height + $middle_band)}]
+set die_width     [expr {ceil((2 * $part_width + max(460.0, $widest)) / $site_width) * $site_width}]
+set centre_column [expr {$die_width - 2 * $part_width}]
+set north_column  [expr {$centre_column - $keep_out}]
+
+set die_height [expr {2 * $part_height + $middle_band}]
+set north_y    [expr {$part_height + $middle_band}]
+
+puts [format "outline: %.2f x %.2f um, centre column %.0f um, top cell area %.0f um2" \
+    $die_width $die_height $centre_column [scan_cell_area]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site CoreSite
+source $platform_dir/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# u_part1 and u_part3 are mirrored, so that every port window faces a column.
+set placement [list \
+    u_part0 0                                       0        R0 \
+    u_part1 [expr {$part_width + $centre_column}]  0        MY \
+    u_part2 0                                       $north_y R0 \
+    u_part3 [expr {$part_width + $north_column}]   $north_y MY]
+
+foreach {name x y orientation} $placement {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# The chip's process and temperature monitor: no cells, and no wire on
+# Metal1 to TopMetal1 (TopMetal2 may cross it).
+set keep_box [list [expr {$die_width - $keep_out}] [expr {$die_height - $keep_out}] $die_width $die_height]
+create_blockage -region $keep_box
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value $keep_box { expr {round($value * $dbu)} }]
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Units that sit at one end of the die are fenced there: the result formatter
+# and output FIFO in the north-east pocket beside the result pins, under the
+# keep-out, and the acquisition input, its reset synchronizers and the FIFO's
+# write side at the west end of the middle band beside the acquisition pins.
+# Each fence is sized to hold its cells at 70%, so the rest of the pocket and
+# the band stay open to the engine, crossbar, decoder and FIFO read side.
+proc members {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc members_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+    return $area
+}
+
+proc fence {name box insts} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "region %s: %d instances in %.0f x %.0f um" $name [llength $insts] \
+        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+}
+
+set result_cells [members {u_result.*}]
+set pocket_top   [expr {$die_height - $keep_out}]
+set pocket_depth [expr {ceil([members_area $result_cells] * $growth / $region_fill / $keep_out / 10.0) * 10.0}]
+set pocket_bottom [expr {max($north_y, $pocket_top - $pocket_depth)}]
+fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_width $pocket_top] $result_cells
+
+set acquisition_cells [members {u_acq_in.* u_reset_acq_* u_in_fifo.mem* u_in_fifo.gen_word* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]
+set band_length [expr {ceil([members_area $acquisition_cells] * $growth / $region_fill / $middle_band / 10.0) * 10.0}]
+fence acquisition_band [list 0 $part_height [expr {min($part_width, $band_length)}] $north_y] $acquisition_cells
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_scan_flops scan_en
+load_constraints
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# Acquisition on the west edge at the middle band, results on the east edge
+# beside the result formatter's fence, clocks, resets and test ports on the
+# south edge under the centre-south column.
+set column_west $part_width
+set column_east [expr {$part_width + $centre_column}]
+set_io_pin_constraint -pin_names [get_ports {acq_tdata* acq_tvalid acq_tlast acq_tready}] -region left:$part_height-$north_y
+set_io_pin_constraint -pin_names [get_ports res_*] -region right:$pocket_bottom-$pocket_top
+set_io_pin_constraint -pin_names [get_ports {clk acq_clk rst_n acq_rst_n scan_en test_mode scan_in* scan_out*}] \
+    -region bottom:$column_west-$column_east
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Rails on Metal1 under TopMetal1 straps in the top's own areas, TopMetal2
+# straps over the whole die; each partition's TopMetal1 supply pins are
+# joined from TopMetal2.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 30.00
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name partition_grid -macro -cells fie_part -voltage_domains CORE
+add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+save_stage floorplan

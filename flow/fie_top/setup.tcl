@@ -1,0 +1,57 @@
+# ============================================================================
+# setup.tcl : top libraries, partition views, constraints and build folder
+# ============================================================================
+
+source flow/common/kit.tcl
+
+set design    fie_top
+set build_dir build/fie_top
+set sdc_func  constraints/fie_top/func.sdc
+
+# the partition's abstract and its timing model at this stage's corner
+set part_views build/fie_part/views
+set block_lefs [list $part_views/fie_part.lef]
+set block_libs [list $part_views/fie_part_$corner.lib]
+
+source flow/common/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chain c (0 to 7) enters partition c/2 at its chain c%2, as the RTL wires
+# it, and leaves the partition through a top segment that ends at the south
+# edge beside the scan outputs; chain 8 takes the other clk flops and chain 9
+# the acq_clk flops. No chain mixes clocks, so none needs a lockup latch.
+proc clock_flops {clock} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc stitch_chains {} {
+    set synchronizers {*sync* *reset*}
+    set segments [split_even [snake_order [clock_flops clk] 40.0] 9]
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set part [[ord::get_db_block] findInst "u_part[expr {$chain / 2}]"]
+        set exit [$part findITerm "scan_out\[[expr {$chain % 2}]\]"]
+        set exit_net [$exit getNet]
+        if {$exit_net eq "NULL"} {
+            set exit_net [odb::dbNet_create [ord::get_db_block] "[$part getName]_scan_out_[expr {$chain % 2}]"]
+            $exit connect $exit_net
+        }
+        set segment [lreverse [lindex $segments $chain]]
+        drive_port "scan_out\[$chain\]" [link_segment $exit_net $segment $synchronizers]
+    }
+    set segment [lreverse [lindex $segments 8]]
+    drive_port "scan_out\[8\]" [link_segment [port_net "scan_in\[8\]"] $segment $synchronizers]
+    set segment [lreverse [snake_order [clock_flops acq_clk] 40.0]]
+    drive_port "scan_out\[9\]" [link_segment [port_net "scan_in\[9\]"] $segment $synchronizers]
+}
+
+set place_density 0.65

@@ -1,0 +1,92 @@
+# ============================================================================
+# fie_top.toml : engine top sign-off configuration
+# ============================================================================
+
+include = "signoff/fie_top.limits.toml"
+design = "designs/fie_top.json"
+patience = 3
+
+[files]
+synth = "build/fie_top/synth.v"
+def = "build/fie_top/final.def"
+gds = "build/fie_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/fie_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fie_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports without a budget in the specification: resets and test ports
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Hardened partition, four instances of one abstract
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fie_part"
+lef = "build/fie_part/views/fie_part.lef"
+gds = "build/fie_part/final.gds"
+lib = { slow = "build/fie_part/views/fie_part_slow_1p08V_125C.lib", typical = "build/fie_part/views/fie_part_typ_1p20V_25C.lib", fast = "build/fie_part/views/fie_part_fast_1p32V_m40C.lib" }
+
+# SRAMs inside the partition, by the kit's views (the platform's single-port
+# Liberty states its output load limit in farads)
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings between acq_clk and clk, and the asynchronous resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.wr_gray_q", "u_in_fifo.rd_gray_q"]
+reason = "Gray-coded pointers of the input FIFO, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.mem"]
+reason = "input FIFO words, read in clk only where the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "acq_rst_n"]
+modes = ["shift"]
+reason = "test mode takes every reset straight from its pin, and the tester holds both inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "acq_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released in each domain by its own reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
