@@ -273,6 +273,9 @@ READ_ACC            7     16 accumulator values from local address arg[9:0]
 PEEK                8     real parts of work[arg[9:0]] and work[arg[19:10]]
 =================== ===== ======================================================================
 
+A partition learns its own number p from ``ctl_arg[19:18]`` of every operation but PEEK, which
+uses those bits for its second address. CT and the SHIFT source role depend on it.
+
 For the full-rate passes (FWD_ROW, FWD_COL, INV_ROW) the coefficients of pair i are on
 ``win_coef`` in cycle T0 + WIN_LAT + i. For the passes fed from ``xin`` (WHITEN_INV_COL and the
 SHIFT destination) the coefficient of a beat is on ``win_coef`` in the named lane in the same
@@ -309,7 +312,7 @@ PEEK                One beat in cycle T0 + PEEK_LAT, real parts in [15:0] and [3
 
 The SHIFT argument is: [0] source role on, [2:1] destination partition d served as a source,
 [3] destination role on, [4] destination window lane, [10:5] iy, [16:11] ix (signed), [17] raw
-half. Both lanes of a paired step start in the same cycle, and a partition can be a source for
+half, [19:18] the partition's own number. Both lanes of a paired step start in the same cycle, and a partition can be a source for
 one lane and the destination of the other.
 
 6.4 Pixels
