@@ -193,13 +193,14 @@ signoff:
 .PHONY: test model-test bench coverage
 
 model-test:
-	$(PYTHON) model/fie_model.py --self-test
+	$(PYTHON) model/selftest.py
 
 bench:
-	$(SIGNOFF) run signoff/fie_top.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/fie_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/fie_top.toml --only lock,design,bench --out $(BUILD)/signoff/fie_top.bench
+	$(SIGNOFF) run signoff/fie_part.toml --only lock,design,bench --out $(BUILD)/signoff/fie_part.bench
 
 coverage:
-	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants
+	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
+	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
 test: model-test lock bench synth-part synth-top cells early-part early-top coverage

@@ -37,10 +37,15 @@ def main():
         ");",
         "",
         "  always_comb begin",
+        "    {twiddle_im, twiddle_re} = '0;",
+        "",
         "    case ({inverse, exponent})",
     ]
+    # Stage 0 multiplies quarter q, element m, by W64^((0, 2, 1, 3)[q] m), so
+    # only multiples of 1, 2 and 3 up to 3 x 15 are ever addressed.
+    reached = sorted({factor * m for factor in (1, 2, 3) for m in range(SIZE // 4)})
     for inverse in (0, 1):
-        for exponent in range(SIZE):
+        for exponent in reached:
             wr, wi = twiddle(SIZE, exponent, bool(inverse))
             address = f"7'd{inverse * SIZE + exponent}"
             lines.append(f"      {address:<7} : {{twiddle_im, twiddle_re}} = {{{hex16(wi)}, {hex16(wr)}}};")
