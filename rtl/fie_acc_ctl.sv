@@ -5,6 +5,7 @@
 module fie_acc_ctl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        run_shift,
   input  logic        run_read_acc,
   input  logic [19:0] arg_held,
@@ -61,15 +62,19 @@ module fie_acc_ctl (
   // ---------------------------------------------------------------------------
   logic [31:0] odd_hold;
   logic        dest_beat;
+  logic        odd_clk;
 
   assign dest_beat = dest_on && beat_valid && beat_column != 7'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      odd_hold <= '0;
-    end else if (dest_beat && beat_column[0]) begin
-      odd_hold <= rdata[63:32];
-    end
+  fie_clkgate u_odd_gate (
+    .clk       (clk),
+    .enable    (dest_beat && beat_column[0]),
+    .test_mode (test_mode),
+    .gated_clk (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    odd_hold <= rdata[63:32];
   end
 
   always_comb begin
@@ -99,20 +104,36 @@ module fie_acc_ctl (
   assign write    = pending && !read;
   assign addr     = read ? read_addr : pending_addr;
 
+  logic even_clk;
+  logic load_clk;
+
+  fie_clkgate u_even_gate (
+    .clk       (clk),
+    .enable    (dest_xin && !xin_count[0]),
+    .test_mode (test_mode),
+    .gated_clk (even_clk)
+  );
+
+  fie_clkgate u_load_gate (
+    .clk       (clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (load_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_hold <= xin_value;
+  end
+
+  always_ff @(posedge load_clk) begin
+    wdata        <= {xin_value, even_hold};
+    pending_addr <= xin_count[9:1];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      even_hold    <= '0;
-      wdata        <= '0;
-      pending      <= 1'b0;
-      pending_addr <= '0;
+      pending <= 1'b0;
     end else begin
-      if (dest_xin && !xin_count[0]) begin
-        even_hold <= xin_value;
-      end
-      if (load) begin
-        wdata        <= {xin_value, even_hold};
-        pending_addr <= xin_count[9:1];
-      end
       pending <= load || (pending && !write);
     end
   end

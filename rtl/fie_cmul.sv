@@ -6,51 +6,56 @@ module fie_cmul (
   input  logic        clk,
   input  logic [31:0] sample,
   input  logic [15:0] twiddle_re,
-  input  logic [15:0] twiddle_im,
+  input  logic [15:0] twiddle_diff,   // wi - wr
+  input  logic [15:0] twiddle_sum,    // wr + wi
   output logic [31:0] product
 );
 
-  localparam logic [32:0] ROUND = 33'd8192;
+  // ---------------------------------------------------------------------------
+  // Stage 1: sample parts and their sum
+  // ---------------------------------------------------------------------------
+  // The twiddle inputs belong to the sample held here.
+  logic [15:0] sample_re;
+  logic [15:0] sample_im;
+  logic [16:0] sample_sum;
+
+  always_ff @(posedge clk) begin
+    sample_re  <= sample[15:0];
+    sample_im  <= sample[31:16];
+    sample_sum <= {sample[15], sample[15:0]} + {sample[31], sample[31:16]};
+  end
 
   // ---------------------------------------------------------------------------
-  // Stages 1 and 2: two dot products, rounding constant included
+  // Stage 2: three products, sums and rounding
   // ---------------------------------------------------------------------------
-  logic [18:0] real_part;
-  logic [18:0] imaginary_part;
+  logic [17:0] scaled_re;
+  logic [17:0] scaled_im;
 
-  fie_fft_dot #(.SUBTRACT(1'b1)) u_real (
-    .clk           (clk),
-    .multiplicand0 (sample[15:0]),
-    .multiplier0   (twiddle_re),
-    .multiplicand1 (sample[31:16]),
-    .multiplier1   (twiddle_im),
-    .addend        (ROUND),
-    .result        (real_part)
-  );
-
-  fie_fft_dot #(.SUBTRACT(1'b0)) u_imaginary (
-    .clk           (clk),
-    .multiplicand0 (sample[15:0]),
-    .multiplier0   (twiddle_im),
-    .multiplicand1 (sample[31:16]),
-    .multiplier1   (twiddle_re),
-    .addend        (ROUND),
-    .result        (imaginary_part)
+  fie_fft_dot u_dot (
+    .clk          (clk),
+    .sample_re    (sample_re),
+    .sample_im    (sample_im),
+    .sample_sum   (sample_sum),
+    .twiddle_re   (twiddle_re),
+    .twiddle_diff (twiddle_diff),
+    .twiddle_sum  (twiddle_sum),
+    .scaled_re    (scaled_re),
+    .scaled_im    (scaled_im)
   );
 
   // ---------------------------------------------------------------------------
   // Stage 3: saturate
   // ---------------------------------------------------------------------------
-  function automatic logic [15:0] scale_saturate(input logic [18:0] scaled);
-    if (scaled[18:15] == 4'b0000 || scaled[18:15] == 4'b1111) begin
+  function automatic logic [15:0] scale_saturate(input logic [17:0] scaled);
+    if (scaled[17:15] == 3'b000 || scaled[17:15] == 3'b111) begin
       return scaled[15:0];
     end
-    return scaled[18] ? 16'h8000 : 16'h7FFF;
+    return scaled[17] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   always_ff @(posedge clk) begin
-    product[15:0]  <= scale_saturate(real_part);
-    product[31:16] <= scale_saturate(imaginary_part);
+    product[15:0]  <= scale_saturate(scaled_re);
+    product[31:16] <= scale_saturate(scaled_im);
   end
 
 endmodule

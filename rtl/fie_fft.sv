@@ -178,7 +178,9 @@ module fie_fft (
   // ---------------------------------------------------------------------------
   // Position m of the lower lane is element m, of the upper lane element
   // 32 + m; e = [0, 2, 1, 3][q] * (m mod 16) with q = element / 16. The table
-  // is read for the sample that enters s16 on this advance (tag - 16).
+  // is read for the sample in s16, which the multiplier's first stage takes
+  // on the same advance as the twiddle register. The register holds wr,
+  // wi - wr and wr + wi for the three-product form.
   logic [4:0]  w64_position;
   logic [5:0]  w64_exponent_lo;
   logic [5:0]  w64_exponent_hi;
@@ -187,52 +189,59 @@ module fie_fft (
   logic [15:0] w64_rom_hi_re;
   logic [15:0] w64_rom_hi_im;
   logic [15:0] w64_lo_re;
-  logic [15:0] w64_lo_im;
+  logic [15:0] w64_lo_diff;
+  logic [15:0] w64_lo_sum;
   logic [15:0] w64_hi_re;
-  logic [15:0] w64_hi_im;
+  logic [15:0] w64_hi_diff;
+  logic [15:0] w64_hi_sum;
 
-  assign w64_position    = r1_tag ^ 5'd16;
+  assign w64_position    = s16_tag;
   assign w64_exponent_lo = w64_position[4] ? {1'b0, w64_position[3:0], 1'b0} : 6'd0;
   assign w64_exponent_hi = w64_position[4] ? 6'(3 * w64_position[3:0]) : {2'b00, w64_position[3:0]};
 
   fie_fft_twiddle_rom u_w64_lo (
-    .inverse    (r1_inverse),
+    .inverse    (s16_inverse),
     .exponent   (w64_exponent_lo),
     .twiddle_re (w64_rom_lo_re),
     .twiddle_im (w64_rom_lo_im)
   );
 
   fie_fft_twiddle_rom u_w64_hi (
-    .inverse    (r1_inverse),
+    .inverse    (s16_inverse),
     .exponent   (w64_exponent_hi),
     .twiddle_re (w64_rom_hi_re),
     .twiddle_im (w64_rom_hi_im)
   );
 
-  always_ff @(posedge clk_stage0) begin
-    w64_lo_re <= w64_rom_lo_re;
-    w64_lo_im <= w64_rom_lo_im;
-    w64_hi_re <= w64_rom_hi_re;
-    w64_hi_im <= w64_rom_hi_im;
+  // |wr| + |wi| stays below 23,200, so both sums fit 16 bits
+  always_ff @(posedge clk_multiply0) begin
+    w64_lo_re   <= w64_rom_lo_re;
+    w64_lo_diff <= w64_rom_lo_im - w64_rom_lo_re;
+    w64_lo_sum  <= w64_rom_lo_re + w64_rom_lo_im;
+    w64_hi_re   <= w64_rom_hi_re;
+    w64_hi_diff <= w64_rom_hi_im - w64_rom_hi_re;
+    w64_hi_sum  <= w64_rom_hi_re + w64_rom_hi_im;
   end
 
   logic [31:0] c64_lo;
   logic [31:0] c64_hi;
 
   fie_cmul u_cmul64_lo (
-    .clk        (clk_multiply0),
-    .sample     (s16_lo),
-    .twiddle_re (w64_lo_re),
-    .twiddle_im (w64_lo_im),
-    .product    (c64_lo)
+    .clk          (clk_multiply0),
+    .sample       (s16_lo),
+    .twiddle_re   (w64_lo_re),
+    .twiddle_diff (w64_lo_diff),
+    .twiddle_sum  (w64_lo_sum),
+    .product      (c64_lo)
   );
 
   fie_cmul u_cmul64_hi (
-    .clk        (clk_multiply0),
-    .sample     (s16_hi),
-    .twiddle_re (w64_hi_re),
-    .twiddle_im (w64_hi_im),
-    .product    (c64_hi)
+    .clk          (clk_multiply0),
+    .sample       (s16_hi),
+    .twiddle_re   (w64_hi_re),
+    .twiddle_diff (w64_hi_diff),
+    .twiddle_sum  (w64_hi_sum),
+    .product      (c64_hi)
   );
 
   logic [CMUL_STAGES-1:0] c64_valid_pipe;

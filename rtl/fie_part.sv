@@ -165,6 +165,7 @@ module fie_part
   fie_pix_packer u_packer (
     .clk           (clk),
     .rst_n         (rst_int_n),
+    .test_mode     (test_mode),
     .pix_valid     (pix_valid_q),
     .pix_first     (pix_first_q),
     .pix_half      (pix_half_q),
@@ -181,6 +182,7 @@ module fie_part
   fie_raw_stream u_raw_stream (
     .clk        (clk),
     .rst_n      (rst_int_n),
+    .test_mode  (test_mode),
     .start      (raw_start),
     .shift_mode (run_shift),
     .half       (run_shift ? arg_held[17] : arg_held[0]),
@@ -222,6 +224,7 @@ module fie_part
   fie_acc_ctl u_acc_ctl (
     .clk          (clk),
     .rst_n        (rst_int_n),
+    .test_mode    (test_mode),
     .run_shift    (run_shift),
     .run_read_acc (run_read_acc),
     .arg_held     (arg_held),
@@ -275,6 +278,7 @@ module fie_part
   fie_work_agen u_work_agen (
     .clk             (clk),
     .rst_n           (rst_int_n),
+    .test_mode       (test_mode),
     .launch          (launch),
     .ending          (ending),
     .arg_held        (arg_held),
@@ -357,38 +361,31 @@ module fie_part
   end
 
   // ---------------------------------------------------------------------------
-  // Window input register and coefficient register
+  // Window inputs
   // ---------------------------------------------------------------------------
+  // The multipliers take their samples from the read registers, the raw pair
+  // FIFO or the xin register, and the coefficients from the port register.
   logic        win_in_valid;
   logic [31:0] win_in_lo;
   logic [31:0] win_in_hi;
-  logic [31:0] coef_r;
   logic        xin_sample;
 
-  assign xin_sample = xin_valid_q && (run_whiten || dest_on);
+  assign xin_sample   = xin_valid_q && (run_whiten || dest_on);
+  assign win_in_valid = pair_load || xin_sample;
 
-  always_ff @(posedge clk or negedge rst_int_n) begin
-    if (!rst_int_n) begin
-      win_in_valid <= 1'b0;
-      win_in_lo    <= '0;
-      win_in_hi    <= '0;
-      coef_r       <= '0;
+  always_comb begin
+    if (pair_load && run_fwd_row) begin
+      win_in_lo = {16'd0, raw_pair[15:0]};
+      win_in_hi = {16'd0, raw_pair[31:16]};
+    end else if (pair_load) begin
+      win_in_lo = work_lo;
+      win_in_hi = work_hi;
+    end else if (run_whiten) begin
+      win_in_lo = xin_q[31:0];
+      win_in_hi = xin_q[31:0];
     end else begin
-      coef_r       <= coef_q;
-      win_in_valid <= pair_load || xin_sample;
-      if (pair_load && run_fwd_row) begin
-        win_in_lo <= {16'd0, raw_pair[15:0]};
-        win_in_hi <= {16'd0, raw_pair[31:16]};
-      end else if (pair_load) begin
-        win_in_lo <= work_lo;
-        win_in_hi <= work_hi;
-      end else if (xin_sample && run_whiten) begin
-        win_in_lo <= xin_q[31:0];
-        win_in_hi <= xin_q[31:0];
-      end else if (xin_sample) begin
-        win_in_lo <= {16'd0, xin_q[47:32]};
-        win_in_hi <= {16'd0, xin_q[47:32]};
-      end
+      win_in_lo = {16'd0, xin_q[47:32]};
+      win_in_hi = {16'd0, xin_q[47:32]};
     end
   end
 
@@ -403,8 +400,8 @@ module fie_part
     .signed_mode (run_fwd_col || run_inv_row || run_whiten),
     .in_lo       (win_in_lo),
     .in_hi       (win_in_hi),
-    .coef_lo     (coef_r[15:0]),
-    .coef_hi     (coef_r[31:16]),
+    .coef_lo     (coef_q[15:0]),
+    .coef_hi     (coef_q[31:16]),
     .out_valid   (win_out_valid),
     .out_lo      (win_out_lo),
     .out_hi      (win_out_hi)

@@ -42,14 +42,14 @@ module fie_part_seq
   localparam int FULL_READ_FIRST = 2;
   localparam int PAIR_FIRST      = 4;
   localparam int PAIR_LAST       = PAIR_FIRST + 511;
-  localparam int FULL_FLUSH      = PAIR_LAST + 4;
+  localparam int FULL_FLUSH      = PAIR_LAST + 3;
   localparam int FULL_END        = FULL_FLUSH + FLUSH_CYCLES;
   localparam int CT_END          = 516;
   localparam int READ_ACC_END    = 17;
   localparam int PEEK_END        = 3;
   localparam int LEAD_FIRST      = SRC_LAT - 6;
   localparam int SOURCE_END      = SRC_LAT - 3 + 1039;
-  localparam int TAIL_FLUSH      = 3;
+  localparam int TAIL_FLUSH      = 2;
   localparam int TAIL_END        = TAIL_FLUSH + FLUSH_CYCLES;
   localparam int XIN_BEATS       = 1024;
 

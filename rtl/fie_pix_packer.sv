@@ -5,6 +5,7 @@
 module fie_pix_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        pix_valid,
   input  logic        pix_first,
   input  logic        pix_half,
@@ -23,14 +24,23 @@ module fie_pix_packer (
   logic [47:0] assembly;
   logic        word_done;
 
+  logic        pixel_clk;
+
   assign pixel_addr = pix_first ? 10'd0 : position;
   assign word_done  = pix_valid && pixel_addr[1:0] == 2'd3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fie_clkgate u_pixel_gate (
+    .clk       (clk),
+    .enable    (pix_valid),
+    .test_mode (test_mode),
+    .gated_clk (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       assembly <= '0;
-    end else if (pix_valid) begin
+    end else begin
       position <= pixel_addr + 10'd1;
       assembly <= {pix_data, assembly[47:16]};
     end
@@ -49,16 +59,32 @@ module fie_pix_packer (
   assign push = word_done;
   assign pop  = write_request && write_taken;
 
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        entry_clk;
+    logic [72:0] stored;
+
+    fie_clkgate u_gate (
+      .clk       (clk),
+      .enable    (push && write_ptr == 1'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {pix_half, pixel_addr[9:2], pix_data, assembly};
+    end
+
+    assign entry[e] = stored;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry     <= '0;
       write_ptr <= 1'b0;
       read_ptr  <= 1'b0;
       count     <= '0;
     end else begin
       if (push) begin
-        entry[write_ptr] <= {pix_half, pixel_addr[9:2], pix_data, assembly};
-        write_ptr        <= ~write_ptr;
+        write_ptr <= ~write_ptr;
       end
       if (pop) begin
         read_ptr <= ~read_ptr;

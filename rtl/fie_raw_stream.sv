@@ -5,6 +5,7 @@
 module fie_raw_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic        shift_mode,
   input  logic        half,
@@ -128,6 +129,7 @@ module fie_raw_stream (
   logic [3:1][2:0]  stage_count;
   logic [3:1][1:0]  stage_offset;
   logic [63:0]      hold_a;
+  logic             hold_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,17 +138,24 @@ module fie_raw_stream (
       stage_zero_b <= '0;
       stage_count  <= '0;
       stage_offset <= '0;
-      hold_a       <= '0;
     end else begin
       stage_valid  <= {stage_valid[2:1], issue};
       stage_zero_a <= {stage_zero_a[1], zero_a};
       stage_zero_b <= {stage_zero_b[2:1], zero_b};
       stage_count  <= {stage_count[2:1], count_next};
       stage_offset <= {stage_offset[2:1], offset_next};
-      if (stage_valid[2]) begin
-        hold_a <= stage_zero_a[2] ? 64'd0 : rdata;
-      end
     end
+  end
+
+  fie_clkgate u_hold_gate (
+    .clk       (clk),
+    .enable    (stage_valid[2]),
+    .test_mode (test_mode),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_a <= stage_zero_a[2] ? 64'd0 : rdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -181,19 +190,32 @@ module fie_raw_stream (
     end
   end
 
+  // Each entry runs on its own gated clock instead of 32 hold multiplexers
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] stored;
+
+    fie_clkgate u_gate (
+      .clk       (clk),
+      .enable    (push && 3'(e) - write_ptr < stage_count[3]),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {rotated_b[e % 4], rotated_a[e % 4]};
+    end
+
+    assign fifo[e] = stored;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo      <= '0;
       write_ptr <= '0;
       read_ptr  <= '0;
       occupancy <= '0;
       in_flight <= '0;
     end else begin
-      for (int e = 0; e < DEPTH; e++) begin
-        if (push && 3'(unsigned'(e)) - write_ptr < stage_count[3]) begin
-          fifo[e] <= {rotated_b[e % 4], rotated_a[e % 4]};
-        end
-      end
       write_ptr <= write_ptr + push_count;
       if (pop) begin
         read_ptr <= read_ptr + 3'd1;

@@ -17,20 +17,14 @@ module fie_window (
 );
 
   // ---------------------------------------------------------------------------
-  // Rounding constants
-  // ---------------------------------------------------------------------------
-  // Signed: (s * w + 2^14) >> 15. Unsigned: (x * w + 2^15) >> 16.
-  logic [32:0] round;
-
-  assign round = signed_mode ? 33'h0_0000_4000 : 33'h0_0000_8000;
-
-  // ---------------------------------------------------------------------------
   // Multipliers
   // ---------------------------------------------------------------------------
+  // Signed: (s * w + 2^14) >> 15. Unsigned: (x * w + 2^15) >> 16. Each
+  // multiplier adds the rounding bit of its mode and gives bits 31..15.
   logic [31:0] samples      [2];
   logic [15:0] coefficients [2];
-  logic [32:0] products_re  [2];
-  logic [32:0] products_im  [2];
+  logic [16:0] products_re  [2];
+  logic [16:0] products_im  [2];
 
   assign samples[0]      = in_lo;
   assign samples[1]      = in_hi;
@@ -40,21 +34,17 @@ module fie_window (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     fie_booth_mul u_mul_re (
       .clk          (clk),
-      .enable       (1'b1),
       .signed_mode  (signed_mode),
       .multiplicand (samples[lane][15:0]),
-      .multiplier   (coefficients[lane]),
-      .addend       (round),
+      .multiplier   (coefficients[lane][14:0]),
       .product      (products_re[lane])
     );
 
     fie_booth_mul u_mul_im (
       .clk          (clk),
-      .enable       (1'b1),
       .signed_mode  (signed_mode),
       .multiplicand (samples[lane][31:16]),
-      .multiplier   (coefficients[lane]),
-      .addend       (round),
+      .multiplier   (coefficients[lane][14:0]),
       .product      (products_im[lane])
     );
   end
@@ -90,7 +80,14 @@ module fie_window (
     return {16'd0, product_re[16:1]};
   endfunction
 
-  assign out_lo = align(products_re[0][31:15], products_im[0][30:15], signed_pipe[1]);
-  assign out_hi = align(products_re[1][31:15], products_im[1][30:15], signed_pipe[1]);
+  assign out_lo = align(products_re[0], products_im[0][15:0], signed_pipe[1]);
+  assign out_hi = align(products_re[1], products_im[1][15:0], signed_pipe[1]);
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // Window entries are clamped to 0x7FFF before they reach the partition
+  a_coefficient_range : assert property (@(posedge clk) disable iff (!rst_n)
+                                         in_valid |-> !coef_lo[15] && !coef_hi[15]);
 
 endmodule

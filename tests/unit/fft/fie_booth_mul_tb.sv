@@ -5,30 +5,26 @@
 module fie_booth_mul_tb;
 
   logic        clk = 1'b0;
-  logic        enable;
   logic        signed_mode;
   logic [15:0] multiplicand;
-  logic [15:0] multiplier;
-  logic [32:0] addend;
-  logic [32:0] product;
+  logic [14:0] multiplier;
+  logic [16:0] product;
 
   fie_booth_mul u_dut (
     .clk          (clk),
-    .enable       (enable),
     .signed_mode  (signed_mode),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
-    .addend       (addend),
     .product      (product)
   );
 
   always #5 clk = ~clk;
 
   // ---------------------------------------------------------------------------
-  // Expected values, two stages deep, moving on enabled edges
+  // Expected values, two stages deep
   // ---------------------------------------------------------------------------
-  logic [32:0] expected_next;
-  logic [32:0] expected_pipe [2];
+  logic [16:0] expected_next;
+  logic [16:0] expected_pipe [2];
   logic [1:0]  filled = 2'b00;
   int          passed = 0;
   int          failed = 0;
@@ -38,8 +34,8 @@ module fie_booth_mul_tb;
     string line;
     int    file;
     int    fields;
-    int    enable_value;
     int    mode_value;
+    int    multiplier_value;
 
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=DIR");
@@ -49,33 +45,29 @@ module fie_booth_mul_tb;
       $fatal(1, "cannot open %s/booth.hex", path);
     end
 
-    enable = 1'b0;
     while (!$feof(file)) begin
       if ($fgets(line, file) == 0 || line.substr(0, 1) == "//") begin
         continue;
       end
-      fields = $sscanf(line, "%h %h %h %h %h %h", enable_value, mode_value, multiplicand, multiplier,
-                       addend, expected_next);
-      if (fields != 6) begin
+      fields = $sscanf(line, "%h %h %h %h", mode_value, multiplicand, multiplier_value, expected_next);
+      if (fields != 4) begin
         $fatal(1, "unparsed line: %s", line);
       end
-      enable      = enable_value[0];
       signed_mode = mode_value[0];
+      multiplier  = multiplier_value[14:0];
 
       @(posedge clk);
-      if (enable) begin
-        expected_pipe[1] = expected_pipe[0];
-        expected_pipe[0] = expected_next;
-        filled           = {filled[0], 1'b1};
-      end
+      expected_pipe[1] = expected_pipe[0];
+      expected_pipe[0] = expected_next;
+      filled           = {filled[0], 1'b1};
       @(negedge clk);
-      if (enable && filled[1]) begin
+      if (filled[1]) begin
         if (product === expected_pipe[1]) begin
           passed++;
         end else begin
           failed++;
           if (failed <= 10) begin
-            $display("booth mismatch: got %09h expected %09h", product, expected_pipe[1]);
+            $display("booth mismatch: got %05h expected %05h", product, expected_pipe[1]);
           end
         end
       end

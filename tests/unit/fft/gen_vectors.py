@@ -41,30 +41,27 @@ CORNERS = sorted(set(list(range(0, 16)) + list(range(0x7FF0, 0x8010)) + list(ran
                      + [0x00FF, 0x0100, 0x5555, 0xAAAA, 0x3FFF, 0x4000, 0xC000, 0xBFFF]))
 
 
-def booth_expected(signed_mode, multiplicand, multiplier, addend):
+def booth_expected(signed_mode, multiplicand, multiplier):
     if signed_mode:
         multiplicand = signed16(multiplicand)
-        multiplier = signed16(multiplier)
-    return (multiplicand * multiplier + addend) & ((1 << 33) - 1)
+    rounding = 1 << 14 if signed_mode else 1 << 15
+    return ((multiplicand * multiplier + rounding) >> 15) & ((1 << 17) - 1)
 
 
 def booth_vectors(rng):
     lines = []
 
-    def add(signed_mode, multiplicand, multiplier, addend, enable):
-        expected = booth_expected(signed_mode, multiplicand, multiplier, addend)
-        lines.append(f"{enable:x} {signed_mode:x} {multiplicand:04x} {multiplier:04x} {addend:09x} {expected:09x}")
+    def add(signed_mode, multiplicand, multiplier):
+        expected = booth_expected(signed_mode, multiplicand, multiplier)
+        lines.append(f"{signed_mode:x} {multiplicand:04x} {multiplier:04x} {expected:05x}")
 
     for signed_mode in (0, 1):
         for multiplicand in CORNERS:
             for multiplier in CORNERS:
-                add(signed_mode, multiplicand, multiplier, 0, 1)
+                if multiplier <= 0x7FFF:
+                    add(signed_mode, multiplicand, multiplier)
     for _ in range(200000):
-        addend = rng.choice([0, 1 << 14, 1 << 15, 8192, rng.getrandbits(33)])
-        add(rng.getrandbits(1), rng.getrandbits(16), rng.getrandbits(16), addend, 1)
-    for _ in range(20000):
-        add(rng.getrandbits(1), rng.getrandbits(16), rng.getrandbits(16), rng.getrandbits(33),
-            int(rng.random() < 0.6))
+        add(rng.getrandbits(1), rng.getrandbits(16), rng.getrandbits(15))
     return lines
 
 
