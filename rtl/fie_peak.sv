@@ -17,84 +17,122 @@ module fie_peak (
 );
 
   // ---------------------------------------------------------------------------
-  // Candidate keys
+  // Keys
   // ---------------------------------------------------------------------------
   // key = {valid, value in offset binary, inverted index}: the largest key is
   // the largest value, and among equal values the lowest index y * 64 + x.
-  localparam int KEY_W = 29;
+  // Within one beat the tie order is known from the position alone: partition
+  // p holds rows 16p .. 16p + 15, and of a pair (x, x ^ 32) the lower column
+  // wins. So the tree compares {valid, value} only, and the index is joined
+  // to the key after it.
+  localparam int KEY_W   = 29;
+  localparam int VALUE_W = 17;
 
-  function automatic logic [KEY_W-1:0] make_key(input logic valid, input logic [15:0] value,
-                                                 input logic [5:0] y, input logic [5:0] x);
-    return valid ? {1'b1, ~value[15], value[14:0], ~y, ~x} : '0;
+  function automatic logic [VALUE_W-1:0] value_key(input logic valid, input logic [15:0] value);
+    return valid ? {1'b1, ~value[15], value[14:0]} : '0;
   endfunction
 
   function automatic logic [KEY_W-1:0] max_key(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
     return (a >= b) ? a : b;
   endfunction
 
-  logic [7:0][KEY_W-1:0] cand_d;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      cand_d[2*p]   = make_key(in_valid[p], re_lo[p], {2'(p), addr[p][9:6]}, addr[p][5:0]);
-      cand_d[2*p+1] = make_key(in_valid[p], re_hi[p], {2'(p), addr[p][9:6]},
-                               {~addr[p][5], addr[p][4:0]});
-    end
-  end
-
-  logic [7:0][KEY_W-1:0] cand;
-  logic                  cand_clear;
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+  logic [3:0]       beat_valid;
+  logic [3:0][15:0] beat_lo;
+  logic [3:0][15:0] beat_hi;
+  logic [3:0][9:0]  beat_addr;
+  logic             beat_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand       <= '0;
-      cand_clear <= 1'b0;
+      beat_valid <= '0;
+      beat_lo    <= '0;
+      beat_hi    <= '0;
+      beat_addr  <= '0;
+      beat_clear <= 1'b0;
     end else begin
-      cand       <= cand_d;
-      cand_clear <= clear;
+      beat_valid <= in_valid;
+      beat_lo    <= re_lo;
+      beat_hi    <= re_hi;
+      beat_addr  <= addr;
+      beat_clear <= clear;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Comparison tree, 8 to 2
   // ---------------------------------------------------------------------------
-  logic [3:0][KEY_W-1:0] level1;
-  logic [1:0][KEY_W-1:0] level2_d;
+  // level 1: the pair of each partition; the high sample wins a tie when its
+  // column is the lower one (address bit 5 set)
+  logic [3:0][VALUE_W-1:0] pair_value;
+  logic [3:0][9:0]         pair_index;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      level1[k] = max_key(cand[2*k], cand[2*k+1]);
-    end
-    for (int k = 0; k < 2; k++) begin
-      level2_d[k] = max_key(level1[2*k], level1[2*k+1]);
+    for (int p = 0; p < 4; p++) begin
+      logic [VALUE_W-1:0] key_lo;
+      logic [VALUE_W-1:0] key_hi;
+      logic               take_hi;
+
+      key_lo        = value_key(beat_valid[p], beat_lo[p]);
+      key_hi        = value_key(beat_valid[p], beat_hi[p]);
+      take_hi       = (key_hi > key_lo) || ((key_hi == key_lo) && beat_addr[p][5]);
+      pair_value[p] = take_hi ? key_hi : key_lo;
+      pair_index[p] = {beat_addr[p][9:6], beat_addr[p][5] ^ take_hi, beat_addr[p][4:0]};
     end
   end
 
-  logic [1:0][KEY_W-1:0] level2;
-  logic                  level2_clear;
+  // level 2: partitions 0 and 1, 2 and 3; the lower partition wins a tie
+  logic [1:0][VALUE_W-1:0] half_value_d;
+  logic [1:0][10:0]        half_index_d;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic take_upper;
+
+      take_upper      = pair_value[2*h+1] > pair_value[2*h];
+      half_value_d[h] = take_upper ? pair_value[2*h+1] : pair_value[2*h];
+      half_index_d[h] = {take_upper, take_upper ? pair_index[2*h+1] : pair_index[2*h]};
+    end
+  end
+
+  logic [1:0][VALUE_W-1:0] half_value;
+  logic [1:0][10:0]        half_index;
+  logic                    half_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level2       <= '0;
-      level2_clear <= 1'b0;
+      half_value <= '0;
+      half_index <= '0;
+      half_clear <= 1'b0;
     end else begin
-      level2       <= level2_d;
-      level2_clear <= cand_clear;
+      half_value <= half_value_d;
+      half_index <= half_index_d;
+      half_clear <= beat_clear;
     end
   end
+
+  // level 3: partitions 0 and 1 win a tie
+  logic                take_second;
+  logic [VALUE_W-1:0]  beat_value;
+  logic [11:0]         beat_index;
+  logic [KEY_W-1:0]    beat_best;
+
+  assign take_second = half_value[1] > half_value[0];
+  assign beat_value  = take_second ? half_value[1] : half_value[0];
+  assign beat_index  = take_second ? {1'b1, half_index[1]} : {1'b0, half_index[0]};
+  assign beat_best   = beat_value[VALUE_W-1] ? {beat_value, ~beat_index} : '0;
 
   // ---------------------------------------------------------------------------
   // Running maximum
   // ---------------------------------------------------------------------------
-  logic [KEY_W-1:0] beat_best;
   logic [KEY_W-1:0] best;
-
-  assign beat_best = max_key(level2[0], level2[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best <= '0;
-    end else if (level2_clear) begin
+    end else if (half_clear) begin
       best <= beat_best;
     end else begin
       best <= max_key(best, beat_best);

@@ -49,9 +49,9 @@ package fie_pkg;
   // ---------------------------------------------------------------------------
   // Top unit latencies (cycles from the input on the unit's pins)
   // ---------------------------------------------------------------------------
-  localparam int WHITEN_LAT          = 13;
+  localparam int WHITEN_LAT          = 12;
   localparam int PEAK_LAT            = 3;
   localparam int FIT_LAT             = 9;
-  localparam int SHIFT_LANE_LAT      = 7;
+  localparam int SHIFT_LANE_LAT      = 6;
 
 endpackage

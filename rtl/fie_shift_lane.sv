@@ -142,7 +142,7 @@ module fie_shift_lane (
   end
 
   // ---------------------------------------------------------------------------
-  // Weight multiply, two stages
+  // Weight multiply, first stage
   // ---------------------------------------------------------------------------
   logic        part_valid;
   logic [31:0] part_acc;
@@ -163,28 +163,14 @@ module fie_shift_lane (
     end
   end
 
-  logic        prod_valid;
-  logic [31:0] prod_acc;
-  logic [31:0] prod;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prod_valid <= 1'b0;
-      prod_acc   <= '0;
-      prod       <= '0;
-    end else begin
-      prod_valid <= part_valid;
-      prod_acc   <= part_acc;
-      prod       <= (32'(part_hi) << 8) + 32'(part_lo);
-    end
-  end
-
   // ---------------------------------------------------------------------------
-  // Saturating accumulate
+  // Product sum and saturating accumulate
   // ---------------------------------------------------------------------------
+  // The second multiply stage adds the partial products and the old value in
+  // one three-input sum.
   logic [32:0] sum;
 
-  assign sum = ref_valid_q ? (33'(prod_acc) + 33'(prod)) : 33'(prod);
+  assign sum = (33'(part_hi) << 8) + 33'(part_lo) + (ref_valid_q ? 33'(part_acc) : 33'd0);
 
   logic        new_valid;
   logic        new_sat;
@@ -196,7 +182,7 @@ module fie_shift_lane (
       new_sat   <= 1'b0;
       new_acc   <= '0;
     end else begin
-      new_valid <= prod_valid;
+      new_valid <= part_valid;
       new_sat   <= sum[32];
       new_acc   <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
     end

@@ -16,7 +16,9 @@ module fie_whiten (
   localparam int                 CORDIC_ITERS     = 14;
   localparam int                 CORDIC_PER_STAGE = 2;
   localparam int                 CORDIC_STAGES    = CORDIC_ITERS / CORDIC_PER_STAGE;
-  localparam logic signed [16:0] CORDIC_GAIN_INV  = 17'sd9949;
+  localparam int                 TABLE_ITERS      = 6;
+  localparam int                 TABLE_STAGE      = TABLE_ITERS / CORDIC_PER_STAGE;
+  localparam logic signed [15:0] CORDIC_GAIN_INV  = 16'sd9949;
 
   // ---------------------------------------------------------------------------
   // Input register with pre-adders
@@ -145,69 +147,51 @@ module fie_whiten (
   end
 
   // ---------------------------------------------------------------------------
-  // Normalization shift
+  // Normalization, shift and quadrant flip
   // ---------------------------------------------------------------------------
-  // bitlen(max(|Pr|, |Pi|)) equals bitlen(|Pr| | |Pi|); |P| <= 2^31 fits 32 bits.
-  logic [31:0] mag_re;
-  logic [31:0] mag_im;
-  logic [31:0] mag_or;
-  logic [4:0]  norm_shift_d;
+  // s = bitlen(max(|Pr|, |Pi|)) - 16, or 0, is the bit length of the OR of
+  // both magnitudes' bits 31:16; |P| <= 2^31, so 16 bits hold them. For a
+  // negative P, |P|[31:16] is ~P[31:16] plus the carry of ~P[15:0] + 1.
+  function automatic logic [15:0] magnitude_high(input logic signed [32:0] value);
+    logic carry;
+    carry = (value[15:0] == '0);
+    return value[32] ? (~value[31:16] + 16'(carry)) : value[31:16];
+  endfunction
 
-  assign mag_re = prod_re[32] ? 32'(-prod_re) : prod_re[31:0];
-  assign mag_im = prod_im[32] ? 32'(-prod_im) : prod_im[31:0];
-  assign mag_or = mag_re | mag_im;
+  logic [15:0] high_or;
+  logic [4:0]  norm_shift;
+
+  assign high_or = magnitude_high(prod_re) | magnitude_high(prod_im);
 
   always_comb begin
-    norm_shift_d = '0;
-    for (int k = 16; k < 32; k++) begin
-      if (mag_or[k]) begin
-        norm_shift_d = 5'(k - 15);
+    norm_shift = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (high_or[k]) begin
+        norm_shift = 5'(k + 1);
       end
     end
   end
 
-  logic               norm_valid;
-  logic               norm_kill;
-  logic [4:0]         norm_shift;
-  logic signed [32:0] norm_re;
-  logic signed [32:0] norm_im;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      norm_valid <= 1'b0;
-      norm_kill  <= 1'b0;
-      norm_shift <= '0;
-      norm_re    <= '0;
-      norm_im    <= '0;
-    end else begin
-      norm_valid <= prod_valid;
-      norm_kill  <= prod_kill || (mag_or == '0);
-      norm_shift <= norm_shift_d;
-      norm_re    <= prod_re;
-      norm_im    <= prod_im;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Shift and quadrant flip
-  // ---------------------------------------------------------------------------
+  // P >> s lies in -65536 .. 65535
   logic signed [32:0] shifted_re;
   logic signed [32:0] shifted_im;
-  logic signed [19:0] small_re;
-  logic signed [19:0] small_im;
+  logic signed [17:0] small_re;
+  logic signed [17:0] small_im;
   logic               flip_d;
+  logic               zero_d;
 
-  assign shifted_re = norm_re >>> norm_shift;
-  assign shifted_im = norm_im >>> norm_shift;
-  assign small_re   = shifted_re[19:0];
-  assign small_im   = shifted_im[19:0];
-  assign flip_d     = norm_re[32];
+  assign shifted_re = prod_re >>> norm_shift;
+  assign shifted_im = prod_im >>> norm_shift;
+  assign small_re   = shifted_re[17:0];
+  assign small_im   = shifted_im[17:0];
+  assign flip_d     = prod_re[32];
+  assign zero_d     = (prod_re == '0) && (prod_im == '0);
 
   logic               start_valid;
   logic               start_kill;
   logic               start_flip;
-  logic signed [19:0] start_x;
-  logic signed [19:0] start_y;
+  logic [17:0]        start_x;
+  logic signed [17:0] start_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,90 +201,128 @@ module fie_whiten (
       start_x     <= '0;
       start_y     <= '0;
     end else begin
-      start_valid <= norm_valid;
-      start_kill  <= norm_kill;
+      start_valid <= prod_valid;
+      start_kill  <= prod_kill || zero_d;
       start_flip  <= flip_d;
-      start_x     <= flip_d ? -small_re : small_re;
+      start_x     <= flip_d ? 18'(-small_re) : 18'(small_re);
       start_y     <= flip_d ? -small_im : small_im;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // CORDIC
+  // CORDIC vectoring of (x, y)
   // ---------------------------------------------------------------------------
-  logic               cordic_valid [CORDIC_STAGES+1];
-  logic               cordic_kill  [CORDIC_STAGES+1];
-  logic               cordic_flip  [CORDIC_STAGES+1];
-  logic signed [19:0] cordic_x     [CORDIC_STAGES+1];
-  logic signed [19:0] cordic_y     [CORDIC_STAGES+1];
-  logic signed [16:0] cordic_u     [CORDIC_STAGES+1];
-  logic signed [16:0] cordic_v     [CORDIC_STAGES+1];
+  logic               cordic_valid    [CORDIC_STAGES+1];
+  logic               cordic_kill     [CORDIC_STAGES+1];
+  logic               cordic_flip     [CORDIC_STAGES+1];
+  logic [17:0]        cordic_x        [CORDIC_STAGES+1];
+  logic signed [19:0] cordic_y        [CORDIC_STAGES+1];
+  logic               cordic_positive [CORDIC_STAGES+1];
 
-  assign cordic_valid[0] = start_valid;
-  assign cordic_kill[0]  = start_kill;
-  assign cordic_flip[0]  = start_flip;
-  assign cordic_x[0]     = start_x;
-  assign cordic_y[0]     = start_y;
-  assign cordic_u[0]     = CORDIC_GAIN_INV;
-  assign cordic_v[0]     = '0;
+  assign cordic_valid[0]    = start_valid;
+  assign cordic_kill[0]     = start_kill;
+  assign cordic_flip[0]     = start_flip;
+  assign cordic_x[0]        = start_x;
+  assign cordic_y[0]        = 20'(start_y);
+  assign cordic_positive[0] = 1'b0;
 
   for (genvar s = 0; s < CORDIC_STAGES; s++) begin : g_cordic
     fie_cordic_stage #(
       .FIRST (s * CORDIC_PER_STAGE),
       .COUNT (CORDIC_PER_STAGE)
     ) u_stage (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (cordic_valid[s]),
-      .in_kill   (cordic_kill[s]),
-      .in_flip   (cordic_flip[s]),
-      .in_x      (cordic_x[s]),
-      .in_y      (cordic_y[s]),
-      .in_u      (cordic_u[s]),
-      .in_v      (cordic_v[s]),
-      .out_valid (cordic_valid[s+1]),
-      .out_kill  (cordic_kill[s+1]),
-      .out_flip  (cordic_flip[s+1]),
-      .out_x     (cordic_x[s+1]),
-      .out_y     (cordic_y[s+1]),
-      .out_u     (cordic_u[s+1]),
-      .out_v     (cordic_v[s+1])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .in_valid          (cordic_valid[s]),
+      .in_kill           (cordic_kill[s]),
+      .in_flip           (cordic_flip[s]),
+      .in_x              (cordic_x[s]),
+      .in_y              (cordic_y[s]),
+      .out_valid         (cordic_valid[s+1]),
+      .out_kill          (cordic_kill[s+1]),
+      .out_flip          (cordic_flip[s+1]),
+      .out_x             (cordic_x[s+1]),
+      .out_y             (cordic_y[s+1]),
+      .out_last_positive (cordic_positive[s+1])
     );
   end
 
   // ---------------------------------------------------------------------------
-  // Final flip and saturation
+  // Rotation of (u, v), one stage behind
   // ---------------------------------------------------------------------------
-  logic               last_kill;
-  logic               last_flip;
-  logic signed [17:0] last_u;
-  logic signed [17:0] last_v;
-  logic signed [17:0] turned_u;
-  logic signed [17:0] turned_v;
-  logic signed [15:0] sat_u;
-  logic signed [15:0] sat_v;
-
-  assign last_kill = cordic_kill[CORDIC_STAGES];
-  assign last_flip = cordic_flip[CORDIC_STAGES];
-  assign last_u    = 18'(cordic_u[CORDIC_STAGES]);
-  assign last_v    = 18'(cordic_v[CORDIC_STAGES]);
-  assign turned_u  = last_flip ? -last_u : last_u;
-  assign turned_v  = last_flip ? -last_v : last_v;
-
-  always_comb begin
-    sat_u = turned_u[15:0];
-    sat_v = turned_v[15:0];
-    if (turned_u > 18'sd32767) begin
-      sat_u = 16'sh7FFF;
-    end else if (turned_u < -18'sd32768) begin
-      sat_u = 16'sh8000;
+  // The stage s register holds y before iteration 2s (its sign is decision
+  // 2s) and decision 2s - 1. (u, v) depends on the decisions alone, so the
+  // first six iterations are a table of 64 constants. |u|, |v| <= 16,388 for
+  // every decision sequence, so 16 bits hold them and sat16 never clamps.
+  function automatic logic [31:0] turn(input logic [31:0] uv, input int i, input logic positive);
+    logic signed [15:0] u;
+    logic signed [15:0] v;
+    u = uv[15:0];
+    v = uv[31:16];
+    if (positive) begin
+      return {v + (u >>> i), u - (v >>> i)};
     end
-    if (turned_v > 18'sd32767) begin
-      sat_v = 16'sh7FFF;
-    end else if (turned_v < -18'sd32768) begin
-      sat_v = 16'sh8000;
+    return {v - (u >>> i), u + (v >>> i)};
+  endfunction
+
+  function automatic logic [31:0] table_entry(input int decisions);
+    logic [31:0] uv;
+    uv = {16'sd0, CORDIC_GAIN_INV};
+    for (int i = 0; i < TABLE_ITERS; i++) begin
+      uv = turn(uv, i, decisions[i]);
+    end
+    return uv;
+  endfunction
+
+  logic [31:0] uv_table [2**TABLE_ITERS];
+
+  for (genvar k = 0; k < 2**TABLE_ITERS; k++) begin : g_table
+    assign uv_table[k] = table_entry(k);
+  end
+
+  // decisions 0 .. 2s - 2, bit i = decision i
+  logic [0:0] history1;
+  logic [2:0] history2;
+  logic [4:0] history3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history1 <= '0;
+      history2 <= '0;
+      history3 <= '0;
+    end else begin
+      history1 <= !cordic_y[0][19];
+      history2 <= {!cordic_y[1][19], cordic_positive[1], history1};
+      history3 <= {!cordic_y[2][19], cordic_positive[2], history2};
     end
   end
+
+  logic [31:0] uv_q [TABLE_STAGE+1:CORDIC_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = TABLE_STAGE + 1; s <= CORDIC_STAGES; s++) begin
+        uv_q[s] <= '0;
+      end
+    end else begin
+      uv_q[TABLE_STAGE+1] <= turn(uv_table[{cordic_positive[TABLE_STAGE], history3}], TABLE_ITERS,
+                                  !cordic_y[TABLE_STAGE][19]);
+      for (int s = TABLE_STAGE + 1; s < CORDIC_STAGES; s++) begin
+        uv_q[s+1] <= turn(turn(uv_q[s], 2 * s - 1, cordic_positive[s]), 2 * s, !cordic_y[s][19]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Last iteration, flip and output
+  // ---------------------------------------------------------------------------
+  logic [31:0]        last_uv;
+  logic signed [15:0] last_u;
+  logic signed [15:0] last_v;
+
+  assign last_uv = turn(uv_q[CORDIC_STAGES], CORDIC_ITERS - 1, cordic_positive[CORDIC_STAGES]);
+  assign last_u  = last_uv[15:0];
+  assign last_v  = last_uv[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,7 +330,13 @@ module fie_whiten (
       w         <= '0;
     end else begin
       out_valid <= cordic_valid[CORDIC_STAGES];
-      w         <= last_kill ? 32'd0 : {sat_v, sat_u};
+      if (cordic_kill[CORDIC_STAGES]) begin
+        w <= '0;
+      end else if (cordic_flip[CORDIC_STAGES]) begin
+        w <= {-last_v, -last_u};
+      end else begin
+        w <= {last_v, last_u};
+      end
     end
   end
 

@@ -61,10 +61,10 @@ run_bench() {
   fi
 }
 
-run_bench fie_whiten     "$RTL/fie_cordic_stage.sv" "$RTL/fie_whiten.sv"
-run_bench fie_peak       "$RTL/fie_peak.sv"
-run_bench fie_fit        "$RTL/fie_fit.sv"
-run_bench fie_shift_lane "$RTL/fie_shift_lane.sv"
+run_bench fie_whiten     "$RTL/fie_pkg.sv" "$RTL/fie_cordic_stage.sv" "$RTL/fie_whiten.sv"
+run_bench fie_peak       "$RTL/fie_pkg.sv" "$RTL/fie_peak.sv"
+run_bench fie_fit        "$RTL/fie_pkg.sv" "$RTL/fie_fit.sv"
+run_bench fie_shift_lane "$RTL/fie_pkg.sv" "$RTL/fie_shift_lane.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -4,7 +4,7 @@
 
 module tb_fie_fit;
 
-  localparam int LATENCY   = 9;
+  localparam int LATENCY   = fie_pkg::FIT_LAT;
   localparam int MAX_LINES = 1 << 16;
 
   logic               clk = 1'b0;

@@ -4,7 +4,7 @@
 
 module tb_fie_peak;
 
-  localparam int LATENCY   = 3;
+  localparam int LATENCY   = fie_pkg::PEAK_LAT;
   localparam int MAX_LINES = 1 << 16;
 
   logic             clk = 1'b0;

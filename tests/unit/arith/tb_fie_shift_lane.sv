@@ -4,7 +4,7 @@
 
 module tb_fie_shift_lane;
 
-  localparam int LATENCY   = 7;
+  localparam int LATENCY   = fie_pkg::SHIFT_LANE_LAT;
   localparam int MAX_LINES = 1 << 16;
 
   logic        clk = 1'b0;

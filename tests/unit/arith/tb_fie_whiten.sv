@@ -4,7 +4,7 @@
 
 module tb_fie_whiten;
 
-  localparam int LATENCY   = 13;
+  localparam int LATENCY   = fie_pkg::WHITEN_LAT;
   localparam int MAX_LINES = 1 << 16;
 
   logic        clk = 1'b0;
