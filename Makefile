@@ -204,3 +204,13 @@ coverage:
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
 test: model-test lock bench synth-part synth-top cells early-part early-top coverage
+
+# ----------------------------------------------------------------------------
+# Run records
+# ----------------------------------------------------------------------------
+# Small placement pictures for runs/ and the README, 3 um a pixel.
+.PHONY: runs-pictures
+runs-pictures: $(PART)/place.odb $(TOP)/place.odb
+	mkdir -p runs
+	FLOW_DESIGN=fie_part FLOW_STAGE=place FLOW_PICTURE="runs/fie_part_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_small.log 2>&1
+	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1

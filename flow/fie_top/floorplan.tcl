@@ -112,12 +112,12 @@ proc members_area {insts} {
     return $area
 }
 
-proc fence {name box insts {type EXCLUSIVE}} {
+proc fence {name box insts} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-    $region setRegionType $type
+    $region setRegionType EXCLUSIVE
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
@@ -133,11 +133,13 @@ set pocket_bottom [expr {max($north_y, $pocket_top - $pocket_depth)}]
 fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_width $pocket_top] $result_cells
 
 # The peak tracker and the fit sit in the north column between u_part2 and
-# u_part3, so that the column holds logic besides the routes to their port
-# windows and is no plain channel. The region is inclusive: the repeaters of
-# those routes may share it.
-set peak_cells [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]
-fence north_column [list $part_width $north_y [expr {$part_width + $north_column}] $die_height] $peak_cells INCLUSIVE
+# u_part3, at its south end next to the crossbar, so that the column holds
+# logic besides the routes to their port windows. The placer keeps only
+# exclusive fences, so the fence is sized to its cells at 70% and the rest of
+# the column stays open to the repeaters of those routes.
+set peak_cells  [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]
+set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $north_column / 10.0) * 10.0}]
+fence north_column [list $part_width $north_y [expr {$part_width + $north_column}] [expr {$north_y + $peak_height}]] $peak_cells
 
 set acquisition_cells [members {u_acq_in.* u_reset_acq_* u_in_fifo.mem* u_in_fifo.gen_word* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]
 set band_length [expr {ceil([members_area $acquisition_cells] * $growth / $region_fill / $middle_band / 10.0) * 10.0}]
