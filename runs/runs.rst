@@ -1,0 +1,109 @@
+.. ============================================================================
+.. runs.rst : table and records of the runs that decided something
+.. ============================================================================
+
+==========================================
+stallion-fie runs
+==========================================
+
+1. Table of runs
+================
+
+Each run below was made with ``make`` on the commit named, at four threads. Slack is the worst
+setup slack at the slow corner (1.08 V, 125 C) with 5% derates and the requirements'
+uncertainties, after placement with ideal clocks, unless the stage says otherwise. No level has
+been routed, so overflow and router DRC counts do not exist yet.
+
+=========== ========= ============== =========== ========= ======= ========= ============ =================
+Run         Level     Commit         Stage       WNS (ns)  TNS     Hold (ns) Cells        Std-cell area
+=========== ========= ============== =========== ========= ======= ========= ============ =================
+S1          fie_part  before 5b062bf synthesis   -0.91     -177.5  -         53,030       765,566 um2
+S1          fie_top   before 5b062bf synthesis   -1.90     -       -         44,461       737,574 um2
+P1          fie_part  85fdf9d        placement   -0.40     -       -         36,521       -
+P1          fie_part  85fdf9d        repair      +0.39     0       +0.10     -            -
+P1          fie_top   85fdf9d        placement   -0.02     -       -         44,455       -
+P2          fie_part  02b1d73        placement   +0.13     0       -         32,373       514,807 um2
+P2          fie_part  02b1d73        repair      +0.43     0       +0.10     -            -
+P2          fie_top   aa0e393        placement   +0.51     0       -         39,954       665,503 um2
+=========== ========= ============== =========== ========= ======= ========= ============ =================
+
+Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
+repair. The repair rows are after the clock tree and timing repair of the partition
+(``eco`` stage), with propagated clocks. Hold before the clock tree is not meaningful and is
+not listed.
+
+2. S1: first synthesis and the sizing parameter
+===============================================
+
+The first synthesis of the complete RTL counted 53,030 cells in the partition and 44,461 in
+the top, 256,581 in all (4 x 53,030 + 44,461), against the requirements' estimate of 124,000.
+The requirements accept ``SPC`` from 1 to 2 and ask for the value that comes nearest 124,000
+cells. ``SPC`` = 1 is not built, and it would double every streaming step to about 16,000
+cycles a frame, against the locked frame budget of 8,192 cycles, so ``SPC`` stays 2 and the
+size was cut instead. Run P2 counts 32,373 and 39,954 cells, 169,446 in all, which is still 37%
+over the estimate. The record of cuts is in section 4.
+
+3. P1 and P2: placed timing of the partition
+============================================
+
+P1 missed by 0.40 ns in the partition, on a path from ``u_seq.op_held[2]`` through about 35
+gate levels of bank select and write-data mux into ``g_bank[0].u_work.u_macro/B_DIN[24]``
+(arrival 8.79 ns against 8.39 ns required). The plan's margin of over 5 ns at the SRAM inputs
+assumed a register in front of them. The FFT's writes into the work and reference SRAMs now
+pass through a register (address, data, enables and bank), and the corner-turn writes take
+their select, address and bank from registers one cycle ahead. Their data still comes straight
+from the ``xin`` register, because the five-edge path of the corner turn leaves no room for
+another register. P2 then met placement with +0.13 ns.
+
+============================================ ========== ==========
+Path                                         P1 (ns)    P2 (ns)
+============================================ ========== ==========
+work SRAM B_DIN, FFT writes                  -0.40      +5.70 (1)
+work SRAM read data into ``rdata``           +0.21      +0.21
+stage-0 twiddle multiply ``scaled_re``       -          +0.13
+============================================ ========== ==========
+
+(1) From the synthesizer's report before placement.
+
+The worst placed paths of P2 are:
+
+.. code-block:: text
+
+   fie_part  u_fft.u_cmul64_lo.u_dot.scaled_re[17]/D        7.19   7.06   0.13 (MET)
+   fie_part  g_bank[0].u_work.rdata[24]/D                    7.24   7.03   0.21 (MET)
+   fie_top   u_engine.g_lane[0].u_shift_lane.bil[15]/D       7.21   6.70   0.51 (MET)
+   fie_top   u_engine.g_lane[1].u_whiten.prod_im[32]/D       7.21   6.66   0.55 (MET)
+
+4. Area cuts between S1 and P2
+==============================
+
+The cuts below keep every result bit-exact. Each was checked with the unit tests of its units
+and with all ten runs of the full-chip bench, which compare every output word with the model.
+
+================================================================ ============ ============
+Cut                                                              Cells before Cells after
+================================================================ ============ ============
+FFT: clock gates on the pipeline advance instead of hold muxes   34,384       28,381
+FFT: constant multipliers for the 16-point twiddles              28,381       24,372
+FFT: narrower stage-0 product words                              24,372       24,103
+Partition: three-product stage-0 twiddle multiply                36,526       34,601
+Partition: eight-row Booth window multiply, shared registers     34,601       33,828
+Partition: clock gates on staging registers                      33,828       32,373
+Top: whitening with decision-bit rotation, proven word widths    44,459       40,428
+Top: shift lane and peak tracker                                 40,428       39,954
+================================================================ ============ ============
+
+The word widths of the whitening rest on exhaustive range programs in
+``tests/unit/arith/bounds/``. Over every start vector of the CORDIC, y stays within -65,536
+to 65,536 before the first iteration and narrows to -24 .. 23 at the end, and x stays within
+0 .. 152,625. Over all 16,384 decision sequences, u and v stay within -16,387 .. 16,388, so the
+final clamp never acts and was removed.
+
+5. Outline
+==========
+
+The partition's outline follows its cell area at 63% starting utilization. At P2 the floorplan
+script gives 1,480 x 1,141.56 um (1.69 mm2) against the plan's 1,480 x 980 um, and the top's
+die is 3,438.24 x 2,343.60 um (8.06 mm2), over the requirements' limit of 7 mm2. The limit
+cannot be met at this size: the four partitions alone take 6.76 mm2. The die needs about 25,000
+cells a partition, about a quarter fewer than now.

@@ -1,0 +1,68 @@
+# stallion-fie
+
+The drift-corrected frame integration engine of a wafer-defect review SEM image processor. It
+measures the drift of each 64 x 64 frame against a reference by phase correlation, shifts the
+frame back by that drift with bilinear interpolation, adds it into a weighted accumulator, and
+transforms the accumulator into the next reference. It is built in IHP SG13G2 for 128 MHz, as
+four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top`.
+
+![Placement of fie_top, run P2](runs/fie_top_place.png)
+
+The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
+`doc/interface.rst`, and the review table is `doc/design_review.rst`. The run records are in
+`runs/runs.rst`.
+
+## Targets and measured results
+
+The design is placed at both levels and not routed, so it is not signed off. Run names refer
+to `runs/runs.rst`; "bench" is the full-chip bench under `signoff run --only design,bench`.
+
+| Target | Requirement | Measured | Commit, run |
+|---|---|---|---|
+| Core clock, slow corner, placed | 7.81 ns, slack >= -0.39 ns at placement | partition +0.13 ns, top +0.51 ns | 02b1d73 / aa0e393, P2 |
+| Partition after clock tree and repair | slack >= 0 | setup +0.43 ns, hold +0.10 ns (partition only) | 02b1d73, P2 |
+| Frame cycles (SPC = 2) | at most 8,192 | 8,176 | eee0e42, bench `throughput` |
+| Bench against the model | every word equal | 10 of 10 runs pass at both levels | eee0e42, bench |
+| Cells | about 124,000 | 169,446 (4 x 32,373 + 39,954) | 02b1d73, P2 |
+| SRAMs | 20 | 20 | 02b1d73, P2 |
+| Partition outline | about 1.45 mm2 at 63% | 1,480 x 1,141.56 um, 1.69 mm2, 62.9% | 02b1d73, P2 |
+| Die | about 6.7 mm2, under 7 mm2 | 3,438.24 x 2,343.60 um, 8.06 mm2 (missed) | aa0e393, P2 |
+| Corner-turn path, work read to remote write | at most 5 cycles | 5 edges by construction | eee0e42, bench |
+| Early sign-off (constraints) | PARTIAL with no failure | sdc, constrained, exceptions pass at both levels | aa0e393, P2 |
+| Hold at the fast corner | met | not measured yet | - |
+| Insertion delay | at most 5.1 ns | partition 1.81 to 1.90 ns; the top's tree is not built | 02b1d73, P2 |
+| Static IR drop | 3% per rail | not measured yet | - |
+| Flat timing | met in every mode and corner | not run yet | - |
+
+## What is closed and what is open
+
+Closed: the specification and interface, the bit-exact model and its self-test, the RTL of
+every unit at full size, the full-chip bench (ten runs, all matching the model), the
+constraints of both modes, synthesis and placement of both levels, the early sign-off of both
+levels.
+
+Open:
+
+- The die is 8.06 mm2 against the limit of 7 mm2, and the design has 169,446 cells against the
+  estimate of about 124,000. The bit-exact 16-bit FFT alone takes about 24,000 cells a partition
+  against the plan's half of 24,000. The limit needs about 25,000 cells a partition
+  (`runs/runs.rst`, section 5).
+- Routing, GDS, the whole sign-off runs, flat timing and the budget record, the scan flush,
+  the insertion-delay, utilization and congestion scripts come with the next stage.
+- `SPC` = 1 is not built (the RTL is written for 2 samples a cycle).
+- Open items of the sign-off are listed in `signoff/pending`.
+
+## Test command
+
+    make test
+
+It runs the model's self-test, the lock check, the design and bench checks of both levels,
+synthesis, placement and the early sign-off of each level, then coverage and mutants of both
+levels. CI (`.ci/run`) calls it on a clean checkout.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
+signed off. Synthesis, layout, simulation and equivalence tools, their versions and the step
+each one runs are listed in `tools/README.rst`. The IHP SG13G2 kit is read where it is
+installed (`$PDK_ROOT`).
