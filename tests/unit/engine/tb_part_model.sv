@@ -20,7 +20,7 @@ module tb_part_model
   output logic [1:0]  xout_valid
 );
 
-  // latencies of the beats that the contract leaves free
+  // latencies of the beats that the interface leaves free
   localparam int CT_LAT     = 3;
   localparam int WHITEN_LAT = WHITEN_XOUT_LAT;
   localparam int INV_LAT    = DONE_INV_ROW - 512;

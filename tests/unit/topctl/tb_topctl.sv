@@ -395,7 +395,7 @@ module tb_topctl;
   end
 
   // ---------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
   // ---------------------------------------------------------------------------
   task automatic wait_clk(input int n);
     repeat (n) @(posedge clk);
