@@ -190,10 +190,14 @@ signoff:
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
-.PHONY: test model-test bench coverage
+.PHONY: test model-test bench coverage xcheck
 
 model-test:
 	$(PYTHON) model/selftest.py
+
+# Four-state simulation: no stream control output is unknown after reset.
+xcheck:
+	BUILD_DIR=$(BUILD)/xcheck bash tests/xcheck/run.sh
 
 bench:
 	$(SIGNOFF) run signoff/fie_top.toml --only lock,design,bench --out $(BUILD)/signoff/fie_top.bench
@@ -203,7 +207,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench synth-part synth-top cells early-part early-top coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top coverage
 
 # ----------------------------------------------------------------------------
 # Run records

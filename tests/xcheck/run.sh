@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : four-state reset check of the top level
+# ============================================================================
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+build=${BUILD_DIR:-build/xcheck}
+mkdir -p "$build"
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+python3 -c 'import json; print("\n".join(json.load(open("designs/fie_top.json"))["files"]))' > "$build/files.f"
+cat >> "$build/files.f" <<LIST
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+tests/xcheck/fie_top_xcheck_tb.sv
+LIST
+
+poppy sim -f "$build/files.f" --top fie_top_xcheck_tb --seed 1 +define+FUNCTIONAL -nospecify "$@" | tee "$build/xcheck.log"
+grep -q "^1 passed, 0 failed$" "$build/xcheck.log"
