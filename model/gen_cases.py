@@ -18,11 +18,11 @@ Runs (the bench's +test=NAME):
     throughput    four frames back to back, no readout
     config        window, weight, reference reset and readout between frames
     backpressure  three frames and a readout, res_tready dropped by the bench
-    acq_reset     acq_rst_n in the middle of a frame packet, then new packets
+    acq_reset     acq_rst_n in frame, weight, window and discarded packets
     core_reset    rst_n during a frame's processing and in mid-packet
-    ref_reset     scene A, reference reset, scene B
+    ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows
     saturation    weight 0xFFFF on bright frames, accumulator and slice clamp
-    malformed     short, long, unknown and short window packets, error count
+    malformed     short and long packets of every type, unknown type, error count
     window_max    window entries at, below and above 0x7FFF
 
 Drifts are in pixels, with frame(y, x) = scene(y - dy, x - dx); the first
@@ -132,6 +132,15 @@ def acq_reset():
     run.add(ACQ_RESET)
     run.note("frame packet 1 is cut by acq_rst_n after 2,048 pixels and dropped without an error")
     run.add(fie_model.weight_packet(16, 6))
+    run.add(fie_model.weight_packet(5, 2)[:2])
+    run.add(ACQ_RESET)
+    run.note("a weight packet cut after its weight word leaves the pending weight 16 in place")
+    run.add(fie_model.window_packet(fie_model.tukey_window(0.5))[:30])
+    run.add(ACQ_RESET)
+    run.note("a window packet cut after 29 entries is dropped and leaves the active window")
+    run.add([(fie_model.KIND_WORD, 0x6000, False)] + [(fie_model.KIND_WORD, 0x0100 + n, False) for n in range(6)])
+    run.add(ACQ_RESET)
+    run.note("a packet of unknown type 6, one error, is cut by acq_rst_n while it is discarded")
     run.add(run.frame(5, 1.75, -2.5))
     run.add(run.frame(5, -0.25, 3.0))
     run.add(fie_model.readout_packet())
@@ -177,9 +186,12 @@ def ref_reset():
     run.add(fie_model.ref_reset_packet())
     run.add(run.frame(8, 0, 0))
     run.add(run.frame(8, -4.0, 3.5))
+    run.add(run.frame(8, -24.0, 1.5))
+    run.add(run.frame(8, 20.0, -2.5))
     run.add(fie_model.readout_packet())
     run.add(DRAIN)
     run.note("scene 7 then, after the reference reset, scene 8")
+    run.note("the peaks of the last two frames lie in partitions 2 and 1; in each, one shift destination has no source row")
     return run
 
 
@@ -219,6 +231,15 @@ def malformed():
     run.add(fie_model.window_packet([0x2000] * 64))
     run.add(fie_model.window_packet([0x4000] * 20)[:-1] + [(fie_model.KIND_WORD, 0x4000, True)])
     run.note("window packet of 20 entries: one error, and the pending flat 0x2000 window is discarded")
+    run.add(fie_model.weight_packet(12, 6))
+    run.add(fie_model.weight_packet(3, 2)[:-1] + [(fie_model.KIND_WORD, 2, False), (fie_model.KIND_WORD, 0, True)])
+    run.note("weight 12 then a long weight packet of weight 3: one error, and the pending weight 12 stays")
+    run.add(fie_model.weight_packet(7, 1)[:1] + [(fie_model.KIND_WORD, 7, True)])
+    run.add([(fie_model.KIND_WORD, 0x4000, False), (fie_model.KIND_WORD, 0x0000, True)])
+    run.add([(fie_model.KIND_WORD, 0x5000, False), (fie_model.KIND_WORD, 0x0000, True)])
+    run.note("short weight packet, long reference reset and long readout packets: three errors, none applied")
+    run.add(fie_model.window_packet(fie_model.tukey_window(0.5))[:-1] + [(fie_model.KIND_WORD, 0x7FFF, False), (fie_model.KIND_WORD, 0x7FFF, True)])
+    run.note("window packet of 65 entries: one error, not applied")
     run.add(run.frame(10, -2.0, 2.5))
     run.add(DRAIN)
 

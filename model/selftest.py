@@ -273,6 +273,11 @@ def check_packets():
     image = fie_model.texture(1, 0, 0, noise_seed=1)
     check("readout after an overwrite holds one frame", records[3]["readout"] == image.reshape(-1).tolist())
 
+    long_weight = fie_model.weight_packet(9, 0)[:-1] + [(fie_model.KIND_WORD, 0, False), (fie_model.KIND_WORD, 0, True)]
+    events = fie_model.weight_packet(5, 0) + long_weight + frame + fie_model.readout_packet() + drain
+    records = fie_model.decode_records(fie_model.simulate(events).outputs)
+    check("a dropped weight packet leaves the pending weight", records[0]["errors"] == 1 and records[1]["readout"] == (5 * image).reshape(-1).tolist())
+
     events = fie_model.weight_packet(0xFFFF, 0) + frame + frame + drain
     records = fie_model.decode_records(fie_model.simulate(events).outputs)
     check("saturation is sticky", [r["sticky"] for r in records] == [1, 1])

@@ -108,7 +108,7 @@ module fie_top_tb;
   int          stall_left              = 0;
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Tasks and functions
   // ---------------------------------------------------------------------------
   function automatic logic [31:0] xorshift(logic [31:0] state);
     logic [31:0] next = state;
