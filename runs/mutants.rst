@@ -1,0 +1,66 @@
+.. ============================================================================
+.. mutants.rst : coverage and mutant runs of the full-chip bench
+.. ============================================================================
+
+==========================================
+Coverage and mutants
+==========================================
+
+1. Run M1 (commit 85fdf9d)
+==========================
+
+``signoff run signoff/fie_top.toml --only coverage,mutants`` on commit 85fdf9d passed the
+mutant bars, with seven survivors. Branch coverage was 89.0% before the twiddle ROM kept only
+its reachable entries, and 96.7% after. The survivors were:
+
+==== ========================================================================== ==============
+No.  Mutant                                                                     Outcome
+==== ========================================================================== ==============
+1    ``fie_frame_seq``: next_state[2] stuck at 0 in the peak capture            no effect (a)
+4    ``fie_cordic_stage``: stage 2 ``out_y`` never reset                        no effect (b)
+5    ``fie_async_fifo``: word 1 never reset                                     no effect (c)
+30   ``fie_cmul``: bit 0 of the negative saturation value stuck at 1            unreachable (d)
+90   ``fie_part``: ``stream_count`` never reset                                 no effect (e)
+95   ``fie_config``: ``weight_we`` inverted for the pending weight              killed
+101  ``fie_part`` (u_part2): ``count[0]`` inverted in the ``xout`` select        killed
+==== ========================================================================== ==============
+
+Mutant 95 is killed by two new cases: in ``malformed``, a good weight packet followed by a
+dropped long weight packet and a frame (the readout must show the first weight), and in
+``acq_reset``, a weight packet cut by ``acq_rst_n`` after its weight word. Mutant 101 is killed
+in ``ref_reset`` by two frames whose drifts (-24, +1.5) and (+20, -2.5) put the peak in rows 40
+and 20, so that the neighbour reads reach ``u_part2`` and ``u_part1``. Each kill was reproduced
+by hand on a copy of the RTL with the mutant applied, which then failed the named run, while the
+unchanged copy passed.
+
+The reasons why the other five change no output are:
+
+a. Between the neighbour reads and the shift step the peak tracker can't change. Its input is
+   gated by the crossbar's INV-ROW mode, which has ended, and its pipeline is empty, which the
+   assertion ``a_inv_row_beats_in_time`` of the frame sequencer checks in every bench run. A
+   second capture writes the same value. The mutant prover treats the partitions' outputs as
+   free inputs and so can't see it.
+b. The register loads every cycle from stage 1, which is held at zero during reset, and the
+   core reset lasts at least two edges (two-stage synchronizer), so it reads 0 after reset
+   anyway. Its value also travels with a clear valid bit.
+c. The FIFO reads only words between its pointers, and both pointers are cleared by resets that
+   come from the same ``rst_n``, so every word read was written after the last reset.
+d. The twiddle multiply's saturation needs an input magnitude of at least 32,766, while every
+   input comes out of two halving butterflies and stays at or below about 16,383. Over all
+   bench runs the largest stage-0 input is 16,365.
+e. The counter is cleared at every operation start and read only during an operation that needs
+   that start.
+
+Resets 1,700 to 3,500 cycles into a frame, each followed at once by two frames, from all-ones
+and random starting states, were also run with mutants 4, 5 and 90 on, and passed, which agrees
+with the arguments above. These five stay survivors for the mutant check, since its prover
+leaves them undecided.
+
+2. Coverage after the new cases
+===============================
+
+On commit 966ec71 the bench covers 99.6% of lines and 98.4% of branches (736 of 748). The
+uncovered branches are the saturation arms of the twiddle multipliers (unreachable, as in d),
+the default arms of two state machines (no state code reaches them), the test-mode arm of the
+reset wrapper (the bench holds ``test_mode`` at 0), and one arm of the frame sequencer's raw-half
+bookkeeping that needs a frame to finish arriving in the cycle another frame starts.
