@@ -52,7 +52,8 @@ module fie_crossbar
   output logic [15:0]         peek_hi,
 
   // lane beats
-  output logic [10:0]         lane_count,
+  output logic [5:0]          lane_index,
+  output logic                lane_pair,
   output logic                lane_pair_last,
 
   // readout
@@ -93,8 +94,11 @@ module fie_crossbar
   // ---------------------------------------------------------------------------
   // Both lanes of a pair run in step, so lane 0 counts for both. Bit 10 of the
   // count is the pair (beats 0 .. 1023 first pair, 1024 .. 2047 second pair).
-  logic lane_beat;
+  logic        lane_beat;
+  logic [10:0] lane_count;
 
+  assign lane_index     = lane_count[5:0];
+  assign lane_pair      = lane_count[10];
   assign lane_beat      = (mode_white && white_out_valid[0]) || (mode_shift && shift_out_valid[0]);
   assign lane_pair_last = lane_beat && (lane_count[9:0] == 10'd1023);
 

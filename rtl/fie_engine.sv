@@ -68,7 +68,8 @@ module fie_engine
   logic              peek_valid;
   logic [15:0]       peek_lo;
   logic [15:0]       peek_hi;
-  logic [10:0]       lane_count;
+  logic [5:0]        lane_index;
+  logic              lane_pair;
   logic              lane_pair_last;
 
   logic [1:0]        white_in_valid;
@@ -154,7 +155,7 @@ module fie_engine
     .peek_lo          (peek_lo),
     .peek_hi          (peek_hi),
     .lane_pair_last   (lane_pair_last),
-    .lane_pair        (lane_count[10]),
+    .lane_pair        (lane_pair),
     .peak_clear       (peak_clear),
     .peak_found       (peak_found),
     .peak_y           (peak_y),
@@ -214,7 +215,8 @@ module fie_engine
     .peek_valid       (peek_valid),
     .peek_lo          (peek_lo),
     .peek_hi          (peek_hi),
-    .lane_count       (lane_count),
+    .lane_index       (lane_index),
+    .lane_pair        (lane_pair),
     .lane_pair_last   (lane_pair_last),
     .rd_valid         (rd_valid),
     .rd_data          (rd_data)
@@ -229,7 +231,7 @@ module fie_engine
     .pass_start       (win_pass_start),
     .pass_inverse     (win_pass_inverse),
     .mode             (xbar_mode),
-    .lane_index       (lane_count[5:0]),
+    .lane_index       (lane_index),
     .win_idx0         (win_idx0),
     .win_idx1         (win_idx1),
     .win_val0         (win_val0),

@@ -88,9 +88,14 @@ module fie_frame_seq
   // Step lengths (issue to next issue)
   // ---------------------------------------------------------------------------
   // A partition may take its next start in T0 + DONE_* + 1. Lane-fed steps end
-  // DONE_AFTER_LAST_XIN + 1 cycles after the last xin beat leaves the crossbar
-  // register. PEAK_LAT covers the registers of the peak tracker after
-  // the last INV_ROW beat, which comes no later than T0 + DONE_INV_ROW.
+  // DONE_AFTER_LAST_XIN + 1 cycles after their last xin beat, which the
+  // crossbar reports as it registers it, so the lane latencies need no
+  // constant here. The second whitening pair starts 1024 cycles after the
+  // first: both pairs send with the same latency, so the lanes see one
+  // unbroken stream. The second shift pair waits for the first to finish,
+  // because its source partitions include a destination of the first pair.
+  // INV_ROW beats end by T0 + DONE_INV_ROW; PEAK_LAT more cycles pass them
+  // through the peak tracker. A PEEK partition is free again after its beat.
   localparam int WAIT_FWD_ROW  = DONE_FWD_ROW + 1;
   localparam int WAIT_CT       = DONE_CT + 1;
   localparam int WAIT_FWD_COL  = DONE_FWD_COL + 1;
@@ -102,7 +107,7 @@ module fie_frame_seq
 
   localparam int TIMER_W = 11;
 
-  // readout words that may not yet show in out_room
+  // A word given to the formatter shows in out_room within ROOM_LAG cycles
   localparam int ROOM_LAG = 4;
 
   typedef enum logic [4:0] {

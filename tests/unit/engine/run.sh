@@ -1,6 +1,9 @@
 #!/bin/sh
-# Directed frame schedule test of fie_engine with behavioural partitions.
-# Build output goes to $BUILD_DIR (default: build/unit/engine in the checkout).
+# ============================================================================
+# run.sh : directed frame schedule test of the engine
+# ============================================================================
+# Behavioural partitions stand in for fie_part. Output goes to $BUILD_DIR
+# (default build/unit/engine in the checkout).
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
