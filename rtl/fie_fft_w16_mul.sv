@@ -13,30 +13,12 @@ module fie_fft_w16_mul (
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: twiddle class and samples
+  // Stage 1: signed constant products
   // ---------------------------------------------------------------------------
   // W16^e has |re| = C(k) and |im| = C(4 - k) with k = e mod 8 folded to
   // 0..4 and C = 16384, 15137, 11585, 6270, 0 (Q1.14), so the signs and k
-  // select among products of the samples by the three constants.
-  logic [2:0]  fold;
-  logic [2:0]  magnitude;
-  logic        negate_re;
-  logic        negate_im;
-  logic [31:0] sample [2];
-
-  assign fold = exponent[2] ? 3'(8 - exponent[2:0]) : {1'b0, exponent[1:0]};
-
-  always_ff @(posedge clk) begin
-    magnitude <= fold;
-    negate_re <= (exponent >= 4'd5) && (exponent <= 4'd11);
-    negate_im <= exponent[3] ~^ inverse;
-    sample[0] <= sample_lo;
-    sample[1] <= sample_hi;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 2: constant products, select, sum and round
-  // ---------------------------------------------------------------------------
+  // select among products of the samples by the three constants. The products
+  // are formed and signed here, so that the next stage holds only the sum.
   function automatic logic signed [30:0] by_constant(input logic signed [15:0] value,
                                                      input logic [2:0]          index);
     case (index)
@@ -48,6 +30,14 @@ module fie_fft_w16_mul (
     endcase
   endfunction
 
+  logic [2:0] fold;
+  logic       negate_re;
+  logic       negate_im;
+
+  assign fold      = exponent[2] ? 3'(8 - exponent[2:0]) : {1'b0, exponent[1:0]};
+  assign negate_re = (exponent >= 4'd5) && (exponent <= 4'd11);
+  assign negate_im = exponent[3] ~^ inverse;
+
   logic [16:0] rounded_re [2];
   logic [16:0] rounded_im [2];
 
@@ -58,21 +48,48 @@ module fie_fft_w16_mul (
     logic signed [30:0] im_by_im;
     logic signed [30:0] re_by_im;
     logic signed [30:0] im_by_re;
+
+    assign x_re     = lane == 0 ? sample_lo[15:0]  : sample_hi[15:0];
+    assign x_im     = lane == 0 ? sample_lo[31:16] : sample_hi[31:16];
+    assign re_by_re = by_constant(x_re, fold);
+    assign im_by_im = by_constant(x_im, 3'(4 - fold));
+    assign re_by_im = by_constant(x_re, 3'(4 - fold));
+    assign im_by_re = by_constant(x_im, fold);
+
+    // re = xr*wr - xi*wi, im = xr*wi + xi*wr. The signs are applied in the
+    // next stage as an inversion and a carry, so this stage holds only the
+    // constant products.
+    logic signed [30:0] real_first;
+    logic signed [30:0] real_second;
+    logic signed [30:0] imaginary_first;
+    logic signed [30:0] imaginary_second;
+    logic               invert_re;
+    logic               invert_im;
+
+    always_ff @(posedge clk) begin
+      real_first       <= re_by_re;
+      real_second      <= im_by_im;
+      imaginary_first  <= re_by_im;
+      imaginary_second <= im_by_re;
+      invert_re        <= negate_re;
+      invert_im        <= negate_im;
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage 2: sum and round
+    // -------------------------------------------------------------------------
+    // -v = ~v + 1: each inverted term brings its 1 into the rounding constant.
     logic signed [30:0] real_sum;
     logic signed [30:0] imaginary_sum;
+    logic signed [30:0] real_carry;
+    logic signed [30:0] imaginary_carry;
 
-    assign x_re     = sample[lane][15:0];
-    assign x_im     = sample[lane][31:16];
-    assign re_by_re = by_constant(x_re, magnitude);
-    assign im_by_im = by_constant(x_im, 3'(4 - magnitude));
-    assign re_by_im = by_constant(x_re, 3'(4 - magnitude));
-    assign im_by_re = by_constant(x_im, magnitude);
-
-    // re = xr*wr - xi*wi, im = xr*wi + xi*wr, rounding constant included
-    assign real_sum      = (negate_re ? -re_by_re : re_by_re) + (negate_im ? im_by_im : -im_by_im)
-                         + 31'sd8192;
-    assign imaginary_sum = (negate_im ? -re_by_im : re_by_im) + (negate_re ? -im_by_re : im_by_re)
-                         + 31'sd8192;
+    assign real_carry      = 31'sd8192 + 31'(invert_re) + 31'(!invert_im);
+    assign imaginary_carry = 31'sd8192 + 31'(invert_im) + 31'(invert_re);
+    assign real_sum        = (real_first ^ {31{invert_re}}) + (real_second ^ {31{!invert_im}})
+                           + real_carry;
+    assign imaginary_sum   = (imaginary_first ^ {31{invert_im}}) + (imaginary_second ^ {31{invert_re}})
+                           + imaginary_carry;
 
     always_ff @(posedge clk) begin
       rounded_re[lane] <= real_sum[30:14];
