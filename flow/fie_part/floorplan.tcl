@@ -44,72 +44,113 @@ lassign [macro_size $raw]   single_width single_height
 lassign [macro_size $work0] dual_width   dual_height
 
 # ----------------------------------------------------------------------------
-# Outline
+# Outline and SRAM placement
 # ----------------------------------------------------------------------------
 # The width is set by the SRAM rows (a single-port and a two-port macro side
-# by side, 10 um apart); the height gives the standard cells 63% of the area
-# beside the SRAMs, counting each flop at the size of its scan twin, and is
-# a whole number of cell rows so that the top's rows run on across it.
+# by side, 10 um apart). The height gives the standard cells 63% of the free
+# row area, counting each flop at the size of its scan twin. Free area is
+# what the rows keep once the SRAMs, their halos and the gaps between the
+# macros of a row are taken out, so it is measured on the outline itself:
+# the outline grows by whole cell rows until the cells fit.
 set utilization 0.63
 set macro_gap   10.0
 set channel     60.0
+set halo        4.0
 
-set cell_area  [scan_cell_area]
+set cell_area [scan_cell_area]
+set die_width [expr {ceil(($single_width + $dual_width + $macro_gap) / 10.0) * 10.0}]
+set sram_row  [expr {max($single_height, $dual_height)}]
+set cell_row  [lindex [site_size] 1]
+set dbu       [$block getDbUnitsPerMicron]
+
+# North row: raw frame (west) and work bank 0 (east), pins facing south.
+# South row: accumulator (west) and work bank 1 (east), mirrored, pins north.
+# The reference SRAM sits in the west half of the middle band, pins south, so
+# that the datapath between the work banks keeps the east half. The gap
+# between the macros of a row is too narrow for logic and stays empty.
+proc build_outline {height} {
+    global block dbu die_width raw acc ref work0 work1 single_width single_height dual_width dual_height halo
+    global core_top core_end
+    initialize_floorplan -die_area [list 0 0 $die_width $height] \
+        -core_area [list 0 0 $die_width $height] -site CoreSite
+
+    set core     [$block getCoreArea]
+    set core_top [expr {double([$core yMax]) / $dbu}]
+    set core_end [expr {double([$core xMax]) / $dbu}]
+
+    # a later attempt starts from unplaced SRAMs, so that none overlaps
+    foreach inst [list $raw $acc $ref $work0 $work1] {
+        $inst setPlacementStatus UNPLACED
+    }
+    place_macro -macro_name [$raw getName]   -orientation R0 -exact \
+        -location [list 0 [expr {$core_top - $single_height}]]
+    place_macro -macro_name [$work0 getName] -orientation R0 -exact \
+        -location [list [expr {$core_end - $dual_width}] [expr {$core_top - $dual_height}]]
+    place_macro -macro_name [$acc getName]   -orientation MX -exact \
+        -location [list 0 0]
+    place_macro -macro_name [$work1 getName] -orientation MX -exact \
+        -location [list [expr {$core_end - $dual_width}] 0]
+    place_macro -macro_name [$ref getName]   -orientation R0 -exact \
+        -location [list 0 [expr {round(($core_top - $single_height) / 2.0)}]]
+    foreach inst [list $raw $acc $ref $work0 $work1] {
+        $inst setPlacementStatus FIRM
+    }
+
+    cut_rows -halo_width_x $halo -halo_width_y $halo
+    set gaps [list \
+        [list $single_width 0 [expr {$core_end - $dual_width}] $dual_height] \
+        [list $single_width [expr {$core_top - $dual_height}] [expr {$core_end - $dual_width}] $core_top]]
+
+    set free 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x0 [expr {double([$box xMin]) / $dbu}]
+        set y0 [expr {double([$box yMin]) / $dbu}]
+        set x1 [expr {double([$box xMax]) / $dbu}]
+        set y1 [expr {double([$box yMax]) / $dbu}]
+        set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+        foreach gap $gaps {
+            lassign $gap gx0 gy0 gx1 gy1
+            set width  [expr {min($x1, $gx1) - max($x0, $gx0)}]
+            set height [expr {min($y1, $gy1) - max($y0, $gy0)}]
+            if {$width > 0 && $height > 0} {
+                set area [expr {$area - $width * $height}]
+            }
+        }
+        set free [expr {$free + $area}]
+    }
+    return [list $free $gaps]
+}
+
 set macro_area 0.0
 foreach inst [list $raw $acc $ref $work0 $work1] {
     lassign [macro_size $inst] width height
     set macro_area [expr {$macro_area + $width * $height}]
 }
-
-set die_width  [expr {ceil(($single_width + $dual_width + $macro_gap) / 10.0) * 10.0}]
-set sram_row   [expr {max($single_height, $dual_height)}]
 set least      [expr {2 * $sram_row + $single_height + 2 * $channel}]
-set needed     [expr {($cell_area / $utilization + $macro_area) / $die_width}]
-set cell_row   [lindex [site_size] 1]
-set die_height [expr {ceil(max($needed, $least) / $cell_row) * $cell_row}]
+set first      [expr {($cell_area / $utilization + $macro_area) / $die_width}]
+set die_height [expr {ceil(max($first, $least) / $cell_row) * $cell_row}]
 
-puts [format "outline: %.2f x %.2f um, cell area %.0f um2, utilization %.1f%%" \
-    $die_width $die_height $cell_area \
-    [expr {100.0 * $cell_area / ($die_width * $die_height - $macro_area)}]]
-
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site CoreSite
-source $platform_dir/make_tracks.tcl
-
-# the rows end on whole sites, a little inside the die
-set core     [$block getCoreArea]
-set dbu      [$block getDbUnitsPerMicron]
-set core_top [expr {double([$core yMax]) / $dbu}]
-set core_end [expr {double([$core xMax]) / $dbu}]
-
-# ----------------------------------------------------------------------------
-# SRAM placement
-# ----------------------------------------------------------------------------
-# North row: raw frame (west) and work bank 0 (east), pins facing south.
-# South row: accumulator (west) and work bank 1 (east), mirrored, pins north.
-# The reference SRAM sits in the west half of the middle band, pins south, so
-# that the datapath between the work banks keeps the east half.
-place_macro -macro_name [$raw getName]   -orientation R0 -exact \
-    -location [list 0 [expr {$core_top - $single_height}]]
-place_macro -macro_name [$work0 getName] -orientation R0 -exact \
-    -location [list [expr {$core_end - $dual_width}] [expr {$core_top - $dual_height}]]
-place_macro -macro_name [$acc getName]   -orientation MX -exact \
-    -location [list 0 0]
-place_macro -macro_name [$work1 getName] -orientation MX -exact \
-    -location [list [expr {$core_end - $dual_width}] 0]
-place_macro -macro_name [$ref getName]   -orientation R0 -exact \
-    -location [list 0 [expr {round(($core_top - $single_height) / 2.0)}]]
-
-foreach inst [list $raw $acc $ref $work0 $work1] {
-    $inst setPlacementStatus FIRM
+for {set attempt 0} {$attempt < 20} {incr attempt} {
+    lassign [build_outline $die_height] free gaps
+    set shortfall [expr {$cell_area / $utilization - $free}]
+    if {$shortfall <= 0} {
+        break
+    }
+    set die_height [expr {$die_height + ceil($shortfall / $die_width / $cell_row) * $cell_row}]
+}
+if {$shortfall > 0} {
+    error "no outline up to [format %.2f $die_height] um holds the cells at [expr {100 * $utilization}]%"
 }
 
-# no rows under or right beside the SRAMs; the gap between the macros of a row
-# is too narrow for logic and stays empty
-cut_rows -halo_width_x 4 -halo_width_y 4
-create_blockage -region [list $single_width 0 [expr {$core_end - $dual_width}] $dual_height]
-create_blockage -region [list $single_width [expr {$core_top - $dual_height}] \
-    [expr {$core_end - $dual_width}] $core_top]
+foreach gap $gaps {
+    create_blockage -region $gap
+}
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal Metal1-Metal5
+
+puts [format "outline: %.2f x %.2f um, cell area %.0f um2, free row area %.0f um2, utilization %.1f%%" \
+    $die_width $die_height $cell_area $free [expr {100.0 * $cell_area / $free}]]
 
 # ----------------------------------------------------------------------------
 # Scan flops
