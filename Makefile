@@ -34,13 +34,19 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 # ----------------------------------------------------------------------------
 # Sources, by the design descriptions of the sign-off
 # ----------------------------------------------------------------------------
-design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+design_files  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+design_clocks = $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/$(1).json"))["clocks"]))')
 
 PART_RTL := $(call design_files,fie_part)
 TOP_RTL  := $(call design_files,fie_top)
 
 PART := $(BUILD)/fie_part
 TOP  := $(BUILD)/fie_top
+
+# The equivalence checks compare functional mode: scan and test mode are held
+# off, and the scan outputs, which the RTL ties low, are not compared.
+SCAN_HOLD    := scan_en=0 test_mode=0
+SCAN_OUTPUTS := scan_out
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -94,6 +100,17 @@ $(PART)/eco.sum: $(PART)/clock.odb FORCE
 $(PART)/eco.odb: $(PART)/eco.sum
 	FLOW_DESIGN=fie_part $(PNR) flow/fie_part/eco.tcl > $(PART)/eco.log 2>&1 || { tail -20 $(PART)/eco.log; exit 1; }
 
+# The last stage's netlist, proved equal to the RTL with the SRAMs compared
+# at their pins.
+$(PART)/eco.v: $(PART)/eco.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_part FLOW_STAGE=eco $(PNR) flow/common/netlist.tcl > $(PART)/netlist.log 2>&1 || { tail -20 $(PART)/netlist.log; exit 1; }
+
+$(PART)/equiv.sum: $(PART)/eco.v FORCE
+	$(call stamp,$< $(PART)/synth.v $(PART_RTL) designs/fie_part.json $(EQUIV_SCRIPT) tools/tools.mk,$(SCAN_HOLD) $(SCAN_OUTPUTS))
+
+$(PART)/equiv.txt: $(PART)/equiv.sum
+	$(call prove_equal,fie_part,$(PART_RTL),$(CELL_LIB) $(SRAM_LIBS),,$(call design_clocks,fie_part),$(PART)/eco.v,$(PART)/synth.stages,$(PART)/equiv,$@)
+
 # The top reads the partition's latency from these views, so they come from
 # the stage with the clock tree.
 $(PART)/views.sum: $(PART)/clock.odb FORCE
@@ -140,6 +157,17 @@ $(TOP)/eco.sum: $(TOP)/clock.odb FORCE
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
 
+# The last stage's netlist, proved equal to the RTL with each partition a
+# black box compared at its pins.
+$(TOP)/eco.v: $(TOP)/eco.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_top FLOW_STAGE=eco $(PNR) flow/common/netlist.tcl > $(TOP)/netlist.log 2>&1 || { tail -20 $(TOP)/netlist.log; exit 1; }
+
+$(TOP)/equiv.sum: $(TOP)/eco.v FORCE
+	$(call stamp,$< $(TOP)/synth.v $(TOP_RTL) designs/fie_top.json $(EQUIV_SCRIPT) tools/tools.mk,$(SCAN_HOLD) $(SCAN_OUTPUTS))
+
+$(TOP)/equiv.txt: $(TOP)/equiv.sum
+	$(call prove_equal,fie_top,$(TOP_RTL),$(CELL_LIB) $(SRAM_LIBS),fie_part,$(call design_clocks,fie_top),$(TOP)/eco.v,$(TOP)/synth.stages,$(TOP)/equiv,$@)
+
 $(TOP)/place.png: $(TOP)/place.odb
 	FLOW_DESIGN=fie_top FLOW_STAGE=place $(VIEWER) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
@@ -172,7 +200,7 @@ cells: $(PART)/synth.v $(TOP)/synth.v
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: lock early-part early-top signoff
+.PHONY: lock early-part early-top eq-part eq-top signoff
 
 lock:
 	$(SIGNOFF) lock
@@ -183,9 +211,25 @@ early-part: $(PART)/place.odb
 early-top: $(TOP)/place.odb
 	$(SIGNOFF) run signoff/fie_top.toml --early $(TOP)/place.def
 
+eq-part: $(PART)/equiv.txt
+eq-top:  $(TOP)/equiv.txt
+
 signoff:
 	$(SIGNOFF) run signoff/fie_part.toml
 	$(SIGNOFF) run signoff/fie_top.toml
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+# Both levels are checked, and the target fails after both if either fails.
+.PHONY: check-floorplan
+
+check-floorplan: $(PART)/place.odb $(TOP)/place.odb
+	@status=0; for run in fie_part:floorplan fie_part:place fie_top:place; do \
+	  design=$${run%%:*}; stage=$${run#*:}; \
+	  FLOW_DESIGN=$$design FLOW_STAGE=$$stage $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(CHECK|check_floorplan|Error)' $(BUILD)/$$design/check_$$stage.log || { tail -20 $(BUILD)/$$design/check_$$stage.log; status=1; }; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -207,7 +251,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan coverage
 
 # ----------------------------------------------------------------------------
 # Run records

@@ -36,14 +36,30 @@ proc read_flops {inst} {
     set flops {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            set cell [$load getInst]
-            if {[[$cell getMaster] findMTerm SCD] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
-                lappend flops $cell
+        set flops [concat $flops [flops_on [$iterm getNet]]]
+    }
+    lsort -unique $flops
+}
+
+# scan flops whose D a net reaches, through the buffers that placement may
+# have put on a long read-data wire
+proc flops_on {net} {
+    set flops {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set cell   [$load getInst]
+        set master [$cell getMaster]
+        if {[$master findMTerm SCD] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+            lappend flops $cell
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set flops [concat $flops [flops_on [$output getNet]]]
+                }
             }
         }
     }
-    lsort -unique $flops
+    return $flops
 }
 
 proc clock_buffer_driving {net} {

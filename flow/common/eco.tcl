@@ -8,7 +8,7 @@ proc placed_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend found [list $inst [[$inst getMaster] getName]]
+            lappend found [list [$inst getName] [[$inst getMaster] getName]]
         }
     }
     return $found
@@ -19,8 +19,12 @@ proc repair_round {hold_margin} {
     repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
 
     set moved {}
+    # the repair may remove buffers, so cells are found again by name
+    set block [ord::get_db_block]
     foreach item $before {
-        lassign $item inst master
+        lassign $item name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
         if {[[$inst getMaster] getName] eq $master} {
             $inst setPlacementStatus LOCKED
             lappend moved $inst

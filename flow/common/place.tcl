@@ -20,6 +20,10 @@ global_placement -timing_driven -density $place_density -incremental
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+
+# Paths that placement stretched, through cells and long wires, are repaired
+# here with ideal clocks; hold waits for the clock tree.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose
 

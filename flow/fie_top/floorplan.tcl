@@ -28,14 +28,14 @@ set middle_band [expr {16 * $site_height}]
 set keep_out    300.0
 
 # The centre column is 460 um, or wider where the top's cells (flops at
-# their scan twin's size, and 10% for the buffers and resizing of placement
-# and the clock tree) would fill the columns, the band and the pocket beside
+# their scan twin's size, and 20% for the buffers and resizing of placement
+# and the clock tree, as placement measured it) would fill the columns, the band and the pocket beside
 # the keep-out to more than 70%. With c the centre column, H and W the
 # partition's height and width, b the band and k the keep-out, that area is
 # c H + (c - k) H + b (2 W + c) + k (H - k). The die is a whole number of
 # sites wide, so that the rows run on across the column.
 set region_fill 0.70
-set growth      1.10
+set growth      1.20
 set needed [expr {[scan_cell_area] * $growth / $region_fill}]
 set widest [expr {($needed - 2 * $part_width * $middle_band + $keep_out * $keep_out) / (2 * $part_height + $middle_band)}]
 set die_width     [expr {ceil((2 * $part_width + max(460.0, $widest)) / $site_width) * $site_width}]
@@ -51,6 +51,7 @@ puts [format "outline: %.2f x %.2f um, centre column %.0f um, top cell area %.0f
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site CoreSite
 source $platform_dir/make_tracks.tcl
+set_routing_layers -signal Metal1-TopMetal1
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -82,6 +83,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The swap replaces every flop, so it comes before the fences take their
+# members.
+swap_scan_flops scan_en
+load_constraints
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 # Units that sit at one end of the die are fenced there: the result formatter
@@ -102,6 +111,58 @@ proc members {patterns} {
         }
     }
     return $found
+}
+
+# Synthesis flattens the logic, so only registers keep their hierarchical
+# names. A fence takes the registers of its units by name, then every gate
+# whose outputs feed only the fence's members, back through the logic up to
+# the registers that launch it.
+proc with_cones {insts} {
+    set inside [dict create]
+    foreach inst $insts {
+        dict set inside [$inst getName] 1
+    }
+    set queue $insts
+    while {[llength $queue] > 0} {
+        set inst  [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set candidate [$driver getInst]
+                set name [$candidate getName]
+                set master [$candidate getMaster]
+                if {[dict exists $inside $name] || [$master isBlock] || [$master isSequential]} continue
+                if {[only_feeds $candidate $inside]} {
+                    dict set inside $name 1
+                    lappend insts $candidate
+                    lappend queue $candidate
+                }
+            }
+        }
+    }
+    return $insts
+}
+
+proc only_feeds {inst inside} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {![dict exists $inside [[$load getInst] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 proc members_area {insts} {
@@ -126,7 +187,10 @@ proc fence {name box insts} {
         [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
 }
 
-set result_cells [members {u_result.*}]
+# The pocket takes the formatter and the output FIFO with their logic, beside
+# the result pins; the engine's records and readout words reach it from
+# registers, and its room count goes back to the engine from a register.
+set result_cells [with_cones [members {u_result.*}]]
 set pocket_top   [expr {$die_height - $keep_out}]
 set pocket_depth [expr {ceil([members_area $result_cells] * $growth / $region_fill / $keep_out / 10.0) * 10.0}]
 set pocket_bottom [expr {max($north_y, $pocket_top - $pocket_depth)}]
@@ -134,22 +198,14 @@ fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_wi
 
 # The peak tracker and the fit sit in the north column between u_part2 and
 # u_part3, at its south end next to the crossbar, so that the column holds
-# logic besides the routes to their port windows. The placer keeps only
-# exclusive fences, so the fence is sized to its cells at 70% and the rest of
-# the column stays open to the repeaters of those routes.
-set peak_cells  [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]
+# logic besides the routes to their port windows.
+set peak_cells  [with_cones [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]]
 set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $north_column / 10.0) * 10.0}]
 fence north_column [list $part_width $north_y [expr {$part_width + $north_column}] [expr {$north_y + $peak_height}]] $peak_cells
 
-set acquisition_cells [members {u_acq_in.* u_reset_acq_* u_in_fifo.mem* u_in_fifo.gen_word* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]
+set acquisition_cells [with_cones [members {u_acq_in.* u_reset_acq_* u_in_fifo.mem* u_in_fifo.gen_word* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]]
 set band_length [expr {ceil([members_area $acquisition_cells] * $growth / $region_fill / $middle_band / 10.0) * 10.0}]
 fence acquisition_band [list 0 $part_height [expr {min($part_width, $band_length)}] $north_y] $acquisition_cells
-
-# ----------------------------------------------------------------------------
-# Scan flops
-# ----------------------------------------------------------------------------
-swap_scan_flops scan_en
-load_constraints
 
 # ----------------------------------------------------------------------------
 # Ports

@@ -54,4 +54,4 @@ proc stitch_chains {} {
     drive_port "scan_out\[9\]" [link_segment [port_net "scan_in\[9\]"] $segment $synchronizers]
 }
 
-set place_density 0.65
+set place_density 0.75

@@ -1,0 +1,50 @@
+# ============================================================================
+# checks.tcl : partition floorplan and scan targets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+# The target is the starting utilization, so it is measured on the
+# floorplan's database, before placement adds port and repair buffers. The
+# height is a whole number of cell rows and the flops are counted at their
+# scan twin's size, so the figure may stand up to 2 points off the target.
+if {$stage eq "floorplan"} {
+    check_utilization 0.63 0.02
+    return
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# North row and the reference R0, south row mirrored
+check_macro_orientation {
+    *u_raw.*             R0
+    {*bank\[0\]*u_work.*}  R0
+    *u_ref.*             R0
+    *u_acc.*             MX
+    {*bank\[1\]*u_work.*}  MX
+}
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# The port window is the east edge between the SRAM rows, rounded inward to
+# whole microns as the floorplan places it.
+set sram_row 0.0
+foreach inst [macros] {
+    set sram_row [expr {max($sram_row, [um [[$inst getMaster] getHeight]])}]
+}
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+check_pin_side "all ports" * east [expr {ceil($sram_row)}] [expr {floor($die_y1 - $sram_row)}]
+check_pins_grouped
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+check_routing_layer Metal5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+check_scan 2

@@ -1,0 +1,71 @@
+# ============================================================================
+# checks.tcl : top floorplan and scan targets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+check_macro_orientation {
+    u_part0 R0
+    u_part1 MY
+    u_part2 R0
+    u_part3 MY
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The regions between the placed partitions, as the floorplan lays them out:
+# the centre-south column between u_part0 and u_part1, the north column
+# between u_part2 and u_part3, the north-east pocket east of u_part3 under
+# the keep-out, and the middle band across the die.
+lassign [die_box]               die_x0 die_y0 die_x1 die_y1
+lassign [instance_box u_part0]  south_west_x0 south_west_y0 south_west_x1 south_west_y1
+lassign [instance_box u_part1]  south_east_x0 south_east_y0 south_east_x1 south_east_y1
+lassign [instance_box u_part2]  north_west_x0 north_west_y0 north_west_x1 north_west_y1
+lassign [instance_box u_part3]  north_east_x0 north_east_y0 north_east_x1 north_east_y1
+
+set keep_out 300.0
+set band_low  [expr {max($south_west_y1, $south_east_y1)}]
+set band_high [expr {min($north_west_y0, $north_east_y0)}]
+
+set centre_south [list $south_west_x1 $die_y0 $south_east_x0 $band_low]
+set north_column [list $north_west_x1 $band_high $north_east_x0 $die_y1]
+set pocket       [list $north_east_x1 $band_high $die_x1 [expr {$die_y1 - $keep_out}]]
+set middle_band  [list $die_x0 $band_low $die_x1 $band_high]
+
+check_region_fill "centre-south column" $centre_south 0.70
+check_region_fill "north column"        $north_column 0.70
+check_region_fill "north-east pocket"   $pocket       0.70
+check_region_fill "middle band"         $middle_band  0.70
+check_fence_fill 0.70
+
+# ----------------------------------------------------------------------------
+# Channels and keep-out
+# ----------------------------------------------------------------------------
+# Pieces of 100 um along each strip
+check_channels 40.0 100.0
+check_keep_out $keep_out $keep_out north-east TopMetal2
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# Acquisition at the middle band, results beside the result fence, clocks,
+# resets and test ports under the centre-south column
+set result_fence [box_um [lindex [[$block findRegion result_pocket] getBoundaries] 0]]
+
+check_pin_side "acquisition" {acq_tdata* acq_tvalid acq_tlast acq_tready} west $band_low $band_high
+check_pin_side "results" res_* east [lindex $result_fence 1] [lindex $result_fence 3]
+check_pin_side "clock, reset, test" {clk acq_clk rst_n acq_rst_n scan_en test_mode scan_in* scan_out*} \
+    south $south_west_x1 $south_east_x0
+check_pins_grouped
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+check_routing_layer TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+check_scan 10
