@@ -93,14 +93,15 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - The partition's cells with the window table need 75% starting utilization, not 63%.
      - Window table moved to the top and streamed on ``win_coef``. The outline follows the
        first synthesis at 63%.
-     - The placed partition's utilization, recorded in ``runs/``. The utilization script
-       comes with the next stage.
+     - The floorplan check (``make check-floorplan``, in CI): starting utilization of the
+       partition on its floorplan, 63% within 2 points.
    * - R11
      - high
      - Line buffers in the top overfill the centre-south column (116%).
      - No line buffers: each lane reads both source rows from the raw SRAMs. Each top region
        at most 70% cell area.
-     - Open: the per-region utilization script after the top's placement.
+     - The floorplan check (``make check-floorplan``, in CI): cell area of each top region
+       and fence after placement, at most 70%.
    * - R12
      - medium
      - Skew added at the SRAM read registers pushes the insertion delay to 5.1 ns, and the
@@ -146,5 +147,6 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        limit of 40 um, while the top's logic overfills the centre-south column.
      - The peak tracker, the fit and the pipeline registers of the routes to ``u_part2`` and
        ``u_part3`` are placed in the north column, so it is a logic region held to 70%.
-     - Open: the per-region utilization and channel-width script after the top's
-       placement.
+     - The floorplan check (``make check-floorplan``, in CI): fill of the north column and
+       every channel between partitions, cut into 100 um pieces, none plain where it is
+       wider than 40 um.

@@ -316,14 +316,19 @@ This meets the requirement of at most five cycles, and no other register stands 
 4.4 Floorplan
 -------------
 
-The partition's outline is set from the first synthesis's cell area at 63% starting utilization
-(first outline 1,480 x 980 um, 1.450 mm2). The north row holds the raw SRAM and work bank 0 with
-pins facing south. The south row holds the accumulator SRAM and work bank 1, mirrored, with pins
-facing north. The reference SRAM lies in the west half of the middle band, pins facing south.
-The FFT and window datapath lies in the east half between the two work banks, and the port
-window is the east edge between the SRAM rows (y 220 to 760 um). Signals use Metal1 to Metal5.
-The grid is on Metal5, with straps across the SRAMs' Metal4 supply pins, and on TopMetal1, where
-the supply pins lie.
+The north row holds the raw SRAM and work bank 0 with pins facing south. The south row holds the
+accumulator SRAM and work bank 1, mirrored, with pins facing north. The reference SRAM lies in
+the west half of the middle band, pins facing south. The FFT and window datapath lies in the east
+half between the two work banks, and the port window is the east edge between the SRAM rows.
+Signals use Metal1 to Metal5. The grid is on Metal5, with straps across the SRAMs' Metal4 supply
+pins, and on TopMetal1, where the supply pins lie.
+
+The width, 1,480 um, is set by the SRAM rows (a single-port and a two-port macro side by side,
+10 um apart). The height gives the standard cells 63% of the free row area, which is what the
+rows keep once the SRAMs, their 4 um halos and the gaps between the macros of a row are taken
+out. Flops are counted at the size of their scan twins. The floorplan script grows the outline
+by whole cell rows until the cells fit. The plan's first outline was 1,480 x 980 um for about
+24,000 cells. The sizes of the current build are recorded in the run records.
 
 5. Top fie_top
 ==============
@@ -352,31 +357,38 @@ Reset and clock wrappers      ``fie_reset_sync``, ``fie_sync2``, ``fie_clkgate``
 5.2 Die and regions
 -------------------
 
-The die is 3,420 x 2,020 um (6.91 mm2, 1.69:1). The keep-out for the chip's process and
-temperature monitor is x 3,120 to 3,420 um, y 1,720 to 2,020 um. It holds no cells and no
-wiring below TopMetal2.
+The die holds the four partitions two by two, with a centre column between them and a middle
+band of 16 cell rows (60.48 um) between the south and north pairs. The keep-out for the chip's
+process and temperature monitor is 300 x 300 um at the north-east corner. It holds no cells and
+no wiring below TopMetal2.
 
-The partitions are placed as listed below.
+The partitions are placed as listed below. W and H are the partition's width and height, c the
+centre column's width and b the band's height.
 
-=========== ============= ============= ==================================
-Instance    Origin (um)   Orientation   Port window faces
-=========== ============= ============= ==================================
-u_part0     (0, 0)        R0            centre-south column
-u_part1     (1,940, 0)    MY            centre-south column
-u_part2     (0, 1,040)    R0            north column
-u_part3     (1,640, 1,040) MY           north column, west of the keep-out
-=========== ============= ============= ==================================
+=========== ==================== ============= ==================================
+Instance    Origin               Orientation   Port window faces
+=========== ==================== ============= ==================================
+u_part0     (0, 0)               R0            centre-south column
+u_part1     (W + c, 0)           MY            centre-south column
+u_part2     (0, H + b)           R0            north column
+u_part3     (W + c - 300, H + b) MY            north column, west of the keep-out
+=========== ==================== ============= ==================================
 
-The centre-south column (x 1,480 to 1,940 um) holds the crossbar at its north end, the
-whitening and shift lanes, the sequencer, the FIFO's read side and the decoder. The north column
-(x 1,480 to 1,640 um) carries the routes to ``u_part2`` and ``u_part3`` and holds the peak
-tracker, the fit and the pipeline registers of those routes, so that it is a logic region and
-not a plain channel. The north-east pocket (x 3,120 to 3,420 um, y 1,040 to 1,720 um) holds the
-result formatter, the output FIFO and the result pins. The middle band (y 980 to 1,040 um)
-holds repeaters and the acquisition input registers at its west end, where the acquisition pins
-lie. Each region holds at most 70% cell area after placement, and a plain channel is at most
-40 um wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and TopMetal2, joined
-to the partitions' TopMetal1 pins.
+The centre-south column holds the crossbar at its north end, the whitening and shift lanes, the
+sequencer, the FIFO's read side and the decoder. The north column, c - 300 um wide, carries the
+routes to ``u_part2`` and ``u_part3`` and holds the peak tracker and the fit, fenced at its
+south end next to the crossbar, so that it is a logic region and not a plain channel. The
+north-east pocket, 300 um wide between ``u_part3`` and the east edge below the keep-out, holds
+the result formatter and the output FIFO in a fence beside the result pins. The middle band
+holds repeaters, and the acquisition input, its reset synchronizers and the FIFO's write side
+in a fence at its west end, where the acquisition pins lie. A fence takes the registers of its
+units by name and every gate whose outputs feed only those registers.
+
+The centre column is 460 um wide, or wider where the top's cells, with 20% for the buffers and
+resizing of placement and the clock tree, would fill the columns, the band and the pocket to
+more than 70%. Each region holds at most 70% cell area after placement, and a plain channel is
+at most 40 um wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and
+TopMetal2, joined to the partitions' TopMetal1 pins.
 
 5.3 North column routes
 -----------------------

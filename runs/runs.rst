@@ -25,6 +25,9 @@ P1          fie_top   85fdf9d        placement   -0.02     -       -         44,
 P2          fie_part  02b1d73        placement   +0.13     0       -         32,373       514,807 um2
 P2          fie_part  02b1d73        repair      +0.43     0       +0.10     -            -
 P2          fie_top   aa0e393        placement   +0.51     0       -         39,954       665,503 um2
+P3          fie_part  d6710d2        placement   +0.16     0       -         32,390       521,535 um2
+P3          fie_part  d6710d2        repair      +0.30     0       +0.10     -            -
+P3          fie_top   d6710d2        placement   +0.12     0       -         39,954       665,503 um2
 =========== ========= ============== =========== ========= ======= ========= ============ =================
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
@@ -99,11 +102,52 @@ to 65,536 before the first iteration and narrows to -24 .. 23 at the end, and x 
 0 .. 152,625. Over all 16,384 decision sequences, u and v stay within -16,387 .. 16,388, so the
 final clamp never acts and was removed.
 
-5. Outline
+5. P3: floorplan targets and placement repair
+=============================================
+
+The floorplan check (``make check-floorplan``) found, on P2: a placed partition utilization of
+68.5% against the starting 63% (the outline had been sized on the die area less the bare SRAMs,
+while their halos, the gaps between the macros of a row and the row slivers hold no cells);
+fences that had lost almost all their members, because the scan swap re-creates every flop
+after the fences had taken them; empty plain channels of 60 to 300 um where those fences stood
+empty; no routing layers set in the databases; and the centre-south column at 78.9% fill.
+
+The fixes in P3 were: the partition's outline is grown row by row until the cells take 63% of
+the measured free row area (1,480 x 1,175.58 um, 62.6%); the scan swap comes before the fences,
+and a fence takes its units' registers and every gate whose outputs feed only them; the
+routing layers are set in the floorplan; the centre column is sized with 20% growth for
+placement and the clock tree (510 um). The first try with these fences and the placer's density
+of 0.65 spread the top's logic evenly over every channel and missed by up to 7 ns. The
+formatter's fence had also pulled the engine's output registers and their logic into the
+pocket, since the fence's gates were gathered through registers. The gates are now gathered
+only up to the launching registers, the density is 0.75, and placement repairs setup with
+ideal clocks. The 16-point twiddle multiply of the FFT, which held its constant products, sign
+and sum in one stage, missed by 0.63 ns in the partition and now forms the products in its
+first stage and sums them in the second.
+
+============================================ ========== ==========
+Figure                                       P2         P3
+============================================ ========== ==========
+Partition outline (um)                       1,480 x    1,480 x
+                                             1,141.56   1,175.58
+Partition starting utilization (check)       65.2%      62.6%
+Centre-south column fill                     78.9%      65.5%
+North column fill                            0 cells    66.0%
+Die (mm2)                                    8.06       8.37
+Top placed setup slack (ns)                  +0.51      +0.12
+Partition placed setup slack (ns)            +0.13      +0.16
+============================================ ========== ==========
+
+The worst placed paths of P3 are in the top's whitening product (``u_whiten.prod_re[32]``,
++0.12 ns) and in the partition's stage-0 twiddle multiply and SRAM read registers. The
+partition's tree after repair has a latency of 2.15 to 2.22 ns with 68 ps of skew.
+
+6. Outline
 ==========
 
-The partition's outline follows its cell area at 63% starting utilization. At P2 the floorplan
-script gives 1,480 x 1,141.56 um (1.69 mm2) against the plan's 1,480 x 980 um, and the top's
-die is 3,438.24 x 2,343.60 um (8.06 mm2), over the requirements' limit of 7 mm2. The limit
-cannot be met at this size: the four partitions alone take 6.76 mm2. The die needs about 25,000
-cells a partition, about a quarter fewer than now.
+The partition's outline follows its cell area at 63% starting utilization. At P3 the floorplan
+script gives 1,480 x 1,175.58 um (1.74 mm2) against the plan's 1,480 x 980 um, and the top's
+die is 3,470.40 x 2,411.64 um (8.37 mm2), over the requirements' limit of 7 mm2. The limit
+cannot be met at this size: the four partitions alone take 6.96 mm2. The die needs about 24,000
+cells a partition, as the plan estimated, about a quarter fewer than now, and a top that fits
+its regions in a centre column of 460 um.

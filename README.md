@@ -19,18 +19,21 @@ to `runs/runs.rst`; "bench" is the full-chip bench under `signoff run --only des
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.81 ns, slack >= -0.39 ns at placement | partition +0.13 ns, top +0.51 ns | 02b1d73 / aa0e393, P2 |
-| Partition after clock tree and repair | slack >= 0 | setup +0.43 ns, hold +0.10 ns (partition only) | 02b1d73, P2 |
-| Frame cycles (SPC = 2) | at most 8,192 | 8,176 | eee0e42, bench `throughput` |
-| Bench against the model | every word equal | 10 of 10 runs pass at both levels | eee0e42, bench |
-| Cells | about 124,000 | 169,446 (4 x 32,373 + 39,954) | 02b1d73, P2 |
-| SRAMs | 20 | 20 | 02b1d73, P2 |
-| Partition outline | about 1.45 mm2 at 63% | 1,480 x 1,141.56 um, 1.69 mm2, 62.9% | 02b1d73, P2 |
-| Die | about 6.7 mm2, under 7 mm2 | 3,438.24 x 2,343.60 um, 8.06 mm2 (missed) | aa0e393, P2 |
-| Corner-turn path, work read to remote write | at most 5 cycles | 5 edges by construction | eee0e42, bench |
-| Early sign-off (constraints) | PARTIAL with no failure | sdc, constrained, exceptions pass at both levels | aa0e393, P2 |
+| Core clock, slow corner, placed | 7.81 ns, slack >= -0.39 ns at placement | partition +0.16 ns, top +0.12 ns | d6710d2, P3 |
+| Partition after clock tree and repair | slack >= 0 | setup +0.30 ns, hold +0.10 ns (partition only) | d6710d2, P3 |
+| Frame cycles (SPC = 2) | at most 8,192 | 8,176 | 966ec71, bench `throughput` |
+| Bench against the model | every word equal | 10 of 10 runs pass at both levels | 966ec71, bench |
+| Cells | about 124,000 | 169,514 (4 x 32,390 + 39,954) | d6710d2, P3 |
+| SRAMs | 20 | 20 | d6710d2, P3 |
+| Partition starting utilization | 63% | 62.6% | d6710d2, P3, floorplan check |
+| Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | d6710d2, P3 |
+| Die | about 6.7 mm2, under 7 mm2 | 3,470.40 x 2,411.64 um, 8.37 mm2 (missed) | d6710d2, P3 |
+| Top regions | at most 70% cell area | 55.8% to 66.0% | d6710d2, P3, floorplan check |
+| Plain channels | at most 40 um wide | none: every channel holds cells | d6710d2, P3, floorplan check |
+| Corner-turn path, work read to remote write | at most 5 cycles | 5 edges by construction | 966ec71, bench |
+| Early sign-off (constraints) | PARTIAL with no failure | sdc, constrained, exceptions pass at both levels | d6710d2, P3 |
 | Hold at the fast corner | met | not measured yet | - |
-| Insertion delay | at most 5.1 ns | partition 1.81 to 1.90 ns; the top's tree is not built | 02b1d73, P2 |
+| Insertion delay | at most 5.1 ns | partition 2.15 to 2.22 ns; the top's tree is not built | d6710d2, P3 |
 | Static IR drop | 3% per rail | not measured yet | - |
 | Flat timing | met in every mode and corner | not run yet | - |
 
@@ -39,16 +42,16 @@ to `runs/runs.rst`; "bench" is the full-chip bench under `signoff run --only des
 Closed: the specification and interface, the bit-exact model and its self-test, the RTL of
 every unit at full size, the full-chip bench (ten runs, all matching the model), the
 constraints of both modes, synthesis and placement of both levels, the early sign-off of both
-levels.
+levels, the floorplan and scan target check of the placed levels, the four-state reset check.
 
 Open:
 
-- The die is 8.06 mm2 against the limit of 7 mm2, and the design has 169,446 cells against the
+- The die is 8.37 mm2 against the limit of 7 mm2, and the design has 169,514 cells against the
   estimate of about 124,000. The bit-exact 16-bit FFT alone takes about 24,000 cells a partition
-  against the plan's half of 24,000. The limit needs about 25,000 cells a partition
-  (`runs/runs.rst`, section 5).
+  against the plan's half of 24,000. The limit needs about 24,000 cells a partition
+  (`runs/runs.rst`, section 6).
 - Routing, GDS, the whole sign-off runs, flat timing and the budget record, the scan flush,
-  the insertion-delay, utilization and congestion scripts come with the next stage.
+  the insertion-delay and congestion scripts come with the next stage.
 - `SPC` = 1 is not built (the RTL is written for 2 samples a cycle).
 - Open items of the sign-off are listed in `signoff/pending`.
 
@@ -56,9 +59,9 @@ Open:
 
     make test
 
-It runs the model's self-test, the lock check, the design and bench checks of both levels,
-synthesis, placement and the early sign-off of each level, then coverage and mutants of both
-levels. CI (`.ci/run`) calls it on a clean checkout.
+It runs the model's self-test, the lock check, the design and bench checks of both levels, the
+four-state reset check, synthesis, placement and the early sign-off of each level, the floorplan
+and scan target check, then coverage and mutants of both levels. CI (`.ci/run`) calls it on a clean checkout.
 
 ## Tools
 
