@@ -49,7 +49,9 @@ read_sdc -read_dir /opt/signoff [dict get $option sdc]
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize
+# the inner stages guide the equivalence check; they leave the netlist as it is
+file delete -force [dict get $option stages]
+synthesize -stages [dict get $option stages]
 write_netlist [dict get $option out]
 
 set report [dict get $option report]

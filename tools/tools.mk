@@ -8,15 +8,30 @@
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
+# The inner stages of synthesis go beside the netlist, as hints for eqcheck.
 # $(call synthesize,TOP,RTL,SDC,LEFS,LIBS,BLACKBOXES,NETLIST)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) top $(1) rtl "$(2)" sdc $(3) lef "$(4)" lib "$(5)" \
-	blackbox "$(6)" dont_use "$(SYNTH_DONT_USE)" threads $(THREADS) out $(7) report $(basename $(7))
+	blackbox "$(6)" dont_use "$(SYNTH_DONT_USE)" threads $(THREADS) out $(7) report $(basename $(7)) \
+	stages $(basename $(7)).stages
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 # the router and placer read OpenROAD's Tcl
 PNR = laypnr -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# gatesyn writes the reference and eqcheck proves the netlist against it; the
+# wall budget is some fifteen times the partition's proof.
+EQUIV_SCRIPT := tools/eqcheck_job.py
+EQUIV_WALL_S := 900
+
+# $(call prove_equal,TOP,RTL,LIBS,BLACKBOXES,CLOCKS,NETLIST,STAGES,FOLDER,RESULT)
+prove_equal = $(PYTHON) $(EQUIV_SCRIPT) --top $(1) --rtl "$(2)" --lib "$(3)" --blackbox "$(4)" --clock "$(5)" \
+	--hold "$(SCAN_HOLD)" --remove-port "$(SCAN_OUTPUTS)" --netlist $(6) --stages $(7) --folder $(8) \
+	--wall $(EQUIV_WALL_S) --threads $(THREADS) --result $(9)
 
 # ----------------------------------------------------------------------------
 # Pictures
