@@ -218,8 +218,9 @@ def malformed():
     run.add(DRAIN)
 
     short = run.frame(10, 9.0, 9.0)
-    run.add(short[:600] + [(fie_model.KIND_WORD, short[600][1], True)])
-    run.note("frame packet 1 is short: tlast on pixel 600, one error")
+    run.add(short[:1044] + [(fie_model.KIND_WORD, short[1044][1], True)])
+    run.note("frame packet 1 is short: tlast on pixel 1044, one error; u_part1 has taken five raw words,")
+    run.note("an odd count, so the next frame's words take the other entries of its write buffer")
     run.add(run.frame(10, 1.5, -0.75))
     run.add(DRAIN)
 

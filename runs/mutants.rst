@@ -56,7 +56,38 @@ and random starting states, were also run with mutants 4, 5 and 90 on, and passe
 with the arguments above. These five stay survivors for the mutant check, since its prover
 leaves them undecided.
 
-2. Coverage after the new cases
+2. Run M2 (commit 5b1c646)
+==========================
+
+The area cuts changed the RTL, so the draw changed. The full-chip bench caught 25 of 30 mutants
+over all modules (83.3%, 2 more proved equivalent), below the bar of 85%, and met the control
+bar. The survivors were mutants 2, 25, 31, 90 and 98, which change no output for the reasons of
+section 1 (2 as a; 25, the twiddle multiply's saturation, as d; 31, a window pipeline flag
+loaded every cycle, and 90 as b and e; 98, a clock-gate enable that only gates more often), and
+two that change outputs:
+
+==== ========================================================================== ==============
+No.  Mutant                                                                     Outcome
+==== ========================================================================== ==============
+0    ``fie_pix_packer`` (u_part1): write-buffer entry 0, word address bit 2     killed
+     stuck at 0
+14   ``fie_fft_dot`` (u_part3): bit 1 of the twiddle product's third term       survivor
+     stuck at 0
+==== ========================================================================== ==============
+
+The write buffer's two entries alternate, so entry 0 takes only even words while every frame
+gives a partition an even number of words. A dropped short frame can leave an odd count behind.
+The short frame of ``malformed`` now ends on pixel 1,044, which leaves ``u_part1`` with five
+words, so that the next frame's odd words pass through entry 0. With the mutant applied by hand
+to a copy, ``malformed`` fails at output word 4, and the unchanged design passes.
+
+Mutant 14 changes a product by 2 before the rounding at 2^14, so it reaches an output only when
+a sum lies within 2 of a rounding boundary and the error then survives the later stages. The
+FFT's unit test catches it (it compares every output of the transform with the model), but the
+full-chip bench sees the transforms only through the drift, the peak height and the accumulator.
+It stays a listed survivor.
+
+3. Coverage after the new cases
 ===============================
 
 On commit 966ec71 the bench covers 99.6% of lines and 98.4% of branches (736 of 748). The
