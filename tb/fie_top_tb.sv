@@ -32,8 +32,8 @@ module fie_top_tb;
   // ---------------------------------------------------------------------------
   logic        clk        = 1'b0;
   logic        acq_clk    = 1'b0;
-  logic        rst_n      = 1'b0;
-  logic        acq_rst_n  = 1'b0;
+  logic        rst_n      = 1'b1;
+  logic        acq_rst_n  = 1'b1;
   logic [15:0] acq_tdata  = '0;
   logic        acq_tvalid = 1'b0;
   logic        acq_tlast  = 1'b0;
@@ -467,8 +467,12 @@ module fie_top_tb;
     $display("run %s: seed %0d, clk %0.3f ns, acq_clk %0.3f ns, %0d input events, %0d output words, %0d drains, watchdog %0d cycles",
              test_name, seed, period_ns, acq_period_ns, in_count, expected_count, drain_count, watchdog_limit);
 
-    // Gate-level runs start from random register contents, so the reset
-    // checks begin once the asynchronous reset has reached every flop.
+    // Gate-level runs start from random register contents, so both resets
+    // fall here, before the first clock edge: the falling edge clears every
+    // flop at once, and the design's assertions, which are off in reset, see
+    // no random state. The reset checks begin once the reset has acted.
+    rst_n     = 1'b0;
+    acq_rst_n = 1'b0;
     run_clocks();
     repeat (3) @(posedge acq_clk);
     checking = 1'b1;
