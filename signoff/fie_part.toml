@@ -52,6 +52,15 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # ----------------------------------------------------------------------------
+# Partition bench: every operation and mid-operation resets at the
+# partition's own ports, on the vectors in tests/cases/part
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top = "fie_part_tb"
+files = ["tests/unit/part/fie_part_tb.sv"]
+plusargs = ["+test=passes", "+test=reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

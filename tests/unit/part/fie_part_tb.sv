@@ -1,37 +1,64 @@
 // ============================================================================
-// fie_part_tb.sv : partition bench, every operation through loop-back lanes
+// fie_part_tb.sv : self-checking partition bench on cycle vectors
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module fie_part_tb;
-  import fie_pkg::*;
 
   // ---------------------------------------------------------------------------
-  // Clock, cycle count, DUT
+  // Vector formats
   // ---------------------------------------------------------------------------
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  int          cycle = 0;
+  localparam int IN_DEPTH  = 1 << 15;
+  localparam int OUT_DEPTH = 1 << 14;
 
-  always #5 clk = ~clk;
+  localparam logic [3:0] IN_CONTROL = 4'd0;
+  localparam logic [3:0] IN_COEF    = 4'd1;
+  localparam logic [3:0] IN_PIXEL   = 4'd2;
+  localparam logic [3:0] IN_XIN     = 4'd3;
+  localparam logic [3:0] IN_RESET   = 4'd4;
+  localparam logic [3:0] IN_BUSY    = 4'd5;
+  localparam logic [3:0] IN_END     = 4'd15;
 
-  always @(posedge clk) cycle <= cycle + 1;
+  localparam logic [3:0] EXPECT_TIMED     = 4'd0;
+  localparam logic [3:0] EXPECT_ORDERED   = 4'd1;
+  localparam logic [3:0] EXPECT_UNORDERED = 4'd2;
 
-  logic [3:0]  ctl_op = '0;
+  localparam logic [91:0] IN_FREE  = '1;
+  localparam logic [99:0] OUT_FREE = '1;
+
+  // Bits of xout_data that the interface defines for a beat
+  function automatic logic [63:0] defined_bits(logic [3:0] code);
+    case (code)
+      4'd0:    return 64'h0000_0000_0000_0000;
+      4'd1:    return 64'h0000_0000_FFFF_FFFF;
+      4'd2:    return 64'hFFFF_FFFF_0000_0000;
+      4'd3:    return 64'hFFFF_FFFF_FFFF_FFFF;
+      default: return 64'h0000_03FF_FFFF_FFFF;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic [3:0]  ctl_op    = '0;
   logic        ctl_start = 1'b0;
-  logic [19:0] ctl_arg = '0;
-  logic        sts_busy;
-  logic [31:0] win_coef = '0;
-  logic [15:0] pix_data = '0;
+  logic [19:0] ctl_arg   = '0;
+  logic [31:0] win_coef  = '0;
+  logic [15:0] pix_data  = '0;
   logic        pix_valid = 1'b0;
   logic        pix_first = 1'b0;
-  logic        pix_half = 1'b0;
-  logic [63:0] xin_data = '0;
+  logic        pix_half  = 1'b0;
+  logic [63:0] xin_data  = '0;
   logic        xin_valid = 1'b0;
-  logic [63:0] xout_data;
-  logic [1:0]  xout_valid;
-  logic [1:0]  scan_out;
+  wire         sts_busy;
+  wire  [63:0] xout_data;
+  wire  [1:0]  xout_valid;
+  wire  [1:0]  scan_out;
 
-  fie_part u_dut (
+  fie_part dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
@@ -54,261 +81,251 @@ module fie_part_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Vectors
+  // Run state
   // ---------------------------------------------------------------------------
-  string       folder;
-  int          log_file;
-  logic [15:0] window [64];
-  logic [15:0] pixels0 [1024];
-  logic [15:0] pixels1 [1024];
-  logic [15:0] pixels2 [1024];
-  logic [63:0] ct_in [512];
-  logic [31:0] whiten_w [1024];
-  logic [31:0] params [32];
+  string       test_name;
+  real         period_ns;
+  logic [91:0] in_lines [IN_DEPTH];
+  logic [99:0] out_lines [OUT_DEPTH];
+  int          in_count   = 0;
+  int          out_count  = 0;
+  int          end_cycle  = -1;
+  int          cycle      = 0;
+  int          in_next    = 0;
+  int          out_next   = 0;
+  int          beats_seen = 0;
+  bit          finished   = 1'b0;
+  bit          busy_seen  = 1'b1;
+  logic [3:0]  op_started = '0;
+  logic [99:0] unordered [int];
+  int          unordered_deadline;
 
-  initial begin
-    if (!$value$plusargs("folder=%s", folder)) folder = ".";
-    $readmemh({folder, "/window.hex"}, window);
-    $readmemh({folder, "/pixels0.hex"}, pixels0);
-    $readmemh({folder, "/pixels1.hex"}, pixels1);
-    $readmemh({folder, "/pixels2.hex"}, pixels2);
-    $readmemh({folder, "/ct_in.hex"}, ct_in);
-    $readmemh({folder, "/whiten_w.hex"}, whiten_w);
-    $readmemh({folder, "/params.hex"}, params);
-    log_file = $fopen({folder, "/observed.txt"}, "w");
-  end
-
-  // ---------------------------------------------------------------------------
-  // Operation state seen by the lanes
-  // ---------------------------------------------------------------------------
-  string       tag = "idle";
-  int          t0 = 0;
-  logic [3:0]  current_op = OP_NOP;
-  logic [19:0] current_arg = '0;
-  int          ct_loop_all = 0;
-  int          beat_count = 0;
-  int          last_write = 0;
-  int          last_xin = 0;
-  int          lane_fy, lane_fx, lane_shift, lane_ref_valid;
-  longint      lane_wt;
-
-  // ---------------------------------------------------------------------------
-  // Scheduled xin beats and coefficients
-  // ---------------------------------------------------------------------------
-  logic [63:0] xin_at [int];
-  logic [15:0] coef_at [int];
-  logic [31:0] full_coef_at [int];
-
-  // Inputs change at the falling edge: the value then holds for the cycle
-  always @(negedge clk) begin
-    if (xin_at.exists(cycle)) begin
-      xin_data  = xin_at[cycle];
-      xin_valid = 1'b1;
-      last_xin  = cycle;
-      xin_at.delete(cycle);
-    end else begin
-      xin_valid = 1'b0;
+  task automatic fail(string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("%s", reason);
+      $display("run %s, cycle %0d, input line %0d of %0d, expected beat %0d of %0d",
+               test_name, cycle, in_next, in_count, out_next, out_count);
+      $display("BENCH FAIL");
+      $error("%s", reason);
+      $finish;
     end
-    if (full_coef_at.exists(cycle)) begin
-      win_coef = full_coef_at[cycle];
-      full_coef_at.delete(cycle);
-    end else if (coef_at.exists(cycle)) begin
-      win_coef = current_op == OP_WHITEN_INV_COL && current_arg[0] || current_op == OP_SHIFT && current_arg[4]
-                 ? {coef_at[cycle], 16'h0} : {16'h0, coef_at[cycle]};
-      coef_at.delete(cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Vector loading
+  // ---------------------------------------------------------------------------
+  task automatic load_vectors();
+    string in_file  = {"tests/cases/part/", test_name, ".in.hex"};
+    string out_file = {"tests/cases/part/", test_name, ".out.hex"};
+
+    foreach (in_lines[i]) begin
+      in_lines[i] = IN_FREE;
     end
-  end
+    foreach (out_lines[i]) begin
+      out_lines[i] = OUT_FREE;
+    end
+    $readmemh(in_file, in_lines);
+    $readmemh(out_file, out_lines);
+
+    while (in_count < IN_DEPTH && in_lines[in_count] != IN_FREE) begin
+      if (in_lines[in_count][91:88] == IN_END) begin
+        end_cycle = int'(in_lines[in_count][87:64]);
+      end else if (in_lines[in_count][91:88] > IN_BUSY) begin
+        fail($sformatf("bad vector: %s line %0d has an unknown kind", in_file, in_count));
+      end
+      if (in_count > 0 && in_lines[in_count][87:64] < in_lines[in_count - 1][87:64]) begin
+        fail($sformatf("bad vector: %s line %0d is out of cycle order", in_file, in_count));
+      end
+      in_count++;
+    end
+    while (out_count < OUT_DEPTH && out_lines[out_count] != OUT_FREE) begin
+      if (out_lines[out_count][99:96] > EXPECT_UNORDERED) begin
+        fail($sformatf("bad vector: %s line %0d has an unknown kind", out_file, out_count));
+      end
+      out_count++;
+    end
+
+    if (end_cycle < 0) begin
+      fail($sformatf("bad vector: %s has no end line (missing or cut file)", in_file));
+    end
+    if (out_count == 0) begin
+      fail($sformatf("bad vector: %s holds no beats (missing or empty file)", out_file));
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
-  // Observation and loop-back lanes
+  // Output checks, at the falling edge of each cycle
   // ---------------------------------------------------------------------------
-  logic [31:0] previous_source;
-  int          lane_outputs;
-
-  function automatic longint bilinear(logic [31:0] left, logic [31:0] right);
-    longint a, b;
-    a = (16 - lane_fx) * longint'(left[15:0]) + lane_fx * longint'(right[15:0]);
-    b = (16 - lane_fx) * longint'(left[31:16]) + lane_fx * longint'(right[31:16]);
-    return ((16 - lane_fy) * a + lane_fy * b + 128) >>> 8;
+  function automatic string beat_text(logic [1:0] valid, logic [63:0] data);
+    return $sformatf("valid %b data %016h", valid, data);
   endfunction
 
-  always @(posedge clk) begin
-    if (u_dut.bank_write != 2'b00 || u_dut.acc_write || u_dut.ref_write) begin
-      last_write <= cycle;
-    end
-    if (xout_valid != 2'b00) begin
-      $fdisplay(log_file, "%s beat %0d %0d %016h", tag, cycle - t0, xout_valid, xout_data);
-      if (current_op == OP_CT) begin
-        xin_at[cycle + 1] = (ct_loop_all != 0 || beat_count < 128) ? xout_data : ct_in[beat_count];
-        beat_count++;
-      end else if (current_op == OP_WHITEN_INV_COL) begin
-        int ky;
-        ky = ((beat_count % 64) / 2) + 32 * (beat_count % 2);
-        xin_at[cycle + 23]  = {32'd0, whiten_w[beat_count]};
-        coef_at[cycle + 23] = window[(ky + 32) % 64];
-        beat_count++;
-      end else if (current_op == OP_SHIFT) begin
-        if (xout_valid[1]) begin
-          longint bil, total, slice;
-          bil = bilinear(previous_source, xout_data[31:0]);
-          total = lane_wt * bil + (lane_ref_valid != 0 ? longint'(xout_data[63:32]) : 0);
-          if (total > 64'hFFFF_FFFF) total = 64'hFFFF_FFFF;
-          slice = total >>> lane_shift;
-          if (slice > 65535) slice = 65535;
-          xin_at[cycle + 6]  = {16'd0, slice[15:0], total[31:0]};
-          coef_at[cycle + 6] = window[lane_outputs % 64];
-          lane_outputs++;
-        end
-        if (xout_valid[0]) begin
-          previous_source = xout_data[31:0];
-        end
-      end
-    end
-  end
+  task automatic compare(logic [99:0] line, string what);
+    logic [63:0] mask = defined_bits(line[67:64]);
 
-  // ---------------------------------------------------------------------------
-  // Pixel stream
-  // ---------------------------------------------------------------------------
-  int pixel_image = -1;
-  int pixel_half  = 0;
-  int pixel_index = 0;
-
-  always @(negedge clk) begin
-    if (pixel_image >= 0 && pixel_index < 1024) begin
-      pix_valid   = 1'b1;
-      pix_first   = pixel_index == 0;
-      pix_half    = pixel_half[0];
-      pix_data    = pixel_image == 0 ? pixels0[pixel_index] : pixel_image == 1 ? pixels1[pixel_index] : pixels2[pixel_index];
-      pixel_index = pixel_index + 1;
-    end else begin
-      pix_valid = 1'b0;
-      pix_first = 1'b0;
+    if (xout_valid != line[69:68] || (xout_data & mask) != (line[63:0] & mask)) begin
+      fail($sformatf("%s beat %0d in cycle %0d: got %s, expected %s under mask %016h", what, out_next, cycle,
+                     beat_text(xout_valid, xout_data), beat_text(line[69:68], line[63:0]), mask));
     end
-  end
-
-  task automatic stream_pixels(int image, int half);
-    @(posedge clk);
-    #1;
-    pixel_image = image;
-    pixel_half  = half;
-    pixel_index = 0;
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Operations
-  // ---------------------------------------------------------------------------
-  task automatic start(string name, logic [3:0] op, logic [19:0] arg);
-    @(negedge clk);
-    tag         = name;
-    current_op  = op;
-    current_arg = arg;
-    beat_count  = 0;
-    lane_outputs = 0;
-    ctl_op    = op;
-    ctl_arg   = arg;
-    ctl_start = 1'b1;
-    t0 = cycle;
-    if (op == OP_FWD_ROW || op == OP_FWD_COL || op == OP_INV_ROW) begin
-      for (int i = 0; i < 512; i++) begin
-        int m;
-        m = i % 32;
-        if (op == OP_INV_ROW) begin
-          full_coef_at[t0 + WIN_LAT + i] = {window[m], window[m + 32]};
+  // The interface leaves the order of the INV_ROW beats free: they are
+  // matched by the local address in [41:32]
+  task automatic open_unordered();
+    unordered.delete();
+    unordered_deadline = int'(out_lines[out_next][95:72]);
+    while (out_next < out_count && out_lines[out_next][99:96] == EXPECT_UNORDERED) begin
+      unordered[int'(out_lines[out_next][41:32])] = out_lines[out_next];
+      out_next++;
+    end
+  endtask
+
+  task automatic check_outputs();
+    logic [99:0] line = out_lines[out_next];
+    bit          head = out_next < out_count;
+    int          line_cycle = int'(line[95:72]);
+
+    if (sts_busy) begin
+      busy_seen = 1'b1;
+    end
+
+    if (unordered.num() != 0) begin
+      if (xout_valid != 2'b00) begin
+        int key = int'(xout_data[41:32]);
+        if (!unordered.exists(key)) begin
+          fail($sformatf("unordered beat in cycle %0d: got %s, which no pending beat has", cycle,
+                         beat_text(xout_valid, xout_data)));
         end else begin
-          full_coef_at[t0 + WIN_LAT + i] = {window[m + 32], window[m]};
+          compare(unordered[key], "unordered");
+          unordered.delete(key);
+          beats_seen++;
         end
+      end else if (cycle > unordered_deadline) begin
+        fail($sformatf("%0d unordered beats still missing at their deadline, cycle %0d", unordered.num(),
+                       unordered_deadline));
       end
+      return;
     end
-    @(negedge clk);
+
+    if (head && line[99:96] == EXPECT_UNORDERED) begin
+      open_unordered();
+      check_outputs();
+      return;
+    end
+
+    if (xout_valid != 2'b00) begin
+      if (!head || (line[99:96] == EXPECT_TIMED && line_cycle != cycle)) begin
+        fail($sformatf("unexpected beat in cycle %0d: %s", cycle, beat_text(xout_valid, xout_data)));
+      end else begin
+        compare(line, line[99:96] == EXPECT_TIMED ? "timed" : "ordered");
+        out_next++;
+        beats_seen++;
+      end
+    end else if (head && line_cycle <= cycle) begin
+      fail($sformatf("missing beat %0d: expected %s %s cycle %0d, none came", out_next,
+                     beat_text(line[69:68], line[63:0]), line[99:96] == EXPECT_TIMED ? "in" : "by", line_cycle));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Inputs, set at the falling edge for the next rising edge
+  // ---------------------------------------------------------------------------
+  task automatic drive_inputs();
     ctl_start = 1'b0;
+    pix_valid = 1'b0;
+    pix_first = 1'b0;
+    xin_valid = 1'b0;
+
+    while (in_next < in_count && int'(in_lines[in_next][87:64]) == cycle) begin
+      logic [63:0] payload = in_lines[in_next][63:0];
+      case (in_lines[in_next][91:88])
+        IN_CONTROL: begin
+          if (!busy_seen && op_started != 4'd0) begin
+            fail($sformatf("sts_busy never rose during operation %0d", op_started));
+          end
+          ctl_op     = payload[23:20];
+          ctl_arg    = payload[19:0];
+          ctl_start  = 1'b1;
+          op_started = payload[23:20];
+          busy_seen  = 1'b0;
+        end
+        IN_COEF: begin
+          win_coef = payload[31:0];
+        end
+        IN_PIXEL: begin
+          pix_data  = payload[15:0];
+          pix_half  = payload[16];
+          pix_first = payload[17];
+          pix_valid = 1'b1;
+        end
+        IN_XIN: begin
+          xin_data  = payload;
+          xin_valid = 1'b1;
+        end
+        IN_RESET: begin
+          rst_n     = payload[0];
+          busy_seen = 1'b1;
+        end
+        IN_BUSY: begin
+          if (sts_busy != payload[0]) begin
+            fail($sformatf("sts_busy is %0d in cycle %0d, expected %0d", sts_busy, cycle, payload[0]));
+          end
+        end
+        default: ;
+      endcase
+      in_next++;
+    end
   endtask
 
-  task automatic wait_until(int target);
-    while (cycle < target) @(negedge clk);
-  endtask
-
-  task automatic report_done(int value);
-    $fdisplay(log_file, "%s done %0d", tag, value);
-    $fflush(log_file);
-  endtask
-
-  task automatic full_pass(string name, logic [3:0] op, logic [19:0] arg, int done);
-    start(name, op, arg);
-    wait_until(t0 + done);
-    report_done(last_write - t0 + 1);
-  endtask
-
-  task automatic xin_pass(string name, logic [3:0] op, logic [19:0] arg);
-    start(name, op, arg);
-    wait_until(t0 + 100);
-    while (xin_at.num() != 0 || xin_valid) @(negedge clk);
-    wait_until(last_xin + DONE_AFTER_LAST_XIN);
-    report_done(last_write - last_xin + 1);
-  endtask
-
-  task automatic dump(string name);
-    ct_loop_all = 1;
-    full_pass(name, OP_CT, {params[0][1:0], 18'd0}, DONE_CT);
-    ct_loop_all = 0;
-  endtask
-
-  task automatic shift_pass(int number);
-    lane_fy        = int'(params[2 + 6 * number]);
-    lane_fx        = int'(params[3 + 6 * number]);
-    lane_wt        = longint'(params[4 + 6 * number]);
-    lane_shift     = int'(params[5 + 6 * number]);
-    lane_ref_valid = int'(params[6 + 6 * number]);
-    xin_pass($sformatf("shift%0d", number), OP_SHIFT, params[1 + 6 * number][19:0]);
-  endtask
-
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
   initial begin
-    logic [19:0] part_arg;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "passes";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.81;
+    end
+    load_vectors();
+    $display("run %s: clk %0.3f ns, %0d input lines, %0d expected beats, %0d cycles", test_name, period_ns,
+             in_count, out_count, end_cycle);
 
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (3) @(negedge clk);
-    part_arg = {params[0][1:0], 18'd0};
+    // The reset falls before the first clock edge, so that a run from random
+    // register contents clears every flop before the design's assertions see it
+    rst_n = 1'b0;
+    fork
+      forever begin
+        #(period_ns / 2.0) clk = ~clk;
+      end
+    join_none
 
-    stream_pixels(0, 0);
-    repeat (1030) @(negedge clk);
-
-    stream_pixels(1, 1);
-    full_pass("fwd_row0", OP_FWD_ROW, part_arg, DONE_FWD_ROW);
-    full_pass("ct1", OP_CT, part_arg, DONE_CT);
-    full_pass("fwd_col0", OP_FWD_COL, part_arg, DONE_FWD_COL);
-    dump("dump1");
-    full_pass("fwd_col1", OP_FWD_COL, part_arg | 20'd1, DONE_FWD_COL);
-    xin_pass("whiten", OP_WHITEN_INV_COL, part_arg | 20'd1);
-    dump("dump2");
-    full_pass("inv_row", OP_INV_ROW, part_arg, DONE_INV_ROW);
-    dump("dump3");
-    start("peek", OP_PEEK, params[13][19:0]);
-    wait_until(t0 + 20);
-
-    shift_pass(0);
-    dump("dump4");
-    stream_pixels(2, 0);
-    shift_pass(1);
-    dump("dump5");
-
-    for (int n = 0; n < 4; n++) begin
-      start($sformatf("read%0d", n), OP_READ_ACC, params[14 + n][19:0]);
-      wait_until(t0 + 30);
+    for (cycle = 0; cycle <= end_cycle && !finished; cycle++) begin
+      @(negedge clk);
+      if (cycle > 0) begin
+        check_outputs();
+      end
+      drive_inputs();
     end
 
-    full_pass("fwd_row2", OP_FWD_ROW, part_arg, DONE_FWD_ROW);
-    dump("dump6");
-
-    $fdisplay(log_file, "end");
-    $fclose(log_file);
-    $finish;
+    if (out_next != out_count || unordered.num() != 0) begin
+      fail($sformatf("run ended with %0d of %0d expected beats seen", beats_seen, out_count));
+    end
+    if (!finished) begin
+      finished = 1'b1;
+      $display("run %s: %0d beats matched in %0d cycles", test_name, beats_seen, end_cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
+  // The cycle loop ends the run; this catches a clock that stops
   initial begin
-    #50_000_000;
-    $fdisplay(log_file, "error timeout");
-    $fclose(log_file);
-    $finish;
+    #1;
+    wait (end_cycle >= 0 || finished);
+    #(period_ns * real'(end_cycle + 1000));
+    fail("time-out: watchdog expired before the last cycle");
   end
 
 endmodule

@@ -1,22 +1,53 @@
 # ============================================================================
-# part_vectors.py : stimulus and expected beats of the partition bench
+# part_vectors.py : cycle vectors and expected beats of the partition bench
 # ============================================================================
 
 import os
 import random
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import fie_arith as arith
 
 SEED = 2024
 PART = 2
-WHITEN_DELAY = 23
+OUT_FOLDER = os.path.join(ROOT, "tests", "cases", "part")
+
+# Loop-back lanes: xin beat j of a corner turn comes in cycle T0 + CT_XIN_LAT + j,
+# as the crossbar returns the four partitions' beats; the whitening and shift
+# lanes return in the listed number of cycles after the beat that feeds them
+CT_XIN_LAT = 6
+WHITEN_RETURN = 23
+LANE_RETURN = 6
 
 # Latencies as the package gives them, read from the package source
 LATENCY_NAMES = ("WIN_LAT", "SRC_LAT", "WHITEN_XOUT_LAT", "READ_LAT", "PEEK_LAT", "FLUSH_CYCLES", "DONE_FWD_ROW",
                  "DONE_CT", "DONE_FWD_COL", "DONE_INV_ROW", "DONE_AFTER_LAST_XIN")
+
+OP_FWD_ROW, OP_CT, OP_FWD_COL, OP_WHITEN_INV_COL, OP_INV_ROW, OP_SHIFT, OP_READ_ACC, OP_PEEK = range(1, 9)
+
+# Input lines: {kind[3:0], cycle[23:0], payload[63:0]}
+IN_CONTROL = 0
+IN_COEF = 1
+IN_PIXEL = 2
+IN_XIN = 3
+IN_RESET = 4
+IN_BUSY = 5
+IN_END = 15
+
+# Expected lines: {kind[3:0], cycle[23:0], valid[3:0], bits[3:0], data[63:0]}
+EXPECT_TIMED = 0
+EXPECT_ORDERED = 1
+EXPECT_UNORDERED = 2
+
+BITS_NONE = 0
+BITS_LOW = 1
+BITS_HIGH = 2
+BITS_ALL = 3
+BITS_BEAT_ADDRESS = 4
 
 # Shift steps: (source on, destination served, destination on, lane, iy, ix, half,
 #               fy, fx, weight, slice shift, reference valid)
@@ -24,13 +55,21 @@ SHIFTS = (
     (1, PART, 1, 0, -3, -5, 0, 5, 11, 300, 4, 0),
     (1, PART, 1, 1, 1, 6, 1, 9, 2, 0xFFFF, 16, 1),
 )
+
+# Source role alone for a destination none of whose rows lie here, while a frame
+# arrives at full rate in the other half
+SHIFT_FOREIGN = (1, 0, 0, 0, 0, 3, 1, 0, 0, 1, 0, 1)
+
+# Destination role alone, in lane 1, on the accumulated values
+SHIFT_DEST_ONLY = (0, PART, 1, 1, 2, -2, 0, 7, 13, 3, 6, 1)
+
 PEEK_ADDRS = (5, 0x3A7)
-READ_ADDRS = (0, 37, 1008, 1017)
+READ_ADDRS = (0, 37, 1008, 1007)
 
 
-def latencies(root):
+def latencies():
     values = {}
-    text = open(os.path.join(root, "rtl", "fie_pkg.sv")).read()
+    text = open(os.path.join(ROOT, "rtl", "fie_pkg.sv")).read()
     for line in text.splitlines():
         words = line.replace(";", "").split()
         if len(words) >= 5 and words[0] == "localparam" and words[2] in LATENCY_NAMES:
@@ -39,50 +78,14 @@ def latencies(root):
     return values
 
 
-# ============================================================================
-# Stimulus
-# ============================================================================
-
-def stimulus():
-    rng = random.Random(SEED)
-    window = [rng.randrange(0, 0x8000) for _ in range(64)]
-    window[0] = 0x7FFF
-    window[17] = 0
-    pixels = [[rng.randrange(0, 0x10000) for _ in range(1024)] for _ in range(3)]
-    ct_in = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768),
-              rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(512)]
-    whiten_w = [(rng.randrange(-16384, 16385), rng.randrange(-16384, 16385)) for _ in range(1024)]
-    return window, pixels, ct_in, whiten_w
+def pack(c):
+    return (c[0] & 0xFFFF) | (c[1] & 0xFFFF) << 16
 
 
 def shift_arg(step):
     src, dest, dst, lane, iy, ix, half = step[:7]
     return (src | dest << 1 | dst << 3 | lane << 4 | (iy & 63) << 5 | (ix & 63) << 11 | half << 17
             | PART << 18)
-
-
-def pack(c):
-    return (c[0] & 0xFFFF) | (c[1] & 0xFFFF) << 16
-
-
-def write_stimulus(folder):
-    window, pixels, ct_in, whiten_w = stimulus()
-    with open(os.path.join(folder, "window.hex"), "w") as out:
-        out.writelines("%04x\n" % w for w in window)
-    for index, image in enumerate(pixels):
-        with open(os.path.join(folder, "pixels%d.hex" % index), "w") as out:
-            out.writelines("%04x\n" % v for v in image)
-    with open(os.path.join(folder, "ct_in.hex"), "w") as out:
-        out.writelines("%016x\n" % (pack(b[0:2]) | pack(b[2:4]) << 32) for b in ct_in)
-    with open(os.path.join(folder, "whiten_w.hex"), "w") as out:
-        out.writelines("%08x\n" % pack(w) for w in whiten_w)
-    params = [PART]
-    for step in SHIFTS:
-        params += [shift_arg(step), step[7], step[8], step[9], step[10], step[11]]
-    params += [PEEK_ADDRS[0] | PEEK_ADDRS[1] << 10]
-    params += list(READ_ADDRS)
-    with open(os.path.join(folder, "params.hex"), "w") as out:
-        out.writelines("%08x\n" % v for v in params)
 
 
 # ============================================================================
@@ -99,6 +102,7 @@ class Partition:
         self.work = [(0, 0)] * 1024
         self.ref = [(0, 0)] * 1024
         self.acc = [0] * 1024
+        self.acc_known = False
         self.raw = [[0] * 1024, [0] * 1024]
 
     def fwd_row(self, half):
@@ -108,19 +112,24 @@ class Partition:
             for k in range(64):
                 self.work[t * 64 + k] = spectrum[k]
 
-    def ct(self, incoming):
+    def ct_beat(self, j):
+        k, t, c = j >> 7, (j >> 3) & 15, j & 7
+        lo = t << 6 | (PART ^ k) << 4 | c
+        return lo, lo | 8
+
+    def ct(self, foreign):
         beats = []
+        incoming = []
         for j in range(512):
-            k, t, c = j >> 7, (j >> 3) & 15, j & 7
-            lo = t << 6 | (PART ^ k) << 4 | c
-            beats.append(pack(self.work[lo]) | pack(self.work[lo | 8]) << 32)
+            lo, hi = self.ct_beat(j)
+            beats.append(pack(self.work[lo]) | pack(self.work[hi]) << 32)
+            own = self.work[lo] + self.work[hi]
+            incoming.append(own if foreign is None or j < 128 else foreign[j])
         for j in range(512):
-            k, t, c = j >> 7, (j >> 3) & 15, j & 7
-            lo = t << 6 | (PART ^ k) << 4 | c
-            if incoming is not None and k != 0:
-                self.work[lo] = incoming[j][0:2]
-                self.work[lo | 8] = incoming[j][2:4]
-        return beats
+            lo, hi = self.ct_beat(j)
+            self.work[lo] = incoming[j][0:2]
+            self.work[hi] = incoming[j][2:4]
+        return beats, incoming
 
     def fwd_col(self, to_ref):
         target = self.ref if to_ref else self.work
@@ -150,14 +159,14 @@ class Partition:
         return beats
 
     def inv_row(self):
-        beats = set()
+        beats = []
         for t in range(16):
             x = [arith.win_signed(self.work[t * 64 + k], self.w[(k + 32) % 64]) for k in range(64)]
             signal = arith.fft64(x, True)
             for k in range(64):
                 self.work[t * 64 + k] = signal[k]
             for k in range(32):
-                beats.add((signal[k][0] & 0xFFFF) | (signal[k + 32][0] & 0xFFFF) << 16 | (t * 64 + k) << 32)
+                beats.append((signal[k][0] & 0xFFFF) | (signal[k + 32][0] & 0xFFFF) << 16 | (t * 64 + k) << 32)
         return beats
 
     def peek(self, a, b):
@@ -168,173 +177,324 @@ class Partition:
             return self.raw[half][(row - 16 * PART) * 64 + col]
         return 0
 
-    def shift(self, step):
-        src, dest, dst, lane, iy, ix, half, fy, fx, wt, shift, ref_valid = step
-        source = []
-        accs = []
+    def source(self, dest, iy, ix, half):
+        beats = []
         for t in range(16):
             r = 16 * dest + t
-            row = []
             for u in range(65):
-                row.append((self.pixel(half, r + iy, ix + u), self.pixel(half, r + iy + 1, ix + u)))
-            source.append(row)
-            accs.append([self.acc[t * 64 + c] for c in range(64)])
+                beats.append(self.pixel(half, r + iy, ix + u) | self.pixel(half, r + iy + 1, ix + u) << 16)
+        return beats
+
+    # The lane of the destination takes its pixels from this partition's own
+    # source beats, as if the other partitions held zeros
+    def destination(self, iy, ix, half, fy, fx, wt, shift, ref_valid):
+        lane_source = self.source(PART, iy, ix, half)
+        accs = list(self.acc)
+        returned = []
         slices = []
         for t in range(16):
             for c in range(64):
-                p00, p10 = source[t][c]
-                p01, p11 = source[t][c + 1]
-                a = (16 - fx) * p00 + fx * p01
-                b = (16 - fx) * p10 + fx * p11
+                left, right = lane_source[65 * t + c], lane_source[65 * t + c + 1]
+                a = (16 - fx) * (left & 0xFFFF) + fx * (right & 0xFFFF)
+                b = (16 - fx) * (left >> 16) + fx * (right >> 16)
                 bil = ((16 - fy) * a + fy * b + 128) >> 8
                 new, _ = arith.acc_update(self.acc[t * 64 + c], bil, wt, ref_valid)
+                value = arith.slice_of(new, shift)[0]
                 self.acc[t * 64 + c] = new
-                slices.append(arith.slice_of(new, shift)[0])
+                slices.append(value)
+                returned.append(new | value << 32)
         for t in range(16):
             x = [(arith.win_unsigned(slices[t * 64 + c], self.w[c]), 0) for c in range(64)]
             spectrum = arith.fft64(x, False)
             for k in range(64):
                 self.work[t * 64 + k] = spectrum[k]
-        source_beats = [lo | hi << 16 for row in source for lo, hi in row]
-        acc_beats = [v for row in accs for v in row]
-        return source_beats, acc_beats
+        acc_known = self.acc_known
+        self.acc_known = True
+        return accs, acc_known, returned
 
     def read_acc(self, a):
-        return [self.acc[(a + n) % 1024] for n in range(16)]
+        return [self.acc[a + n] for n in range(16)]
 
 
 # ============================================================================
-# Check of the observed beats
+# Cycle schedule
 # ============================================================================
 
-def observed(folder):
-    steps = {}
-    order = []
-    with open(os.path.join(folder, "observed.txt")) as source:
-        for line in source:
-            words = line.split()
-            if not words:
-                continue
-            tag = words[0]
-            if tag not in steps:
-                steps[tag] = []
-                order.append(tag)
-            steps[tag].append(words[1:])
-    return steps, order
+class Schedule:
+    def __init__(self, lat, model):
+        self.lat = lat
+        self.model = model
+        self.inputs = []
+        self.expected = []
+        self.now = 0
+        self.last_pixel = 0
+
+    def drive(self, cycle, kind, payload):
+        self.inputs.append((cycle, kind, payload))
+
+    def expect(self, kind, cycle, valid, bits, data):
+        self.expected.append((kind, cycle, valid, bits, data))
+
+    def start(self, op, arg):
+        t0 = self.now
+        self.drive(t0, IN_CONTROL, op << 20 | arg)
+        self.drive(t0, IN_BUSY, 0)
+        return t0
+
+    def reset(self, cycles):
+        self.drive(self.now, IN_RESET, 0)
+        for n in range(1, cycles + 4):
+            self.drive(self.now + n, IN_BUSY, 0)
+        self.drive(self.now + cycles, IN_RESET, 1)
+        self.now += cycles + 4
+
+    # The bench holds rst_n low from time 0. A second pulse gives the internal
+    # reset a falling edge even when its flop starts at 0 in a random-start run,
+    # so that flops on gated clocks are cleared too.
+    def power_up(self):
+        self.drive(1, IN_RESET, 1)
+        self.drive(3, IN_RESET, 0)
+        self.drive(5, IN_RESET, 1)
+
+    def stream(self, first, half, image, count=1024):
+        for n in range(count):
+            self.drive(first + n, IN_PIXEL, (n == 0) << 17 | half << 16 | image[n])
+        self.last_pixel = max(self.last_pixel, first + count - 1)
+        if count == 1024:
+            self.model.raw[half] = list(image)
+
+    def full_coefficients(self, t0, swap, count=512):
+        w = self.model.w
+        for i in range(count):
+            m = i % 32
+            value = w[m] << 16 | w[m + 32] if swap else w[m + 32] << 16 | w[m]
+            self.drive(t0 + self.lat["WIN_LAT"] + i, IN_COEF, value)
+
+    def fwd_row(self, half):
+        t0 = self.start(OP_FWD_ROW, PART << 18 | half)
+        self.full_coefficients(t0, False)
+        self.model.fwd_row(half)
+        self.now = t0 + self.lat["DONE_FWD_ROW"] + 1
+
+    def fwd_col(self, to_ref):
+        t0 = self.start(OP_FWD_COL, PART << 18 | to_ref)
+        self.full_coefficients(t0, False)
+        self.model.fwd_col(to_ref)
+        self.now = t0 + self.lat["DONE_FWD_COL"] + 1
+
+    # Phase 0 returns the partition's own slot; a dump returns every slot unchanged
+    def ct(self, foreign=None):
+        t0 = self.start(OP_CT, PART << 18)
+        beats, incoming = self.model.ct(foreign)
+        deadline = t0 + self.lat["DONE_CT"]
+        for beat in beats:
+            self.expect(EXPECT_ORDERED, deadline, 1, BITS_ALL, beat)
+        for j, samples in enumerate(incoming):
+            self.drive(t0 + CT_XIN_LAT + j, IN_XIN, pack(samples[0:2]) | pack(samples[2:4]) << 32)
+        self.now = deadline + 1
+
+    def whiten(self, lane, returned):
+        t0 = self.start(OP_WHITEN_INV_COL, PART << 18 | lane)
+        beats = self.model.whiten(returned)
+        first = t0 + self.lat["WHITEN_XOUT_LAT"]
+        for i, beat in enumerate(beats):
+            self.expect(EXPECT_TIMED, first + i, 1, BITS_ALL, beat)
+            ky = ((i % 64) // 2) + 32 * (i % 2)
+            cycle = first + i + WHITEN_RETURN
+            self.drive(cycle, IN_XIN, pack(returned[i]))
+            self.drive(cycle, IN_COEF, self.model.w[(ky + 32) % 64] << (16 * lane))
+        self.now = first + 1023 + WHITEN_RETURN + self.lat["DONE_AFTER_LAST_XIN"] + 1
+
+    def inv_row(self):
+        t0 = self.start(OP_INV_ROW, PART << 18)
+        self.full_coefficients(t0, True)
+        deadline = t0 + self.lat["DONE_INV_ROW"]
+        for beat in self.model.inv_row():
+            self.expect(EXPECT_UNORDERED, deadline, 1, BITS_BEAT_ADDRESS, beat)
+        self.now = deadline + 1
+
+    def peek(self, a, b):
+        t0 = self.start(OP_PEEK, b << 10 | a)
+        self.expect(EXPECT_TIMED, t0 + self.lat["PEEK_LAT"], 1, BITS_LOW, self.model.peek(a, b))
+        self.now = t0 + self.lat["PEEK_LAT"] + 2
+
+    def read_acc(self, a):
+        t0 = self.start(OP_READ_ACC, PART << 18 | a)
+        for n, value in enumerate(self.model.read_acc(a)):
+            self.expect(EXPECT_TIMED, t0 + self.lat["READ_LAT"] + n, 2, BITS_HIGH, value << 32)
+        self.now = t0 + self.lat["READ_LAT"] + 16
+
+    def shift(self, step):
+        src, dest, dst, lane, iy, ix, half, fy, fx, wt, shift, ref_valid = step
+        t0 = self.start(OP_SHIFT, shift_arg(step))
+        first = t0 + self.lat["SRC_LAT"]
+        beats = {}
+        if src:
+            for n, value in enumerate(self.model.source(dest, iy, ix, half)):
+                beats[first + n] = (1, BITS_LOW, value)
+        end = first + 16 * 65
+        if dst:
+            accs, acc_known, returned = self.model.destination(iy, ix, half, fy, fx, wt, shift, ref_valid)
+            for t in range(16):
+                for c in range(64):
+                    cycle = first + 65 * t + c + 1
+                    valid, bits, value = beats.get(cycle, (0, BITS_NONE, 0))
+                    if acc_known:
+                        bits = BITS_ALL if valid else BITS_HIGH
+                    beats[cycle] = (valid | 2, bits, value | accs[t * 64 + c] << 32)
+                    xin_cycle = cycle + LANE_RETURN
+                    self.drive(xin_cycle, IN_XIN, returned[t * 64 + c])
+                    self.drive(xin_cycle, IN_COEF, self.model.w[c] << (16 * lane))
+            end = first + 65 * 15 + 64 + LANE_RETURN + self.lat["DONE_AFTER_LAST_XIN"]
+        for cycle in sorted(beats):
+            valid, bits, value = beats[cycle]
+            self.expect(EXPECT_TIMED, cycle, valid, bits, value)
+        self.now = end + 1
+
+    def finish(self):
+        self.now = max(self.now, self.last_pixel + 1) + 20
+        self.drive(self.now, IN_END, 0)
+
+    def write(self, folder, name):
+        inputs = sorted(self.inputs, key=lambda line: line[0])
+        generator = os.path.relpath(os.path.abspath(__file__), ROOT)
+        header = ("// Generated by %s, do not edit: run it to rewrite the vectors of tests/unit/part/fie_part_tb.sv\n"
+                  % generator)
+        with open(os.path.join(folder, name + ".in.hex"), "w") as out:
+            out.write(header)
+            out.write("// {kind[3:0], cycle[23:0], payload[63:0]}\n")
+            for cycle, kind, payload in inputs:
+                out.write("%x%06x%016x\n" % (kind, cycle, payload))
+        with open(os.path.join(folder, name + ".out.hex"), "w") as out:
+            out.write(header)
+            out.write("// {kind[3:0], cycle[23:0], valid[3:0], bits[3:0], data[63:0]}\n")
+            for kind, cycle, valid, bits, data in self.expected:
+                out.write("%x%06x%x%x%016x\n" % (kind, cycle, valid, bits, data))
 
 
-def check(root, folder, sim_failed):
-    lat = latencies(root)
-    window, pixels, ct_in, whiten_w = stimulus()
-    model = Partition(window)
-    model.raw[0] = list(pixels[0])
-    model.raw[1] = list(pixels[1])
-    steps, _ = observed(folder)
-    results = []
+# ============================================================================
+# Stimulus
+# ============================================================================
 
-    def beats(tag, lane_mask=3):
-        found = []
-        for words in steps.get(tag, []):
-            if words[0] == "beat":
-                rel, valid, data = int(words[1]), int(words[2]), int(words[3], 16)
-                if valid & lane_mask:
-                    found.append((rel, valid, data))
-        return found
+def random_window(rng):
+    window = [rng.randrange(0, 0x8000) for _ in range(64)]
+    window[0] = 0x7FFF
+    window[17] = 0
+    return window
 
-    def verdict(name, ok, detail=""):
-        results.append((name, ok))
-        print("%-34s %s %s" % (name, "pass" if ok else "FAIL", detail))
 
-    def timed(name, tag, expected, first, mask=0xFFFFFFFFFFFFFFFF, lane=1, step=1):
-        got = [(rel, data & mask) for rel, valid, data in beats(tag, lane)]
-        want = [(first + i * step, v & mask) for i, v in enumerate(expected)]
-        bad = [i for i in range(max(len(got), len(want)))
-               if i >= len(got) or i >= len(want) or got[i] != want[i]]
-        detail = "%d beats" % len(got)
-        if bad:
-            i = bad[0]
-            detail += ", %d wrong, first at %d: got %s want %s" % (
-                len(bad), i, got[i] if i < len(got) else None, want[i] if i < len(want) else None)
-        verdict(name, not bad, detail)
+def random_pixels(rng):
+    return [rng.randrange(0, 0x10000) for _ in range(1024)]
 
-    def done(name, tag, key):
-        rows = [w for w in steps.get(tag, []) if w[0] == "done"]
-        if not rows:
-            verdict(name, False, "no measurement")
-            return
-        value = int(rows[0][1])
-        verdict(name, value <= lat[key], "%d <= %s = %d" % (value, key, lat[key]))
 
-    def dump(name, tag):
-        timed(name, tag, model.ct(None), 5)
+def random_beats(rng, count, low, high):
+    return [tuple(rng.randrange(low, high) for _ in range(4)) for _ in range(count)]
 
-    model.fwd_row(0)
-    done("FWD_ROW last write", "fwd_row0", "DONE_FWD_ROW")
-    timed("CT1 out (FWD_ROW result)", "ct1", model.ct(ct_in), 5)
-    done("CT1 last write", "ct1", "DONE_CT")
-    model.fwd_col(False)
-    done("FWD_COL last write", "fwd_col0", "DONE_FWD_COL")
-    dump("FWD_COL result (CT1 in)", "dump1")
-    model.fwd_col(True)
-    done("FWD_COL to ref last write", "fwd_col1", "DONE_FWD_COL")
-    timed("WHITEN out (F and R)", "whiten", model.whiten(whiten_w), lat["WHITEN_XOUT_LAT"])
-    done("WHITEN last write after xin", "whiten", "DONE_AFTER_LAST_XIN")
-    dump("INV_COL result", "dump2")
-    expected = model.inv_row()
-    got = [data & ((1 << 42) - 1) for rel, valid, data in beats("inv_row")]
-    verdict("INV_ROW out (set)", set(got) == expected and len(got) == 512 and all(
-        v == 1 for rel, v, d in beats("inv_row")), "%d beats" % len(got))
-    done("INV_ROW last write", "inv_row", "DONE_INV_ROW")
-    dump("INV_ROW result", "dump3")
-    timed("PEEK", "peek", [model.peek(*PEEK_ADDRS)], lat["PEEK_LAT"], mask=0xFFFFFFFF)
 
-    for number, step in enumerate(SHIFTS):
-        tag = "shift%d" % number
-        source_beats, acc_beats = model.shift(step)
-        timed("SHIFT%d source beats" % number, tag, source_beats, lat["SRC_LAT"], mask=0xFFFFFFFF, lane=1)
-        got = [(rel, data >> 32) for rel, valid, data in beats(tag, 2)]
-        want = [(lat["SRC_LAT"] + 65 * (i // 64) + i % 64 + 1, v) for i, v in enumerate(acc_beats)]
-        if number == 0:
-            ok = [g[0] for g in got] == [w[0] for w in want]
-            verdict("SHIFT0 acc beat timing", ok, "%d beats" % len(got))
-        else:
-            bad = [i for i in range(max(len(got), len(want)))
-                   if i >= len(got) or i >= len(want) or got[i] != want[i]]
-            verdict("SHIFT1 acc beats", not bad, "%d beats%s" % (len(got), ", first bad %d" % bad[0] if bad else ""))
-        done("SHIFT%d last write after xin" % number, tag, "DONE_AFTER_LAST_XIN")
-        dump("SHIFT%d spectrum" % number, "dump%d" % (4 + number))
+# ============================================================================
+# Runs
+# ============================================================================
 
-    for number, a in enumerate(READ_ADDRS):
-        timed("READ_ACC %d" % a, "read%d" % number, [v << 32 for v in model.read_acc(a)], lat["READ_LAT"],
-              mask=0xFFFFFFFF00000000, lane=2)
+def run_passes(lat):
+    rng = random.Random(SEED)
+    window = random_window(rng)
+    pixels = [random_pixels(rng) for _ in range(4)]
+    ct_in = random_beats(rng, 512, -32768, 32768)
+    whiten_w = [(rng.randrange(-16384, 16385), rng.randrange(-16384, 16385)) for _ in range(1024)]
+    bench = Schedule(lat, Partition(window))
 
-    model.raw[0] = list(pixels[2])
-    model.fwd_row(0)
-    dump("FWD_ROW of pixels written in SHIFT", "dump6")
+    bench.power_up()
+    bench.stream(6, 0, pixels[0])
+    bench.now = 1036
+    bench.stream(1037, 1, pixels[1])
 
-    for words in steps.get("error", []):
-        verdict("bench error", False, " ".join(words))
-    if "end" not in steps:
-        verdict("bench reached the end", False)
-    if sim_failed:
-        verdict("simulation without assertion failure", False, "see sim.log")
+    bench.fwd_row(0)
+    bench.ct(ct_in)
+    bench.fwd_col(0)
+    bench.ct()
+    bench.fwd_col(1)
+    bench.whiten(1, whiten_w)
+    bench.ct()
+    bench.inv_row()
+    bench.ct()
+    bench.peek(*PEEK_ADDRS)
 
-    failed = sum(1 for _, ok in results if not ok)
-    print("%d passed, %d failed" % (len(results) - failed, failed))
-    return failed
+    bench.shift(SHIFTS[0])
+    bench.ct()
+    bench.stream(bench.now + 1, 0, pixels[2])
+    bench.shift(SHIFTS[1])
+    bench.ct()
+
+    for a in READ_ADDRS:
+        bench.read_acc(a)
+
+    bench.fwd_row(0)
+    bench.ct()
+
+    bench.stream(bench.now + 1, 0, pixels[3])
+    bench.shift(SHIFT_FOREIGN)
+    bench.now = max(bench.now, bench.last_pixel + 1)
+    bench.fwd_row(0)
+    bench.ct()
+
+    bench.shift(SHIFT_DEST_ONLY)
+    bench.ct()
+    bench.read_acc(512 + 37)
+
+    bench.finish()
+    return bench
+
+
+def run_reset(lat):
+    rng = random.Random(SEED + 1)
+    window = random_window(rng)
+    pixels = [random_pixels(rng) for _ in range(3)]
+    bench = Schedule(lat, Partition(window))
+
+    bench.power_up()
+    bench.stream(6, 0, pixels[0])
+    bench.now = 1036
+    bench.fwd_row(0)
+    bench.ct()
+
+    # Reset while the source pair FIFO is full, before the first source beat
+    t0 = bench.start(OP_SHIFT, shift_arg((1, PART, 0, 0, 0, 1, 0)))
+    bench.now = t0 + 8
+    bench.reset(3)
+
+    bench.stream(bench.now, 1, pixels[1])
+    bench.now = bench.last_pixel + 2
+    bench.fwd_row(1)
+    bench.ct()
+
+    # Reset in mid row pass, then the same pass again
+    t0 = bench.start(OP_FWD_ROW, PART << 18 | 1)
+    bench.full_coefficients(t0, False, 300 - lat["WIN_LAT"])
+    bench.now = t0 + 300
+    bench.reset(2)
+    bench.fwd_row(1)
+    bench.ct()
+
+    # A short frame cut by a reset, then a whole frame from pix_first
+    bench.stream(bench.now, 0, pixels[2], count=150)
+    bench.now = bench.last_pixel + 1
+    bench.reset(2)
+    bench.stream(bench.now, 0, pixels[2][::-1])
+    bench.now = bench.last_pixel + 2
+    bench.fwd_row(0)
+    bench.ct()
+
+    bench.finish()
+    return bench
 
 
 def main():
-    root = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
-    command, folder = sys.argv[1], sys.argv[2]
-    if command == "gen":
-        write_stimulus(folder)
-        lat = latencies(root)
-        with open(os.path.join(folder, "latency.txt"), "w") as out:
-            out.writelines("%s %d\n" % (k, lat[k]) for k in LATENCY_NAMES)
-        return 0
-    sim_failed = len(sys.argv) > 3 and sys.argv[3] != "0"
-    return 1 if check(root, folder, sim_failed) else 0
+    folder = sys.argv[1] if len(sys.argv) > 1 else OUT_FOLDER
+    os.makedirs(folder, exist_ok=True)
+    lat = latencies()
+    run_passes(lat).write(folder, "passes")
+    run_reset(lat).write(folder, "reset")
+    return 0
 
 
 if __name__ == "__main__":

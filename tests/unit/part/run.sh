@@ -6,29 +6,53 @@ HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD_DIR:-$ROOT/build/unit_part}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-mkdir -p "$BUILD"
+TESTS="passes reset"
+mkdir -p "$BUILD/vectors"
 
-if ! python3 "$HERE/part_vectors.py" gen "$BUILD"; then
-  echo "0 passed, 1 failed"
-  exit 1
+PASSED=0
+FAILED=0
+
+# ----------------------------------------------------------------------------
+# Committed vectors match their generator
+# ----------------------------------------------------------------------------
+if python3 "$HERE/part_vectors.py" "$BUILD/vectors" && diff -rq "$BUILD/vectors" "$ROOT/tests/cases/part"; then
+  PASSED=$((PASSED + 1))
+  echo "vectors in tests/cases/part match the generator: pass"
+else
+  FAILED=$((FAILED + 1))
+  echo "vectors in tests/cases/part match the generator: FAIL"
 fi
 
-if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
      --top-module fie_part_tb -Mdir "$BUILD/obj" -o sim \
      -y "$ROOT/rtl" "$ROOT/rtl/fie_pkg.sv" $BENCH_EXTRA "$HERE/sg13g2_slgcp_1.sv" "$HERE/fie_part_tb.sv" \
      "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
      "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
      > "$BUILD/build.log" 2>&1; then
   tail -20 "$BUILD/build.log"
-  echo "0 passed, 1 failed"
+  echo "$PASSED passed, $((FAILED + 1)) failed"
   exit 1
 fi
 
-SIM_FAILED=0
-if ! "$BUILD/obj/sim" +folder="$BUILD" > "$BUILD/sim.log" 2>&1; then
-  SIM_FAILED=1
-fi
-if grep -q "Assertion failed\|%Error" "$BUILD/sim.log"; then
-  SIM_FAILED=1
-fi
-python3 "$HERE/part_vectors.py" check "$BUILD" "$SIM_FAILED"
+# ----------------------------------------------------------------------------
+# Runs, from the project root as the sign-off runs them
+# ----------------------------------------------------------------------------
+for TEST in $TESTS; do
+  LOG="$BUILD/$TEST.log"
+  (cd "$ROOT" && "$BUILD/obj/sim" +test=$TEST +period_ns=7.81) > "$LOG" 2>&1
+  # Verilator's closing report lines start with "- "
+  if [ "$(grep -v '^- ' "$LOG" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$LOG"; then
+    PASSED=$((PASSED + 1))
+    echo "run $TEST: pass"
+  else
+    FAILED=$((FAILED + 1))
+    echo "run $TEST: FAIL"
+    grep -v "^- " "$LOG" | tail -8
+  fi
+done
+
+echo "$PASSED passed, $FAILED failed"
+[ "$FAILED" -eq 0 ]
