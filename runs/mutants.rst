@@ -87,7 +87,29 @@ FFT's unit test catches it (it compares every output of the transform with the m
 full-chip bench sees the transforms only through the drift, the peak height and the accumulator.
 It stays a listed survivor.
 
-3. Coverage after the new cases
+3. Run M3, partition level (commit after c544eea)
+=================================================
+
+``signoff run signoff/fie_part.toml --only coverage,mutants`` drew 30 mutants in the partition.
+The full-chip bench alone caught 25 of them, since it sees the partition only through the top's
+ports. Two changes raised this to 27 of 30 (90%), with 18 of 20 control mutants:
+
+- Both resets now fall on an edge at the start of every run, so that a run from random states
+  clears every flop before the first clock edge. The full-chip bench then catches mutant 19, a
+  reset wrapper held released.
+- The partition's own self-checking bench (``tests/unit/part/fie_part_tb.sv``) runs as an extra
+  bench of the partition's sign-off. It checks every beat of every operation at the partition's
+  ports against the model, and its ``reset`` run resets the partition in the middle of
+  operations, which catches mutant 10 (the raw-stream occupancy never reset).
+
+The survivors are mutant 17 (the reorder buffer's storage never reset: every shift step fills
+all 32 entries before the first read), 23 (a held bit of ``xout_data[63:32]`` during PEEK, which
+the interface leaves undefined there), 25 (the butterfly's saturation, unreachable as in d
+above), 91 (``busy`` stuck at 1 in the INV_ROW select, which ``op_held`` already implies in every
+reachable state) and 108 (extra raw SRAM reads for rows outside the partition, whose data is
+dropped, and which the write buffer absorbs at the full pixel rate).
+
+4. Coverage after the new cases
 ===============================
 
 On commit 966ec71 the bench covers 99.6% of lines and 98.4% of branches (736 of 748). The
