@@ -20,6 +20,22 @@ synthesize = $(SYNTH) $(SYNTH_SCRIPT) top $(1) rtl "$(2)" sdc $(3) lef "$(4)" li
 # the router and placer read OpenROAD's Tcl
 PNR = laypnr -threads $(THREADS) -exit
 
+# Routing runs on a fixed eight threads, whatever THREADS says, so that one
+# setting routes every run.
+ROUTE_THREADS := 8
+ROUTE          = laypnr -threads $(ROUTE_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout's Python module merges the routed DEF with the cells' layouts
+PYTHON_EXE ?= /opt/eda/bin/python3
+STREAM      = $(PYTHON_EXE) flow/common/gds.py
+
+# $(call stream_gds,TOP,DEF,LEFS,GDS_FILES,TECH,ALLOW_EMPTY,GDS)
+stream_gds = $(STREAM) --top $(1) --def $(2) --lef "$(3)" --cells "$(4)" --tech $(5) \
+	--allow-empty '$(6)' --out $(7)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
