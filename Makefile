@@ -24,6 +24,13 @@ CELL_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEFS := $(SRAM_KIT)/lef/$(SRAM_1P).lef $(SRAM_KIT)/lef/$(SRAM_2P).lef
 SRAM_LIBS := $(SRAM_KIT)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
 
+# Layouts for the GDS, read where they lie; the SRAMs' bit-cell kit holds
+# empty placeholder cells.
+LAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
+CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS    := $(SRAM_KIT)/gds/$(SRAM_1P).gds $(SRAM_KIT)/gds/$(SRAM_2P).gds
+GDS_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 # Synthesis maps to plain flops (the layout swaps in scan flops) and keeps the
 # instantiated clock gates; latches, three-state drivers and physical cells
 # are barred.
@@ -111,6 +118,18 @@ $(PART)/equiv.sum: $(PART)/eco.v FORCE
 $(PART)/equiv.txt: $(PART)/equiv.sum
 	$(call prove_equal,fie_part,$(PART_RTL),$(CELL_LIB) $(SRAM_LIBS),,$(call design_clocks,fie_part),$(PART)/eco.v,$(PART)/synth.stages,$(PART)/equiv,$@)
 
+$(PART)/route.sum: $(PART)/eco.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/route.tcl flow/common/tracks.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,$(ROUTE))
+
+$(PART)/route.odb: $(PART)/route.sum
+	FLOW_DESIGN=fie_part FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(PART)/route.log 2>&1 || { tail -20 $(PART)/route.log; exit 1; }
+
+$(PART)/gds.sum: $(PART)/route.odb FORCE
+	$(call stamp,$(PART)/route.def flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS))
+
+$(PART)/final.gds: $(PART)/gds.sum
+	$(call stream_gds,fie_part,$(PART)/route.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS),$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+
 # The top reads the partition's latency from these views, so they come from
 # the stage with the clock tree.
 $(PART)/views.sum: $(PART)/clock.odb FORCE
@@ -168,6 +187,19 @@ $(TOP)/equiv.sum: $(TOP)/eco.v FORCE
 $(TOP)/equiv.txt: $(TOP)/equiv.sum
 	$(call prove_equal,fie_top,$(TOP_RTL),$(CELL_LIB) $(SRAM_LIBS),fie_part,$(call design_clocks,fie_top),$(TOP)/eco.v,$(TOP)/synth.stages,$(TOP)/equiv,$@)
 
+$(TOP)/route.sum: $(TOP)/eco.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/route.tcl flow/common/tracks.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,$(ROUTE))
+
+$(TOP)/route.odb: $(TOP)/route.sum
+	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
+
+# The partition's GDS brings its SRAMs and its own copies of the kit's cells.
+$(TOP)/gds.sum: $(TOP)/route.odb $(PART)/final.gds FORCE
+	$(call stamp,$(TOP)/route.def $(PART)/final.gds flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
+
+$(TOP)/final.gds: $(TOP)/gds.sum
+	$(call stream_gds,fie_top,$(TOP)/route.def,$(TECH_LEF) $(CELL_LEF) $(PART)/views/fie_part.lef,$(CELL_GDS) $(PART)/final.gds,$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
 $(TOP)/place.png: $(TOP)/place.odb
 	FLOW_DESIGN=fie_top FLOW_STAGE=place $(VIEWER) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
@@ -175,7 +207,7 @@ $(TOP)/place.png: $(TOP)/place.odb
 # Stage targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-part synth-top floorplan-part floorplan-top place-part place-top clock-part clock-top \
-	eco-part eco-top views-part cells
+	eco-part eco-top views-part route-part route-top gds-part gds-top cells
 
 synth-part:     $(PART)/synth.v
 synth-top:      $(TOP)/synth.v
@@ -188,6 +220,10 @@ clock-top:      $(TOP)/clock.odb
 eco-part:       $(PART)/eco.odb
 eco-top:        $(TOP)/eco.odb
 views-part:     $(PART)/views/fie_part.lef
+route-part:     $(PART)/route.odb
+route-top:      $(TOP)/route.odb
+gds-part:       $(PART)/final.gds
+gds-top:        $(TOP)/final.gds
 
 # standard cells of each level (macros and partitions apart), and the whole
 # engine as four partitions and the top
@@ -251,7 +287,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part coverage
 
 # ----------------------------------------------------------------------------
 # Run records

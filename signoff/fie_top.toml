@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/fie_top/synth.v"
-def = "build/fie_top/final.def"
+def = "build/fie_top/route.def"
 gds = "build/fie_top/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -19,6 +19,18 @@ global_placement -timing_driven -density $place_density -incremental
 
 estimate_parasitics -placement
 buffer_ports
+
+# The port buffering leaves out inputs under case analysis, so the scan and
+# test enables get their port buffer here; repair then builds their trees.
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+    set net [$block findNet $port]
+    if {$net eq "NULL"} continue
+    set loads  [$net getITerms]
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
 repair_design -case_ports
 
 # Paths that placement stretched, through cells and long wires, are repaired

@@ -13,9 +13,19 @@ foreach lef $block_lefs {
     read_lef $lef
 }
 
-read_liberty $cell_lib
-foreach lib $block_libs {
-    read_liberty $lib
+# A stage that sets hold_corner before it sources this file repairs hold at
+# that corner too, and reads both corners' Liberty.
+if {[info exists hold_corner]} {
+    define_corners $corner $hold_corner
+    foreach lib [concat [list $cell_lib] $block_libs] {
+        read_liberty -corner $corner $lib
+        read_liberty -corner $hold_corner [view_at $lib $hold_corner]
+    }
+} else {
+    read_liberty $cell_lib
+    foreach lib $block_libs {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------

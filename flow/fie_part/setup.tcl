@@ -28,3 +28,20 @@ proc stitch_chains {} {
 }
 
 set place_density 0.70
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals on Metal1 to Metal5; TopMetal1 carries the grid and the supply pins.
+# Capacity is held back most on the lower layers, where pins crowd, which
+# shortens detailed routing.
+set route_layers     {Metal1 Metal5}
+set route_adjustment {
+    Metal1 0.50
+    Metal2 0.40
+    Metal3 0.35
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_margin   30
+set antenna_blocks   {}

@@ -55,3 +55,21 @@ proc stitch_chains {} {
 }
 
 set place_density 0.75
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals on Metal1 to TopMetal1, over the top's own areas; TopMetal2 carries
+# the grid. The partition's abstract states no antenna values, so its pins
+# get diodes.
+set route_layers     {Metal1 TopMetal1}
+set route_adjustment {
+    Metal1    0.80
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+set antenna_margin   30
+set antenna_blocks   {fie_part}
