@@ -31,6 +31,18 @@ foreach port {scan_en test_mode} {
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} continue
     insert_buffer -buffer_cell sg13g2_buf_8 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
+
+# later repairs restructure the buffered nets only, so the port keeps its
+# buffer
+foreach port {scan_en test_mode} {
+    if {[$block findNet $port] ne "NULL"} {
+        set_dont_touch [get_nets $port]
+    }
+}
+# Long high-fanout nets such as the reset trees are repaired to a slew of
+# 0.6 ns, well inside the library's limit, since the timing repair that
+# follows does not size them for recovery checks.
+set_max_transition 0.6 [current_design]
 repair_design -case_ports
 
 # Paths that placement stretched, through cells and long wires, are repaired
