@@ -32,17 +32,17 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell sg13g2_buf_8 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
-# later repairs restructure the buffered nets only, so the port keeps its
-# buffer
-foreach port {scan_en test_mode} {
-    if {[$block findNet $port] ne "NULL"} {
-        set_dont_touch [get_nets $port]
+# Later repairs restructure the buffered nets only, so every input port
+# keeps its buffer (the timing repair otherwise takes some out again).
+foreach port [get_ports -filter "direction == input"] {
+    set net [$block findNet [get_name $port]]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+        set_dont_touch [get_nets [get_name $port]]
     }
 }
-# Long high-fanout nets such as the reset trees are repaired to a slew of
-# 0.6 ns, well inside the library's limit, since the timing repair that
-# follows does not size them for recovery checks.
-set_max_transition 0.6 [current_design]
+
 repair_design -case_ports
 
 # Paths that placement stretched, through cells and long wires, are repaired

@@ -165,9 +165,11 @@ route_globally -verbose
 # Routed wires move hold into the SRAMs' inputs by up to 0.3 ns; the margin
 # is that of the clock tree stage. Sign-off extracts the slow corner with its
 # largest RC, some 11% over the flow's rules, so slew and load keep 15% in
-# hand. Cells that the repair adds or resizes are legalized and their nets
+# hand and setup 0.15 ns (sign-off read 0.13 ns less than the flow on the
+# partition's twiddle multiply). Cells that the repair adds or resizes are legalized and their nets
 # routed again.
 set hold_margin  0.10
+set setup_margin 0.15
 set limit_margin 15
 
 estimate_parasitics -global_routing
@@ -176,7 +178,7 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 route_globally -end_incremental
@@ -202,7 +204,7 @@ puts "route: [count_markers $build_dir/route.drc.rpt] router violations"
 # A net that the router leads round crowded places can carry many times the
 # load of its global route; the repair reroutes or buffers it and routes
 # the change again.
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
