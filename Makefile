@@ -294,7 +294,8 @@ test: model-test lock bench xcheck synth-part synth-top cells early-part early-t
 # ----------------------------------------------------------------------------
 # Small placement pictures for runs/ and the README, 3 um a pixel.
 .PHONY: runs-pictures
-runs-pictures: $(PART)/place.odb $(TOP)/place.odb
+runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route.odb
 	mkdir -p runs
+	FLOW_DESIGN=fie_part FLOW_STAGE=route FLOW_PICTURE="runs/fie_part_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_route.log 2>&1
 	FLOW_DESIGN=fie_part FLOW_STAGE=place FLOW_PICTURE="runs/fie_part_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1

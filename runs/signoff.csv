@@ -1,0 +1,15 @@
+name,figure,value
+fie_part,bench_cycles,49301
+fie_part,bench_frame_cycles,8176
+fie_part,cell_area_um2,659522
+fie_part,core_area_um2,1.15792e+06
+fie_part,die_area_um2,1.73986e+06
+fie_part,excepted_endpoints,0
+fie_part,exceptions,3
+fie_part,hold_slack_ns,0.005893
+fie_part,period_ns,7.81
+fie_part,power_mw,27.6985
+fie_part,setup_slack_ns,0.122133
+fie_part,synth_cells,32385
+fie_part,timed_endpoints,30312
+fie_part,wire_length_um,1.91505e+06
