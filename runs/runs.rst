@@ -28,6 +28,9 @@ P2          fie_top   aa0e393        placement   +0.51     0       -         39,
 P3          fie_part  d6710d2        placement   +0.16     0       -         32,390       521,535 um2
 P3          fie_part  d6710d2        repair      +0.30     0       +0.10     -            -
 P3          fie_top   d6710d2        placement   +0.12     0       -         39,954       665,503 um2
+P4          fie_part  a38360b        placement   +0.16     0       -         32,385       -
+P4          fie_part  a38360b        routed      +0.28     0       +0.10     -            -
+P4          fie_top   a38360b        placement   -0.28     -       -         39,950       -
 =========== ========= ============== =========== ========= ======= ========= ============ =================
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
@@ -142,7 +145,32 @@ The worst placed paths of P3 are in the top's whitening product (``u_whiten.prod
 +0.12 ns) and in the partition's stage-0 twiddle multiply and SRAM read registers. The
 partition's tree after repair has a latency of 2.15 to 2.22 ns with 68 ps of skew.
 
-6. Outline
+6. P4: ports, routing and the top's reset tree
+==============================================
+
+P4 adds the partition's routing (``make route-part``: no overflow after the global route, zero
+router violations after repair) and keeps every input port's buffer through the repairs. The
+routed partition passed its whole sign-off (run W3, ``runs/signoff_part.rst``). The flow's own
+figures after routing are +0.28 ns setup and +0.10 ns hold; sign-off reads +0.122 ns and
++0.006 ns. The top's worst placed path is now a recovery check:
+
+.. code-block:: text
+
+   u_result.u_fifo.gen_word[2].word_q[32]/RESET_B    7.07   7.35   -0.28 (VIOLATED)
+
+The core reset reaches the output FIFO's words in the north-east pocket, about 1.7 mm from its
+synchronizer in the centre column, through a buffer tree that the setup repair does not size
+for recovery. The placement repair limits slew to 0.6 ns, which took this path from -0.56 to
+-0.28 ns. The FIFO's storage words need no reset, since only written words are read; taking it
+off would remove the path, and is left for the top's next stage.
+
+The top does not route. Its global route stops on congestion in the middle band (about 95,000
+of overflow, 8.7% of the die over 100%), because the placer spreads about 6,000 of the top's
+cells along the band's whole length while the partitions' abstracts block every layer above
+them. A try with a narrower band and placement blockages failed: the global placer ignored the
+blockages and legalization moved cells by up to 1.6 mm.
+
+7. Outline
 ==========
 
 The partition's outline follows its cell area at 63% starting utilization. At P3 the floorplan

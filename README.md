@@ -14,27 +14,29 @@ The specification is `doc/plan.rst`, the ports, packets and ordering rules are i
 
 ## Targets and measured results
 
-The design is placed at both levels and not routed, so it is not signed off. Run names refer
-to `runs/runs.rst`; "bench" is the full-chip bench under `signoff run --only design,bench`.
+The partition `fie_part` is routed and signed off (SIGNOFF PASS, run W3 in
+`runs/signoff_part.rst`). The top is placed and not routed, so the design is not signed off.
+Run names refer to `runs/runs.rst` and `runs/signoff_part.rst`; "bench" is the full-chip bench
+under `signoff run --only design,bench`.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.81 ns, slack >= -0.39 ns at placement | partition +0.16 ns, top +0.12 ns | d6710d2, P3 |
-| Partition after clock tree and repair | slack >= 0 | setup +0.30 ns, hold +0.10 ns (partition only) | d6710d2, P3 |
+| Core clock, slow corner, placed | 7.81 ns, slack >= -0.39 ns at placement | partition +0.16 ns, top -0.28 ns (recovery into the output FIFO, see P4) | a38360b, P4 |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +0.122 ns, hold +0.006 ns over both modes and three corners | a38360b, W3 |
 | Frame cycles (SPC = 2) | at most 8,192 | 8,176 | 966ec71, bench `throughput` |
 | Bench against the model | every word equal | 10 of 10 runs pass at both levels | 966ec71, bench |
-| Cells | about 124,000 | 169,514 (4 x 32,390 + 39,954) | d6710d2, P3 |
-| SRAMs | 20 | 20 | d6710d2, P3 |
-| Partition starting utilization | 63% | 62.6% | d6710d2, P3, floorplan check |
-| Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | d6710d2, P3 |
-| Die | about 6.7 mm2, under 7 mm2 | 3,470.40 x 2,411.64 um, 8.37 mm2 (missed) | d6710d2, P3 |
-| Top regions | at most 70% cell area | 55.8% to 66.0% | d6710d2, P3, floorplan check |
-| Plain channels | at most 40 um wide | none: every channel holds cells | d6710d2, P3, floorplan check |
+| Cells | about 124,000 | 169,490 (4 x 32,385 + 39,950) | a38360b, P4 |
+| SRAMs | 20 | 20 | a38360b, P4 |
+| Partition starting utilization | 63% | 62.6% | a38360b, P4, floorplan check |
+| Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | a38360b, P4 |
+| Die | about 6.7 mm2, under 7 mm2 | 3,470.40 x 2,411.64 um, 8.37 mm2 (missed) | a38360b, P4 |
+| Top regions | at most 70% cell area | 55.5% to 66.1% | a38360b, P4, floorplan check |
+| Plain channels | at most 40 um wide | none: every channel holds cells | a38360b, P4, floorplan check |
 | Corner-turn path, work read to remote write | at most 5 cycles | 5 edges by construction | 966ec71, bench |
-| Early sign-off (constraints) | PARTIAL with no failure | sdc, constrained, exceptions pass at both levels | d6710d2, P3 |
-| Hold at the fast corner | met | not measured yet | - |
-| Insertion delay | at most 5.1 ns | partition 2.15 to 2.22 ns; the top's tree is not built | d6710d2, P3 |
-| Static IR drop | 3% per rail | not measured yet | - |
+| Early sign-off (constraints) | PARTIAL with no failure | sdc, constrained, exceptions pass at both levels | a38360b, P4 |
+| Hold at the fast corner | met | partition met (+0.006 ns); top not measured | a38360b, W3 |
+| Insertion delay | at most 5.1 ns | partition 2.48 ns (sign-off's mean latency); the top's share is not measured | a38360b, W3 |
+| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.075%; top not measured | a38360b, W3 |
 | Flat timing | met in every mode and corner | not run yet | - |
 
 ## What is closed and what is open
@@ -50,8 +52,10 @@ Open:
   estimate of about 124,000. The bit-exact 16-bit FFT alone takes about 24,000 cells a partition
   against the plan's half of 24,000. The limit needs about 24,000 cells a partition
   (`runs/runs.rst`, section 6).
-- Routing, GDS, the whole sign-off runs, flat timing and the budget record, the scan flush,
-  the insertion-delay and congestion scripts come with the next stage.
+- The top does not route yet: global routing stops on congestion in the middle band, where the
+  placer spreads about 6,000 of the top's cells along the band's whole length. Its GDS, its
+  whole sign-off, flat timing and the budget record, the scan flush simulation and the
+  insertion-delay script come with the next stage.
 - `SPC` = 1 is not built (the RTL is written for 2 samples a cycle).
 - Open items of the sign-off are listed in `signoff/pending`.
 
@@ -60,8 +64,10 @@ Open:
     make test
 
 It runs the model's self-test, the lock check, the design and bench checks of both levels, the
-four-state reset check, synthesis, placement and the early sign-off of each level, the floorplan
-and scan target check, then coverage and mutants of both levels. CI (`.ci/run`) calls it on a clean checkout.
+four-state reset check, synthesis, placement and the early sign-off of each level, the
+equivalence check of each level's last netlist against the RTL, the floorplan and scan target
+check, routing and GDS of the partition, then coverage and mutants of both levels. `make
+signoff` runs the whole sign-off of both levels, outside CI. CI (`.ci/run`) calls it on a clean checkout.
 
 ## Tools
 
