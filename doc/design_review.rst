@@ -87,7 +87,8 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - A 120 um north column is loaded to 112% of its tracks.
      - Column widened to 160 um, shared buses run once, no extra register on the crossbar
        routes there.
-     - Open: the global-route congestion map of the top before detailed routing.
+     - Open: the top's first global route (run P4) stops on congestion in the middle band,
+       before the north column's load can be read from its congestion map.
    * - R10
      - high
      - The partition's cells with the window table need 75% starting utilization, not 63%.
