@@ -170,6 +170,36 @@ cells along the band's whole length while the partitions' abstracts block every 
 them. A try with a narrower band and placement blockages failed: the global placer ignored the
 blockages and legalization moved cells by up to 1.6 mm.
 
+The congestion markers, grouped by region on P4's placement (92,061 of overflow: Metal1 11,680,
+Metal2 28,615, Metal3 24,902, Metal4 9,866, Metal5 12,604, TopMetal1 4,394), come from four
+sources:
+
+1. The acquisition fence at the band's west end held the input FIFO's 16 x 18 word registers,
+   while the read multiplexer sits in the centre column, so 288 word nets and 16 word clocks ran
+   about 830 um along the band (598 nets against about 185 horizontal tracks).
+2. East of the centre column the placer spread engine logic and about 800 repair buffers along
+   the band towards the result pocket (316 nets cross x = 2,500 um).
+3. The output FIFO has one gated clock a word, and its exclusive fence keeps the clock-tree
+   buffers out, so about 940 clock nets run into the pocket from below.
+4. The north column carries the peak tracker's fence and the partitions' nets.
+
+Trial layouts in a copy, not adopted, gave these figures:
+
+============================================================= ========= ========= ===========
+Trial                                                         Overflow  Die       Placed WNS
+============================================================= ========= ========= ===========
+P4 as committed                                               92,061    8.37 mm2  -0.28 ns
+FIFO words beside the read side, lower layer adjustments      36,419    8.37 mm2  -1.13 ns
+and the above, band rows east of the centre column removed
+but for repeater pieces under the TopMetal1 straps, pocket
+fence inclusive, centre column sized for the lost band area   13,373    8.44 mm2  -0.96 ns
+a band of 10 rows, rows only at the fence and the centre      411,767   8.58 mm2  -6.72 ns
+============================================================= ========= ========= ===========
+
+The band's tracks, about 255 horizontal tracks of demand east of the centre column against 124
+in a 10-row band, and the width of the engine's interface to the result pocket bound what the
+floorplan alone can do; the next stage takes them up with the top's routing.
+
 7. Outline
 ==========
 
