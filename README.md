@@ -6,11 +6,11 @@ frame back by that drift with bilinear interpolation, adds it into a weighted ac
 transforms the accumulator into the next reference. It is built in IHP SG13G2 for 128 MHz, as
 four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top`.
 
-![Placement of fie_top, run P2](runs/fie_top_place.png)
+![Placement of fie_top, run P4](runs/fie_top_place.png)
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`. The run records are in
-`runs/runs.rst`.
+`runs/runs.rst`, `runs/signoff_part.rst` and `runs/mutants.rst`.
 
 ## Targets and measured results
 
@@ -44,20 +44,37 @@ under `signoff run --only design,bench`.
 Closed: the specification and interface, the bit-exact model and its self-test, the RTL of
 every unit at full size, the full-chip bench (ten runs, all matching the model), the
 constraints of both modes, synthesis and placement of both levels, the early sign-off of both
-levels, the floorplan and scan target check of the placed levels, the four-state reset check.
+levels, the floorplan and scan target check of the placed levels, the four-state reset check,
+the equivalence of each level's last netlist with the RTL, coverage and mutants of both levels
+(`runs/mutants.rst`), and the partition's routing, GDS and whole sign-off.
 
 Open:
 
-- The die is 8.37 mm2 against the limit of 7 mm2, and the design has 169,514 cells against the
+- The die is 8.37 mm2 against the limit of 7 mm2, and the design has 169,490 cells against the
   estimate of about 124,000. The bit-exact 16-bit FFT alone takes about 24,000 cells a partition
   against the plan's half of 24,000. The limit needs about 24,000 cells a partition
-  (`runs/runs.rst`, section 6).
+  (`runs/runs.rst`, section 7).
 - The top does not route yet: global routing stops on congestion in the middle band, where the
   placer spreads about 6,000 of the top's cells along the band's whole length. Its GDS, its
   whole sign-off, flat timing and the budget record, the scan flush simulation and the
   insertion-delay script come with the next stage.
 - `SPC` = 1 is not built (the RTL is written for 2 samples a cycle).
 - Open items of the sign-off are listed in `signoff/pending`.
+
+Known weaknesses:
+
+- The drift measured on weakly textured scenes is biased towards zero: each 2D transform scales
+  by 1/4,096 and rounds, which leaves smooth textures near one LSB in many bins. The model's
+  self-test measures 0.10 pixel of error at 0.35 cycles a pixel of texture and up to 0.58 pixel
+  at 0.2. Drifts near 30 pixels on both axes at once are not measured correctly with any window
+  tried; the self-test covers large drifts on one axis only.
+- The frame takes 8,176 of its 8,192 cycles, 16 cycles of margin.
+- Two mutants of the full-chip bench and five of the partition survive, each with its reason in
+  `runs/mutants.rst`.
+- `test_mode` reaches each partition's reset by two paths (the top's reset wrapper and the
+  partition's own), and the acquisition side's clears come from two reset synchronizers that can
+  switch together; both were reported by the equivalence check's reference writer and are not
+  changed.
 
 ## Test command
 
@@ -67,7 +84,8 @@ It runs the model's self-test, the lock check, the design and bench checks of bo
 four-state reset check, synthesis, placement and the early sign-off of each level, the
 equivalence check of each level's last netlist against the RTL, the floorplan and scan target
 check, routing and GDS of the partition, then coverage and mutants of both levels. `make
-signoff` runs the whole sign-off of both levels, outside CI. CI (`.ci/run`) calls it on a clean checkout.
+signoff` runs the whole sign-off of both levels, outside CI. CI (`.ci/run`) calls `make test`
+on a clean checkout.
 
 ## Tools
 
