@@ -69,7 +69,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-LAYOUT_COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl flow/common/scan.tcl
+LAYOUT_COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl flow/common/scan.tcl flow/common/fences.tcl flow/common/trees.tcl
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -131,14 +131,15 @@ $(PART)/final.gds: $(PART)/gds.sum
 	$(call stream_gds,fie_part,$(PART)/route.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS),$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
 
 # The top reads the partition's latency from these views, so they come from
-# the stage with the clock tree.
-$(PART)/views.sum: $(PART)/clock.odb FORCE
+# the routed layout with its extracted wires, one corner a session: with
+# several corners loaded, the fast view would take the slow clock-to-output.
+$(PART)/views.sum: $(PART)/route.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/common/views.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,)
 
 $(PART)/views/fie_part.lef: $(PART)/views.sum
 	@mkdir -p $(@D)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  FLOW_DESIGN=fie_part FLOW_STAGE=clock FLOW_CORNER=$$corner \
+	  FLOW_DESIGN=fie_part FLOW_STAGE=route FLOW_CORNER=$$corner \
 	    $(PNR) flow/common/views.tcl > $(PART)/views/$$corner.log 2>&1 || { tail -20 $(PART)/views/$$corner.log; exit 1; }; \
 	done
 
@@ -165,7 +166,7 @@ $(TOP)/place.odb: $(TOP)/place.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/common/place.tcl > $(TOP)/place.log 2>&1 || { tail -20 $(TOP)/place.log; exit 1; }
 
 $(TOP)/clock.sum: $(TOP)/place.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/clock.tcl constraints/fie_top/func.sdc,)
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/clock.tcl flow/fie_top/setup.tcl flow/fie_top/clock.tcl constraints/fie_top/func.sdc,)
 
 $(TOP)/clock.odb: $(TOP)/clock.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/clock.tcl > $(TOP)/clock.log 2>&1 || { tail -20 $(TOP)/clock.log; exit 1; }

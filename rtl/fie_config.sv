@@ -74,10 +74,13 @@ module fie_config (
   end
 
   // ---------------------------------------------------------------------------
-  // Window tables, clock gated per pending entry and for the active copy
+  // Window tables: pending entries with write enables, active copy clock gated
   // ---------------------------------------------------------------------------
-  // The gated clocks also run during reset, so a two-state simulation that
-  // starts in reset, without a reset edge, still loads the reset values.
+  // The active clock also runs during reset, so a two-state simulation that
+  // starts in reset, without a reset edge, still loads the reset values. The
+  // pending entries have no clock gate of their own: an entry's flops lie in
+  // the bit slices of the read multiplexers, far apart, and a gated clock
+  // for each took more tree buffers than it has flops.
   logic [14:0] active_win [64];
   logic        active_clk;
 
@@ -89,21 +92,13 @@ module fie_config (
   );
 
   for (genvar k = 0; k < 64; k++) begin : gen_entry
-    logic        pending_clk;
     logic [14:0] pending_q;
     logic [14:0] active_q;
 
-    fie_clkgate u_gate_pending (
-      .clk       (clk),
-      .enable    ((win_we && win_addr == 6'(k)) || !rst_n),
-      .test_mode (test_mode),
-      .gated_clk (pending_clk)
-    );
-
-    always_ff @(posedge pending_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending_q <= WIN_MAX;
-      end else begin
+      end else if (win_we && win_addr == 6'(k)) begin
         pending_q <= entry_value;
       end
     end

@@ -8,7 +8,6 @@ module fie_out_fifo #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,
 
   input  logic              wr_en,
   input  logic [WIDTH-1:0]  wr_data,
@@ -25,27 +24,21 @@ module fie_out_fifo #(
   logic [ADDR_W-1:0] rd_ptr_q;
 
   // ---------------------------------------------------------------------------
-  // Storage, one gated clock per word
+  // Storage
   // ---------------------------------------------------------------------------
-  // The word clocks also run during reset, so a two-state simulation that
-  // starts in reset, without a reset edge, still clears the words.
+  // The words have no reset: only written words are read, and the result
+  // port loads its data only with a valid word. A reset here would carry the
+  // core reset's recovery check to every word in the result pocket. They have
+  // write enables and no clock gates: a word's flops lie in the bit slices of
+  // the read multiplexer, far apart, and a gated clock for each word took
+  // more tree buffers than it has flops.
   logic [WIDTH-1:0] mem [DEPTH];
 
   for (genvar k = 0; k < DEPTH; k++) begin : gen_word
-    logic             word_clk;
     logic [WIDTH-1:0] word_q;
 
-    fie_clkgate u_gate (
-      .clk       (clk),
-      .enable    ((wr_en && wr_ptr_q == ADDR_W'(k)) || !rst_n),
-      .test_mode (test_mode),
-      .gated_clk (word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word_q <= '0;
-      end else begin
+    always_ff @(posedge clk) begin
+      if (wr_en && wr_ptr_q == ADDR_W'(k)) begin
         word_q <= wr_data;
       end
     end

@@ -347,7 +347,6 @@ module fie_top
   fie_result u_result (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
     .rec_valid     (rec_valid),
     .rec_dy        (rec_dy),
     .rec_dx        (rec_dx),

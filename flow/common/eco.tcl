@@ -2,6 +2,8 @@
 # eco.tcl : timing repair round on a saved database
 # ============================================================================
 
+source flow/common/fences.tcl
+
 # Cells that stand before the round are locked while the new and resized
 # cells are legalized, so that nothing else moves, and freed again after.
 proc placed_cells {} {
@@ -30,6 +32,8 @@ proc repair_round {hold_margin} {
             lappend moved $inst
         }
     }
+    pull_strays 50
+    join_load_fences
     detailed_placement
     foreach inst $moved {
         $inst setPlacementStatus PLACED

@@ -4,6 +4,7 @@
 
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 source flow/common/scan.tcl
+source flow/common/fences.tcl
 load_stage floorplan
 
 # ----------------------------------------------------------------------------
@@ -11,6 +12,14 @@ load_stage floorplan
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
 stitch_chains
+
+# A design that names a least fanout gets buffer trees on its resets and
+# test enables ahead of the timing-driven placement and its repairs, which
+# keep them (trees.tcl).
+if {[info exists fanout_tree_least]} {
+    source flow/common/trees.tcl
+    build_fanout_trees $fanout_tree_least 16
+}
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
@@ -48,6 +57,8 @@ repair_design -case_ports
 # Paths that placement stretched, through cells and long wires, are repaired
 # here with ideal clocks; hold waits for the clock tree.
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+pull_strays 50
+join_load_fences
 detailed_placement
 check_placement -verbose
 

@@ -78,7 +78,12 @@ proc add_diode {net x y} {
     set diode  [odb::dbInst_create $::block $master $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # the trees of resets and test enables are held from the repairs, not
+    # from their diodes
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     return $diode
 }
 

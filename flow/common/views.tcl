@@ -16,12 +16,18 @@ set channel [open $view_sdc w]
 puts $channel $text
 close $channel
 
-# the views come from a stage with the clock tree, whose latency they carry
+# the views come from the routed stage, whose clock latency they carry
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 load_settings
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+# The routing stage's Metal1 obstructions round the SRAMs reach past the
+# outline; they guide the router only, and would grow the abstract's
+# blockages past the partition's edge.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef

@@ -17,28 +17,33 @@ set dbu   [$block getDbUnitsPerMicron]
 # carries the long routes and the acquisition registers; the north column
 # between u_part2 and u_part3 carries their nets; the keep-out takes the
 # north-east corner, east of u_part3, so the north column is the centre
-# column less the keep-out. The band is 16 cell rows (60.48 um), so that the
-# die, like the partitions, is a whole number of rows.
+# column less the keep-out. The band is 24 cell rows (90.72 um), so that the
+# die, like the partitions, is a whole number of rows: at 16 rows its east
+# half, with the engine's nets to the result pocket, did not route.
 set partition [[ord::get_db] findMaster fie_part]
 set part_width  [expr {double([$partition getWidth]) / $dbu}]
 set part_height [expr {double([$partition getHeight]) / $dbu}]
 
 lassign [site_size] site_width site_height
-set middle_band [expr {16 * $site_height}]
+set middle_band [expr {24 * $site_height}]
 set keep_out    300.0
 
 # The centre column is 460 um, or wider where the top's cells (flops at
 # their scan twin's size, and 20% for the buffers and resizing of placement
-# and the clock tree, as placement measured it) would fill the columns, the band and the pocket beside
-# the keep-out to more than 70%. With c the centre column, H and W the
-# partition's height and width, b the band and k the keep-out, that area is
-# c H + (c - k) H + b (2 W + c) + k (H - k). The die is a whole number of
-# sites wide, so that the rows run on across the column.
+# and the clock tree, as placement measured it) would fill the columns, the
+# band and the pocket beside the keep-out to more than 70%. The band keeps its
+# rows west of the pocket's edge only in the centre column and the west half,
+# so with c the centre column, H and W the partition's height and width, b
+# the band and k the keep-out, that area is
+# c H + (c - k) H + b (W + c + k) + k (H - k). The north column is at least
+# 300 um, for the partitions' nets to u_part2 and u_part3 beside the peak
+# tracker (at 238 um it overflowed at its south end). The die is a whole
+# number of sites wide, so that the rows run on across the column.
 set region_fill 0.70
 set growth      1.20
 set needed [expr {[scan_cell_area] * $growth / $region_fill}]
-set widest [expr {($needed - 2 * $part_width * $middle_band + $keep_out * $keep_out) / (2 * $part_height + $middle_band)}]
-set die_width     [expr {ceil((2 * $part_width + max(460.0, $widest)) / $site_width) * $site_width}]
+set widest [expr {($needed - ($part_width + $keep_out) * $middle_band + $keep_out * $keep_out) / (2 * $part_height + $middle_band)}]
+set die_width     [expr {ceil((2 * $part_width + max(460.0, $widest, $keep_out + 300.0)) / $site_width) * $site_width}]
 set centre_column [expr {$die_width - 2 * $part_width}]
 set north_column  [expr {$centre_column - $keep_out}]
 
@@ -190,10 +195,11 @@ proc fence {name box insts} {
 # The pocket takes the formatter and the output FIFO with their logic, beside
 # the result pins; the engine's records and readout words reach it from
 # registers, and its room count goes back to the engine from a register.
+# The fence takes the whole pocket, from the band to the keep-out, so that no
+# engine cell strays there, a millimetre from its unit.
 set result_cells [with_cones [members {u_result.*}]]
-set pocket_top   [expr {$die_height - $keep_out}]
-set pocket_depth [expr {ceil([members_area $result_cells] * $growth / $region_fill / $keep_out / 10.0) * 10.0}]
-set pocket_bottom [expr {max($north_y, $pocket_top - $pocket_depth)}]
+set pocket_top    [expr {$die_height - $keep_out}]
+set pocket_bottom $north_y
 fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_width $pocket_top] $result_cells
 
 # The peak tracker and the fit sit in the north column between u_part2 and
@@ -203,9 +209,70 @@ set peak_cells  [with_cones [members {u_engine.u_peak.* u_engine.u_fit_y.* u_eng
 set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $north_column / 10.0) * 10.0}]
 fence north_column [list $part_width $north_y [expr {$part_width + $north_column}] [expr {$north_y + $peak_height}]] $peak_cells
 
-set acquisition_cells [with_cones [members {u_acq_in.* u_reset_acq_* u_in_fifo.mem* u_in_fifo.gen_word* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]]
-set band_length [expr {ceil([members_area $acquisition_cells] * $growth / $region_fill / $middle_band / 10.0) * 10.0}]
+# The FIFO's words stay out of the fence: they sit beside its read side and
+# read multiplexer, so that the write word and the word enables cross the
+# band instead of every stored bit. The rows next to the partitions are cut
+# by their halos, so the fence's length counts the band's rows that remain.
+set acquisition_cells [with_cones [members {u_acq_in.* u_reset_acq_* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]]
+set band_rows   [expr {$middle_band - 2 * $site_height}]
+set band_length [expr {ceil([members_area $acquisition_cells] * $growth / $region_fill / $band_rows / 10.0) * 10.0}]
 fence acquisition_band [list 0 $part_height [expr {min($part_width, $band_length)}] $north_y] $acquisition_cells
+
+# ----------------------------------------------------------------------------
+# Band rows east of the centre column
+# ----------------------------------------------------------------------------
+# East of the centre column the band carries the nets between the engine and
+# the result pocket. Logic that the placer spreads along it would add nets
+# that run its length, so it keeps only a short piece of rows (19 um) every
+# 100 um for their repeaters, and its full rows under the pocket.
+proc keep_row_pieces {low high pieces} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    # the rows are read in full before any is destroyed, since a new row may
+    # take the place of a destroyed one in the database
+    set band {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < round($low * $dbu) || [$box yMax] > round($high * $dbu)} continue
+        lappend band [list [$row getName] [$row getSite] [$row getOrient] [$row getSpacing] \
+            [$box xMin] [$box xMax] [$box yMin]]
+        odb::dbRow_destroy $row
+    }
+
+    set count 0
+    foreach entry $band {
+        lassign $entry name site orient spacing row_x0 row_x1 y
+        set step [$site getWidth]
+        foreach {x0 x1} $pieces {
+            set start [expr {max($row_x0, round($x0 * $dbu))}]
+            set start [expr {$row_x0 + int(ceil(double($start - $row_x0) / $step)) * $step}]
+            set sites [expr {(min($row_x1, round($x1 * $dbu)) - $start) / $step}]
+            if {$sites <= 0} continue
+            odb::dbRow_create $block ${name}_$count $site $start $y $orient HORIZONTAL $sites $spacing
+            incr count
+        }
+    }
+    puts "band rows: $count pieces kept"
+}
+
+set band_east [expr {$part_width + $centre_column}]
+set pocket_x  [expr {$die_width - $keep_out}]
+set pieces    [list 0 $band_east $pocket_x $die_width]
+set count     [expr {max(1, round(($pocket_x - $band_east) / 100.0))}]
+set step      [expr {($pocket_x - $band_east) / $count}]
+set repeater_piece [expr {40 * $site_width}]
+
+# Each piece is centred on a TopMetal1 strap of the grid, which feeds its
+# rails; the grid builder drops rows that no strap reaches.
+set strap_pitch 75.60
+set strap_first [expr {13.60 + 2.20 / 2}]
+for {set i 0} {$i < $count} {incr i} {
+    set middle [expr {$band_east + ($i + 0.5) * $step}]
+    set middle [expr {$strap_first + round(($middle - $strap_first) / $strap_pitch) * $strap_pitch}]
+    lappend pieces [expr {$middle - $repeater_piece / 2}] [expr {$middle + $repeater_piece / 2}]
+}
+keep_row_pieces $part_height $north_y $pieces
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -216,7 +283,11 @@ fence acquisition_band [list 0 $part_height [expr {min($part_width, $band_length
 set column_west $part_width
 set column_east [expr {$part_width + $centre_column}]
 set_io_pin_constraint -pin_names [get_ports {acq_tdata* acq_tvalid acq_tlast acq_tready}] -region left:$part_height-$north_y
-set_io_pin_constraint -pin_names [get_ports res_*] -region right:$pocket_bottom-$pocket_top
+# the result pins take the middle third of the pocket's edge, which draws the
+# formatter's output registers to the middle of the pocket
+set result_low  [expr {$pocket_bottom + ($pocket_top - $pocket_bottom) / 3.0}]
+set result_high [expr {$pocket_bottom + 2.0 * ($pocket_top - $pocket_bottom) / 3.0}]
+set_io_pin_constraint -pin_names [get_ports res_*] -region right:$result_low-$result_high
 set_io_pin_constraint -pin_names [get_ports {clk acq_clk rst_n acq_rst_n scan_en test_mode scan_in* scan_out*}] \
     -region bottom:$column_west-$column_east
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks

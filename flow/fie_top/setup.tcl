@@ -56,6 +56,10 @@ proc stitch_chains {} {
 
 set place_density 0.75
 
+# The core reset, scan_en and test_mode reach thousands of flops across the
+# die: they get buffer trees of 16 loads a buffer before the repair.
+set fanout_tree_least 256
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -64,12 +68,12 @@ set place_density 0.75
 # get diodes.
 set route_layers     {Metal1 TopMetal1}
 set route_adjustment {
-    Metal1    0.80
-    Metal2    0.65
-    Metal3    0.50
-    Metal4    0.15
+    Metal1    0.50
+    Metal2    0.25
+    Metal3    0.25
+    Metal4    0.10
     Metal5    0.15
-    TopMetal1 0.15
+    TopMetal1 0.10
 }
 set antenna_margin   30
 set antenna_blocks   {fie_part}
