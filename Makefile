@@ -256,6 +256,120 @@ signoff:
 	$(SIGNOFF) run signoff/fie_top.toml
 
 # ----------------------------------------------------------------------------
+# Routed netlists
+# ----------------------------------------------------------------------------
+$(PART)/route.v: $(PART)/route.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_part FLOW_STAGE=route $(PNR) flow/common/netlist.tcl > $(PART)/route_netlist.log 2>&1 || { tail -20 $(PART)/route_netlist.log; exit 1; }
+
+$(TOP)/route.v: $(TOP)/route.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_top FLOW_STAGE=route $(PNR) flow/common/netlist.tcl > $(TOP)/route_netlist.log 2>&1 || { tail -20 $(TOP)/route_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+# Every chain of a layout netlist shifts a random pattern in Verilator, with
+# the cells modelled from Liberty; the top reads the partition's routed
+# netlist. Until the top is routed, FLUSH_TOP_STAGE=eco flushes its placed
+# netlist.
+FLUSH           := tests/scan/flush.py
+FLUSH_MODELS    := tests/unit/part/sg13g2_slgcp_1.sv
+FLUSH_TOP_STAGE ?= route
+
+$(PART)/flush.sum: $(PART)/route.v FORCE
+	$(call stamp,$< $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_part.json,)
+
+$(PART)/flush.txt: $(PART)/flush.sum
+	$(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/route.v --liberty $(CELL_LIB) --threads $(THREADS) \
+	  --build $(PART)/flush --result $@ > $(PART)/flush.log 2>&1 || { tail -20 $(PART)/flush.log; exit 1; }
+	@cat $@
+
+$(TOP)/flush.sum: $(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/route.v FORCE
+	$(call stamp,$(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/route.v $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_top.json,$(FLUSH_TOP_STAGE))
+
+$(TOP)/flush.txt: $(TOP)/flush.sum
+	$(PYTHON) $(FLUSH) --top fie_top --netlist $(TOP)/$(FLUSH_TOP_STAGE).v --block $(PART)/route.v --liberty $(CELL_LIB) \
+	  --threads $(THREADS) --build $(TOP)/flush --result $@ > $(TOP)/flush.log 2>&1 || { tail -20 $(TOP)/flush.log; exit 1; }
+	@cat $@
+
+.PHONY: scan-flush-part scan-flush-top scan-flush-faults
+
+scan-flush-part: $(PART)/flush.txt
+scan-flush-top:  $(TOP)/flush.txt
+
+# The check of the check: a flop of partition chain 1 loses its scan enable,
+# one of chain 0 its scan input; each run must fail on that chain alone.
+scan-flush-faults: $(PART)/route.v
+	@status=0; for fault in break:1 cut:0; do \
+	  kind=$${fault%%:*}; chain=$${fault#*:}; log=$(PART)/flush_$$kind.log; \
+	  $(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/route.v --liberty $(CELL_LIB) --threads $(THREADS) \
+	    --build $(PART)/flush_$$kind --$$kind-chain $$chain > $$log 2>&1 && status=1; \
+	  cat $$log; \
+	  grep -q "^chain $$chain .*FAIL" $$log || status=1; \
+	  grep -q "^chain $$((1 - chain)) .*PASS" $$log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "scan-flush-faults: each fault failed its chain"; else echo "scan-flush-faults: FAIL"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing and insertion delay
+# ----------------------------------------------------------------------------
+# Both levels in one timing session a mode and corner: the top's netlist of
+# FLAT_STAGE with the partition's routed netlist in each instance, and the
+# partition's sign-off parasitics read once per instance beside the top's own.
+FLAT_STAGE      ?= route
+FLAT_MODES      := func shift
+FLAT_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
+INSERTION_LIMIT ?= 5.1
+FLAT            := $(BUILD)/flat
+
+# The top's own parasitics: estimated from its placement before routing, the
+# top's sign-off extraction after. FLAT_TOP_SPEF names one file for every
+# corner instead, such as $(TOP)/route.extract.spef.
+PART_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(BUILD)/signoff/fie_part/parasitics/$(corner).spef)
+ifdef FLAT_TOP_SPEF
+TOP_SPEFS  := $(FLAT_TOP_SPEF)
+export FLOW_TOP_SPEF := $(FLAT_TOP_SPEF)
+else ifeq ($(FLAT_STAGE),route)
+TOP_SPEFS  := $(foreach corner,$(FLAT_CORNERS),$(BUILD)/signoff/fie_top/parasitics/$(corner).spef)
+else
+TOP_SPEFS  := $(TOP)/$(FLAT_STAGE).estimate.spef
+endif
+FLAT_INPUTS := $(PART)/route.v $(TOP)/$(FLAT_STAGE).v $(PART_SPEFS) $(TOP_SPEFS) flow/common/kit.tcl flow/fie_top/flat_load.tcl
+
+$(TOP)/%.estimate.spef: $(TOP)/%.odb flow/common/parasitics.tcl
+	FLOW_DESIGN=fie_top FLOW_STAGE=$* FLOW_PARASITICS=estimate $(PNR) flow/common/parasitics.tcl > $(TOP)/$*.estimate.log 2>&1 || { tail -20 $(TOP)/$*.estimate.log; exit 1; }
+
+$(TOP)/%.extract.spef: $(TOP)/%.odb flow/common/parasitics.tcl
+	FLOW_DESIGN=fie_top FLOW_STAGE=$* FLOW_PARASITICS=extract $(PNR) flow/common/parasitics.tcl > $(TOP)/$*.extract.log 2>&1 || { tail -20 $(TOP)/$*.extract.log; exit 1; }
+
+.PHONY: flat-timing insertion-delay
+
+# Every mode and corner runs, and the target fails after all of them if any
+# missed or stopped.
+flat-timing: $(FLAT_INPUTS) flow/fie_top/flat_timing.tcl
+	@mkdir -p $(FLAT) runs
+	@status=0; reports=; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  run=$(FLAT)/$${mode}_$$corner; reports="$$reports $$run.csv"; rm -f $$run.csv; \
+	  FLOW_STAGE=$(FLAT_STAGE) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_REPORT=$$run.csv \
+	    $(PNR) flow/fie_top/flat_timing.tcl > $$run.log 2>&1 || status=1; \
+	  grep '^flat:' $$run.log || { tail -20 $$run.log; status=1; }; \
+	done; done; \
+	{ echo '# flat_timing.csv: written by make flat-timing (flow/fie_top/flat_timing.tcl)'; \
+	  awk 'FNR > 1 || NR == 1' $$reports; } > runs/flat_timing.csv || status=1; \
+	exit $$status
+
+# The design review, R12: slow corner, functional mode.
+insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl
+	@mkdir -p $(FLAT) runs
+	@rm -f $(FLAT)/insertion_delay.csv; \
+	FLOW_STAGE=$(FLAT_STAGE) FLOW_MODE=func FLOW_CORNER=slow_1p08V_125C FLOW_LIMIT=$(INSERTION_LIMIT) \
+	  FLOW_REPORT=$(FLAT)/insertion_delay.csv $(PNR) flow/fie_top/insertion_delay.tcl > $(FLAT)/insertion_delay.log 2>&1; \
+	status=$$?; grep '^insertion:' $(FLAT)/insertion_delay.log || { tail -20 $(FLAT)/insertion_delay.log; status=1; }; \
+	{ echo '# insertion_delay.csv: written by make insertion-delay (flow/fie_top/insertion_delay.tcl)'; \
+	  cat $(FLAT)/insertion_delay.csv; } > runs/insertion_delay.csv || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # Both levels are checked, and the target fails after both if either fails.
@@ -288,15 +402,16 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top gds-top scan-flush-part scan-flush-top scan-flush-faults coverage
 
 # ----------------------------------------------------------------------------
 # Run records
 # ----------------------------------------------------------------------------
 # Small placement pictures for runs/ and the README, 3 um a pixel.
 .PHONY: runs-pictures
-runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route.odb
+runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route.odb $(TOP)/route.odb
 	mkdir -p runs
 	FLOW_DESIGN=fie_part FLOW_STAGE=route FLOW_PICTURE="runs/fie_part_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_route.log 2>&1
 	FLOW_DESIGN=fie_part FLOW_STAGE=place FLOW_PICTURE="runs/fie_part_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1
+	FLOW_DESIGN=fie_top FLOW_STAGE=route FLOW_PICTURE="runs/fie_top_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_route.log 2>&1

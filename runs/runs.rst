@@ -9,29 +9,35 @@ stallion-fie runs
 1. Table of runs
 ================
 
-Each run below was made with ``make`` on the commit named, at four threads. Slack is the worst
-setup slack at the slow corner (1.08 V, 125 C) with 5% derates and the requirements'
-uncertainties, after placement with ideal clocks, unless the stage says otherwise. No level has
-been routed, so overflow and router DRC counts do not exist yet.
+Each run below was made with ``make`` on the commit named, at four threads (routing at eight).
+Slack is the worst setup slack at the slow corner (1.08 V, 125 C) with 5% derates and the
+requirements' uncertainties, after placement with ideal clocks, unless the stage says
+otherwise. Overflow is the global router's total over the adjusted capacity; DRC is the
+detailed router's violation count.
 
-=========== ========= ============== =========== ========= ======= ========= ============ =================
-Run         Level     Commit         Stage       WNS (ns)  TNS     Hold (ns) Cells        Std-cell area
-=========== ========= ============== =========== ========= ======= ========= ============ =================
-S1          fie_part  before 5b062bf synthesis   -0.91     -177.5  -         53,030       765,566 um2
-S1          fie_top   before 5b062bf synthesis   -1.90     -       -         44,461       737,574 um2
-P1          fie_part  85fdf9d        placement   -0.40     -       -         36,521       -
-P1          fie_part  85fdf9d        repair      +0.39     0       +0.10     -            -
-P1          fie_top   85fdf9d        placement   -0.02     -       -         44,455       -
-P2          fie_part  02b1d73        placement   +0.13     0       -         32,373       514,807 um2
-P2          fie_part  02b1d73        repair      +0.43     0       +0.10     -            -
-P2          fie_top   aa0e393        placement   +0.51     0       -         39,954       665,503 um2
-P3          fie_part  d6710d2        placement   +0.16     0       -         32,390       521,535 um2
-P3          fie_part  d6710d2        repair      +0.30     0       +0.10     -            -
-P3          fie_top   d6710d2        placement   +0.12     0       -         39,954       665,503 um2
-P4          fie_part  a38360b        placement   +0.16     0       -         32,385       -
-P4          fie_part  a38360b        routed      +0.28     0       +0.10     -            -
-P4          fie_top   a38360b        placement   -0.28     -       -         39,950       -
-=========== ========= ============== =========== ========= ======= ========= ============ =================
+=========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
+Run         Level     Commit         Stage       WNS (ns)  TNS     Hold (ns) Cells        Std-cell area     Overflow  DRC
+=========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
+S1          fie_part  before 5b062bf synthesis   -0.91     -177.5  -         53,030       765,566 um2       -         -
+S1          fie_top   before 5b062bf synthesis   -1.90     -       -         44,461       737,574 um2       -         -
+P1          fie_part  85fdf9d        placement   -0.40     -       -         36,521       -                 -         -
+P1          fie_part  85fdf9d        repair      +0.39     0       +0.10     -            -                 -         -
+P1          fie_top   85fdf9d        placement   -0.02     -       -         44,455       -                 -         -
+P2          fie_part  02b1d73        placement   +0.13     0       -         32,373       514,807 um2       -         -
+P2          fie_part  02b1d73        repair      +0.43     0       +0.10     -            -                 -         -
+P2          fie_top   aa0e393        placement   +0.51     0       -         39,954       665,503 um2       -         -
+P3          fie_part  d6710d2        placement   +0.16     0       -         32,390       521,535 um2       -         -
+P3          fie_part  d6710d2        repair      +0.30     0       +0.10     -            -                 -         -
+P3          fie_top   d6710d2        placement   +0.12     0       -         39,954       665,503 um2       -         -
+P4          fie_part  a38360b        placement   +0.16     0       -         32,385       -                 -         -
+P4          fie_part  a38360b        routed      +0.28     0       +0.10     -            -                 0         0
+P4          fie_top   a38360b        placement   -0.28     -       -         39,950       -                 -         -
+P4          fie_top   a38360b        global rte  -         -       -         -            -                 92,061    -
+P5          fie_part  ab80692        routed      +0.28     0       +0.10     32,385       -                 0         0
+P5          fie_top   ab80692        placement   -0.96     -2.94   +0.28     44,802       -                 -         -
+P5          fie_top   ab80692        repair      +0.37     0       +0.13     -            -                 -         -
+P5          fie_top   ab80692        routed      +0.23     0       +0.10     -            -                 0         0
+=========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
 repair. The repair rows are after the clock tree and timing repair of the partition
@@ -209,3 +215,77 @@ die is 3,470.40 x 2,411.64 um (8.37 mm2), over the requirements' limit of 7 mm2.
 cannot be met at this size: the four partitions alone take 6.96 mm2. The die needs about 24,000
 cells a partition, as the plan estimated, about a quarter fewer than now, and a top that fits
 its regions in a centre column of 460 um.
+
+8. P5: the top routed
+=====================
+
+P5 (``ab80692``) routes the top with no overflow and no router violation, and streams its GDS.
+The flow's own figures after routing are +0.23 ns setup and +0.10 ns hold. Each step below was
+read off the placed database (nets across a cut, cells by unit in a box, the leaves of the
+clock tree) or the congestion report, and kept only where the global route improved.
+
+The causes, in the order they were found:
+
+1. The output FIFO gave each of its 32 words a gated clock, and the window table each of its 64
+   pending entries. A word's flops lie in the bit slices of the read multiplexer, spread over
+   the pocket, so the tree builder gave the FIFO's gates 1,375 buffers for 1,056 flops and the
+   table's 432 for 960. Both became write-enabled words on the free-running clock. The FIFO's
+   words also lost their reset, which P4's recovery miss had asked for; the result port now
+   loads its data only with a valid word.
+2. The tree balanced the partitions' clk pins, with the 2.3 ns of their timing model, against
+   the top's registers by padding every leaf; the top's registers reached 5.56 ns, over the
+   5.1 ns limit. The partitions' pins now have a branch of their own from the port, and a chain
+   of eight buffers at the root of the top's tree brings the top's registers to the
+   partitions' registers (3.2 ns against 3.2 ns in the flow).
+3. Repair and tree cells join no fence, so the exclusive pocket was ringed by buffers of its own
+   nets, and repair cells that served the pocket's logic stood outside it. Such cells now join
+   the fence of their loads and move to them; a fence cell whose loads leave the fence leaves
+   it; and the tree builder works with the fences opened, since it places no buffer inside an
+   exclusive one (the pocket's leaves had stood at its bottom edge, one flop each: 1,775 leaves
+   with 661 of one flop, against 1,141 leaves with 6 once the fences were opened).
+4. Buffers that a repair put over a partition were legalized to the pocket's edge, a
+   millimetre from every pin of their nets (the scan enable's tree in the north column had
+   its buffers at x = 3,229 um); cells outside the box of their nets' pins go back to its
+   middle before legalization.
+5. The core reset and scan_en reached their 8,700 loads each through a chain of some 50
+   buffers that the repair built, and the reset's recovery check missed by 2.6 ns. Nets with
+   over 256 loads, most of them reset or scan-enable pins, now get a tree of 16 loads a buffer
+   ahead of the timing-driven placement, which the repairs keep.
+6. The formatter's write decode in the pocket took its inputs straight from the engine, 1.5 mm
+   away, and missed by 2.4 ns: its inputs and its room count are now registered in the pocket.
+   The engine's room count allows for four cycles (ROOM_LAG), and the path now takes three.
+7. The band's east half, the north column's south end and the pocket were short of tracks:
+   the band became 24 rows, the north column at least 300 um wide, the result pins took the
+   middle third of the pocket's edge, and the global-route adjustments of Metal1 to Metal3
+   fell to 0.50, 0.25 and 0.25.
+
+The trials, each from the floorplan to the global route (overflow is the global router's
+total):
+
+================================================================== ========= ============
+Trial                                                              Overflow  Kept
+================================================================== ========= ============
+P4 as committed                                                    92,061    -
+FIFO words beside the read side, band rows east of the centre      40,063    yes
+column cut to repeater pieces, pocket fence exclusive
+regions sized at 60% fill, pocket fence over the whole pocket      55,043    height only
+write-enabled words (cause 1), partition branch (cause 2)          47,472    yes
+cells join the fence of their loads (cause 3, first part)          36,730    yes
+cells pulled back among their pins (cause 4)                       42,454    yes
+fence cells whose loads leave it leave it                          27,030    yes
+band of 24 rows, Metal2 and Metal3 at 0.40                         12,910    yes
+north column of at least 300 um                                    5,996     yes
+the same without the peak tracker's fence                          14,024    no
+result pins in the middle third of the pocket                      4,346     yes
+formatter inputs registered (cause 6)                              3,787     yes
+reset and scan-enable trees (cause 5)                              3,840     yes
+placement density 0.65 in place of 0.75                            7,323     no
+Metal2 0.25, Metal3 0.30                                           1,248     yes
+Metal2 0.15, Metal4 0.05, TopMetal1 0.05, Metal1 0.50              416       Metal1 only
+fences opened for the tree builder (cause 3, second part)          1         yes
+Metal2 0.25, Metal3 0.25, Metal4 0.10, TopMetal1 0.10              0         yes
+================================================================== ========= ============
+
+The die grew to 3,560.16 x 2,441.88 um (8.69 mm2) for the wider north column and band, and the
+top to 44,802 cells (write enables and the formatter's input registers), against P4's 8.37 mm2
+and 39,950 cells.
