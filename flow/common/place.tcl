@@ -26,6 +26,56 @@ if {[info exists fanout_tree_least]} {
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -incremental
 
+# ----------------------------------------------------------------------------
+# Port registers beside their pins
+# ----------------------------------------------------------------------------
+# A design may name ports whose registers stand beside their pins: the
+# register that drives an output, through buffers, goes 10 um inside the die
+# from its pin, and legalization finds it a row there.
+proc register_behind {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [register_behind [[$inst findITerm A] getNet]]
+        }
+    }
+    return ""
+}
+
+proc place_port_registers {patterns} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set inset [expr {round(10 * $dbu)}]
+    set moved 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT"} continue
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$port getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        set register [register_behind [$port getNet]]
+        if {$register eq ""} continue
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $inset), [$die xMax] - $inset)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $inset), [$die yMax] - $inset)}]
+        $register setLocation $x $y
+        incr moved
+    }
+    puts "ports: $moved output registers beside their pins"
+}
+
+if {[info exists port_register_ports]} {
+    place_port_registers $port_register_ports
+}
+
 estimate_parasitics -placement
 buffer_ports
 

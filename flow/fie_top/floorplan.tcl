@@ -203,11 +203,15 @@ set pocket_bottom $north_y
 fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_width $pocket_top] $result_cells
 
 # The peak tracker and the fit sit in the north column between u_part2 and
-# u_part3, at its south end next to the crossbar, so that the column holds
+# u_part3, near its south end next to the crossbar, so that the column holds
 # logic besides the routes to their port windows.
 set peak_cells  [with_cones [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]]
 set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $north_column / 10.0) * 10.0}]
-fence north_column [list $part_width $north_y [expr {$part_width + $north_column}] [expr {$north_y + $peak_height}]] $peak_cells
+# It starts 30 um north of the band: the partitions' nets turn from the band
+# into the column there, and with the fence down to the band the column's
+# south-east corner stayed over capacity.
+set peak_bottom [expr {$north_y + 30.0}]
+fence north_column [list $part_width $peak_bottom [expr {$part_width + $north_column}] [expr {$peak_bottom + $peak_height}]] $peak_cells
 
 # The FIFO's words stay out of the fence: they sit beside its read side and
 # read multiplexer, so that the write word and the word enables cross the
@@ -283,11 +287,13 @@ keep_row_pieces $part_height $north_y $pieces
 set column_west $part_width
 set column_east [expr {$part_width + $centre_column}]
 set_io_pin_constraint -pin_names [get_ports {acq_tdata* acq_tvalid acq_tlast acq_tready}] -region left:$part_height-$north_y
-# the result pins take the middle third of the pocket's edge, which draws the
-# formatter's output registers to the middle of the pocket
-set result_low  [expr {$pocket_bottom + ($pocket_top - $pocket_bottom) / 3.0}]
-set result_high [expr {$pocket_bottom + 2.0 * ($pocket_top - $pocket_bottom) / 3.0}]
-set_io_pin_constraint -pin_names [get_ports res_*] -region right:$result_low-$result_high
+# The result pins take the top 150 um of the pocket's edge, under the
+# keep-out: the formatter's inputs arrive at its foot from the band, and its
+# output registers beside the pins draw its logic up to the keep-out, so that
+# no part of the pocket is left a plain channel 300 um wide (with the pins
+# lower, the pocket's top 100 um stayed empty).
+set result_low [expr {$pocket_top - 150.0}]
+set_io_pin_constraint -pin_names [get_ports res_*] -region right:$result_low-$pocket_top
 set_io_pin_constraint -pin_names [get_ports {clk acq_clk rst_n acq_rst_n scan_en test_mode scan_in* scan_out*}] \
     -region bottom:$column_west-$column_east
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks

@@ -60,6 +60,10 @@ set place_density 0.75
 # die: they get buffer trees of 16 loads a buffer before the repair.
 set fanout_tree_least 256
 
+# The result port's registers stand beside its pins, under the keep-out, and
+# draw the formatter's logic up the pocket.
+set port_register_ports {res_*}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
