@@ -370,6 +370,28 @@ insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# North column load
+# ----------------------------------------------------------------------------
+# The design review, R9: nets that the routed top carries across cuts of the
+# north column, 60 to 900 um above the band, against the column's tracks on
+# Metal2, Metal4 and TopMetal1 less the global router's adjustments. The
+# second run, with the limit at a fifth of the tracks, must fail.
+COLUMN_LOAD := $(PYTHON) tests/floorplan/column_load.py --def $(TOP)/route.def --cuts 60 200 400 600 900 \
+	--adjust Metal2=0.25 Metal4=0.10 TopMetal1=0.10
+
+.PHONY: column-load
+column-load: $(TOP)/route.odb $(PART)/views/fie_part.lef
+	@mkdir -p runs
+	@width=$$(awk '/^ *SIZE/ { print $$2; exit }' $(PART)/views/fie_part.lef); \
+	  $(COLUMN_LOAD) --part-width $$width > $(TOP)/column_load.txt; status=$$?; cat $(TOP)/column_load.txt; \
+	  if $(COLUMN_LOAD) --part-width $$width --limit 0.2 > $(TOP)/column_load_bad.txt; then \
+	    echo "column load: FAIL, the run with a limit of 20% passed"; status=1; \
+	  else echo "column load: the run with a limit of 20% failed, as it must"; fi; \
+	  { echo '# column_load.txt: written by make column-load (tests/floorplan/column_load.py)'; \
+	    cat $(TOP)/column_load.txt; } > runs/column_load.txt; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # Both levels are checked, and the target fails after both if either fails.
@@ -402,7 +424,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top gds-top scan-flush-part scan-flush-top scan-flush-faults coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load coverage
 
 # ----------------------------------------------------------------------------
 # Run records

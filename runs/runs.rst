@@ -249,8 +249,9 @@ The causes, in the order they were found:
    middle before legalization.
 5. The core reset and scan_en reached their 8,700 loads each through a chain of some 50
    buffers that the repair built, and the reset's recovery check missed by 2.6 ns. Nets with
-   over 256 loads, most of them reset or scan-enable pins, now get a tree of 16 loads a buffer
-   ahead of the timing-driven placement, which the repairs keep.
+   over 256 loads, most of them reset or scan-enable pins, now get a tree of 8 loads a buffer
+   (16 at first, which broke the library's fanout limit at sign-off) ahead of the
+   timing-driven placement, which the repairs keep.
 6. The formatter's write decode in the pocket took its inputs straight from the engine, 1.5 mm
    away, and missed by 2.4 ns: its inputs and its room count are now registered in the pocket.
    The engine's room count allows for four cycles (ROOM_LAG), and the path now takes three.

@@ -67,14 +67,9 @@ reason = "Gray-coded pointers of the input FIFO, each bit into a two-flop synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_in_fifo.mem"]
+from = ["u_in_fifo.gen_word[*].word_q"]
+to = ["u_in_fifo.rd_data"]
 reason = "input FIFO words, read in clk only where the synchronized write pointer shows them"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "acq_rst_n"]
-modes = ["shift"]
-reason = "test mode takes every reset straight from its pin, and the tester holds both inactive while shifting"
 
 [[crossing]]
 scheme = "reset"

@@ -18,7 +18,7 @@ stitch_chains
 # keep them (trees.tcl).
 if {[info exists fanout_tree_least]} {
     source flow/common/trees.tcl
-    build_fanout_trees $fanout_tree_least 16
+    build_fanout_trees $fanout_tree_least 8
 }
 
 # ----------------------------------------------------------------------------

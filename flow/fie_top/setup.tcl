@@ -57,7 +57,8 @@ proc stitch_chains {} {
 set place_density 0.75
 
 # The core reset, scan_en and test_mode reach thousands of flops across the
-# die: they get buffer trees of 16 loads a buffer before the repair.
+# die: they get buffer trees of 8 loads a buffer, the library's fanout
+# limit, before the repair.
 set fanout_tree_least 256
 
 # The result port's registers stand beside its pins, under the keep-out, and
