@@ -404,6 +404,25 @@ check-floorplan: $(PART)/place.odb $(TOP)/place.odb
 	  grep -E '^(CHECK|check_floorplan|Error)' $(BUILD)/$$design/check_$$stage.log || { tail -20 $(BUILD)/$$design/check_$$stage.log; status=1; }; \
 	done; exit $$status
 
+# The same checks on the routed databases: the partition's final utilization
+# and the top's region and fence fill after the tree, repairs and diodes, at
+# most 70% (R10, R11), with channels, pins, orientation and chains again. The
+# second run, with a limit of 50%, must fail.
+.PHONY: check-final
+
+check-final: $(PART)/route.odb $(TOP)/route.odb
+	@mkdir -p runs
+	@status=0; for design in fie_part fie_top; do \
+	  FLOW_DESIGN=$$design FLOW_STAGE=route $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route.log 2>&1 || status=1; \
+	  grep -E '^(CHECK|check_floorplan|Error)' $(BUILD)/$$design/check_route.log || { tail -20 $(BUILD)/$$design/check_route.log; status=1; }; \
+	  if FLOW_FILL_LIMIT=0.5 FLOW_DESIGN=$$design FLOW_STAGE=route $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route_bad.log 2>&1; then \
+	    echo "check-final: FAIL, $$design passed with a fill limit of 50%"; status=1; \
+	  else echo "check-final: $$design failed with a fill limit of 50%, as it must"; fi; \
+	done; \
+	{ echo '# check_final.txt: written by make check-final (flow/common/check_floorplan.tcl on the routed databases)'; \
+	  grep -hE '^(CHECK|check_floorplan)' $(BUILD)/fie_part/check_route.log $(BUILD)/fie_top/check_route.log; } > runs/check_final.txt; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
@@ -424,7 +443,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load check-final coverage
 
 # ----------------------------------------------------------------------------
 # Run records

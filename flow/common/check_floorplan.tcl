@@ -91,11 +91,13 @@ proc macros {} {
     }
 }
 
-# boxes of the standard cells as placed, read once
+# boxes of the standard cells as placed, read once; the routed stage's fill
+# cells only close the rows and are not counted
 proc cell_boxes {} {
     if {![info exists ::cell_boxes]} {
         set ::cell_boxes [lmap inst [$::block getInsts] {
             if {[[$inst getMaster] isBlock]} continue
+            if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
             box_um [$inst getBBox]
         }]
     }
@@ -164,6 +166,22 @@ proc check_utilization {target tolerance} {
         report [verdict [expr {abs($measured - $target) <= $tolerance}]] "utilization" \
             [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $measured}] $cells $free] \
             [format "%.0f%% +- %.0f points" [expr {100 * $target}] [expr {100 * $tolerance}]]
+    }
+}
+
+# The routed partition's utilization, with its tree, repair buffers and
+# diodes, held to a limit
+proc check_final_utilization {limit} {
+    check "final utilization" {
+        set free  [row_area_in [die_box]]
+        set cells [cell_area_in [die_box]]
+        if {$free <= 0} {
+            error "no free row area"
+        }
+        set measured [expr {$cells / $free}]
+        report [verdict [expr {$measured <= $limit}]] "final utilization" \
+            [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $measured}] $cells $free] \
+            [format "at most %.0f%%" [expr {100 * $limit}]]
     }
 }
 

@@ -14,6 +14,17 @@ if {$stage eq "floorplan"} {
     return
 }
 
+# The routed partition, with its clock tree, repair buffers and diodes, is
+# held to the 70% that the top's regions keep (FLOW_FILL_LIMIT sets another
+# limit, for the run that must fail).
+set fill_limit 0.70
+if {[info exists ::env(FLOW_FILL_LIMIT)]} {
+    set fill_limit $::env(FLOW_FILL_LIMIT)
+}
+if {$stage eq "route"} {
+    check_final_utilization $fill_limit
+}
+
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------

@@ -34,11 +34,17 @@ set north_column [list $north_west_x1 $band_high $north_east_x0 $die_y1]
 set pocket       [list $north_east_x1 $band_high $die_x1 [expr {$die_y1 - $keep_out}]]
 set middle_band  [list $die_x0 $band_low $die_x1 $band_high]
 
-check_region_fill "centre-south column" $centre_south 0.70
-check_region_fill "north column"        $north_column 0.70
-check_region_fill "north-east pocket"   $pocket       0.70
-check_region_fill "middle band"         $middle_band  0.70
-check_fence_fill 0.70
+# At most 70% cell area after placement and after routing (FLOW_FILL_LIMIT
+# sets another limit, for the run that must fail).
+set fill_limit 0.70
+if {[info exists ::env(FLOW_FILL_LIMIT)]} {
+    set fill_limit $::env(FLOW_FILL_LIMIT)
+}
+check_region_fill "centre-south column" $centre_south $fill_limit
+check_region_fill "north column"        $north_column $fill_limit
+check_region_fill "north-east pocket"   $pocket       $fill_limit
+check_region_fill "middle band"         $middle_band  $fill_limit
+check_fence_fill $fill_limit
 
 # ----------------------------------------------------------------------------
 # Channels and keep-out

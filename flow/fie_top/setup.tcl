@@ -77,7 +77,7 @@ set route_adjustment {
     Metal2    0.25
     Metal3    0.25
     Metal4    0.10
-    Metal5    0.15
+    Metal5    0.10
     TopMetal1 0.10
 }
 set antenna_margin   30
