@@ -217,9 +217,13 @@ fence north_column [list $part_width $peak_bottom [expr {$part_width + $north_co
 # read multiplexer, so that the write word and the word enables cross the
 # band instead of every stored bit. The rows next to the partitions are cut
 # by their halos, so the fence's length counts the band's rows that remain.
+# The fence holds the whole acq_clk tree and the hold buffers of the input
+# ports as well, which add a third to its 160 cells where the repairs add a
+# fifth elsewhere: its cells grow by 1.35.
 set acquisition_cells [with_cones [members {u_acq_in.* u_reset_acq_* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]]
+set acquisition_growth 1.35
 set band_rows   [expr {$middle_band - 2 * $site_height}]
-set band_length [expr {ceil([members_area $acquisition_cells] * $growth / $region_fill / $band_rows / 10.0) * 10.0}]
+set band_length [expr {ceil([members_area $acquisition_cells] * $acquisition_growth / $region_fill / $band_rows / 10.0) * 10.0}]
 fence acquisition_band [list 0 $part_height [expr {min($part_width, $band_length)}] $north_y] $acquisition_cells
 
 # ----------------------------------------------------------------------------
