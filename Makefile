@@ -171,11 +171,14 @@ $(TOP)/clock.sum: $(TOP)/place.odb FORCE
 $(TOP)/clock.odb: $(TOP)/clock.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/clock.tcl > $(TOP)/clock.log 2>&1 || { tail -20 $(TOP)/clock.log; exit 1; }
 
+# The repair round of functional mode, then the hold repair of shift mode in
+# a session of its own, with the shift constraints alone.
 $(TOP)/eco.sum: $(TOP)/clock.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/common/eco.tcl flow/fie_top/setup.tcl flow/fie_top/eco.tcl constraints/fie_top/func.sdc,)
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/eco.tcl flow/fie_top/setup.tcl flow/fie_top/eco.tcl flow/fie_top/eco_shift.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,)
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
+	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/eco_shift.tcl > $(TOP)/eco_shift.log 2>&1 || { tail -20 $(TOP)/eco_shift.log; exit 1; }
 
 # The last stage's netlist, proved equal to the RTL with each partition a
 # black box compared at its pins.

@@ -467,13 +467,32 @@ module fie_top_tb;
     $display("run %s: seed %0d, clk %0.3f ns, acq_clk %0.3f ns, %0d input events, %0d output words, %0d drains, watchdog %0d cycles",
              test_name, seed, period_ns, acq_period_ns, in_count, expected_count, drain_count, watchdog_limit);
 
-    // Gate-level runs start from random register contents, so both resets
-    // fall here, before the first clock edge: the falling edge clears every
-    // flop at once, and the design's assertions, which are off in reset, see
-    // no random state. The reset checks begin once the reset has acted.
+    // Gate-level runs start from random register contents. A reset
+    // synchronizer whose output starts at 0 gives the registers behind it no
+    // falling edge, and a register behind a shut clock gate sees no clock
+    // edge either, so a single reset from random states leaves some of them
+    // unreset in simulation, where silicon clears them on the reset's level.
+    // The bench therefore resets twice, with the assertions off: the first
+    // reset sets every synchronizer, the release lets each one rise, and the
+    // second reset's falling edge then reaches every register at once. The
+    // assertions, which are off in reset, and the reset checks begin once the
+    // second reset has acted.
+    $assertoff;
     rst_n     = 1'b0;
     acq_rst_n = 1'b0;
     run_clocks();
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(posedge acq_clk);
+    #(acq_period_ns / 2.0);
+    rst_n     = 1'b1;
+    acq_rst_n = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (RESET_CYCLES) @(posedge acq_clk);
+    #(acq_period_ns / 2.0);
+    rst_n     = 1'b0;
+    acq_rst_n = 1'b0;
+    #(period_ns / 4.0);
+    $asserton;
     repeat (3) @(posedge acq_clk);
     checking = 1'b1;
     repeat (RESET_CYCLES) @(posedge clk);

@@ -7,6 +7,7 @@ source flow/common/kit.tcl
 set design    fie_top
 set build_dir build/fie_top
 set sdc_func  constraints/fie_top/func.sdc
+set sdc_shift constraints/fie_top/shift.sdc
 
 # the partition's abstract and its timing model at this stage's corner
 set part_views build/fie_part/views
