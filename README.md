@@ -15,7 +15,10 @@ The specification is `doc/plan.rst`, the ports, packets and ordering rules are i
 ## Targets and measured results
 
 The partition `fie_part` is routed and signed off (SIGNOFF PASS, run W3 in
-`runs/signoff_part.rst`). The top is placed and not routed, so the design is not signed off.
+`runs/signoff_part.rst`). The top is routed and streamed (0 overflow, 0 router violations) and
+has had one whole sign-off run (T1, on bef9c13, SIGNOFF FAIL: mutants, gatesim, routing, drc,
+lvs, levels, record) and one partial run (T2, on 7bd85cd: shift-mode hold fails, gate-level
+runs pass); the design is not signed off. The open items are in `signoff/pending`.
 Run names refer to `runs/runs.rst` and `runs/signoff_part.rst`; "bench" is the full-chip bench
 under `signoff run --only design,bench`.
 
@@ -37,6 +40,13 @@ under `signoff run --only design,bench`.
 | Hold at the fast corner | met | partition met (+0.006 ns); top not measured | a38360b, W3 |
 | Insertion delay | at most 5.1 ns | partition 2.48 ns (sign-off's mean latency); the top's share is not measured | a38360b, W3 |
 | Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.075%; top not measured | a38360b, W3 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0; setup +0.23 ns, hold +0.10 ns in the flow | 7bd85cd, route stage |
+| Top sign-off slack | setup and hold >= 0 | setup +0.205 ns; shift-mode hold -0.124 ns (scan_en, slow corner) | 7bd85cd, T2 |
+| Top gate-level runs | pass | 20 of 20 | 7bd85cd, T2 |
+| Top power | - | 55.6 mW (partitions only as their Liberty states) | bef9c13, T1 |
+| Die (routed top) | under 7 mm2 | 3,560.16 x 2,441.88 um, 8.69 mm2 (missed) | bef9c13, T1 |
+| Routed utilization | at most 70% | partition 68.8%; top regions 50.1% to 64.3%, fences up to 61.4% | 7bd85cd, make check-final |
+| North column load | nets under the column's tracks | 68.7% of usable tracks at the worst cut | 7452261, make column-load |
 | Flat timing | met in every mode and corner | not run yet | - |
 
 ## What is closed and what is open
