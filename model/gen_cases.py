@@ -23,7 +23,7 @@ Runs (the bench's +test=NAME):
     ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows
     saturation    weight 0xFFFF on bright frames, accumulator and slice clamp
     malformed     short and long packets of every type, unknown type, error count
-    window_max    window entries at, below and above 0x7FFF
+    window_max    window entries at, below and above 0x7FFF, then a Tukey window
 
 Drifts are in pixels, with frame(y, x) = scene(y - dy, x - dx); the first
 frame after a reset or reference reset has no reference.
@@ -262,9 +262,12 @@ def window_max():
     above = [0x8000 + 0x1111 * (n % 8) if value >= 0x6000 else value for n, value in enumerate(fie_model.hann_window())]
     run.add(fie_model.window_packet(above))
     run.add(run.frame(11, -3.5, 0.75))
+    run.add(fie_model.window_packet(fie_model.tukey_window(0.5)))
+    run.add(run.frame(11, 0.5, 2.25))
     run.add(fie_model.readout_packet())
     run.add(DRAIN)
     run.note("window 0: all 0x7FFF; window 1: Hann, peak 0x7FFF; window 2: Hann with entries >= 0x6000 set to 0x8000 .. 0xFFFF")
+    run.note("window 3: Tukey 0.5, whose even entries (such as entry 14) tell bit 0 of each active entry from a stuck 1")
     return run
 
 
