@@ -197,12 +197,21 @@ $(TOP)/route.sum: $(TOP)/eco.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sum
 	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
 
+# The shift-mode hold repair on extracted wires, in a session of its own
+# with the shift constraints alone; its stage 'final' gives the GDS, the
+# routed netlist and sign-off's DEF.
+$(TOP)/final.sum: $(TOP)/route.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/eco_route.tcl constraints/fie_top/shift.sdc,$(ROUTE))
+
+$(TOP)/final.odb: $(TOP)/final.sum
+	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/fie_top/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
+
 # The partition's GDS brings its SRAMs and its own copies of the kit's cells.
-$(TOP)/gds.sum: $(TOP)/route.odb $(PART)/final.gds FORCE
-	$(call stamp,$(TOP)/route.def $(PART)/final.gds flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
+$(TOP)/gds.sum: $(TOP)/final.odb $(PART)/final.gds FORCE
+	$(call stamp,$(TOP)/final.def $(PART)/final.gds flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
 
 $(TOP)/final.gds: $(TOP)/gds.sum
-	$(call stream_gds,fie_top,$(TOP)/route.def,$(TECH_LEF) $(CELL_LEF) $(PART)/views/fie_part.lef,$(CELL_GDS) $(PART)/final.gds,$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	$(call stream_gds,fie_top,$(TOP)/final.def,$(TECH_LEF) $(CELL_LEF) $(PART)/views/fie_part.lef,$(CELL_GDS) $(PART)/final.gds,$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
 $(TOP)/place.png: $(TOP)/place.odb
 	FLOW_DESIGN=fie_top FLOW_STAGE=place $(VIEWER) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
@@ -211,7 +220,7 @@ $(TOP)/place.png: $(TOP)/place.odb
 # Stage targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-part synth-top floorplan-part floorplan-top place-part place-top clock-part clock-top \
-	eco-part eco-top views-part route-part route-top gds-part gds-top cells
+	eco-part eco-top views-part route-part route-top final-top gds-part gds-top cells
 
 synth-part:     $(PART)/synth.v
 synth-top:      $(TOP)/synth.v
@@ -226,6 +235,7 @@ eco-top:        $(TOP)/eco.odb
 views-part:     $(PART)/views/fie_part.lef
 route-part:     $(PART)/route.odb
 route-top:      $(TOP)/route.odb
+final-top:      $(TOP)/final.odb
 gds-part:       $(PART)/final.gds
 gds-top:        $(TOP)/final.gds
 
@@ -264,19 +274,19 @@ signoff:
 $(PART)/route.v: $(PART)/route.odb flow/common/netlist.tcl
 	FLOW_DESIGN=fie_part FLOW_STAGE=route $(PNR) flow/common/netlist.tcl > $(PART)/route_netlist.log 2>&1 || { tail -20 $(PART)/route_netlist.log; exit 1; }
 
-$(TOP)/route.v: $(TOP)/route.odb flow/common/netlist.tcl
-	FLOW_DESIGN=fie_top FLOW_STAGE=route $(PNR) flow/common/netlist.tcl > $(TOP)/route_netlist.log 2>&1 || { tail -20 $(TOP)/route_netlist.log; exit 1; }
+$(TOP)/final.v: $(TOP)/final.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_top FLOW_STAGE=final $(PNR) flow/common/netlist.tcl > $(TOP)/final_netlist.log 2>&1 || { tail -20 $(TOP)/final_netlist.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Scan flush
 # ----------------------------------------------------------------------------
 # Every chain of a layout netlist shifts a random pattern in Verilator, with
 # the cells modelled from Liberty; the top reads the partition's routed
-# netlist. Until the top is routed, FLUSH_TOP_STAGE=eco flushes its placed
+# netlist, that of the stage 'final'; FLUSH_TOP_STAGE=eco flushes its placed
 # netlist.
 FLUSH           := tests/scan/flush.py
 FLUSH_MODELS    := tests/unit/part/sg13g2_slgcp_1.sv
-FLUSH_TOP_STAGE ?= route
+FLUSH_TOP_STAGE ?= final
 
 $(PART)/flush.sum: $(PART)/route.v FORCE
 	$(call stamp,$< $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_part.json,)
@@ -319,7 +329,7 @@ scan-flush-faults: $(PART)/route.v
 # Both levels in one timing session a mode and corner: the top's netlist of
 # FLAT_STAGE with the partition's routed netlist in each instance, and the
 # partition's sign-off parasitics read once per instance beside the top's own.
-FLAT_STAGE      ?= route
+FLAT_STAGE      ?= final
 FLAT_MODES      := func shift
 FLAT_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
 INSERTION_LIMIT ?= 5.1
@@ -327,12 +337,12 @@ FLAT            := $(BUILD)/flat
 
 # The top's own parasitics: estimated from its placement before routing, the
 # top's sign-off extraction after. FLAT_TOP_SPEF names one file for every
-# corner instead, such as $(TOP)/route.extract.spef.
+# corner instead, such as $(TOP)/final.extract.spef.
 PART_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(BUILD)/signoff/fie_part/parasitics/$(corner).spef)
 ifdef FLAT_TOP_SPEF
 TOP_SPEFS  := $(FLAT_TOP_SPEF)
 export FLOW_TOP_SPEF := $(FLAT_TOP_SPEF)
-else ifeq ($(FLAT_STAGE),route)
+else ifeq ($(FLAT_STAGE),final)
 TOP_SPEFS  := $(foreach corner,$(FLAT_CORNERS),$(BUILD)/signoff/fie_top/parasitics/$(corner).spef)
 else
 TOP_SPEFS  := $(TOP)/$(FLAT_STAGE).estimate.spef
@@ -413,12 +423,13 @@ check-floorplan: $(PART)/place.odb $(TOP)/place.odb
 # second run, with a limit of 50%, must fail.
 .PHONY: check-final
 
-check-final: $(PART)/route.odb $(TOP)/route.odb
+check-final: $(PART)/route.odb $(TOP)/final.odb
 	@mkdir -p runs
-	@status=0; for design in fie_part fie_top; do \
-	  FLOW_DESIGN=$$design FLOW_STAGE=route $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route.log 2>&1 || status=1; \
+	@status=0; for run in fie_part:route fie_top:final; do \
+	  design=$${run%%:*}; stage=$${run#*:}; \
+	  FLOW_DESIGN=$$design FLOW_STAGE=$$stage $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route.log 2>&1 || status=1; \
 	  grep -E '^(CHECK|check_floorplan|Error)' $(BUILD)/$$design/check_route.log || { tail -20 $(BUILD)/$$design/check_route.log; status=1; }; \
-	  if FLOW_FILL_LIMIT=0.5 FLOW_DESIGN=$$design FLOW_STAGE=route $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route_bad.log 2>&1; then \
+	  if FLOW_FILL_LIMIT=0.5 FLOW_DESIGN=$$design FLOW_STAGE=$$stage $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route_bad.log 2>&1; then \
 	    echo "check-final: FAIL, $$design passed with a fill limit of 50%"; status=1; \
 	  else echo "check-final: $$design failed with a fill limit of 50%, as it must"; fi; \
 	done; \
@@ -446,16 +457,16 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load check-final coverage
+test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load check-final coverage
 
 # ----------------------------------------------------------------------------
 # Run records
 # ----------------------------------------------------------------------------
 # Small placement pictures for runs/ and the README, 3 um a pixel.
 .PHONY: runs-pictures
-runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route.odb $(TOP)/route.odb
+runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route.odb $(TOP)/final.odb
 	mkdir -p runs
 	FLOW_DESIGN=fie_part FLOW_STAGE=route FLOW_PICTURE="runs/fie_part_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_route.log 2>&1
 	FLOW_DESIGN=fie_part FLOW_STAGE=place FLOW_PICTURE="runs/fie_part_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1
-	FLOW_DESIGN=fie_top FLOW_STAGE=route FLOW_PICTURE="runs/fie_top_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_route.log 2>&1
+	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_route.log 2>&1

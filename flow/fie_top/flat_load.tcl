@@ -21,7 +21,7 @@ set sdc          constraints/fie_top/$mode.sdc
 # flow/common/parasitics.tcl writes from its placement.
 if {[info exists ::env(FLOW_TOP_SPEF)]} {
     set top_spef $::env(FLOW_TOP_SPEF)
-} elseif {$top_stage eq "route"} {
+} elseif {$top_stage eq "final"} {
     set top_spef build/signoff/fie_top/parasitics/$corner.spef
 } else {
     set top_spef build/fie_top/$top_stage.estimate.spef

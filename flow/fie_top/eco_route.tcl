@@ -1,0 +1,80 @@
+# ============================================================================
+# eco_route.tcl : shift-mode hold repair on the top's routed database
+# ============================================================================
+# The route stage repairs functional mode, where scan_en is held at 0, and
+# the shift-mode round of eco_shift.tcl works on placement estimates only.
+# On extracted wires the clock reaches the engine's registers later than the
+# placement estimate said, and scan_en into their SCE pins misses hold in
+# shift mode. This stage reads the shift constraints alone, at the slow and
+# fast corners, frees the scan-enable tree that trees.tcl holds, and repairs
+# hold on extracted parasitics; the new cells are placed, routed and
+# extracted again by repair_routed_timing. Fill cells come out before the
+# repair and go back after it. The result is the stage 'final', from which
+# the GDS, the routed netlist and sign-off are taken.
+
+set hold_corner fast_1p32V_m40C
+
+source flow/fie_top/setup.tcl
+
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_shift
+load_settings
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+lassign $route_layers bottom_layer top_layer
+
+# Sign-off extracts the slow corner with some 11% more RC than the flow's
+# rules (flow/common/route.tcl); the hold margin covers that and the
+# spread between the flow's and sign-off's clock arrivals.
+set hold_margin 0.15
+
+proc report_mode {label} {
+    puts "eco_route: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_mode "shift mode before the repair"
+report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_before.rpt
+
+# the nets of the scan-enable tree, held until now
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match scan_en_buffered* [$net getName]]} {
+        $net setDoNotTouch 0
+        lappend freed [$net getName]
+    }
+}
+puts "eco_route: [llength $freed] nets of the scan-enable tree freed"
+
+remove_fillers
+set cells_before [llength [$block getInsts]]
+
+repair_routed_timing -hold_margin $hold_margin -skip_layers \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+foreach name $freed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+puts "eco_route: [check_wiring] wiring faults"
+puts "antenna: [check_antennas -report_file $build_dir/final.antenna.rpt] nets over the ratio"
+
+save_stage final
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_mode "shift mode after the repair"
+report_checks -path_delay min -group_path_count 20 -format end > $build_dir/final.hold.rpt
