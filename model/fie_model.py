@@ -15,6 +15,9 @@ WINDOW_MAX = 0x7FFF
 # A frame reaches SHIFT-ACC about 5,000 cycles after it starts, so a core reset within
 # this many cycles of its last word loses it without touching the accumulator.
 LOST_FRAME_CYCLES = 4000
+# a record this many cycles after its frame's last word has been written into
+# the result FIFO
+HELD_RECORD_CYCLES = 30000
 WORD_CYCLES = 3
 
 TYPE_FRAME = 1
@@ -29,6 +32,7 @@ KIND_ACQ_RESET = 1
 KIND_CORE_RESET = 2
 KIND_DRAIN = 3
 KIND_WAIT = 4
+KIND_READY = 5
 
 OUTPUT_WORD = 0
 OUTPUT_DRAIN = 1
@@ -254,6 +258,7 @@ class Engine:
         self.last_event = None
         self.settled_acc = None
         self.undrained = []
+        self.ready_held = False
         self.core_reset()
 
     # ------------------------------------------------------------------
@@ -269,6 +274,9 @@ class Engine:
         self.pending_ref_reset = False
 
     def on_core_reset(self):
+        if self.ready_held:
+            self.on_held_reset()
+            return
         records = [entry for entry in self.undrained if entry[0] == "record"]
         readouts = [entry for entry in self.undrained if entry[0] == "readout"]
         if readouts or len(records) > 1:
@@ -282,6 +290,26 @@ class Engine:
             entry[3]["lost"] = True
         self.undrained = []
         self.core.acc = None if self.settled_acc is None else self.settled_acc.copy()
+        self.core_reset()
+        if self.in_packet:
+            self.discarding = True
+
+    # With res_tready held low since before the frames, every undrained record
+    # waits whole in the result FIFO, its frame finished, and a readout has
+    # filled the FIFO and stopped; the reset discards them all. The
+    # accumulator keeps what those frames wrote.
+    def on_held_reset(self):
+        for kind, start, elapsed, detail in self.undrained:
+            if not detail["held"]:
+                raise ModelError("core reset with res_tready held: an undrained output began before the hold")
+            if elapsed < HELD_RECORD_CYCLES:
+                raise ModelError("core reset with res_tready held: an output may not yet be in the result FIFO")
+        if self.undrained:
+            del self.outputs[self.undrained[0][1]:]
+        for kind, start, elapsed, detail in self.undrained:
+            if kind == "record":
+                detail["lost"] = True
+        self.undrained = []
         self.core_reset()
         if self.in_packet:
             self.discarding = True
@@ -395,6 +423,7 @@ class Engine:
         result["number"] = core.frame_number
         result["errors"] = core.errors
         result["lost"] = False
+        result["held"] = self.ready_held
         self.records.append(result)
 
         self.undrained.append(("record", len(self.outputs), 0, result))
@@ -407,7 +436,7 @@ class Engine:
     def run_readout(self):
         if self.core.acc is None:
             raise ModelError("readout of an accumulator that no frame has written")
-        self.undrained.append(("readout", len(self.outputs), 0, None))
+        self.undrained.append(("readout", len(self.outputs), 0, {"held": self.ready_held}))
         self.emit((2 << 28) | (self.core.errors << 8), False)
         values = self.core.acc.reshape(-1)
         for index, value in enumerate(values):
@@ -432,6 +461,8 @@ class Engine:
                 self.settled_acc = None if self.core.acc is None else self.core.acc.copy()
             elif kind == KIND_WAIT:
                 self.age(event[1])
+            elif kind == KIND_READY:
+                self.ready_held = not event[1]
             else:
                 raise ModelError("unknown event kind %d" % kind)
             self.last_event = kind
@@ -451,6 +482,8 @@ def encode_event(event):
         return (int(event[2]) << 16) | (event[1] & 0xFFFF)
     if kind == KIND_WAIT:
         return (KIND_WAIT << 17) | (event[1] & 0xFFFF)
+    if kind == KIND_READY:
+        return (KIND_READY << 17) | int(event[1])
     return kind << 17
 
 
@@ -470,6 +503,8 @@ def decode_events(lines):
             events.append((KIND_WORD, value & 0xFFFF, bool((value >> 16) & 1)))
         elif kind == KIND_WAIT:
             events.append((KIND_WAIT, value & 0xFFFF))
+        elif kind == KIND_READY:
+            events.append((KIND_READY, value & 1))
         elif kind in (KIND_ACQ_RESET, KIND_CORE_RESET, KIND_DRAIN):
             events.append((kind,))
         else:

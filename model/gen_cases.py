@@ -7,7 +7,8 @@
 <run>.in.hex holds one 5-digit hex value a line, bits [19:17] giving the kind:
 0 a word ([16] tlast, [15:0] tdata), 1 an acq_rst_n pulse alone, 2 an rst_n
 pulse alone, 3 a drain (wait for every expected word before the matching
-drain marker), 4 a wait of [15:0] core cycles with tvalid low.
+drain marker), 4 a wait of [15:0] core cycles with tvalid low, 5 res_tready held low from
+here ([0] = 0) or driven by the bench again ([0] = 1).
 <run>.out.hex holds one 10-digit hex value a line, bits [39:36] giving the
 kind: 0 an output word ([32] tlast, [31:0] tdata), 1 a drain marker.
 Lines that start with // are comments.
@@ -19,7 +20,8 @@ Runs (the bench's +test=NAME):
     config        window, weight, reference reset and readout between frames
     backpressure  three frames and a readout, res_tready dropped by the bench
     acq_reset     acq_rst_n in frame, weight, window and discarded packets
-    core_reset    rst_n during a frame's processing and in mid-packet
+    core_reset    rst_n during a frame's processing, in mid-packet, and with the
+                  result FIFO full
     ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows
     saturation    weight 0xFFFF on bright frames, accumulator and slice clamp
     malformed     short and long packets of every type, unknown type, error count
@@ -42,6 +44,8 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 DRAIN = [(fie_model.KIND_DRAIN,)]
 ACQ_RESET = [(fie_model.KIND_ACQ_RESET,)]
 CORE_RESET = [(fie_model.KIND_CORE_RESET,)]
+READY_HOLD = [(fie_model.KIND_READY, 0)]
+READY_FREE = [(fie_model.KIND_READY, 1)]
 
 
 def wait(cycles):
@@ -173,6 +177,16 @@ def core_reset():
     run.add(run.frame(6, 0, 0, **dim))
     run.add(run.frame(6, 2.75, -3.25, **dim))
     run.add(fie_model.readout_packet())
+    run.add(DRAIN)
+    run.add(READY_HOLD)
+    run.add(run.frame(6, 1.5, -0.75, **dim))
+    run.add(fie_model.readout_packet())
+    run.add(wait(fie_model.HELD_RECORD_CYCLES))
+    run.add(CORE_RESET)
+    run.add(READY_FREE)
+    run.note("with res_tready held low, frame packet 8's record and the start of a readout fill the result FIFO, and rst_n discards them")
+    run.add(run.frame(6, 0, 0, **dim))
+    run.add(run.frame(6, -1.25, 2.0, **dim))
     run.add(DRAIN)
     return run
 

@@ -117,3 +117,35 @@ uncovered branches are the saturation arms of the twiddle multipliers (unreachab
 the default arms of two state machines (no state code reaches them), the test-mode arm of the
 reset wrapper (the bench holds ``test_mode`` at 0), and one arm of the frame sequencer's raw-half
 bookkeeping that needs a frame to finish arriving in the cycle another frame starts.
+
+5. Runs M4 and M5, top level (commits c86c0ef and after)
+========================================================
+
+The top's whole sign-off run T1 (``runs/signoff_top.rst``) caught 25 of 30 mutants (83.3%)
+against the bar of 85%. Its new survivor was mutant 10, bit 0 of the active window table's
+entry 14 stuck at 1: every window that the bench applied had entry 14 odd (Hann gives 13,187),
+so the mutant changed nothing. ``window_max`` now ends with a Tukey window of taper 0.5, whose
+entry 14 is 31,520, and a frame. With the mutant applied by hand to a copy of the RTL
+(``active_win[14]`` ORed with 1), ``window_max`` fails at output word 11 (peak 0xe3d against
+0xe3e), and the unchanged copy passes.
+
+Run M4 (``signoff run signoff/fie_top.toml --only mutants``, on c86c0ef with a first form of
+the new ``core_reset`` case) caught mutant 10, but mutant 26 survived: ``out_room`` of the
+result FIFO never reset. The bench now resets twice at the start (commit 7bd85cd, for the
+gate-level runs), and in the mutant the free-entry count keeps counting up through the first
+reset and its release, while the FIFO is empty and the result port pops, until it reads 32
+again; every later reset found the FIFO empty. A new stimulus event holds ``res_tready`` low
+(kind 5 of the vector files, ``model/gen_cases.py``), and ``core_reset`` now ends with a frame
+and a readout while ``res_tready`` is held low, so that the record and the readout's first
+words fill the result FIFO, then ``rst_n``, and two more frames. A first form held three
+words only, one record, and the mutant, which pops one word each cycle of the reset, had
+counted back to 32 by the release. With the FIFO full, the mutant written as sign-off writes
+it (the free-entry count clocked with no reset) fails ``core_reset`` at output word 4,115 from
+all-zero and all-one starting states, and the unchanged design passes.
+
+Run M5 (``signoff run signoff/fie_top.toml --only mutants -j 6``, on the commit that adds the
+event) caught 26 of 30 mutants (86.7%, 2 more proved equivalent) against the bar of 85%, and
+18 of 20 control mutants (90%) against 70%. The survivors are mutants 2, 14, 25 and 31 (the
+reasons of sections 1 and 2: 2 as a, 14 as in section 2, 25 as d, 31 a window pipeline flag
+loaded every cycle), and the control mutants 90 (as e) and 98 (a clock-gate enable that only
+gates more often).

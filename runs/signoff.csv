@@ -1,5 +1,5 @@
 name,figure,value
-fie_part,bench_cycles,49301
+fie_part,bench_cycles,49342
 fie_part,bench_frame_cycles,8176
 fie_part,cell_area_um2,659522
 fie_part,core_area_um2,1.15792e+06
@@ -8,7 +8,7 @@ fie_part,excepted_endpoints,0
 fie_part,exceptions,3
 fie_part,hold_slack_ns,0.005893
 fie_part,period_ns,7.81
-fie_part,power_mw,27.6985
+fie_part,power_mw,27.6812
 fie_part,setup_slack_ns,0.122133
 fie_part,synth_cells,32385
 fie_part,timed_endpoints,30312

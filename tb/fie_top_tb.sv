@@ -20,6 +20,7 @@ module fie_top_tb;
   localparam logic [2:0] EVENT_RESET     = 3'd2;
   localparam logic [2:0] EVENT_DRAIN     = 3'd3;
   localparam logic [2:0] EVENT_WAIT      = 3'd4;
+  localparam logic [2:0] EVENT_READY     = 3'd5;
 
   localparam logic [3:0] LINE_WORD  = 4'd0;
   localparam logic [3:0] LINE_DRAIN = 4'd1;
@@ -106,6 +107,7 @@ module fie_top_tb;
   logic [31:0] stimulus_random         = 32'h1;
   logic [31:0] ready_random            = 32'h1;
   int          stall_left              = 0;
+  bit          ready_held              = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Tasks and functions
@@ -161,7 +163,7 @@ module fie_top_tb;
 
     in_count = 0;
     while (in_count < IN_DEPTH && in_events[in_count] != IN_END) begin
-      if (in_events[in_count][19:17] > EVENT_WAIT) begin
+      if (in_events[in_count][19:17] > EVENT_READY) begin
         fail($sformatf("bad vector: %s line value %05h has an unknown kind", in_file, in_events[in_count]));
       end
       in_count++;
@@ -324,6 +326,12 @@ module fie_top_tb;
           repeat (int'(line[15:0])) @(posedge clk);
           idle_bus();
         end
+        EVENT_READY: begin
+          idle_bus();
+          ready_held = !line[0];
+          @(negedge clk);
+          idle_bus();
+        end
         default: ;
       endcase
     end
@@ -427,9 +435,14 @@ module fie_top_tb;
     end
   end
 
-  // Random ready with occasional long stalls that fill the output FIFO
+  // Random ready with occasional long stalls that fill the output FIFO; a
+  // ready event of the stimulus holds res_tready low until the next one.
   always @(negedge clk) begin
-    if (backpressure) begin
+    if (ready_held) begin
+      res_tready = 1'b0;
+    end else if (!backpressure) begin
+      res_tready = 1'b1;
+    end else begin
       ready_random = xorshift(ready_random);
       if (stall_left > 0) begin
         stall_left--;
