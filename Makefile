@@ -389,11 +389,11 @@ insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl
 # north column, 60 to 900 um above the band, against the column's tracks on
 # Metal2, Metal4 and TopMetal1 less the global router's adjustments. The
 # second run, with the limit at a fifth of the tracks, must fail.
-COLUMN_LOAD := $(PYTHON) tests/floorplan/column_load.py --def $(TOP)/route.def --cuts 60 200 400 600 900 \
+COLUMN_LOAD := $(PYTHON) tests/floorplan/column_load.py --def $(TOP)/final.def --cuts 60 200 400 600 900 \
 	--adjust Metal2=0.25 Metal4=0.10 TopMetal1=0.10
 
 .PHONY: column-load
-column-load: $(TOP)/route.odb $(PART)/views/fie_part.lef
+column-load: $(TOP)/final.odb $(PART)/views/fie_part.lef
 	@mkdir -p runs
 	@width=$$(awk '/^ *SIZE/ { print $$2; exit }' $(PART)/views/fie_part.lef); \
 	  $(COLUMN_LOAD) --part-width $$width > $(TOP)/column_load.txt; status=$$?; cat $(TOP)/column_load.txt; \
