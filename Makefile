@@ -306,8 +306,16 @@ $(TOP)/flush.txt: $(TOP)/flush.sum
 
 .PHONY: scan-flush-part scan-flush-top scan-flush-faults
 
+# The results go to runs/ with the stage that was flushed.
 scan-flush-part: $(PART)/flush.txt
-scan-flush-top:  $(TOP)/flush.txt
+	@mkdir -p runs
+	@{ echo '# scan_flush_part.txt: written by make scan-flush-part (tests/scan/flush.py on build/fie_part/route.v)'; \
+	  cat $<; } > runs/scan_flush_part.txt
+
+scan-flush-top: $(TOP)/flush.txt
+	@mkdir -p runs
+	@{ echo '# scan_flush_top.txt: written by make scan-flush-top (tests/scan/flush.py on build/fie_top/$(FLUSH_TOP_STAGE).v)'; \
+	  cat $<; } > runs/scan_flush_top.txt
 
 # The check of the check: a flop of partition chain 1 loses its scan enable,
 # one of chain 0 its scan input; each run must fail on that chain alone.
@@ -369,6 +377,10 @@ flat-timing: $(FLAT_INPUTS) flow/fie_top/flat_timing.tcl
 	done; done; \
 	{ echo '# flat_timing.csv: written by make flat-timing (flow/fie_top/flat_timing.tcl)'; \
 	  awk 'FNR > 1 || NR == 1' $$reports; } > runs/flat_timing.csv || status=1; \
+	if FLOW_STAGE=$(FLAT_STAGE) FLOW_MODE=func FLOW_CORNER=slow_1p08V_125C FLOW_MARGIN=1.0 FLOW_REPORT=$(FLAT)/bad.csv \
+	    $(PNR) flow/fie_top/flat_timing.tcl > $(FLAT)/bad.log 2>&1; then \
+	  echo "flat-timing: FAIL, the run with a margin of 1 ns passed"; status=1; \
+	else grep 'MISS' $(FLAT)/bad.log && echo "flat-timing: the run with a margin of 1 ns missed, as it must" || status=1; fi; \
 	exit $$status
 
 # The design review, R12: slow corner, functional mode.
@@ -380,6 +392,10 @@ insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl
 	status=$$?; grep '^insertion:' $(FLAT)/insertion_delay.log || { tail -20 $(FLAT)/insertion_delay.log; status=1; }; \
 	{ echo '# insertion_delay.csv: written by make insertion-delay (flow/fie_top/insertion_delay.tcl)'; \
 	  cat $(FLAT)/insertion_delay.csv; } > runs/insertion_delay.csv || status=1; \
+	if FLOW_STAGE=$(FLAT_STAGE) FLOW_MODE=func FLOW_CORNER=slow_1p08V_125C FLOW_LIMIT=3.0 \
+	    FLOW_REPORT=$(FLAT)/insertion_bad.csv $(PNR) flow/fie_top/insertion_delay.tcl > $(FLAT)/insertion_bad.log 2>&1; then \
+	  echo "insertion-delay: FAIL, the run with a limit of 3.0 ns passed"; status=1; \
+	else grep '^insertion: FAIL' $(FLAT)/insertion_bad.log && echo "insertion-delay: the run with a limit of 3.0 ns failed, as it must" || status=1; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -76,7 +76,11 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        shift.
      - ``scan_en`` and ``test_mode`` unregistered and off the chains. In test mode every
        reset wrapper passes the ``rst_n`` pin.
-     - Open: the flush simulation of every chain on the routed netlists comes with routing.
+     - ``make scan-flush-part`` and ``make scan-flush-top`` (in CI): a random pattern shifted
+       through every chain of each level's routed netlist, 2 chains of 2,681 flops in the
+       partition and 10 chains at the top (8 through the partitions, 3,448 flops each), all
+       pass (``runs/scan_flush_part.txt``, ``runs/scan_flush_top.txt``). A chain with a broken
+       scan enable or a cut scan input fails (``make scan-flush-faults``).
    * - R8
      - medium
      - A 32-bit accumulator and a 16-bit slice wrap on bright frames with a large weight.
@@ -87,30 +91,39 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - A 120 um north column is loaded to 112% of its tracks.
      - Column widened to 160 um, shared buses run once, no extra register on the crossbar
        routes there.
-     - Open: the top's first global route (run P4) stops on congestion in the middle band,
-       before the north column's load can be read from its congestion map.
+     - ``make column-load`` (in CI): nets of the routed top across five cuts of the north
+       column against its usable tracks on Metal2, Metal4 and TopMetal1; the worst cut, 60 um
+       above the band, carries 810 nets on 1,150 tracks (70.4%, ``runs/column_load.txt``). A
+       run with a limit of 20% fails.
    * - R10
      - high
      - The partition's cells with the window table need 75% starting utilization, not 63%.
      - Window table moved to the top and streamed on ``win_coef``. The outline follows the
        first synthesis at 63%.
      - The floorplan check (``make check-floorplan``, in CI): starting utilization of the
-       partition on its floorplan, 63% within 2 points.
+       partition on its floorplan, 63% within 2 points. ``make check-final`` (in CI): the
+       routed partition's utilization with its tree, repair buffers and diodes, 68.8% against
+       at most 70% (``runs/check_final.txt``).
    * - R11
      - high
      - Line buffers in the top overfill the centre-south column (116%).
      - No line buffers: each lane reads both source rows from the raw SRAMs. Each top region
        at most 70% cell area.
      - The floorplan check (``make check-floorplan``, in CI): cell area of each top region
-       and fence after placement, at most 70%.
+       and fence after placement, at most 70%. ``make check-final`` (in CI): the same on the
+       routed top, 50.1% to 65.6% in the regions and up to 61.6% in the fences
+       (``runs/check_final.txt``).
    * - R12
      - medium
      - Skew added at the SRAM read registers pushes the insertion delay to 5.1 ns, and the
        read-path budget left out setup.
      - SRAM clock pins are tapped earlier in the tree, no sink is pushed later, and the
        read-path budget includes setup.
-     - Open: the insertion-delay script per instance comes with the clock tree. Slow-corner
-       slack of the DOUT paths at placement.
+     - ``make insertion-delay``: from the top's ``clk`` pin to every flop and SRAM clock pin,
+       flat, slow corner, sign-off parasitics. The latest sink is at 3.471 ns (the top's
+       output FIFO) against 5.1 ns; in each partition the SRAMs' latest clock pin is at 3.04
+       to 3.08 ns, before the flops' mean of 3.27 to 3.32 ns (``runs/insertion_delay.csv``).
+       A run with a limit of 3.0 ns fails. The read paths meet setup in the sign-off runs.
    * - R13
      - high
      - ``acq_rst_n`` alone, shortly before a ``clk`` edge, clears the FIFO read side and the

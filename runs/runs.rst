@@ -37,6 +37,7 @@ P5          fie_part  ab80692        routed      +0.28     0       +0.10     32,
 P5          fie_top   ab80692        placement   -0.96     -2.94   +0.28     44,802       -                 -         -
 P5          fie_top   ab80692        repair      +0.37     0       +0.13     -            -                 -         -
 P5          fie_top   ab80692        routed      +0.23     0       +0.10     -            -                 0         0
+P6          fie_top   dace8bb        final       +5.11 (s) 0       +0.15 (s) -            -                 -         0
 =========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
@@ -290,3 +291,24 @@ Metal2 0.25, Metal3 0.25, Metal4 0.10, TopMetal1 0.10              0         yes
 The die grew to 3,560.16 x 2,441.88 um (8.69 mm2) for the wider north column and band, and the
 top to 44,802 cells (write enables and the formatter's input registers), against P4's 8.37 mm2
 and 39,950 cells.
+
+9. P6: shift-mode hold on the routed top
+========================================
+
+The first whole sign-off of the top (T1, ``runs/signoff_top.rst``) and the partial run T2 found
+shift-mode hold missed by 0.124 ns at the slow corner, from ``scan_en`` into the SCE pins of
+the whitening registers. The stages time functional mode, where ``scan_en`` is held at 0; the
+shift-mode repair of ``flow/fie_top/eco_shift.tcl`` works on the placed database's wire
+estimates, and on extracted wires the clock reached those registers later than it had
+estimated. P6 (``dace8bb``) adds the stage ``final`` (``flow/fie_top/eco_route.tcl``): it
+reads the routed database with the shift constraints alone, at the slow and fast corners,
+frees the scan-enable tree, takes the fill cells out, repairs hold on extracted wires to a
+margin of 0.15 ns with ``repair_routed_timing`` (which places, routes and extracts each round
+again), and lays the fill again. In the table, (s) marks figures of shift mode.
+
+The flow's shift-mode hold went from -0.164 ns to +0.150 ns in three rounds, with 549 hold
+buffers and 28 resized cells in the first round and 1,223 cells in all, and the detailed
+router ended each round with no violation. Sign-off on the result (T3) reads +0.131 ns of hold
+over both modes and three corners, and +0.376 ns for shift mode at the slow corner. The GDS,
+the routed netlist, the scan flush, the flat timing and sign-off now take this stage.
+

@@ -13,3 +13,18 @@ fie_part,setup_slack_ns,0.122133
 fie_part,synth_cells,32385
 fie_part,timed_endpoints,30312
 fie_part,wire_length_um,1.91505e+06
+fie_top,bench_cycles,49342
+fie_top,bench_frame_cycles,8176
+fie_top,cell_area_um2,913344
+fie_top,core_area_um2,8.69348e+06
+fie_top,die_area_um2,8.69348e+06
+fie_top,excepted_endpoints,132
+fie_top,exceptions,18
+fie_top,hold_slack_ns,0.130894
+fie_top,max_delays_ns,7.81
+fie_top,period_ns,7.81
+fie_top,power_mw,166.2
+fie_top,setup_slack_ns,0.204847
+fie_top,synth_cells,44802
+fie_top,timed_endpoints,43602
+fie_top,wire_length_um,3.0817e+06

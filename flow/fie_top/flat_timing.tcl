@@ -6,6 +6,13 @@ set started [clock milliseconds]
 source flow/fie_top/flat_load.tcl
 set loaded [clock milliseconds]
 
+# A miss is a slack below the margin, 0 unless FLOW_MARGIN sets one (the
+# check of the check runs with a margin that the design can't meet).
+set margin 0.0
+if {[info exists ::env(FLOW_MARGIN)]} {
+    set margin $::env(FLOW_MARGIN)
+}
+
 set report build/flat/${mode}_$corner.csv
 if {[info exists ::env(FLOW_REPORT)]} {
     set report $::env(FLOW_REPORT)
@@ -259,7 +266,7 @@ foreach instance $partitions {
             lassign [crossing $instance $direction $pins max] setup outside_max other_end
             lassign [crossing $instance $direction $pins min] hold outside_min
             foreach slack [list $setup $hold] {
-                if {$slack ne "none" && $slack < 0} {
+                if {$slack ne "none" && $slack < $margin} {
                     incr misses
                 }
             }
@@ -278,7 +285,7 @@ foreach side {max min} {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
     set slack [ns [get_property $path slack]]
-    if {$slack < 0} {
+    if {$slack < $margin} {
         incr misses
     }
     dict set overall $side [list $slack [get_full_name $start] [region $start] [get_full_name $end] [region $end]]
@@ -323,6 +330,7 @@ foreach row [lrange $rows 0 end-1] {
 foreach side {max min} word {setup hold} {
     puts [format "flat: worst %-5s %7s ns, %s (%s) to %s (%s)" $word {*}[dict get $overall $side]]
 }
+puts "flat: a miss is a slack under $margin ns; $misses found"
 puts [format "flat: %s %s %s, load %.1f s, report %.1f s, %s" $mode $corner [expr {$misses ? "MISS" : "MET"}] \
     [expr {($loaded - $started) / 1000.0}] [expr {($finished - $loaded) / 1000.0}] $report]
 exit [expr {$misses ? 1 : 0}]

@@ -1,0 +1,102 @@
+.. ============================================================================
+.. signoff_top.rst : sign-off runs of the top and the partition's run beside it
+.. ============================================================================
+
+==========================================
+Top sign-off
+==========================================
+
+1. Runs
+=======
+
+Each run is ``signoff run signoff/fie_top.toml`` on the routed top, on the commit named; the
+partition inside it is judged by its own whole run on the same GDS (W4, below). T1 and T3 are
+whole runs, T2 a partial one.
+
+====== ========= ========== =================================================================
+Run    Commit    Verdict    Failed checks, or what was run
+====== ========= ========== =================================================================
+T1     bef9c13   FAIL       23 checks passed. mutants (25 of 30, 83.3%), gatesim (one random
+                            start state), routing (a pending row with nothing under it), drc
+                            (the extra rules' KLayout run was killed after 7,406 s), lvs and
+                            levels (no partition run on the GDS of that checkout), record
+T2     7bd85cd   FAIL       ``--only parasitics,slack,electrical,gatesim,crossings,equiv,``
+                            ``structure,clocks``: shift-mode hold -0.124 ns at the slow
+                            corner, -0.029 ns at typical, ``scan_en`` into SCE pins; the rest
+                            passed, gate-level runs 20 of 20
+T3     73090a4   PASS       none; 30 checks passed, runs/signoff.csv recorded (``--record``)
+====== ========= ========== =================================================================
+
+The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
+c86c0ef) judged the partition GDS that T3 reads; the partition's layout inputs are the same at
+73090a4, which changes the bench and its ``core_reset`` case only. W4: SIGNOFF PASS, 28
+checks, setup +0.122 ns, hold +0.006 ns, the same figures as W3 (``runs/signoff_part.rst``).
+
+2. T1 and T2: causes and fixes
+==============================
+
+- mutants: bit 0 of the active window table's entry 14 stuck at 1 survived, since every window
+  that the bench applied had entry 14 odd. After the fix a second survivor showed, the result
+  FIFO's free-entry count never reset. Both now have cases (``runs/mutants.rst``, section 5).
+- gatesim: a reset synchronizer that starts at 0 gives the registers behind it no falling
+  edge, so a single reset from random states left some of them unreset in simulation. The
+  bench resets twice (7bd85cd).
+- routing: the pending row of the top's routing was stale and was removed.
+- drc: the kit's extra rules run on one core and ran past the time-out on this 8.7 mm2 die.
+  They are left out of the top's runs (``[decks] extra_rules = false`` in
+  ``signoff/fie_top.toml``), as sign-off leaves them out of a release of over 10,000 cells;
+  the main rules run in full. The partition's runs keep the extra rules.
+- lvs and levels: they need a whole partition run on the same GDS; W4 is that run.
+- slack (T2): shift-mode hold of ``scan_en``; the stage ``final`` repairs it on the routed
+  database (``runs/runs.rst``, section 9).
+
+3. T3 figures
+=============
+
+The figures of T3, as ``report.json`` lists them:
+
+=================================== ==========================================================
+Figure                              T3
+=================================== ==========================================================
+Synthesized cells                   44,802 at the top; 168,554 at all levels, as sign-off
+                                    counts them
+Placed cells (top, fill out)        54,692
+Die                                 3,560.16 x 2,441.88 um, 8.69 mm2
+Cell area (top)                     913,344 um2; partitions 6.96 mm2 as macros
+Setup slack, func                   +0.205 ns slow, +1.506 ns typical, +2.246 ns fast
+Hold slack, func                    +0.376 ns slow, +0.237 ns typical, +0.131 ns fast
+Setup slack, shift                  +4.974 ns slow, +6.150 ns typical, +6.793 ns fast
+Hold slack, shift                   +0.376 ns slow, +0.237 ns typical, +0.131 ns fast
+Clock latency (slow, top's flops)   3.07 ns mean, skew 0.350 ns
+Signal wire                         3.08 m, 417,483 vias, 0 router violations
+Power (workload, typical)           166.2 mW, the four partitions 110.7 mW of it
+Static IR drop                      0.159% (1.91 mV), limit 1.0%
+Bench                               14 of 14 items; frame cycles 8,176
+Coverage                            lines 99.6%, branches 98.4%
+Mutants                             26 of 30 (86.7%), control 18 of 20 (90%)
+=================================== ==========================================================
+
+The last lines of the report:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 437 s
+   PASS  routing      6 of 6 items passed, 550 s
+   PASS  power        4 of 4 items passed, 567 s
+   PASS  ir           2 of 2 items passed, 755 s
+   PASS  lvs          10 of 10 items passed, 768 s
+   PASS  drc          3 of 3 items passed, 830 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 842 s
+   PASS  mutants      2 of 2 items passed, 906 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS fie_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+What T3 did not check, as its notes say: the kit's extra DRC rules and the density rules at the
+top (the partition's run W4 ran its extra rules), the SRAMs' views at this level (they are
+placed inside the partition), and the partition's timing inside the top, which it reads from
+the partition's Liberty views (the flat timing of ``doc/budgets.rst`` times both levels
+together). The rtl check rests 389 of 22,334 compare points on 20,000 random cycles rather
+than a proof.

@@ -6,70 +6,91 @@ frame back by that drift with bilinear interpolation, adds it into a weighted ac
 transforms the accumulator into the next reference. It is built in IHP SG13G2 for 128 MHz, as
 four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top`.
 
-![Placement of fie_top, run P4](runs/fie_top_place.png)
+![Routed top, stage final of dace8bb](runs/fie_top_route.png)
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
-`doc/interface.rst`, and the review table is `doc/design_review.rst`. The run records are in
-`runs/runs.rst`, `runs/signoff_part.rst` and `runs/mutants.rst`.
+`doc/interface.rst`, the review table is `doc/design_review.rst`, and the budget record of the
+partition's ports is `doc/budgets.rst`. The run records are in `runs/runs.rst`,
+`runs/signoff_part.rst`, `runs/signoff_top.rst` and `runs/mutants.rst`; the layout pictures of
+both levels are under `runs/`.
+
+## Status
+
+Both levels are routed, streamed and signed off: the partition `fie_part` by run W4 (SIGNOFF
+PASS, 28 checks, on c86c0ef) and the top `fie_top` by run T3 (SIGNOFF PASS, 30 checks, on
+73090a4), each with `--record` into `runs/signoff.csv`. Two of the requirements' targets are
+missed: the die is 8.69 mm2 against 7 mm2, and the design has 174,342 cells against about
+124,000 (`signoff/pending`, and "What is open" below).
+
+**RTL freeze.** The RTL under `rtl/` is frozen as of commit ab80692, the last commit that
+changed it, which both signed-off layouts were built from. A later change to `rtl/` needs a
+reason from a report, a review or a failing test, named in its commit message.
+
+Run names refer to `runs/runs.rst` (S, P), `runs/signoff_part.rst` (W), `runs/signoff_top.rst`
+(T), `runs/mutants.rst` (M) and `doc/budgets.rst` (F). "bench" is the full-chip bench under
+`signoff run --only design,bench`; the make targets named are those of the Makefile.
 
 ## Targets and measured results
 
-The partition `fie_part` is routed and signed off (SIGNOFF PASS, run W3 in
-`runs/signoff_part.rst`). The top is routed and streamed (0 overflow, 0 router violations) and
-has had one whole sign-off run (T1, on bef9c13, SIGNOFF FAIL: mutants, gatesim, routing, drc,
-lvs, levels, record) and one partial run (T2, on 7bd85cd: shift-mode hold fails, gate-level
-runs pass); the design is not signed off. The open items are in `signoff/pending`.
-Run names refer to `runs/runs.rst` and `runs/signoff_part.rst`; "bench" is the full-chip bench
-under `signoff run --only design,bench`.
-
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.81 ns, slack >= -0.39 ns at placement | partition +0.16 ns, top -0.28 ns (recovery into the output FIFO, see P4) | a38360b, P4 |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +0.122 ns, hold +0.006 ns over both modes and three corners | a38360b, W3 |
-| Frame cycles (SPC = 2) | at most 8,192 | 8,176 | 966ec71, bench `throughput` |
-| Bench against the model | every word equal | 10 of 10 runs pass at both levels | 966ec71, bench |
-| Cells | about 124,000 | 169,490 (4 x 32,385 + 39,950) | a38360b, P4 |
-| SRAMs | 20 | 20 | a38360b, P4 |
-| Partition starting utilization | 63% | 62.6% | a38360b, P4, floorplan check |
-| Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | a38360b, P4 |
-| Die | about 6.7 mm2, under 7 mm2 | 3,470.40 x 2,411.64 um, 8.37 mm2 (missed) | a38360b, P4 |
-| Top regions | at most 70% cell area | 55.5% to 66.1% | a38360b, P4, floorplan check |
-| Plain channels | at most 40 um wide | none: every channel holds cells | a38360b, P4, floorplan check |
-| Corner-turn path, work read to remote write | at most 5 cycles | 5 edges by construction | 966ec71, bench |
-| Early sign-off (constraints) | PARTIAL with no failure | sdc, constrained, exceptions pass at both levels | a38360b, P4 |
-| Hold at the fast corner | met | partition met (+0.006 ns); top not measured | a38360b, W3 |
-| Insertion delay | at most 5.1 ns | partition 2.48 ns (sign-off's mean latency); the top's share is not measured | a38360b, W3 |
-| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.075%; top not measured | a38360b, W3 |
-| Top routing | 0 overflow, 0 router violations | 0 and 0; setup +0.23 ns, hold +0.10 ns in the flow | 7bd85cd, route stage |
-| Top sign-off slack | setup and hold >= 0 | setup +0.205 ns; shift-mode hold -0.124 ns (scan_en, slow corner) | 7bd85cd, T2 |
-| Top gate-level runs | pass | 20 of 20 | 7bd85cd, T2 |
-| Top power | - | 55.6 mW (partitions only as their Liberty states) | bef9c13, T1 |
-| Die (routed top) | under 7 mm2 | 3,560.16 x 2,441.88 um, 8.69 mm2 (missed) | bef9c13, T1 |
-| Routed utilization | at most 70% | partition 68.8%; top regions 50.1% to 64.3%, fences up to 61.4% | 7bd85cd, make check-final |
-| North column load | nets under the column's tracks | 68.7% of usable tracks at the worst cut | 7452261, make column-load |
-| Flat timing | met in every mode and corner | not run yet | - |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | c86c0ef, W4 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | 73090a4, T3 |
+| Core clock, 7.81 ns, setup | slack >= 0 at every corner | partition +0.122 ns (slow); top +0.205 slow, +1.506 typical, +2.246 fast | c86c0ef W4; 73090a4 T3 |
+| Hold, both modes | slack >= 0 at every corner | partition +0.006 ns; top func +0.131 ns (fast), shift +0.131 ns (fast), +0.376 ns (slow) | c86c0ef W4; 73090a4 T3 |
+| Shift clock, 50 ns | slack >= 0 | top setup +4.974 ns (slow) | 73090a4, T3 |
+| Flat timing, both levels | met in both modes at slow and fast | func setup +0.120 ns, hold +0.076 ns; shift setup +4.974 ns, hold +0.076 ns; every port group met | layout of dace8bb, F1 (`make flat-timing`) |
+| Frame cycles (SPC = 2) | at most 8,192 | 8,176 | 73090a4, T3 bench |
+| Bench against the model | every word equal | 10 of 10 runs at both levels; gate-level 20 of 20 at each level | 73090a4, T3; c86c0ef, W4 |
+| Coverage | 90% of lines and branches | top 99.6% and 98.4%; partition 100% and 97.8% | 73090a4 T3; c86c0ef W4 |
+| Mutants | 85% (control 70%) | top 26 of 30 (86.7%), control 18 of 20 (90%); partition 100% and 100% of its draw | 73090a4 T3 and M5; c86c0ef W4 |
+| Cells | about 124,000 | 174,342 synthesized (4 x 32,385 + 44,802); 168,554 logic cells at all levels as sign-off counts them (missed) | 73090a4, T3 |
+| SRAMs | 20 | 20 (five in each partition) | 73090a4, T3 |
+| Die | under 7 mm2 | 3,560.16 x 2,441.88 um, 8.69 mm2 (missed) | 73090a4, T3 |
+| Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | c86c0ef, W4 |
+| Partition utilization | 63% at the start, at most 70% routed | 62.6% at the start; 68.8% routed | a38360b P4; dace8bb `make check-final` |
+| Top regions | at most 70% cell area | 50.1% to 65.6% routed; fences up to 61.6% | dace8bb, `make check-final` |
+| Plain channels | at most 40 um wide | none: every channel holds cells | dace8bb, `make check-final` |
+| Insertion delay | at most 5.1 ns, slow corner | latest sink 3.471 ns (top), 3.43 ns in the partitions; SRAM clock pins by 3.08 ns | layout of dace8bb, `make insertion-delay` |
+| North column load | nets under the column's tracks | 70.4% of usable tracks at the worst cut | dace8bb, `make column-load` |
+| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | dace8bb, `make scan-flush-part scan-flush-top` |
+| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.075%; top 0.159% | c86c0ef W4; 73090a4 T3 |
+| Power (workload, typical) | - | 166.2 mW, of which the partitions 110.7 mW | 73090a4, T3 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0 at the route stage; 0 router violations after the stage `final` | dace8bb, route and final stages |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the bit-exact model and its self-test, the RTL of
 every unit at full size, the full-chip bench (ten runs, all matching the model), the
-constraints of both modes, synthesis and placement of both levels, the early sign-off of both
-levels, the floorplan and scan target check of the placed levels, the four-state reset check,
-the equivalence of each level's last netlist with the RTL, coverage and mutants of both levels
-(`runs/mutants.rst`), and the partition's routing, GDS and whole sign-off.
+constraints of both modes, synthesis, placement, clock trees, routing and GDS of both levels,
+the shift-mode hold repair of the routed top (stage `final`), the whole sign-off of both levels,
+flat timing of both levels and the budget record's first column, the insertion-delay,
+utilization, channel, column-load and scan-flush measurements (each seen to fail on a bad
+input), the equivalence of each level's netlist with the RTL, coverage and mutants of both
+levels, and the RTL freeze.
 
 Open:
 
-- The die is 8.37 mm2 against the limit of 7 mm2, and the design has 169,490 cells against the
-  estimate of about 124,000. The bit-exact 16-bit FFT alone takes about 24,000 cells a partition
-  against the plan's half of 24,000. The limit needs about 24,000 cells a partition
+- The die is 8.69 mm2 against the limit of 7 mm2, and the design has 174,342 cells against
+  the estimate of about 124,000 (`signoff/pending`). The bit-exact 16-bit FFT alone takes about
+  24,000 cells a partition against the plan's half of 24,000, and the four partitions at 63%
+  starting utilization take 6.96 mm2. The limit needs about 24,000 cells a partition
   (`runs/runs.rst`, section 7).
-- The top does not route yet: global routing stops on congestion in the middle band, where the
-  placer spreads about 6,000 of the top's cells along the band's whole length. Its GDS, its
-  whole sign-off, flat timing and the budget record, the scan flush simulation and the
-  insertion-delay script come with the next stage.
+- The budget record has its "before" column only; the partition's budgets are not yet set from
+  the flat run (`doc/budgets.rst`).
 - `SPC` = 1 is not built (the RTL is written for 2 samples a cycle).
-- Open items of the sign-off are listed in `signoff/pending`.
+
+Checks that were left out or are partial:
+
+- The kit's extra DRC rules and its density rules are not run at the top (`[decks]
+  extra_rules = false`): they run on one core and passed the time-out of run T1 on this die.
+  Sign-off leaves them out of a release of over 10,000 cells too. The partition's runs include
+  the extra rules.
+- Sign-off times the partition inside the top by its Liberty views, not flat; the flat timing
+  of `doc/budgets.rst` is the project's own check of the boundary.
+- Sign-off's rtl check rests 389 of 22,334 compare points of the top on 20,000 random cycles
+  rather than a proof; the flow's equivalence check (`make eq-top`) proves the placed netlist
+  (before routing and the stage `final`), and sign-off's equiv check passes on the routed one.
 
 Known weaknesses:
 
@@ -79,12 +100,17 @@ Known weaknesses:
   at 0.2. Drifts near 30 pixels on both axes at once are not measured correctly with any window
   tried; the self-test covers large drifts on one axis only.
 - The frame takes 8,176 of its 8,192 cycles, 16 cycles of margin.
-- Two mutants of the full-chip bench and five of the partition survive, each with its reason in
-  `runs/mutants.rst`.
+- Four mutants of the full-chip bench survive at the top (T3), each with its reason in
+  `runs/mutants.rst`; the partition's draw in W4 had no survivor, while the earlier draw of M3
+  left five, listed there.
+- Each partition's `sts_busy` output is read in the top only by an assertion of the frame
+  sequencer, so its register drives no logic there.
 - `test_mode` reaches each partition's reset by two paths (the top's reset wrapper and the
   partition's own), and the acquisition side's clears come from two reset synchronizers that can
   switch together; both were reported by the equivalence check's reference writer and are not
   changed.
+- The shift-mode hold repair on the routed top added 1,223 cells, mostly hold buffers on the
+  scan-enable tree and scan paths; shift mode has +0.376 ns of hold at the slow corner.
 
 ## Test command
 
@@ -92,10 +118,12 @@ Known weaknesses:
 
 It runs the model's self-test, the lock check, the design and bench checks of both levels, the
 four-state reset check, synthesis, placement and the early sign-off of each level, the
-equivalence check of each level's last netlist against the RTL, the floorplan and scan target
-check, routing and GDS of the partition, then coverage and mutants of both levels. `make
-signoff` runs the whole sign-off of both levels, outside CI. CI (`.ci/run`) calls `make test`
-on a clean checkout.
+equivalence check of each level's placed netlist against the RTL, the floorplan and scan target
+check, routing and GDS of both levels (with the top's stage `final`), the scan flush of every
+chain on both routed netlists and its fault runs, the north column load, the routed
+utilization check, then coverage and mutants of both levels. `make signoff` runs the whole
+sign-off of both levels, and `make flat-timing insertion-delay` the flat measurements after
+it, outside CI. CI (`.ci/run`) calls `make test` on a clean checkout.
 
 ## Tools
 
