@@ -306,16 +306,16 @@ $(TOP)/flush.txt: $(TOP)/flush.sum
 
 .PHONY: scan-flush-part scan-flush-top scan-flush-faults
 
-# The results go to runs/ with the stage that was flushed.
+# The results go to runs/ with the stage that was flushed, less the run times.
 scan-flush-part: $(PART)/flush.txt
 	@mkdir -p runs
 	@{ echo '# scan_flush_part.txt: written by make scan-flush-part (tests/scan/flush.py on build/fie_part/route.v)'; \
-	  cat $<; } > runs/scan_flush_part.txt
+	  grep -v '^time:' $<; } > runs/scan_flush_part.txt
 
 scan-flush-top: $(TOP)/flush.txt
 	@mkdir -p runs
 	@{ echo '# scan_flush_top.txt: written by make scan-flush-top (tests/scan/flush.py on build/fie_top/$(FLUSH_TOP_STAGE).v)'; \
-	  cat $<; } > runs/scan_flush_top.txt
+	  grep -v '^time:' $<; } > runs/scan_flush_top.txt
 
 # The check of the check: a flop of partition chain 1 loses its scan enable,
 # one of chain 0 its scan input; each run must fail on that chain alone.
