@@ -82,10 +82,11 @@ Open:
 
 Checks that were left out or are partial:
 
-- The kit's extra DRC rules and its density rules are not run at the top (`[decks]
-  extra_rules = false`): they run on one core and passed the time-out of run T1 on this die.
-  Sign-off leaves them out of a release of over 10,000 cells too. The partition's runs include
-  the extra rules.
+- The kit's extra DRC rules are not run at the top (`[decks] extra_rules = false`): they run
+  on one core and passed the time-out of run T1 on this die. Sign-off leaves them out of a
+  release of over 10,000 cells too. The partition's runs include them.
+- The kit's density rules are not checked at either level (`[decks] density` is not set): the
+  layouts have no metal fill yet.
 - Sign-off times the partition inside the top by its Liberty views, not flat; the flat timing
   of `doc/budgets.rst` is the project's own check of the boundary.
 - Sign-off's rtl check rests 389 of 22,334 compare points of the top on 20,000 random cycles
