@@ -48,4 +48,8 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_frame_cycles"     # from the bench's line 'FIGURE frame_cycles N': core cycles per frame in steady state
-max = 8192
+max = 16384                       # SPC = 1, the sizing parameter's setting; 8,192 at SPC = 2
+
+[[goal]]
+figure = "die_area_um2"           # the whole outline, keep-out included: under 7 mm2
+max = 7000000
