@@ -322,3 +322,54 @@ Pixel i of a frame (row-major) goes to partition i / 1024 with ``pix_valid``, at
 i mod 1024, in the raw half ``pix_half``. ``pix_first`` marks local address 0 and restarts the
 partition's count, so a dropped short frame leaves no offset behind. At most one pixel a cycle
 is sent.
+
+6.5 One sample a cycle
+----------------------
+
+With ``SPC`` = 1 in ``fie_pkg`` the partition handles one sample a cycle. ``win_coef`` is 16
+bits, ``xin_data`` and ``xout_data`` are 32 bits, and ``xout_valid`` keeps both bits: bit 0
+marks the first word of a sample (a corner-turn sample, F, source pixels, a peek or INV_ROW
+beat) and bit 1 the second (R, an accumulator word). The two bits are never set together. The
+operation codes, the argument fields and the rules of 6.2 hold, except that argument bit 4
+(window lane) is not used. The beats of each operation are given below.
+
+=================== ========================================================================
+Operation           Beats at SPC = 1
+=================== ========================================================================
+FWD_ROW, FWD_COL,   1,024 samples, sample i = 64 b + m, transform b (local row t, or local
+INV_ROW             column c in FWD_COL), element m = 0 .. 63 in natural order. The
+                    coefficient of sample i is on ``win_coef`` in cycle T0 + WIN_LAT + i:
+                    w(m) for the forward passes, w((m + 32) mod 64) for INV_ROW.
+CT                  Phase k = 0 .. 3 of 256 beats reads slot p XOR k in order t = 0 .. 15,
+                    c = 0 .. 15, one sample (t, c) of the slot a beat on [31:0]. The receiver
+                    writes xin beat j to slot p XOR (j / 256) in the same order, five edges
+                    after the read (section 4.3 of the specification).
+WHITEN_INV_COL      Sample i = 64 c + ky (ky = 0 .. 63 in natural order): F in cycle
+                    T0 + WHITEN_XOUT_LAT + 2 i with ``xout_valid`` = 01, R of the same sample
+                    in the next cycle with ``xout_valid`` = 10. W returns in xin [31:0], one
+                    beat a sample in the same order, at most one beat every two cycles, with
+                    its coefficient w((ky + 32) mod 64) on ``win_coef`` in the same cycle.
+INV_ROW             One beat for each IFFT output: [15:0] its real part, [25:16] the local
+                    address {t, k}, ``xout_valid`` = 01. The order of beats is free.
+SHIFT source        For t = 0 .. 15 and u = 0 .. 64, beat (t, u) in cycle
+                    T0 + SRC_LAT + 2 (65 t + u) carries column ix + u of rows 16 d + t + iy
+                    (in [15:0]) and 16 d + t + iy + 1 (in [31:16]), 0 where this partition
+                    does not hold the row or the column lies outside the frame,
+                    ``xout_valid`` = 01.
+SHIFT destination   In the cycle after source beat (t, u), u = 1 .. 64, acc(t, u - 1) is on
+                    [31:0] with ``xout_valid`` = 10. The new value returns in xin [31:0]
+                    with ``xin_valid``, and its slice in xin [15:0] in the next cycle with
+                    ``xin_valid`` = 0, one output in row-major order at most every two
+                    cycles. The slice's coefficient w(c) is on ``win_coef`` in the cycle of
+                    the slice.
+READ_ACC            16 consecutive values on [31:0] with ``xout_valid`` = 10, the first in
+                    cycle T0 + READ_LAT.
+PEEK                One beat in cycle T0 + PEEK_LAT, real parts in [15:0] and [31:16],
+                    ``xout_valid`` = 01.
+=================== ========================================================================
+
+Both partitions of a paired step (WHITEN_INV_COL, SHIFT) start in the same cycle and send on the
+same cycles, so every partition sends first words on the same parity and second words on the
+other. The top's single lane serves the pair's two partitions on alternate cycles, the second
+one a cycle later than the first. The two destinations of a shift pair lie 32 rows apart, so no
+partition is a source for both.

@@ -7,11 +7,17 @@ package fie_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
+  // Samples a cycle in each FFT pipeline and in the top's pointwise units,
+  // 1 or 2; a build may set it with the define FIE_SPC.
+`ifdef FIE_SPC
+  localparam int SPC          = `FIE_SPC;
+`else
   localparam int SPC          = 2;
+`endif
   localparam int PARTS        = 4;
   localparam int SAMPLE_W     = 16;
   localparam int CPLX_W       = 32;
-  localparam int XBUS_W       = 64;
+  localparam int XBUS_W       = 32 * SPC;
   localparam int ARG_W        = 20;
   localparam int SCAN_PART    = 2;
   localparam int SCAN_TOP     = 10;
