@@ -47,6 +47,7 @@ Run names refer to `runs/runs.rst` (S, P), `runs/signoff_part.rst` (W), `runs/si
 | Cells | about 124,000 | 174,342 synthesized (4 x 32,385 + 44,802); 168,554 logic cells at all levels as sign-off counts them (missed) | 73090a4, T3 |
 | SRAMs | 20 | 20 (five in each partition) | 73090a4, T3 |
 | Die | under 7 mm2 | 3,560.16 x 2,441.88 um, 8.69 mm2 (missed) | 73090a4, T3 |
+| Aspect ratio | about 1.6:1 (1.5:1 to 1.7:1) | 3,560.16 / 2,441.88 = 1.46:1 (missed) | 73090a4, T3 |
 | Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | c86c0ef, W4 |
 | Partition utilization | 63% at the start, at most 70% routed | 62.6% at the start; 68.8% routed | a38360b P4; dace8bb `make check-final` |
 | Top regions | at most 70% cell area | 50.1% to 65.6% routed; fences up to 61.6% | dace8bb, `make check-final` |
