@@ -194,6 +194,7 @@ First transfer after a release        Accepted in the first cycle in which ``acq
                                       ``acq_tready`` rises once both reset synchronizers have
                                       released.
 ``res_tvalid`` during ``rst_n``       0.
+``test_mode`` change                  Allowed only while ``rst_n`` is asserted.
 ===================================== ==========================================================
 
 5. Defaults after rst_n

@@ -461,6 +461,28 @@ no port accepts a transfer while the logic behind it is in reset. Three reset sy
 used: ``rst_n`` in the core domain, ``rst_n`` in the acquisition domain, and ``acq_rst_n`` in the
 acquisition domain. In test mode each reset wrapper passes the ``rst_n`` pin straight through.
 
+The two synchronizers of the acquisition domain can release in the same acquisition cycle or in
+adjacent ones, for example when both resets end together. The in-packet flag is reset by
+``acq_rst_n``, the flag that discards the rest of an interrupted packet and the FIFO's write
+pointer by ``rst_n``, and the input register and ``acq_tready`` by both. ``acq_tready`` is a
+register, so no word is accepted before the cycle after the later release. The registers that
+leave reset earlier see no transfer in between, and each of them holds its reset value or a
+value that only its own domain's reset decides. A release can therefore not leave two registers
+of one function a cycle apart while a transfer could change them.
+
+After ``rst_n`` the core domain leaves reset at the second ``clk`` edge, within 15.62 ns, and
+``acq_tready`` can rise no earlier than the third ``acq_clk`` edge, at least 32 ns after the
+release. At the specified clocks the FIFO's read side is therefore out of reset before the first
+word can be accepted. The partitions' registers leave reset two ``clk`` cycles after the top's
+core registers (the partition reset register of the top, then the partition's own). The frame
+sequencer starts no operation before a whole frame has arrived, so the offset is never seen at a
+partition port.
+
+``test_mode`` reaches a partition's reset through two multiplexers, in the top's partition reset
+register and in the partition's own. ``test_mode`` must change only while ``rst_n`` is asserted.
+Every input of both multiplexers is then 0, so the reset does not glitch. In test mode both pass
+the ``rst_n`` pin, and a release reaches every flop in the same cycle.
+
 8. Scan
 =======
 
