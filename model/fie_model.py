@@ -33,6 +33,7 @@ KIND_CORE_RESET = 2
 KIND_DRAIN = 3
 KIND_WAIT = 4
 KIND_READY = 5
+KIND_BOTH_RESET = 6
 
 OUTPUT_WORD = 0
 OUTPUT_DRAIN = 1
@@ -314,6 +315,13 @@ class Engine:
         if self.in_packet:
             self.discarding = True
 
+    # Both resets together: the core returns to its defaults, and the
+    # in-packet flag is cleared, so the next word is a header.
+    def on_both_reset(self):
+        self.on_acq_reset()
+        self.on_core_reset()
+        self.discarding = False
+
     def on_acq_reset(self):
         if not self.in_packet and self.last_event == KIND_WORD:
             raise ModelError("acquisition reset right after a packet's last word: the outcome depends on timing")
@@ -455,6 +463,8 @@ class Engine:
                 self.on_acq_reset()
             elif kind == KIND_CORE_RESET:
                 self.on_core_reset()
+            elif kind == KIND_BOTH_RESET:
+                self.on_both_reset()
             elif kind == KIND_DRAIN:
                 self.outputs.append((OUTPUT_DRAIN, 0))
                 self.undrained = []
@@ -505,7 +515,7 @@ def decode_events(lines):
             events.append((KIND_WAIT, value & 0xFFFF))
         elif kind == KIND_READY:
             events.append((KIND_READY, value & 1))
-        elif kind in (KIND_ACQ_RESET, KIND_CORE_RESET, KIND_DRAIN):
+        elif kind in (KIND_ACQ_RESET, KIND_CORE_RESET, KIND_BOTH_RESET, KIND_DRAIN):
             events.append((kind,))
         else:
             raise ModelError("unparsed input line: %s" % text)

@@ -8,7 +8,8 @@
 0 a word ([16] tlast, [15:0] tdata), 1 an acq_rst_n pulse alone, 2 an rst_n
 pulse alone, 3 a drain (wait for every expected word before the matching
 drain marker), 4 a wait of [15:0] core cycles with tvalid low, 5 res_tready held low from
-here ([0] = 0) or driven by the bench again ([0] = 1).
+here ([0] = 0) or driven by the bench again ([0] = 1), 6 an rst_n and acq_rst_n pulse
+together, both released at the same instant.
 <run>.out.hex holds one 10-digit hex value a line, bits [39:36] giving the
 kind: 0 an output word ([32] tlast, [31:0] tdata), 1 a drain marker.
 Lines that start with // are comments.
@@ -19,7 +20,8 @@ Runs (the bench's +test=NAME):
     throughput    four frames back to back, no readout
     config        window, weight, reference reset and readout between frames
     backpressure  three frames and a readout, res_tready dropped by the bench
-    acq_reset     acq_rst_n in frame, weight, window and discarded packets
+    acq_reset     acq_rst_n in frame, weight, window and discarded packets, then
+                  both resets together in a frame
     core_reset    rst_n during a frame's processing, in mid-packet, and with the
                   result FIFO full
     ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows
@@ -46,6 +48,7 @@ ACQ_RESET = [(fie_model.KIND_ACQ_RESET,)]
 CORE_RESET = [(fie_model.KIND_CORE_RESET,)]
 READY_HOLD = [(fie_model.KIND_READY, 0)]
 READY_FREE = [(fie_model.KIND_READY, 1)]
+BOTH_RESET = [(fie_model.KIND_BOTH_RESET,)]
 
 
 def wait(cycles):
@@ -145,6 +148,13 @@ def acq_reset():
     run.add([(fie_model.KIND_WORD, 0x6000, False)] + [(fie_model.KIND_WORD, 0x0100 + n, False) for n in range(6)])
     run.add(ACQ_RESET)
     run.note("a packet of unknown type 6, one error, is cut by acq_rst_n while it is discarded")
+    cut = run.frame(5, 3.0, -1.0)
+    run.add(cut[:1201])
+    run.add(BOTH_RESET)
+    run.note("frame packet 2 is cut after 1,200 pixels by rst_n and acq_rst_n, released together:")
+    run.note("it is dropped, the engine returns to its defaults, and the next word is a header")
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
     run.add(run.frame(5, 1.75, -2.5))
     run.add(run.frame(5, -0.25, 3.0))
     run.add(fie_model.readout_packet())

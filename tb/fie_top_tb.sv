@@ -21,6 +21,7 @@ module fie_top_tb;
   localparam logic [2:0] EVENT_DRAIN     = 3'd3;
   localparam logic [2:0] EVENT_WAIT      = 3'd4;
   localparam logic [2:0] EVENT_READY     = 3'd5;
+  localparam logic [2:0] EVENT_BOTH      = 3'd6;
 
   localparam logic [3:0] LINE_WORD  = 4'd0;
   localparam logic [3:0] LINE_DRAIN = 4'd1;
@@ -163,7 +164,7 @@ module fie_top_tb;
 
     in_count = 0;
     while (in_count < IN_DEPTH && in_events[in_count] != IN_END) begin
-      if (in_events[in_count][19:17] > EVENT_READY) begin
+      if (in_events[in_count][19:17] > EVENT_BOTH) begin
         fail($sformatf("bad vector: %s line value %05h has an unknown kind", in_file, in_events[in_count]));
       end
       in_count++;
@@ -206,7 +207,7 @@ module fie_top_tb;
           words++;
           packet_open = !in_events[i][16];
         end
-        EVENT_ACQ_RESET: packet_open = 1'b0;
+        EVENT_ACQ_RESET, EVENT_BOTH: packet_open = 1'b0;
         EVENT_WAIT:      waits += longint'(in_events[i][15:0]);
         default: ;
       endcase
@@ -273,6 +274,9 @@ module fie_top_tb;
     #(acq_period_ns * real'(phase_step) / 10.0);
     if (kind == EVENT_ACQ_RESET) begin
       acq_rst_n = 1'b0;
+    end else if (kind == EVENT_BOTH) begin
+      acq_rst_n = 1'b0;
+      rst_n     = 1'b0;
     end else begin
       rst_n = 1'b0;
     end
@@ -292,6 +296,9 @@ module fie_top_tb;
     acq_edges_after_release = 0;
     if (kind == EVENT_ACQ_RESET) begin
       acq_rst_n = 1'b1;
+    end else if (kind == EVENT_BOTH) begin
+      acq_rst_n = 1'b1;
+      rst_n     = 1'b1;
     end else begin
       rst_n = 1'b1;
     end
@@ -309,7 +316,7 @@ module fie_top_tb;
             acq_tvalid = 1'b0;
           end
         end
-        EVENT_ACQ_RESET, EVENT_RESET: begin
+        EVENT_ACQ_RESET, EVENT_RESET, EVENT_BOTH: begin
           pulse_reset(line[19:17], event_index);
         end
         EVENT_DRAIN: begin
