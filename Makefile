@@ -278,6 +278,63 @@ $(TOP)/final.v: $(TOP)/final.odb flow/common/netlist.tcl
 	FLOW_DESIGN=fie_top FLOW_STAGE=final $(PNR) flow/common/netlist.tcl > $(TOP)/final_netlist.log 2>&1 || { tail -20 $(TOP)/final_netlist.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The engine's views from the top's stage 'final': its abstract and its
+# netlists with the physical cells and without, written together.
+$(TOP)/handoff.sum: $(TOP)/final.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/handoff.tcl flow/fie_top/setup.tcl,)
+
+$(TOP)/handoff/fie_top.lef: $(TOP)/handoff.sum
+	FLOW_DESIGN=fie_top FLOW_STAGE=final $(PNR) flow/common/handoff.tcl > $(TOP)/handoff.log 2>&1 || { tail -20 $(TOP)/handoff.log; exit 1; }
+
+# The engine's extracted parasitics, one corner a session.
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final.extract.$(corner).spef)
+
+$(TOP)/parasitics.sum: $(TOP)/final.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/parasitics.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,)
+
+$(TOP)/final.extract.%.spef: $(TOP)/parasitics.sum
+	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PARASITICS=extract FLOW_CORNER=$* $(PNR) flow/common/parasitics.tcl > $(TOP)/final.extract.$*.log 2>&1 || { tail -20 $(TOP)/final.extract.$*.log; exit 1; }
+
+# Both levels' views, the constraints of each mode and the budget record,
+# copied into build/handoff with a list of their sizes and MD5 sums; the
+# target fails on an empty file or a physical cell in the engine's netlist.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_TOP    := $(TOP)/final.gds $(TOP)/handoff/fie_top.lef $(TOP)/handoff/fie_top.v $(TOP)/handoff/fie_top.physical.v \
+	$(HANDOFF_SPEFS) constraints/fie_top/func.sdc constraints/fie_top/shift.sdc
+HANDOFF_VIEWS  := $(PART)/views/fie_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/fie_part_$(corner).lib)
+HANDOFF_PART   := $(PART)/final.gds $(HANDOFF_VIEWS) $(PART)/route.v constraints/fie_part/func.sdc constraints/fie_part/shift.sdc
+HANDOFF_RECORD := doc/budgets.rst runs/flat_timing.csv
+
+$(HANDOFF).sum: $(TOP)/final.gds $(TOP)/handoff/fie_top.lef $(HANDOFF_SPEFS) $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/route.v FORCE
+	$(call stamp,$(HANDOFF_TOP) $(HANDOFF_PART) $(HANDOFF_RECORD),)
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF).sum
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fie_top $(HANDOFF)/fie_part
+	cp $(TOP)/final.gds $(HANDOFF)/fie_top/fie_top.gds
+	cp $(TOP)/handoff/fie_top.lef $(TOP)/handoff/fie_top.v $(TOP)/handoff/fie_top.physical.v $(HANDOFF)/fie_top/
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP)/final.extract.$$corner.spef $(HANDOFF)/fie_top/fie_top_$$corner.spef; done
+	cp constraints/fie_top/func.sdc constraints/fie_top/shift.sdc $(HANDOFF)/fie_top/
+	cp $(PART)/final.gds $(HANDOFF)/fie_part/fie_part.gds
+	cp $(PART)/route.v $(HANDOFF)/fie_part/fie_part.v
+	cp $(HANDOFF_VIEWS) constraints/fie_part/func.sdc constraints/fie_part/shift.sdc $(HANDOFF)/fie_part/
+	cp $(HANDOFF_RECORD) $(HANDOFF)/
+	@status=0; cd $(HANDOFF) && { \
+	  echo '# MANIFEST.txt: written by make handoff; size in bytes, MD5, file'; \
+	  for file in $$(find . -type f ! -name 'MANIFEST.*' | sort); do \
+	    test -s $$file || { echo "handoff: $$file is empty" >&2; status=1; }; \
+	    printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(md5sum < $$file | cut -c1-32) $${file#./}; \
+	  done; } > MANIFEST.new; \
+	  if grep -Eq '^ *sg13g2_(fill|decap|antenna|tap)' fie_top/fie_top.v; then echo "handoff: physical cells in fie_top/fie_top.v"; status=1; fi; \
+	  if [ $$status = 0 ]; then mv MANIFEST.new MANIFEST.txt; cat MANIFEST.txt; else rm MANIFEST.new; exit 1; fi
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# ----------------------------------------------------------------------------
 # Scan flush
 # ----------------------------------------------------------------------------
 # Every chain of a layout netlist shifts a random pattern in Verilator, with

@@ -127,6 +127,17 @@ utilization check, then coverage and mutants of both levels. `make signoff` runs
 sign-off of both levels, and `make flat-timing insertion-delay` the flat measurements after
 it, outside CI. CI (`.ci/run`) calls `make test` on a clean checkout.
 
+`make handoff` builds both levels where they are not built yet and collects the hand-off views
+in `build/handoff/`, with `MANIFEST.txt` giving each file's size and MD5 sum. `fie_top/` holds
+the engine's GDS, abstract LEF, routed netlist without physical cells (`fie_top.v`: no fill,
+decap or antenna cells) and with them and their supply pins (`fie_top.physical.v`), SPEF at the
+slow, typical and fast corners and the SDC of both modes; `fie_part/` holds the partition's
+abstract LEF, Liberty views at the three corners, GDS, routed netlist and SDC; the budget record
+lies beside them. The kit has one set of extraction rules, so the SPEF files differ in
+capacitance only, 12% over the rules at the slow corner and 12% under at the fast one, as
+sign-off times them; they include the antenna diodes and go with `fie_top.physical.v`. The SDC
+files source the sign-off's `/opt/signoff/sdc.tcl` for the mean clock arrival.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
