@@ -15,14 +15,14 @@ module fie_part
   input  logic        ctl_start,
   input  logic [19:0] ctl_arg,
   output logic        sts_busy,
-  input  logic [31:0] win_coef,
+  input  logic [16*SPC-1:0] win_coef,
   input  logic [15:0] pix_data,
   input  logic        pix_valid,
   input  logic        pix_first,
   input  logic        pix_half,
-  input  logic [63:0] xin_data,
+  input  logic [XBUS_W-1:0] xin_data,
   input  logic        xin_valid,
-  output logic [63:0] xout_data,
+  output logic [XBUS_W-1:0] xout_data,
   output logic [1:0]  xout_valid
 );
 
@@ -49,12 +49,12 @@ module fie_part
   logic [3:0]  op_q;
   logic        start_q;
   logic [19:0] arg_q;
-  logic [31:0] coef_q;
+  logic [16*SPC-1:0] coef_q;
   logic [15:0] pix_data_q;
   logic        pix_valid_q;
   logic        pix_first_q;
   logic        pix_half_q;
-  logic [63:0] xin_q;
+  logic [XBUS_W-1:0] xin_q;
   logic        xin_valid_q;
 
   always_ff @(posedge clk or negedge rst_int_n) begin
@@ -105,9 +105,11 @@ module fie_part
   logic        flush;
   logic [10:0] xin_count;
   logic        lead_valid;
+  logic        lead_phase;
   logic [3:0]  lead_row;
   logic [6:0]  lead_column;
   logic        beat_valid;
+  logic        beat_phase;
   logic [6:0]  beat_column;
 
   fie_part_seq u_seq (
@@ -136,17 +138,22 @@ module fie_part
     .flush        (flush),
     .xin_count    (xin_count),
     .lead_valid   (lead_valid),
+    .lead_phase   (lead_phase),
     .lead_row     (lead_row),
     .lead_column  (lead_column),
     .beat_valid   (beat_valid),
+    .beat_phase   (beat_phase),
     .beat_column  (beat_column)
   );
 
+  // At SPC = 1 a source beat is the first cycle of a beat (phase 0)
   logic source_on;
   logic dest_on;
+  logic source_beat;
 
-  assign source_on = run_shift && arg_held[0];
-  assign dest_on   = run_shift && arg_held[3];
+  assign source_on   = run_shift && arg_held[0];
+  assign dest_on     = run_shift && arg_held[3];
+  assign source_beat = source_on && beat_valid && !beat_phase;
 
   // ---------------------------------------------------------------------------
   // Raw memory: pixel writes and pair reads
@@ -177,7 +184,7 @@ module fie_part
   );
 
   assign raw_start = launch && (op_q == OP_FWD_ROW || (op_q == OP_SHIFT && arg_q[0]));
-  assign raw_pop   = (run_fwd_row && pair_load) || (source_on && beat_valid);
+  assign raw_pop   = (run_fwd_row && pair_load) || source_beat;
 
   fie_raw_stream u_raw_stream (
     .clk        (clk),
@@ -201,13 +208,14 @@ module fie_part
   assign raw_write = raw_write_request && !raw_read;
 
   fie_sram_1p_512x64 u_raw (
-    .clk   (clk),
-    .rst_n (rst_int_n),
-    .read  (raw_read),
-    .write (raw_write),
-    .addr  (raw_read ? raw_read_addr : raw_write_addr),
-    .wdata (raw_wdata),
-    .rdata (raw_rdata)
+    .clk        (clk),
+    .rst_n      (rst_int_n),
+    .read       (raw_read),
+    .write      (raw_write),
+    .addr       (raw_read ? raw_read_addr : raw_write_addr),
+    .wdata      (raw_wdata),
+    .write_half (2'b11),
+    .rdata      (raw_rdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -217,6 +225,7 @@ module fie_part
   logic        acc_write;
   logic [8:0]  acc_addr;
   logic [63:0] acc_wdata;
+  logic [1:0]  acc_write_half;
   logic [63:0] acc_rdata;
   logic        acc_out_valid;
   logic [31:0] acc_out;
@@ -230,9 +239,11 @@ module fie_part
     .arg_held     (arg_held),
     .count        (count),
     .lead_valid   (lead_valid),
+    .lead_phase   (lead_phase),
     .lead_row     (lead_row),
     .lead_column  (lead_column),
     .beat_valid   (beat_valid),
+    .beat_phase   (beat_phase),
     .beat_column  (beat_column),
     .xin_valid    (xin_valid_q),
     .xin_value    (xin_q[31:0]),
@@ -242,18 +253,20 @@ module fie_part
     .write        (acc_write),
     .addr         (acc_addr),
     .wdata        (acc_wdata),
+    .write_half   (acc_write_half),
     .out_valid    (acc_out_valid),
     .out_value    (acc_out)
   );
 
   fie_sram_1p_512x64 u_acc (
-    .clk   (clk),
-    .rst_n (rst_int_n),
-    .read  (acc_read),
-    .write (acc_write),
-    .addr  (acc_addr),
-    .wdata (acc_wdata),
-    .rdata (acc_rdata)
+    .clk        (clk),
+    .rst_n      (rst_int_n),
+    .read       (acc_read),
+    .write      (acc_write),
+    .addr       (acc_addr),
+    .wdata      (acc_wdata),
+    .write_half (acc_write_half),
+    .rdata      (acc_rdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -269,9 +282,10 @@ module fie_part
   logic             ref_write;
   logic [8:0]       ref_write_addr;
   logic [63:0]      ref_wdata;
+  logic [1:0]       ref_write_half;
   logic [3:0]       fft_block;
   logic             fft_out_valid;
-  logic [4:0]       fft_out_index;
+  logic [$clog2(64 / SPC)-1:0] fft_out_index;
   logic [31:0]      fft_out_lo;
   logic [31:0]      fft_out_hi;
 
@@ -307,6 +321,7 @@ module fie_part
     .ref_write       (ref_write),
     .ref_write_addr  (ref_write_addr),
     .ref_wdata       (ref_wdata),
+    .ref_write_half  (ref_write_half),
     .fft_block       (fft_block)
   );
 
@@ -329,23 +344,34 @@ module fie_part
   assign work_lo = steer ? bank_rdata[1] : bank_rdata[0];
   assign work_hi = steer ? bank_rdata[0] : bank_rdata[1];
 
-  // Whitening reads one reference word for the beats ky and ky + 32
+  // Whitening reads one reference word for the beats ky and ky + 32. At
+  // SPC = 1 it reads the word of sample i = 64 c + ky in the cycle after F's,
+  // for R alone, and ky[5] picks the half.
   logic        ref_read;
   logic [8:0]  ref_read_addr;
   logic [63:0] ref_rdata;
   logic [1:0]  ref_half_pipe;
+  logic        ref_half;
 
-  assign ref_read      = run_whiten && work_read && !work_index[0];
-  assign ref_read_addr = {work_index[4:1], work_index[5], work_index[9:6]};
+  if (SPC == 2) begin : g_ref_read_pair
+    assign ref_read      = run_whiten && work_read && !work_index[0];
+    assign ref_read_addr = {work_index[4:1], work_index[5], work_index[9:6]};
+    assign ref_half      = work_index[0];
+  end else begin : g_ref_read_single
+    assign ref_read      = run_whiten && count < 12'd2048 && count[0];
+    assign ref_read_addr = {work_index[3:0], work_index[4], work_index[9:6]};
+    assign ref_half      = work_index[5];
+  end
 
   fie_sram_1p_512x64 u_ref (
-    .clk   (clk),
-    .rst_n (rst_int_n),
-    .read  (ref_read),
-    .write (ref_write),
-    .addr  (ref_write ? ref_write_addr : ref_read_addr),
-    .wdata (ref_wdata),
-    .rdata (ref_rdata)
+    .clk        (clk),
+    .rst_n      (rst_int_n),
+    .read       (ref_read),
+    .write      (ref_write),
+    .addr       (ref_write ? ref_write_addr : ref_read_addr),
+    .wdata      (ref_wdata),
+    .write_half (ref_write_half),
+    .rdata      (ref_rdata)
   );
 
   logic [1:0] read_pipe;
@@ -356,7 +382,7 @@ module fie_part
       ref_half_pipe <= '0;
     end else begin
       read_pipe     <= {read_pipe[0], work_read};
-      ref_half_pipe <= {ref_half_pipe[0], work_index[0]};
+      ref_half_pipe <= {ref_half_pipe[0], ref_half};
     end
   end
 
@@ -365,27 +391,59 @@ module fie_part
   // ---------------------------------------------------------------------------
   // The multipliers take their samples from the read registers, the raw pair
   // FIFO or the xin register, and the coefficients from the port register.
+  // At SPC = 1 a shift slice follows its value on xin one cycle later,
+  // without xin_valid.
   logic        win_in_valid;
   logic [31:0] win_in_lo;
   logic [31:0] win_in_hi;
   logic        xin_sample;
 
-  assign xin_sample   = xin_valid_q && (run_whiten || dest_on);
-  assign win_in_valid = pair_load || xin_sample;
+  if (SPC == 2) begin : g_window_pair
+    assign xin_sample   = xin_valid_q && (run_whiten || dest_on);
+    assign win_in_valid = pair_load || xin_sample;
 
-  always_comb begin
-    if (pair_load && run_fwd_row) begin
-      win_in_lo = {16'd0, raw_pair[15:0]};
-      win_in_hi = {16'd0, raw_pair[31:16]};
-    end else if (pair_load) begin
-      win_in_lo = work_lo;
-      win_in_hi = work_hi;
-    end else if (run_whiten) begin
-      win_in_lo = xin_q[31:0];
-      win_in_hi = xin_q[31:0];
-    end else begin
-      win_in_lo = {16'd0, xin_q[47:32]};
-      win_in_hi = {16'd0, xin_q[47:32]};
+    always_comb begin
+      if (pair_load && run_fwd_row) begin
+        win_in_lo = {16'd0, raw_pair[15:0]};
+        win_in_hi = {16'd0, raw_pair[31:16]};
+      end else if (pair_load) begin
+        win_in_lo = work_lo;
+        win_in_hi = work_hi;
+      end else if (run_whiten) begin
+        win_in_lo = xin_q[31:0];
+        win_in_hi = xin_q[31:0];
+      end else begin
+        win_in_lo = {16'd0, xin_q[47:32]};
+        win_in_hi = {16'd0, xin_q[47:32]};
+      end
+    end
+  end else begin : g_window_single
+    logic xin_second;
+    logic slice_sample;
+
+    always_ff @(posedge clk or negedge rst_int_n) begin
+      if (!rst_int_n) begin
+        xin_second <= 1'b0;
+      end else begin
+        xin_second <= xin_valid_q;
+      end
+    end
+
+    assign xin_sample   = xin_valid_q && run_whiten;
+    assign slice_sample = xin_second && dest_on;
+    assign win_in_valid = pair_load || xin_sample || slice_sample;
+    assign win_in_hi    = '0;
+
+    always_comb begin
+      if (pair_load && run_fwd_row) begin
+        win_in_lo = {16'd0, raw_pair[15:0]};
+      end else if (pair_load) begin
+        win_in_lo = work_lo;
+      end else if (run_whiten) begin
+        win_in_lo = xin_q[31:0];
+      end else begin
+        win_in_lo = {16'd0, xin_q[15:0]};
+      end
     end
   end
 
@@ -393,7 +451,9 @@ module fie_part
   logic [31:0] win_out_lo;
   logic [31:0] win_out_hi;
 
-  fie_window u_window (
+  fie_window #(
+    .LANES (SPC)
+  ) u_window (
     .clk         (clk),
     .rst_n       (rst_int_n),
     .in_valid    (win_in_valid),
@@ -401,125 +461,192 @@ module fie_part
     .in_lo       (win_in_lo),
     .in_hi       (win_in_hi),
     .coef_lo     (coef_q[15:0]),
-    .coef_hi     (coef_q[31:16]),
+    .coef_hi     (coef_q[16*SPC-1:16*SPC-16]),
     .out_valid   (win_out_valid),
     .out_lo      (win_out_lo),
     .out_hi      (win_out_hi)
   );
 
   // ---------------------------------------------------------------------------
-  // Pairing of single-sample streams for the FFT
-  // ---------------------------------------------------------------------------
-  logic [31:0] lane_out;
-  logic [9:0]  stream_count;
-  logic [31:0] whiten_hold;
-  logic [14:0] reorder_out;
-  logic        reorder_shift;
-
-  assign lane_out      = (run_whiten ? arg_held[0] : arg_held[4]) ? win_out_hi : win_out_lo;
-  assign reorder_shift = win_out_valid && run_shift;
-
-  always_ff @(posedge clk or negedge rst_int_n) begin
-    if (!rst_int_n) begin
-      stream_count <= '0;
-      whiten_hold  <= '0;
-    end else if (launch) begin
-      stream_count <= '0;
-    end else if (win_out_valid && (run_whiten || run_shift)) begin
-      stream_count <= stream_count + 10'd1;
-      if (!stream_count[0]) begin
-        whiten_hold <= lane_out;
-      end
-    end
-  end
-
-  fie_reorder #(
-    .WIDTH (15)
-  ) u_reorder (
-    .clk       (clk),
-    .rst_n     (rst_int_n),
-    .test_mode (test_mode),
-    .shift     (reorder_shift),
-    .din       (lane_out[14:0]),
-    .dout      (reorder_out)
-  );
-
-  // ---------------------------------------------------------------------------
   // FFT
   // ---------------------------------------------------------------------------
+  // SPC = 2 pairs the single-sample streams of the whitening and the shift
+  // for the two-lane FFT. At SPC = 1 every stream enters the single-lane FFT
+  // in natural order as the window gives it.
   logic        fft_in_valid;
   logic [31:0] fft_in_lo;
-  logic [31:0] fft_in_hi;
 
-  always_comb begin
-    if (run_whiten) begin
-      fft_in_valid = win_out_valid && stream_count[0];
-      fft_in_lo    = whiten_hold;
-      fft_in_hi    = lane_out;
-    end else if (run_shift) begin
-      fft_in_valid = win_out_valid && stream_count[5];
-      fft_in_lo    = {17'd0, reorder_out};
-      fft_in_hi    = lane_out;
-    end else begin
-      fft_in_valid = win_out_valid;
-      fft_in_lo    = win_out_lo;
-      fft_in_hi    = win_out_hi;
+  if (SPC == 2) begin : g_fft_pair
+    logic [31:0] fft_in_hi;
+    logic [31:0] lane_out;
+    logic [9:0]  stream_count;
+    logic [31:0] whiten_hold;
+    logic [14:0] reorder_out;
+    logic        reorder_shift;
+
+    assign lane_out      = (run_whiten ? arg_held[0] : arg_held[4]) ? win_out_hi : win_out_lo;
+    assign reorder_shift = win_out_valid && run_shift;
+
+    always_ff @(posedge clk or negedge rst_int_n) begin
+      if (!rst_int_n) begin
+        stream_count <= '0;
+        whiten_hold  <= '0;
+      end else if (launch) begin
+        stream_count <= '0;
+      end else if (win_out_valid && (run_whiten || run_shift)) begin
+        stream_count <= stream_count + 10'd1;
+        if (!stream_count[0]) begin
+          whiten_hold <= lane_out;
+        end
+      end
     end
-  end
 
-  fie_fft u_fft (
-    .clk       (clk),
-    .rst_n     (rst_int_n),
-    .test_mode (test_mode),
-    .inverse   (run_inv_row || run_whiten),
-    .in_valid  (fft_in_valid),
-    .in_lo     (fft_in_lo),
-    .in_hi     (fft_in_hi),
-    .flush     (flush),
-    .out_valid (fft_out_valid),
-    .out_index (fft_out_index),
-    .out_lo    (fft_out_lo),
-    .out_hi    (fft_out_hi)
-  );
+    fie_reorder #(
+      .WIDTH (15)
+    ) u_reorder (
+      .clk       (clk),
+      .rst_n     (rst_int_n),
+      .test_mode (test_mode),
+      .shift     (reorder_shift),
+      .din       (lane_out[14:0]),
+      .dout      (reorder_out)
+    );
+
+    always_comb begin
+      if (run_whiten) begin
+        fft_in_valid = win_out_valid && stream_count[0];
+        fft_in_lo    = whiten_hold;
+        fft_in_hi    = lane_out;
+      end else if (run_shift) begin
+        fft_in_valid = win_out_valid && stream_count[5];
+        fft_in_lo    = {17'd0, reorder_out};
+        fft_in_hi    = lane_out;
+      end else begin
+        fft_in_valid = win_out_valid;
+        fft_in_lo    = win_out_lo;
+        fft_in_hi    = win_out_hi;
+      end
+    end
+
+    fie_fft u_fft (
+      .clk       (clk),
+      .rst_n     (rst_int_n),
+      .test_mode (test_mode),
+      .inverse   (run_inv_row || run_whiten),
+      .in_valid  (fft_in_valid),
+      .in_lo     (fft_in_lo),
+      .in_hi     (fft_in_hi),
+      .flush     (flush),
+      .out_valid (fft_out_valid),
+      .out_index (fft_out_index),
+      .out_lo    (fft_out_lo),
+      .out_hi    (fft_out_hi)
+    );
+  end else begin : g_fft_single
+    assign fft_in_valid = win_out_valid;
+    assign fft_in_lo    = win_out_lo;
+    assign fft_out_hi   = '0;
+
+    fie_fft_serial #(
+      .PAIR_INPUT (0)
+    ) u_fft (
+      .clk       (clk),
+      .rst_n     (rst_int_n),
+      .test_mode (test_mode),
+      .inverse   (run_inv_row || run_whiten),
+      .in_valid  (fft_in_valid),
+      .in_data   (fft_in_lo),
+      .flush     (flush),
+      .out_valid (fft_out_valid),
+      .out_index (fft_out_index),
+      .out_data  (fft_out_lo)
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Output port registers
   // ---------------------------------------------------------------------------
-  logic        read_out;
-  logic [63:0] xout_next;
-  logic [1:0]  xout_valid_next;
+  logic              read_out;
+  logic [XBUS_W-1:0] xout_next;
+  logic [1:0]        xout_valid_next;
 
   assign read_out = read_pipe[1];
 
-  always_comb begin
-    xout_next       = xout_data;
-    xout_valid_next = 2'b00;
-    if (run_ct && read_out) begin
-      xout_next       = {work_hi, work_lo};
-      xout_valid_next = 2'b01;
-    end else if (run_whiten && read_out) begin
-      xout_next       = {ref_half_pipe[1] ? ref_rdata[63:32] : ref_rdata[31:0], work_lo};
-      xout_valid_next = 2'b01;
-    end else if (run_peek && read_out) begin
-      if (count[0]) begin
-        xout_next[31:16] = work_lo[15:0];
-        xout_valid_next  = 2'b01;
+  if (SPC == 2) begin : g_xout_pair
+    always_comb begin
+      xout_next       = xout_data;
+      xout_valid_next = 2'b00;
+      if (run_ct && read_out) begin
+        xout_next       = {work_hi, work_lo};
+        xout_valid_next = 2'b01;
+      end else if (run_whiten && read_out) begin
+        xout_next       = {ref_half_pipe[1] ? ref_rdata[63:32] : ref_rdata[31:0], work_lo};
+        xout_valid_next = 2'b01;
+      end else if (run_peek && read_out) begin
+        if (count[0]) begin
+          xout_next[31:16] = work_lo[15:0];
+          xout_valid_next  = 2'b01;
+        end else begin
+          xout_next[15:0] = work_lo[15:0];
+        end
+      end else if (run_inv_row && fft_out_valid) begin
+        xout_next       = {22'd0, fft_block, 1'b0, fft_out_index, fft_out_hi[15:0], fft_out_lo[15:0]};
+        xout_valid_next = 2'b01;
       end else begin
-        xout_next[15:0] = work_lo[15:0];
-      end
-    end else if (run_inv_row && fft_out_valid) begin
-      xout_next       = {22'd0, fft_block, 1'b0, fft_out_index, fft_out_hi[15:0], fft_out_lo[15:0]};
-      xout_valid_next = 2'b01;
-    end else begin
-      if (source_on && beat_valid) begin
-        xout_next[31:0]    = raw_pair;
-        xout_valid_next[0] = 1'b1;
-      end
-      if (acc_out_valid) begin
-        xout_next[63:32]   = acc_out;
-        xout_valid_next[1] = 1'b1;
+        if (source_beat) begin
+          xout_next[31:0]    = raw_pair;
+          xout_valid_next[0] = 1'b1;
+        end
+        if (acc_out_valid) begin
+          xout_next[63:32]   = acc_out;
+          xout_valid_next[1] = 1'b1;
+        end
       end
     end
+  end else begin : g_xout_single
+    // F and R of a whitening sample, and a source beat and its accumulator
+    // word, leave in consecutive cycles: first words with bit 0, second with
+    // bit 1
+    logic [1:0] ref_pipe;
+
+    always_ff @(posedge clk or negedge rst_int_n) begin
+      if (!rst_int_n) begin
+        ref_pipe <= '0;
+      end else begin
+        ref_pipe <= {ref_pipe[0], ref_read};
+      end
+    end
+
+    always_comb begin
+      xout_next       = xout_data;
+      xout_valid_next = 2'b00;
+      if ((run_ct || run_whiten) && read_out) begin
+        xout_next       = work_lo;
+        xout_valid_next = 2'b01;
+      end else if (run_whiten && ref_pipe[1]) begin
+        xout_next       = ref_half_pipe[1] ? ref_rdata[63:32] : ref_rdata[31:0];
+        xout_valid_next = 2'b10;
+      end else if (run_peek && read_out) begin
+        if (count[0]) begin
+          xout_next[31:16] = work_lo[15:0];
+          xout_valid_next  = 2'b01;
+        end else begin
+          xout_next[15:0] = work_lo[15:0];
+        end
+      end else if (run_inv_row && fft_out_valid) begin
+        xout_next       = {6'd0, fft_block, fft_out_index, fft_out_lo[15:0]};
+        xout_valid_next = 2'b01;
+      end else if (source_beat) begin
+        xout_next       = raw_pair;
+        xout_valid_next = 2'b01;
+      end else if (acc_out_valid) begin
+        xout_next       = acc_out;
+        xout_valid_next = 2'b10;
+      end
+    end
+
+    a_one_word_a_cycle : assert property (@(posedge clk) disable iff (!rst_int_n)
+                                          !(source_beat && acc_out_valid));
   end
 
   always_ff @(posedge clk or negedge rst_int_n) begin

@@ -30,28 +30,34 @@ module fie_part_seq
   output logic        flush,
   output logic [10:0] xin_count,
   output logic        lead_valid,
+  output logic        lead_phase,
   output logic [3:0]  lead_row,
   output logic [6:0]  lead_column,
   output logic        beat_valid,
+  output logic        beat_phase,
   output logic [6:0]  beat_column
 );
 
   // ---------------------------------------------------------------------------
   // Cycle marks (count 0 is cycle T0 + 2)
   // ---------------------------------------------------------------------------
+  // A pass streams 1,024 / SPC beats. At SPC = 1 the shift beats come every
+  // other cycle, and the tail waits for the slice after the last value.
+  localparam int BEATS           = 1024 / SPC;
   localparam int FULL_READ_FIRST = 2;
   localparam int PAIR_FIRST      = 4;
-  localparam int PAIR_LAST       = PAIR_FIRST + 511;
+  localparam int PAIR_LAST       = PAIR_FIRST + BEATS - 1;
   localparam int FULL_FLUSH      = PAIR_LAST + 3;
   localparam int FULL_END        = FULL_FLUSH + FLUSH_CYCLES;
-  localparam int CT_END          = 516;
+  localparam int CT_END          = BEATS + 4;
   localparam int READ_ACC_END    = 17;
   localparam int PEEK_END        = 3;
   localparam int LEAD_FIRST      = SRC_LAT - 6;
-  localparam int SOURCE_END      = SRC_LAT - 3 + 1039;
-  localparam int TAIL_FLUSH      = 2;
+  localparam int SOURCE_END      = SRC_LAT - 3 + (3 - SPC) * 1039;
+  localparam int TAIL_FLUSH      = (SPC == 2) ? 2 : 3;
   localparam int TAIL_END        = TAIL_FLUSH + FLUSH_CYCLES;
   localparam int XIN_BEATS       = 1024;
+  localparam int WHITEN_READS    = 2048;
 
   // ---------------------------------------------------------------------------
   // Operation register
@@ -104,16 +110,21 @@ module fie_part_seq
 
   assign full_index = count - 12'(FULL_READ_FIRST);
 
+  // At SPC = 1 the whitening reads F in even cycles and R in odd ones, with
+  // the sample index in count[10:1]
   always_comb begin
     work_read  = 1'b0;
     work_index = count[9:0];
     if (run_work_full) begin
-      work_read  = count >= 12'(FULL_READ_FIRST) && count < 12'(FULL_READ_FIRST + 512);
+      work_read  = count >= 12'(FULL_READ_FIRST) && count < 12'(FULL_READ_FIRST + BEATS);
       work_index = full_index[9:0];
     end else if (run_ct) begin
-      work_read = count < 12'd512;
-    end else if (run_whiten) begin
+      work_read = count < 12'(BEATS);
+    end else if (run_whiten && SPC == 2) begin
       work_read = count < 12'd1024;
+    end else if (run_whiten) begin
+      work_read  = count < 12'(WHITEN_READS) && !count[0];
+      work_index = count[10:1];
     end else if (run_peek) begin
       work_read = count < 12'd2;
     end
@@ -158,44 +169,99 @@ module fie_part_seq
   // ---------------------------------------------------------------------------
   // Shift timeline: lead two cycles before each beat
   // ---------------------------------------------------------------------------
+  // At SPC = 1 each beat (t, u) takes two cycles: the lead's phase 0 leads the
+  // source beat and phase 1 the destination beat a cycle later.
   logic [1:0]      beat_pipe;
   logic [1:0][6:0] beat_pipe_column;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lead_valid  <= 1'b0;
-      lead_row    <= '0;
-      lead_column <= '0;
-    end else if (launch) begin
-      lead_valid  <= 1'b0;
-      lead_row    <= '0;
-      lead_column <= '0;
-    end else if (run_shift) begin
-      if (count == 12'(LEAD_FIRST) && (arg_held[0] || arg_held[3])) begin
-        lead_valid <= 1'b1;
-      end
-      if (lead_valid) begin
-        if (lead_column == 7'd64) begin
-          lead_column <= '0;
-          lead_row    <= lead_row + 4'd1;
-          if (lead_row == 4'd15) begin
-            lead_valid <= 1'b0;
+  if (SPC == 2) begin : g_lead_pair
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lead_valid  <= 1'b0;
+        lead_row    <= '0;
+        lead_column <= '0;
+      end else if (launch) begin
+        lead_valid  <= 1'b0;
+        lead_row    <= '0;
+        lead_column <= '0;
+      end else if (run_shift) begin
+        if (count == 12'(LEAD_FIRST) && (arg_held[0] || arg_held[3])) begin
+          lead_valid <= 1'b1;
+        end
+        if (lead_valid) begin
+          if (lead_column == 7'd64) begin
+            lead_column <= '0;
+            lead_row    <= lead_row + 4'd1;
+            if (lead_row == 4'd15) begin
+              lead_valid <= 1'b0;
+            end
+          end else begin
+            lead_column <= lead_column + 7'd1;
           end
-        end else begin
-          lead_column <= lead_column + 7'd1;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_pipe        <= '0;
-      beat_pipe_column <= '0;
-    end else begin
-      beat_pipe        <= {beat_pipe[0], lead_valid};
-      beat_pipe_column <= {beat_pipe_column[0], lead_column};
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_pipe        <= '0;
+        beat_pipe_column <= '0;
+      end else begin
+        beat_pipe        <= {beat_pipe[0], lead_valid};
+        beat_pipe_column <= {beat_pipe_column[0], lead_column};
+      end
     end
+
+    assign lead_phase = 1'b0;
+    assign beat_phase = 1'b0;
+  end else begin : g_lead_single
+    logic [1:0] beat_pipe_phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lead_valid  <= 1'b0;
+        lead_phase  <= 1'b0;
+        lead_row    <= '0;
+        lead_column <= '0;
+      end else if (launch) begin
+        lead_valid  <= 1'b0;
+        lead_phase  <= 1'b0;
+        lead_row    <= '0;
+        lead_column <= '0;
+      end else if (run_shift) begin
+        if (count == 12'(LEAD_FIRST) && (arg_held[0] || arg_held[3])) begin
+          lead_valid <= 1'b1;
+        end
+        if (lead_valid) begin
+          lead_phase <= !lead_phase;
+        end
+        if (lead_valid && lead_phase) begin
+          if (lead_column == 7'd64) begin
+            lead_column <= '0;
+            lead_row    <= lead_row + 4'd1;
+            if (lead_row == 4'd15) begin
+              lead_valid <= 1'b0;
+            end
+          end else begin
+            lead_column <= lead_column + 7'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_pipe        <= '0;
+        beat_pipe_phase  <= '0;
+        beat_pipe_column <= '0;
+      end else begin
+        beat_pipe        <= {beat_pipe[0], lead_valid};
+        beat_pipe_phase  <= {beat_pipe_phase[0], lead_phase};
+        beat_pipe_column <= {beat_pipe_column[0], lead_column};
+      end
+    end
+
+    assign beat_phase = beat_pipe_phase[1];
   end
 
   assign beat_valid  = beat_pipe[1];
@@ -242,5 +308,11 @@ module fie_part_seq
   a_no_start_while_busy : assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
   a_xin_only_when_fed   : assert property (@(posedge clk) disable iff (!rst_n)
                                            xin_valid |-> (xin_fed || run_ct) && !tail_run);
+
+  // At SPC = 1 the lanes return at most one beat every two cycles
+  if (SPC == 1) begin : g_half_rate
+    a_xin_half_rate : assert property (@(posedge clk) disable iff (!rst_n)
+                                       (xin_valid && xin_fed) |=> !xin_valid);
+  end
 
 endmodule

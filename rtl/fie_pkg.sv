@@ -39,18 +39,20 @@ package fie_pkg;
   // Partition latencies (cycles from the start pulse at the partition pin)
   // ---------------------------------------------------------------------------
   // The FFT is assumed to show its last output at the latest in the cycle after
-  // its last flush cycle; every DONE figure includes that cycle.
-  localparam int FLUSH_CYCLES        = 42;
+  // its last flush cycle; every DONE figure includes that cycle. At SPC = 1 a
+  // full-rate pass streams 1,024 samples instead of 512 pairs, and a lane-fed
+  // step ends one cycle later, after the slice that follows the last value.
+  localparam int FLUSH_CYCLES        = (SPC == 2) ? 42 : 74;
   localparam int WIN_LAT             = 5;
   localparam int SRC_LAT             = 10;
   localparam int WHITEN_XOUT_LAT     = 5;
   localparam int READ_LAT            = 5;
   localparam int PEEK_LAT            = 6;
-  localparam int DONE_FWD_ROW        = 522 + FLUSH_CYCLES;
-  localparam int DONE_CT             = 519;
-  localparam int DONE_FWD_COL        = 522 + FLUSH_CYCLES;
-  localparam int DONE_INV_ROW        = 522 + FLUSH_CYCLES;
-  localparam int DONE_AFTER_LAST_XIN = 6 + FLUSH_CYCLES;
+  localparam int DONE_FWD_ROW        = (SPC == 2) ? 522 + FLUSH_CYCLES : 1034 + FLUSH_CYCLES;
+  localparam int DONE_CT             = (SPC == 2) ? 519 : 1031;
+  localparam int DONE_FWD_COL        = (SPC == 2) ? 522 + FLUSH_CYCLES : 1034 + FLUSH_CYCLES;
+  localparam int DONE_INV_ROW        = (SPC == 2) ? 522 + FLUSH_CYCLES : 1034 + FLUSH_CYCLES;
+  localparam int DONE_AFTER_LAST_XIN = (SPC == 2) ? 6 + FLUSH_CYCLES : 7 + FLUSH_CYCLES;
 
   // ---------------------------------------------------------------------------
   // Top unit latencies (cycles from the input on the unit's pins)

@@ -2,7 +2,9 @@
 // fie_raw_stream.sv : raw pixel pairs for the row pass and shift source
 // ============================================================================
 
-module fie_raw_stream (
+module fie_raw_stream
+  import fie_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -25,7 +27,8 @@ module fie_raw_stream (
   // ---------------------------------------------------------------------------
   // Word-pair sequence
   // ---------------------------------------------------------------------------
-  // Row pass: row t, words k = 0..7 of columns m and m + 32 (4 pairs each).
+  // Row pass: row t, words k = 0..7 of columns m and m + 32 (4 pairs each);
+  // at SPC = 1 words k = 0..15 of the row, one pixel a pop in [15:0].
   // Shift source: destination row t, words k = 0..16 of rows 16d + t + iy and
   // the row below, covering columns ix .. ix + 64 (65 beats a row).
   logic       running;
@@ -71,12 +74,20 @@ module fie_raw_stream (
       end else begin
         count_next = 3'd4;
       end
-    end else begin
+    end else if (SPC == 2) begin
       zero_a      = 1'b0;
       zero_b      = 1'b0;
       addr_a      = {half, row, 1'b0, word[2:0]};
       addr_b      = {half, row, 1'b1, word[2:0]};
       last_word   = word == 5'd7;
+      offset_next = 2'd0;
+      count_next  = 3'd4;
+    end else begin
+      zero_a      = 1'b0;
+      zero_b      = 1'b1;
+      addr_a      = {half, row, word[3:0]};
+      addr_b      = addr_a;
+      last_word   = word == 5'd15;
       offset_next = 2'd0;
       count_next  = 3'd4;
     end

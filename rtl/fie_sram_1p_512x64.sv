@@ -9,11 +9,13 @@ module fie_sram_1p_512x64 (
   input  logic        write,
   input  logic [8:0]  addr,
   input  logic [63:0] wdata,
+  input  logic [1:0]  write_half,
   output logic [63:0] rdata
 );
 
   logic [63:0] dout;
 
+  // The bit mask writes the word's halves [31:0] and [63:32] alone or together
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (read | write),
@@ -23,7 +25,7 @@ module fie_sram_1p_512x64 (
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        ({{32{write_half[1]}}, {32{write_half[0]}}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

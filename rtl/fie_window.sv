@@ -1,8 +1,10 @@
 // ============================================================================
-// fie_window.sv : window multiply of two lanes, signed or unsigned
+// fie_window.sv : window multiply of one or two lanes
 // ============================================================================
 
-module fie_window (
+module fie_window #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -20,18 +22,19 @@ module fie_window (
   // Multipliers
   // ---------------------------------------------------------------------------
   // Signed: (s * w + 2^14) >> 15. Unsigned: (x * w + 2^15) >> 16. Each
-  // multiplier adds the rounding bit of its mode and gives bits 31..15.
+  // multiplier adds the rounding bit of its mode and gives bits 31..15. A
+  // single lane uses in_lo, coef_lo and out_lo; out_hi is then 0.
   logic [31:0] samples      [2];
   logic [15:0] coefficients [2];
-  logic [16:0] products_re  [2];
-  logic [16:0] products_im  [2];
+  logic [16:0] products_re  [LANES];
+  logic [16:0] products_im  [LANES];
 
   assign samples[0]      = in_lo;
   assign samples[1]      = in_hi;
   assign coefficients[0] = coef_lo;
   assign coefficients[1] = coef_hi;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     fie_booth_mul u_mul_re (
       .clk          (clk),
       .signed_mode  (signed_mode),
@@ -81,13 +84,18 @@ module fie_window (
   endfunction
 
   assign out_lo = align(products_re[0], products_im[0][15:0], signed_pipe[1]);
-  assign out_hi = align(products_re[1], products_im[1][15:0], signed_pipe[1]);
+
+  if (LANES == 2) begin : g_out_hi
+    assign out_hi = align(products_re[1], products_im[1][15:0], signed_pipe[1]);
+  end else begin : g_no_hi
+    assign out_hi = '0;
+  end
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
   // Window entries are clamped to 0x7FFF before they reach the partition
   a_coefficient_range : assert property (@(posedge clk) disable iff (!rst_n)
-                                         in_valid |-> !coef_lo[15] && !coef_hi[15]);
+                                         in_valid |-> !coef_lo[15] && (LANES == 1 || !coef_hi[15]));
 
 endmodule

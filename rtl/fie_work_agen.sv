@@ -2,7 +2,9 @@
 // fie_work_agen.sv : work bank addresses for reads, writes and steering
 // ============================================================================
 
-module fie_work_agen (
+module fie_work_agen
+  import fie_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -19,11 +21,11 @@ module fie_work_agen (
   input  logic        work_read,
   input  logic [9:0]  work_index,
   input  logic        fft_valid,
-  input  logic [4:0]  fft_index,
+  input  logic [$clog2(64 / SPC)-1:0] fft_index,
   input  logic [31:0] fft_lo,
   input  logic [31:0] fft_hi,
   input  logic        xin_valid,
-  input  logic [63:0] xin_data,
+  input  logic [XBUS_W-1:0] xin_data,
   input  logic [10:0] xin_count,
   output logic [1:0]  bank_read,
   output logic [1:0][8:0]  bank_read_addr,
@@ -34,6 +36,7 @@ module fie_work_agen (
   output logic        ref_write,
   output logic [8:0]  ref_write_addr,
   output logic [63:0] ref_wdata,
+  output logic [1:0]  ref_write_half,
   output logic [3:0]  fft_block
 );
 
@@ -49,12 +52,26 @@ module fie_work_agen (
   logic       read_pair;
   logic [1:0] ct_slot;
 
-  assign ct_slot = part ^ work_index[8:7];
+  // At SPC = 1 every read is one sample: the column passes and the whitening
+  // read {y[3:0], y[5:4], c}, INV_ROW {t, x} and the corner turn {t, slot, c}
+  // with the sample index in work_index.
+  assign ct_slot = (SPC == 2) ? part ^ work_index[8:7] : part ^ work_index[9:8];
 
   always_comb begin
     read_pair = 1'b1;
     read_lo   = '0;
-    if (run_fwd_col) begin
+    if (SPC == 1) begin
+      read_pair = 1'b0;
+      if (run_fwd_col || run_whiten) begin
+        read_lo = {work_index[3:0], work_index[5], work_index[4], work_index[9:6]};
+      end else if (run_inv_row) begin
+        read_lo = work_index;
+      end else if (run_ct) begin
+        read_lo = {work_index[7:4], ct_slot, work_index[3:0]};
+      end else if (run_peek) begin
+        read_lo = work_index[0] ? arg_held[19:10] : arg_held[9:0];
+      end
+    end else if (run_fwd_col) begin
       read_lo = {work_index[3:0], 1'b0, work_index[4], work_index[8:5]};
     end else if (run_inv_row) begin
       read_lo = {work_index[8:5], 1'b0, work_index[4:0]};
@@ -105,7 +122,11 @@ module fie_work_agen (
   // ---------------------------------------------------------------------------
   // Write addresses: FFT outputs and corner-turn beats
   // ---------------------------------------------------------------------------
-  logic [9:0] fft_count;
+  // It counts output pairs (SPC = 2) or samples (SPC = 1), 1,024 / SPC a pass
+  localparam int FFT_OUTPUTS = 1024 / SPC;
+  localparam int COUNT_W     = (SPC == 2) ? 10 : 11;
+
+  logic [COUNT_W-1:0] fft_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,18 +134,19 @@ module fie_work_agen (
     end else if (launch) begin
       fft_count <= '0;
     end else if (fft_valid) begin
-      fft_count <= fft_count + 10'd1;
+      fft_count <= fft_count + COUNT_W'(1);
     end
   end
 
-  assign fft_block = fft_count[8:5];
+  assign fft_block = fft_count[10-SPC:7-SPC];
 
   // ---------------------------------------------------------------------------
   // FFT writes, one register before the macros
   // ---------------------------------------------------------------------------
   // The pair's low address has bit 5 clear in both layouts, and the bank
   // parity does not depend on the layout. The register runs on a clock gated
-  // by fft_valid, so it holds the last pair without hold multiplexers.
+  // by fft_valid, so it holds the last pair without hold multiplexers. At
+  // SPC = 1 it holds one sample X[k] at {k[3:0], k[5:4], c} or {t, k}.
   logic        column_layout;
   logic        to_work;
   logic [9:0]  fft_address;
@@ -138,8 +160,14 @@ module fie_work_agen (
 
   assign column_layout = run_fwd_col || run_whiten;
   assign to_work       = run_fwd_row || (run_fwd_col && !arg_held[0]) || run_inv_row || run_whiten || run_shift;
-  assign fft_address   = column_layout ? {fft_index[3:0], 1'b0, fft_index[4], fft_block}
+
+  if (SPC == 2) begin : g_fft_pair_address
+    assign fft_address = column_layout ? {fft_index[3:0], 1'b0, fft_index[4], fft_block}
                                        : {fft_block, 1'b0, fft_index};
+  end else begin : g_fft_single_address
+    assign fft_address = column_layout ? {fft_index[3:0], fft_index[5:4], fft_block}
+                                       : {fft_block, fft_index};
+  end
 
   fie_clkgate u_fft_gate (
     .clk       (clk),
@@ -152,7 +180,14 @@ module fie_work_agen (
     fft_address_q <= fft_address;
     fft_bank_q    <= ^fft_index ^ ^fft_block;
     fft_lo_q      <= fft_lo;
-    fft_hi_q      <= fft_hi;
+  end
+
+  if (SPC == 2) begin : g_fft_hi
+    always_ff @(posedge fft_clk) begin
+      fft_hi_q <= fft_hi;
+    end
+  end else begin : g_no_fft_hi
+    assign fft_hi_q = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,9 +213,15 @@ module fie_work_agen (
   logic [9:0]  ct_address;
   logic        ct_bank;
 
-  assign ct_count_next   = launch ? 11'd0 : xin_count + 11'(xin_valid);
-  assign xin_slot        = part ^ ct_count_next[8:7];
-  assign ct_address_next = {ct_count_next[6:3], xin_slot, 1'b0, ct_count_next[2:0]};
+  assign ct_count_next = launch ? 11'd0 : xin_count + 11'(xin_valid);
+
+  if (SPC == 2) begin : g_ct_pair_address
+    assign xin_slot        = part ^ ct_count_next[8:7];
+    assign ct_address_next = {ct_count_next[6:3], xin_slot, 1'b0, ct_count_next[2:0]};
+  end else begin : g_ct_single_address
+    assign xin_slot        = part ^ ct_count_next[9:8];
+    assign ct_address_next = {ct_count_next[7:4], xin_slot, ct_count_next[3:0]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,12 +239,13 @@ module fie_work_agen (
   // Bank ports
   // ---------------------------------------------------------------------------
   // The pair differs in bit 5 (FFT writes) or bit 3 (corner turn), which is
-  // word bit 4 or 2.
+  // word bit 4 or 2. At SPC = 1 one sample goes to the bank of its parity.
   logic        bank;
   logic [8:0]  word;
   logic [8:0]  other_word;
   logic [31:0] write_lo_data;
   logic [31:0] write_hi_data;
+  logic        write_on;
 
   always_comb begin
     if (ct_select) begin
@@ -211,7 +253,7 @@ module fie_work_agen (
       word          = ct_address[9:1];
       other_word    = ct_address[9:1] | 9'h004;
       write_lo_data = xin_data[31:0];
-      write_hi_data = xin_data[63:32];
+      write_hi_data = xin_data[XBUS_W-1:XBUS_W-32];
     end else begin
       bank          = fft_bank_q;
       word          = fft_address_q[9:1];
@@ -221,18 +263,39 @@ module fie_work_agen (
     end
   end
 
-  always_comb begin
-    bank_write         = (ct_select ? xin_valid : fft_write) ? 2'b11 : 2'b00;
-    bank_write_addr[0] = bank ? other_word : word;
-    bank_write_addr[1] = bank ? word : other_word;
-    bank_wdata[0]      = bank ? write_hi_data : write_lo_data;
-    bank_wdata[1]      = bank ? write_lo_data : write_hi_data;
+  assign write_on = ct_select ? xin_valid : fft_write;
+
+  if (SPC == 2) begin : g_write_pair
+    always_comb begin
+      bank_write         = write_on ? 2'b11 : 2'b00;
+      bank_write_addr[0] = bank ? other_word : word;
+      bank_write_addr[1] = bank ? word : other_word;
+      bank_wdata[0]      = bank ? write_hi_data : write_lo_data;
+      bank_wdata[1]      = bank ? write_lo_data : write_hi_data;
+    end
+  end else begin : g_write_single
+    always_comb begin
+      bank_write         = '0;
+      bank_write[bank]   = write_on;
+      bank_write_addr[0] = word;
+      bank_write_addr[1] = word;
+      bank_wdata[0]      = write_lo_data;
+      bank_wdata[1]      = write_lo_data;
+    end
   end
 
-  // Reference: the pair (k, k + 32) of column c is one word
+  // Reference: the pair (k, k + 32) of column c is one word, {X[k + 32], X[k]};
+  // at SPC = 1 each sample is written into its half of the word alone
   assign ref_write      = fft_ref_write;
   assign ref_write_addr = {fft_address_q[9:6], fft_address_q[4:0]};
-  assign ref_wdata      = {fft_hi_q, fft_lo_q};
+
+  if (SPC == 2) begin : g_ref_pair
+    assign ref_wdata      = {fft_hi_q, fft_lo_q};
+    assign ref_write_half = 2'b11;
+  end else begin : g_ref_single
+    assign ref_wdata      = {fft_lo_q, fft_lo_q};
+    assign ref_write_half = {fft_address_q[5], !fft_address_q[5]};
+  end
 
   // ---------------------------------------------------------------------------
   // Assertions
@@ -242,12 +305,16 @@ module fie_work_agen (
   a_fft_bank_parity    : assert property (@(posedge clk) disable iff (!rst_n)
                                           fft_write |-> fft_bank_q == ^fft_address_q);
   a_ct_address         : assert property (@(posedge clk) disable iff (!rst_n)
-                                          xin_valid |-> ct_address == {xin_count[6:3], part ^ xin_count[8:7],
-                                                                       1'b0, xin_count[2:0]});
-  // Every FFT pass ends with all 512 output pairs written
+                                          (xin_valid && SPC == 2) |-> ct_address == {xin_count[6:3], part ^ xin_count[8:7],
+                                                                                     1'b0, xin_count[2:0]});
+  a_ct_address_single  : assert property (@(posedge clk) disable iff (!rst_n)
+                                          (xin_valid && SPC == 1) |-> ct_address == {xin_count[7:4], part ^ xin_count[9:8],
+                                                                                     xin_count[3:0]});
+  // Every FFT pass ends with all 512 output pairs (1,024 samples) written
   a_fft_drained        : assert property (@(posedge clk) disable iff (!rst_n)
                                           (ending && (run_fwd_row || run_fwd_col || run_inv_row || run_whiten
-                                                      || (run_shift && arg_held[3]))) |-> fft_count + 10'(fft_valid) == 10'd512);
+                                                      || (run_shift && arg_held[3])))
+                                          |-> fft_count + COUNT_W'(fft_valid) == COUNT_W'(FFT_OUTPUTS));
   a_fft_only_in_pass   : assert property (@(posedge clk) disable iff (!rst_n)
                                           fft_valid |-> (run_fwd_row || run_fwd_col || run_inv_row
                                                          || run_whiten || run_shift));
