@@ -6,19 +6,23 @@
 
 module fie_part_tb;
 
+  import fie_pkg::SPC;
+  import fie_pkg::XBUS_W;
+
   // ---------------------------------------------------------------------------
   // Vector formats
   // ---------------------------------------------------------------------------
-  localparam int IN_DEPTH  = 1 << 15;
-  localparam int OUT_DEPTH = 1 << 14;
+  localparam int IN_DEPTH  = 1 << 16;
+  localparam int OUT_DEPTH = 1 << 15;
 
   localparam logic [3:0] IN_CONTROL = 4'd0;
   localparam logic [3:0] IN_COEF    = 4'd1;
   localparam logic [3:0] IN_PIXEL   = 4'd2;
   localparam logic [3:0] IN_XIN     = 4'd3;
   localparam logic [3:0] IN_RESET   = 4'd4;
-  localparam logic [3:0] IN_BUSY    = 4'd5;
-  localparam logic [3:0] IN_END     = 4'd15;
+  localparam logic [3:0] IN_BUSY     = 4'd5;
+  localparam logic [3:0] IN_XIN_DATA = 4'd6;
+  localparam logic [3:0] IN_END      = 4'd15;
 
   localparam logic [3:0] EXPECT_TIMED     = 4'd0;
   localparam logic [3:0] EXPECT_ORDERED   = 4'd1;
@@ -27,16 +31,22 @@ module fie_part_tb;
   localparam logic [91:0] IN_FREE  = '1;
   localparam logic [99:0] OUT_FREE = '1;
 
-  // Bits of xout_data that the interface defines for a beat
+  // Bits of xout_data that the interface defines for a beat; an INV_ROW beat
+  // holds its local address in [41:32] (SPC = 2) or [25:16] (SPC = 1)
+  localparam int ADDRESS_LSB = (SPC == 2) ? 32 : 16;
+
   function automatic logic [63:0] defined_bits(logic [3:0] code);
     case (code)
       4'd0:    return 64'h0000_0000_0000_0000;
       4'd1:    return 64'h0000_0000_FFFF_FFFF;
       4'd2:    return 64'hFFFF_FFFF_0000_0000;
       4'd3:    return 64'hFFFF_FFFF_FFFF_FFFF;
-      default: return 64'h0000_03FF_FFFF_FFFF;
+      default: return (64'h3FF << ADDRESS_LSB) | 64'hFFFF_FFFF;
     endcase
   endfunction
+
+  // Vector files of an SPC = 1 build carry the suffix _spc1
+  localparam string VECTOR_SUFFIX = (SPC == 2) ? "" : "_spc1";
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -46,15 +56,15 @@ module fie_part_tb;
   logic [3:0]  ctl_op    = '0;
   logic        ctl_start = 1'b0;
   logic [19:0] ctl_arg   = '0;
-  logic [31:0] win_coef  = '0;
+  logic [16*SPC-1:0] win_coef = '0;
   logic [15:0] pix_data  = '0;
   logic        pix_valid = 1'b0;
   logic        pix_first = 1'b0;
   logic        pix_half  = 1'b0;
-  logic [63:0] xin_data  = '0;
+  logic [XBUS_W-1:0] xin_data = '0;
   logic        xin_valid = 1'b0;
   wire         sts_busy;
-  wire  [63:0] xout_data;
+  wire  [XBUS_W-1:0] xout_data;
   wire  [1:0]  xout_valid;
   wire  [1:0]  scan_out;
 
@@ -116,8 +126,8 @@ module fie_part_tb;
   // Vector loading
   // ---------------------------------------------------------------------------
   task automatic load_vectors();
-    string in_file  = {"tests/cases/part/", test_name, ".in.hex"};
-    string out_file = {"tests/cases/part/", test_name, ".out.hex"};
+    string in_file  = {"tests/cases/part/", test_name, VECTOR_SUFFIX, ".in.hex"};
+    string out_file = {"tests/cases/part/", test_name, VECTOR_SUFFIX, ".out.hex"};
 
     foreach (in_lines[i]) begin
       in_lines[i] = IN_FREE;
@@ -131,7 +141,7 @@ module fie_part_tb;
     while (in_count < IN_DEPTH && in_lines[in_count] != IN_FREE) begin
       if (in_lines[in_count][91:88] == IN_END) begin
         end_cycle = int'(in_lines[in_count][87:64]);
-      end else if (in_lines[in_count][91:88] > IN_BUSY) begin
+      end else if (in_lines[in_count][91:88] > IN_XIN_DATA) begin
         fail($sformatf("bad vector: %s line %0d has an unknown kind", in_file, in_count));
       end
       if (in_count > 0 && in_lines[in_count][87:64] < in_lines[in_count - 1][87:64]) begin
@@ -161,22 +171,26 @@ module fie_part_tb;
     return $sformatf("valid %b data %016h", valid, data);
   endfunction
 
+  logic [63:0] xout_wide;
+
+  assign xout_wide = 64'(xout_data);
+
   task automatic compare(logic [99:0] line, string what);
     logic [63:0] mask = defined_bits(line[67:64]);
 
-    if (xout_valid != line[69:68] || (xout_data & mask) != (line[63:0] & mask)) begin
+    if (xout_valid != line[69:68] || (xout_wide & mask) != (line[63:0] & mask)) begin
       fail($sformatf("%s beat %0d in cycle %0d: got %s, expected %s under mask %016h", what, out_next, cycle,
-                     beat_text(xout_valid, xout_data), beat_text(line[69:68], line[63:0]), mask));
+                     beat_text(xout_valid, xout_wide), beat_text(line[69:68], line[63:0]), mask));
     end
   endtask
 
   // The interface leaves the order of the INV_ROW beats free: they are
-  // matched by the local address in [41:32]
+  // matched by the local address
   task automatic open_unordered();
     unordered.delete();
     unordered_deadline = int'(out_lines[out_next][95:72]);
     while (out_next < out_count && out_lines[out_next][99:96] == EXPECT_UNORDERED) begin
-      unordered[int'(out_lines[out_next][41:32])] = out_lines[out_next];
+      unordered[int'(out_lines[out_next][ADDRESS_LSB +: 10])] = out_lines[out_next];
       out_next++;
     end
   endtask
@@ -192,10 +206,10 @@ module fie_part_tb;
 
     if (unordered.num() != 0) begin
       if (xout_valid != 2'b00) begin
-        int key = int'(xout_data[41:32]);
+        int key = int'(xout_wide[ADDRESS_LSB +: 10]);
         if (!unordered.exists(key)) begin
           fail($sformatf("unordered beat in cycle %0d: got %s, which no pending beat has", cycle,
-                         beat_text(xout_valid, xout_data)));
+                         beat_text(xout_valid, xout_wide)));
         end else begin
           compare(unordered[key], "unordered");
           unordered.delete(key);
@@ -216,7 +230,7 @@ module fie_part_tb;
 
     if (xout_valid != 2'b00) begin
       if (!head || (line[99:96] == EXPECT_TIMED && line_cycle != cycle)) begin
-        fail($sformatf("unexpected beat in cycle %0d: %s", cycle, beat_text(xout_valid, xout_data)));
+        fail($sformatf("unexpected beat in cycle %0d: %s", cycle, beat_text(xout_valid, xout_wide)));
       end else begin
         compare(line, line[99:96] == EXPECT_TIMED ? "timed" : "ordered");
         out_next++;
@@ -251,7 +265,7 @@ module fie_part_tb;
           busy_seen  = 1'b0;
         end
         IN_COEF: begin
-          win_coef = payload[31:0];
+          win_coef = payload[16*SPC-1:0];
         end
         IN_PIXEL: begin
           pix_data  = payload[15:0];
@@ -260,8 +274,11 @@ module fie_part_tb;
           pix_valid = 1'b1;
         end
         IN_XIN: begin
-          xin_data  = payload;
+          xin_data  = payload[XBUS_W-1:0];
           xin_valid = 1'b1;
+        end
+        IN_XIN_DATA: begin
+          xin_data = payload[XBUS_W-1:0];
         end
         IN_RESET: begin
           rst_n     = payload[0];
@@ -289,7 +306,7 @@ module fie_part_tb;
       period_ns = 7.81;
     end
     load_vectors();
-    $display("run %s: clk %0.3f ns, %0d input lines, %0d expected beats, %0d cycles", test_name, period_ns,
+    $display("run %s at SPC = %0d: clk %0.3f ns, %0d input lines, %0d expected beats, %0d cycles", test_name, SPC, period_ns,
              in_count, out_count, end_cycle);
 
     // The reset falls before the first clock edge, so that a run from random

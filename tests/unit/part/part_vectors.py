@@ -19,9 +19,14 @@ OUT_FOLDER = os.path.join(ROOT, "tests", "cases", "part")
 # Loop-back lanes: xin beat j of a corner turn comes in cycle T0 + CT_XIN_LAT + j,
 # as the crossbar returns the four partitions' beats; the whitening and shift
 # lanes return in the listed number of cycles after the beat that feeds them
+# (at SPC = 1 after the second word, R or the accumulator word)
 CT_XIN_LAT = 6
 WHITEN_RETURN = 23
 LANE_RETURN = 6
+
+# Samples a cycle of the two builds that the vectors cover; the SPC = 1 files
+# carry the suffix _spc1
+SPC_BUILDS = (2, 1)
 
 # Latencies as the package gives them, read from the package source
 LATENCY_NAMES = ("WIN_LAT", "SRC_LAT", "WHITEN_XOUT_LAT", "READ_LAT", "PEEK_LAT", "FLUSH_CYCLES", "DONE_FWD_ROW",
@@ -36,6 +41,7 @@ IN_PIXEL = 2
 IN_XIN = 3
 IN_RESET = 4
 IN_BUSY = 5
+IN_XIN_DATA = 6
 IN_END = 15
 
 # Expected lines: {kind[3:0], cycle[23:0], valid[3:0], bits[3:0], data[63:0]}
@@ -67,14 +73,23 @@ PEEK_ADDRS = (5, 0x3A7)
 READ_ADDRS = (0, 37, 1008, 1007)
 
 
-def latencies():
+def evaluate(expression, names):
+    # The package writes SPC-dependent figures as (SPC == 2) ? a : b
+    if "?" in expression:
+        condition, choices = expression.split("?", 1)
+        first, second = choices.split(":", 1)
+        return evaluate(first if eval(condition, {}, names) else second, names)
+    return eval(expression, {}, names)
+
+
+def latencies(spc):
     values = {}
     text = open(os.path.join(ROOT, "rtl", "fie_pkg.sv")).read()
     for line in text.splitlines():
         words = line.replace(";", "").split()
         if len(words) >= 5 and words[0] == "localparam" and words[2] in LATENCY_NAMES:
             expression = " ".join(words[4:])
-            values[words[2]] = eval(expression, {}, dict(values))
+            values[words[2]] = evaluate(expression, dict(values, SPC=spc))
     return values
 
 
@@ -97,7 +112,8 @@ def column_addr(y, c):
 
 
 class Partition:
-    def __init__(self, window):
+    def __init__(self, window, spc):
+        self.spc = spc
         self.w = window
         self.work = [(0, 0)] * 1024
         self.ref = [(0, 0)] * 1024
@@ -117,7 +133,14 @@ class Partition:
         lo = t << 6 | (PART ^ k) << 4 | c
         return lo, lo | 8
 
+    # At SPC = 1 beat j is sample (t, c) of slot p XOR k, j = 256 k + 16 t + c
+    def ct_sample(self, j):
+        k, t, c = j >> 8, (j >> 4) & 15, j & 15
+        return t << 6 | (PART ^ k) << 4 | c
+
     def ct(self, foreign):
+        if self.spc == 1:
+            return self.ct_single(foreign)
         beats = []
         incoming = []
         for j in range(512):
@@ -131,6 +154,17 @@ class Partition:
             self.work[hi] = incoming[j][2:4]
         return beats, incoming
 
+    def ct_single(self, foreign):
+        beats = []
+        incoming = []
+        for j in range(1024):
+            a = self.ct_sample(j)
+            beats.append(pack(self.work[a]))
+            incoming.append(self.work[a] if foreign is None or j < 256 else foreign[j])
+        for j in range(1024):
+            self.work[self.ct_sample(j)] = incoming[j]
+        return beats, incoming
+
     def fwd_col(self, to_ref):
         target = self.ref if to_ref else self.work
         result = {}
@@ -142,7 +176,16 @@ class Partition:
         for a, v in result.items():
             target[a] = v
 
+    # SPC = 2: beat n = (F, R) of ky = (n mod 64) / 2 + 32 (n mod 2). SPC = 1:
+    # sample n = 64 c + ky gives the beats F and R, and W returns in that order
+    def whiten_order(self, n):
+        if self.spc == 1:
+            return n & 63
+        return ((n & 63) >> 1) + 32 * (n & 1)
+
     def whiten(self, returned):
+        if self.spc == 1:
+            return self.whiten_single(returned)
         beats = []
         for n in range(1024):
             c, ky = n >> 6, ((n & 63) >> 1) + 32 * (n & 1)
@@ -158,6 +201,18 @@ class Partition:
                 self.work[column_addr(k, c)] = signal[k]
         return beats
 
+    def whiten_single(self, returned):
+        beats = []
+        for n in range(1024):
+            a = column_addr(n & 63, n >> 6)
+            beats.append((pack(self.work[a]), pack(self.ref[a])))
+        for c in range(16):
+            x = [arith.win_signed(returned[c * 64 + ky], self.w[(ky + 32) % 64]) for ky in range(64)]
+            signal = arith.fft64(x, True)
+            for k in range(64):
+                self.work[column_addr(k, c)] = signal[k]
+        return beats
+
     def inv_row(self):
         beats = []
         for t in range(16):
@@ -165,6 +220,10 @@ class Partition:
             signal = arith.fft64(x, True)
             for k in range(64):
                 self.work[t * 64 + k] = signal[k]
+            if self.spc == 1:
+                for k in range(64):
+                    beats.append((signal[k][0] & 0xFFFF) | (t * 64 + k) << 16)
+                continue
             for k in range(32):
                 beats.append((signal[k][0] & 0xFFFF) | (signal[k + 32][0] & 0xFFFF) << 16 | (t * 64 + k) << 32)
         return beats
@@ -202,7 +261,7 @@ class Partition:
                 value = arith.slice_of(new, shift)[0]
                 self.acc[t * 64 + c] = new
                 slices.append(value)
-                returned.append(new | value << 32)
+                returned.append((new, value))
         for t in range(16):
             x = [(arith.win_unsigned(slices[t * 64 + c], self.w[c]), 0) for c in range(64)]
             spectrum = arith.fft64(x, False)
@@ -224,6 +283,7 @@ class Schedule:
     def __init__(self, lat, model):
         self.lat = lat
         self.model = model
+        self.spc = model.spc
         self.inputs = []
         self.expected = []
         self.now = 0
@@ -263,11 +323,16 @@ class Schedule:
         if count == 1024:
             self.model.raw[half] = list(image)
 
-    def full_coefficients(self, t0, swap, count=512):
+    # SPC = 2: pair i = 32 b + m, w(m) and w(m + 32), swapped for INV_ROW.
+    # SPC = 1: sample i = 64 b + m, w(m), or w((m + 32) mod 64) for INV_ROW.
+    def full_coefficients(self, t0, swap, count=None):
         w = self.model.w
-        for i in range(count):
-            m = i % 32
-            value = w[m] << 16 | w[m + 32] if swap else w[m + 32] << 16 | w[m]
+        for i in range(1024 // self.spc if count is None else count):
+            if self.spc == 1:
+                value = w[(i + 32 * swap) % 64]
+            else:
+                m = i % 32
+                value = w[m] << 16 | w[m + 32] if swap else w[m + 32] << 16 | w[m]
             self.drive(t0 + self.lat["WIN_LAT"] + i, IN_COEF, value)
 
     def fwd_row(self, half):
@@ -288,15 +353,32 @@ class Schedule:
         beats, incoming = self.model.ct(foreign)
         deadline = t0 + self.lat["DONE_CT"]
         for beat in beats:
-            self.expect(EXPECT_ORDERED, deadline, 1, BITS_ALL, beat)
+            self.expect(EXPECT_ORDERED, deadline, 1, BITS_ALL if self.spc == 2 else BITS_LOW, beat)
         for j, samples in enumerate(incoming):
-            self.drive(t0 + CT_XIN_LAT + j, IN_XIN, pack(samples[0:2]) | pack(samples[2:4]) << 32)
+            if self.spc == 1:
+                self.drive(t0 + CT_XIN_LAT + j, IN_XIN, pack(samples))
+            else:
+                self.drive(t0 + CT_XIN_LAT + j, IN_XIN, pack(samples[0:2]) | pack(samples[2:4]) << 32)
         self.now = deadline + 1
 
-    def whiten(self, lane, returned):
+    # At SPC = 1 each W beat may come later than the regular cycle by up to
+    # `jitter` cycles, keeping its order and at least two cycles between beats
+    def whiten(self, lane, returned, jitter=0, rng=None):
         t0 = self.start(OP_WHITEN_INV_COL, PART << 18 | lane)
         beats = self.model.whiten(returned)
         first = t0 + self.lat["WHITEN_XOUT_LAT"]
+        if self.spc == 1:
+            last = 0
+            for i, (f_beat, r_beat) in enumerate(beats):
+                self.expect(EXPECT_TIMED, first + 2 * i, 1, BITS_LOW, f_beat)
+                self.expect(EXPECT_TIMED, first + 2 * i + 1, 2, BITS_LOW, r_beat)
+                cycle = first + 2 * i + 1 + WHITEN_RETURN + (rng.randrange(jitter + 1) if jitter else 0)
+                last = cycle = max(cycle, last + 2)
+                ky = self.model.whiten_order(i)
+                self.drive(cycle, IN_XIN, pack(returned[i]))
+                self.drive(cycle, IN_COEF, self.model.w[(ky + 32) % 64])
+            self.now = last + self.lat["DONE_AFTER_LAST_XIN"] + 1
+            return
         for i, beat in enumerate(beats):
             self.expect(EXPECT_TIMED, first + i, 1, BITS_ALL, beat)
             ky = ((i % 64) // 2) + 32 * (i % 2)
@@ -321,10 +403,16 @@ class Schedule:
     def read_acc(self, a):
         t0 = self.start(OP_READ_ACC, PART << 18 | a)
         for n, value in enumerate(self.model.read_acc(a)):
-            self.expect(EXPECT_TIMED, t0 + self.lat["READ_LAT"] + n, 2, BITS_HIGH, value << 32)
+            if self.spc == 1:
+                self.expect(EXPECT_TIMED, t0 + self.lat["READ_LAT"] + n, 2, BITS_LOW, value)
+            else:
+                self.expect(EXPECT_TIMED, t0 + self.lat["READ_LAT"] + n, 2, BITS_HIGH, value << 32)
         self.now = t0 + self.lat["READ_LAT"] + 16
 
-    def shift(self, step):
+    def shift(self, step, jitter=0, rng=None):
+        if self.spc == 1:
+            self.shift_single(step, jitter, rng)
+            return
         src, dest, dst, lane, iy, ix, half, fy, fx, wt, shift, ref_valid = step
         t0 = self.start(OP_SHIFT, shift_arg(step))
         first = t0 + self.lat["SRC_LAT"]
@@ -343,9 +431,41 @@ class Schedule:
                         bits = BITS_ALL if valid else BITS_HIGH
                     beats[cycle] = (valid | 2, bits, value | accs[t * 64 + c] << 32)
                     xin_cycle = cycle + LANE_RETURN
-                    self.drive(xin_cycle, IN_XIN, returned[t * 64 + c])
+                    new, value = returned[t * 64 + c]
+                    self.drive(xin_cycle, IN_XIN, new | value << 32)
                     self.drive(xin_cycle, IN_COEF, self.model.w[c] << (16 * lane))
             end = first + 65 * 15 + 64 + LANE_RETURN + self.lat["DONE_AFTER_LAST_XIN"]
+        for cycle in sorted(beats):
+            valid, bits, value = beats[cycle]
+            self.expect(EXPECT_TIMED, cycle, valid, bits, value)
+        self.now = end + 1
+
+    # SPC = 1: source beat (t, u) every other cycle, acc(t, u - 1) in the cycle
+    # after it; the new value returns with xin_valid and its slice in the next
+    # cycle without it, at most one output every two cycles
+    def shift_single(self, step, jitter, rng):
+        src, dest, dst, lane, iy, ix, half, fy, fx, wt, shift, ref_valid = step
+        t0 = self.start(OP_SHIFT, shift_arg(step))
+        first = t0 + self.lat["SRC_LAT"]
+        beats = {}
+        if src:
+            for n, value in enumerate(self.model.source(dest, iy, ix, half)):
+                beats[first + 2 * n] = (1, BITS_LOW, value)
+        end = first + 2 * (16 * 65 - 1)
+        if dst:
+            accs, acc_known, returned = self.model.destination(iy, ix, half, fy, fx, wt, shift, ref_valid)
+            last = 0
+            for t in range(16):
+                for c in range(64):
+                    cycle = first + 2 * (65 * t + c + 1) + 1
+                    beats[cycle] = (2, BITS_LOW if acc_known else BITS_NONE, accs[t * 64 + c])
+                    xin_cycle = cycle + LANE_RETURN + (rng.randrange(jitter + 1) if jitter else 0)
+                    last = xin_cycle = max(xin_cycle, last + 2)
+                    new, value = returned[t * 64 + c]
+                    self.drive(xin_cycle, IN_XIN, new)
+                    self.drive(xin_cycle + 1, IN_XIN_DATA, value)
+                    self.drive(xin_cycle + 1, IN_COEF, self.model.w[c])
+            end = last + self.lat["DONE_AFTER_LAST_XIN"]
         for cycle in sorted(beats):
             valid, bits, value = beats[cycle]
             self.expect(EXPECT_TIMED, cycle, valid, bits, value)
@@ -395,13 +515,16 @@ def random_beats(rng, count, low, high):
 # Runs
 # ============================================================================
 
-def run_passes(lat):
+def run_passes(lat, spc):
     rng = random.Random(SEED)
     window = random_window(rng)
     pixels = [random_pixels(rng) for _ in range(4)]
     ct_in = random_beats(rng, 512, -32768, 32768)
     whiten_w = [(rng.randrange(-16384, 16385), rng.randrange(-16384, 16385)) for _ in range(1024)]
-    bench = Schedule(lat, Partition(window))
+    bench = Schedule(lat, Partition(window, spc))
+    if spc == 1:
+        single_rng = random.Random(SEED + 2)
+        ct_in = [beat[0:2] for beat in random_beats(single_rng, 1024, -32768, 32768)]
 
     bench.power_up()
     bench.stream(6, 0, pixels[0])
@@ -414,6 +537,10 @@ def run_passes(lat):
     bench.ct()
     bench.fwd_col(1)
     bench.whiten(1, whiten_w)
+    if spc == 1:
+        bench.ct()
+        bench.ct()
+        bench.whiten(0, whiten_w[::-1], 3, single_rng)
     bench.ct()
     bench.inv_row()
     bench.ct()
@@ -437,7 +564,10 @@ def run_passes(lat):
     bench.fwd_row(0)
     bench.ct()
 
-    bench.shift(SHIFT_DEST_ONLY)
+    if spc == 1:
+        bench.shift(SHIFT_DEST_ONLY, 3, single_rng)
+    else:
+        bench.shift(SHIFT_DEST_ONLY)
     bench.ct()
     bench.read_acc(512 + 37)
 
@@ -445,11 +575,11 @@ def run_passes(lat):
     return bench
 
 
-def run_reset(lat):
+def run_reset(lat, spc):
     rng = random.Random(SEED + 1)
     window = random_window(rng)
     pixels = [random_pixels(rng) for _ in range(3)]
-    bench = Schedule(lat, Partition(window))
+    bench = Schedule(lat, Partition(window, spc))
 
     bench.power_up()
     bench.stream(6, 0, pixels[0])
@@ -491,9 +621,11 @@ def run_reset(lat):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else OUT_FOLDER
     os.makedirs(folder, exist_ok=True)
-    lat = latencies()
-    run_passes(lat).write(folder, "passes")
-    run_reset(lat).write(folder, "reset")
+    for spc in SPC_BUILDS:
+        lat = latencies(spc)
+        suffix = "" if spc == 2 else "_spc%d" % spc
+        run_passes(lat, spc).write(folder, "passes" + suffix)
+        run_reset(lat, spc).write(folder, "reset" + suffix)
     return 0
 
 

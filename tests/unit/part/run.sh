@@ -24,34 +24,43 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Build
+# Build and run at the package's default SPC (2) and at SPC = 1
 # ----------------------------------------------------------------------------
-if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-     --top-module fie_part_tb -Mdir "$BUILD/obj" -o sim \
-     -y "$ROOT/rtl" "$ROOT/rtl/fie_pkg.sv" $BENCH_EXTRA "$HERE/sg13g2_slgcp_1.sv" "$HERE/fie_part_tb.sv" \
-     "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-     "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-     > "$BUILD/build.log" 2>&1; then
-  tail -20 "$BUILD/build.log"
-  echo "$PASSED passed, $((FAILED + 1)) failed"
-  exit 1
-fi
-
-# ----------------------------------------------------------------------------
-# Runs, from the project root as the sign-off runs them
-# ----------------------------------------------------------------------------
-for TEST in $TESTS; do
-  LOG="$BUILD/$TEST.log"
-  (cd "$ROOT" && "$BUILD/obj/sim" +test=$TEST +period_ns=7.81) > "$LOG" 2>&1
-  # Verilator's closing report lines start with "- "
-  if [ "$(grep -v '^- ' "$LOG" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$LOG"; then
-    PASSED=$((PASSED + 1))
-    echo "run $TEST: pass"
+for SPC in 2 1; do
+  if [ "$SPC" = 2 ]; then
+    OBJ="$BUILD/obj"
+    DEFINES=""
   else
-    FAILED=$((FAILED + 1))
-    echo "run $TEST: FAIL"
-    grep -v "^- " "$LOG" | tail -8
+    OBJ="$BUILD/obj_spc$SPC"
+    DEFINES="+define+FIE_SPC=$SPC"
   fi
+
+  if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+       --top-module fie_part_tb -Mdir "$OBJ" -o sim $DEFINES \
+       -y "$ROOT/rtl" "$ROOT/rtl/fie_pkg.sv" $BENCH_EXTRA "$HERE/sg13g2_slgcp_1.sv" "$HERE/fie_part_tb.sv" \
+       "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+       "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+       > "$OBJ.log" 2>&1; then
+    tail -20 "$OBJ.log"
+    FAILED=$((FAILED + 1))
+    echo "build at SPC = $SPC: FAIL"
+    continue
+  fi
+
+  # Runs, from the project root as the sign-off runs them
+  for TEST in $TESTS; do
+    LOG="$BUILD/${TEST}_spc$SPC.log"
+    (cd "$ROOT" && "$OBJ/sim" +test=$TEST +period_ns=7.81) > "$LOG" 2>&1
+    # Verilator's closing report lines start with "- "
+    if [ "$(grep -v '^- ' "$LOG" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$LOG"; then
+      PASSED=$((PASSED + 1))
+      echo "run $TEST at SPC = $SPC: pass"
+    else
+      FAILED=$((FAILED + 1))
+      echo "run $TEST at SPC = $SPC: FAIL"
+      grep -v "^- " "$LOG" | tail -8
+    fi
+  done
 done
 
 echo "$PASSED passed, $FAILED failed"
