@@ -1,8 +1,10 @@
 // ============================================================================
-// fie_fft_w16_mul.sv : W16 twiddle multiply by constants, two lanes
+// fie_fft_w16_mul.sv : W16 twiddle multiply by constants, one or two lanes
 // ============================================================================
 
-module fie_fft_w16_mul (
+module fie_fft_w16_mul #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        inverse,
   input  logic [3:0]  exponent,
@@ -38,10 +40,11 @@ module fie_fft_w16_mul (
   assign negate_re = (exponent >= 4'd5) && (exponent <= 4'd11);
   assign negate_im = exponent[3] ~^ inverse;
 
-  logic [16:0] rounded_re [2];
-  logic [16:0] rounded_im [2];
+  logic [16:0] rounded_re [LANES];
+  logic [16:0] rounded_im [LANES];
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  // With LANES = 1 the upper lane is absent and product_hi is 0.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [15:0] x_re;
     logic signed [15:0] x_im;
     logic signed [30:0] re_by_re;
@@ -109,7 +112,14 @@ module fie_fft_w16_mul (
 
   always_ff @(posedge clk) begin
     product_lo <= {saturate(rounded_im[0]), saturate(rounded_re[0])};
-    product_hi <= {saturate(rounded_im[1]), saturate(rounded_re[1])};
+  end
+
+  if (LANES == 2) begin : g_upper
+    always_ff @(posedge clk) begin
+      product_hi <= {saturate(rounded_im[1]), saturate(rounded_re[1])};
+    end
+  end else begin : g_single
+    assign product_hi = '0;
   end
 
 endmodule

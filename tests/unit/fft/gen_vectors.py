@@ -234,6 +234,109 @@ def fft_vectors(rng):
 
 
 # ============================================================================
+# Single-lane FFT
+# ============================================================================
+
+# flush advances after a pass's last input: by the delay line, or by pairs
+SERIAL_FLUSH_CYCLES = {False: 74, True: 42}
+HALF_RATE = "half"
+
+
+# x[0 .. 63] a transform, or with pair input (x[n], x[n + 32]) for n = 0 .. 31,
+# twice. Words of cycles that carry no sample are random.
+class SerialScript:
+    def __init__(self, rng, pair_input):
+        self.rng = rng
+        self.pair_input = pair_input
+        self.stimulus = []
+        self.expected = []
+        self.transforms = 0
+        self.check = NO_CHECK
+
+    def cycle(self, valid, flush, inverse, data=None, pair=None):
+        if data is None:
+            data = self.rng.getrandbits(32)
+        if pair is None:
+            pair = self.rng.getrandbits(32)
+        self.stimulus.append(f"{valid:x} {flush:x} {inverse:x} {self.check:03x} {data:08x} {pair:08x}")
+        self.check = NO_CHECK
+
+    def idle(self, inverse, cycles):
+        for _ in range(cycles):
+            self.cycle(0, 0, inverse)
+
+    def gaps(self, inverse, rate):
+        if rate == HALF_RATE:
+            self.cycle(0, 0, inverse)
+            return
+        while rate < 1.0 and self.rng.random() > rate:
+            self.cycle(0, 0, inverse)
+
+    def transform(self, scenario, x, inverse, rate):
+        result = fie_arith.fft64(x, inverse)
+        for k in range(64):
+            self.expected.append(f"{scenario:x} {self.transforms:04x} {k:02x} {pack(result[k]):08x}")
+        self.transforms += 1
+        if self.pair_input:
+            order = [(x[n], x[n + 32]) for n in range(32)] * 2
+        else:
+            order = [(x[n], None) for n in range(64)]
+        for data, pair in order:
+            self.gaps(inverse, rate)
+            self.cycle(1, 0, int(inverse), pack(data), None if pair is None else pack(pair))
+
+    def flush(self, inverse, rate):
+        for _ in range(SERIAL_FLUSH_CYCLES[self.pair_input]):
+            self.gaps(inverse, rate)
+            self.cycle(0, 1, int(inverse))
+        self.gaps(inverse, rate)
+        self.check = self.transforms
+
+    def pass_of(self, scenario, kind, count, inverse, rate):
+        for _ in range(count):
+            self.transform(scenario, random_transform(self.rng, kind), inverse, rate)
+        self.flush(inverse, rate)
+
+
+SERIAL_SCENARIOS = [
+    # name,                         kind,                      transforms, inverse, rate
+    ("forward_random",              "random",                  8,  False, 1.0),
+    ("inverse_random",              "random",                  8,  True,  1.0),
+    ("forward_window_range",        "window_range",            6,  False, 1.0),
+    ("inverse_window_range",        "window_range",            6,  True,  1.0),
+    ("forward_full_scale",          "full_scale",              6,  False, 1.0),
+    ("inverse_full_scale",          "full_scale",              6,  True,  1.0),
+    ("forward_full_scale_window",   "full_scale_window_range", 4,  False, 1.0),
+    ("inverse_full_scale_window",   "full_scale_window_range", 4,  True,  1.0),
+    ("forward_impulse",             "impulse",                 4,  False, 1.0),
+    ("inverse_constant",            "constant",                4,  True,  1.0),
+    ("forward_tone",                "tone",                    4,  False, 1.0),
+    ("forward_half_rate",           "random",                  6,  False, HALF_RATE),
+    ("inverse_half_rate",           "full_scale",              6,  True,  HALF_RATE),
+    ("forward_random_gaps",         "full_scale",              6,  False, 0.5),
+    ("inverse_random_gaps",         "random",                  6,  True,  0.7),
+    ("single_transform_passes",     "random",                  1,  False, 1.0),
+    ("single_transform_passes_inv", "random",                  1,  True,  1.0),
+]
+
+
+def serial_vectors(rng, pair_input):
+    script = SerialScript(rng, pair_input)
+    names = []
+    for index, (name, kind, count, inverse, rate) in enumerate(SERIAL_SCENARIOS):
+        names.append(f"{index:x} {name}")
+        script.pass_of(index, kind, count, inverse, rate)
+        script.idle(int(inverse), rng.randrange(0, 4))
+    for _ in range(6):
+        inverse = rng.random() < 0.5
+        script.pass_of(len(SERIAL_SCENARIOS) - 1 - int(not inverse), "random", 1, inverse, 1.0)
+    script.idle(0, 4)
+    script.check = script.transforms
+    script.cycle(0, 0, 0)
+    return script.stimulus, script.expected, names
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -257,6 +360,12 @@ def main():
     write(args.outdir / "fft_in.hex", stimulus)
     write(args.outdir / "fft_out.hex", expected)
     write(args.outdir / "fft_scenarios.txt", names)
+
+    for pair_input, prefix in ((False, "fft_serial"), (True, "fft_pair")):
+        stimulus, expected, names = serial_vectors(rng, pair_input)
+        write(args.outdir / f"{prefix}_in.hex", stimulus)
+        write(args.outdir / f"{prefix}_out.hex", expected)
+        write(args.outdir / f"{prefix}_scenarios.txt", names)
     return 0
 
 

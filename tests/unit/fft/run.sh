@@ -36,15 +36,17 @@ FFT_SOURCES=("$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" "$RTL/fie_clkgate.s
 passed=0
 failed=0
 
+# run_bench NAME TOP [options and sources]: NAME names the build and log
 run_bench() {
-    local top="$1"
-    shift
-    local objects="$BUILD/obj_$top"
-    local log="$BUILD/$top.log"
+    local name="$1"
+    local top="$2"
+    shift 2
+    local objects="$BUILD/obj_$name"
+    local log="$BUILD/$name.log"
 
     if ! verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN -Mdir "$objects" --top-module "$top" -o "$top" \
-            "$@" "$HERE/$top.sv" > "$BUILD/$top.build.log" 2>&1; then
-        echo "$top: build failed (see $BUILD/$top.build.log)"
+            "$@" "$HERE/$top.sv" > "$BUILD/$name.build.log" 2>&1; then
+        echo "$name: build failed (see $BUILD/$name.build.log)"
         failed=$((failed + 1))
         return
     fi
@@ -57,7 +59,7 @@ run_bench() {
     local summary
     summary="$(grep -E "^fie_[a-z0-9_]+: [0-9]+ passed, [0-9]+ failed" "$log" | tail -1)"
     if [ -z "$summary" ]; then
-        echo "$top: no result line (exit $status, see $log)"
+        echo "$name: no result line (exit $status, see $log)"
         failed=$((failed + 1))
         return
     fi
@@ -67,15 +69,17 @@ run_bench() {
     passed=$((passed + bench_passed))
     failed=$((failed + bench_failed))
     if [ "$status" -ne 0 ] && [ "$bench_failed" -eq 0 ]; then
-        echo "$top: exit $status without a counted failure"
+        echo "$name: exit $status without a counted failure"
         failed=$((failed + 1))
     fi
 }
 
-run_bench fie_booth_mul_tb "${BOOTH_SOURCES[@]}"
-run_bench fie_window_tb "${WINDOW_SOURCES[@]}"
-run_bench fie_fft_w16_mul_tb "$RTL/fie_fft_w16_mul.sv"
-run_bench fie_fft_tb "${FFT_SOURCES[@]}"
+run_bench fie_booth_mul_tb fie_booth_mul_tb "${BOOTH_SOURCES[@]}"
+run_bench fie_window_tb fie_window_tb "${WINDOW_SOURCES[@]}"
+run_bench fie_fft_w16_mul_tb fie_fft_w16_mul_tb "$RTL/fie_fft_w16_mul.sv"
+run_bench fie_fft_tb fie_fft_tb "${FFT_SOURCES[@]}"
+run_bench fie_fft_serial_tb fie_fft_serial_tb -GPAIR_INPUT=0 "${FFT_SOURCES[@]}"
+run_bench fie_fft_serial_pair_tb fie_fft_serial_tb -GPAIR_INPUT=1 "${FFT_SOURCES[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
