@@ -547,8 +547,9 @@ module fie_part
     assign fft_in_lo    = win_out_lo;
     assign fft_out_hi   = '0;
 
+    // The FFT's own delay line gives x[n + 32], so in_pair is not used
     fie_fft_serial #(
-      .PAIR_INPUT (0)
+      .PAIR_INPUT (1'b0)
     ) u_fft (
       .clk       (clk),
       .rst_n     (rst_int_n),
@@ -556,6 +557,7 @@ module fie_part
       .inverse   (run_inv_row || run_whiten),
       .in_valid  (fft_in_valid),
       .in_data   (fft_in_lo),
+      .in_pair   (32'd0),
       .flush     (flush),
       .out_valid (fft_out_valid),
       .out_index (fft_out_index),
