@@ -543,6 +543,19 @@ module fie_part
       .out_hi    (fft_out_hi)
     );
   end else begin : g_fft_single
+    // The direction holds through a pass and is set cycles before the first
+    // sample reaches the FFT, so a register takes the operation decode off
+    // the FFT's first stage
+    logic fft_inverse;
+
+    always_ff @(posedge clk or negedge rst_int_n) begin
+      if (!rst_int_n) begin
+        fft_inverse <= 1'b0;
+      end else begin
+        fft_inverse <= run_inv_row || run_whiten;
+      end
+    end
+
     assign fft_in_valid = win_out_valid;
     assign fft_in_lo    = win_out_lo;
     assign fft_out_hi   = '0;
@@ -554,7 +567,7 @@ module fie_part
       .clk       (clk),
       .rst_n     (rst_int_n),
       .test_mode (test_mode),
-      .inverse   (run_inv_row || run_whiten),
+      .inverse   (fft_inverse),
       .in_valid  (fft_in_valid),
       .in_data   (fft_in_lo),
       .in_pair   (32'd0),
@@ -563,6 +576,9 @@ module fie_part
       .out_index (fft_out_index),
       .out_data  (fft_out_lo)
     );
+
+    a_inverse_steady : assert property (@(posedge clk) disable iff (!rst_int_n)
+                                        (fft_in_valid || flush) |-> fft_inverse == (run_inv_row || run_whiten));
   end
 
   // ---------------------------------------------------------------------------
