@@ -352,8 +352,13 @@ class Schedule:
         t0 = self.start(OP_CT, PART << 18)
         beats, incoming = self.model.ct(foreign)
         deadline = t0 + self.lat["DONE_CT"]
-        for beat in beats:
-            self.expect(EXPECT_ORDERED, deadline, 1, BITS_ALL if self.spc == 2 else BITS_LOW, beat)
+        for j, beat in enumerate(beats):
+            if self.spc == 1:
+                # Beat j leaves a cycle before the crossbar returns beat j:
+                # read at edge 0, xin register at edge 4, write at edge 5
+                self.expect(EXPECT_TIMED, t0 + CT_XIN_LAT - 1 + j, 1, BITS_LOW, beat)
+            else:
+                self.expect(EXPECT_ORDERED, deadline, 1, BITS_ALL, beat)
         for j, samples in enumerate(incoming):
             if self.spc == 1:
                 self.drive(t0 + CT_XIN_LAT + j, IN_XIN, pack(samples))
