@@ -12,7 +12,7 @@ package fie_pkg;
 `ifdef FIE_SPC
   localparam int SPC          = `FIE_SPC;
 `else
-  localparam int SPC          = 2;
+  localparam int SPC          = 1;
 `endif
   localparam int PARTS        = 4;
   localparam int SAMPLE_W     = 16;

@@ -28,22 +28,24 @@ lassign [site_size] site_width site_height
 set middle_band [expr {24 * $site_height}]
 set keep_out    300.0
 
-# The centre column is 460 um, or wider where the top's cells (flops at
-# their scan twin's size, and 20% for the buffers and resizing of placement
-# and the clock tree, as placement measured it) would fill the columns, the
-# band and the pocket beside the keep-out to more than 70%. The band keeps its
-# rows west of the pocket's edge only in the centre column and the west half,
-# so with c the centre column, H and W the partition's height and width, b
-# the band and k the keep-out, that area is
-# c H + (c - k) H + b (W + c + k) + k (H - k). The north column is at least
-# 300 um, for the partitions' nets to u_part2 and u_part3 beside the peak
-# tracker (at 238 um it overflowed at its south end). The die is a whole
-# number of sites wide, so that the rows run on across the column.
+# The north column is as narrow as its routes allow: north_least is set from
+# the global-route congestion map of the netlist at one sample a cycle, whose
+# crossbar ports are 32 bits wide. The centre column is the north column plus
+# the keep-out's width, so that the pocket beside the keep-out is as wide as
+# the keep-out, or wider where the top's cells (flops at their scan twin's
+# size, and 20% for the buffers and resizing of placement and the clock tree,
+# as placement measured it) would fill the columns, the band and the pocket
+# to more than 70%. The band keeps its rows west of the pocket's edge only in
+# the centre column and the west half, so with c the centre column, H and W
+# the partition's height and width, b the band and k the keep-out, that area
+# is c H + (c - k) H + b (W + c + k) + k (H - k). The die is a whole number of
+# sites wide, so that the rows run on across the column.
+set north_least 183.0
 set region_fill 0.70
 set growth      1.20
 set needed [expr {[scan_cell_area] * $growth / $region_fill}]
 set widest [expr {($needed - ($part_width + $keep_out) * $middle_band + $keep_out * $keep_out) / (2 * $part_height + $middle_band)}]
-set die_width     [expr {ceil((2 * $part_width + max(460.0, $widest, $keep_out + 300.0)) / $site_width) * $site_width}]
+set die_width     [expr {ceil((2 * $part_width + max($widest, $keep_out + $north_least)) / $site_width) * $site_width}]
 set centre_column [expr {$die_width - 2 * $part_width}]
 set north_column  [expr {$centre_column - $keep_out}]
 
