@@ -74,9 +74,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # ----------------------------------------------------------------------------
 [[allow]]
 what = "unread_input"
-names = ["win_coef[15]", "win_coef[31]"]
+names = ["win_coef[15]"]
 reason = "window entries are Q1.15 in 0 .. 0x7FFF, so bit 15 of each coefficient lane is always 0 and the multiplier has no row for it"
 
 [[retimed]]
-registers = ["g_fft_pair.u_fft.u_sdf*.line_valid*"]
+registers = ["g_fft_single.u_fft.u_sdf*.line_valid*"]
 reason = "the register check finds the next state of the valid bits of the FFT's delay lines different from the RTL, while the equivalence check of the flow (make eq-part) proves the netlist equal to the RTL; they rest on the random runs"

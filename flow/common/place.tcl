@@ -24,7 +24,13 @@ if {[info exists fanout_tree_least]} {
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density -incremental
+# A design that sets place_routability also lets the placer spread cells where
+# its own congestion estimate runs over.
+set place_modes {-timing_driven}
+if {[info exists place_routability] && $place_routability} {
+    lappend place_modes -routability_driven
+}
+global_placement {*}$place_modes -density $place_density -incremental
 
 # ----------------------------------------------------------------------------
 # Port registers beside their pins

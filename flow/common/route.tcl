@@ -162,7 +162,9 @@ proc route_globally {args} {
     }
 }
 
-route_globally -verbose
+# The router ends its rounds early once two gain little; with up to 100 rounds
+# it clears the last edges that run one track over.
+route_globally -verbose -congestion_iterations 100
 
 # ----------------------------------------------------------------------------
 # Repair on global routes

@@ -146,6 +146,17 @@ if {$shortfall > 0} {
 foreach gap $gaps {
     create_blockage -region $gap
 }
+
+# The vertical routes between the north and south SRAM rows can't cross the
+# reference SRAM on Metal2 or Metal4, so they crowd along its east edge: the
+# 20 um beside it hold no cells, and the 40 um after that half density.
+set ref_box  [$ref getBBox]
+set ref_east [expr {double([$ref_box xMax]) / $dbu + $halo}]
+set ref_low  [expr {double([$ref_box yMin]) / $dbu}]
+set ref_high [expr {double([$ref_box yMax]) / $dbu}]
+create_blockage -region [list $ref_east $ref_low [expr {$ref_east + 20.0}] $ref_high]
+create_blockage -max_density 50 -region [list [expr {$ref_east + 20.0}] $ref_low [expr {$ref_east + 60.0}] $ref_high]
+
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal Metal1-Metal5
 

@@ -27,7 +27,12 @@ proc stitch_chains {} {
     }
 }
 
-set place_density 0.70
+# At one sample a cycle the partition is 964 um high, and the north-south routes
+# past the reference SRAM's east corner ran one track over on Metal2 and Metal4
+# at a density of 0.70 and 0.66. The placer's routability mode spreads the
+# cells there.
+set place_density   0.70
+set place_routability 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -38,10 +43,11 @@ set place_density 0.70
 set route_layers     {Metal1 Metal5}
 set route_adjustment {
     Metal1 0.50
-    Metal2 0.40
+    Metal2 0.35
     Metal3 0.35
     Metal4 0.15
     Metal5 0.15
 }
 set antenna_margin   30
+
 set antenna_blocks   {}
