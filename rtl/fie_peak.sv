@@ -2,7 +2,9 @@
 // fie_peak.sv : running maximum of the correlation surface
 // ============================================================================
 
-module fie_peak (
+module fie_peak
+  import fie_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
@@ -23,8 +25,8 @@ module fie_peak (
   // the largest value, and among equal values the lowest index y * 64 + x.
   // Within one beat the tie order is known from the position alone: partition
   // p holds rows 16p .. 16p + 15, and of a pair (x, x ^ 32) the lower column
-  // wins. So the tree compares {valid, value} only, and the index is joined
-  // to the key after it.
+  // wins (SPC = 2). So the tree compares {valid, value} only, and the index is
+  // joined to the key after it.
   localparam int KEY_W   = 29;
   localparam int VALUE_W = 17;
 
@@ -62,24 +64,34 @@ module fie_peak (
   end
 
   // ---------------------------------------------------------------------------
-  // Comparison tree, 8 to 2
+  // Comparison tree, 4 x SPC to 2
   // ---------------------------------------------------------------------------
-  // level 1: the pair of each partition; the high sample wins a tie when its
-  // column is the lower one (address bit 5 set)
   logic [3:0][VALUE_W-1:0] pair_value;
   logic [3:0][9:0]         pair_index;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      logic [VALUE_W-1:0] key_lo;
-      logic [VALUE_W-1:0] key_hi;
-      logic               take_hi;
+  if (SPC == 2) begin : g_pairs
+    // level 1: the pair of each partition; the high sample wins a tie when
+    // its column is the lower one (address bit 5 set)
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        logic [VALUE_W-1:0] key_lo;
+        logic [VALUE_W-1:0] key_hi;
+        logic               take_hi;
 
-      key_lo        = value_key(beat_valid[p], beat_lo[p]);
-      key_hi        = value_key(beat_valid[p], beat_hi[p]);
-      take_hi       = (key_hi > key_lo) || ((key_hi == key_lo) && beat_addr[p][5]);
-      pair_value[p] = take_hi ? key_hi : key_lo;
-      pair_index[p] = {beat_addr[p][9:6], beat_addr[p][5] ^ take_hi, beat_addr[p][4:0]};
+        key_lo        = value_key(beat_valid[p], beat_lo[p]);
+        key_hi        = value_key(beat_valid[p], beat_hi[p]);
+        take_hi       = (key_hi > key_lo) || ((key_hi == key_lo) && beat_addr[p][5]);
+        pair_value[p] = take_hi ? key_hi : key_lo;
+        pair_index[p] = {beat_addr[p][9:6], beat_addr[p][5] ^ take_hi, beat_addr[p][4:0]};
+      end
+    end
+  end else begin : g_samples
+    // one sample of each partition, re_lo at the address; re_hi is not used
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        pair_value[p] = value_key(beat_valid[p], beat_lo[p]);
+        pair_index[p] = beat_addr[p];
+      end
     end
   end
 

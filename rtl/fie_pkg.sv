@@ -60,4 +60,16 @@ package fie_pkg;
   localparam int FIT_LAT             = 9;
   localparam int SHIFT_LANE_LAT      = 6;
 
+  // ---------------------------------------------------------------------------
+  // Top sizes that follow SPC
+  // ---------------------------------------------------------------------------
+  // A slot streams a partition's 1,024 samples; a paired step takes two slots
+  // for each pair. At SPC = 1 one lane of each kind serves both partitions of
+  // a pair on alternate cycles, so a pair gives it 2,048 outputs.
+  localparam int SLOT_CYCLES         = 1024 / SPC;
+  localparam int FRAME_CYCLES        = 16 * SLOT_CYCLES;
+  localparam int LANES               = SPC;
+  localparam int LANE_PAIR_BEATS     = 2048 / SPC;
+  localparam int WIN_COEF_W          = 16 * SPC;
+
 endpackage

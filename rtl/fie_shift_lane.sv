@@ -2,7 +2,10 @@
 // fie_shift_lane.sv : bilinear shift and weighted accumulate lane
 // ============================================================================
 
-module fie_shift_lane (
+module fie_shift_lane #(
+  // destinations served on alternate source beats
+  parameter int DESTINATIONS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        src_valid,
@@ -55,22 +58,53 @@ module fie_shift_lane (
   logic [15:0] prev0;
   logic [15:0] prev1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid_q <= 1'b0;
-      in_acc_q   <= '0;
-      cur0       <= '0;
-      cur1       <= '0;
-      prev0      <= '0;
-      prev1      <= '0;
-    end else begin
-      in_valid_q <= acc_valid;
-      in_acc_q   <= acc_in;
-      if (src_valid) begin
-        cur0  <= src_pix0;
-        cur1  <= src_pix1;
-        prev0 <= cur0;
-        prev1 <= cur1;
+  if (DESTINATIONS == 1) begin : g_one_destination
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_valid_q <= 1'b0;
+        in_acc_q   <= '0;
+        cur0       <= '0;
+        cur1       <= '0;
+        prev0      <= '0;
+        prev1      <= '0;
+      end else begin
+        in_valid_q <= acc_valid;
+        in_acc_q   <= acc_in;
+        if (src_valid) begin
+          cur0  <= src_pix0;
+          cur1  <= src_pix1;
+          prev0 <= cur0;
+          prev1 <= cur1;
+        end
+      end
+    end
+  end else begin : g_two_destinations
+    // Source beats alternate between the destinations, so a destination's
+    // previous column is two beats back; mid holds the other destination's.
+    logic [15:0] mid0;
+    logic [15:0] mid1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_valid_q <= 1'b0;
+        in_acc_q   <= '0;
+        cur0       <= '0;
+        cur1       <= '0;
+        mid0       <= '0;
+        mid1       <= '0;
+        prev0      <= '0;
+        prev1      <= '0;
+      end else begin
+        in_valid_q <= acc_valid;
+        in_acc_q   <= acc_in;
+        if (src_valid) begin
+          cur0  <= src_pix0;
+          cur1  <= src_pix1;
+          mid0  <= cur0;
+          mid1  <= cur1;
+          prev0 <= mid0;
+          prev1 <= mid1;
+        end
       end
     end
   end

@@ -98,20 +98,26 @@ def whiten_cases(rng):
 # ============================================================================
 # Line: [187:184] kind (0 beat, 1 check), [183:180] clear, [179:176] valid,
 # then per partition p (44 bits at 44 p): [41:32] addr, [31:16] hi, [15:0] lo.
-# Check: [28] found, [27:22] y, [21:16] x, [15:0] v0.
+# Check: [28] found, [27:22] y, [21:16] x, [15:0] v0. At SPC = 1 a beat holds
+# one sample in lo at addr, and hi is random (the tracker ignores it).
 
-def peak_frame_lines(rng, surface, clear_gap, idle_rate):
+def peak_frame_lines(rng, surface, clear_gap, idle_rate, spc=2):
     streams = []
     for part in range(4):
-        order = list(range(512))
+        order = list(range(1024 // spc))
         rng.shuffle(order)
         beats = []
         for index in order:
-            t, k = index // 32, index % 32
-            y = 16 * part + t
             while rng.random() < idle_rate:
                 beats.append(None)
-            beats.append((t * 64 + k, surface[y][k + 32], surface[y][k]))
+            if spc == 2:
+                t, k = index // 32, index % 32
+                y = 16 * part + t
+                beats.append((t * 64 + k, surface[y][k + 32], surface[y][k]))
+            else:
+                t, x = index // 64, index % 64
+                y = 16 * part + t
+                beats.append((index, rng.randint(-32768, 32767), surface[y][x]))
         streams.append(beats)
 
     lines = []
@@ -141,7 +147,7 @@ def peak_frame_lines(rng, surface, clear_gap, idle_rate):
     return lines
 
 
-def peak_cases(rng):
+def peak_cases(rng, spc=2):
     surfaces = []
 
     for _ in range(6):
@@ -170,7 +176,7 @@ def peak_cases(rng):
     for number, surface in enumerate(surfaces):
         clear_gap = (0, 1, 4)[number % 3]
         idle_rate = (0.0, 0.1, 0.5)[number % 3]
-        lines.extend(peak_frame_lines(rng, surface, clear_gap, idle_rate))
+        lines.extend(peak_frame_lines(rng, surface, clear_gap, idle_rate, spc))
     return lines
 
 
@@ -299,6 +305,7 @@ def main():
     write_lines(args.out_dir / "fie_peak.hex", 47, peak_cases(rng))
     write_lines(args.out_dir / "fie_fit.hex", 16, fit_cases(rng))
     write_lines(args.out_dir / "fie_shift_lane.hex", 32, shift_cases(rng))
+    write_lines(args.out_dir / "fie_peak_spc1.hex", 47, peak_cases(random.Random(args.seed + 1), 1))
 
 
 if __name__ == "__main__":

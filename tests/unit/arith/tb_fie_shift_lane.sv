@@ -2,7 +2,12 @@
 // tb_fie_shift_lane.sv : vector bench of the shift-accumulate lane
 // ============================================================================
 
-module tb_fie_shift_lane;
+// With DESTINATIONS = 2 every vector beat is followed by a beat of a second
+// destination with random pixels and no accumulator word, which must not
+// reach the first destination's interpolation.
+module tb_fie_shift_lane #(
+  parameter int DESTINATIONS = 1
+);
 
   localparam int LATENCY   = fie_pkg::SHIFT_LANE_LAT;
   localparam int MAX_LINES = 1 << 16;
@@ -26,7 +31,9 @@ module tb_fie_shift_lane;
 
   always #5 clk = ~clk;
 
-  fie_shift_lane u_dut (
+  fie_shift_lane #(
+    .DESTINATIONS (DESTINATIONS)
+  ) u_dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .src_valid (src_valid),
@@ -139,6 +146,14 @@ module tb_fie_shift_lane;
         acc_in    = item[120] ? item[87:56] : $urandom();
         if (item[120]) begin
           pending.push_back('{due: cycle + LATENCY, line: line, value: {item[55:24], item[23:8], item[0]}});
+        end
+        if (DESTINATIONS == 2) begin
+          next_cycle();
+          src_valid = item[121];
+          acc_valid = 1'b0;
+          src_pix0  = 16'($urandom());
+          src_pix1  = 16'($urandom());
+          acc_in    = $urandom();
         end
       end
     end
