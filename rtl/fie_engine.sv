@@ -5,113 +5,113 @@
 module fie_engine
   import fie_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // raw halves
-  input  logic                frm_full,
-  input  logic                frm_half,
-  output logic [1:0]          half_busy,
-  output logic [1:0]          frames_pending,
-  output logic                frame_start,
+  input  logic                    frm_full,
+  input  logic                    frm_half,
+  output logic [1:0]              half_busy,
+  output logic [1:0]              frames_pending,
+  output logic                    frame_start,
 
   // configuration
-  input  logic                cfg_ref_reset,
-  input  logic [15:0]         cfg_wt,
-  input  logic [4:0]          cfg_shift,
-  output logic [5:0]          win_idx0,
-  output logic [5:0]          win_idx1,
-  input  logic [14:0]         win_val0,
-  input  logic [14:0]         win_val1,
+  input  logic                    cfg_ref_reset,
+  input  logic [15:0]             cfg_wt,
+  input  logic [4:0]              cfg_shift,
+  output logic [5:0]              win_idx0,
+  output logic [5:0]              win_idx1,
+  input  logic [14:0]             win_val0,
+  input  logic [14:0]             win_val1,
 
   // readout
-  input  logic                readout_req,
-  output logic                readout_begin,
-  output logic                rd_valid,
-  output logic [31:0]         rd_data,
-  output logic                readout_done,
-  input  logic [5:0]          out_room,
+  input  logic                    readout_req,
+  output logic                    readout_begin,
+  output logic                    rd_valid,
+  output logic [31:0]             rd_data,
+  output logic                    readout_done,
+  input  logic [5:0]              out_room,
 
   // drift record
-  output logic                rec_valid,
-  output logic [9:0]          rec_dy,
-  output logic [9:0]          rec_dx,
-  output logic [15:0]         rec_peak,
-  output logic                rec_ref_valid,
-  output logic                rec_sat,
+  output logic                    rec_valid,
+  output logic [9:0]              rec_dy,
+  output logic [9:0]              rec_dx,
+  output logic [15:0]             rec_peak,
+  output logic                    rec_ref_valid,
+  output logic                    rec_sat,
 
   // partitions
-  output logic [3:0][3:0]     ctl_op,
-  output logic [3:0]          ctl_start,
-  output logic [3:0][19:0]    ctl_arg,
-  output logic [31:0]         win_coef,
-  output logic [3:0][63:0]    xin_data,
-  output logic [3:0]          xin_valid,
-  input  logic [3:0][63:0]    xout_data,
-  input  logic [3:0][1:0]     xout_valid,
-  input  logic [3:0]          sts_busy
+  output logic [3:0][3:0]         ctl_op,
+  output logic [3:0]              ctl_start,
+  output logic [3:0][19:0]        ctl_arg,
+  output logic [WIN_COEF_W-1:0]   win_coef,
+  output logic [3:0][XBUS_W-1:0]  xin_data,
+  output logic [3:0]              xin_valid,
+  input  logic [3:0][XBUS_W-1:0]  xout_data,
+  input  logic [3:0][1:0]         xout_valid,
+  input  logic [3:0]              sts_busy
 );
 
   // ---------------------------------------------------------------------------
   // Interconnect
   // ---------------------------------------------------------------------------
-  logic              ref_valid;
-  logic              win_pass_start;
-  logic              win_pass_inverse;
-  logic [3:0]        xbar_mode;
-  logic              xbar_clear;
-  logic              shift_pair;
-  logic [3:0]        shift_src_mask0;
-  logic [3:0]        shift_src_mask1;
-  logic [1:0]        peek_sel_lo;
-  logic [1:0]        peek_sel_hi;
-  logic              peek_valid;
-  logic [15:0]       peek_lo;
-  logic [15:0]       peek_hi;
-  logic [5:0]        lane_index;
-  logic              lane_pair;
-  logic              lane_pair_last;
+  logic                    ref_valid;
+  logic                    win_pass_start;
+  logic                    win_pass_inverse;
+  logic [3:0]              xbar_mode;
+  logic                    xbar_clear;
+  logic                    shift_pair;
+  logic [3:0]              shift_src_mask0;
+  logic [3:0]              shift_src_mask1;
+  logic [1:0]              peek_sel_lo;
+  logic [1:0]              peek_sel_hi;
+  logic                    peek_valid;
+  logic [15:0]             peek_lo;
+  logic [15:0]             peek_hi;
+  logic [5:0]              lane_index;
+  logic                    lane_pair;
+  logic                    lane_pair_last;
 
-  logic [1:0]        white_in_valid;
-  logic [1:0][31:0]  white_f;
-  logic [1:0][31:0]  white_r;
-  logic [1:0]        white_out_valid;
-  logic [1:0][31:0]  white_w;
+  logic [LANES-1:0]        white_in_valid;
+  logic [LANES-1:0][31:0]  white_f;
+  logic [LANES-1:0][31:0]  white_r;
+  logic [LANES-1:0]        white_out_valid;
+  logic [LANES-1:0][31:0]  white_w;
 
-  logic [1:0]        shift_src_valid;
-  logic [1:0][15:0]  shift_pix0;
-  logic [1:0][15:0]  shift_pix1;
-  logic [1:0]        shift_acc_valid;
-  logic [1:0][31:0]  shift_acc;
-  logic [1:0]        shift_out_valid;
-  logic [1:0][31:0]  shift_out_acc;
-  logic [1:0][15:0]  shift_out_slice;
-  logic [1:0]        shift_out_sat;
-  logic [3:0]        shift_fy;
-  logic [3:0]        shift_fx;
+  logic [LANES-1:0]        shift_src_valid;
+  logic [LANES-1:0][15:0]  shift_pix0;
+  logic [LANES-1:0][15:0]  shift_pix1;
+  logic [LANES-1:0]        shift_acc_valid;
+  logic [LANES-1:0][31:0]  shift_acc;
+  logic [LANES-1:0]        shift_out_valid;
+  logic [LANES-1:0][31:0]  shift_out_acc;
+  logic [LANES-1:0][15:0]  shift_out_slice;
+  logic [LANES-1:0]        shift_out_sat;
+  logic [3:0]              shift_fy;
+  logic [3:0]              shift_fx;
 
-  logic              peak_clear;
-  logic [3:0]        peak_valid;
-  logic [3:0][15:0]  peak_lo;
-  logic [3:0][15:0]  peak_hi;
-  logic [3:0][9:0]   peak_addr;
-  logic              peak_found;
-  logic [5:0]        peak_y;
-  logic [5:0]        peak_x;
-  logic [15:0]       peak_v;
+  logic                    peak_clear;
+  logic [3:0]              peak_valid;
+  logic [3:0][15:0]        peak_lo;
+  logic [3:0][15:0]        peak_hi;
+  logic [3:0][9:0]         peak_addr;
+  logic                    peak_found;
+  logic [5:0]              peak_y;
+  logic [5:0]              peak_x;
+  logic [15:0]             peak_v;
 
-  logic              fit_start;
-  logic [15:0]       fit_v0;
-  logic [5:0]        fit_y_pos;
-  logic [15:0]       fit_y_minus;
-  logic [15:0]       fit_y_plus;
-  logic [5:0]        fit_x_pos;
-  logic [15:0]       fit_x_minus;
-  logic [15:0]       fit_x_plus;
-  logic              fit_y_done;
-  logic              fit_x_done;
-  logic [9:0]        fit_y_drift;
-  logic [9:0]        fit_x_drift;
+  logic                    fit_start;
+  logic [15:0]             fit_v0;
+  logic [5:0]              fit_y_pos;
+  logic [15:0]             fit_y_minus;
+  logic [15:0]             fit_y_plus;
+  logic [5:0]              fit_x_pos;
+  logic [15:0]             fit_x_minus;
+  logic [15:0]             fit_x_plus;
+  logic                    fit_y_done;
+  logic                    fit_x_done;
+  logic [9:0]              fit_y_drift;
+  logic [9:0]              fit_x_drift;
 
   // ---------------------------------------------------------------------------
   // Frame sequencer
@@ -242,7 +242,8 @@ module fie_engine
   // ---------------------------------------------------------------------------
   // Whitening and shift lanes
   // ---------------------------------------------------------------------------
-  for (genvar l = 0; l < 2; l++) begin : g_lane
+  // At SPC = 1 the one shift lane serves both destinations of a pair.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
     fie_whiten u_whiten (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -254,7 +255,9 @@ module fie_engine
       .w          (white_w[l])
     );
 
-    fie_shift_lane u_shift_lane (
+    fie_shift_lane #(
+      .DESTINATIONS (2 / SPC)
+    ) u_shift_lane (
       .clk        (clk),
       .rst_n      (rst_n),
       .src_valid  (shift_src_valid[l]),

@@ -90,22 +90,23 @@ module fie_frame_seq
   // A partition may take its next start in T0 + DONE_* + 1. Lane-fed steps end
   // DONE_AFTER_LAST_XIN + 1 cycles after their last xin beat, which the
   // crossbar reports as it registers it, so the lane latencies need no
-  // constant here. The second whitening pair starts 1024 cycles after the
-  // first: both pairs send with the same latency, so the lanes see one
-  // unbroken stream. The second shift pair waits for the first to finish,
-  // because its source partitions include a destination of the first pair.
-  // INV_ROW beats end by T0 + DONE_INV_ROW; PEAK_LAT more cycles pass them
-  // through the peak tracker. A PEEK partition is free again after its beat.
+  // constant here. The second whitening pair starts two slots (1,024 cycles
+  // at SPC = 2, 2,048 at SPC = 1) after the first: both pairs send with the
+  // same latency, so the lanes see one unbroken stream. The second shift pair
+  // waits for the first to finish, because its source partitions include a
+  // destination of the first pair. INV_ROW beats end by T0 + DONE_INV_ROW;
+  // PEAK_LAT more cycles pass them through the peak tracker. A PEEK
+  // partition is free again after its beat.
   localparam int WAIT_FWD_ROW  = DONE_FWD_ROW + 1;
   localparam int WAIT_CT       = DONE_CT + 1;
   localparam int WAIT_FWD_COL  = DONE_FWD_COL + 1;
-  localparam int WAIT_PAIR     = 1024;
+  localparam int WAIT_PAIR     = 2 * SLOT_CYCLES;
   localparam int WAIT_INV_ROW  = DONE_INV_ROW + 1 + PEAK_LAT;
   localparam int WAIT_PEEK     = PEEK_LAT + 2;
   localparam int WAIT_READ     = READ_LAT + 16;
   localparam int WAIT_XIN_DONE = DONE_AFTER_LAST_XIN;
 
-  localparam int TIMER_W = 11;
+  localparam int TIMER_W = (SPC == 2) ? 11 : 12;
 
   // A word given to the formatter shows in out_room within ROOM_LAG cycles
   localparam int ROOM_LAG = 4;

@@ -205,7 +205,7 @@ module fie_top
   logic [PARTS-1:0][3:0]         ctl_op;
   logic [PARTS-1:0]              ctl_start;
   logic [PARTS-1:0][ARG_W-1:0]   ctl_arg;
-  logic [31:0]                   win_coef;
+  logic [WIN_COEF_W-1:0]         win_coef;
   logic [PARTS-1:0][XBUS_W-1:0]  xin_data;
   logic [PARTS-1:0]              xin_valid;
   logic [PARTS-1:0][XBUS_W-1:0]  xout_data;
