@@ -5,7 +5,7 @@
 module tb_fie_engine;
   import fie_pkg::*;
 
-  localparam int FRAME_BUDGET = 8192;
+  localparam int FRAME_BUDGET = FRAME_CYCLES;
 
   logic clk;
   logic rst_n;
@@ -45,10 +45,10 @@ module tb_fie_engine;
   logic [3:0][3:0]  ctl_op;
   logic [3:0]       ctl_start;
   logic [3:0][19:0] ctl_arg;
-  logic [31:0]      win_coef;
-  logic [3:0][63:0] xin_data;
-  logic [3:0]       xin_valid;
-  logic [3:0][63:0] xout_data;
+  logic [WIN_COEF_W-1:0]  win_coef;
+  logic [3:0][XBUS_W-1:0] xin_data;
+  logic [3:0]             xin_valid;
+  logic [3:0][XBUS_W-1:0] xout_data;
   logic [3:0][1:0]  xout_valid;
   logic [3:0]       sts_busy;
 
@@ -209,25 +209,55 @@ module tb_fie_engine;
     end
   endtask
 
-  task automatic compare_acc(input string tag);
+  task automatic compare_acc(input string tag, input int shift);
     int bad;
-    bad = 0;
+    int bad_slice;
+    bad       = 0;
+    bad_slice = 0;
     for (int r = 0; r < 64; r++) begin
       for (int c = 0; c < 64; c++) begin
         longint unsigned got;
+        longint unsigned expected_slice;
+        int              got_slice;
         case (r / 16)
-          0: got = u_part0.acc[(r % 16) * 64 + c];
-          1: got = u_part1.acc[(r % 16) * 64 + c];
-          2: got = u_part2.acc[(r % 16) * 64 + c];
-          default: got = u_part3.acc[(r % 16) * 64 + c];
+          0: begin
+            got       = u_part0.acc[(r % 16) * 64 + c];
+            got_slice = u_part0.slice[(r % 16) * 64 + c];
+          end
+          1: begin
+            got       = u_part1.acc[(r % 16) * 64 + c];
+            got_slice = u_part1.slice[(r % 16) * 64 + c];
+          end
+          2: begin
+            got       = u_part2.acc[(r % 16) * 64 + c];
+            got_slice = u_part2.slice[(r % 16) * 64 + c];
+          end
+          default: begin
+            got       = u_part3.acc[(r % 16) * 64 + c];
+            got_slice = u_part3.slice[(r % 16) * 64 + c];
+          end
         endcase
         if (got != acc_model[r][c]) begin
           if (bad < 4) $display("  acc(%0d,%0d) = %0d, expected %0d", r, c, got, acc_model[r][c]);
           bad++;
         end
+        expected_slice = acc_model[r][c] >> shift;
+        if (expected_slice > 16'hFFFF) expected_slice = 16'hFFFF;
+        if (longint'(got_slice) != expected_slice) begin
+          if (bad_slice < 4) $display("  slice(%0d,%0d) = %0d, expected %0d", r, c, got_slice, expected_slice);
+          bad_slice++;
+        end
       end
     end
     check(bad == 0, $sformatf("%s: accumulator matches the model (%0d mismatches)", tag, bad));
+    check(bad_slice == 0, $sformatf("%s: slices match the model (%0d mismatches)", tag, bad_slice));
+  endtask
+
+  task automatic set_white_ref(input bit valid);
+    u_part0.white_ref = valid;
+    u_part1.white_ref = valid;
+    u_part2.white_ref = valid;
+    u_part3.white_ref = valid;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -404,7 +434,8 @@ module tb_fie_engine;
     check(rec_pk_q[0] == 1000, $sformatf("frame 1: peak height %0d", rec_pk_q[0]));
     check(half_busy == 2'b10, "frame 1: half 0 released after SHIFT-ACC");
     accumulate(0, 0, 0, 0, wt, shift);
-    compare_acc("frame 1");
+    compare_acc("frame 1", shift);
+    set_white_ref(1);
 
     // frame 2 starts as early as the schedule allows: print its steps
     log_steps = 1'b1;
@@ -421,7 +452,7 @@ module tb_fie_engine;
           $sformatf("frame 2: drift %0d %0d, expected %0d %0d", rec_dy_q[1], rec_dx_q[1], exp_dy, exp_dx));
     check(rec_rv_q[1] == 1'b1, "frame 2: record says reference valid");
     accumulate(1, exp_dy, exp_dx, 1, wt, shift);
-    compare_acc("frame 2");
+    compare_acc("frame 2", shift);
     wait_frame_start(3);
     log_steps = 1'b0;
     check(frame_starts[1] - frame_starts[0] <= FRAME_BUDGET,
@@ -443,7 +474,7 @@ module tb_fie_engine;
     check(rec_dy_q[2] == exp_dy && rec_dx_q[2] == exp_dx,
           $sformatf("frame 3: drift %0d %0d, expected %0d %0d", rec_dy_q[2], rec_dx_q[2], exp_dy, exp_dx));
     accumulate(0, exp_dy, exp_dx, 1, wt, shift);
-    compare_acc("frame 3");
+    compare_acc("frame 3", shift);
     while (rd_done_count == 0) @(posedge clk);
     @(negedge clk);
     readout_req = 1'b0;
@@ -455,6 +486,7 @@ module tb_fie_engine;
     set_surface(10, 20, 700, 100, 200, 300, 400);
     load_frame(1, 4);
     cfg_ref_reset = 1'b1;
+    set_white_ref(0);
     pulse_full(1);
     wait_frame_start(4);
     @(negedge clk);
@@ -465,12 +497,16 @@ module tb_fie_engine;
     check(rec_dy_q[3] == 0 && rec_dx_q[3] == 0 && rec_rv_q[3] == 1'b0,
           "frame 4: reference reset gives zero drift and a clear flag");
     accumulate(1, 0, 0, 0, wt, shift);
-    compare_acc("frame 4");
+    compare_acc("frame 4", shift);
     check(rec_sat_q[3] == sat_model, "sticky saturation matches the model");
     repeat (3000) @(negedge clk);
     check(half_busy == 2'b00 && frames_pending == 2'd0, "both halves free at the end");
 
     // partition model checks
+    check(u_part0.white_beats == 4096 && u_part1.white_beats == 4096 && u_part2.white_beats == 4096
+          && u_part3.white_beats == 4096,
+          $sformatf("whitening: %0d %0d %0d %0d W beats checked, expected 4096 each", u_part0.white_beats,
+                    u_part1.white_beats, u_part2.white_beats, u_part3.white_beats));
     check(u_part0.errors + u_part1.errors + u_part2.errors + u_part3.errors == 0,
           $sformatf("partition models: %0d errors in %0d checks",
                     u_part0.errors + u_part1.errors + u_part2.errors + u_part3.errors,
@@ -481,7 +517,7 @@ module tb_fie_engine;
   end
 
   initial begin
-    #(8 * 200000);
+    #(8 * 400000 / SPC);
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
