@@ -417,6 +417,11 @@ module fie_crossbar
 
     a_lane_serves_both : assert property (@(posedge clk) disable iff (!rst_n)
       (lane_beat && !lane_count[0]) |=> lane_beat);
+
+    for (genvar q = 0; q < 4; q++) begin : g_check
+      a_one_word_a_beat : assert property (@(posedge clk) disable iff (!rst_n)
+        xout_valid[q] != 2'b11);
+    end
   end
 
   // ---------------------------------------------------------------------------

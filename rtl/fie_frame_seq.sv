@@ -90,7 +90,8 @@ module fie_frame_seq
   // A partition may take its next start in T0 + DONE_* + 1. Lane-fed steps end
   // DONE_AFTER_LAST_XIN + 1 cycles after their last xin beat, which the
   // crossbar reports as it registers it, so the lane latencies need no
-  // constant here. The second whitening pair starts two slots (1,024 cycles
+  // constant here (at SPC = 1 a shift destination takes its last slice in the
+  // cycle after that beat). The second whitening pair starts two slots (1,024 cycles
   // at SPC = 2, 2,048 at SPC = 1) after the first: both pairs send with the
   // same latency, so the lanes see one unbroken stream. The second shift pair
   // waits for the first to finish, because its source partitions include a
