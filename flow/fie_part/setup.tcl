@@ -44,8 +44,8 @@ set route_layers     {Metal1 Metal5}
 set route_adjustment {
     Metal1 0.50
     Metal2 0.35
-    Metal3 0.35
-    Metal4 0.15
+    Metal3 0.30
+    Metal4 0.10
     Metal5 0.15
 }
 set antenna_margin   30
