@@ -31,7 +31,9 @@ set keep_out    300.0
 
 # The north column is as narrow as its routes allow: north_least is set from
 # the global-route congestion map of the netlist at one sample a cycle, whose
-# crossbar ports are 32 bits wide. The centre column is the north column plus
+# crossbar ports are 32 bits wide. At 183 um about 100 gcells ran over at the
+# column's south mouth, where the nets of u_part2 and u_part3 and the peak
+# tracker's meet the band and the centre column; at 230 um, 4; at 240 um, none. The centre column is the north column plus
 # the keep-out's width, so that the pocket beside the keep-out is as wide as
 # the keep-out, or wider where the top's cells (flops at their scan twin's
 # size, and 20% for the buffers and resizing of placement and the clock tree,
@@ -41,7 +43,7 @@ set keep_out    300.0
 # the partition's height and width, b the band and k the keep-out, that area
 # is c H + (c - k) H + b (W + c + k) + k (H - k). The die is a whole number of
 # sites wide, so that the rows run on across the column.
-set north_least 183.0
+set north_least 240.0
 set region_fill 0.70
 set growth      1.20
 set needed [expr {[scan_cell_area] * $growth / $region_fill}]
