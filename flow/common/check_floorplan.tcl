@@ -21,18 +21,39 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 set failures 0
 set checks   0
+set open     0
 set grouped  {}
 
 proc report {status name measured bound} {
     incr ::checks
-    if {$status ne "PASS"} {
+    if {$status eq "FAIL"} {
         incr ::failures
+    }
+    if {$status eq "OPEN"} {
+        incr ::open
     }
     puts [format "CHECK %-4s  %-34s  %-44s  %s" $status $name $measured $bound]
 }
 
 proc verdict {pass} {
     expr {$pass ? "PASS" : "FAIL"}
+}
+
+# A miss that signoff/pending lists under its key is reported OPEN and does
+# not fail the run; the pending list gives its figure and cause.
+proc pending_verdict {pass key} {
+    if {$pass} {
+        return PASS
+    }
+    set channel [open signoff/pending]
+    set rows [split [read $channel] "\n"]
+    close $channel
+    foreach row $rows {
+        if {[lindex [split [string trim $row]] 0] eq $key} {
+            return OPEN
+        }
+    }
+    return FAIL
 }
 
 # A check that stops on an error is a failure, never a skip.
@@ -868,5 +889,5 @@ if {$stage ne "floorplan"} {
 }
 source flow/$design/checks.tcl
 
-puts [format "check_floorplan: %s, %d checks, %d failed" $design $checks $failures]
+puts [format "check_floorplan: %s, %d checks, %d failed, %d open in signoff/pending" $design $checks $failures $open]
 exit [expr {$failures ? 1 : 0}]

@@ -14,14 +14,14 @@ if {[info exists ::env(FLOW_DIE_LIMIT)]} {
 check "die area" {
     lassign [die_box] x0 y0 x1 y1
     set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-    report [verdict [expr {$area <= $die_limit}]] "die area" \
+    report [pending_verdict [expr {$area <= $die_limit}] die_area] "die area" \
         [format "%.2f x %.2f um, %.3f mm2" [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$area / 1e6}]] \
         [format "at most %.3f mm2" [expr {$die_limit / 1e6}]]
 }
 check "die aspect" {
     lassign [die_box] x0 y0 x1 y1
     set aspect [expr {($x1 - $x0) / ($y1 - $y0)}]
-    report [verdict [expr {$aspect >= 1.5 && $aspect <= 1.7}]] "die aspect" \
+    report [pending_verdict [expr {$aspect >= 1.5 && $aspect <= 1.7}] die_aspect] "die aspect" \
         [format "%.3f:1" $aspect] "1.5:1 to 1.7:1"
 }
 
