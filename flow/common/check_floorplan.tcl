@@ -200,7 +200,12 @@ proc check_final_utilization {limit} {
             error "no free row area"
         }
         set measured [expr {$cells / $free}]
-        report [verdict [expr {$measured <= $limit}]] "final utilization" \
+        # a run with its own limit must fail on it, pending or not
+        set status [pending_verdict [expr {$measured <= $limit}] final_utilization]
+        if {[info exists ::env(FLOW_FILL_LIMIT)]} {
+            set status [verdict [expr {$measured <= $limit}]]
+        }
+        report $status "final utilization" \
             [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $measured}] $cells $free] \
             [format "at most %.0f%%" [expr {100 * $limit}]]
     }

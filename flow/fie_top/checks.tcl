@@ -14,7 +14,11 @@ if {[info exists ::env(FLOW_DIE_LIMIT)]} {
 check "die area" {
     lassign [die_box] x0 y0 x1 y1
     set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-    report [pending_verdict [expr {$area <= $die_limit}] die_area] "die area" \
+    set status [pending_verdict [expr {$area <= $die_limit}] die_area]
+    if {[info exists ::env(FLOW_DIE_LIMIT)]} {
+        set status [verdict [expr {$area <= $die_limit}]]
+    }
+    report $status "die area" \
         [format "%.2f x %.2f um, %.3f mm2" [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$area / 1e6}]] \
         [format "at most %.3f mm2" [expr {$die_limit / 1e6}]]
 }
