@@ -59,6 +59,15 @@ res_tready                   clk         input delay 3.9 ns
 Every stream output comes from a flop, and every stream input goes into a flop or into a small
 amount of logic before one.
 
+1.3 Throughput
+--------------
+
+At SPC = 1, the built setting, the engine takes a frame every 16,119 core cycles, which is
+125.9 us at 128 MHz and 32.5 Mpixel/s. The acquisition stream can carry 62.5 Mpixel/s, so over a
+run of frames ``acq_tready`` holds the input to about half of that peak. No frame is dropped.
+At SPC = 2 a frame takes 8,176 core cycles, less than the 8,390 cycles in which a frame packet
+can arrive, and the input runs at its peak. The schedule is in the specification, section 3.
+
 2. Input packets
 ================
 
@@ -223,37 +232,42 @@ Raw halves                    both free
 -----------
 
 The partition has the ports below. Every port except ``clk``, ``scan_en``, ``test_mode`` and the
-scan chains is captured or launched by a flop at the partition edge.
+scan chains is captured or launched by a flop at the partition edge. Three widths follow
+``SPC``, and the table gives them with their values at SPC = 1, the built setting.
 
-============ ===== ====== ================================================================
-Port         Dir   Width  Function
-============ ===== ====== ================================================================
-clk          in    1      core clock
-rst_n        in    1      core reset, a registered copy from the top
-scan_en      in    1      scan shift enable
-test_mode    in    1      test mode
-scan_in      in    2      scan chain inputs
-scan_out     out   2      scan chain outputs
-ctl_op       in    4      operation, taken with ``ctl_start``
-ctl_start    in    1      one-cycle start pulse
-ctl_arg      in    20     operation argument
-sts_busy     out   1      1 while an operation runs
-win_coef     in    32     two window coefficients, lane 0 in [15:0], lane 1 in [31:16]
-pix_data     in    16     pixel
-pix_valid    in    1      pixel for this partition
-pix_first    in    1      with ``pix_valid``, the first of this partition's 1,024 pixels
-pix_half     in    1      raw half of the pixel
-xin_data     in    64     from the crossbar
-xin_valid    in    1      ``xin_data`` valid
-xout_data    out   64     to the crossbar
-xout_valid   out   2      bit 0 qualifies [31:0] (all 64 bits in a corner turn), bit 1 [63:32]
-============ ===== ====== ================================================================
+============ ===== =============== =========================================================
+Port         Dir   Width           Function
+============ ===== =============== =========================================================
+clk          in    1               core clock
+rst_n        in    1               core reset, a registered copy from the top
+scan_en      in    1               scan shift enable
+test_mode    in    1               test mode
+scan_in      in    2               scan chain inputs
+scan_out     out   2               scan chain outputs
+ctl_op       in    4               operation, taken with ``ctl_start``
+ctl_start    in    1               one-cycle start pulse
+ctl_arg      in    20              operation argument
+sts_busy     out   1               1 while an operation runs
+win_coef     in    16 x SPC (16)   SPC window coefficients, lane 0 in [15:0], lane 1 in
+                                   [31:16] at SPC = 2
+pix_data     in    16              pixel
+pix_valid    in    1               pixel for this partition
+pix_first    in    1               with ``pix_valid``, the first of this partition's 1,024
+                                   pixels
+pix_half     in    1               raw half of the pixel
+xin_data     in    32 x SPC (32)   from the crossbar
+xin_valid    in    1               ``xin_data`` valid
+xout_data    out   32 x SPC (32)   to the crossbar
+xout_valid   out   2               bit 0 qualifies [31:0] (all 64 bits in a corner turn)
+                                   and bit 1 [63:32] at SPC = 2, as 6.5 gives at SPC = 1
+============ ===== =============== =========================================================
 
 6.2 Operations
 --------------
 
 An operation starts in the cycle T0 in which ``ctl_start`` is 1 on the pin. The operations are
-listed below. A full-rate pass takes one pair of samples a cycle, 512 pairs.
+listed below, with the pairs of SPC = 2. At SPC = 2 a full-rate pass takes one pair of samples
+a cycle, 512 pairs. At SPC = 1 it takes one sample a cycle, 1,024 samples, as 6.5 gives.
 
 =================== ===== ======================================================================
 Operation           Code  Function
@@ -285,10 +299,10 @@ cycle as the beat is on ``xin_data``. The latency constants are in ``fie_pkg``.
 6.3 Beats on xout and xin
 -------------------------
 
-The beats of each operation are given below.
+The beats of each operation at SPC = 2 are given below. Section 6.5 gives them at SPC = 1.
 
 =================== ========================================================================
-Operation           Beats
+Operation           Beats at SPC = 2
 =================== ========================================================================
 CT                  Phase k reads slot p XOR k in order t = 0 .. 15, c = 0 .. 7: [31:0] is
                     sample (t, c) and [63:32] sample (t, c + 8) of the slot. The receiver
@@ -313,8 +327,8 @@ PEEK                One beat in cycle T0 + PEEK_LAT, real parts in [15:0] and [3
 
 The SHIFT argument is: [0] source role on, [2:1] destination partition d served as a source,
 [3] destination role on, [4] destination window lane, [10:5] iy, [16:11] ix (signed), [17] raw
-half, [19:18] the partition's own number. Both lanes of a paired step start in the same cycle, and a partition can be a source for
-one lane and the destination of the other.
+half, [19:18] the partition's own number. At SPC = 2 both lanes of a paired step start in the
+same cycle, and a partition can be a source for one lane and the destination of the other.
 
 6.4 Pixels
 ----------
@@ -327,7 +341,8 @@ is sent.
 6.5 One sample a cycle
 ----------------------
 
-With ``SPC`` = 1 in ``fie_pkg`` the partition handles one sample a cycle. ``win_coef`` is 16
+With ``SPC`` = 1 in ``fie_pkg``, the default and the built setting, the partition handles one
+sample a cycle. ``win_coef`` is 16
 bits, ``xin_data`` and ``xout_data`` are 32 bits, and ``xout_valid`` keeps both bits: bit 0
 marks the first word of a sample (a corner-turn sample, F, source pixels, a peek or INV_ROW
 beat) and bit 1 the second (R, an accumulator word). The two bits are never set together. The

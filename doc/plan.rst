@@ -32,7 +32,11 @@ the frame sequencer, a 4 x 4 crossbar for the corner turns, the whitening lanes,
 with its parabolic fit, and the shift-and-accumulate lanes.
 
 The sizing parameter ``SPC`` in ``fie_pkg`` (samples per cycle in each FFT pipeline and in the
-top's pointwise units) is 2. The requirements accept 1 to 2; the value 1 is not built.
+top's pointwise units) is 1. This is the setting that is built and signed off. The requirements
+accept 1 to 2. SPC = 1 trades the planned frame rate for area, and the trade is judged against
+the die limit of 7 mm2 (sections 5.2 and 9). The arithmetic and the output words of the
+reference model are the same at both settings. SPC = 2 stays a setting of the RTL that passes
+the bench, for a later grade that runs faster in a larger outline.
 
 2. Arithmetic
 =============
@@ -75,7 +79,8 @@ in a window packet is taken as 0x7FFF.
 * Signed mode (complex sample s): each part becomes (s * w + 2^14) >> 15. No saturation is
   needed, because w < 1.
 
-Each partition has 2 x SPC = 4 multipliers, each with two pipeline stages.
+Each partition has 2 x SPC multipliers (2 at SPC = 1, one complex multiply a cycle), each with
+two pipeline stages.
 
 2.3 Fast Fourier transform
 --------------------------
@@ -97,7 +102,8 @@ The arithmetic, applied in place to x[0 .. 63], is:
 * A complex multiply sums both products exactly and rounds once:
   re = sat16((xr wr - xi wi + 8,192) >> 14), and likewise im.
 * The outputs leave in bit-reversed order. X[k] is x[bitrev6(k)], and the last butterfly's two
-  outputs are X[k] and X[k + 32], which the address generators write to natural addresses.
+  outputs are X[k] and X[k + 32], which the address generators write to natural addresses. At
+  SPC = 1 they leave one a cycle.
 
 2.4 Whitening
 -------------
@@ -181,8 +187,90 @@ starts.
 3.1 Steps
 ---------
 
-A slot is 512 cycles, which is 1,024 samples of one partition at two samples a cycle. The steps
-below make up one frame.
+A slot is 1,024 cycles, which is the 1,024 samples of one partition at one sample a cycle. The
+top has one whitening lane and one shift lane. A paired step runs each partition of its pair at
+half rate, and the lane serves the pair's two partitions on alternate cycles. A partition of a
+whitening pair sends F and R on alternate cycles. In a shift pair the source pixels and the
+destination's accumulator words take alternate cycles. The steps of one frame are listed below.
+
+================== ========================================================= ============== ===========
+Step               Data path                                                 Partitions     Streaming
+================== ========================================================= ============== ===========
+FWD-ROW            raw -> window w(c) -> FFT -> work                         all 4          1,024
+CT1                work -> crossbar -> work, in place                        all 4          1,024
+FWD-COL            work -> window w(r) -> FFT -> work                        all 4          1,024
+WHITEN + INV-COL   work (F), ref (R) -> whitening -> window -> IFFT -> work  (0,1), (2,3)   2 x 2,048
+CT2                as CT1                                                    all 4          1,024
+INV-ROW            work -> window -> IFFT -> work and peak tracker           all 4          1,024
+PEAK               four neighbours, parabolic fit, drift                     top            -
+SHIFT + REF-ROW    raw -> bilinear lane -> acc, and slice -> window -> FFT   dest (0,2),    2 x 2,080
+                   -> work                                                   then (1,3)
+CT3                as CT1                                                    all 4          1,024
+REF-COL            work -> window w(r) -> FFT -> ref                         all 4          1,024
+================== ========================================================= ============== ===========
+
+The streaming cycles add up to 7 x 1,024 + 4,096 + 4,096 = 15,360, and 64 more for the 65th
+source beat of each row (two cycles for each of 16 rows in each shift pair). The shift step
+streams 65 beats a destination row, because each output column needs the source column beside
+it.
+
+The second whitening pair starts when the first pair's last sample has entered the lane, so the
+first pair drains underneath it. The second shift pair starts when the first pair's partitions
+are idle, because its sources include a destination of the first pair.
+
+3.2 Step lengths and the frame budget
+-------------------------------------
+
+A pipeline that advances on valid input never empties by itself, and a 64-point transform gives
+no output before its 64th input. Each pass therefore ends with a flush that advances the FFT
+without input. Steps start on fixed cycle counts, which the frame sequencer takes from the
+latency constants of ``fie_pkg`` (4.5), or after the last ``xin`` beat of a lane-fed step.
+
+The length of each step, from its start to the next step's start, is listed below. The engine
+test and the bench measure these figures at SPC = 1.
+
+=========================================== ============
+Step                                        Cycles
+=========================================== ============
+FWD-ROW                                     1,109
+CT1                                         1,032
+FWD-COL                                     1,109
+WHITEN + INV-COL, pair (0,1)                2,048
+WHITEN + INV-COL, pair (2,3)                2,149
+CT2                                         1,032
+INV-ROW                                     1,112
+PEEK of the row neighbours                  8
+PEEK of the column neighbours, fit, drift   21
+SHIFT + REF-ROW, destinations (0,2)         2,179
+SHIFT + REF-ROW, destinations (1,3)         2,179
+CT3                                         1,032
+REF-COL                                     1,109
+Frame                                       16,119
+=========================================== ============
+
+A frame takes 16,119 cycles against its budget of 16,384 (16 slots), with 265 cycles (1.6%) to
+spare. The bench reports it as the figure ``frame_cycles``, 16,119 on the full-chip bench at
+SPC = 1 (commit ``803a28c``).
+
+3.3 Frame flow
+--------------
+
+Processing of frame n starts when frame n has fully arrived and the output FIFO has room for
+its record. Frame n + 1 arrives into the other half of the raw ping-pong meanwhile. A half is
+free again once the shift step has read it. When no half is free, ``acq_tready`` falls and no
+frame is dropped. A readout packet is served between frames, and frame processing waits for it.
+
+At SPC = 1 the engine takes a frame every 16,119 cycles, which is 125.9 us at 128 MHz and
+32.5 Mpixel/s. The acquisition stream delivers up to 62.5 Mpixel/s, a frame packet in 65.6 us.
+Over a run of frames ``acq_tready`` therefore holds the input to about 52% of its peak rate. No
+frame is dropped, since a frame that arrives early waits in the raw ping-pong.
+
+3.4 Schedule at SPC = 2
+-----------------------
+
+At SPC = 2 a slot is 512 cycles, two samples a cycle. The top then has two whitening lanes and
+two shift lanes, and each partition of a pair streams at full rate in its own lane. The steps
+are listed below.
 
 ================== ========================================================= ============== ===========
 Step               Data path                                                 Partitions     Streaming
@@ -200,42 +288,9 @@ CT3                as CT1                                                    all
 REF-COL            work -> window w(r) -> FFT -> ref                         all 4          512
 ================== ========================================================= ============== ===========
 
-The streaming cycles add up to 7 x 512 + 2,048 + 2,080 = 7,712. The shift step streams 65 beats
-a destination row, because each output column needs the source column beside it.
-
-3.2 Fill cycles and the frame budget
-------------------------------------
-
-A pipeline that advances on valid input never empties by itself, and a 64-point transform gives
-no output before its 64th input. Each pass therefore ends with a flush that advances the FFT
-without input. Steps start on fixed cycle counts, which the frame sequencer takes from the
-latency constants of ``fie_pkg``. The second pair of a paired step starts as soon as the first
-pair's last sample has entered the top's lanes, so the first pair drains underneath it.
-
-The fill cycles of one frame are counted below. The exact counts follow from the latency
-constants in ``fie_pkg`` and are measured by the bench as the figure ``frame_cycles``.
-
-=========================================== ======== =================================
-Item                                        Count    Cycles
-=========================================== ======== =================================
-Full-rate FFT pass (flush, window, writes)  4        about 45 each
-Corner turn (five-edge path)                3        5 each
-Paired step drain (whitening or shift lane,
-window, IFFT or FFT, writes)                2        about 85 each
-Peak tracker drain, PEEK reads and fit      1        at most 40
-=========================================== ======== =================================
-
-The planned fill total is about 405 cycles, so a frame takes about 8,117 of its 8,192-cycle
-budget. The input delivers a frame at most every 8,390 core cycles (4,096 pixels at 62.5 MHz),
-so the engine keeps up with the acquisition rate with 2.4% to spare.
-
-3.3 Frame flow
---------------
-
-Processing of frame n starts when frame n has fully arrived and the output FIFO has room for
-its record. Frame n + 1 arrives into the other half of the raw ping-pong meanwhile. A half is
-free again once the shift step has read it. When no half is free, ``acq_tready`` falls and no
-frame is dropped. A readout packet is served between frames, and frame processing waits for it.
+The streaming cycles add up to 7 x 512 + 2,048 + 2,080 = 7,712. A frame takes 8,176 cycles
+against a budget of 8,192. The input delivers a frame at most every 8,390 core cycles (4,097
+words at 62.5 MHz), so at SPC = 2 the engine keeps up with the acquisition rate.
 
 4. Partition fie_part
 =====================
@@ -243,7 +298,7 @@ frame is dropped. A readout packet is served between frames, and frame processin
 4.1 Units
 ---------
 
-Each partition contains the units below.
+Each partition contains the units below at SPC = 1.
 
 =========================== ===============================================================
 Unit                        Function
@@ -253,30 +308,51 @@ Port registers              every port but ``clk``, ``scan_en``, ``test_mode`` a
 Pass sequencer              decodes ``ctl_*`` and runs one operation, reports ``sts_busy``
 Address generators          raw, work, accumulator and reference addresses of each pass
 Pixel packer                packs four pixels into a raw word, two-word write buffer
-Window multiplier           four Booth multipliers, signed and unsigned modes
-FFT pipeline                64 points, two samples a cycle, forward and inverse
-Reorder buffer              32 entries, pairs (c, c + 32) of the shift step's slice stream
-SRAM wrappers               both macros, read data into a register at the macro edge
+Window multiplier           two Booth multipliers, one complex multiply a cycle, signed
+                            and unsigned modes
+FFT pipeline                ``fie_fft_serial``, 64 points, one sample a cycle, radix-2^2
+                            single-lane delay feedback, forward and inverse, 63 words of
+                            delay memory, a flush of 74 advances
+SRAM wrappers               both macros, read data into a register at the macro edge,
+                            a write of either half of a word through the bit mask
 =========================== ===============================================================
+
+The accumulator and the reference are written a sample at a time through the SRAM's bit mask.
+The partition therefore needs no registers that pair samples into words, and no reorder buffer.
+At SPC = 2 the FFT pipeline (``fie_fft``) takes two samples a cycle, the window multiplier has
+four Booth multipliers, and a reorder buffer of 32 entries pairs (c, c + 32) of the shift
+step's slice stream.
+
+The area budget at SPC = 1 also weighed an FFT whose first stage reads the work SRAM twice,
+which would halve the delay memory. It is not used, for three reasons. With one 16-bit
+coefficient a sample in natural order (interface 6.5), the two operands of the first butterfly
+can't both be windowed in one cycle. The passes fed from the top's lanes would need a buffer of
+32 samples in its place. A pass that writes its column back in place would overwrite samples
+that the second reading still needs, since the outputs start about 41 advances into the 64 of a
+transform.
 
 4.2 Memories
 ------------
 
 Each partition has five SRAMs of the kit, with ``*_DLY`` tied to 1 and BIST off. Their roles and
-traffic are listed below.
+traffic at SPC = 1 are listed below.
 
 ================================ ============================ ======================================
-Macro                            Role                         Traffic (SPC = 2)
+Macro                            Role                         Traffic (SPC = 1)
 ================================ ============================ ======================================
-RM_IHPSG13_1P_512x64_c2_bm_bist  raw ping-pong, 2 x 1,024     reads up to 34 words in 65 cycles in
-                                 pixels, 4 a word             the shift step, writes 1 in 8
-RM_IHPSG13_1P_512x64_c2_bm_bist  accumulator, 2 values a      read-modify-write, 1 word in 2 cycles
-                                 word
-RM_IHPSG13_1P_512x64_c2_bm_bist  reference spectrum, 2        read 1 word in 2 cycles, write 1 a
-                                 samples a word               cycle
-RM_IHPSG13_2P_512x32_c2_bm_bist  work buffer bank 0           1 read and 1 write a cycle
-RM_IHPSG13_2P_512x32_c2_bm_bist  work buffer bank 1           1 read and 1 write a cycle
+RM_IHPSG13_1P_512x64_c2_bm_bist  raw ping-pong, 2 x 1,024     reads 1 word in 4 cycles in FWD-ROW
+                                 pixels, 4 a word             and up to 34 words in 130 cycles in
+                                                              the shift step, writes 1 in 8
+RM_IHPSG13_1P_512x64_c2_bm_bist  accumulator, 2 values a      reads 1 word in 4 cycles, writes 1
+                                 word                         value in 2 cycles through the mask
+RM_IHPSG13_1P_512x64_c2_bm_bist  reference spectrum, 2        reads 1 word in 2 cycles, writes 1
+                                 samples a word               sample a cycle through the mask
+RM_IHPSG13_2P_512x32_c2_bm_bist  work buffer bank 0           at most 1 read and 1 write a cycle
+RM_IHPSG13_2P_512x32_c2_bm_bist  work buffer bank 1           at most 1 read and 1 write a cycle
 ================================ ============================ ======================================
+
+At SPC = 2 the raw SRAM reads up to 34 words in 65 cycles in the shift step, the accumulator
+reads and writes 1 word in 2 cycles, and each work bank reads and writes 1 sample a cycle.
 
 A partition's 1,024 samples have a local address a[9:0]. In row layout a = {t, x} holds row
 16p + t, column x. In column layout a = {t, j, c} holds row 16j + t of column 16p + c, so a
@@ -285,7 +361,8 @@ column is read along y = 16j + t.
 The work buffer's bank is the XOR of all ten address bits, and its word address is a[9:1]. Every
 pair that one cycle reads or writes differs in exactly one address bit (a row pair (x, x + 32),
 a column pair (y, y + 32), a corner-turn pair (c, c + 8)), so the two samples always fall in
-different banks.
+different banks. At SPC = 1 a cycle reads one sample and writes one, each in the bank of its
+address.
 
 4.3 Corner turn
 ---------------
@@ -294,7 +371,8 @@ In phase k (0 .. 3), partition p exchanges blocks with partition p XOR k. It rea
 p XOR k (columns 16(p XOR k) to 16(p XOR k) + 15 of its 16 rows) and sends it, and it writes the
 block that it receives into the same slot, in the same address order. After one turn slot j of
 every partition holds partition j's rows, and a second turn restores the first layout, so CT1,
-CT2 and CT3 are one operation.
+CT2 and CT3 are one operation. At SPC = 2 a phase moves 128 pairs, and at SPC = 1 it moves 256
+single samples on the same path.
 
 The write of a received pair never reaches an address before it has been read, because each
 phase writes the slot that the same phase has just read, five edges behind the read. The path
@@ -328,7 +406,37 @@ The width, 1,480 um, is set by the SRAM rows (a single-port and a two-port macro
 rows keep once the SRAMs, their 4 um halos and the gaps between the macros of a row are taken
 out. Flops are counted at the size of their scan twins. The floorplan script grows the outline
 by whole cell rows until the cells fit. The plan's first outline was 1,480 x 980 um for about
-24,000 cells. The sizes of the current build are recorded in the run records.
+24,000 cells.
+
+At SPC = 1 the outline is 1,480 x 963.90 um. It holds 400,872 um2 of cells at scan size, 62.2%
+of the free row area. The router holds back 35%, 30% and 10% of the tracks on Metal2, Metal3
+and Metal4. No cells stand in a 20 um strip east of the reference SRAM, and the next 40 um are
+held to half density, since that edge was where the global route ran short of tracks.
+
+4.5 Latencies
+-------------
+
+The latency constants of ``fie_pkg`` count cycles from the start pulse at the partition pin.
+Their values at both settings are listed below. An operation ends by T0 + DONE, and the
+partition can take its next start one cycle later.
+
+====================== ========== ========== ===================================================
+Constant               SPC = 1    SPC = 2    Meaning
+====================== ========== ========== ===================================================
+WIN_LAT                5          5          first coefficient of a full-rate pass on
+                                             ``win_coef``
+SRC_LAT                10         10         first shift source beat on ``xout``
+WHITEN_XOUT_LAT        5          5          first whitening beat on ``xout``
+READ_LAT               5          5          first READ_ACC value on ``xout``
+PEEK_LAT               6          6          PEEK beat on ``xout``
+FLUSH_CYCLES           74         42         FFT advances without input at the end of a pass
+DONE_FWD_ROW,          1,108      564        end of a full-rate pass
+DONE_FWD_COL,
+DONE_INV_ROW
+DONE_CT                1,031      519        end of a corner turn
+DONE_AFTER_LAST_XIN    81         48         end of a lane-fed step, counted from its last
+                                             ``xin`` beat
+====================== ========== ========== ===================================================
 
 5. Top fie_top
 ==============
@@ -336,7 +444,7 @@ by whole cell rows until the cells fit. The plan's first outline was 1,480 x 980
 5.1 Units
 ---------
 
-The top level contains the units below.
+The top level contains the units below at SPC = 1.
 
 ============================= ===============================================================
 Unit                          Function
@@ -346,19 +454,25 @@ Input FIFO                    16 words x 18 bits, Gray pointers, ``fie_async_fif
 Packet decoder                types, lengths, errors, pixel bus, ordering of configuration
 Configuration registers       pending and active window table, weight, shift, reference reset
 Frame sequencer               fixed-count schedule, raw halves, reference-valid flag
-Crossbar                      4 x 4 with registered outputs, top units as sources and sinks
-Whitening                     two lanes, one sample a cycle each
-Peak tracker and fit          eight samples a cycle, sequential fit divider
-Shift and accumulate          two bilinear lanes, one output a cycle each
+Crossbar                      4 x 4 with registered outputs and 32-bit ports, top units as
+                              sources and sinks
+Whitening                     one lane, one sample in two cycles from each partition of a
+                              pair
+Peak tracker and fit          four samples a cycle, sequential fit divider
+Shift and accumulate          one bilinear lane, one output in two cycles for each of two
+                              destinations, each destination's previous column held
 Result formatter              drift records and readout packets, 32-word output FIFO
 Reset and clock wrappers      ``fie_reset_sync``, ``fie_sync2``, ``fie_clkgate``
 ============================= ===============================================================
+
+At SPC = 2 the crossbar's ports are 64 bits, there are two whitening lanes and two shift lanes
+at one sample a cycle each, and the peak tracker takes eight samples a cycle.
 
 5.2 Die and regions
 -------------------
 
 The die holds the four partitions two by two, with a centre column between them and a middle
-band of 16 cell rows (60.48 um) between the south and north pairs. The keep-out for the chip's
+band of 26 cell rows (98.28 um) between the south and north pairs. The keep-out for the chip's
 process and temperature monitor is 300 x 300 um at the north-east corner. It holds no cells and
 no wiring below TopMetal2.
 
@@ -384,19 +498,37 @@ holds repeaters, and the acquisition input, its reset synchronizers and the FIFO
 in a fence at its west end, where the acquisition pins lie. A fence takes the registers of its
 units by name and every gate whose outputs feed only those registers.
 
-The centre column is 460 um wide, or wider where the top's cells, with 20% for the buffers and
-resizing of placement and the clock tree, would fill the columns, the band and the pocket to
-more than 70%. Each region holds at most 70% cell area after placement, and a plain channel is
-at most 40 um wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and
-TopMetal2, joined to the partitions' TopMetal1 pins.
+The north column is as narrow as its routes allow. The centre column is the north column plus
+the keep-out's 300 um, or wider where the top's cells, with 20% for the buffers and resizing of
+placement and the clock tree, would fill the columns, the band and the pocket to more than 70%.
+Each region holds at most 70% cell area after placement, and a plain channel is at most 40 um
+wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and TopMetal2, joined to the
+partitions' TopMetal1 pins.
+
+At SPC = 1 the north column is 240 um wide and the centre column 540 um. The die is
+3,500.16 x 2,026.08 um, 7.09 mm2 with an aspect of 1.73:1. The limits of 7 mm2 and 1.7:1
+together cap the die's width at about 3,450 um, which leaves the north column about 190 um. The
+global route ran about 100 gcells over at the column's south mouth at 183 um, 4 at 230 um and
+none at 240 um. The die therefore misses its limits of area and aspect, and both misses are
+listed in ``signoff/pending``.
+
+The cell area of each region after placement at SPC = 1 is listed below.
+
+============================= ==========
+Region                        Fill
+============================= ==========
+Centre-south column           59.5%
+North column                  55.3%
+North-east pocket             63.1%
+Middle band                   51.6%
+============================= ==========
 
 5.3 North column routes
 -----------------------
 
-About 2 x 200 partition nets cross the north column at y = 1,100 um. The ``win_*`` and ``pix_*``
-buses run once for both partitions and branch at their windows, so about 350 nets cross it,
-against about 440 usable tracks on Metal2, Metal4 and TopMetal1 in 160 um. The load is confirmed
-from the global-route congestion map before detailed routing.
+The nets of ``u_part2`` and ``u_part3`` cross the north column. The ``win_*`` and ``pix_*``
+buses run once for both partitions and branch at their windows. The column's width is taken
+from the global-route congestion map before detailed routing (5.2).
 
 6. Clocks
 =========
@@ -519,10 +651,15 @@ Partition ports, start          input delay 50% of the period, output delay 50%
 Acquisition ports (func)        input 6.4 ns, ``acq_tready`` output 6.4 ns, on ``acq_clk``
 Result ports (func)             output 3.9 ns, ``res_tready`` input 3.9 ns, on ``clk``
 Static IR drop per rail         3% in all: top 1.0%, partition 2.0%
-Cells                           partition about 24,000, top about 28,000, 124,000 in all
-Area                            partition 1.45 mm2 at 63% start, die 6.91 mm2 (under 7 mm2)
-Frame                           8,192 cycles at SPC = 2
+Cells                           about 78,000 in all at SPC = 1 (124,000 at SPC = 2); the
+                                synthesized count is 109,254 (4 x 19,205 + 32,434)
+Area                            partition at 63% start, 1.43 mm2 (1,480 x 963.90 um) at
+                                SPC = 1; die at most 7 mm2, 7.09 mm2 as built
+Frame                           16,384 cycles at SPC = 1 (8,192 at SPC = 2)
 =============================== =============================================================
+
+The cell count at SPC = 1 is over its budget by 40%, and the die over its limit by 1.3%. Both
+misses are listed in ``signoff/pending``.
 
 After the first flat timing run (both levels, extracted parasitics, both modes, slow and fast
 corners), the partition budgets are set once from the worst of the four placed contexts and
