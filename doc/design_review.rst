@@ -8,7 +8,7 @@ stallion-fie design review
 
 The plan was reviewed before design work by passes that had only the requirements and the plan,
 and that worked concrete cases through it. A second reading of the plan against the requirements
-added R13 to R16. Each finding below gives its failing case, its severity, the fix, and the test
+added R13 to R16, and a review of the design at SPC = 1 added R17 to R22. Each finding below gives its failing case, its severity, the fix, and the test
 or run that covers it. A finding whose covering run belongs to a later stage stays open, and the
 table says so.
 
@@ -164,3 +164,57 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - The floorplan check (``make check-floorplan``, in CI): fill of the north column and
        every channel between partitions, cut into 100 um pieces, none plain where it is
        wider than 40 um.
+   * - R17
+     - high
+     - At SPC = 1 one top lane serving one partition at a time at full rate needs more than a
+       32-bit ``xout``. A whitening sample carries F and R (64 bits), and a shift destination
+       sends an accumulator word beside two source pixels. Each paired step would then take
+       8,192 cycles, and a frame about 24,090 against 16,384.
+     - The paired steps stay paired at SPC = 1. Each partition of a pair runs at half rate,
+       with its two words on alternate cycles, and the one lane alternates between the pair.
+     - Bench ``throughput``: figure ``frame_cycles`` 16,119 against 16,384 on the full-chip
+       bench at SPC = 1. Bench ``ref_reset``, whose drifts of -24 and +20 rows put a
+       destination's source rows in two partitions, against the model.
+   * - R18
+     - medium
+     - The partition at its planned 1,480 x 980 um needs its cells to shrink by 30% at
+       SPC = 1. The FFT delay memory and the SRAM read registers do not shrink, so the
+       partition would take an estimated 1.46 to 1.53 mm2.
+     - A budget unit by unit from the SPC = 2 netlist, and cuts made at their causes.
+     - ``runs/breakdown_spc2.txt`` and ``runs/budget_spc1.rst``. The partition's outline at
+       SPC = 1 is 1,480 x 963.90 um (specification 4.4).
+   * - R19
+     - high
+     - The first plan's column and band widths were outgrown. The die needs about 3,443 um of
+       width, which makes it 7.06 to 7.41 mm2.
+     - The column widths come from the congestion map at SPC = 1 first, and then the
+       partition's height.
+     - The global-route trials of the north column at 183, 230 and 240 um
+       (``flow/fie_top/floorplan.tcl``). The floorplan check's die area and aspect, reported
+       OPEN as listed in ``signoff/pending``. The die goal of the top's sign-off, missed and
+       listed there.
+   * - R20
+     - medium
+     - The requirements' own figure for SPC = 1 is about 78,000 cells. The estimate is as far
+       over it as SPC = 2 is over 124,000, so the size alone did not justify giving up the
+       rate.
+     - SPC = 1 is stated as a trade of rate for area, judged against the die limit, and the
+       cell count is budgeted unit by unit.
+     - The specification (sections 1, 3.3, 5.2 and 9) and the interface (section 1.3) state
+       the throughput and the die against its limit.
+   * - R21
+     - medium
+     - The top reads each partition's ``sts_busy`` only in an assertion, so the port and its
+       register serve no function.
+     - Open
+     - Open
+   * - R22
+     - medium
+     - ``test_mode`` reaches each partition's reset through two paths, and the acquisition
+       side's two reset synchronizers can release in the same cycle.
+     - Specification 7.3 shows that no release leaves two registers of one function a cycle
+       apart while a transfer could change them. ``test_mode`` may change only while
+       ``rst_n`` is asserted (interface 4.4).
+     - Bench ``acq_reset``: both resets pulsed together and released at one instant in a
+       frame, with the next word on the bus. Bench ``core_reset``: ``rst_n`` released with a
+       word waiting.
