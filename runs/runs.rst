@@ -38,12 +38,21 @@ P5          fie_top   ab80692        placement   -0.96     -2.94   +0.28     44,
 P5          fie_top   ab80692        repair      +0.37     0       +0.13     -            -                 -         -
 P5          fie_top   ab80692        routed      +0.23     0       +0.10     -            -                 0         0
 P6          fie_top   dace8bb        final       +5.11 (s) 0       +0.15 (s) -            -                 -         0
+S2          fie_part  803a28c        synthesis   -         -       -         19,205       342,209 um2       -         -
+S2          fie_top   803a28c        synthesis   -         -       -         32,434       -                 -         -
+P7          fie_part  00aa290        placement   +0.13     0       -         19,205       400,872 um2 (s)   -         -
+P7          fie_part  00aa290        routed      +0.26     0       +0.10     -            -                 0         0
+P8          fie_top   024e317        placement   -0.95     -7.32   -         32,434       636,775 um2 (s)   -         -
+P8          fie_top   024e317        repair      +0.46     0       +0.10     -            -                 -         -
+P8          fie_top   024e317        routed      +0.20     0       +0.10     -            -                 0         0
+P8          fie_top   024e317        final       +5.06 (s) 0       +0.15 (s) -            -                 -         0
 =========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
 repair. The repair rows are after the clock tree and timing repair of the partition
 (``eco`` stage), with propagated clocks. Hold before the clock tree is not meaningful and is
-not listed.
+not listed. From S2 on, ``SPC`` is 1; an area marked (s) counts every flop at its scan twin's
+size.
 
 2. S1: first synthesis and the sizing parameter
 ===============================================
@@ -311,4 +320,75 @@ buffers and 28 resized cells in the first round and 1,223 cells in all, and the 
 router ended each round with no violation. Sign-off on the result (T3) reads +0.131 ns of hold
 over both modes and three corners, and +0.376 ns for shift mode at the slow corner. The GDS,
 the routed netlist, the scan flush, the flat timing and sign-off now take this stage.
+
+10. S2, P7 and P8: one sample a cycle
+=====================================
+
+The die of P6 (8.69 mm2) missed the limit of 7 mm2, and ``SPC`` was set to 1 (``rtl/fie_pkg.sv``;
+the reason and the unit budget are in ``runs/budget_spc1.rst``, from the breakdown run B1 of
+``runs/breakdown_spc2.txt``). S2 is the first synthesis at ``SPC`` = 1: 19,205 cells in the
+partition and 32,434 in the top, 109,254 in all, against 174,342 at ``SPC`` = 2. The partition's
+outline came to 1,480 x 963.90 um from its 400,872 um2 of cells at scan size (62.2% of the free
+row area), within the budget's 971 um.
+
+P7 routes the partition. With the SRAM rows 212 um closer than at ``SPC`` = 2, the vertical
+routes between the north and south rows can pass the reference SRAM only at its east end, and
+the global route after placement left one gcell one track over there, on Metal2, Metal3 or
+Metal4 in turn, in each of the trials below until the last full set (each adds to the row
+above it unless it says otherwise, and runs the flow from placement on; ``00aa290`` holds the
+result).
+
+============================================================================ ============
+Trial                                                                        Overflow
+============================================================================ ============
+as at ``SPC`` = 2 (density 0.70, Metal2 to Metal4 hold back 40%, 35%, 15%)  1 (Metal2)
+placement density 0.66                                                       1 (Metal4)
+placement's routability mode                                                 2
+cells kept off a 20 um strip east of the reference SRAM, half density 40 um  1 (Metal2)
+and Metal2 holds back 35%                                                    2
+and Metal3 holds back 30%                                                    1 (Metal4)
+and Metal4 holds back 10%                                                    0
+the same without the 20 um strip (half density over 60 um)                   1
+============================================================================ ============
+
+The committed partition keeps all of the last full set: routability mode, the strip, and
+Metal2 to Metal4 at 35%, 30% and 10%. It routes with no violation, setup +0.26 ns and hold
++0.10 ns at the route stage. Its cells grow from 62.2% to 70.8% of the free row area by the
+routed stage (1,034 clock buffers behind 17 clock gates, 248 repair and 220 hold buffers),
+over the project's 70%; the miss stands in ``signoff/pending``.
+
+P8 lays out the top on the P7 partition. The die is set by two limits at once: at most 7 mm2
+and at most 1.7:1 cap it at about 3,450 um wide, and with two partitions of 1,480 um side by
+side the north column can be at most about 190 um wide (the centre column is the north column
+plus the keep-out's 300 um). The global route after placement was judged at these widths and
+abstracts (north column, band rows, partition abstract), each from placement on:
+
+================================================================ ============ ======== ========
+Trial                                                            Die          Overflow Places
+================================================================ ============ ======== ========
+north 183 um (197 by the top's cell area), band 26, full abstract 7.004 mm2    148      102
+the sequencer's fit registers fenced with the fit                7.004 mm2    1,945    -
+peak fence 60 um from the band                                   7.004 mm2    1,751    -
+band 30 rows                                                     7.063 mm2    619      -
+north 230 um                                                     7.071 mm2    4        -
+north 230 um, band 28                                            7.098 mm2    17       -
+north 240 um, band 26 (committed)                                7.092 mm2    0        0
+abstract blocking TopMetal1 only at the straps, north 183 um    7.004 mm2    73       42
+that abstract, band 24, north 206 um                             6.995 mm2    11       9
+the same, full abstract                                          6.995 mm2    76       -
+that abstract, band 24, Metal2 holds back 20%                    6.995 mm2    66       -
+that abstract, band 24, placement's routability mode             6.995 mm2    39       -
+that abstract, band 24, partition halos of 4 um                  6.995 mm2    15       -
+================================================================ ============ ======== ========
+
+The overflow stays at the north column's south mouth and at the partitions' corners round the
+band, where every net of ``u_part2`` and ``u_part3`` turns from the column into the band and on
+to the crossbar. An abstract that leaves TopMetal1 free between the partition's straps halved it
+(commit ``483862e``, not merged): the routes over a partition can only pass straight across, between
+straps 35.6 um apart, while the nets at the mouth start and end in the column and the band. No
+trial at or under 7 mm2 routed, so the die stands at 3,500.16 x 2,026.08 um (7.09 mm2, 1.73:1)
+with a north column of 240 um, and the miss is listed in ``signoff/pending``. The committed
+layout routes with no overflow and no router violation: setup +0.20 ns and hold +0.10 ns at the
+route stage, and shift-mode hold +0.15 ns after the stage ``final``. After placement the
+regions hold 59.5% (centre), 55.3% (north), 63.1% (pocket) and 51.6% (band) of their rows.
 
