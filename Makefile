@@ -125,22 +125,31 @@ $(PART)/route.sum: $(PART)/eco.odb FORCE
 $(PART)/route.odb: $(PART)/route.sum
 	FLOW_DESIGN=fie_part FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(PART)/route.log 2>&1 || { tail -20 $(PART)/route.log; exit 1; }
 
-$(PART)/gds.sum: $(PART)/route.odb FORCE
-	$(call stamp,$(PART)/route.def flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS))
+# The shift-mode hold repair on extracted wires (flow/common/eco_route.tcl);
+# its stage 'final' gives the GDS, the views, the routed netlist and
+# sign-off's DEF.
+$(PART)/final.sum: $(PART)/route.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_part/setup.tcl flow/common/eco_route.tcl constraints/fie_part/shift.sdc,$(ROUTE))
+
+$(PART)/final.odb: $(PART)/final.sum
+	FLOW_DESIGN=fie_part FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final.log 2>&1 || { tail -20 $(PART)/final.log; exit 1; }
+
+$(PART)/gds.sum: $(PART)/final.odb FORCE
+	$(call stamp,$(PART)/final.def flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS))
 
 $(PART)/final.gds: $(PART)/gds.sum
-	$(call stream_gds,fie_part,$(PART)/route.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS),$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+	$(call stream_gds,fie_part,$(PART)/final.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS),$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
 
 # The top reads the partition's latency from these views, so they come from
 # the routed layout with its extracted wires, one corner a session: with
 # several corners loaded, the fast view would take the slow clock-to-output.
-$(PART)/views.sum: $(PART)/route.odb FORCE
+$(PART)/views.sum: $(PART)/final.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/common/views.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,)
 
 $(PART)/views/fie_part.lef: $(PART)/views.sum
 	@mkdir -p $(@D)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  FLOW_DESIGN=fie_part FLOW_STAGE=route FLOW_CORNER=$$corner \
+	  FLOW_DESIGN=fie_part FLOW_STAGE=final FLOW_CORNER=$$corner \
 	    $(PNR) flow/common/views.tcl > $(PART)/views/$$corner.log 2>&1 || { tail -20 $(PART)/views/$$corner.log; exit 1; }; \
 	done
 
@@ -202,10 +211,10 @@ $(TOP)/route.odb: $(TOP)/route.sum
 # with the shift constraints alone; its stage 'final' gives the GDS, the
 # routed netlist and sign-off's DEF.
 $(TOP)/final.sum: $(TOP)/route.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/eco_route.tcl constraints/fie_top/shift.sdc,$(ROUTE))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/common/eco_route.tcl constraints/fie_top/shift.sdc,$(ROUTE))
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/fie_top/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
+	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
 
 # The partition's GDS brings its SRAMs and its own copies of the kit's cells.
 $(TOP)/gds.sum: $(TOP)/final.odb $(PART)/final.gds FORCE
@@ -221,7 +230,7 @@ $(TOP)/place.png: $(TOP)/place.odb
 # Stage targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-part synth-top floorplan-part floorplan-top place-part place-top clock-part clock-top \
-	eco-part eco-top views-part route-part route-top final-top gds-part gds-top cells
+	eco-part eco-top views-part route-part final-part route-top final-top gds-part gds-top cells
 
 synth-part:     $(PART)/synth.v
 synth-top:      $(TOP)/synth.v
@@ -237,6 +246,7 @@ views-part:     $(PART)/views/fie_part.lef
 route-part:     $(PART)/route.odb
 route-top:      $(TOP)/route.odb
 final-top:      $(TOP)/final.odb
+final-part:     $(PART)/final.odb
 gds-part:       $(PART)/final.gds
 gds-top:        $(TOP)/final.gds
 
@@ -311,8 +321,8 @@ signoff:
 # ----------------------------------------------------------------------------
 # Routed netlists
 # ----------------------------------------------------------------------------
-$(PART)/route.v: $(PART)/route.odb flow/common/netlist.tcl
-	FLOW_DESIGN=fie_part FLOW_STAGE=route $(PNR) flow/common/netlist.tcl > $(PART)/route_netlist.log 2>&1 || { tail -20 $(PART)/route_netlist.log; exit 1; }
+$(PART)/final.v: $(PART)/final.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_part FLOW_STAGE=final $(PNR) flow/common/netlist.tcl > $(PART)/final_netlist.log 2>&1 || { tail -20 $(PART)/route_netlist.log; exit 1; }
 
 $(TOP)/final.v: $(TOP)/final.odb flow/common/netlist.tcl
 	FLOW_DESIGN=fie_top FLOW_STAGE=final $(PNR) flow/common/netlist.tcl > $(TOP)/final_netlist.log 2>&1 || { tail -20 $(TOP)/final_netlist.log; exit 1; }
@@ -345,10 +355,10 @@ HANDOFF        := $(BUILD)/handoff
 HANDOFF_TOP    := $(TOP)/final.gds $(TOP)/handoff/fie_top.lef $(TOP)/handoff/fie_top.v $(TOP)/handoff/fie_top.physical.v \
 	$(HANDOFF_SPEFS) constraints/fie_top/func.sdc constraints/fie_top/shift.sdc
 HANDOFF_VIEWS  := $(PART)/views/fie_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/fie_part_$(corner).lib)
-HANDOFF_PART   := $(PART)/final.gds $(HANDOFF_VIEWS) $(PART)/route.v constraints/fie_part/func.sdc constraints/fie_part/shift.sdc
+HANDOFF_PART   := $(PART)/final.gds $(HANDOFF_VIEWS) $(PART)/final.v constraints/fie_part/func.sdc constraints/fie_part/shift.sdc
 HANDOFF_RECORD := doc/budgets.rst runs/flat_timing.csv
 
-$(HANDOFF).sum: $(TOP)/final.gds $(TOP)/handoff/fie_top.lef $(HANDOFF_SPEFS) $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/route.v FORCE
+$(HANDOFF).sum: $(TOP)/final.gds $(TOP)/handoff/fie_top.lef $(HANDOFF_SPEFS) $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v FORCE
 	$(call stamp,$(HANDOFF_TOP) $(HANDOFF_PART) $(HANDOFF_RECORD),)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF).sum
@@ -359,7 +369,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF).sum
 	for corner in $(HANDOFF_CORNERS); do cp $(TOP)/final.extract.$$corner.spef $(HANDOFF)/fie_top/fie_top_$$corner.spef; done
 	cp constraints/fie_top/func.sdc constraints/fie_top/shift.sdc $(HANDOFF)/fie_top/
 	cp $(PART)/final.gds $(HANDOFF)/fie_part/fie_part.gds
-	cp $(PART)/route.v $(HANDOFF)/fie_part/fie_part.v
+	cp $(PART)/final.v $(HANDOFF)/fie_part/fie_part.v
 	cp $(HANDOFF_VIEWS) constraints/fie_part/func.sdc constraints/fie_part/shift.sdc $(HANDOFF)/fie_part/
 	cp $(HANDOFF_RECORD) $(HANDOFF)/
 	@status=0; cd $(HANDOFF) && { \
@@ -385,19 +395,19 @@ FLUSH           := tests/scan/flush.py
 FLUSH_MODELS    := tests/unit/part/sg13g2_slgcp_1.sv
 FLUSH_TOP_STAGE ?= final
 
-$(PART)/flush.sum: $(PART)/route.v FORCE
+$(PART)/flush.sum: $(PART)/final.v FORCE
 	$(call stamp,$< $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_part.json,)
 
 $(PART)/flush.txt: $(PART)/flush.sum
-	$(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/route.v --liberty $(CELL_LIB) --threads $(THREADS) \
+	$(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/final.v --liberty $(CELL_LIB) --threads $(THREADS) \
 	  --build $(PART)/flush --result $@ > $(PART)/flush.log 2>&1 || { tail -20 $(PART)/flush.log; exit 1; }
 	@cat $@
 
-$(TOP)/flush.sum: $(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/route.v FORCE
-	$(call stamp,$(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/route.v $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_top.json,$(FLUSH_TOP_STAGE))
+$(TOP)/flush.sum: $(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/final.v FORCE
+	$(call stamp,$(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/final.v $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_top.json,$(FLUSH_TOP_STAGE))
 
 $(TOP)/flush.txt: $(TOP)/flush.sum
-	$(PYTHON) $(FLUSH) --top fie_top --netlist $(TOP)/$(FLUSH_TOP_STAGE).v --block $(PART)/route.v --liberty $(CELL_LIB) \
+	$(PYTHON) $(FLUSH) --top fie_top --netlist $(TOP)/$(FLUSH_TOP_STAGE).v --block $(PART)/final.v --liberty $(CELL_LIB) \
 	  --threads $(THREADS) --build $(TOP)/flush --result $@ > $(TOP)/flush.log 2>&1 || { tail -20 $(TOP)/flush.log; exit 1; }
 	@cat $@
 
@@ -406,7 +416,7 @@ $(TOP)/flush.txt: $(TOP)/flush.sum
 # The results go to runs/ with the stage that was flushed, less the run times.
 scan-flush-part: $(PART)/flush.txt
 	@mkdir -p runs
-	@{ echo '# scan_flush_part.txt: written by make scan-flush-part (tests/scan/flush.py on build/fie_part/route.v)'; \
+	@{ echo '# scan_flush_part.txt: written by make scan-flush-part (tests/scan/flush.py on build/fie_part/final.v)'; \
 	  grep -v '^time:' $<; } > runs/scan_flush_part.txt
 
 scan-flush-top: $(TOP)/flush.txt
@@ -416,10 +426,10 @@ scan-flush-top: $(TOP)/flush.txt
 
 # The check of the check: a flop of partition chain 1 loses its scan enable,
 # one of chain 0 its scan input; each run must fail on that chain alone.
-scan-flush-faults: $(PART)/route.v
+scan-flush-faults: $(PART)/final.v
 	@status=0; for fault in break:1 cut:0; do \
 	  kind=$${fault%%:*}; chain=$${fault#*:}; log=$(PART)/flush_$$kind.log; \
-	  $(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/route.v --liberty $(CELL_LIB) --threads $(THREADS) \
+	  $(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/final.v --liberty $(CELL_LIB) --threads $(THREADS) \
 	    --build $(PART)/flush_$$kind --$$kind-chain $$chain > $$log 2>&1 && status=1; \
 	  cat $$log; \
 	  grep -q "^chain $$chain .*FAIL" $$log || status=1; \
@@ -452,7 +462,7 @@ TOP_SPEFS  := $(foreach corner,$(FLAT_CORNERS),$(BUILD)/signoff/fie_top/parasiti
 else
 TOP_SPEFS  := $(TOP)/$(FLAT_STAGE).estimate.spef
 endif
-FLAT_INPUTS := $(PART)/route.v $(TOP)/$(FLAT_STAGE).v $(PART_SPEFS) $(TOP_SPEFS) flow/common/kit.tcl flow/fie_top/flat_load.tcl
+FLAT_INPUTS := $(PART)/final.v $(TOP)/$(FLAT_STAGE).v $(PART_SPEFS) $(TOP_SPEFS) flow/common/kit.tcl flow/fie_top/flat_load.tcl
 
 $(TOP)/%.estimate.spef: $(TOP)/%.odb flow/common/parasitics.tcl
 	FLOW_DESIGN=fie_top FLOW_STAGE=$* FLOW_PARASITICS=estimate $(PNR) flow/common/parasitics.tcl > $(TOP)/$*.estimate.log 2>&1 || { tail -20 $(TOP)/$*.estimate.log; exit 1; }
@@ -536,9 +546,9 @@ check-floorplan: $(PART)/place.odb $(TOP)/place.odb
 # second run, with a limit of 50%, must fail.
 .PHONY: check-final
 
-check-final: $(PART)/route.odb $(TOP)/final.odb
+check-final: $(PART)/final.odb $(TOP)/final.odb
 	@mkdir -p runs
-	@status=0; for run in fie_part:route fie_top:final; do \
+	@status=0; for run in fie_part:final fie_top:final; do \
 	  design=$${run%%:*}; stage=$${run#*:}; \
 	  FLOW_DESIGN=$$design FLOW_STAGE=$$stage $(PNR) flow/common/check_floorplan.tcl > $(BUILD)/$$design/check_route.log 2>&1 || status=1; \
 	  grep -E '^(CHECK|check_floorplan|Error)' $(BUILD)/$$design/check_route.log || { tail -20 $(BUILD)/$$design/check_route.log; status=1; }; \
@@ -577,9 +587,9 @@ test: model-test lock bench xcheck synth-part synth-top cells early-part early-t
 # ----------------------------------------------------------------------------
 # Small placement pictures for runs/ and the README, 3 um a pixel.
 .PHONY: runs-pictures
-runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route.odb $(TOP)/final.odb
+runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final.odb
 	mkdir -p runs
-	FLOW_DESIGN=fie_part FLOW_STAGE=route FLOW_PICTURE="runs/fie_part_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_route.log 2>&1
+	FLOW_DESIGN=fie_part FLOW_STAGE=final FLOW_PICTURE="runs/fie_part_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_route.log 2>&1
 	FLOW_DESIGN=fie_part FLOW_STAGE=place FLOW_PICTURE="runs/fie_part_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_route.log 2>&1

@@ -8,7 +8,7 @@ patience = 2
 
 [files]
 synth = "build/fie_part/synth.v"
-def = "build/fie_part/route.def"
+def = "build/fie_part/final.def"
 gds = "build/fie_part/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -169,6 +169,14 @@ puts [format "outline: %.2f x %.2f um, cell area %.0f um2, free row area %.0f um
 swap_scan_flops scan_en
 load_constraints
 
+# scan_en reaches the SCE pins through its buffers alone, while the clock
+# comes through the gated tree; in shift mode at the fast corner hold was
+# met by 0.016 ns. A delay cell after the port holds every one of those
+# checks with margin, and keeps the repair from buffering 4,000 pins.
+set scan_delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets scan_en] \
+    -buffer_name scan_en_delay -net_name scan_en_delayed]
+$scan_delay setDoNotTouch 1
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------

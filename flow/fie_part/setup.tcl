@@ -7,6 +7,7 @@ source flow/common/kit.tcl
 set design    fie_part
 set build_dir build/fie_part
 set sdc_func  constraints/fie_part/func.sdc
+set sdc_shift constraints/fie_part/shift.sdc
 
 set block_lefs $sram_lefs
 set block_libs $sram_libs
@@ -43,11 +44,15 @@ set place_routability 1
 set route_layers     {Metal1 Metal5}
 set route_adjustment {
     Metal1 0.50
-    Metal2 0.35
-    Metal3 0.30
+    Metal2 0.30
+    Metal3 0.25
     Metal4 0.10
     Metal5 0.15
 }
 set antenna_margin   30
+
+# The delay cell after scan_en (floorplan.tcl) leaves shift-mode hold at
+# about 0.10 ns before the routed repair, which keeps that much.
+set shift_hold_margin 0.10
 
 set antenna_blocks   {}

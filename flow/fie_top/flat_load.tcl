@@ -13,7 +13,7 @@ if {[info exists ::env(FLOW_MODE)]} {
 }
 
 set top_netlist  build/fie_top/$top_stage.v
-set part_netlist build/fie_part/route.v
+set part_netlist build/fie_part/final.v
 set part_spef    build/signoff/fie_part/parasitics/$corner.spef
 set sdc          constraints/fie_top/$mode.sdc
 
@@ -34,7 +34,7 @@ foreach file [list $top_netlist $part_netlist $part_spef $top_spef $sdc] {
 }
 
 # Parasitics older than their layout belong to another netlist.
-foreach {spef layout} [list $part_spef build/fie_part/route.odb $top_spef build/fie_top/$top_stage.odb] {
+foreach {spef layout} [list $part_spef build/fie_part/final.odb $top_spef build/fie_top/$top_stage.odb] {
     if {[file exists $layout] && [file mtime $layout] > [file mtime $spef]} {
         error "flat: $spef is older than $layout"
     }

@@ -1,12 +1,14 @@
 # ============================================================================
-# eco_route.tcl : shift-mode hold repair on the top's routed database
+# eco_route.tcl : shift-mode hold repair on a routed database
 # ============================================================================
 # The route stage repairs functional mode, where scan_en is held at 0, and
-# the shift-mode round of eco_shift.tcl works on placement estimates only.
-# On extracted wires the clock reaches the engine's registers later than the
+# the top's shift-mode round of eco_shift.tcl works on placement estimates
+# only. On extracted wires the clock reaches the registers later than the
 # placement estimate said, and scan_en into their SCE pins misses hold in
-# shift mode. This stage reads the shift constraints alone, at the slow and
-# fast corners, frees the scan-enable tree that trees.tcl holds, and repairs
+# shift mode (the partition, which had no shift-mode round, kept 0.016 ns at
+# the fast corner by chance). This stage reads the shift constraints alone,
+# at the slow and fast corners, frees the scan-enable tree that trees.tcl
+# holds, and repairs
 # hold on extracted parasitics; the new cells are placed, routed and
 # extracted again by repair_routed_timing. Fill cells come out before the
 # repair and go back after it. The result is the stage 'final', from which
@@ -14,7 +16,7 @@
 
 set hold_corner fast_1p32V_m40C
 
-source flow/fie_top/setup.tcl
+source flow/$::env(FLOW_DESIGN)/setup.tcl
 
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
@@ -28,8 +30,12 @@ lassign $route_layers bottom_layer top_layer
 
 # Sign-off extracts the slow corner with some 11% more RC than the flow's
 # rules (flow/common/route.tcl); the hold margin covers that and the
-# spread between the flow's and sign-off's clock arrivals.
+# spread between the flow's and sign-off's clock arrivals. A design may set
+# its own shift_hold_margin.
 set hold_margin 0.15
+if {[info exists shift_hold_margin]} {
+    set hold_margin $shift_hold_margin
+}
 
 proc report_mode {label} {
     puts "eco_route: $label"
