@@ -11,6 +11,8 @@
     "rtl/fie_fft_twiddle_rom.sv",
     "rtl/fie_fft_w16_mul.sv",
     "rtl/fie_fft.sv",
+    "rtl/fie_fft_sdf_serial.sv",
+    "rtl/fie_fft_serial.sv",
     "rtl/fie_part_seq.sv",
     "rtl/fie_pix_packer.sv",
     "rtl/fie_raw_stream.sv",

@@ -85,6 +85,19 @@ modes = ["func"]
 reason = "asynchronous resets, released in each domain by its own reset synchronizer"
 
 # ----------------------------------------------------------------------------
+# The same bench at SPC = 2, which stays a setting of the RTL that passes.
+# Coverage builds it from the sources with the define. The mutant check
+# builds every bench on the RTL as elaborated at the package default
+# (SPC = 1), so there these runs repeat their SPC = 1 forms. The bench check
+# and its figures come from the design's own runs alone.
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top = "fie_top_tb"
+files = ["tb/fie_top_tb.sv"]
+defines = ["FIE_SPC=2"]
+plusargs = { "spc=2,test=workload,seed=1" = "+test=workload +seed=1", "spc=2,test=throughput,seed=2" = "+test=throughput +seed=2", "spc=2,test=core_reset,seed=6" = "+test=core_reset +seed=6" }
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
