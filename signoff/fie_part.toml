@@ -53,7 +53,10 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32
 
 # ----------------------------------------------------------------------------
 # Partition bench: every operation and mid-operation resets at the
-# partition's own ports, on the vectors in tests/cases/part
+# partition's own ports, on the vectors in tests/cases/part, at the package's
+# SPC (1). Its SPC = 2 build runs in tests/unit/part/run.sh: the mutant check
+# builds every bench on the RTL as elaborated at the package's SPC, whose
+# ports are half as wide as the SPC = 2 bench's.
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top = "fie_part_tb"
