@@ -24,7 +24,8 @@ Runs (the bench's +test=NAME):
                   both resets together in a frame
     core_reset    rst_n during a frame's processing, in mid-packet, and with the
                   result FIFO full
-    ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows
+    ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows,
+                  then weight 256 with shift 10
     saturation    weight 0xFFFF on bright frames, accumulator and slice clamp
     malformed     short and long packets of every type, unknown type, error count
     window_max    window entries at, below and above 0x7FFF, then a Tukey window
@@ -212,10 +213,14 @@ def ref_reset():
     run.add(run.frame(8, -4.0, 3.5))
     run.add(run.frame(8, -24.0, 1.5))
     run.add(run.frame(8, 20.0, -2.5))
+    run.add(fie_model.weight_packet(256, 10))
+    run.add(run.frame(8, 1.0, 0.5))
+    run.add(run.frame(8, -2.5, 1.75))
     run.add(fie_model.readout_packet())
     run.add(DRAIN)
     run.note("scene 7 then, after the reference reset, scene 8")
-    run.note("the peaks of the last two frames lie in partitions 2 and 1; in each, one shift destination has no source row")
+    run.note("the peaks of frames 4 and 5 lie in partitions 2 and 1; in each, one shift destination has no source row")
+    run.note("weight 256 with shift 10 from frame 6: a shift of 8 or more whose slice stays below 0xFFFF")
     return run
 
 
