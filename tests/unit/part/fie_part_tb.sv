@@ -15,14 +15,15 @@ module fie_part_tb;
   localparam int IN_DEPTH  = 1 << 16;
   localparam int OUT_DEPTH = 1 << 15;
 
-  localparam logic [3:0] IN_CONTROL = 4'd0;
-  localparam logic [3:0] IN_COEF    = 4'd1;
-  localparam logic [3:0] IN_PIXEL   = 4'd2;
-  localparam logic [3:0] IN_XIN     = 4'd3;
-  localparam logic [3:0] IN_RESET   = 4'd4;
-  localparam logic [3:0] IN_BUSY     = 4'd5;
-  localparam logic [3:0] IN_XIN_DATA = 4'd6;
-  localparam logic [3:0] IN_END      = 4'd15;
+  localparam logic [3:0] IN_CONTROL   = 4'd0;
+  localparam logic [3:0] IN_COEF      = 4'd1;
+  localparam logic [3:0] IN_PIXEL     = 4'd2;
+  localparam logic [3:0] IN_XIN       = 4'd3;
+  localparam logic [3:0] IN_RESET     = 4'd4;
+  localparam logic [3:0] IN_BUSY      = 4'd5;
+  localparam logic [3:0] IN_XIN_DATA  = 4'd6;
+  localparam logic [3:0] IN_TEST_MODE = 4'd7;
+  localparam logic [3:0] IN_END       = 4'd15;
 
   localparam logic [3:0] EXPECT_TIMED     = 4'd0;
   localparam logic [3:0] EXPECT_ORDERED   = 4'd1;
@@ -53,6 +54,7 @@ module fie_part_tb;
   // ---------------------------------------------------------------------------
   logic        clk       = 1'b0;
   logic        rst_n     = 1'b1;
+  logic        test_mode = 1'b0;
   logic [3:0]  ctl_op    = '0;
   logic        ctl_start = 1'b0;
   logic [19:0] ctl_arg   = '0;
@@ -72,7 +74,7 @@ module fie_part_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (2'b00),
     .scan_out   (scan_out),
     .ctl_op     (ctl_op),
@@ -141,7 +143,7 @@ module fie_part_tb;
     while (in_count < IN_DEPTH && in_lines[in_count] != IN_FREE) begin
       if (in_lines[in_count][91:88] == IN_END) begin
         end_cycle = int'(in_lines[in_count][87:64]);
-      end else if (in_lines[in_count][91:88] > IN_XIN_DATA) begin
+      end else if (in_lines[in_count][91:88] > IN_TEST_MODE) begin
         fail($sformatf("bad vector: %s line %0d has an unknown kind", in_file, in_count));
       end
       if (in_count > 0 && in_lines[in_count][87:64] < in_lines[in_count - 1][87:64]) begin
@@ -283,6 +285,9 @@ module fie_part_tb;
         IN_RESET: begin
           rst_n     = payload[0];
           busy_seen = 1'b1;
+        end
+        IN_TEST_MODE: begin
+          test_mode = payload[0];
         end
         IN_BUSY: begin
           if (sts_busy != payload[0]) begin

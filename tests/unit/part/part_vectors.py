@@ -42,6 +42,7 @@ IN_XIN = 3
 IN_RESET = 4
 IN_BUSY = 5
 IN_XIN_DATA = 6
+IN_TEST_MODE = 7
 IN_END = 15
 
 # Expected lines: {kind[3:0], cycle[23:0], valid[3:0], bits[3:0], data[63:0]}
@@ -70,6 +71,14 @@ SHIFT_FOREIGN = (1, 0, 0, 0, 0, 3, 1, 0, 0, 1, 0, 1)
 SHIFT_DEST_ONLY = (0, PART, 1, 1, 2, -2, 0, 7, 13, 3, 6, 1)
 
 PEEK_ADDRS = (5, 0x3A7)
+
+# SPC = 1: a whitening column whose windowed W is -32767 at ky mod 8 = 0..3 and
+# 32,753 at 4..7 under a flat window: the inverse transform's distance-4
+# butterfly then takes the half difference -32,760, next to the clamp at
+# -32,767. Its real parts leave at ky = 24 and 56, which a peek reads.
+EXTREME_COLUMN = 5
+EXTREME_W = tuple((-32768, -32768) if ky % 8 < 4 else (32754, 32754) for ky in range(64))
+FLAT_WINDOW = (0x7FFF,) * 64
 READ_ADDRS = (0, 37, 1008, 1007)
 
 
@@ -183,9 +192,9 @@ class Partition:
             return n & 63
         return ((n & 63) >> 1) + 32 * (n & 1)
 
-    def whiten(self, returned):
+    def whiten(self, returned, window=None):
         if self.spc == 1:
-            return self.whiten_single(returned)
+            return self.whiten_single(returned, window or self.w)
         beats = []
         for n in range(1024):
             c, ky = n >> 6, ((n & 63) >> 1) + 32 * (n & 1)
@@ -201,13 +210,13 @@ class Partition:
                 self.work[column_addr(k, c)] = signal[k]
         return beats
 
-    def whiten_single(self, returned):
+    def whiten_single(self, returned, window):
         beats = []
         for n in range(1024):
             a = column_addr(n & 63, n >> 6)
             beats.append((pack(self.work[a]), pack(self.ref[a])))
         for c in range(16):
-            x = [arith.win_signed(returned[c * 64 + ky], self.w[(ky + 32) % 64]) for ky in range(64)]
+            x = [arith.win_signed(returned[c * 64 + ky], window[(ky + 32) % 64]) for ky in range(64)]
             signal = arith.fft64(x, True)
             for k in range(64):
                 self.work[column_addr(k, c)] = signal[k]
@@ -308,6 +317,21 @@ class Schedule:
         self.drive(self.now + cycles, IN_RESET, 1)
         self.now += cycles + 4
 
+    # In test mode rst_n bypasses the reset synchronizer: test_mode alone
+    # leaves a running operation busy, and rst_n then clears it at once. The
+    # reset is released after test_mode falls, through the synchronizer.
+    def reset_in_test_mode(self, cycles):
+        self.drive(self.now, IN_TEST_MODE, 1)
+        for n in range(1, 4):
+            self.drive(self.now + n, IN_BUSY, 1)
+        self.now += 3
+        self.drive(self.now, IN_RESET, 0)
+        for n in range(1, cycles + 1):
+            self.drive(self.now + n, IN_BUSY, 0)
+        self.drive(self.now + cycles, IN_TEST_MODE, 0)
+        self.now += cycles + 1
+        self.reset(1)
+
     # The bench holds rst_n low from time 0. A second pulse gives the internal
     # reset a falling edge even when its flop starts at 0 in a random-start run,
     # so that flops on gated clocks are cleared too.
@@ -367,10 +391,12 @@ class Schedule:
         self.now = deadline + 1
 
     # At SPC = 1 each W beat may come later than the regular cycle by up to
-    # `jitter` cycles, keeping its order and at least two cycles between beats
-    def whiten(self, lane, returned, jitter=0, rng=None):
+    # `jitter` cycles, keeping its order and at least two cycles between
+    # beats; `window` gives the coefficients of this step alone
+    def whiten(self, lane, returned, jitter=0, rng=None, window=None):
         t0 = self.start(OP_WHITEN_INV_COL, PART << 18 | lane)
-        beats = self.model.whiten(returned)
+        beats = self.model.whiten(returned, window)
+        window = window or self.model.w
         first = t0 + self.lat["WHITEN_XOUT_LAT"]
         if self.spc == 1:
             last = 0
@@ -381,7 +407,7 @@ class Schedule:
                 last = cycle = max(cycle, last + 2)
                 ky = self.model.whiten_order(i)
                 self.drive(cycle, IN_XIN, pack(returned[i]))
-                self.drive(cycle, IN_COEF, self.model.w[(ky + 32) % 64])
+                self.drive(cycle, IN_COEF, window[(ky + 32) % 64])
             self.now = last + self.lat["DONE_AFTER_LAST_XIN"] + 1
             return
         for i, beat in enumerate(beats):
@@ -389,7 +415,7 @@ class Schedule:
             ky = ((i % 64) // 2) + 32 * (i % 2)
             cycle = first + i + WHITEN_RETURN
             self.drive(cycle, IN_XIN, pack(returned[i]))
-            self.drive(cycle, IN_COEF, self.model.w[(ky + 32) % 64] << (16 * lane))
+            self.drive(cycle, IN_COEF, window[(ky + 32) % 64] << (16 * lane))
         self.now = first + 1023 + WHITEN_RETURN + self.lat["DONE_AFTER_LAST_XIN"] + 1
 
     def inv_row(self):
@@ -550,6 +576,11 @@ def run_passes(lat, spc):
     bench.inv_row()
     bench.ct()
     bench.peek(*PEEK_ADDRS)
+    if spc == 1:
+        extreme = list(whiten_w)
+        extreme[64 * EXTREME_COLUMN:64 * EXTREME_COLUMN + 64] = EXTREME_W
+        bench.whiten(0, extreme, window=FLAT_WINDOW)
+        bench.peek(column_addr(24, EXTREME_COLUMN), column_addr(56, EXTREME_COLUMN))
 
     bench.shift(SHIFTS[0])
     bench.ct()
@@ -616,6 +647,14 @@ def run_reset(lat, spc):
     bench.reset(2)
     bench.stream(bench.now, 0, pixels[2][::-1])
     bench.now = bench.last_pixel + 2
+    bench.fwd_row(0)
+    bench.ct()
+
+    # Reset in test mode in mid row pass, then the same pass again
+    t0 = bench.start(OP_FWD_ROW, PART << 18)
+    bench.full_coefficients(t0, False, 300 - lat["WIN_LAT"])
+    bench.now = t0 + 300
+    bench.reset_in_test_mode(3)
     bench.fwd_row(0)
     bench.ct()
 

@@ -24,16 +24,11 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Build and run at the package's default SPC (2) and at SPC = 1
+# Build and run at SPC = 2 and at SPC = 1, each set by the define
 # ----------------------------------------------------------------------------
 for SPC in 2 1; do
-  if [ "$SPC" = 2 ]; then
-    OBJ="$BUILD/obj"
-    DEFINES=""
-  else
-    OBJ="$BUILD/obj_spc$SPC"
-    DEFINES="+define+FIE_SPC=$SPC"
-  fi
+  OBJ="$BUILD/obj_spc$SPC"
+  DEFINES="+define+FIE_SPC=$SPC"
 
   if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
        --top-module fie_part_tb -Mdir "$OBJ" -o sim $DEFINES \
