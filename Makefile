@@ -553,7 +553,7 @@ check-final: $(PART)/route.odb $(TOP)/final.odb
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
-.PHONY: test model-test bench coverage xcheck
+.PHONY: test model-test unit bench coverage xcheck
 
 model-test:
 	$(PYTHON) model/selftest.py
@@ -561,6 +561,26 @@ model-test:
 # Four-state simulation: no stream control output is unknown after reset.
 xcheck:
 	BUILD_DIR=$(BUILD)/xcheck bash tests/xcheck/run.sh
+
+# Unit tests at both settings of SPC: the FFT, arithmetic and partition
+# scripts build both themselves, the engine and top control scripts take
+# FIE_SPC (the engine with the package's partition latencies). Every script
+# runs, and the target fails after all of them if any failed.
+UNIT_RUNS := fft arith part engine:1 engine:2 topctl:1 topctl:2
+
+unit:
+	@failed=; mkdir -p $(BUILD)/unit; for run in $(UNIT_RUNS); do \
+	  script=$${run%%:*}; spc=; case $$run in *:*) spc=$${run#*:};; esac; \
+	  name=$$script$${spc:+_spc$$spc}; folder=$(BUILD)/unit/$$name; log=$$folder.log; \
+	  case $$script in \
+	    fft) tests/unit/fft/run.sh $$folder > $$log 2>&1 ;; \
+	    *)   FIE_SPC=$$spc PART_LATENCY=package BUILD_DIR=$$folder tests/unit/$$script/run.sh > $$log 2>&1 ;; \
+	  esac; status=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	  if [ $$status = 0 ]; then echo "unit $$name: pass, $$result"; \
+	  else echo "unit $$name: FAIL, $${result:-no count}, see $$log"; failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit: FAIL:$$failed"; exit 1; fi; echo "unit: every run passed"
 
 bench:
 	$(SIGNOFF) run signoff/fie_top.toml --only lock,design,bench --out $(BUILD)/signoff/fie_top.bench
@@ -570,7 +590,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load check-final coverage
+test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load check-final coverage
 
 # ----------------------------------------------------------------------------
 # Run records

@@ -68,8 +68,10 @@ run_bench() {
   fi
 }
 
+# The peak tracker follows SPC; the other units read only latencies that do
+# not depend on it
 run_bench fie_whiten     fie_whiten       "$RTL/fie_pkg.sv" "$RTL/fie_cordic_stage.sv" "$RTL/fie_whiten.sv"
-run_bench fie_peak       fie_peak         "$RTL/fie_pkg.sv" "$RTL/fie_peak.sv"
+run_bench fie_peak       fie_peak_spc2    -DFIE_SPC=2 "$RTL/fie_pkg.sv" "$RTL/fie_peak.sv"
 run_bench fie_peak       fie_peak_spc1    -DFIE_SPC=1 "$RTL/fie_pkg.sv" "$RTL/fie_peak.sv"
 run_bench fie_fit        fie_fit          "$RTL/fie_pkg.sv" "$RTL/fie_fit.sv"
 run_bench fie_shift_lane fie_shift_lane   "$RTL/fie_pkg.sv" "$RTL/fie_shift_lane.sv"

@@ -2,19 +2,21 @@
 # ============================================================================
 # run.sh : build and run the top control unit test in Verilator
 # ============================================================================
-# Extra arguments go to the simulation (for example +bad_pixel).
+# Extra arguments go to the simulation (for example +bad_pixel). FIE_SPC=1
+# or 2 sets fie_pkg::SPC (default: the package's own setting).
 set -euo pipefail
 
 here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
 repo="$(cd "$here/../../.." && pwd)"
-build="${BUILD_DIR:-$repo/build/unit/topctl}"
+spc="${FIE_SPC:-}"
+build="${BUILD_DIR:-$repo/build/unit/topctl${spc:+_spc$spc}}"
 cells="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 mkdir -p "$build"
 
 # The kit's clock gate model needs its primitives; specify blocks are ignored
 verilator --binary --timing -j 4 \
-  -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD ${spc:+-DFIE_SPC=$spc} \
   --top-module tb_topctl \
   -Mdir "$build/obj" -o tb_topctl \
   "$cells/sg13g2_udp.v" \

@@ -5,6 +5,8 @@
 // Follows the engine's interface rules with a fixed processing time. Each
 // record carries the frame serial (dy), a pixel count check (dx) and a pixel
 // checksum (peak); the configuration seen by each frame is logged in queues.
+// At SPC = 1 the partitions' 32-bit buses give the upper words of their sums
+// a cycle before the record, with ctl_arg[1] set.
 module fie_engine
   import fie_pkg::*;
 (
@@ -37,7 +39,7 @@ module fie_engine
   output logic [PARTS-1:0][3:0]        ctl_op,
   output logic [PARTS-1:0]             ctl_start,
   output logic [PARTS-1:0][ARG_W-1:0]  ctl_arg,
-  output logic [31:0]                  win_coef,
+  output logic [WIN_COEF_W-1:0]          win_coef,
   output logic [PARTS-1:0][XBUS_W-1:0] xin_data,
   output logic [PARTS-1:0]             xin_valid,
   input  logic [PARTS-1:0][XBUS_W-1:0] xout_data,
@@ -85,24 +87,52 @@ module fie_engine
   assign win_idx0  = 6'((timer - 1) * 2);
   assign win_idx1  = 6'((timer - 1) * 2 + 1);
 
+  logic                   read_upper;
+  logic [PARTS-1:0][31:0] upper_words;
+
+  assign read_upper = (SPC == 1) && busy && (timer == proc_cycles - 1);
+
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      ctl_arg[p] = ARG_W'(cur_half);
+      ctl_arg[p] = ARG_W'({read_upper, cur_half});
     end
   end
 
+  always @(posedge clk) begin
+    if (read_upper) begin
+      for (int p = 0; p < PARTS; p++) begin
+        upper_words[p] <= 32'(xout_data[p]);
+      end
+    end
+  end
+
+  // A partition's 64-bit summary: the bus at SPC = 2, the upper word taken a
+  // cycle earlier and the bus at SPC = 1
+  function automatic logic [63:0] summary(int p);
+    logic [63:0] whole;
+    whole = 64'(xout_data[p]);
+    if (SPC == 1) begin
+      whole[63:32] = upper_words[p];
+    end
+    return whole;
+  endfunction
+
   function automatic logic [15:0] checksum();
     logic [31:0] sum;
+    logic [63:0] whole;
     sum = 0;
     for (int p = 0; p < PARTS; p++) begin
-      sum += xout_data[p][31:0] + 32'(p) * 32'd1024 * 32'(xout_data[p][47:32]);
+      whole = summary(p);
+      sum += whole[31:0] + 32'(p) * 32'd1024 * 32'(whole[47:32]);
     end
     return sum[15:0];
   endfunction
 
   function automatic logic counts_ok();
+    logic [63:0] whole;
     for (int p = 0; p < PARTS; p++) begin
-      if (xout_data[p][58:48] != 11'd1024) return 1'b0;
+      whole = summary(p);
+      if (whole[58:48] != 11'd1024) return 1'b0;
     end
     return 1'b1;
   endfunction

@@ -3,7 +3,8 @@
 // ============================================================================
 
 // Exposes, for the half in ctl_arg[0], the weighted sum (pixel times local
-// address plus one), the plain sum and the pixel count on xout_data.
+// address plus one), the plain sum and the pixel count on xout_data. At
+// SPC = 1 the bus is 32 bits wide, and ctl_arg[1] selects the upper word.
 module fie_part
   import fie_pkg::*;
 (
@@ -17,7 +18,7 @@ module fie_part
   input  logic                 ctl_start,
   input  logic [ARG_W-1:0]     ctl_arg,
   output logic                 sts_busy,
-  input  logic [31:0]          win_coef,
+  input  logic [WIN_COEF_W-1:0] win_coef,
   input  logic [15:0]          pix_data,
   input  logic                 pix_valid,
   input  logic                 pix_first,
@@ -32,11 +33,13 @@ module fie_part
   logic [15:0] plain_sum    [2];
   logic [10:0] count        [2];
   logic [9:0]  next_addr;
+  logic [63:0] summary;
 
   assign scan_out   = '0;
   assign sts_busy   = 1'b0;
   assign xout_valid = '0;
-  assign xout_data  = {5'd0, count[ctl_arg[0]], plain_sum[ctl_arg[0]], weighted_sum[ctl_arg[0]]};
+  assign summary    = {5'd0, count[ctl_arg[0]], plain_sum[ctl_arg[0]], weighted_sum[ctl_arg[0]]};
+  assign xout_data  = ctl_arg[1] ? XBUS_W'(summary[63:32]) : XBUS_W'(summary);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
