@@ -39,6 +39,7 @@ module fie_engine
   output logic [15:0]             rec_peak,
   output logic                    rec_ref_valid,
   output logic                    rec_sat,
+  output logic                    rec_fault,
 
   // partitions
   output logic [3:0][3:0]         ctl_op,
@@ -137,6 +138,7 @@ module fie_engine
     .rec_peak         (rec_peak),
     .rec_ref_valid    (rec_ref_valid),
     .rec_sat          (rec_sat),
+    .rec_fault        (rec_fault),
     .ctl_op           (ctl_op),
     .ctl_start        (ctl_start),
     .ctl_arg          (ctl_arg),

@@ -33,6 +33,7 @@ module fie_frame_seq
   output logic [15:0]         rec_peak,
   output logic                rec_ref_valid,
   output logic                rec_sat,
+  output logic                rec_fault,
 
   // partition control
   output logic [3:0][3:0]     ctl_op,
@@ -411,6 +412,21 @@ module fie_frame_seq
   end
 
   // ---------------------------------------------------------------------------
+  // Sticky schedule fault
+  // ---------------------------------------------------------------------------
+  // A start that finds its partition busy breaks the fixed schedule
+  // (a_idle_at_start); a correct schedule never sets this flag.
+  logic schedule_fault;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_fault <= 1'b0;
+    end else if ((ctl_start & sts_busy) != 4'b0000) begin
+      schedule_fault <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Peak and neighbours
   // ---------------------------------------------------------------------------
   logic [5:0] py;
@@ -732,6 +748,7 @@ module fie_frame_seq
       rec_peak      <= '0;
       rec_ref_valid <= 1'b0;
       rec_sat       <= 1'b0;
+      rec_fault     <= 1'b0;
     end else begin
       rec_valid <= release_half;
       if (release_half) begin
@@ -740,6 +757,7 @@ module fie_frame_seq
         rec_peak      <= fit_v0;
         rec_ref_valid <= ref_valid;
         rec_sat       <= sat_sticky;
+        rec_fault     <= schedule_fault;
       end
     end
   end

@@ -12,6 +12,7 @@ module fie_result (
   input  logic [15:0] rec_peak,
   input  logic        rec_ref_valid,
   input  logic        rec_sat,
+  input  logic        rec_fault,
   input  logic [7:0]  err_count,
 
   input  logic        readout_begin,
@@ -41,6 +42,7 @@ module fie_result (
   logic [15:0] in_rec_peak;
   logic        in_rec_ref_valid;
   logic        in_rec_sat;
+  logic        in_rec_fault;
   logic [7:0]  in_err_count;
   logic        in_readout_begin;
   logic        in_rd_valid;
@@ -54,6 +56,7 @@ module fie_result (
       in_rec_peak      <= '0;
       in_rec_ref_valid <= 1'b0;
       in_rec_sat       <= 1'b0;
+      in_rec_fault     <= 1'b0;
       in_err_count     <= '0;
       in_readout_begin <= 1'b0;
       in_rd_valid      <= 1'b0;
@@ -65,6 +68,7 @@ module fie_result (
       in_rec_peak      <= rec_peak;
       in_rec_ref_valid <= rec_ref_valid;
       in_rec_sat       <= rec_sat;
+      in_rec_fault     <= rec_fault;
       in_err_count     <= err_count;
       in_readout_begin <= readout_begin;
       in_rd_valid      <= rd_valid;
@@ -124,7 +128,8 @@ module fie_result (
     fifo_wr_en   = 1'b1;
     fifo_wr_data = {1'b0, in_rd_data};
     if (in_rec_valid) begin
-      fifo_wr_data = {1'b0, 4'h1, frame_number_q, in_err_count, 6'd0, in_rec_ref_valid, in_rec_sat};
+      fifo_wr_data = {1'b0, 4'h1, frame_number_q, in_err_count, 5'd0, in_rec_fault, in_rec_ref_valid,
+                      in_rec_sat};
     end else if (record_left_q == 2'd2) begin
       fifo_wr_data = {1'b0, {6{dy_q[9]}}, dy_q, {6{dx_q[9]}}, dx_q};
     end else if (record_left_q == 2'd1) begin

@@ -202,6 +202,7 @@ module fie_top
   logic [15:0]                   rec_peak;
   logic                          rec_ref_valid;
   logic                          rec_sat;
+  logic                          rec_fault;
   logic [PARTS-1:0][3:0]         ctl_op;
   logic [PARTS-1:0]              ctl_start;
   logic [PARTS-1:0][ARG_W-1:0]   ctl_arg;
@@ -239,6 +240,7 @@ module fie_top
     .rec_peak       (rec_peak),
     .rec_ref_valid  (rec_ref_valid),
     .rec_sat        (rec_sat),
+    .rec_fault      (rec_fault),
     .ctl_op         (ctl_op),
     .ctl_start      (ctl_start),
     .ctl_arg        (ctl_arg),
@@ -353,6 +355,7 @@ module fie_top
     .rec_peak      (rec_peak),
     .rec_ref_valid (rec_ref_valid),
     .rec_sat       (rec_sat),
+    .rec_fault     (rec_fault),
     .err_count     (err_count),
     .readout_begin (readout_begin),
     .rd_valid      (rd_valid),

@@ -42,6 +42,7 @@ module tb_fie_engine;
   logic [15:0]      rec_peak;
   logic             rec_ref_valid;
   logic             rec_sat;
+  logic             rec_fault;
   logic [3:0][3:0]  ctl_op;
   logic [3:0]       ctl_start;
   logic [3:0][19:0] ctl_arg;

@@ -34,6 +34,7 @@ module fie_engine
   output logic [15:0]                  rec_peak,
   output logic                         rec_ref_valid,
   output logic                         rec_sat,
+  output logic                         rec_fault,
   output logic [PARTS-1:0][3:0]        ctl_op,
   output logic [PARTS-1:0]             ctl_start,
   output logic [PARTS-1:0][ARG_W-1:0]  ctl_arg,
@@ -82,6 +83,7 @@ module fie_engine
   assign xin_data  = '0;
   assign xin_valid = '0;
   assign rec_sat   = 1'b0;
+  assign rec_fault = 1'b0;
   assign win_idx0  = 6'((timer - 1) * 2);
   assign win_idx1  = 6'((timer - 1) * 2 + 1);
 
