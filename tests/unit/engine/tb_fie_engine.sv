@@ -317,6 +317,7 @@ module tb_fie_engine;
   int     rec_pk_q [$];
   bit     rec_rv_q [$];
   bit     rec_sat_q [$];
+  bit     rec_fault_q [$];
   longint rec_cycle_q [$];
 
   always @(posedge clk) begin
@@ -326,6 +327,7 @@ module tb_fie_engine;
       rec_pk_q.push_back(int'($signed(rec_peak)));
       rec_rv_q.push_back(rec_ref_valid);
       rec_sat_q.push_back(rec_sat);
+      rec_fault_q.push_back(rec_fault);
       rec_cycle_q.push_back(cycle);
     end
   end
@@ -367,6 +369,17 @@ module tb_fie_engine;
     frm_full = 1'b0;
   endtask
 
+  // starts into a busy partition (the condition of a_idle_at_start)
+  int overrun_count;
+  int overrun_mask;
+
+  always @(posedge clk) begin
+    if (rst_n && ((ctl_start & sts_busy) != 4'b0000)) begin
+      overrun_count++;
+      overrun_mask = overrun_mask | int'(ctl_start & sts_busy);
+    end
+  end
+
   task automatic wait_record(input int count);
     while (rec_dy_q.size() < count) @(posedge clk);
   endtask
@@ -383,6 +396,8 @@ module tb_fie_engine;
   initial begin
     passed        = 0;
     failed        = 0;
+    overrun_count = 0;
+    overrun_mask  = 0;
     cycle         = 0;
     fifo_level    = 0;
     rst_n         = 1'b0;
@@ -512,6 +527,57 @@ module tb_fie_engine;
           $sformatf("partition models: %0d errors in %0d checks",
                     u_part0.errors + u_part1.errors + u_part2.errors + u_part3.errors,
                     u_part0.checks + u_part1.checks + u_part2.checks + u_part3.checks));
+    check(overrun_count == 0 && rec_fault_q.size() == 4
+          && rec_fault_q[0] == 0 && rec_fault_q[1] == 0 && rec_fault_q[2] == 0 && rec_fault_q[3] == 0,
+          $sformatf("correct schedule: %0d starts into a busy partition, schedule fault clear in all records",
+                    overrun_count));
+
+    // frame 5: partition 1 stays busy 40 cycles past the end of its FWD_ROW,
+    // so the CT step finds it busy. Verilator's $assertoff ignores its scope
+    // argument: every assertion is off from the frame start to the
+    // overrunning start, and the bench checks that start itself.
+    u_part1.stretch_op       = int'(OP_FWD_ROW);
+    u_part1.stretch_cycles   = 40;
+    u_part1.overrun_expected = 1;
+    set_surface(16, 62, 1000, 400, 600, 300, 500);
+    set_white_ref(1);
+    load_frame(0, 5);
+    $assertoff;
+    pulse_full(0);
+    while (overrun_count == 0) @(posedge clk);
+    @(negedge clk);
+    $asserton;
+    u_part1.overrun_expected = 0;
+    check(overrun_count == 1 && overrun_mask == 4'b0010 && u_part1.overrun_starts == 1,
+          $sformatf("frame 5: %0d start into a busy partition (mask %b), partition 1 saw %0d",
+                    overrun_count, 4'(overrun_mask), u_part1.overrun_starts));
+    wait_record(5);
+    @(negedge clk);
+    check(rec_fault_q[4] == 1, "frame 5: record shows the schedule fault");
+
+    // frame 6 runs to schedule; the fault stays until rst_n
+    load_frame(1, 6);
+    pulse_full(1);
+    wait_record(6);
+    @(negedge clk);
+    check(rec_fault_q[5] == 1 && overrun_count == 1, "frame 6: schedule fault still set, no new overrun");
+    while (half_busy != 2'b00 || frames_pending != 2'd0) @(negedge clk);
+    repeat (3000) @(negedge clk);
+
+    // rst_n clears it
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    set_white_ref(0);
+    load_frame(0, 7);
+    pulse_full(0);
+    wait_record(7);
+    @(negedge clk);
+    check(rec_fault_q[6] == 0 && overrun_count == 1, "frame 7 after rst_n: schedule fault clear");
+    check(u_part0.errors + u_part1.errors + u_part2.errors + u_part3.errors == 0,
+          $sformatf("partition models after the fault case: %0d errors",
+                    u_part0.errors + u_part1.errors + u_part2.errors + u_part3.errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -52,6 +52,14 @@ module tb_part_model
 
   int              errors;
   int              checks;
+
+  // a longer operation: the next start of op stretch_op stays busy
+  // stretch_cycles more cycles; with overrun_expected a start while busy is
+  // counted in overrun_starts instead of failing
+  int              stretch_op;
+  int              stretch_cycles;
+  bit              overrun_expected;
+  int              overrun_starts;
   int              white_beats;
   longint          now;
 
@@ -135,6 +143,11 @@ module tb_part_model
     dst_role    = 0;
     src_role    = 0;
     slice_next  = 0;
+
+    stretch_op       = -1;
+    stretch_cycles   = 0;
+    overrun_expected = 0;
+    overrun_starts   = 0;
     for (int a = 0; a < 1024; a++) begin
       acc[a]   = 0;
       slice[a] = 0;
@@ -167,7 +180,9 @@ module tb_part_model
       // start
       if (ctl_start) begin
         checks++;
-        if (now <= busy_until) begin
+        if (now <= busy_until && overrun_expected) begin
+          overrun_starts++;
+        end else if (now <= busy_until) begin
           fail($sformatf("start of op %0d while busy until %0d", ctl_op, busy_until));
         end
         if (ctl_op != OP_PEEK && ctl_arg[19:18] != 2'(P)) begin
@@ -191,6 +206,10 @@ module tb_part_model
           OP_PEEK:           busy_until = t0 + PEEK_LAT;
           default:           fail($sformatf("unknown op %0d", ctl_op));
         endcase
+        if (int'(ctl_op) == stretch_op && stretch_cycles > 0) begin
+          busy_until     = busy_until + stretch_cycles;
+          stretch_cycles = 0;
+        end
       end
 
       // window coefficients of the full-rate passes
