@@ -112,7 +112,9 @@ Word   Bits      Field
 0      [31:28]   record type, 0x1
 0      [27:16]   frame number, counted from 0 after ``rst_n``, wrapping at 4,096
 0      [15:8]    error count
-0      [7:2]     0
+0      [7:3]     0
+0      [2]       schedule fault: a step found a partition still busy (sticky since ``rst_n``);
+                 never set in correct operation
 0      [1]       reference-valid flag used by this frame (0: no reference, drift 0)
 0      [0]       sticky saturation since ``rst_n``, this frame's accumulation included
 1      [31:16]   dy, sign-extended from 10 bits, in 1/16 pixel
