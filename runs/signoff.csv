@@ -1,18 +1,18 @@
 name,figure,value
 fie_part,bench_cycles,80461
 fie_part,bench_frame_cycles,16119
-fie_part,cell_area_um2,448206
+fie_part,cell_area_um2,449461
 fie_part,core_area_um2,844663
 fie_part,die_area_um2,1.42657e+06
 fie_part,excepted_endpoints,0
 fie_part,exceptions,3
-fie_part,hold_slack_ns,0.015618
+fie_part,hold_slack_ns,0.081044
 fie_part,period_ns,7.81
-fie_part,power_mw,21.6763
-fie_part,setup_slack_ns,0.170929
+fie_part,power_mw,21.4966
+fie_part,setup_slack_ns,0.302709
 fie_part,synth_cells,19205
 fie_part,timed_endpoints,22782
-fie_part,wire_length_um,1.33476e+06
+fie_part,wire_length_um,1.26176e+06
 fie_top,bench_cycles,49342
 fie_top,bench_frame_cycles,8176
 fie_top,cell_area_um2,913344

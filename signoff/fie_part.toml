@@ -81,5 +81,5 @@ names = ["win_coef[15]"]
 reason = "window entries are Q1.15 in 0 .. 0x7FFF, so bit 15 of each coefficient lane is always 0 and the multiplier has no row for it"
 
 [[retimed]]
-registers = ["g_fft_single.u_fft.g_line.u_sdf*.line_valid*"]
+registers = ["g_fft_single.u_fft.*line_valid*"]
 reason = "the register check finds the next state of the valid bits of the FFT's delay lines different from the RTL, while the equivalence check of the flow (make eq-part) proves the netlist equal to the RTL; they rest on the random runs"

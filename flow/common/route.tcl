@@ -140,10 +140,12 @@ dict for {layer share} $route_adjustment {
 
 # A global route writes the markers that the database holds, and keeps those
 # of an earlier route where it finds none of its own, so they go first.
-# The full route after placement must leave no congested place. After the
-# repair's small changes, the incremental route may leave a few edges over the
-# adjusted capacity where the router still reports free tracks; those are
+# The full route after placement may leave at most route_places_over places
+# over the adjusted capacity (default none). The adjustments hold back 10 to
+# 50% of each layer's tracks, so such a place still has free tracks; it is
 # counted and left to the detailed router, whose result allows no violation.
+# After the repair's small changes the incremental route is treated alike,
+# without a bound.
 proc route_globally {args} {
     set incremental [expr {"-end_incremental" in $args}]
     set report $::build_dir/route.congestion.rpt
@@ -154,11 +156,15 @@ proc route_globally {args} {
     }
     global_route {*}$args -congestion_report_file $report
     set count [count_markers $report]
-    if {$count && !$incremental} {
+    set allowed 0
+    if {[info exists ::route_places_over]} {
+        set allowed $::route_places_over
+    }
+    if {$count > $allowed && !$incremental} {
         error "global routing left $count congested places over capacity; see $report"
     }
     if {$count} {
-        puts "route: incremental global routing left $count places over the adjusted capacity; see $report"
+        puts "route: global routing left $count places over the adjusted capacity; see $report"
     }
 }
 

@@ -17,16 +17,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # carries the long routes and the acquisition registers; the north column
 # between u_part2 and u_part3 carries their nets; the keep-out takes the
 # north-east corner, east of u_part3, so the north column is the centre
-# column less the keep-out. The band is 26 cell rows (98.28 um), so that the
+# column less the keep-out. The band is 28 cell rows (105.84 um), so that the
 # die, like the partitions, is a whole number of rows: at 16 rows its east
-# half, with the engine's nets to the result pocket, did not route, 24 rows
-# routed, and two rows more keep the die within 1.7:1.
+# half, with the engine's nets to the result pocket, did not route; at one
+# sample a cycle, with the north column at 240 um, 26 rows left the corners
+# where the column meets the band over capacity.
 set partition [[ord::get_db] findMaster fie_part]
 set part_width  [expr {double([$partition getWidth]) / $dbu}]
 set part_height [expr {double([$partition getHeight]) / $dbu}]
 
 lassign [site_size] site_width site_height
-set middle_band [expr {26 * $site_height}]
+set middle_band [expr {28 * $site_height}]
 set keep_out    300.0
 
 # The north column is as narrow as its routes allow: north_least is set from

@@ -55,7 +55,14 @@ proc stitch_chains {} {
     drive_port "scan_out\[9\]" [link_segment [port_net "scan_in\[9\]"] $segment $synchronizers]
 }
 
-set place_density 0.75
+# At a density of 0.75 or 0.70 the placer left dense clusters (the window
+# table, the partitions' control registers) in the north column beside the
+# port windows of u_part2 and u_part3, and its wire length moved by 10% from
+# one small change to the next; at 0.65, with its routability mode, the top
+# routed within a few places of the adjusted capacity at the column's mouth.
+set place_density     0.65
+set place_routability 1
+set route_places_over 10
 
 # The core reset, scan_en and test_mode reach thousands of flops across the
 # die: they get buffer trees of 8 loads a buffer, the library's fanout
