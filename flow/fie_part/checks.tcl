@@ -21,7 +21,7 @@ set fill_limit 0.70
 if {[info exists ::env(FLOW_FILL_LIMIT)]} {
     set fill_limit $::env(FLOW_FILL_LIMIT)
 }
-if {$stage eq "route"} {
+if {$stage in {route final}} {
     check_final_utilization $fill_limit
 }
 
