@@ -46,6 +46,9 @@ P8          fie_top   024e317        placement   -0.95     -7.32   -         32,
 P8          fie_top   024e317        repair      +0.46     0       +0.10     -            -                 -         -
 P8          fie_top   024e317        routed      +0.20     0       +0.10     -            -                 0         0
 P8          fie_top   024e317        final       +5.06 (s) 0       +0.15 (s) -            -                 -         0
+P9          fie_part  7abab2d        final       +17.8 (s) 0       +0.10 (s) -            -                 0         0
+P10         fie_top   caf175c        routed      +0.63     0       +0.10     32,406       -                 4         0
+P10         fie_top   caf175c        final       +4.89 (s) 0       +0.15 (s) -            -                 -         0
 =========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
@@ -379,6 +382,13 @@ the same, full abstract                                          6.995 mm2    76
 that abstract, band 24, Metal2 holds back 20%                    6.995 mm2    66       -
 that abstract, band 24, placement's routability mode             6.995 mm2    39       -
 that abstract, band 24, partition halos of 4 um                  6.995 mm2    15       -
+north 240 um, band 26, after the schedule-fault bit (e5cd94e)   7.092 mm2    23       22
+the same, north 250 um                                           7.107 mm2    14       -
+the same, north 260 um                                           7.128 mm2    1,788    -
+the same, placement density 0.65                                 7.092 mm2    5        4
+the same, density 0.70                                           7.092 mm2    3,047    -
+the same, density 0.65, band 28                                  7.118 mm2    1        1
+the same, and routability mode (committed)                       7.118 mm2    4        4
 ================================================================ ============ ======== ========
 
 The overflow stays at the north column's south mouth and at the partitions' corners round the
@@ -386,9 +396,42 @@ band, where every net of ``u_part2`` and ``u_part3`` turns from the column into 
 to the crossbar. An abstract that leaves TopMetal1 free between the partition's straps halved it
 (commit ``483862e``, not merged): the routes over a partition can only pass straight across, between
 straps 35.6 um apart, while the nets at the mouth start and end in the column and the band. No
-trial at or under 7 mm2 routed, so the die stands at 3,500.16 x 2,026.08 um (7.09 mm2, 1.73:1)
-with a north column of 240 um, and the miss is listed in ``signoff/pending``. The committed
-layout routes with no overflow and no router violation: setup +0.20 ns and hold +0.10 ns at the
-route stage, and shift-mode hold +0.15 ns after the stage ``final``. After placement the
-regions hold 59.5% (centre), 55.3% (north), 63.1% (pocket) and 51.6% (band) of their rows.
+trial at or under 7 mm2 routed, so the die stands with a north column of 240 um, and the miss
+is listed in ``signoff/pending``.
+
+The first layout at 240 um routed with no overflow, but the schedule-fault bit of the sequencer
+(a few cells) moved the top's placement enough to leave 23 places over. The placer's wire
+length then varied by 10% between runs that differed in one setting, and at densities of 0.75
+and 0.70 it left dense clusters in the north column (the window table's registers and the
+partitions' control registers) beside the port windows of ``u_part2`` and ``u_part3``. At a
+density of 0.65 three runs in a row came within 5 places of the adjusted capacity, all at the
+corners where the column meets the band, and two more rows in the band left 1 to 4. The
+committed top places at 0.65 in routability mode with a band of 28 rows: the die is
+3,500.16 x 2,033.64 um (7.12 mm2, 1.72:1). Its global route leaves 4 places one track over the
+adjusted capacity, which holds back 10% to 50% of each layer's tracks, so each still has free
+tracks. The flow leaves at most 10 such places to the detailed router (``route_places_over``);
+the router ends with no violation, setup +0.63 ns and hold +0.10 ns at the route stage, and
+shift-mode hold +0.15 ns after the stage ``final``. Before, the flow allowed none; the change
+and its reason are in ``flow/common/route.tcl``. After placement the regions hold 58.6%
+(centre), 55.5% (north), 62.5% (pocket) and 51.5% (band) of their rows, and 64.7%, 58.3%, 64.9%
+and 54.8% after routing.
+
+11. P9: shift-mode hold of the partition
+========================================
+
+The partition's own sign-off read +0.006 ns of hold at ``SPC`` = 2 (W3, W4) and +0.016 ns in the
+first whole run at ``SPC`` = 1, against +0.10 ns in the flow. The worst check is not a
+functional one: it is ``scan_en`` into the SCE pins of the FFT's delay-line flops, in shift
+mode at the fast corner. The partition's flow times only its functional constraints, where
+``scan_en`` is held at 0, so those checks were never repaired and their margin was chance; the
+functional hold at the fast corner read +0.088 ns at sign-off, within 12 ps of the flow.
+
+Two changes close it at the cause. A delay cell (``sg13g2_dlygate4sd3_1``) after the
+``scan_en`` port delays the whole scan-enable tree; shift-mode setup has over 17 ns to spare.
+The flow read 0.00 ns of shift hold before it and +0.10 ns after. The stage ``final``
+(``flow/common/eco_route.tcl``, shared with the top) then reads the routed partition with the
+shift constraints alone and repairs hold on extracted wires to 0.10 ns; on this layout it adds
+no cell. Without the delay cell the same stage found 482 endpoints under its margin and undid
+its rounds, whose 276 and 139 buffers crowded the wires. The GDS, views, routed netlist and
+sign-off of the partition take the stage ``final`` from P9 on.
 
