@@ -344,7 +344,7 @@ result).
 ============================================================================ ============
 Trial                                                                        Overflow
 ============================================================================ ============
-as at ``SPC`` = 2 (density 0.70, Metal2 to Metal4 hold back 40%, 35%, 15%)  1 (Metal2)
+as at ``SPC`` = 2 (density 0.70; Metal2 to Metal4 hold back 40, 35, 15%)  1 (Metal2)
 placement density 0.66                                                       1 (Metal4)
 placement's routability mode                                                 2
 cells kept off a 20 um strip east of the reference SRAM, half density 40 um  1 (Metal2)
@@ -369,7 +369,7 @@ abstracts (north column, band rows, partition abstract), each from placement on:
 ================================================================ ============ ======== ========
 Trial                                                            Die          Overflow Places
 ================================================================ ============ ======== ========
-north 183 um (197 by the top's cell area), band 26, full abstract 7.004 mm2    148      102
+north 183 um (197 by cell area), band 26, full abstract         7.004 mm2    148      102
 the sequencer's fit registers fenced with the fit                7.004 mm2    1,945    -
 peak fence 60 um from the band                                   7.004 mm2    1,751    -
 band 30 rows                                                     7.063 mm2    619      -
