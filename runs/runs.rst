@@ -204,16 +204,16 @@ sources:
 
 Trial layouts in a copy, not adopted, gave these figures:
 
-============================================================= ========= ========= ===========
-Trial                                                         Overflow  Die       Placed WNS
-============================================================= ========= ========= ===========
-P4 as committed                                               92,061    8.37 mm2  -0.28 ns
-FIFO words beside the read side, lower layer adjustments      36,419    8.37 mm2  -1.13 ns
+=========================================================== ======== ======== ==========
+Trial                                                       Overflow Die      Placed WNS
+=========================================================== ======== ======== ==========
+P4 as committed                                             92,061   8.37 mm2 -0.28 ns
+FIFO words beside the read side, lower layer adjustments    36,419   8.37 mm2 -1.13 ns
 and the above, band rows east of the centre column removed
 but for repeater pieces under the TopMetal1 straps, pocket
-fence inclusive, centre column sized for the lost band area   13,373    8.44 mm2  -0.96 ns
-a band of 10 rows, rows only at the fence and the centre      411,767   8.58 mm2  -6.72 ns
-============================================================= ========= ========= ===========
+fence inclusive, centre column sized for the lost band area 13,373   8.44 mm2 -0.96 ns
+a band of 10 rows, rows only at the fence and the centre    411,767  8.58 mm2 -6.72 ns
+=========================================================== ======== ======== ==========
 
 The band's tracks, about 255 horizontal tracks of demand east of the centre column against 124
 in a 10-row band, and the width of the engine's interface to the result pocket bound what the
@@ -276,29 +276,29 @@ The causes, in the order they were found:
 The trials, each from the floorplan to the global route (overflow is the global router's
 total):
 
-================================================================== ========= ============
-Trial                                                              Overflow  Kept
-================================================================== ========= ============
-P4 as committed                                                    92,061    -
-FIFO words beside the read side, band rows east of the centre      40,063    yes
+============================================================= ======== ===========
+Trial                                                         Overflow Kept
+============================================================= ======== ===========
+P4 as committed                                               92,061   -
+FIFO words beside the read side, band rows east of the centre 40,063   yes
 column cut to repeater pieces, pocket fence exclusive
-regions sized at 60% fill, pocket fence over the whole pocket      55,043    height only
-write-enabled words (cause 1), partition branch (cause 2)          47,472    yes
-cells join the fence of their loads (cause 3, first part)          36,730    yes
-cells pulled back among their pins (cause 4)                       42,454    yes
-fence cells whose loads leave it leave it                          27,030    yes
-band of 24 rows, Metal2 and Metal3 at 0.40                         12,910    yes
-north column of at least 300 um                                    5,996     yes
-the same without the peak tracker's fence                          14,024    no
-result pins in the middle third of the pocket                      4,346     yes
-formatter inputs registered (cause 6)                              3,787     yes
-reset and scan-enable trees (cause 5)                              3,840     yes
-placement density 0.65 in place of 0.75                            7,323     no
-Metal2 0.25, Metal3 0.30                                           1,248     yes
-Metal2 0.15, Metal4 0.05, TopMetal1 0.05, Metal1 0.50              416       Metal1 only
-fences opened for the tree builder (cause 3, second part)          1         yes
-Metal2 0.25, Metal3 0.25, Metal4 0.10, TopMetal1 0.10              0         yes
-================================================================== ========= ============
+regions sized at 60% fill, pocket fence over the whole pocket 55,043   height only
+write-enabled words (cause 1), partition branch (cause 2)     47,472   yes
+cells join the fence of their loads (cause 3, first part)     36,730   yes
+cells pulled back among their pins (cause 4)                  42,454   yes
+fence cells whose loads leave it leave it                     27,030   yes
+band of 24 rows, Metal2 and Metal3 at 0.40                    12,910   yes
+north column of at least 300 um                               5,996    yes
+the same without the peak tracker's fence                     14,024   no
+result pins in the middle third of the pocket                 4,346    yes
+formatter inputs registered (cause 6)                         3,787    yes
+reset and scan-enable trees (cause 5)                         3,840    yes
+placement density 0.65 in place of 0.75                       7,323    no
+Metal2 0.25, Metal3 0.30                                      1,248    yes
+Metal2 0.15, Metal4 0.05, TopMetal1 0.05, Metal1 0.50         416      Metal1 only
+fences opened for the tree builder (cause 3, second part)     1        yes
+Metal2 0.25, Metal3 0.25, Metal4 0.10, TopMetal1 0.10         0        yes
+============================================================= ======== ===========
 
 The die grew to 3,560.16 x 2,441.88 um (8.69 mm2) for the wider north column and band, and the
 top to 44,802 cells (write enables and the formatter's input registers), against P4's 8.37 mm2
@@ -341,18 +341,18 @@ Metal4 in turn, in each of the trials below until the last full set (each adds t
 above it unless it says otherwise, and runs the flow from placement on; ``00aa290`` holds the
 result).
 
-============================================================================ ============
-Trial                                                                        Overflow
-============================================================================ ============
-as at ``SPC`` = 2 (density 0.70; Metal2 to Metal4 hold back 40, 35, 15%)  1 (Metal2)
-placement density 0.66                                                       1 (Metal4)
-placement's routability mode                                                 2
-cells kept off a 20 um strip east of the reference SRAM, half density 40 um  1 (Metal2)
-and Metal2 holds back 35%                                                    2
-and Metal3 holds back 30%                                                    1 (Metal4)
-and Metal4 holds back 10%                                                    0
-the same without the 20 um strip (half density over 60 um)                   1
-============================================================================ ============
+=========================================================================== ==========
+Trial                                                                       Overflow
+=========================================================================== ==========
+as at ``SPC`` = 2 (density 0.70; Metal2 to Metal4 hold back 40, 35, 15%)    1 (Metal2)
+placement density 0.66                                                      1 (Metal4)
+placement's routability mode                                                2
+cells kept off a 20 um strip east of the reference SRAM, half density 40 um 1 (Metal2)
+and Metal2 holds back 35%                                                   2
+and Metal3 holds back 30%                                                   1 (Metal4)
+and Metal4 holds back 10%                                                   0
+the same without the 20 um strip (half density over 60 um)                  1
+=========================================================================== ==========
 
 The committed partition keeps all of the last full set: routability mode, the strip, and
 Metal2 to Metal4 at 35%, 30% and 10%. It routes with no violation, setup +0.26 ns and hold
@@ -366,30 +366,30 @@ side the north column can be at most about 190 um wide (the centre column is the
 plus the keep-out's 300 um). The global route after placement was judged at these widths and
 abstracts (north column, band rows, partition abstract), each from placement on:
 
-================================================================ ============ ======== ========
-Trial                                                            Die          Overflow Places
-================================================================ ============ ======== ========
-north 183 um (197 by cell area), band 26, full abstract         7.004 mm2    148      102
-the sequencer's fit registers fenced with the fit                7.004 mm2    1,945    -
-peak fence 60 um from the band                                   7.004 mm2    1,751    -
-band 30 rows                                                     7.063 mm2    619      -
-north 230 um                                                     7.071 mm2    4        -
-north 230 um, band 28                                            7.098 mm2    17       -
-north 240 um, band 26 (committed)                                7.092 mm2    0        0
-abstract blocking TopMetal1 only at the straps, north 183 um    7.004 mm2    73       42
-that abstract, band 24, north 206 um                             6.995 mm2    11       9
-the same, full abstract                                          6.995 mm2    76       -
-that abstract, band 24, Metal2 holds back 20%                    6.995 mm2    66       -
-that abstract, band 24, placement's routability mode             6.995 mm2    39       -
-that abstract, band 24, partition halos of 4 um                  6.995 mm2    15       -
-north 240 um, band 26, after the schedule-fault bit (e5cd94e)   7.092 mm2    23       22
-the same, north 250 um                                           7.107 mm2    14       -
-the same, north 260 um                                           7.128 mm2    1,788    -
-the same, placement density 0.65                                 7.092 mm2    5        4
-the same, density 0.70                                           7.092 mm2    3,047    -
-the same, density 0.65, band 28                                  7.118 mm2    1        1
-the same, and routability mode (committed)                       7.118 mm2    4        4
-================================================================ ============ ======== ========
+============================================================= ========= =============== ===
+Trial                                                         Die       Overflow Places
+============================================================= ========= =============== ===
+north 183 um (197 by cell area), band 26, full abstract       7.004 mm2 148             102
+the sequencer's fit registers fenced with the fit             7.004 mm2 1,945           -
+peak fence 60 um from the band                                7.004 mm2 1,751           -
+band 30 rows                                                  7.063 mm2 619             -
+north 230 um                                                  7.071 mm2 4               -
+north 230 um, band 28                                         7.098 mm2 17              -
+north 240 um, band 26 (committed)                             7.092 mm2 0               0
+abstract blocking TopMetal1 only at the straps, north 183 um  7.004 mm2 73              42
+that abstract, band 24, north 206 um                          6.995 mm2 11              9
+the same, full abstract                                       6.995 mm2 76              -
+that abstract, band 24, Metal2 holds back 20%                 6.995 mm2 66              -
+that abstract, band 24, placement's routability mode          6.995 mm2 39              -
+that abstract, band 24, partition halos of 4 um               6.995 mm2 15              -
+north 240 um, band 26, after the schedule-fault bit (e5cd94e) 7.092 mm2 23              22
+the same, north 250 um                                        7.107 mm2 14              -
+the same, north 260 um                                        7.128 mm2 1,788           -
+the same, placement density 0.65                              7.092 mm2 5               4
+the same, density 0.70                                        7.092 mm2 3,047           -
+the same, density 0.65, band 28                               7.118 mm2 1               1
+the same, and routability mode (committed)                    7.118 mm2 4               4
+============================================================= ========= =============== ===
 
 The overflow stays at the north column's south mouth and at the partitions' corners round the
 band, where every net of ``u_part2`` and ``u_part3`` turns from the column into the band and on
