@@ -9,8 +9,9 @@ Partition sign-off
 1. Runs
 =======
 
-Three whole runs of ``signoff run signoff/fie_part.toml -j 8`` were made on the routed
-partition (``make gds-part``), each on the commit named. The third passed.
+Whole runs of ``signoff run signoff/fie_part.toml -j 8`` (W5: ``-j 10``) were made on the
+routed partition (``make gds-part``), each on the commit named. W1 to W4 are at ``SPC`` = 2,
+W5a to W5 at ``SPC`` = 1.
 
 ====== ========= ========= =================================================================
 Run    Commit    Verdict   Failed checks
@@ -21,6 +22,12 @@ W1     37464f6   FAIL      electrical (``scan_en`` port unbuffered), slack (shif
 W2     ac59eea   FAIL      electrical (``rst_n`` port unbuffered), slack (func setup
                            -0.081 ns at the slow corner)
 W3     a38360b   PASS      none; 28 checks passed, runs/signoff.csv recorded
+W4     c86c0ef   PASS      none; 28 checks passed, runs/signoff.csv recorded
+W5a    024e317   FAIL      rtl (33 valid bits of the serial FFT's 32-deep delay line, whose
+                           path the retimed entry did not match); ``SPC`` = 1
+W5b    539208d   FAIL      rtl (26 valid bits of its 16-deep line: the retimed entry still
+                           named one path); shift hold +0.081 ns after P9
+W5     33e3d4c   PASS      none; 28 checks passed, runs/signoff.csv recorded (``SPC`` = 1)
 ====== ========= ========= =================================================================
 
 2. W1 and W2: causes and fixes
@@ -81,3 +88,43 @@ The last lines of the report:
 The partition's abstract used by the top still comes from its clock-tree stage, not from this
 routed layout. The timing views of the routed partition, written one corner a session, come
 with the top's routing.
+
+4. W5: the partition at SPC = 1
+===============================
+
+W5 ran on ``33e3d4c``, on the layout of P9 (stage ``final``). W5a failed only on the rtl check:
+the valid bits of the serial FFT's delay lines, like those of the two-lane FFT, rest on random
+runs and not on a proof, and the retimed entry named the two-lane path. In W5a the partition's
+shift-mode hold was +0.016 ns at the fast corner (``scan_en`` into SCE); P9 closes that at its
+cause. The figures of W5 are given below, as ``report.json`` lists them.
+
+=============================== ==================================
+Figure                          W5
+=============================== ==================================
+Synthesized cells               19,205
+Placed cells (with fill out)    24,053
+Die                             1,480 x 963.90 um, 1.43 mm2
+Cell area                       449,461 um2
+Setup slack, worst mode/corner  +0.303 ns (func, slow)
+Hold slack, worst mode/corner   +0.081 ns (fast, both modes)
+Shift-mode setup                +17.41 ns (slow)
+Clock latency                   2.42 ns (slow)
+Clock skew                      0.183 ns
+Signal wire                     1.262 m, 0 router violations
+Power (workload, typical)       21.5 mW
+Static IR drop                  0.066% (0.80 mV), limit 2.0%
+Coverage                        100% of lines, 99.0% of branches
+Mutants                         28 of 30, control 18 of 20
+=============================== ==================================
+
+The last lines of the report:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 257 s
+   PASS  lvs          11 of 11 items passed, 281 s
+   PASS  mutants      2 of 2 items passed, 359 s
+   PASS  rtl          7 of 7 items passed, 402 s
+   PASS  drc          3 of 3 items passed, 658 s
+   SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
