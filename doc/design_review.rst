@@ -206,8 +206,12 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - medium
      - The top reads each partition's ``sts_busy`` only in an assertion, so the port and its
        register serve no function.
-     - Open
-     - Open
+     - The frame sequencer sets a sticky schedule fault when it starts a step in a partition
+       whose ``sts_busy`` is still 1, and every drift record reports it in word 0 bit 2
+       (interface 3.1). In correct operation it never sets.
+     - Engine unit test (``tests/unit/engine``, both settings): a behavioural partition that
+       stays busy 40 cycles too long sets the bit in the next record, it stays set, and
+       ``rst_n`` clears it; the bench's ten runs expect 0 throughout.
    * - R22
      - medium
      - ``test_mode`` reaches each partition's reset through two paths, and the acquisition
