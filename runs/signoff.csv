@@ -13,18 +13,18 @@ fie_part,setup_slack_ns,0.302709
 fie_part,synth_cells,19205
 fie_part,timed_endpoints,22782
 fie_part,wire_length_um,1.26176e+06
-fie_top,bench_cycles,49342
-fie_top,bench_frame_cycles,8176
-fie_top,cell_area_um2,913344
-fie_top,core_area_um2,8.69348e+06
-fie_top,die_area_um2,8.69348e+06
+fie_top,bench_cycles,80461
+fie_top,bench_frame_cycles,16119
+fie_top,cell_area_um2,733959
+fie_top,core_area_um2,7.11807e+06
+fie_top,die_area_um2,7.11807e+06
 fie_top,excepted_endpoints,132
 fie_top,exceptions,18
-fie_top,hold_slack_ns,0.130894
+fie_top,hold_slack_ns,0.130939
 fie_top,max_delays_ns,7.81
 fie_top,period_ns,7.81
-fie_top,power_mw,166.2
-fie_top,setup_slack_ns,0.204847
-fie_top,synth_cells,44802
-fie_top,timed_endpoints,43602
-fie_top,wire_length_um,3.0817e+06
+fie_top,power_mw,129.271
+fie_top,setup_slack_ns,0.520952
+fie_top,synth_cells,32406
+fie_top,timed_endpoints,37072
+fie_top,wire_length_um,2.45854e+06

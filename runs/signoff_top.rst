@@ -25,6 +25,8 @@ T2     7bd85cd   FAIL       ``--only parasitics,slack,electrical,gatesim,crossin
                             corner, -0.029 ns at typical, ``scan_en`` into SCE pins; the rest
                             passed, gate-level runs 20 of 20
 T3     73090a4   PASS       none; 30 checks passed, runs/signoff.csv recorded (``--record``)
+T4     see 4     OPEN       29 checks passed; goals open: the die, 7,118,065 um2 against at
+                            most 7,000,000, listed in signoff/pending; ``SPC`` = 1, recorded
 ====== ========= ========== =================================================================
 
 The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
@@ -100,3 +102,48 @@ placed inside the partition), and the partition's timing inside the top, which i
 the partition's Liberty views (the flat timing of ``doc/budgets.rst`` times both levels
 together). The rtl check rests 389 of 22,334 compare points on 20,000 random cycles rather
 than a proof.
+
+4. T4: the top at SPC = 1
+=========================
+
+T4 (``signoff run signoff/fie_top.toml -j 10 --record``, 11.6 minutes) ran on the layout of P10,
+whose flow and RTL are those of ``caf175c``; the tree it ran in also held the partition
+checks, run records and pending rows committed after it, which no check reads but the pending
+list. The partition inside it is judged by W5 on the same GDS. Every check passed except the
+goal on the die, which is open because ``signoff/pending`` lists it, so the verdict is OPEN and
+not PASS: the top is not signed off. Its figures are given below, as ``report.json`` lists them.
+
+=============================== ==================================
+Figure                          T4
+=============================== ==================================
+Synthesized cells               32,406 (all levels 104,862 logic)
+Die                             3,500.16 x 2,033.64 um, 7.12 mm2
+Setup slack, func               +0.521 (slow), +1.878 (typical),
+                                +2.503 ns (fast)
+Hold slack, func and shift      +0.422 (slow), +0.248 (typical),
+                                +0.131 ns (fast)
+Shift-mode setup                +4.727 ns (slow)
+Clock latency, skew             2.77 ns, 0.182 ns
+Signal wire                     2.459 m, 0 router violations
+Power (workload, typical)       129.3 mW, of which the partitions
+                                86.0 mW
+Static IR drop                  0.146% (1.75 mV), limit 1.0%
+Coverage                        99.5% of lines, 98.3% of branches
+Mutants                         28 of 30, control 19 of 20
+Frame cycles (bench)            16,119 against at most 16,384
+=============================== ==================================
+
+The last lines of the report:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 554 s
+   PASS  drc          3 of 3 items passed, 610 s
+   PASS  mutants      2 of 2 items passed, 690 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN fie_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The kit's extra DRC rules and the density rules were not run (``[decks] extra_rules = false``;
+no density check is set), as in T3.
+
