@@ -25,7 +25,7 @@ T2     7bd85cd   FAIL       ``--only parasitics,slack,electrical,gatesim,crossin
                             corner, -0.029 ns at typical, ``scan_en`` into SCE pins; the rest
                             passed, gate-level runs 20 of 20
 T3     73090a4   PASS       none; 30 checks passed, runs/signoff.csv recorded (``--record``)
-T4     see 4     OPEN       29 checks passed; goals open: the die, 7,118,065 um2 against at
+T4     bcf845a   OPEN       29 checks passed; goals open: the die, 7,118,065 um2 against at
                             most 7,000,000, listed in signoff/pending; ``SPC`` = 1, recorded
 ====== ========= ========== =================================================================
 
@@ -106,10 +106,8 @@ than a proof.
 4. T4: the top at SPC = 1
 =========================
 
-T4 (``signoff run signoff/fie_top.toml -j 10 --record``, 11.6 minutes) ran on the layout of P10,
-whose flow and RTL are those of ``caf175c``; the tree it ran in also held the partition
-checks, run records and pending rows committed after it, which no check reads but the pending
-list. The partition inside it is judged by W5 on the same GDS. Every check passed except the
+T4 (``signoff run signoff/fie_top.toml -j 10 --record``, 11.6 minutes) ran on ``bcf845a``, the
+layout of P10, whose flow and RTL are those of ``caf175c``. The partition inside it is judged by W5 on the same GDS. Every check passed except the
 goal on the die, which is open because ``signoff/pending`` lists it, so the verdict is OPEN and
 not PASS: the top is not signed off. Its figures are given below, as ``report.json`` lists them.
 
