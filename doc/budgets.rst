@@ -71,8 +71,51 @@ of the flat design lies inside ``u_part0`` (a stage of the FFT, +0.120 ns, again
 in the partition's own sign-off), and the worst hold path runs from the top's window table to
 ``scan_out[1]`` (+0.076 ns).
 
-3. Reading the record
+3. Before at SPC = 1: run F2
+============================
+
+Run F2: ``make flat-timing`` on the layouts of ``caf175c`` (the top of P10 and the partition of
+P9), with the parasitics of sign-off runs T4 (top) and W5 (partition), as in section 2. The
+budgets are those that the partition was built with, unchanged. The figures are the worst of
+the four instances; setup and "outside" are read in ``func`` at the slow corner, hold at the
+fast corner, and the shift-mode setup of the scan inputs at the slow corner.
+
+========== ===== ============= =========== ========== ============ ===========================
+Group      Dir   Budget (ns)   Setup (ns)  Hold (ns)  Outside (ns) Endpoints (one instance)
+========== ===== ============= =========== ========== ============ ===========================
+``ctl_*``  in    3.905 / 0     +4.276      +0.209     1.940        25
+``sts_*``  out   3.905 / 0     +3.782      +0.565     2.243        1
+``win_*``  in    3.905 / 0     +4.363      +0.201     1.915        15
+``pix_*``  in    3.905 / 0     +4.590      +0.227     1.895        19
+``xin_*``  in    3.905 / 0     +4.858      +0.222     1.234        33
+``xout_*`` out   3.905 / 0     +1.234      +0.670     4.519        419
+``rst_n``  in    3.905 / 0     +3.858      +0.660     2.727        1
+scan       in    3.905 / 0     +1.029      +0.195     5.567        2 (``func``), 4,038 (``shift``)
+scan       out   3.905 / 0     +2.179      +0.289     2.609        2
+========== ===== ============= =========== ========== ============ ===========================
+
+The whole flat design, worst path of each mode and corner (run F2):
+
+====== ======== ============ ===========
+Mode   Corner   Setup (ns)   Hold (ns)
+====== ======== ============ ===========
+func   slow     +0.303       +0.209
+func   fast     +2.423       +0.065
+shift  slow     +4.727       +0.209
+shift  fast     +6.692       +0.065
+====== ======== ============ ===========
+
+Every boundary path meets setup and hold in both modes at both corners. The worst setup path
+lies inside ``u_part2`` (a work SRAM's read data into its register, +0.303 ns, as in W5), and the
+worst hold path runs from the top's window table to ``scan_out[2]`` (+0.065 ns). ``xout_*``
+still takes more than its budget outside (4.52 ns, against 5.79 ns at ``SPC`` = 2) and meets by
+1.23 ns; ``sts_busy`` now has a load, the sequencer's schedule fault. The budgets are not yet
+set from this run, so there is no "after" column.
+
+4. Reading the record
 =====================
+
+The notes below read the first run, F1, at ``SPC`` = 2.
 
 - ``xout_*`` is the only group whose outside delay exceeds its budget: the crossbar and the
   routes to the far partitions take up to 5.79 ns against 3.905 ns. The paths still meet,
@@ -85,5 +128,5 @@ in the partition's own sign-off), and the worst hold path runs from the top's wi
   each of the instance's two chains, whose checks stay while ``scan_en`` is held at 0; the
   top's chain segment takes 5.1 ns outside and the paths meet by 1.17 ns. In ``shift`` the
   scan group reaches 5,364 endpoints in each instance and meets by 12.9 ns or more.
-- ``sts_busy`` is read in the top only by an assertion of the frame sequencer, so synthesis
-  leaves it without a load and no path is timed through it.
+- At ``SPC`` = 2 ``sts_busy`` was read in the top only by an assertion of the frame sequencer,
+  so synthesis left it without a load and no path was timed through it.
