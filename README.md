@@ -6,25 +6,34 @@ frame back by that drift with bilinear interpolation, adds it into a weighted ac
 transforms the accumulator into the next reference. It is built in IHP SG13G2 for 128 MHz, as
 four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top`.
 
-![Routed top, stage final of dace8bb](runs/fie_top_route.png)
+![Routed top at SPC = 1, stage final of caf175c](runs/fie_top_route.png)
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the budget record of the
 partition's ports is `doc/budgets.rst`. The run records are in `runs/runs.rst`,
-`runs/signoff_part.rst`, `runs/signoff_top.rst` and `runs/mutants.rst`; the layout pictures of
+`runs/signoff_part.rst`, `runs/signoff_top.rst` and `runs/mutants.rst`, the unit breakdown and
+area budget in `runs/breakdown_spc2.txt` and `runs/budget_spc1.rst`; the layout pictures of
 both levels are under `runs/`.
 
 ## Status
 
-Both levels are routed, streamed and signed off: the partition `fie_part` by run W4 (SIGNOFF
-PASS, 28 checks, on c86c0ef) and the top `fie_top` by run T3 (SIGNOFF PASS, 30 checks, on
-73090a4), each with `--record` into `runs/signoff.csv`. Two of the requirements' targets are
-missed: the die is 8.69 mm2 against 7 mm2, and the design has 174,342 cells against about
-124,000 (`signoff/pending`, and "What is open" below).
+The design is built at one sample a cycle (`SPC` = 1 in `rtl/fie_pkg.sv`): a trade of the
+planned rate for area, judged against the die limit, with the arithmetic and the model's
+outputs unchanged. A frame takes 16,119 core cycles, so `acq_tready` holds the acquisition
+stream to about half of its 62.5 Mpixel/s peak. `SPC` = 2 stays a setting of the RTL
+(`FIE_SPC=2`) that the full-chip bench passes in CI (8,176 cycles a frame); its layouts and
+sign-off (W4, T3) are the figures before this change and stay in `runs/`.
 
-**RTL freeze.** The RTL under `rtl/` is frozen as of commit ab80692, the last commit that
-changed it, which both signed-off layouts were built from. A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit message.
+The partition `fie_part` is signed off by run W5 (SIGNOFF PASS, 28 checks, on 33e3d4c). The top
+`fie_top` is not signed off: run T4 (on bcf845a) passed 29 checks and ends OPEN, because the die
+goal is missed and listed in `signoff/pending`. Both runs were recorded with `--record` into
+`runs/signoff.csv`. The missed targets are the die (7.12 mm2 against 7 mm2, and 1.72:1 against
+1.5:1 to 1.7:1), the cell count (109,226 against about 78,000 at `SPC` = 1) and the project's own
+70% for the routed partition (71.0%); each stands in `signoff/pending` with its cause.
+
+**RTL freeze.** The RTL under `rtl/` is frozen again as of commit f27f588, the last commit that
+changed it, which both layouts were built from. A later change to `rtl/` needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 Run names refer to `runs/runs.rst` (S, P), `runs/signoff_part.rst` (W), `runs/signoff_top.rst`
 (T), `runs/mutants.rst` (M) and `doc/budgets.rst` (F). "bench" is the full-chip bench under
@@ -32,67 +41,76 @@ Run names refer to `runs/runs.rst` (S, P), `runs/signoff_part.rst` (W), `runs/si
 
 ## Targets and measured results
 
-| Target | Requirement | Measured | Commit, run |
+| Target | Requirement | Measured (SPC = 1) | Commit, run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | c86c0ef, W4 |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks | 73090a4, T3 |
-| Core clock, 7.81 ns, setup | slack >= 0 at every corner | partition +0.122 ns (slow); top +0.205 slow, +1.506 typical, +2.246 fast | c86c0ef W4; 73090a4 T3 |
-| Hold, both modes | slack >= 0 at every corner | partition +0.006 ns; top func +0.131 ns (fast), shift +0.131 ns (fast), +0.376 ns (slow) | c86c0ef W4; 73090a4 T3 |
-| Shift clock, 50 ns | slack >= 0 | top setup +4.974 ns (slow) | 73090a4, T3 |
-| Flat timing, both levels | met in both modes at slow and fast | func setup +0.120 ns, hold +0.076 ns; shift setup +4.974 ns, hold +0.076 ns; every port group met | layout of dace8bb, F1 (`make flat-timing`) |
-| Frame cycles (SPC = 2) | at most 8,192 | 8,176 | 73090a4, T3 bench |
-| Bench against the model | every word equal | 10 of 10 runs at both levels; gate-level 20 of 20 at each level | 73090a4, T3; c86c0ef, W4 |
-| Coverage | 90% of lines and branches | top 99.6% and 98.4%; partition 100% and 97.8% | 73090a4 T3; c86c0ef W4 |
-| Mutants | 85% (control 70%) | top 26 of 30 (86.7%), control 18 of 20 (90%); partition 100% and 100% of its draw | 73090a4 T3 and M5; c86c0ef W4 |
-| Cells | about 124,000 | 174,342 synthesized (4 x 32,385 + 44,802); 168,554 logic cells at all levels as sign-off counts them (missed) | 73090a4, T3 |
-| SRAMs | 20 | 20 (five in each partition) | 73090a4, T3 |
-| Die | under 7 mm2 | 3,560.16 x 2,441.88 um, 8.69 mm2 (missed) | 73090a4, T3 |
-| Aspect ratio | about 1.6:1 (1.5:1 to 1.7:1) | 3,560.16 / 2,441.88 = 1.46:1 (missed) | 73090a4, T3 |
-| Partition outline | about 1.45 mm2 | 1,480 x 1,175.58 um, 1.74 mm2 | c86c0ef, W4 |
-| Partition utilization | 63% at the start, at most 70% routed | 62.6% at the start; 68.8% routed | a38360b P4; dace8bb `make check-final` |
-| Top regions | at most 70% cell area | 50.1% to 65.6% routed; fences up to 61.6% | dace8bb, `make check-final` |
-| Plain channels | at most 40 um wide | none: every channel holds cells | dace8bb, `make check-final` |
-| Insertion delay | at most 5.1 ns, slow corner | latest sink 3.471 ns (top), 3.43 ns in the partitions; SRAM clock pins by 3.08 ns | layout of dace8bb, `make insertion-delay` |
-| North column load | nets under the column's tracks | 70.4% of usable tracks at the worst cut | dace8bb, `make column-load` |
-| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | dace8bb, `make scan-flush-part scan-flush-top` |
-| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.075%; top 0.159% | c86c0ef W4; 73090a4 T3 |
-| Power (workload, typical) | - | 166.2 mW, of which the partitions 110.7 mW | 73090a4, T3 |
-| Top routing | 0 overflow, 0 router violations | 0 and 0 at the route stage; 0 router violations after the stage `final` | dace8bb, route and final stages |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | 33e3d4c, W5 |
+| Top sign-off | SIGNOFF PASS | OPEN: 29 checks passed, the die goal missed (listed) | bcf845a, T4 |
+| Core clock, 7.81 ns, setup | slack >= 0 at every corner | partition +0.303 ns (slow); top +0.521 slow, +1.878 typical, +2.503 fast | 33e3d4c W5; bcf845a T4 |
+| Hold, both modes | slack >= 0 at every corner | partition +0.081 ns (fast); top +0.131 ns (fast), +0.422 ns (slow) | 33e3d4c W5; bcf845a T4 |
+| Shift clock, 50 ns | slack >= 0 | top setup +4.727 ns, partition +17.41 ns (slow) | bcf845a T4; 33e3d4c W5 |
+| Flat timing, both levels | met in both modes at slow and fast | func setup +0.303 ns, hold +0.065 ns; shift setup +4.727 ns, hold +0.065 ns; every port group of every instance met | layout of caf175c, F2 (`make flat-timing`) |
+| Frame cycles | at most 16,384 (SPC = 1) | 16,119 | bcf845a, T4 bench |
+| Throughput | - | a frame every 125.9 us at 128 MHz, 32.5 Mpixel/s (about 52% of the 62.5 Mpixel/s input peak) | from the frame cycles of T4 |
+| Bench against the model | every word equal | 10 of 10 runs at SPC = 1 at both levels, 3 runs at SPC = 2; gate-level 20 of 20 at each level | bcf845a T4; 33e3d4c W5 |
+| Coverage | 90% of lines and branches | top 99.5% and 98.3%; partition 100% and 99.0% | bcf845a T4; 33e3d4c W5 |
+| Mutants | 85% (control 70%) | top 28 of 30, control 19 of 20; partition 28 of 30, control 18 of 20 | bcf845a T4; 33e3d4c W5 |
+| Cells | about 78,000 at SPC = 1 (124,000 at SPC = 2) | 109,226 synthesized (4 x 19,205 + 32,406), missed; 174,342 at SPC = 2 | caf175c, S2 and `make cells` |
+| SRAMs | 20 | 20 (five in each partition) | bcf845a, T4 |
+| Die | under 7 mm2 | 3,500.16 x 2,033.64 um, 7.12 mm2 (missed) | bcf845a, T4 |
+| Aspect ratio | about 1.6:1 (1.5:1 to 1.7:1) | 3,500.16 / 2,033.64 = 1.72:1 (missed) | caf175c, `make check-floorplan` |
+| Partition outline | about 1.45 mm2 | 1,480 x 963.90 um, 1.43 mm2 | 33e3d4c, W5 |
+| Partition utilization | 63% at the start; project: at most 70% routed | 62.2% at the start; 71.0% routed (missed, listed) | caf175c, P7, `make check-final` |
+| Top regions | at most 70% cell area | 51.5% to 62.5% placed, 54.8% to 64.9% routed | caf175c, `make check-floorplan check-final` |
+| Plain channels | at most 40 um wide | none: every channel holds cells | caf175c, `make check-final` |
+| Insertion delay | at most 5.1 ns, slow corner | latest sink 3.290 ns (partitions), 3.032 ns (top); SRAM clock pins by 2.93 ns | layout of caf175c, `make insertion-delay` |
+| North column load | nets under the column's tracks | 80.8% of usable tracks at the worst cut | caf175c, `make column-load` |
+| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | caf175c, `make scan-flush-part scan-flush-top` |
+| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.066%; top 0.146% | 33e3d4c W5; bcf845a T4 |
+| Power (workload, typical) | - | 129.3 mW, of which the partitions 86.0 mW | bcf845a, T4 |
+| Top routing | 0 router violations | 4 places one track over the adjusted capacity after global routing, 0 router violations | caf175c, P10 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the bit-exact model and its self-test, the RTL of
-every unit at full size, the full-chip bench (ten runs, all matching the model), the
-constraints of both modes, synthesis, placement, clock trees, routing and GDS of both levels,
-the shift-mode hold repair of the routed top (stage `final`), the whole sign-off of both levels,
-flat timing of both levels and the budget record's first column, the insertion-delay,
-utilization, channel, column-load and scan-flush measurements (each seen to fail on a bad
-input), the equivalence of each level's netlist with the RTL, coverage and mutants of both
-levels, and the RTL freeze.
+Closed: the specification and interface at both settings of `SPC`, the bit-exact model, the RTL
+of every unit at full size honouring `SPC` = 1 and 2 (a single-lane FFT, one whitening and one
+shift lane serving each pair of partitions on alternate cycles), the full-chip bench at both
+settings, the unit tests in CI (`make unit`), synthesis, placement, clock trees, routing, the
+shift-mode hold stage `final` and GDS of both levels, the partition's sign-off, flat timing and
+the budget record's "before" column at `SPC` = 1, the insertion-delay, utilization, channel,
+column-load and scan-flush measurements (each seen to fail on a bad input), the equivalence of
+each level's netlist with the RTL, coverage and mutants of both levels, the schedule-fault bit
+that reads each partition's `sts_busy` (R21), the reset findings (R22), and the RTL freeze.
 
 Open:
 
-- The die is 8.69 mm2 against the limit of 7 mm2, and the design has 174,342 cells against
-  the estimate of about 124,000 (`signoff/pending`). The bit-exact 16-bit FFT alone takes about
-  24,000 cells a partition against the plan's half of 24,000, and the four partitions at 63%
-  starting utilization take 6.96 mm2. The limit needs about 24,000 cells a partition
-  (`runs/runs.rst`, section 7).
-- The budget record has its "before" column only; the partition's budgets are not yet set from
-  the flat run (`doc/budgets.rst`).
-- `SPC` = 1 is not built (the RTL is written for 2 samples a cycle).
+- The die is 7.12 mm2 against the limit of 7 mm2, at 1.72:1. With partitions of 1,480 x 963.90
+  um the two limits together cap the die at about 3,450 um wide, so the north column at about
+  190 um, and no layout that narrow routed: the global route ran about 100 places over at the
+  column's mouth at 183 um, 42 with an abstract that frees TopMetal1 over the partitions, and 9
+  to 76 at 206 um with a band of 24 rows (6.995 mm2). It routes at 240 um (`runs/runs.rst`,
+  section 10). The top is therefore not signed off (T4 OPEN).
+- The design has 109,226 cells against the requirements' figure of about 78,000 at `SPC` = 1.
+  The SRAM-fed first FFT stage that would remove the 1,024-flop delay line does not fit the
+  one-coefficient-a-sample beats (specification, section 4).
+- The partition's cells take 71.0% of its rows after routing, over the project's 70%.
+- The budget record has its "before" columns only; the partition's budgets are not yet set from
+  the flat run, and the hand-off notes (`doc/integration.rst`) are not written.
 
 Checks that were left out or are partial:
 
 - The kit's extra DRC rules are not run at the top (`[decks] extra_rules = false`): they run
-  on one core and passed the time-out of run T1 on this die. Sign-off leaves them out of a
-  release of over 10,000 cells too. The partition's runs include them.
-- The kit's density rules are not checked at either level (`[decks] density` is not set): the
-  layouts have no metal fill yet.
+  on one core and passed the time-out of run T1 on the larger die. The partition's runs include
+  them.
+- The kit's density rules are not checked at either level: the layouts have no metal fill.
 - Sign-off times the partition inside the top by its Liberty views, not flat; the flat timing
   of `doc/budgets.rst` is the project's own check of the boundary.
-- Sign-off's rtl check rests 389 of 22,334 compare points of the top on 20,000 random cycles
-  rather than a proof; the flow's equivalence check (`make eq-top`) proves the placed netlist
-  (before routing and the stage `final`), and sign-off's equiv check passes on the routed one.
+- Sign-off's rtl check rests 188 of 19,061 compare points of the top, and the valid bits of the
+  FFT's delay lines in the partition, on random cycles rather than a proof; the flow's
+  equivalence check (`make eq-part eq-top`) proves each placed netlist equal to the RTL.
+- The top's global route leaves up to 10 places one track over the adjusted capacity to the
+  detailed router (4 in the committed layout); the router must end with none.
+- The SPC = 2 extra bench runs at `FIE_SPC=2` in the bench and coverage checks only; the mutant
+  check builds it on the SPC = 1 RTL.
 
 Known weaknesses:
 
@@ -101,18 +119,12 @@ Known weaknesses:
   self-test measures 0.10 pixel of error at 0.35 cycles a pixel of texture and up to 0.58 pixel
   at 0.2. Drifts near 30 pixels on both axes at once are not measured correctly with any window
   tried; the self-test covers large drifts on one axis only.
-- The frame takes 8,176 of its 8,192 cycles, 16 cycles of margin.
-- Four mutants of the full-chip bench survive at the top (T3), each with its reason in
-  `runs/mutants.rst`; the partition's draw in W4 had no survivor, while the earlier draw of M3
-  left five, listed there.
-- Each partition's `sts_busy` output is read in the top only by an assertion of the frame
-  sequencer, so its register drives no logic there.
-- `test_mode` reaches each partition's reset by two paths (the top's reset wrapper and the
-  partition's own), and the acquisition side's clears come from two reset synchronizers that can
-  switch together; both were reported by the equivalence check's reference writer and are not
-  changed.
-- The shift-mode hold repair on the routed top added 1,223 cells, mostly hold buffers on the
-  scan-enable tree and scan paths; shift mode has +0.376 ns of hold at the slow corner.
+- The frame takes 16,119 of its 16,384 cycles, 265 cycles of margin.
+- Two mutants survive at each level (T4, W5), each with its reason in `runs/mutants.rst`.
+- The top's placement is sensitive: one small RTL change moved its global route from 0 to 23
+  places over at the same floorplan (`runs/runs.rst`, section 10).
+- A repair buffer of the whitening lane sits in the result pocket, about 1.7 mm from its
+  driver; the path meets timing.
 
 ## Test command
 
@@ -123,7 +135,8 @@ four-state reset check, synthesis, placement and the early sign-off of each leve
 equivalence check of each level's placed netlist against the RTL, the floorplan and scan target
 check, routing and GDS of both levels (with the top's stage `final`), the scan flush of every
 chain on both routed netlists and its fault runs, the north column load, the routed
-utilization check, then coverage and mutants of both levels. `make signoff` runs the whole
+utilization check, the unit tests at both settings of `SPC` (`make unit`), then coverage and
+mutants of both levels. `make signoff` runs the whole
 sign-off of both levels, and `make flat-timing insertion-delay` the flat measurements after
 it, outside CI. CI (`.ci/run`) calls `make test` on a clean checkout.
 
