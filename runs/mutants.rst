@@ -149,3 +149,111 @@ event) caught 26 of 30 mutants (86.7%, 2 more proved equivalent) against the bar
 reasons of sections 1 and 2: 2 as a, 14 as in section 2, 25 as d, 31 a window pipeline flag
 loaded every cycle), and the control mutants 90 (as e) and 98 (a clock-gate enable that only
 gates more often).
+
+6. Runs M6 to M9, SPC = 1 (commits da78512 to 08a6ed7)
+=======================================================
+
+With ``fie_pkg::SPC`` = 1 as the package default, coverage and mutants were run at both levels
+with ``signoff run signoff/NAME.toml --only coverage,mutants -j 4``. The runs are listed below,
+with the survivors of the draw over all modules before the semicolon and those of the control
+draw after it.
+
+==== ====== ======= ============================== ============================== ================
+Run  Level  Commit  Coverage (lines, branches)     Mutants caught (all, control)  Survivors
+==== ====== ======= ============================== ============================== ================
+M6   top    da78512 99.6% (1,883 of 1,891), 98.5%  27 of 30, 19 of 20             1, 11, 31; 96
+M7   part   95c0a6b 100% (668 of 668), 97.6%       26 of 30, 18 of 20             12, 18, 20, 30;
+                                                                                  91, 103
+M8   part   c72bfb4 100% (668 of 668), 99.0%       28 of 30, 18 of 20             12, 30; 91, 103
+M9   top    08a6ed7 99.6% (1,883 of 1,891), 98.5%  28 of 30, 19 of 20             1, 31; 96
+==== ====== ======= ============================== ============================== ================
+
+The top's design list had lacked the serial FFT's two files, so the mutant check could not read
+the RTL at SPC = 1 and coverage left the serial FFT out; da78512 adds them. The top now has an
+extra bench, the same full-chip bench at ``FIE_SPC=2`` (workload, throughput and core_reset).
+Coverage builds it from the sources with the define, and its throughput run gives 8,176 cycles a
+frame. The mutant check builds every bench on the RTL as Yosys elaborates it at the package's
+SPC, so there these runs repeat their SPC = 1 forms (16,119 cycles a frame). The bench check,
+and with it the figure ``bench_frame_cycles``, reads only the design's own runs; the workload run
+prints no frame figure, so the figure comes from the throughput run at SPC = 1.
+
+An SPC = 2 extra bench of the partition was also tried. Coverage passed, but the mutant check
+could not run: the partition's ports at SPC = 1 are half as wide as the SPC = 2 bench drives,
+and its unmutated ``passes`` run failed. The partition's SPC = 2 runs stay in
+``tests/unit/part/run.sh``, which ``make unit`` runs.
+
+Code that only SPC = 2 uses is not counted: 24 coverage points at the partition and 38 at the
+top lie in code that constants switch off. The top's SPC = 2 runs reach 14 of those 38, which
+the check then counts (24 lines and 14 branches, all covered); with the design's bench alone the
+top covers 99.57% of lines (1,859 of 1,867) and 98.43% of branches (751 of 763). The uncovered
+branches at both levels are those of section 4; at the partition the new whitening case of M8
+also reaches the saturation arms of the W16 multiplier and the test-mode arm of the reset
+wrapper.
+
+The survivors and their outcomes are listed below.
+
+===== ===== ============================================================================ ==========
+Level No.   Mutant                                                                       Outcome
+===== ===== ============================================================================ ==========
+top   1     ``fie_frame_seq``: next_state[2] stuck at 0 in the peak capture              no effect
+top   11    ``fie_shift_lane``: bit 3 of the registered shift stuck at 0                 killed
+top   31    ``fie_window`` (u_part3): ``signed_pipe`` never reset                        no effect
+top   96    ``fie_acc_ctl`` (u_part0): ``dest_beat`` stuck at 1 in the odd-value clock   no effect
+            gate's enable
+part  12    ``fie_fft_serial``: ``c64_tag_pipe`` never reset                             no effect
+part  18    ``fie_reset_sync``: ``rst_n`` inverted in the test-mode arm                  killed
+part  20    ``fie_fft_bf`` (distance-4 stage): clamp test ``half == 16'h8000`` with bit  killed
+            3 inverted
+part  30    ``fie_raw_stream``: ``stage_offset`` never reset                             no effect
+part  91    ``fie_part_seq``: ``busy`` stuck at 1 in the INV_ROW select                  no effect
+part  103   ``fie_fft_sdf_serial`` (distance-2 stage): ``second`` stuck at 0 in the      unreachable
+            output valid
+===== ===== ============================================================================ ==========
+
+Top mutant 11 survived because no run set bit 3 of the shift (8 to 15) without a saturated
+slice: ``saturation`` uses shift 8 with weight 0xFFFF, whose slice clamps with either shift, and
+``config`` has the sticky bit set from its second frame. ``ref_reset`` now ends with weight 256
+and shift 10 and two frames (38b1652), whose slices stay below 0xFFFF. With the mutant's
+``.cmd`` file from M6, pointed at the ``ref_reset`` run of the same build, the run fails at
+output word 18, the record of frame 6 (0x10060003 against 0x10060002, the sticky bit), and
+passes without the mutant. M9 catches it in ``ref_reset``.
+
+Partition mutant 18 survived because no run raised ``test_mode``. The partition bench's
+``reset`` run now raises ``test_mode`` in mid row pass, where the pass must stay busy, then
+asserts ``rst_n``, where ``sts_busy`` must fall at once, and releases the reset after
+``test_mode`` falls (c72bfb4). With the mutant's ``.cmd`` file from M8, the run fails at cycle
+12,428 (``sts_busy`` 0, expected 1), and passes without the mutant.
+
+Partition mutant 20 needs a half difference of -32,760 in the distance-4 butterfly, that is
+operands near -32,767 and +32,753 four samples apart, which the bench's random windows and
+whitening values (within 16,384 in magnitude) never give. At SPC = 1 the ``passes`` run now adds
+a whitening step whose column 5 of W holds -32,768 at ky mod 8 = 0 .. 3 and 32,754 at 4 .. 7
+under a flat window of 0x7FFF, and a peek of ky = 24 and 56 in that column, the outputs that the
+clamp reaches (c72bfb4). With the mutant's ``.cmd`` file from M7, ``passes`` fails at beat
+13,313 (0xa002 against 0xa004 at ky = 56), and passes without the mutant.
+
+The reasons why the other survivors change no output are:
+
+- Top 1 is survivor a of section 1: the capture also acts on the step into SHIFT_A, which
+  writes the same values.
+- Top 31 loads every cycle from ``signed_mode``, which the sequencer holds at 0 in reset, and
+  the partition's reset lasts at least two edges, so it reads 0 at the release anyway; its
+  value only aligns ``out_lo``, which travels with a clear valid bit (as 31 of M5).
+- Top 96 opens the gate in every cycle of an odd column and in idle cycles. At SPC = 1 the
+  last load before the even beat that reads ``odd_hold`` is still the one in the second cycle
+  of the odd beat, and ``odd_hold`` reaches ``out_value`` only in a destination beat: a
+  clock-gate enable that gates less often, as 98 of M5.
+- Partition 12 keeps stale tags after a reset only for the first three advances, whose samples
+  have clear valid bits, and a tag only steers its own sample; the first valid sample reaches
+  that register 48 advances later.
+- Partition 30 is loaded every cycle and read only in a push, whose valid bit is reset; it holds
+  a fresh value three cycles after the reset, before any push can come.
+- Partition 91 is redundant logic: ``op_held`` is OP_NOP whenever ``busy`` is 0, since both are
+  set at the start and cleared at the finish and by the reset (as 91 of M3).
+- Partition 103 differs only when the valid bit changes inside an aligned block of four
+  positions. The FFT advances only on a valid sample or a flush, each transform is 64 samples
+  from position 0, and a partition takes its next start only after its DONE figure, which
+  includes the flush, so every block of four carries one valid value. Only a start before the
+  DONE figure, which the interface does not allow, would show it.
+
+These seven stay survivors for the mutant check, since its prover leaves them undecided.
