@@ -10,7 +10,7 @@ four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the budget record of the
-partition's ports is `doc/budgets.rst`. The run records are in `runs/runs.rst`,
+partition's ports is `doc/budgets.rst`; the integration notes are `doc/integration.rst`. The run records are in `runs/runs.rst`,
 `runs/signoff_part.rst`, `runs/signoff_top.rst` and `runs/mutants.rst`, the unit breakdown and
 area budget in `runs/breakdown_spc2.txt` and `runs/budget_spc1.rst`; the layout pictures of
 both levels are under `runs/`.
@@ -94,7 +94,7 @@ Open:
   one-coefficient-a-sample beats (specification, section 4).
 - The partition's cells take 71.0% of its rows after routing, over the project's 70%.
 - The budget record has its "before" columns only; the partition's budgets are not yet set from
-  the flat run, and the hand-off notes (`doc/integration.rst`) are not written.
+  the flat run, and no release has been made.
 
 Checks that were left out or are partial:
 
