@@ -9,8 +9,9 @@ four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top
 ![Routed top at SPC = 1, stage final of caf175c](runs/fie_top_route.png)
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
-`doc/interface.rst`, the review table is `doc/design_review.rst`, and the budget record of the
-partition's ports is `doc/budgets.rst`; the integration notes are `doc/integration.rst`. The run records are in `runs/runs.rst`,
+`doc/interface.rst`, the review table is `doc/design_review.rst`, the budget record of the
+partition's ports is `doc/budgets.rst`, and the integration notes are `doc/integration.rst`.
+The run records are in `runs/runs.rst`,
 `runs/signoff_part.rst`, `runs/signoff_top.rst` and `runs/mutants.rst`, the unit breakdown and
 area budget in `runs/breakdown_spc2.txt` and `runs/budget_spc1.rst`; the layout pictures of
 both levels are under `runs/`.
