@@ -397,7 +397,11 @@ to the crossbar. An abstract that leaves TopMetal1 free between the partition's 
 (commit ``483862e``, not merged): the routes over a partition can only pass straight across, between
 straps 35.6 um apart, while the nets at the mouth start and end in the column and the band. No
 trial at or under 7 mm2 routed, so the die stands with a north column of 240 um, and the miss
-is listed in ``signoff/pending``.
+is listed in ``signoff/pending``. The committed abstract keeps Metal1 to TopMetal1 blocked over
+the whole partition: the freed TopMetal1 did not let the column narrow to the die budget, and it
+would have added the top's wires over the partitions' Metal5 signals (coupling that the
+partition's own sign-off does not see) and long TopMetal1 routes whose antennas no run had
+checked.
 
 The first layout at 240 um routed with no overflow, but the schedule-fault bit of the sequencer
 (a few cells) moved the top's placement enough to leave 23 places over. The placer's wire
