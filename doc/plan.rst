@@ -409,7 +409,7 @@ by whole cell rows until the cells fit. The plan's first outline was 1,480 x 980
 24,000 cells.
 
 At SPC = 1 the outline is 1,480 x 963.90 um. It holds 400,872 um2 of cells at scan size, 62.2%
-of the free row area. The router holds back 35%, 30% and 10% of the tracks on Metal2, Metal3
+of the free row area. The router holds back 30%, 25% and 10% of the tracks on Metal2, Metal3
 and Metal4. No cells stand in a 20 um strip east of the reference SRAM, and the next 40 um are
 held to half density, since that edge was where the global route ran short of tracks.
 
@@ -472,7 +472,7 @@ at one sample a cycle each, and the peak tracker takes eight samples a cycle.
 -------------------
 
 The die holds the four partitions two by two, with a centre column between them and a middle
-band of 26 cell rows (98.28 um) between the south and north pairs. The keep-out for the chip's
+band of 28 cell rows (105.84 um) between the south and north pairs. The keep-out for the chip's
 process and temperature monitor is 300 x 300 um at the north-east corner. It holds no cells and
 no wiring below TopMetal2.
 
@@ -506,21 +506,24 @@ wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and TopMetal
 partitions' TopMetal1 pins.
 
 At SPC = 1 the north column is 240 um wide and the centre column 540 um. The die is
-3,500.16 x 2,026.08 um, 7.09 mm2 with an aspect of 1.73:1. The limits of 7 mm2 and 1.7:1
+3,500.16 x 2,033.64 um, 7.12 mm2 with an aspect of 1.72:1. The limits of 7 mm2 and 1.7:1
 together cap the die's width at about 3,450 um, which leaves the north column about 190 um. The
-global route ran about 100 gcells over at the column's south mouth at 183 um, 4 at 230 um and
-none at 240 um. The die therefore misses its limits of area and aspect, and both misses are
-listed in ``signoff/pending``.
+global route ran about 100 gcells over at the column's south mouth at 183 um, 42 with an
+abstract that leaves TopMetal1 free over the partitions, and 9 to 76 at 206 um with a band of
+24 rows (a 6.995 mm2 die); at 240 um it routes. The band has 28 rows because at 26 the corners
+where the north column meets it stayed over capacity once the top's placement moved. The die
+therefore misses its limits of area and aspect, and both misses are listed in
+``signoff/pending``. The record of these runs is ``runs/runs.rst``, section 10.
 
 The cell area of each region after placement at SPC = 1 is listed below.
 
 ============================= ==========
 Region                        Fill
 ============================= ==========
-Centre-south column           59.5%
-North column                  55.3%
-North-east pocket             63.1%
-Middle band                   51.6%
+Centre-south column           58.6%
+North column                  55.5%
+North-east pocket             62.5%
+Middle band                   51.5%
 ============================= ==========
 
 5.3 North column routes
@@ -652,9 +655,9 @@ Acquisition ports (func)        input 6.4 ns, ``acq_tready`` output 6.4 ns, on `
 Result ports (func)             output 3.9 ns, ``res_tready`` input 3.9 ns, on ``clk``
 Static IR drop per rail         3% in all: top 1.0%, partition 2.0%
 Cells                           about 78,000 in all at SPC = 1 (124,000 at SPC = 2); the
-                                synthesized count is 109,254 (4 x 19,205 + 32,434)
+                                synthesized count is 109,226 (4 x 19,205 + 32,406)
 Area                            partition at 63% start, 1.43 mm2 (1,480 x 963.90 um) at
-                                SPC = 1; die at most 7 mm2, 7.09 mm2 as built
+                                SPC = 1; die at most 7 mm2, 7.12 mm2 as built
 Frame                           16,384 cycles at SPC = 1 (8,192 at SPC = 2)
 =============================== =============================================================
 

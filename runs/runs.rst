@@ -354,11 +354,13 @@ and Metal4 holds back 10%                                                   0
 the same without the 20 um strip (half density over 60 um)                  1
 =========================================================================== ==========
 
-The committed partition keeps all of the last full set: routability mode, the strip, and
-Metal2 to Metal4 at 35%, 30% and 10%. It routes with no violation, setup +0.26 ns and hold
-+0.10 ns at the route stage. Its cells grow from 62.2% to 70.8% of the free row area by the
-routed stage (1,034 clock buffers behind 17 clock gates, 248 repair and 220 hold buffers),
-over the project's 70%; the miss stands in ``signoff/pending``.
+P7 (``00aa290``) keeps all of the last full set: routability mode, the strip, and Metal2 to
+Metal4 at 35%, 30% and 10%. It routes with no violation, setup +0.26 ns and hold +0.10 ns at
+the route stage. Its cells grow from 62.2% to 70.8% of the free row area by the routed stage
+(1,034 clock buffers behind 17 clock gates, 248 repair and 220 hold buffers), over the
+project's 70%; the miss stands in ``signoff/pending``. The delay cell of P9 (section 11) left
+one gcell one track over again, and Metal2 and Metal3 now hold back 30% and 25%; the committed
+partition routes with no overflow and ends at 71.0% after the stage ``final``.
 
 P8 lays out the top on the P7 partition. The die is set by two limits at once: at most 7 mm2
 and at most 1.7:1 cap it at about 3,450 um wide, and with two partitions of 1,480 um side by
