@@ -189,10 +189,10 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        width, which makes it 7.06 to 7.41 mm2.
      - The column widths come from the congestion map at SPC = 1 first, and then the
        partition's height.
-     - The global-route trials of the north column at 183, 230 and 240 um
-       (``flow/fie_top/floorplan.tcl``). The floorplan check's die area and aspect, reported
-       OPEN as listed in ``signoff/pending``. The die goal of the top's sign-off, missed and
-       listed there.
+     - The global-route trials of the north column, band and abstract (``runs/runs.rst``,
+       section 10: 183 um to 260 um, one of them at 6.995 mm2). The floorplan check's die area
+       and aspect, reported OPEN as listed in ``signoff/pending``. The die goal of the top's
+       sign-off T4, missed (7.12 mm2) and listed there.
    * - R20
      - medium
      - The requirements' own figure for SPC = 1 is about 78,000 cells. The estimate is as far
@@ -200,8 +200,9 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        rate.
      - SPC = 1 is stated as a trade of rate for area, judged against the die limit, and the
        cell count is budgeted unit by unit.
-     - The specification (sections 1, 3.3, 5.2 and 9) and the interface (section 1.3) state
-       the throughput and the die against its limit.
+     - The specification (sections 1, 3.3, 5.2 and 9), the interface (section 1.3) and the
+       README's status and targets table state the throughput and the die against its limit,
+       each with its run (T4 bench, F2).
    * - R21
      - medium
      - The top reads each partition's ``sts_busy`` only in an assertion, so the port and its
