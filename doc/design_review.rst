@@ -53,7 +53,7 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - Pipeline fills of 513 to 571 cycles against 512 make a frame 8,213 to 8,251 cycles.
      - The second pair of a paired step starts when the first pair's last sample enters the
        top's lanes, steps start on fixed counts, and a flush ends each pass.
-     - Bench ``throughput``, figure ``frame_cycles``, held to 8,192 by the locked goal.
+     - Bench ``throughput``, figure ``frame_cycles``, held to 16,384 by the locked goal at SPC = 1 (8,192 at SPC = 2).
    * - R5
      - high
      - A configuration packet overtakes a stored frame when processing lags arrival, so it
