@@ -23,15 +23,55 @@ name = "shift"
 sdc = ["constraints/fie_part/shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Port budgets: the starting budgets of half the period each way, until flat
-# timing of the four placed contexts sets them
+# Port budgets: set once from flat timing of the four placed contexts (the
+# budget record, section 5): the worst outside delay of each port group plus
+# 0.5 ns. Each entry is the least budget that the constraints may give; the
+# first binds the ports that no later entry names, and the later ones tighten.
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name = "*"
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_ns = [0, 1.8]
+output_ns = [0, 2.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0, 2.5]
+
+[[timing.port]]
+name = "win_*"
+input_ns = [0, 2.5]
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0, 2.4]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0, 3.3]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0, 6.1]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0, 28.1]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0, 28.1]
+
+[[timing.port]]
+name = "xout_*"
+output_ns = [0, 5.1]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0, 3.2]
 
 # ----------------------------------------------------------------------------
 # SRAMs, by the kit's views (the platform's single-port Liberty states its

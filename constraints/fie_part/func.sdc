@@ -34,27 +34,46 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Starting budgets: half the period on each side of the partition edge,
-# counted from the mean clock arrival at the port registers.
+# Each budget is the time that the logic outside the partition may take,
+# counted from the mean clock arrival at the partition's registers. The
+# starting budgets were half the period each way (3.905 ns). They were set
+# once from flat timing of both levels (budget record, sections 3 and 5):
+# for each port group, the worst outside delay of the four placed instances
+# at the slow corner, plus a margin of 0.5 ns, rounded up to 0.1 ns. The
+# hold side stays 0 ns: the least outside delay seen is 0.014 ns, less than
+# any margin.
 source /opt/signoff/sdc.tcl
-set outside      [at_mean_arrival clk]
-set input_share  0.50
-set output_share 0.50
+set outside [at_mean_arrival clk]
 
-# control, window, pixel and crossbar inputs, and the registered reset
-set port_inputs [get_ports {rst_n ctl_op* ctl_start ctl_arg* win_coef* pix_* xin_data* xin_valid}]
-set_input_delay {*}$outside -max [expr {$input_share * $period}] $port_inputs
-set_input_delay {*}$outside -min 0.0                             $port_inputs
+# ports                                               budget (ns)
+set input_budgets {
+    {ctl_op* ctl_start ctl_arg*}                        2.5
+    {win_coef*}                                         2.5
+    {pix_*}                                             2.4
+    {xin_data* xin_valid}                               1.8
+    {rst_n}                                             3.3
+    {scan_in*}                                          6.1
+}
+# Worst outside delays of flat run F2 at the slow corner, in ns: ctl 1.940,
+# win 1.915, pix 1.895, xin 1.234, rst_n 2.727 (the registered reset),
+# scan_in 5.567 (the top's chain segment; idle in this mode, but the
+# first flop of each chain still checks its scan data pin)
+foreach {patterns budget} $input_budgets {
+    set ports [get_ports $patterns]
+    set_input_delay  {*}$outside -max $budget $ports
+    set_input_delay  {*}$outside -min 0.0     $ports
+}
 
-# status and crossbar outputs
-set port_outputs [get_ports {sts_busy xout_data* xout_valid*}]
-set_output_delay {*}$outside -max [expr {$output_share * $period}] $port_outputs
-set_output_delay {*}$outside -min 0.0                              $port_outputs
-
-# scan chains: idle here, but a chain's last flop still drives its output
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$outside -max [expr {$input_share * $period}]  $scan_inputs
-set_input_delay  {*}$outside -min 0.0                              $scan_inputs
-set_output_delay {*}$outside -max [expr {$output_share * $period}] $scan_outputs
-set_output_delay {*}$outside -min 0.0                              $scan_outputs
+set output_budgets {
+    {sts_busy}                                          2.8
+    {xout_data* xout_valid*}                            5.1
+    {scan_out*}                                         3.2
+}
+# Worst outside delays of flat run F2 at the slow corner, in ns: sts 2.243,
+# xout 4.519 (the crossbar and the routes to the far partitions),
+# scan_out 2.609
+foreach {patterns budget} $output_budgets {
+    set ports [get_ports $patterns]
+    set_output_delay {*}$outside -max $budget $ports
+    set_output_delay {*}$outside -min 0.0     $ports
+}

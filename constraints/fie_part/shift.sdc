@@ -33,16 +33,38 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# The budgets of the functional mode, set once from flat timing of both
+# levels (budget record, sections 3 and 5): the same ports and wires, so the
+# same time outside. The scan enable and scan inputs take their shift-mode
+# figure: the top's own budget of half the 50 ns period on its scan ports,
+# and its buffering, 27.597 ns in the worst instance, plus 0.5 ns. The reset
+# has no timed path in this mode (the reset wrappers take rst_n straight
+# through) and keeps the functional budget.
 source /opt/signoff/sdc.tcl
-set outside      [at_mean_arrival clk]
-set input_share  0.50
-set output_share 0.50
+set outside [at_mean_arrival clk]
 
-# scan enable and chains, and the reset that the tester holds while shifting
-set port_inputs [get_ports {scan_en scan_in* rst_n ctl_op* ctl_start ctl_arg* win_coef* pix_* xin_data* xin_valid}]
-set_input_delay {*}$outside -max [expr {$input_share * $period}] $port_inputs
-set_input_delay {*}$outside -min 0.0                             $port_inputs
+# ports                                               budget (ns)
+set input_budgets {
+    {ctl_op* ctl_start ctl_arg*}                        2.5
+    {win_coef*}                                         2.5
+    {pix_*}                                             2.4
+    {xin_data* xin_valid}                               1.8
+    {rst_n}                                             3.3
+    {scan_en scan_in*}                                  28.1
+}
+foreach {patterns budget} $input_budgets {
+    set ports [get_ports $patterns]
+    set_input_delay  {*}$outside -max $budget $ports
+    set_input_delay  {*}$outside -min 0.0     $ports
+}
 
-set port_outputs [get_ports {scan_out* sts_busy xout_data* xout_valid*}]
-set_output_delay {*}$outside -max [expr {$output_share * $period}] $port_outputs
-set_output_delay {*}$outside -min 0.0                              $port_outputs
+set output_budgets {
+    {sts_busy}                                          2.8
+    {xout_data* xout_valid*}                            5.1
+    {scan_out*}                                         3.2
+}
+foreach {patterns budget} $output_budgets {
+    set ports [get_ports $patterns]
+    set_output_delay {*}$outside -max $budget $ports
+    set_output_delay {*}$outside -min 0.0     $ports
+}

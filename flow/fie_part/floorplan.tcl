@@ -149,11 +149,13 @@ foreach gap $gaps {
 
 # The vertical routes between the north and south SRAM rows can't cross the
 # reference SRAM on Metal2 or Metal4, so they crowd along its east edge: the
-# 20 um beside it hold no cells, and the 40 um after that half density.
+# 20 um beside it hold no cells, and the 40 um after that half density. The
+# routes of the west bands turn round its corners there, so both areas reach
+# 20 um past its north and south edges.
 set ref_box  [$ref getBBox]
 set ref_east [expr {double([$ref_box xMax]) / $dbu + $halo}]
-set ref_low  [expr {double([$ref_box yMin]) / $dbu}]
-set ref_high [expr {double([$ref_box yMax]) / $dbu}]
+set ref_low  [expr {double([$ref_box yMin]) / $dbu - 20.0}]
+set ref_high [expr {double([$ref_box yMax]) / $dbu + 20.0}]
 create_blockage -region [list $ref_east $ref_low [expr {$ref_east + 20.0}] $ref_high]
 create_blockage -max_density 50 -region [list [expr {$ref_east + 20.0}] $ref_low [expr {$ref_east + 60.0}] $ref_high]
 
