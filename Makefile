@@ -314,9 +314,21 @@ early-top: $(TOP)/place.odb
 eq-part: $(PART)/equiv.txt
 eq-top:  $(TOP)/equiv.txt
 
-signoff:
-	$(SIGNOFF) run signoff/fie_part.toml
-	$(SIGNOFF) run signoff/fie_top.toml
+# The whole sign-off of both levels on the layouts that make builds, then the
+# project's own checks of what sign-off does not measure: flat timing across
+# both levels (on sign-off's parasitics), the insertion delay, the scan flush
+# of every chain, the north column's load and the routed fills. Every step
+# runs, and the target fails at the end if any failed. A level whose only
+# failures stand in signoff/pending ends SIGNOFF OPEN, which exits 0.
+SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top column-load check-final
+signoff: $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v $(TOP)/final.gds $(TOP)/final.v
+	@status=0; \
+	$(SIGNOFF) run signoff/fie_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/fie_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Routed netlists
@@ -489,6 +501,18 @@ flat-timing: $(FLAT_INPUTS) flow/fie_top/flat_timing.tcl
 	  echo "flat-timing: FAIL, the run with a margin of 1 ns passed"; status=1; \
 	else grep 'MISS' $(FLAT)/bad.log && echo "flat-timing: the run with a margin of 1 ns missed, as it must" || status=1; fi; \
 	exit $$status
+
+# The budget record's table: each port group and instance before and after
+# the rebudget, from the flat run that the budgets were set from (its table
+# kept in runs/) and the latest flat run.
+BUDGET_BEFORE     := runs/flat_timing_f2.csv
+BUDGET_BEFORE_RUN := F2
+BUDGET_AFTER_RUN  ?= F3
+
+.PHONY: budget-record
+budget-record: runs/flat_timing.csv $(BUDGET_BEFORE) flow/fie_top/budget_record.py
+	$(PYTHON) flow/fie_top/budget_record.py --before $(BUDGET_BEFORE) --before-run $(BUDGET_BEFORE_RUN) \
+	  --after runs/flat_timing.csv --after-run $(BUDGET_AFTER_RUN) --out runs/budgets.csv
 
 # The design review, R12: slow corner, functional mode.
 insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl

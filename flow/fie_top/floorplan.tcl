@@ -184,18 +184,25 @@ proc members_area {insts} {
     return $area
 }
 
-proc fence {name box insts} {
+proc fence {name boxes insts} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    if {[llength [lindex $boxes 0]] == 1} {
+        set boxes [list $boxes]
+    }
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    }
     $region setRegionType EXCLUSIVE
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "region %s: %d instances in %.0f x %.0f um" $name [llength $insts] \
-        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+    foreach box $boxes {
+        puts [format "region %s: %d instances, box %.0f x %.0f um" $name [llength $insts] \
+            [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+    }
 }
 
 # The pocket takes the formatter and the output FIFO with their logic, beside
@@ -212,12 +219,23 @@ fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_wi
 # u_part3, near its south end next to the crossbar, so that the column holds
 # logic besides the routes to their port windows.
 set peak_cells  [with_cones [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]]
-set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $north_column / 10.0) * 10.0}]
+# The frame sequencer north of the fence drives the partitions' control ports
+# at the band: a channel of 40 um through the middle of the fence holds the
+# repair buffers of those nets, which join no fence and would otherwise be
+# pushed to its north edge in a row.
+set peak_channel 40.0
+set peak_width  [expr {$north_column - $peak_channel}]
+set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $peak_width / 10.0) * 10.0}]
 # It starts 30 um north of the band: the partitions' nets turn from the band
 # into the column there, and with the fence down to the band the column's
 # south-east corner stayed over capacity.
 set peak_bottom [expr {$north_y + 30.0}]
-fence north_column [list $part_width $peak_bottom [expr {$part_width + $north_column}] [expr {$peak_bottom + $peak_height}]] $peak_cells
+set peak_top    [expr {$peak_bottom + $peak_height}]
+set peak_west   [expr {$part_width + $peak_width / 2.0}]
+set peak_east   [expr {$peak_west + $peak_channel}]
+fence north_column [list \
+    [list $part_width $peak_bottom $peak_west $peak_top] \
+    [list $peak_east $peak_bottom [expr {$part_width + $north_column}] $peak_top]] $peak_cells
 
 # The FIFO's words stay out of the fence: they sit beside its read side and
 # read multiplexer, so that the write word and the word enables cross the
