@@ -225,33 +225,48 @@ proc check_region_fill {name region limit} {
     }
 }
 
-# Every fence of the floorplan holds its group, and no more than the limit.
-# A fence whose group is empty keeps every cell out and is a plain channel.
+# Every fence of the floorplan holds its group, and no more than the limit in
+# each of its boxes. A fence whose group is empty keeps every cell out and is
+# a plain channel.
 proc check_fence_fill {limit} {
     set regions [$::block getRegions]
     if {![llength $regions]} {
         report FAIL "fences" "none found" "fences of the floorplan"
     }
     foreach region $regions {
-        set boxes [$region getBoundaries]
-        if {[llength $boxes] != 1} {
-            report FAIL "fence [$region getName]" "[llength $boxes] boxes" "one box"
+        set boxes [lmap box [$region getBoundaries] { box_um $box }]
+        if {![llength $boxes]} {
+            report FAIL "fence [$region getName]" "no box" "at least one box"
             continue
         }
-        set box [box_um [lindex $boxes 0]]
         set members 0
         set outside 0
         foreach group [$region getGroups] {
             foreach inst [$group getInsts] {
                 incr members
-                if {[overlap [box_um [$inst getBBox]] $box] < [overlap [box_um [$inst getBBox]] [box_um [$inst getBBox]]]} {
+                set cell [box_um [$inst getBBox]]
+                set inside 0
+                foreach box $boxes {
+                    if {[overlap $cell $box] >= [overlap $cell $cell]} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
                     incr outside
                 }
             }
         }
         report [verdict [expr {$members > 0 && $outside == 0}]] "fence [$region getName] members" \
-            "$members instances, $outside outside" "at least one, all inside"
-        check_region_fill "fence [$region getName]" $box $limit
+            "$members instances, $outside outside" "at least one, all inside one box"
+        set count 0
+        foreach box $boxes {
+            incr count
+            set name "fence [$region getName]"
+            if {[llength $boxes] > 1} {
+                append name " box $count"
+            }
+            check_region_fill $name $box $limit
+        }
     }
 }
 
