@@ -26,10 +26,12 @@ setup and hold slack of the paths through the group's pins, and the delay that t
 outside the instance on the worst path, in the terms of the partition's port delays. Every
 row, per instance, mode and corner, is in ``runs/flat_timing.csv``, which the script writes.
 
-The table below is the record's first column, "before": the budgets that the partition was
+Sections 2 and 3 hold the record's first column, "before": the budgets that the partition was
 built and signed off with, against the flat results. The plan sets the budgets once from the
-worst of the four placed contexts; no budget has been changed yet, so there is no "after"
-column.
+worst of the four placed contexts: section 5 gives the budgets set from run F2, the "after"
+column, and the flat slack of run F3 on the layouts built with them. ``runs/budgets.csv``
+(written by ``make budget-record``, ``flow/fie_top/budget_record.py``, from the tables of F2 and
+F3) holds the same for each mode, port group and instance.
 
 2. Before: starting budgets against the first flat run
 ======================================================
@@ -130,3 +132,82 @@ The notes below read the first run, F1, at ``SPC`` = 2.
   scan group reaches 5,364 endpoints in each instance and meets by 12.9 ns or more.
 - At ``SPC`` = 2 ``sts_busy`` was read in the top only by an assertion of the frame sequencer,
   so synthesis left it without a load and no path was timed through it.
+
+5. After: the budgets set from run F2, and run F3
+=================================================
+
+The budgets were set once, from run F2 (section 3), in ``constraints/fie_part/func.sdc`` and
+``constraints/fie_part/shift.sdc`` (commit ``a49eb62``): for each port group, the worst time
+used outside the partition by any of the four instances at the slow corner, plus a margin of
+0.5 ns, rounded up to 0.1 ns. The margin, about 6% of the period, is what the top's layout may
+still add to a group once the partition is rebuilt; F3 below shows where it added more. The
+sign-off entries
+(``[[timing.port]]`` in ``signoff/fie_part.toml``) hold the partition to the same budgets.
+
+Two budgets stay as they were, and one has no measurement behind it:
+
+- The hold side stays 0 ns for every group: the least outside delay that F2 measured was
+  0.014 ns (``ctl_*`` at the fast corner), so any margin gives 0.
+- In ``shift`` the ports other than the scan enable and scan inputs take the functional budgets:
+  they are the same ports and wires. The scan enable and scan inputs take their own shift-mode
+  figure, 27.597 ns (the top's budget of half the 50 ns period on its own scan ports, and its
+  buffering), plus 0.5 ns: 28.1 ns.
+- ``rst_n`` has no timed path in ``shift`` (the reset wrappers take the pin straight through
+  with ``test_mode`` at 1), so its shift budget of 3.3 ns is the functional one, not a
+  measurement.
+
+The partition was then built again (P11), the top on its views (P12), both signed off with this
+one constraint set and the one abstract in all four places (W6 SIGNOFF PASS, T5 OPEN on the die
+goal alone), and flat timing was run again.
+
+Run F3: ``make flat-timing`` on the layouts of ``dbce4e0`` (P11 and P12), with the parasitics of
+sign-off runs W6 (partition) and T5 (top), as in section 2. The figures are the worst of the four
+instances: outside delays and setup at the slow corner in ``func``, hold the worst of both
+corners.
+
+========== ===== ============== ============== ============= ============= ========== ==========
+Group      Dir   Before (ns)    After (ns)     Outside F2    Outside F3    Setup F3   Hold F3
+========== ===== ============== ============== ============= ============= ========== ==========
+``ctl_*``  in    3.905 / 0      2.5 / 0        1.940         2.299         +3.787     +0.356
+``sts_*``  out   3.905 / 0      2.8 / 0        2.243         2.289         +3.850     +0.397
+``win_*``  in    3.905 / 0      2.5 / 0        1.915         2.268         +4.340     +0.308
+``pix_*``  in    3.905 / 0      2.4 / 0        1.895         **2.769**     +3.796     +0.308
+``xin_*``  in    3.905 / 0      1.8 / 0        1.234         1.700         +4.413     +0.360
+``xout_*`` out   3.905 / 0      5.1 / 0        4.519         4.534         +1.501     +0.386
+``rst_n``  in    3.905 / 0      3.3 / 0        2.727         2.144         +4.469     +0.764
+scan       in    3.905 / 0      6.1 / 0        5.567         5.255         +1.315     +0.192
+scan       out   3.905 / 0      3.2 / 0        2.609         2.650         +2.595     +0.380
+========== ===== ============== ============== ============= ============= ========== ==========
+
+In ``shift`` the scan inputs and the scan enable went from 25 / 0 to 28.1 / 0 ns, and used
+27.597 ns (F2) and 27.805 ns (F3) outside, with a flat setup slack of +14.301 ns in F3; every
+other group kept its functional figures, with over 43 ns of setup slack.
+
+The whole flat design, worst path of each mode and corner (run F3):
+
+====== ======== ============ ===========
+Mode   Corner   Setup (ns)   Hold (ns)
+====== ======== ============ ===========
+func   slow     +0.255       +0.205
+func   fast     +2.447       +0.081
+shift  slow     +4.935       +0.205
+shift  fast     +6.755       +0.081
+====== ======== ============ ===========
+
+Every boundary path meets setup and hold in both modes at both corners, and the worst paths of
+the whole design lie inside the partitions: setup in a partition's FFT twiddle multiply
+(+0.255 ns, as in W6) and hold from ``xin_q`` into a work SRAM's data input (+0.081 ns, W6 +0.083 ns).
+
+What F3 shows about the budgets:
+
+- ``pix_*`` of ``u_part2`` and ``u_part3`` takes 2.769 ns outside against its new budget of
+  2.4 ns, 0.37 ns over, and still meets by 3.80 ns, since the partition's side of those inputs
+  is a register. The budgets bind the partition only. The top is timed with the partition's
+  Liberty views, whose setup arcs on these pins leave some 4 ns, so no constraint of the top
+  holds its share to the budget, and the top's new layout (P12, the channel through the peak
+  tracker's fence) made the pixel routes to the north partitions 0.87 ns longer. The budget is
+  not set again: the plan sets it once. A budget that the top must hold too would need the top's
+  own constraints to carry it; the record lists the overrun instead.
+- ``xin_*`` takes 1.700 ns of its 1.8 ns, ``ctl_*`` 2.299 of 2.5 and ``win_*`` 2.268 of 2.5:
+  within their budgets, with less margin than the 0.5 ns they were set with.
+- ``rst_n`` and the scan inputs use less than in F2.

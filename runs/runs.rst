@@ -49,6 +49,10 @@ P8          fie_top   024e317        final       +5.06 (s) 0       +0.15 (s) -  
 P9          fie_part  7abab2d        final       +17.8 (s) 0       +0.10 (s) -            -                 0         0
 P10         fie_top   caf175c        routed      +0.63     0       +0.10     32,406       -                 4         0
 P10         fie_top   caf175c        final       +4.89 (s) 0       +0.15 (s) -            -                 -         0
+P11         fie_part  a49eb62        routed      +0.32     0       +0.10     19,246       -                 0         0
+P11         fie_part  a49eb62        final       +14.3 (s) 0       +0.10 (s) -            -                 -         0
+P12         fie_top   dbce4e0        routed      +0.58     0       +0.10     32,406       -                 1         0
+P12         fie_top   dbce4e0        final       +5.06 (s) 0       +0.15 (s) -            -                 -         0
 =========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
@@ -441,3 +445,37 @@ no cell. Without the delay cell the same stage found 482 endpoints under its mar
 its rounds, whose 276 and 139 buffers crowded the wires. The GDS, views, routed netlist and
 sign-off of the partition take the stage ``final`` from P9 on.
 
+
+12. P11 and P12: the layouts of the rebudget
+============================================
+
+The partition's budgets were set once from flat run F2 (``doc/budgets.rst``, section 5) and both
+levels were built again from them (commits ``a49eb62`` and ``dbce4e0``). The budgets are inputs
+of synthesis, so the partition's netlist changed too: 19,246 cells against 19,205 (109,390 in
+the design).
+
+P11, the partition. The first build left one gcell one track over its capacity on Metal3, at
+the reference SRAM's south-east corner (777.6 to 784.8 um, 381.6 to 388.8 um). The routes of the
+west bands turn round the SRAM's corners to the datapath in the east half, and the strip that
+keeps cells off the SRAM's east edge (P7) ended at the SRAM's own edges. Both the strip and the
+half-density area now reach 20 um past the SRAM's north and south edges: the global route left
+no place over, and the router no violation, setup +0.32 ns and hold +0.10 ns at the route
+stage. The outline is unchanged (1,480 x 963.90 um, 62.2% at the start); the routed cells take
+70.9% of the rows (447,382 of 630,842 um2), still over the project's 70%.
+
+P12, the top. On the rebuilt partition's views the top's global route left 126 places over
+capacity, 125 of them vertical, on Metal2, Metal4 and TopMetal1, in a row across the north
+column at 1,420 to 1,480 um, the north edge of the peak tracker's fence (1,098 to 1,493 um). The
+nets there were those of the frame sequencer, which sits north of the fence, to the control
+ports of ``u_part2`` and ``u_part3`` at the band: the repair's buffers on those nets join no
+fence (``flow/common/fences.tcl`` adds a cell to a fence only if all its loads are inside), the
+placer wants them on the straight line through the fence, and legalization set about 30 of
+them in a row on the fence's north edge. An inclusive fence in place of the exclusive one gave
+the same 126 places (the placer and legalizer treat both alike). The committed floorplan splits
+the fence into two boxes of 100 um with a channel of 40 um between them down the middle of the
+column, open to any cell, and makes the fence taller to hold the same cells at 70% (460 um in
+place of 390). The global route then leaves 1 place one track over the adjusted capacity (within
+the flow's 10), the router no violation; setup +0.58 ns and hold +0.10 ns at the route stage,
+shift-mode hold +0.15 ns after the stage ``final``. The fence's boxes hold 62.7% and 64.1% of
+their rows after routing, the column 58.4%, and the column's worst cut carries 64.8% of its usable
+tracks (``make check-final column-load``).

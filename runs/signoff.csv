@@ -1,30 +1,30 @@
 name,figure,value
 fie_part,bench_cycles,80461
 fie_part,bench_frame_cycles,16119
-fie_part,cell_area_um2,449461
+fie_part,cell_area_um2,447382
 fie_part,core_area_um2,844663
 fie_part,die_area_um2,1.42657e+06
 fie_part,excepted_endpoints,0
 fie_part,exceptions,3
-fie_part,hold_slack_ns,0.081044
+fie_part,hold_slack_ns,0.082593
 fie_part,period_ns,7.81
-fie_part,power_mw,21.4966
-fie_part,setup_slack_ns,0.302709
-fie_part,synth_cells,19205
+fie_part,power_mw,21.6594
+fie_part,setup_slack_ns,0.255411
+fie_part,synth_cells,19246
 fie_part,timed_endpoints,22782
-fie_part,wire_length_um,1.26176e+06
+fie_part,wire_length_um,1.26381e+06
 fie_top,bench_cycles,80461
 fie_top,bench_frame_cycles,16119
-fie_top,cell_area_um2,733959
+fie_top,cell_area_um2,730407
 fie_top,core_area_um2,7.11807e+06
 fie_top,die_area_um2,7.11807e+06
 fie_top,excepted_endpoints,132
 fie_top,exceptions,18
-fie_top,hold_slack_ns,0.130939
+fie_top,hold_slack_ns,0.130755
 fie_top,max_delays_ns,7.81
 fie_top,period_ns,7.81
-fie_top,power_mw,129.271
-fie_top,setup_slack_ns,0.520952
+fie_top,power_mw,129.599
+fie_top,setup_slack_ns,0.50956
 fie_top,synth_cells,32406
 fie_top,timed_endpoints,37072
-fie_top,wire_length_um,2.45854e+06
+fie_top,wire_length_um,2.42695e+06

@@ -28,6 +28,8 @@ W5a    024e317   FAIL      rtl (33 valid bits of the serial FFT's 32-deep delay 
 W5b    539208d   FAIL      rtl (26 valid bits of its 16-deep line: the retimed entry still
                            named one path); shift hold +0.081 ns after P9
 W5     33e3d4c   PASS      none; 28 checks passed, runs/signoff.csv recorded (``SPC`` = 1)
+W6     dbce4e0   PASS      none; 28 checks passed, runs/signoff.csv recorded; the budgets set
+                           from flat run F2
 ====== ========= ========= =================================================================
 
 2. W1 and W2: causes and fixes
@@ -128,3 +130,45 @@ The last lines of the report:
    PASS  drc          3 of 3 items passed, 658 s
    SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
+5. W6: the partition with the budgets of flat run F2
+====================================================
+
+W6 (``signoff run signoff/fie_part.toml --record -j 10``, 10.4 minutes) ran on ``dbce4e0``, on
+the layout of P11, built with the port budgets that flat run F2 set (``doc/budgets.rst``,
+section 5) and judged against the sign-off entries that match them
+(``[[timing.port]]`` in ``signoff/fie_part.toml``). A first whole run of the same layout shared
+its output folder with another sign-off run started by mistake, so it is not counted; W6 is the
+run that followed alone. Its figures, as ``report.json`` lists them:
+
+=============================== ==================================
+Figure                          W6
+=============================== ==================================
+Synthesized cells               19,246
+Placed cells (with fill out)    23,910
+Die                             1,480 x 963.90 um, 1.43 mm2
+Cell area                       447,382 um2
+Setup slack, worst mode/corner  +0.255 ns (func, slow)
+Output setup (xout, 5.1 ns out) +0.933 ns (func, slow)
+Hold slack, worst mode/corner   +0.083 ns (fast, both modes)
+Shift-mode setup                +13.97 ns (slow; scan_en at 28.1 ns)
+Clock latency                   2.08 ns (slow)
+Clock skew                      0.212 ns
+Signal wire                     1.264 m, 0 router violations
+Power (workload, typical)       21.7 mW
+Static IR drop                  0.076% (0.91 mV), limit 2.0%
+Coverage                        100% of lines, 99.0% of branches
+Mutants                         28 of 30, control 18 of 20
+=============================== ==================================
+
+The worst setup path at the typical and fast corners is now ``scan_in[0]`` into the first scan
+flop (+0.830 ns and +1.048 ns), whose budget grew from 3.905 to 6.1 ns outside. The last lines
+of the report:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 244 s
+   PASS  lvs          11 of 11 items passed, 276 s
+   PASS  mutants      2 of 2 items passed, 357 s
+   PASS  rtl          7 of 7 items passed, 390 s
+   PASS  drc          3 of 3 items passed, 620 s
+   SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -27,6 +27,8 @@ T2     7bd85cd   FAIL       ``--only parasitics,slack,electrical,gatesim,crossin
 T3     73090a4   PASS       none; 30 checks passed, runs/signoff.csv recorded (``--record``)
 T4     bcf845a   OPEN       29 checks passed; goals open: the die, 7,118,065 um2 against at
                             most 7,000,000, listed in signoff/pending; ``SPC`` = 1, recorded
+T5     dbce4e0   OPEN       29 checks passed; goals open: the die, as in T4; the partition's
+                            budgets from flat run F2, recorded
 ====== ========= ========== =================================================================
 
 The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
@@ -145,3 +147,44 @@ The last lines of the report:
 The kit's extra DRC rules and the density rules were not run (``[decks] extra_rules = false``;
 no density check is set), as in T3.
 
+5. T5: the top on the rebudgeted partition
+==========================================
+
+T5 (``signoff run signoff/fie_top.toml -j 10 --record``, 10.7 minutes) ran on ``dbce4e0``, the
+layout of P12, with the partition of P11 in all four places by one abstract and its three
+Liberty views; W6 judges that partition on the same GDS. Every check passed except the goal on
+the die, which ``signoff/pending`` lists, so the verdict is OPEN: the top is not signed off.
+
+=============================== ==================================
+Figure                          T5
+=============================== ==================================
+Synthesized cells               32,406 (all levels 105,106 logic)
+Die                             3,500.16 x 2,033.64 um, 7.12 mm2
+Setup slack, func               +0.510 (slow), +1.728 (typical),
+                                +2.412 ns (fast)
+Hold slack, func and shift      +0.422 (slow), +0.246 (typical),
+                                +0.131 ns (fast)
+Shift-mode setup                +4.935 ns (slow)
+Clock latency, skew             2.83 ns, 0.159 ns
+Signal wire                     2.427 m, 0 router violations
+Power (workload, typical)       129.6 mW, of which the partitions
+                                86.6 mW
+Static IR drop                  0.191% (2.29 mV), limit 1.0%
+Coverage                        99.5% of lines, 98.3% of branches
+Mutants                         28 of 30, control 19 of 20
+Frame cycles (bench)            16,119 against at most 16,384
+=============================== ==================================
+
+The last lines of the report:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 525 s
+   PASS  drc          3 of 3 items passed, 555 s
+   PASS  mutants      2 of 2 items passed, 635 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN fie_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The kit's extra DRC rules and the density rules were not run (``[decks] extra_rules = false``;
+no density check is set), as in T3 and T4.
