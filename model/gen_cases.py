@@ -22,7 +22,8 @@ Runs (the bench's +test=NAME):
     backpressure  three frames and a readout, res_tready dropped by the bench
     acq_reset     acq_rst_n in frame, weight, window and discarded packets, then
                   both resets together in a frame
-    core_reset    rst_n during a frame's processing, in mid-packet, and with the
+    core_reset    rst_n during a frame's processing (twice: once while the
+                  partitions read the raw frame), in mid-packet, and with the
                   result FIFO full
     ref_reset     scene A, reference reset, scene B with drifts of 24 and 20 rows,
                   then weight 256 with shift 10
@@ -175,7 +176,11 @@ def core_reset():
     run.add(wait(1500))
     run.add(CORE_RESET)
     run.note("frame packet 2 is lost: rst_n 1,500 cycles after its last word")
-    run.note("frame packets 3 and 4 run with the defaults: flat window, weight 1, shift 0, sticky bit clear")
+    run.add(run.frame(6, 0.75, -2.0, **dim))
+    run.add(wait(500))
+    run.add(CORE_RESET)
+    run.note("frame packet 3 is lost: rst_n 500 cycles after its last word, while the partitions still read it from the raw frame SRAM")
+    run.note("frame packets 4 and 5 run with the defaults: flat window, weight 1, shift 0, sticky bit clear")
     run.add(run.frame(6, 1.0, 1.0, **dim))
     run.add(run.frame(6, -0.5, 4.25, **dim))
     run.add(DRAIN)
@@ -183,7 +188,7 @@ def core_reset():
     run.add(interrupted[:1500])
     run.add(CORE_RESET)
     run.add(interrupted[1500:])
-    run.note("frame packet 5 is cut by rst_n after 1,499 pixels; its remaining words are sent and discarded")
+    run.note("frame packet 6 is cut by rst_n after 1,499 pixels; its remaining words are sent and discarded")
     run.add(fie_model.window_packet(fie_model.hann_window()))
     run.add(run.frame(6, 0, 0, **dim))
     run.add(run.frame(6, 2.75, -3.25, **dim))
@@ -195,7 +200,7 @@ def core_reset():
     run.add(wait(fie_model.HELD_RECORD_CYCLES))
     run.add(CORE_RESET)
     run.add(READY_FREE)
-    run.note("with res_tready held low, frame packet 8's record and the start of a readout fill the result FIFO, and rst_n discards them")
+    run.note("with res_tready held low, frame packet 9's record and the start of a readout fill the result FIFO, and rst_n discards them")
     run.add(run.frame(6, 0, 0, **dim))
     run.add(run.frame(6, -1.25, 2.0, **dim))
     run.add(DRAIN)

@@ -257,3 +257,27 @@ The reasons why the other survivors change no output are:
   DONE figure, which the interface does not allow, would show it.
 
 These seven stay survivors for the mutant check, since its prover leaves them undecided.
+
+7. The partition's mutants at a release
+=======================================
+
+A release counts only the design's own bench: for the partition, the full-chip bench with the
+mutant in ``u_part0``. The partition's own bench (``tests/unit/part/fie_part_tb.sv``, an extra
+bench of its sign-off) does not count there. In W6 the full-chip bench alone caught 25 of the
+30 drawn mutants (83.3%, under the bar of 26): the partition's own bench alone caught 8 (a
+raw-stream ``occupancy`` that no reset clears), 18 (``rst_n`` inverted in the reset wrapper's
+test-mode bypass) and 20 (the butterfly's 0x8000 test), and 12 and 30 survive both benches
+(section 6).
+
+Mutant 8 shows only when ``rst_n`` comes while the partition still reads a frame from the raw
+frame SRAM, so that ``occupancy`` is not 0. The ``core_reset`` case sent its first ``rst_n``
+1,500 core cycles after a frame's last word, when the raw reads had ended. With the mutant
+bench of W6 (its ``bench0`` build, ``+signoff_mutant=8``) and the case's reset moved to 300,
+500, 700 and 900 cycles after the last word, the mutant failed every run and the design passed
+it; at 0 and from 1,100 cycles on the mutant passed. ``core_reset`` now keeps its reset at
+1,500 cycles and adds a frame packet with ``rst_n`` 500 cycles after its last word
+(``model/gen_cases.py``), while the partitions still read it. With the mutant, the run fails at
+output word 10 (got 0xffeb00b4, expected 0xffe80032); without it, it passes, at ``SPC`` = 1 and
+at ``FIE_SPC=2`` (``make bench``). Mutants 18 and 20 are still caught by the partition's own
+bench alone: the full-chip bench never holds ``test_mode`` at 1 while the reset falls, and its
+scenes give no butterfly input of exactly 0x8000.
