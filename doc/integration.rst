@@ -46,9 +46,9 @@ Pins                                                 Edge   Span (um)
 The supplies ``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 4.0 um wide at a pitch
 of 75.6 um (first at 30.0 um), which the chip's grid joins from above. The block's own grid runs
 on TopMetal1 and TopMetal2 in its channels and joins each partition's TopMetal1 supply pins from
-TopMetal2. Static IR drop inside the block is 0.146% (1.75 mV) at the top and 0.066% in a
-partition, with ideal supplies at the pins (T4, W5), against shares of 1.0% and 2.0% of the
-requirements' 3%.
+TopMetal2. Static IR drop inside the block is 0.191% (2.29 mV) at the top and 0.076% (0.91 mV)
+in a partition, with ideal supplies at the pins (T5 and T6, W6 and W7), against shares of 1.0%
+and 2.0% of the requirements' 3%.
 
 3. Keep-out
 ===========
@@ -64,21 +64,22 @@ obstructed there; the block's TopMetal2 supply straps cross it. The floorplan ch
 The block has two clocks, ``clk`` (7.81 ns) and ``acq_clk`` (16.0 ns, asynchronous to ``clk``),
 and shift mode runs both at 50 ns. Only the input FIFO's Gray pointers and the reset
 synchronizers cross between them. The insertion delay from each clock pin to the registers at
-the slow corner, from flat timing on sign-off's parasitics (``make insertion-delay``, layout of
-``caf175c``), is given below; the limit is 5.1 ns.
+the slow corner, from flat timing on sign-off's parasitics (``make insertion-delay``, layouts of
+``dbce4e0``, which the release commit ``dde0c4a`` builds unchanged), is given below; the limit is
+5.1 ns.
 
 =========== ======== ========= ========= ========= ======================
 Clock       Where    Min (ns)  Mean (ns) Max (ns)  SRAM clock pins (max)
 =========== ======== ========= ========= ========= ======================
-``clk``     top      2.841     2.912     3.032     none
-``clk``     u_part0  2.847     3.168     3.283     2.919 ns
-``clk``     u_part3  2.854     3.174     3.290     2.926 ns
-``acq_clk`` top      2.071     2.095     2.121     none
+``clk``     top      2.898     2.975     3.065     none
+``clk``     u_part0  2.532     2.832     2.981     2.593 ns
+``clk``     u_part3  2.540     2.840     2.990     2.601 ns
+``acq_clk`` top      2.201     2.213     2.230     none
 =========== ======== ========= ========= ========= ======================
 
 The port budgets of the interface document count from the mean clock arrival at the port
-registers, so a chip that budgets the streams from the clock pins adds about 2.9 ns (``clk``)
-and 2.1 ns (``acq_clk``) of latency at the slow corner. The SPEF and the SDC give the other
+registers, so a chip that budgets the streams from the clock pins adds about 3.0 ns (``clk``)
+and 2.2 ns (``acq_clk``) of latency at the slow corner. The SPEF and the SDC give the other
 corners.
 
 5. Resets
@@ -98,18 +99,23 @@ from the ``rst_n`` pin.
 The block was signed off at 7.81 ns at the slow corner (1.08 V, 125 C), with 5% derates and
 uncertainties of 0.25 ns (``clk``) and 0.45 ns (``acq_clk``) on setup and 0.05 ns on hold. The
 acquisition ports are budgeted at 6.4 ns of input and output delay on ``acq_clk``, the result
-ports at 3.9 ns on ``clk``. In T4 the top's worst setup slack is +0.521 ns and its worst hold
-slack +0.131 ns (fast corner), and flat timing of both levels (F2) meets in both modes at both
-corners. The partition's port budgets and their flat slack are in the budget record
-(``doc/budgets.rst``): a chip that times the engine with the partition's Liberty views uses the
-partition's constraint set as built, which the record's "before" columns judge.
+ports at 3.9 ns on ``clk``. In T5 and T6 the top's worst setup slack is +0.510 ns (slow corner)
+and its worst hold slack +0.131 ns (fast corner), and flat timing of both levels (F3) meets in
+both modes at both corners. The partition's port budgets were set once from flat run F2 and the
+partition was built and signed off with them (W6, and W7 with the release bars); the budget
+record (``doc/budgets.rst``, section 5, and ``runs/budgets.csv``) gives each port group's budget
+before and after and its flat slack in each instance. A chip that times the engine with the
+partition's Liberty views uses that constraint set. The views hold each corner's delays: each
+was written in a run of its own, with that corner's Liberty alone loaded. The budgets bind the
+partition, not the engine's own logic: in F3 the pixel inputs of ``u_part2`` and ``u_part3``
+take 2.77 ns outside against their 2.4 ns, and meet by 3.80 ns.
 
 7. Power
 ========
 
-The workload run of the full-chip bench (four frames, a window and a readout) draws 129.3 mW at
-the typical corner (1.20 V, 25 C), of which the four partitions take 86.0 mW, from
-sign-off's activity-based analysis in T4. Leakage is 0.01 mW at that corner.
+The workload run of the full-chip bench (four frames, a window and a readout) draws 129.6 mW at
+the typical corner (1.20 V, 25 C), of which the four partitions take 86.6 mW, from
+sign-off's activity-based analysis in T5 and T6. Leakage is 0.01 mW at that corner.
 
 8. Test
 =======
@@ -117,8 +123,9 @@ sign-off's activity-based analysis in T4. Leakage is 0.01 mW at that corner.
 The block has full scan in ten chains, ``scan_in[9:0]`` to ``scan_out[9:0]``, shifted at 50 ns
 with ``test_mode`` at 1 and ``scan_en`` at 1. Chains 0 to 7 each hold 653 of the top's flops and
 one partition chain of 2,018 (2,671 in all), chain 8 holds 650 more flops of the top's core
-domain and chain 9 the 335 flops of the acquisition domain. Every chain shifts on the routed netlists (``make scan-flush-top``, 10 of
-10). ``scan_en`` and ``test_mode`` are not registered; ``func`` holds both at 0.
+domain and chain 9 the 335 flops of the acquisition domain. Every chain shifts on the routed
+netlists (``make scan-flush-top``, 10 of 10). ``scan_en`` and ``test_mode`` are not registered;
+``func`` holds both at 0.
 
 9. Throughput
 =============
@@ -132,8 +139,8 @@ processing while it is sent, and a stalled ``res_tready`` stops the engine betwe
 ======================
 
 The die is 7.12 mm2 at 1.72:1, against the requirements' 7 mm2 and about 1.6:1, and the top's
-sign-off ends OPEN on that goal (T4); the partition is signed off (W5). The kit's extra DRC rules
-were not run at the top, and no density rules were checked at either level, since the layout
-has no metal fill: the chip's fill and density check must cover the block. The partition's port
-budgets are not yet set from the flat run. The list of open items with their causes is
-``signoff/pending``.
+sign-off ends OPEN on that goal (T5), and its release run fails on it (T6); the partition is
+signed off, also with the release bars (W7). The kit's extra DRC rules were not run at the top
+(a release of over 10,000 cells leaves them out as well), and no density rules were checked at
+either level, since the layout has no metal fill: the chip's fill and density check must cover
+the block. The list of open items with their causes is ``signoff/pending``.

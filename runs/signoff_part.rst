@@ -30,6 +30,8 @@ W5b    539208d   FAIL      rtl (26 valid bits of its 16-deep line: the retimed e
 W5     33e3d4c   PASS      none; 28 checks passed, runs/signoff.csv recorded (``SPC`` = 1)
 W6     dbce4e0   PASS      none; 28 checks passed, runs/signoff.csv recorded; the budgets set
                            from flat run F2
+W7     dde0c4a   PASS      none; release 1.0: ``--release`` from a clean checkout, 29 checks
+                           passed (record too)
 ====== ========= ========= =================================================================
 
 2. W1 and W2: causes and fixes
@@ -172,3 +174,23 @@ of the report:
    PASS  rtl          7 of 7 items passed, 390 s
    PASS  drc          3 of 3 items passed, 620 s
    SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+6. W7: release 1.0
+==================
+
+W7 is the partition's run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``dde0c4a`` (release 1.0), with the kit and tools of this machine and nothing else: the make
+target synthesized and laid out both levels from the committed files and ran ``signoff run
+signoff/fie_part.toml -j 10 --release``. Its verdict:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every figure that W6 recorded was measured again with the same value (the check ``record``),
+so the layout that the checkout builds is the one that W6 judged. With the release bars only
+the design's own bench counts for coverage and mutants: lines 100%, branches 97.6%, mutants 26
+of 30 (86.7%, survivors 12, 18, 20 and 30) and 18 of 20 in control logic; ``runs/mutants.rst``,
+section 7, gives the case that brought the fourth. The kit's extra DRC rules are left out of a
+release of over 10,000 cells, and density was not checked (no metal fill); sign-off notes both.

@@ -29,6 +29,9 @@ T4     bcf845a   OPEN       29 checks passed; goals open: the die, 7,118,065 um2
                             most 7,000,000, listed in signoff/pending; ``SPC`` = 1, recorded
 T5     dbce4e0   OPEN       29 checks passed; goals open: the die, as in T4; the partition's
                             budgets from flat run F2, recorded
+T6     dde0c4a   FAIL       release 1.0 (``--release``, clean checkout): 30 checks passed; goals
+                            failed: the die, open in signoff/pending, which a release does not
+                            allow
 ====== ========= ========== =================================================================
 
 The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
@@ -188,3 +191,28 @@ The last lines of the report:
 
 The kit's extra DRC rules and the density rules were not run (``[decks] extra_rules = false``;
 no density check is set), as in T3 and T4.
+
+6. T6: release 1.0
+==================
+
+T6 is the top's run of ``make signoff SIGNOFF_FLAGS=--release`` on the clean checkout of
+``dde0c4a`` that W7 judged (``signoff run signoff/fie_top.toml -j 10 --release``). A release
+allows no open item, so the die goal that T5 left open fails it:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 7.1181e+06 (at most 7e+06) [open: 7,118,065 um2 (3,500.16 x 2,033.64 um) against at most 7,000,000; the cause is given under die_area]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL fie_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+Every other check passed, and every figure that T5 recorded was measured again with the same
+value. With the design's own bench alone, coverage is 99.5% of lines and 98.3% of branches and
+the mutants 28 of 30 and 19 of 20. The kit's extra DRC rules are left out of a release of over
+10,000 cells, and density was not checked (no metal fill). After the two sign-off runs, the
+make target ran the project's own checks on the same checkout: flat timing (F3 again, every
+mode and corner met), insertion delay, the scan flush of both levels (2 of 2 and 10 of 10
+chains), the column load and the routed fills, each passed and each failed on its bad input;
+the run records they write came out byte for byte as committed. The target ended with status 1,
+from the top's release verdict alone.

@@ -6,15 +6,48 @@ frame back by that drift with bilinear interpolation, adds it into a weighted ac
 transforms the accumulator into the next reference. It is built in IHP SG13G2 for 128 MHz, as
 four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top`.
 
-![Routed top at SPC = 1, stage final of caf175c](runs/fie_top_route.png)
+![Routed top, release 1.0 (dde0c4a)](runs/fie_top_route.png)
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the budget record of the
-partition's ports is `doc/budgets.rst`, and the integration notes are `doc/integration.rst`.
-The run records are in `runs/runs.rst`,
-`runs/signoff_part.rst`, `runs/signoff_top.rst` and `runs/mutants.rst`, the unit breakdown and
-area budget in `runs/breakdown_spc2.txt` and `runs/budget_spc1.rst`; the layout pictures of
-both levels are under `runs/`.
+partition's ports is `doc/budgets.rst` (with `runs/budgets.csv`), and the integration notes are
+`doc/integration.rst`. The run records are in `runs/runs.rst`, `runs/signoff_part.rst`,
+`runs/signoff_top.rst` and `runs/mutants.rst`, the unit breakdown and area budget in
+`runs/breakdown_spc2.txt` and `runs/budget_spc1.rst`; the layout pictures of both levels are
+under `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit dde0c4a. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it
+built both levels from the committed files, ran `signoff run --release` at each level and then
+the project's own checks. The verdicts (runs W7 and T6):
+
+    SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL fie_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The partition is signed off with the release bars. The top is not: its only failed check is the
+goal on the die, 7,118,065 um2 against at most 7,000,000, which stands in `signoff/pending` and
+which a release does not allow. Both runs measured every recorded figure again with the value
+that W6 and T5 recorded, and the project's own checks (flat timing F3, insertion delay, scan
+flush, column load, routed fills) passed and wrote their records byte for byte as committed.
+`make handoff` on the same checkout then collected the hand-off views (19 files, listed with
+their MD5 sums in `build/handoff/MANIFEST.txt`).
+
+What 1.0 contains: the RTL of every unit at full size at one sample a cycle (`SPC` = 1, with
+`SPC` = 2 kept as a setting the bench passes), the bit-exact model and its cases, the full-chip
+bench, the partition `fie_part` routed and signed off with budgets set once from flat timing,
+the top `fie_top` routed with the one partition abstract in all four places, the hand-off views
+(`make handoff`), the budget record and the integration notes.
+
+Closed in 1.0: the rebudget from flat timing (budgets before and after and flat slack per port
+group and instance), the sign-off of both levels again with that one constraint set, flat timing
+met in both modes at both corners, the partition's release, the hand-off views and notes.
+
+Open in 1.0 (each in `signoff/pending` or below, with its cause): the die (7.12 mm2 against 7
+mm2, 1.72:1 against 1.5:1 to 1.7:1), so the top is not signed off; the cell count (109,390
+against about 78,000); the partition's routed utilization (70.9% against the project's 70%);
+the pixel inputs of the north partitions over their new budget at the top (met by 3.80 ns flat);
+the top's extra DRC rules and both levels' density rules unchecked (no metal fill).
 
 ## Status
 
@@ -25,14 +58,13 @@ stream to about half of its 62.5 Mpixel/s peak. `SPC` = 2 stays a setting of the
 (`FIE_SPC=2`) that the full-chip bench passes in CI (8,176 cycles a frame); its layouts and
 sign-off (W4, T3) are the figures before this change and stay in `runs/`.
 
-The partition `fie_part` is signed off by run W5 (SIGNOFF PASS, 28 checks, on 33e3d4c). The top
-`fie_top` is not signed off: run T4 (on bcf845a) passed 29 checks and ends OPEN, because the die
-goal is missed and listed in `signoff/pending`. Both runs were recorded with `--record` into
-`runs/signoff.csv`. The missed targets are the die (7.12 mm2 against 7 mm2, and 1.72:1 against
-1.5:1 to 1.7:1), the cell count (109,226 against about 78,000 at `SPC` = 1) and the project's own
-70% for the routed partition (71.0%); each stands in `signoff/pending` with its cause.
+The partition's port budgets were set once from flat run F2, per port group: the worst time
+used outside the four instances plus 0.5 ns (`constraints/fie_part/`, `doc/budgets.rst`,
+section 5). Both levels were built again from them (P11, P12) and signed off (W6 SIGNOFF PASS,
+T5 OPEN on the die goal alone, both recorded into `runs/signoff.csv`), and flat timing F3 met in
+every mode and corner. The release runs W7 and T6 repeat them from a clean checkout.
 
-**RTL freeze.** The RTL under `rtl/` is frozen again as of commit f27f588, the last commit that
+**RTL freeze.** The RTL under `rtl/` is frozen as of commit f27f588, the last commit that
 changed it, which both layouts were built from. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit message.
 
@@ -42,33 +74,38 @@ Run names refer to `runs/runs.rst` (S, P), `runs/signoff_part.rst` (W), `runs/si
 
 ## Targets and measured results
 
+Release 1.0 (dde0c4a) builds the layouts of dbce4e0 unchanged (its later commits change the
+bench's `core_reset` case and records only), so the figures of W6, T5 and F3 are those of the
+release; W7 and T6 measured each recorded one again.
+
 | Target | Requirement | Measured (SPC = 1) | Commit, run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | 33e3d4c, W5 |
-| Top sign-off | SIGNOFF PASS | OPEN: 29 checks passed, the die goal missed (listed) | bcf845a, T4 |
-| Core clock, 7.81 ns, setup | slack >= 0 at every corner | partition +0.303 ns (slow); top +0.521 slow, +1.878 typical, +2.503 fast | 33e3d4c W5; bcf845a T4 |
-| Hold, both modes | slack >= 0 at every corner | partition +0.081 ns (fast); top +0.131 ns (fast), +0.422 ns (slow) | 33e3d4c W5; bcf845a T4 |
-| Shift clock, 50 ns | slack >= 0 | top setup +4.727 ns, partition +17.41 ns (slow) | bcf845a T4; 33e3d4c W5 |
-| Flat timing, both levels | met in both modes at slow and fast | func setup +0.303 ns, hold +0.065 ns; shift setup +4.727 ns, hold +0.065 ns; every port group of every instance met | layout of caf175c, F2 (`make flat-timing`) |
-| Frame cycles | at most 16,384 (SPC = 1) | 16,119 | bcf845a, T4 bench |
-| Throughput | - | a frame every 125.9 us at 128 MHz, 32.5 Mpixel/s (about 52% of the 62.5 Mpixel/s input peak) | from the frame cycles of T4 |
-| Bench against the model | every word equal | 10 of 10 runs at SPC = 1 at both levels, 3 runs at SPC = 2; gate-level 20 of 20 at each level | bcf845a T4; 33e3d4c W5 |
-| Coverage | 90% of lines and branches | top 99.5% and 98.3%; partition 100% and 99.0% | bcf845a T4; 33e3d4c W5 |
-| Mutants | 85% (control 70%) | top 28 of 30, control 19 of 20; partition 28 of 30, control 18 of 20 | bcf845a T4; 33e3d4c W5 |
-| Cells | about 78,000 at SPC = 1 (124,000 at SPC = 2) | 109,226 synthesized (4 x 19,205 + 32,406), missed; 174,342 at SPC = 2 | caf175c, S2 and `make cells` |
-| SRAMs | 20 | 20 (five in each partition) | bcf845a, T4 |
-| Die | under 7 mm2 | 3,500.16 x 2,033.64 um, 7.12 mm2 (missed) | bcf845a, T4 |
-| Aspect ratio | about 1.6:1 (1.5:1 to 1.7:1) | 3,500.16 / 2,033.64 = 1.72:1 (missed) | caf175c, `make check-floorplan` |
-| Partition outline | about 1.45 mm2 | 1,480 x 963.90 um, 1.43 mm2 | 33e3d4c, W5 |
-| Partition utilization | 63% at the start; project: at most 70% routed | 62.2% at the start; 71.0% routed (missed, listed) | caf175c, P7, `make check-final` |
-| Top regions | at most 70% cell area | 51.5% to 62.5% placed, 54.8% to 64.9% routed | caf175c, `make check-floorplan check-final` |
-| Plain channels | at most 40 um wide | none: every channel holds cells | caf175c, `make check-final` |
-| Insertion delay | at most 5.1 ns, slow corner | latest sink 3.290 ns (partitions), 3.032 ns (top); SRAM clock pins by 2.93 ns | layout of caf175c, `make insertion-delay` |
-| North column load | nets under the column's tracks | 80.8% of usable tracks at the worst cut | caf175c, `make column-load` |
-| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | caf175c, `make scan-flush-part scan-flush-top` |
-| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.066%; top 0.146% | 33e3d4c W5; bcf845a T4 |
-| Power (workload, typical) | - | 129.3 mW, of which the partitions 86.0 mW | bcf845a, T4 |
-| Top routing | 0 router violations | 4 places one track over the adjusted capacity after global routing, 0 router violations | caf175c, P10 |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks; with the release bars PASS, 29 checks | dbce4e0 W6; dde0c4a W7 |
+| Top sign-off | SIGNOFF PASS | OPEN: 29 checks passed, the die goal missed (listed); release FAIL on that goal, 30 passed | dbce4e0 T5; dde0c4a T6 |
+| Core clock, 7.81 ns, setup | slack >= 0 at every corner | partition +0.255 ns (slow); top +0.510 slow, +1.728 typical, +2.412 fast | dbce4e0 W6, T5 |
+| Hold, both modes | slack >= 0 at every corner | partition +0.083 ns (fast); top +0.131 ns (fast), +0.422 ns (slow) | dbce4e0 W6, T5 |
+| Shift clock, 50 ns | slack >= 0 | top setup +4.935 ns, partition +13.97 ns (slow) | dbce4e0 T5, W6 |
+| Flat timing, both levels | met in both modes at slow and fast | func setup +0.255 ns, hold +0.081 ns; shift setup +4.935 ns, hold +0.081 ns; every port group of every instance met | layouts of dbce4e0, F3 (`make flat-timing`) |
+| Port budgets | set once from the worst placed context, recorded before and after | set from F2 (worst outside + 0.5 ns); after F3 every group within its budget but `pix_*` of u_part2/u_part3 (2.769 ns against 2.4) | a49eb62; F2, F3, `runs/budgets.csv` |
+| Frame cycles | at most 16,384 (SPC = 1) | 16,119 | dbce4e0, T5 bench |
+| Throughput | - | a frame every 125.9 us at 128 MHz, 32.5 Mpixel/s (about 52% of the 62.5 Mpixel/s input peak) | from the frame cycles of T5 |
+| Bench against the model | every word equal | 10 of 10 runs at SPC = 1 at both levels, 3 runs at SPC = 2; gate-level 20 of 20 at each level | dde0c4a W7, T6 |
+| Coverage | 90% of lines and branches | top 99.5% and 98.3%; partition 100% and 99.0% (97.6% of branches by the design's bench alone) | dbce4e0 T5, W6; dde0c4a W7 |
+| Mutants | 85% (control 70%) | top 28 of 30, control 19 of 20; partition 26 of 30 by the design's bench alone (28 with its own bench), control 18 of 20 | dde0c4a T6, W7; dbce4e0 W6 |
+| Cells | about 78,000 at SPC = 1 (124,000 at SPC = 2) | 109,390 synthesized (4 x 19,246 + 32,406), missed; 174,342 at SPC = 2 | a49eb62, P11 and `make cells` |
+| SRAMs | 20 | 20 (five in each partition) | dbce4e0, T5 |
+| Die | under 7 mm2 | 3,500.16 x 2,033.64 um, 7.12 mm2 (missed) | dbce4e0 T5; dde0c4a T6 |
+| Aspect ratio | about 1.6:1 (1.5:1 to 1.7:1) | 3,500.16 / 2,033.64 = 1.72:1 (missed) | dbce4e0, `make check-floorplan` |
+| Partition outline | about 1.45 mm2 | 1,480 x 963.90 um, 1.43 mm2 | dbce4e0, W6 |
+| Partition utilization | 63% at the start; project: at most 70% routed | 62.2% at the start; 70.9% routed (missed, listed) | a49eb62, P11, `make check-final` |
+| Top regions | at most 70% cell area | 54.3% to 64.5% routed; the peak tracker's fence boxes 62.7% and 64.1% | dbce4e0, `make check-final` |
+| Plain channels | at most 40 um wide | none: every channel holds cells | dbce4e0, `make check-final` |
+| Insertion delay | at most 5.1 ns, slow corner | latest sink 2.990 ns (partitions), 3.065 ns (top); SRAM clock pins by 2.60 ns | layouts of dbce4e0, `make insertion-delay` |
+| North column load | nets under the column's tracks | 64.8% of usable tracks at the worst cut | dbce4e0, `make column-load` |
+| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | dbce4e0 and dde0c4a, `make scan-flush-part scan-flush-top` |
+| Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.076%; top 0.191% | dbce4e0 W6, T5 |
+| Power (workload, typical) | - | 129.6 mW, of which the partitions 86.6 mW | dbce4e0, T5 |
+| Top routing | 0 router violations | 1 place one track over the adjusted capacity after global routing, 0 router violations | dbce4e0, P12 |
 
 ## What is closed and what is open
 
@@ -76,11 +113,12 @@ Closed: the specification and interface at both settings of `SPC`, the bit-exact
 of every unit at full size honouring `SPC` = 1 and 2 (a single-lane FFT, one whitening and one
 shift lane serving each pair of partitions on alternate cycles), the full-chip bench at both
 settings, the unit tests in CI (`make unit`), synthesis, placement, clock trees, routing, the
-shift-mode hold stage `final` and GDS of both levels, the partition's sign-off, flat timing and
-the budget record's "before" column at `SPC` = 1, the insertion-delay, utilization, channel,
-column-load and scan-flush measurements (each seen to fail on a bad input), the equivalence of
-each level's netlist with the RTL, coverage and mutants of both levels, the schedule-fault bit
-that reads each partition's `sts_busy` (R21), the reset findings (R22), and the RTL freeze.
+shift-mode hold stage `final` and GDS of both levels, the partition's sign-off (also with the
+release bars), the rebudget from flat timing with its record, flat timing after it, the
+insertion-delay, utilization, channel, column-load and scan-flush measurements (each seen to
+fail on a bad input), the equivalence of each level's netlist with the RTL, coverage and mutants
+of both levels, the hand-off views and integration notes, the schedule-fault bit that reads each
+partition's `sts_busy` (R21), the reset findings (R22), and the RTL freeze.
 
 Open:
 
@@ -89,29 +127,33 @@ Open:
   190 um, and no layout that narrow routed: the global route ran about 100 places over at the
   column's mouth at 183 um, 42 with an abstract that frees TopMetal1 over the partitions, and 9
   to 76 at 206 um with a band of 24 rows (6.995 mm2). It routes at 240 um (`runs/runs.rst`,
-  section 10). The top is therefore not signed off (T4 OPEN).
-- The design has 109,226 cells against the requirements' figure of about 78,000 at `SPC` = 1.
+  section 10). The top is therefore not signed off (T5 OPEN, T6 FAIL at the release).
+- The design has 109,390 cells against the requirements' figure of about 78,000 at `SPC` = 1.
   The SRAM-fed first FFT stage that would remove the 1,024-flop delay line does not fit the
   one-coefficient-a-sample beats (specification, section 4).
-- The partition's cells take 71.0% of its rows after routing, over the project's 70%.
-- The budget record has its "before" columns only; the partition's budgets are not yet set from
-  the flat run, and no release has been made.
+- The partition's cells take 70.9% of its rows after routing, over the project's 70%.
+- In F3 the pixel inputs of `u_part2` and `u_part3` take 2.769 ns outside the partition against
+  their new budget of 2.4 ns: the budgets bind the partition, and no constraint of the top holds
+  its share to them. The paths meet by 3.80 ns; the budget was set once, as planned, and is not
+  set again (`doc/budgets.rst`, section 5).
 
 Checks that were left out or are partial:
 
 - The kit's extra DRC rules are not run at the top (`[decks] extra_rules = false`): they run
-  on one core and passed the time-out of run T1 on the larger die. The partition's runs include
-  them.
+  on one core and passed the time-out of run T1 on the larger die. Sign-off leaves them out of
+  any release of over 10,000 cells, so W7 ran without them too; W6 and the partition's earlier
+  runs include them.
 - The kit's density rules are not checked at either level: the layouts have no metal fill.
 - Sign-off times the partition inside the top by its Liberty views, not flat; the flat timing
   of `doc/budgets.rst` is the project's own check of the boundary.
-- Sign-off's rtl check rests 188 of 19,061 compare points of the top, and the valid bits of the
-  FFT's delay lines in the partition, on random cycles rather than a proof; the flow's
-  equivalence check (`make eq-part eq-top`) proves each placed netlist equal to the RTL.
+- Sign-off's rtl check rests 195 of 19,061 compare points of the top and 76 of 13,619 of the
+  partition (T6, W7) on random cycles rather than a proof; the flow's equivalence check (`make
+  eq-part eq-top`) proves each placed netlist equal to the RTL.
 - The top's global route leaves up to 10 places one track over the adjusted capacity to the
-  detailed router (4 in the committed layout); the router must end with none.
+  detailed router (1 in the committed layout); the router must end with none.
 - The SPC = 2 extra bench runs at `FIE_SPC=2` in the bench and coverage checks only; the mutant
-  check builds it on the SPC = 1 RTL.
+  check builds it on the SPC = 1 RTL, and a release counts neither it nor the partition's own
+  bench.
 
 Known weaknesses:
 
@@ -121,9 +163,11 @@ Known weaknesses:
   at 0.2. Drifts near 30 pixels on both axes at once are not measured correctly with any window
   tried; the self-test covers large drifts on one axis only.
 - The frame takes 16,119 of its 16,384 cycles, 265 cycles of margin.
-- Two mutants survive at each level (T4, W5), each with its reason in `runs/mutants.rst`.
+- Two mutants survive the top (T6) and four the partition's design bench (W7), each with its
+  reason in `runs/mutants.rst`; 18 and 20 are caught by the partition's own bench only.
 - The top's placement is sensitive: one small RTL change moved its global route from 0 to 23
-  places over at the same floorplan (`runs/runs.rst`, section 10).
+  places over at the same floorplan, and the rebuilt partition's views from 4 to 126
+  (`runs/runs.rst`, sections 10 and 12).
 - A repair buffer of the whitening lane sits in the result pocket, about 1.7 mm from its
   driver; the path meets timing.
 
@@ -137,17 +181,23 @@ equivalence check of each level's placed netlist against the RTL, the floorplan 
 check, routing and GDS of both levels (with the top's stage `final`), the scan flush of every
 chain on both routed netlists and its fault runs, the north column load, the routed
 utilization check, the unit tests at both settings of `SPC` (`make unit`), then coverage and
-mutants of both levels. `make signoff` runs the whole
-sign-off of both levels, and `make flat-timing insertion-delay` the flat measurements after
-it, outside CI. CI (`.ci/run`) calls `make test` on a clean checkout.
+mutants of both levels. CI (`.ci/run`) calls `make test` on a clean checkout.
+
+Outside CI, `make signoff` builds both levels, runs the whole sign-off of each (`-j 10`;
+`SIGNOFF_FLAGS=--release` for the release bars) and then the project's own checks on the same
+layouts: `make flat-timing insertion-delay scan-flush-part scan-flush-top column-load
+check-final`. It runs every step and fails at the end if any failed; on a clean checkout it
+took 21 minutes (W7, T6). `make budget-record` writes `runs/budgets.csv` from the committed table
+of flat run F2 and the latest `runs/flat_timing.csv`.
 
 `make handoff` builds both levels where they are not built yet and collects the hand-off views
 in `build/handoff/`, with `MANIFEST.txt` giving each file's size and MD5 sum. `fie_top/` holds
 the engine's GDS, abstract LEF, routed netlist without physical cells (`fie_top.v`: no fill,
 decap or antenna cells) and with them and their supply pins (`fie_top.physical.v`), SPEF at the
 slow, typical and fast corners and the SDC of both modes; `fie_part/` holds the partition's
-abstract LEF, Liberty views at the three corners, GDS, routed netlist and SDC; the budget record
-lies beside them. The kit has one set of extraction rules, so the SPEF files differ in
+abstract LEF, Liberty views at the three corners (each written in a run of its own, with that
+corner's Liberty alone loaded), GDS, routed netlist and SDC; the budget record (`budgets.rst`)
+and the flat-timing table lie beside them, and `runs/budgets.csv` is in the repository. The kit has one set of extraction rules, so the SPEF files differ in
 capacitance only, 12% over the rules at the slow corner and 12% under at the fast one, as
 sign-off times them; they include the antenna diodes and go with `fie_top.physical.v`. The SDC
 files source the sign-off's `/opt/signoff/sdc.tcl` for the mean clock arrival.
