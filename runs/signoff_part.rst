@@ -137,10 +137,10 @@ The last lines of the report:
 
 W6 (``signoff run signoff/fie_part.toml --record -j 10``, 10.4 minutes) ran on ``dbce4e0``, on
 the layout of P11, built with the port budgets that flat run F2 set (``doc/budgets.rst``,
-section 5) and judged against the sign-off entries that match them
-(``[[timing.port]]`` in ``signoff/fie_part.toml``). A first whole run of the same layout shared
-its output folder with another sign-off run started by mistake, so it is not counted; W6 is the
-run that followed alone. Its figures, as ``report.json`` lists them:
+section 5) and judged against the sign-off entries that match them (``[[timing.port]]`` in
+``signoff/fie_part.toml``). A first whole run of the same layout ran at the same time as another
+sign-off run in the same output folder, so it is not counted; W6 is the run that followed alone.
+Its figures, as ``report.json`` lists them:
 
 =============================== ==================================
 Figure                          W6
