@@ -6,12 +6,13 @@ include = "signoff/fie_top.limits.toml"
 design = "designs/fie_top.json"
 patience = 3
 
-# The kit's extra DRC rules run on one core: on this 8.7 mm2 die they ran
-# past the time-out of a whole run. Sign-off leaves them out of a release of
-# over 10,000 cells; here they are left out of every top run, and the main
-# rules run in full. The partition's runs keep them.
+# The kit's extra DRC rules run on one core each. On the 8.7 mm2 die of the
+# first layout they ran past the time-out of a whole run and were left out;
+# on the 7.12 mm2 die, with the partitions checked in their own runs, they
+# passed in 17 minutes. Sign-off still leaves them out of a release of over
+# 10,000 cells.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "build/fie_top/synth.v"

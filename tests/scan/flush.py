@@ -447,10 +447,32 @@ class Design:
 # ----------------------------------------------------------------------------
 # Faults for the check of the check
 # ----------------------------------------------------------------------------
-def faulty_netlist(parser, module, chain, pin, path):
+# The flop nearest the middle of the chain takes the fault. A scan enable
+# tied low shows only where the flop's data input is another net than its
+# scan input: a chain that runs along a delay line links each flop to the
+# one that also drives its data input, and there the fault changes nothing.
+def net_of(module, net):
+    while net in module.aliases:
+        net = module.aliases[net]
+    return net
+
+
+def faulty_netlist(parser, design, module, chain, pin, path):
     if chain.error is not None or not chain.flops:
         raise FlushError(f"chain {chain.index} has no flop of {module.name} to change")
-    flop = chain.flops[len(chain.flops) // 2]
+    middle = len(chain.flops) // 2
+    flop = None
+    for index in sorted(range(len(chain.flops)), key=lambda at: (abs(at - middle), at)):
+        candidate = chain.flops[index]
+        if pin == "SCE":
+            data = net_of(module, design.pin_bits(candidate, "D")["D"])
+            scan = net_of(module, design.pin_bits(candidate, "SCD")["SCD"])
+            if data == scan:
+                continue
+        flop = candidate
+        break
+    if flop is None:
+        raise FlushError(f"chain {chain.index}: every flop's data input is its scan input")
     start, end = flop.spans[pin]
     with open(path, "w") as handle:
         handle.write(parser.text[:start] + "1'b0" + parser.text[end:])
@@ -617,7 +639,7 @@ def main():
         if not 0 <= index < len(chains):
             raise FlushError(f"no chain {index}")
         faulty = os.path.join(arguments.build, f"{arguments.top}_fault.v")
-        flop = faulty_netlist(top_parser, module, chains[index], pin, faulty)
+        flop = faulty_netlist(top_parser, design, module, chains[index], pin, faulty)
         fault = f"{flop}.{pin} tied low on chain {index}"
         netlists[-1] = faulty
         modules.update(Parser(faulty).modules())
