@@ -65,7 +65,7 @@ The block has two clocks, ``clk`` (7.81 ns) and ``acq_clk`` (16.0 ns, asynchrono
 and shift mode runs both at 50 ns. Only the input FIFO's Gray pointers and the reset
 synchronizers cross between them. The insertion delay from each clock pin to the registers at
 the slow corner, from flat timing on sign-off's parasitics (``make insertion-delay``, layouts of
-``dbce4e0``, which the release commit ``dde0c4a`` builds unchanged), is given below; the limit is
+``dbce4e0``, which the release commit ``d9eea3a`` builds unchanged), is given below; the limit is
 5.1 ns.
 
 =========== ======== ========= ========= ========= ======================
@@ -140,7 +140,7 @@ processing while it is sent, and a stalled ``res_tready`` stops the engine betwe
 
 The die is 7.12 mm2 at 1.72:1, against the requirements' 7 mm2 and about 1.6:1, and the top's
 sign-off ends OPEN on that goal (T5), and its release run fails on it (T6); the partition is
-signed off, also with the release bars (W7). The kit's extra DRC rules were not run at the top
-(a release of over 10,000 cells leaves them out as well), and no density rules were checked at
-either level, since the layout has no metal fill: the chip's fill and density check must cover
-the block. The list of open items with their causes is ``signoff/pending``.
+signed off, also with the release bars (W7). The kit's extra DRC rules, which a release of over
+10,000 cells leaves out, passed at the top in a run of their own (T7) and in the partition's W6.
+No density rules were checked at either level, since the layout has no metal fill: the chip's
+fill and density check must cover the block. The list of open items with their causes is ``signoff/pending``.

@@ -30,7 +30,7 @@ W5b    539208d   FAIL      rtl (26 valid bits of its 16-deep line: the retimed e
 W5     33e3d4c   PASS      none; 28 checks passed, runs/signoff.csv recorded (``SPC`` = 1)
 W6     dbce4e0   PASS      none; 28 checks passed, runs/signoff.csv recorded; the budgets set
                            from flat run F2
-W7     dde0c4a   PASS      none; release 1.0: ``--release`` from a clean checkout, 29 checks
+W7     d9eea3a   PASS      none; release 1.0: ``--release`` from a clean checkout, 29 checks
                            passed (record too)
 ====== ========= ========= =================================================================
 
@@ -179,9 +179,11 @@ of the report:
 ==================
 
 W7 is the partition's run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-``dde0c4a`` (release 1.0), with the kit and tools of this machine and nothing else: the make
+``d9eea3a`` (release 1.0), with the kit and tools of this machine and nothing else: the make
 target synthesized and laid out both levels from the committed files and ran ``signoff run
-signoff/fie_part.toml -j 10 --release``. Its verdict:
+signoff/fie_part.toml -j 8 --release``. A first release run on ``dde0c4a`` gave the same
+verdict and figures; the release moved to ``d9eea3a``, which fixes the scan flush's fault run
+(``make test`` failed on ``dde0c4a``) and sets the top's extra DRC rules. Its verdict:
 
 .. code-block:: text
 

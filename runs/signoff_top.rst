@@ -29,9 +29,11 @@ T4     bcf845a   OPEN       29 checks passed; goals open: the die, 7,118,065 um2
                             most 7,000,000, listed in signoff/pending; ``SPC`` = 1, recorded
 T5     dbce4e0   OPEN       29 checks passed; goals open: the die, as in T4; the partition's
                             budgets from flat run F2, recorded
-T6     dde0c4a   FAIL       release 1.0 (``--release``, clean checkout): 30 checks passed; goals
+T6     d9eea3a   FAIL       release 1.0 (``--release``, clean checkout): 30 checks passed; goals
                             failed: the die, open in signoff/pending, which a release does not
                             allow
+T7     d9eea3a   PARTIAL    ``--only drc`` with the kit's extra rules, on the release layouts:
+                            drc passed
 ====== ========= ========== =================================================================
 
 The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
@@ -196,7 +198,8 @@ no density check is set), as in T3 and T4.
 ==================
 
 T6 is the top's run of ``make signoff SIGNOFF_FLAGS=--release`` on the clean checkout of
-``dde0c4a`` that W7 judged (``signoff run signoff/fie_top.toml -j 10 --release``). A release
+``d9eea3a`` that W7 judged (``signoff run signoff/fie_top.toml -j 8 --release``; the first
+release run on ``dde0c4a`` gave the same verdict). A release
 allows no open item, so the die goal that T5 left open fails it:
 
 .. code-block:: text
@@ -216,3 +219,20 @@ mode and corner met), insertion delay, the scan flush of both levels (2 of 2 and
 chains), the column load and the routed fills, each passed and each failed on its bad input;
 the run records they write came out byte for byte as committed. The target ended with status 1,
 from the top's release verdict alone.
+
+7. T7: the kit's extra DRC rules at the top
+===========================================
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out, and T1 to T5 left them out
+too (``[decks] extra_rules = false``: in T1, on the 8.7 mm2 die, they ran past the time-out). From
+``d9eea3a`` on, ``signoff/fie_top.toml`` sets them again. T7 (``signoff run signoff/fie_top.toml
+--only drc -j 6``, 17.9 minutes) ran the main and the extra rules on the layout that W7 and T6
+judged; the partitions are black boxes in it, checked in their own runs (W6 includes the extra
+rules):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1073 s
+           note: density was not checked
+
+The density rules were not checked: the layouts have no metal fill.

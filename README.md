@@ -6,7 +6,7 @@ frame back by that drift with bilinear interpolation, adds it into a weighted ac
 transforms the accumulator into the next reference. It is built in IHP SG13G2 for 128 MHz, as
 four hardened partitions `fie_part` (five SRAMs each) and the top level `fie_top`.
 
-![Routed top, release 1.0 (dde0c4a)](runs/fie_top_route.png)
+![Routed top, release 1.0 (d9eea3a)](runs/fie_top_route.png)
 
 The specification is `doc/plan.rst`, the ports, packets and ordering rules are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the budget record of the
@@ -18,7 +18,7 @@ under `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit dde0c4a. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it
+Release 1.0 is commit d9eea3a. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it
 built both levels from the committed files, ran `signoff run --release` at each level and then
 the project's own checks. The verdicts (runs W7 and T6):
 
@@ -31,7 +31,11 @@ which a release does not allow. Both runs measured every recorded figure again w
 that W6 and T5 recorded, and the project's own checks (flat timing F3, insertion delay, scan
 flush, column load, routed fills) passed and wrote their records byte for byte as committed.
 `make handoff` on the same checkout then collected the hand-off views (19 files, listed with
-their MD5 sums in `build/handoff/MANIFEST.txt`).
+their MD5 sums in `build/handoff/MANIFEST.txt`). A first release run on dde0c4a gave the same
+verdicts and the same views (the GDS files differ only in their dates; their geometry compares
+equal), but `make test` failed on that commit: the scan flush's fault run changed a flop whose
+data and scan inputs are the same net, so the fault changed nothing. d9eea3a fixes the fault
+run, and CI's `make test` passes on it (2,152 s on a clean checkout with an empty HOME).
 
 What 1.0 contains: the RTL of every unit at full size at one sample a cycle (`SPC` = 1, with
 `SPC` = 2 kept as a setting the bench passes), the bit-exact model and its cases, the full-chip
@@ -47,7 +51,8 @@ Open in 1.0 (each in `signoff/pending` or below, with its cause): the die (7.12 
 mm2, 1.72:1 against 1.5:1 to 1.7:1), so the top is not signed off; the cell count (109,390
 against about 78,000); the partition's routed utilization (70.9% against the project's 70%);
 the pixel inputs of the north partitions over their new budget at the top (met by 3.80 ns flat);
-the top's extra DRC rules and both levels' density rules unchecked (no metal fill).
+both levels' density rules unchecked (no metal fill), and the kit's extra DRC rules, which a
+release of over 10,000 cells leaves out, checked at the top by a run of their own (T7).
 
 ## Status
 
@@ -74,14 +79,15 @@ Run names refer to `runs/runs.rst` (S, P), `runs/signoff_part.rst` (W), `runs/si
 
 ## Targets and measured results
 
-Release 1.0 (dde0c4a) builds the layouts of dbce4e0 unchanged (its later commits change the
-bench's `core_reset` case and records only), so the figures of W6, T5 and F3 are those of the
-release; W7 and T6 measured each recorded one again.
+Release 1.0 (d9eea3a) builds the layouts of dbce4e0 unchanged (its later commits change the
+bench's `core_reset` case, the scan flush's choice of the flop that its fault runs change, the
+top's DRC setting and records only), so the figures of W6, T5 and F3 are those of the release;
+W7 and T6 measured each recorded one again.
 
 | Target | Requirement | Measured (SPC = 1) | Commit, run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks; with the release bars PASS, 29 checks | dbce4e0 W6; dde0c4a W7 |
-| Top sign-off | SIGNOFF PASS | OPEN: 29 checks passed, the die goal missed (listed); release FAIL on that goal, 30 passed | dbce4e0 T5; dde0c4a T6 |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks; with the release bars PASS, 29 checks | dbce4e0 W6; d9eea3a W7 |
+| Top sign-off | SIGNOFF PASS | OPEN: 29 checks passed, the die goal missed (listed); release FAIL on that goal, 30 passed | dbce4e0 T5; d9eea3a T6 |
 | Core clock, 7.81 ns, setup | slack >= 0 at every corner | partition +0.255 ns (slow); top +0.510 slow, +1.728 typical, +2.412 fast | dbce4e0 W6, T5 |
 | Hold, both modes | slack >= 0 at every corner | partition +0.083 ns (fast); top +0.131 ns (fast), +0.422 ns (slow) | dbce4e0 W6, T5 |
 | Shift clock, 50 ns | slack >= 0 | top setup +4.935 ns, partition +13.97 ns (slow) | dbce4e0 T5, W6 |
@@ -89,12 +95,12 @@ release; W7 and T6 measured each recorded one again.
 | Port budgets | set once from the worst placed context, recorded before and after | set from F2 (worst outside + 0.5 ns); after F3 every group within its budget but `pix_*` of u_part2/u_part3 (2.769 ns against 2.4) | a49eb62; F2, F3, `runs/budgets.csv` |
 | Frame cycles | at most 16,384 (SPC = 1) | 16,119 | dbce4e0, T5 bench |
 | Throughput | - | a frame every 125.9 us at 128 MHz, 32.5 Mpixel/s (about 52% of the 62.5 Mpixel/s input peak) | from the frame cycles of T5 |
-| Bench against the model | every word equal | 10 of 10 runs at SPC = 1 at both levels, 3 runs at SPC = 2; gate-level 20 of 20 at each level | dde0c4a W7, T6 |
-| Coverage | 90% of lines and branches | top 99.5% and 98.3%; partition 100% and 99.0% (97.6% of branches by the design's bench alone) | dbce4e0 T5, W6; dde0c4a W7 |
-| Mutants | 85% (control 70%) | top 28 of 30, control 19 of 20; partition 26 of 30 by the design's bench alone (28 with its own bench), control 18 of 20 | dde0c4a T6, W7; dbce4e0 W6 |
+| Bench against the model | every word equal | 10 of 10 runs at SPC = 1 at both levels, 3 runs at SPC = 2; gate-level 20 of 20 at each level | d9eea3a W7, T6 |
+| Coverage | 90% of lines and branches | top 99.5% and 98.3%; partition 100% and 99.0% (97.6% of branches by the design's bench alone) | dbce4e0 T5, W6; d9eea3a W7 |
+| Mutants | 85% (control 70%) | top 28 of 30, control 19 of 20; partition 26 of 30 by the design's bench alone (28 with its own bench), control 18 of 20 | d9eea3a T6, W7; dbce4e0 W6 |
 | Cells | about 78,000 at SPC = 1 (124,000 at SPC = 2) | 109,390 synthesized (4 x 19,246 + 32,406), missed; 174,342 at SPC = 2 | a49eb62, P11 and `make cells` |
 | SRAMs | 20 | 20 (five in each partition) | dbce4e0, T5 |
-| Die | under 7 mm2 | 3,500.16 x 2,033.64 um, 7.12 mm2 (missed) | dbce4e0 T5; dde0c4a T6 |
+| Die | under 7 mm2 | 3,500.16 x 2,033.64 um, 7.12 mm2 (missed) | dbce4e0 T5; d9eea3a T6 |
 | Aspect ratio | about 1.6:1 (1.5:1 to 1.7:1) | 3,500.16 / 2,033.64 = 1.72:1 (missed) | dbce4e0, `make check-floorplan` |
 | Partition outline | about 1.45 mm2 | 1,480 x 963.90 um, 1.43 mm2 | dbce4e0, W6 |
 | Partition utilization | 63% at the start; project: at most 70% routed | 62.2% at the start; 70.9% routed (missed, listed) | a49eb62, P11, `make check-final` |
@@ -102,7 +108,7 @@ release; W7 and T6 measured each recorded one again.
 | Plain channels | at most 40 um wide | none: every channel holds cells | dbce4e0, `make check-final` |
 | Insertion delay | at most 5.1 ns, slow corner | latest sink 2.990 ns (partitions), 3.065 ns (top); SRAM clock pins by 2.60 ns | layouts of dbce4e0, `make insertion-delay` |
 | North column load | nets under the column's tracks | 64.8% of usable tracks at the worst cut | dbce4e0, `make column-load` |
-| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | dbce4e0 and dde0c4a, `make scan-flush-part scan-flush-top` |
+| Scan chains | every chain shifts on the routed netlists | 2 of 2 partition chains, 10 of 10 top chains | dbce4e0 and d9eea3a, `make scan-flush-part scan-flush-top` |
 | Static IR drop | 3% per rail (partition 2.0%, top 1.0%) | partition 0.076%; top 0.191% | dbce4e0 W6, T5 |
 | Power (workload, typical) | - | 129.6 mW, of which the partitions 86.6 mW | dbce4e0, T5 |
 | Top routing | 0 router violations | 1 place one track over the adjusted capacity after global routing, 0 router violations | dbce4e0, P12 |
@@ -139,10 +145,10 @@ Open:
 
 Checks that were left out or are partial:
 
-- The kit's extra DRC rules are not run at the top (`[decks] extra_rules = false`): they run
-  on one core and passed the time-out of run T1 on the larger die. Sign-off leaves them out of
-  any release of over 10,000 cells, so W7 ran without them too; W6 and the partition's earlier
-  runs include them.
+- Sign-off leaves the kit's extra DRC rules out of any release of over 10,000 cells, so W7 and
+  T6 ran without them. W6 includes them; at the top they were left out of T1 to T5 (they had
+  run past the time-out of T1 on the 8.7 mm2 die) and are set again from d9eea3a on, and run
+  T7 (`--only drc` on the release layouts) passed with them.
 - The kit's density rules are not checked at either level: the layouts have no metal fill.
 - Sign-off times the partition inside the top by its Liberty views, not flat; the flat timing
   of `doc/budgets.rst` is the project's own check of the boundary.
@@ -187,7 +193,7 @@ Outside CI, `make signoff` builds both levels, runs the whole sign-off of each (
 `SIGNOFF_FLAGS=--release` for the release bars) and then the project's own checks on the same
 layouts: `make flat-timing insertion-delay scan-flush-part scan-flush-top column-load
 check-final`. It runs every step and fails at the end if any failed; on a clean checkout it
-took 21 minutes (W7, T6). `make budget-record` writes `runs/budgets.csv` from the committed table
+took 28 minutes (W7 and T6, at `SIGNOFF_CORES=8`). `make budget-record` writes `runs/budgets.csv` from the committed table
 of flat run F2 and the latest `runs/flat_timing.csv`.
 
 `make handoff` builds both levels where they are not built yet and collects the hand-off views
