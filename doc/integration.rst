@@ -143,4 +143,5 @@ sign-off ends OPEN on that goal (T5), and its release run fails on it (T6); the 
 signed off, also with the release bars (W7). The kit's extra DRC rules, which a release of over
 10,000 cells leaves out, passed at the top in a run of their own (T7) and in the partition's W6.
 No density rules were checked at either level, since the layout has no metal fill: the chip's
-fill and density check must cover the block. The list of open items with their causes is ``signoff/pending``.
+fill and density check must cover the block. The list of open items with their causes is
+``signoff/pending``.

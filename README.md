@@ -192,9 +192,9 @@ mutants of both levels. CI (`.ci/run`) calls `make test` on a clean checkout.
 Outside CI, `make signoff` builds both levels, runs the whole sign-off of each (`-j 10`;
 `SIGNOFF_FLAGS=--release` for the release bars) and then the project's own checks on the same
 layouts: `make flat-timing insertion-delay scan-flush-part scan-flush-top column-load
-check-final`. It runs every step and fails at the end if any failed; on a clean checkout it
-took 28 minutes (W7 and T6, at `SIGNOFF_CORES=8`). `make budget-record` writes `runs/budgets.csv` from the committed table
-of flat run F2 and the latest `runs/flat_timing.csv`.
+check-final`. It runs every step and fails at the end if any failed; on a clean checkout it took
+28 minutes (W7 and T6, at `SIGNOFF_CORES=8`). `make budget-record` writes `runs/budgets.csv`
+from the committed table of flat run F2 and the latest `runs/flat_timing.csv`.
 
 `make handoff` builds both levels where they are not built yet and collects the hand-off views
 in `build/handoff/`, with `MANIFEST.txt` giving each file's size and MD5 sum. `fie_top/` holds
@@ -203,10 +203,11 @@ decap or antenna cells) and with them and their supply pins (`fie_top.physical.v
 slow, typical and fast corners and the SDC of both modes; `fie_part/` holds the partition's
 abstract LEF, Liberty views at the three corners (each written in a run of its own, with that
 corner's Liberty alone loaded), GDS, routed netlist and SDC; the budget record (`budgets.rst`)
-and the flat-timing table lie beside them, and `runs/budgets.csv` is in the repository. The kit has one set of extraction rules, so the SPEF files differ in
-capacitance only, 12% over the rules at the slow corner and 12% under at the fast one, as
-sign-off times them; they include the antenna diodes and go with `fie_top.physical.v`. The SDC
-files source the sign-off's `/opt/signoff/sdc.tcl` for the mean clock arrival.
+and the flat-timing table lie beside them, and `runs/budgets.csv` is in the repository. The kit
+has one set of extraction rules, so the SPEF files differ in capacitance only, 12% over the
+rules at the slow corner and 12% under at the fast one, as sign-off times them; they include the
+antenna diodes and go with `fie_top.physical.v`. The SDC files source the sign-off's
+`/opt/signoff/sdc.tcl` for the mean clock arrival.
 
 ## Tools
 
