@@ -145,17 +145,31 @@ proc check_placed {} {
     }
 }
 
-proc hard_blockages {} {
+# Each placement blockage with the share of the rows under it that it keeps
+# from the cells: all for a hard one, none for a soft one, and the rest of
+# its density limit for a partial one (a limit of 50% keeps half).
+proc blockage_shares {} {
     lmap blockage [$::block getBlockages] {
         if {[$blockage isSoft]} continue
-        box_um [$blockage getBBox]
+        set density [$blockage getMaxDensity]
+        set share [expr {$density > 0 && $density < 100 ? 1.0 - $density / 100.0 : 1.0}]
+        concat [box_um [$blockage getBBox]] $share
     }
 }
 
-# Free area is the cell rows outside hard blockages: the core less the
-# macros, the halos that the floorplan cuts around them and its blockages.
+# the blockages that keep every cell out
+proc hard_blockages {} {
+    lmap blockage [blockage_shares] {
+        if {[lindex $blockage 4] < 1.0} continue
+        lrange $blockage 0 3
+    }
+}
+
+# Free area is the cell rows outside the blockages: the core less the
+# macros, the halos that the floorplan cuts around them and each blockage's
+# share.
 proc row_area_in {region} {
-    set blockages [hard_blockages]
+    set blockages [blockage_shares]
     set area 0.0
     foreach row [$::block getRows] {
         set box  [box_um [$row getBBox]]
@@ -163,10 +177,10 @@ proc row_area_in {region} {
         if {$part == 0} continue
         foreach blockage $blockages {
             lassign $region rx0 ry0 rx1 ry1
-            lassign $blockage bx0 by0 bx1 by1
+            lassign $blockage bx0 by0 bx1 by1 share
             set clipped [list [expr {max($rx0, $bx0)}] [expr {max($ry0, $by0)}] \
                 [expr {min($rx1, $bx1)}] [expr {min($ry1, $by1)}]]
-            set part [expr {$part - [overlap $box $clipped]}]
+            set part [expr {$part - $share * [overlap $box $clipped]}]
         }
         set area [expr {$area + $part}]
     }

@@ -10,15 +10,88 @@ load_stage floorplan
 # ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
+# Synthesis buffers nets before the cells have places; they go, so that the
+# repairs buffer the nets that placement makes long.
+remove_buffers
 global_placement -density $place_density
 stitch_chains
+source flow/common/trees.tcl
+split_tie_nets 8
 
 # A design that names a least fanout gets buffer trees on its resets and
 # test enables ahead of the timing-driven placement and its repairs, which
 # keep them (trees.tcl).
 if {[info exists fanout_tree_least]} {
-    source flow/common/trees.tcl
     build_fanout_trees $fanout_tree_least 8
+}
+
+# ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+# An SRAM's read path takes most of the period (clock to DOUT 6.4 to 6.7 ns at
+# the slow corner), so the register behind each data output stands at the
+# SRAM's edge beside that pin, as the specification asks. The placer moved
+# some of them to their loads, across the SRAM (the reference's, 190 um
+# round it), which took 0.3 ns and crowded the routes at its corners. A
+# design that names the data pins gets each register moved beside its pin
+# and held there through the timing-driven placement.
+proc read_registers {pins} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getType] ne "BLOCK"} continue
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match {*DOUT*} $pin]} continue
+            set matched 0
+            foreach pattern $pins {
+                if {[string match $pattern $pin]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {[$load isInputSignal] && [[$register getMaster] isSequential]} {
+                    lappend found [list $register $iterm $inst]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc place_read_registers {pins halo} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach entry [read_registers $pins] {
+        lassign $entry register iterm sram
+        lassign [$iterm getAvgXY] found x y
+        set box [$sram getBBox]
+        set gap [expr {round(($halo + 2.0) * $dbu)}]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $gap - [[$register getMaster] getHeight]}]
+        } else {
+            set y [expr {[$box yMax] + $gap}]
+        }
+        $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+        lappend moved $register
+    }
+    detailed_placement
+    foreach register $moved {
+        $register setPlacementStatus FIRM
+    }
+    puts "read registers: [llength $moved] beside their SRAM data pins"
+    return $moved
+}
+
+set held_registers {}
+if {[info exists read_register_pins]} {
+    set held_registers [place_read_registers $read_register_pins 4.0]
 }
 
 # ----------------------------------------------------------------------------
@@ -31,6 +104,9 @@ if {[info exists place_routability] && $place_routability} {
     lappend place_modes -routability_driven
 }
 global_placement {*}$place_modes -density $place_density -incremental
+foreach register $held_registers {
+    $register setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Port registers beside their pins

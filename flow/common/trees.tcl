@@ -45,11 +45,23 @@ proc build_fanout_tree {net limit} {
         lassign [pin_point $iterm] x y
         lappend items [list [$iterm getInst] [$iterm getMTerm] $x $y]
     }
+    # A scan enable is timed only in shift mode, at 50 ns, and a slower leaf
+    # helps its hold: its leaves are the smallest buffer.
+    set leaf sg13g2_buf_4
+    set enables 0
+    foreach item $items {
+        if {[[lindex $item 1] getName] eq "SCE"} {
+            incr enables
+        }
+    }
+    if {2 * $enables > [llength $items]} {
+        set leaf sg13g2_buf_1
+    }
     set level   0
     set buffers 0
     while {[llength $items] > $limit} {
         set next {}
-        set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set cell [expr {$level == 0 ? $leaf : "sg13g2_buf_8"}]
         foreach group [split_groups $items $limit] {
             set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]) / $dbu}]
             set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]) / $dbu}]
@@ -141,4 +153,63 @@ proc build_fanout_trees {least limit} {
             }
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis ties every held pin of a level to one tie cell: the reset pins of
+# the flops that have no reset, and the SRAMs' mask and test inputs, some
+# 3,200 pins in the partition. The timing-driven placement then buffered that
+# net like a signal, with a tree of some 570 buffers and inverters. Each
+# group of at most a set number of nearby pins gets a tie cell of its own at
+# the group's middle instead.
+proc split_tie_nets {limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set ties  0
+    set nets  0
+    foreach net [$block getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_tie* [$master getName]]} continue
+        if {[llength [$net getBTerms]] > 0} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_point $iterm] x y
+            lappend items [list $iterm {} $x $y]
+        }
+        if {[llength $items] <= $limit} continue
+        incr nets
+        set pin [[$driver getMTerm] getName]
+        set name [$net getName]
+        set groups [split_groups $items $limit]
+        foreach group [lrange $groups 1 end] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
+            set tie [odb::dbInst_create $block $master ${name}_tie_$ties]
+            set tie_net [odb::dbNet_create $block ${name}_tie_$ties]
+            [$tie findITerm $pin] connect $tie_net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            incr ties
+        }
+        set first [lindex $groups 0]
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $first { lindex $item 2 }]] / double([llength $first]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $first { lindex $item 3 }]] / double([llength $first]))}]
+        [$driver getInst] setLocation $x $y
+    }
+    puts "ties: $nets tie nets split, $ties tie cells added, at most $limit pins each"
 }

@@ -31,3 +31,16 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+
+# The top places the one abstract in all four orientations (R0, MY, MX and
+# R180), which the abstract allows by declaring both symmetries.
+set lef_path $build_dir/views/$design.lef
+set channel [open $lef_path]
+set text [read $channel]
+close $channel
+if {![regsub -line {^(\s*)CLASS BLOCK ;$} $text "&\n\\1SYMMETRY X Y ;" text]} {
+    error "no CLASS BLOCK line in $lef_path"
+}
+set channel [open $lef_path w]
+puts -nonewline $channel $text
+close $channel

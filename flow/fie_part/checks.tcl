@@ -40,14 +40,16 @@ check_macro_orientation {
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# The port window is the east edge between the SRAM rows, rounded inward to
-# whole microns as the floorplan places it.
-set sram_row 0.0
+# The port window is the north edge over the corridor east of the SRAM rows,
+# from the work bank's halo to the edge clearance (the inner corner, which
+# faces the middle of the top's band in every orientation), rounded inward
+# to whole microns as the floorplan places it.
+set sram_east 0.0
 foreach inst [macros] {
-    set sram_row [expr {max($sram_row, [um [[$inst getMaster] getHeight]])}]
+    set sram_east [expr {max($sram_east, [um [[$inst getBBox] xMax]])}]
 }
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
-check_pin_side "all ports" * east [expr {ceil($sram_row)}] [expr {floor($die_y1 - $sram_row)}]
+check_pin_side "all ports" * north [expr {ceil($sram_east + 4.0)}] [expr {floor($die_x1 - 2.0)}]
 check_pins_grouped
 
 # ----------------------------------------------------------------------------

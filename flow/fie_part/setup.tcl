@@ -35,6 +35,15 @@ proc stitch_chains {} {
 set place_density   0.70
 set place_routability 1
 
+# The scan enable (after its delay cell) and the reset reach some 3,900 and
+# 1,000 flops: they get buffer trees of 8 loads a buffer, the library's
+# fanout limit, ahead of the timing-driven placement, whose own repair built
+# the scan enable's with 657 buffers.
+set fanout_tree_least 256
+
+# The registers behind the SRAMs' data outputs stand beside those pins.
+set read_register_pins {A_DOUT* B_DOUT*}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
