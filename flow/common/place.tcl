@@ -103,6 +103,11 @@ set place_modes {-timing_driven}
 if {[info exists place_routability] && $place_routability} {
     lappend place_modes -routability_driven
 }
+# and may aim its swelling of cells at a share of the routing capacity below
+# the whole, for a margin where the global route is tight
+if {[info exists place_routability_target]} {
+    lappend place_modes -routability_target_rc_metric $place_routability_target
+}
 global_placement {*}$place_modes -density $place_density -incremental
 foreach register $held_registers {
     $register setPlacementStatus PLACED

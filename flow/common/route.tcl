@@ -137,6 +137,15 @@ set_routing_layers -signal $bottom_layer-$top_layer
 dict for {layer share} $route_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }
+# A design may cut the capacity of some layers in regions that it finds in
+# the database (route_regions in its setup), each {layer {x0 y0 x1 y1} share}.
+if {[llength [info procs route_regions]]} {
+    foreach region [route_regions] {
+        lassign $region layer box share
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $share
+        puts "route: $layer capacity cut by [expr {round(100 * $share)}]% in $box"
+    }
+}
 
 # A global route writes the markers that the database holds, and keeps those
 # of an earlier route where it finds none of its own, so they go first.

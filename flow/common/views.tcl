@@ -41,6 +41,68 @@ close $channel
 if {![regsub -line {^(\s*)CLASS BLOCK ;$} $text "&\n\\1SYMMETRY X Y ;" text]} {
     error "no CLASS BLOCK line in $lef_path"
 }
+
+# The grid's straps and the edge rails' via stacks reach 0.63 um past the
+# north and south edges, and the bloated obstructions follow them on every
+# layer, over the ports on the north edge, which the top's router then
+# cannot reach. On the port layers (Metal2 to Metal5) each obstruction is
+# cut back to the outline, and the supply shapes that do reach past it are
+# obstructions of their own.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set port_layers {Metal2 Metal3 Metal4 Metal5}
+set overhang [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set boxes {}
+                foreach via_box [$wire getViaBoxes] {
+                    lappend boxes [list [[$via_box getTechLayer] getName] \
+                        [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+                }
+            } else {
+                set boxes [list [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]]
+            }
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                if {$layer ni $port_layers} continue
+                lassign $outline ox0 oy0 ox1 oy1
+                if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} continue
+                dict lappend overhang $layer [format "%.3f %.3f %.3f %.3f" \
+                    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+            }
+        }
+    }
+}
+set clipped {}
+set layer ""
+set in_obs 0
+lassign [lmap value $outline { expr {double($value) / $dbu} }] ox0 oy0 ox1 oy1
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        foreach port_layer $port_layers {
+            if {![dict exists $overhang $port_layer]} continue
+            lappend clipped "    LAYER $port_layer ;"
+            foreach box [lsort -unique [dict get $overhang $port_layer]] {
+                lappend clipped "     RECT  $box ;"
+            }
+        }
+        set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && $layer in $port_layers && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;} $line -> lead x0 y0 x1 y1]} {
+        set line [format "%s%s %s %s %s ;" $lead [expr {max($x0, $ox0)}] [expr {max($y0, $oy0)}] \
+            [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}]]
+    }
+    lappend clipped $line
+}
+set text [join $clipped "\n"]
 set channel [open $lef_path w]
 puts -nonewline $channel $text
 close $channel

@@ -32,20 +32,21 @@ check "die aspect" {
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
+# One abstract in four orientations, each window at the partition's inner
+# corner on the band
 check_macro_orientation {
     u_part0 R0
     u_part1 MY
-    u_part2 R0
-    u_part3 MY
+    u_part2 MX
+    u_part3 R180
 }
 
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 # The regions between the placed partitions, as the floorplan lays them out:
-# the centre-south column between u_part0 and u_part1, the north column
-# between u_part2 and u_part3, the north-east pocket east of u_part3 under
-# the keep-out, and the middle band across the die.
+# the south column between u_part0 and u_part1, the pocket east of u_part3
+# under the keep-out, and the middle band across the die.
 lassign [die_box]               die_x0 die_y0 die_x1 die_y1
 lassign [instance_box u_part0]  south_west_x0 south_west_y0 south_west_x1 south_west_y1
 lassign [instance_box u_part1]  south_east_x0 south_east_y0 south_east_x1 south_east_y1
@@ -56,8 +57,7 @@ set keep_out 300.0
 set band_low  [expr {max($south_west_y1, $south_east_y1)}]
 set band_high [expr {min($north_west_y0, $north_east_y0)}]
 
-set centre_south [list $south_west_x1 $die_y0 $south_east_x0 $band_low]
-set north_column [list $north_west_x1 $band_high $north_east_x0 $die_y1]
+set south_column [list $south_west_x1 $die_y0 $south_east_x0 $band_low]
 set pocket       [list $north_east_x1 $band_high $die_x1 [expr {$die_y1 - $keep_out}]]
 set middle_band  [list $die_x0 $band_low $die_x1 $band_high]
 
@@ -67,10 +67,9 @@ set fill_limit 0.70
 if {[info exists ::env(FLOW_FILL_LIMIT)]} {
     set fill_limit $::env(FLOW_FILL_LIMIT)
 }
-check_region_fill "centre-south column" $centre_south $fill_limit
-check_region_fill "north column"        $north_column $fill_limit
-check_region_fill "north-east pocket"   $pocket       $fill_limit
-check_region_fill "middle band"         $middle_band  $fill_limit
+check_region_fill "south column"      $south_column $fill_limit
+check_region_fill "north-east pocket" $pocket       $fill_limit
+check_region_fill "middle band"       $middle_band  $fill_limit
 check_fence_fill $fill_limit
 
 # ----------------------------------------------------------------------------
@@ -84,7 +83,7 @@ check_keep_out $keep_out $keep_out north-east TopMetal2
 # Ports
 # ----------------------------------------------------------------------------
 # Acquisition at the middle band, results beside the result fence, clocks,
-# resets and test ports under the centre-south column
+# resets and test ports under the south column
 set result_fence [box_um [lindex [[$block findRegion result_pocket] getBoundaries] 0]]
 
 check_pin_side "acquisition" {acq_tdata* acq_tvalid acq_tlast acq_tready} west $band_low $band_high

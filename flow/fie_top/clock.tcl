@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# clk enters at the south edge under the centre-south column. The partitions'
+# clk enters at the south edge under the south column. The partitions'
 # clk pins are held out of the tree: a tree that balances them, with the
 # latency of their timing model, against the top's registers delays every
 # leaf of the top, some 45 buffers behind each gated clock. The top's
@@ -53,7 +53,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Partition branch
 # ----------------------------------------------------------------------------
-# A buffer 20 um into the column beside each partition's clk pin, one at the
+# A buffer 20 um into the band beside each partition's clk pin, one at the
 # middle of the four pins that drives those four, and one beside the port.
 proc centre_of {object} {
     set box [$object getBBox]
@@ -69,8 +69,8 @@ foreach iterm $partition_clocks {
     $iterm connect $port_net
     set inst [$iterm getInst]
     lassign [centre_of $iterm] x y
-    lassign [centre_of $inst] middle_x
-    set x [expr {$x < $middle_x ? $x - 20.0 : $x + 20.0}]
+    lassign [centre_of $inst] middle_x middle_y
+    set y [expr {$y < $middle_y ? $y - 20.0 : $y + 20.0}]
     set name clk_[$inst getName]
     set leaf [insert_buffer -load_pins [list [$inst getName]/clk] -buffer_cell sg13g2_buf_8 \
         -location [list $x $y] -buffer_name $name -net_name $name]
@@ -150,8 +150,27 @@ while {$target - $arrival > $step / 2.0 && $chain < 40} {
     set step    [expr {$now - $arrival}]
     set arrival $now
 }
-puts [format "clock: partitions' registers at %.2f ns, top's registers at %.2f ns behind %d delay buffers" \
-    $target $arrival $chain]
+
+# Where the top's own tree is the longer, the delay goes the other way: into
+# the partitions' branch, ahead of its middle buffer, until their registers
+# are clocked within half a buffer of the top's.
+set branch_chain 0
+set branch_pin   [get_name $middle]/A
+lassign [centre_of [$block findInst [get_name $middle]]] middle_x middle_y
+set step 0.10
+while {$arrival - $target > $step / 2.0 && $branch_chain < 40} {
+    set delay [insert_buffer -load_pins [list $branch_pin] -buffer_cell sg13g2_buf_4 \
+        -location [list $middle_x [expr {$middle_y - 5.0 * ($branch_chain + 1)}]] \
+        -buffer_name clk_partitions_delay -net_name clk_partitions_delay]
+    set branch_pin [get_name $delay]/A
+    incr branch_chain
+    estimate_parasitics -placement
+    set now    [expr {[mean_arrival $partition_pins] + [model_insertion]}]
+    set step   [expr {$now - $target}]
+    set target $now
+}
+puts [format "clock: partitions' registers at %.2f ns behind %d delay buffers, top's registers at %.2f ns behind %d" \
+    $target $branch_chain $arrival $chain]
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -12,52 +12,52 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Two partitions side by side each way. The centre-south column between
-# u_part0 and u_part1 holds the top's logic and the crossbar; the middle band
-# carries the long routes and the acquisition registers; the north column
-# between u_part2 and u_part3 carries their nets; the keep-out takes the
-# north-east corner, east of u_part3, so the north column is the centre
-# column less the keep-out. The band is 28 cell rows (105.84 um), so that the
-# die, like the partitions, is a whole number of rows: at 16 rows its east
-# half, with the engine's nets to the result pocket, did not route; at one
-# sample a cycle, with the north column at 240 um, 26 rows left the corners
-# where the column meets the band over capacity.
+# Two partitions side by side each way, each with its port window at its
+# inner corner on the edge that faces the middle band, so that the four
+# windows meet the crossbar at the band's centre. The north pair abuts at
+# its inner edges; the south pair leaves a column as wide as the keep-out,
+# which takes the north-east corner beside u_part3, with the pocket below
+# it. So the die is two partitions and the keep-out wide, and two
+# partitions and the band high:
+#   u_part2 (MX)  | u_part3 (R180)  | keep-out
+#                 |                 | pocket
+#   ---------------- middle band ----------------
+#   u_part0 (R0)  | south column | u_part1 (MY)
+# The band is the top's main logic region and the channel of every
+# partition net. Its height is set from a placed global-route trial of this
+# floorplan (band_cells); the die stays under 7 mm2 up to 27 cells.
+#
+# The global router's cells are 15 Metal2 tracks square (7.2 um), counted
+# from the die's origin, and every partition net ends at a pin on a window's
+# edge. Where that edge cuts a row of routing cells, the row keeps a few
+# horizontal tracks over the partition, and routes came into the windows
+# along it, one or two over at u_part1's window whatever the band's height
+# (46 to 52 cell rows). So both edges of the band lie on the router's grid:
+# the south pair stands 2.7 um above the die's south edge, and the band is
+# a whole number of routing cells high. The die is a whole number of cell
+# rows high, so the north pair ends a little under its north edge.
 set partition [[ord::get_db] findMaster fie_part]
 set part_width  [expr {double([$partition getWidth]) / $dbu}]
 set part_height [expr {double([$partition getHeight]) / $dbu}]
 
 lassign [site_size] site_width site_height
-set middle_band [expr {28 * $site_height}]
+set gcell       [expr {15 * double([[[ord::get_db_tech] findLayer Metal2] getPitch]) / $dbu}]
+set band_cells  26
+set middle_band [expr {$band_cells * $gcell}]
 set keep_out    300.0
-
-# The north column is as narrow as its routes allow: north_least is set from
-# the global-route congestion map of the netlist at one sample a cycle, whose
-# crossbar ports are 32 bits wide. At 183 um about 100 gcells ran over at the
-# column's south mouth, where the nets of u_part2 and u_part3 and the peak
-# tracker's meet the band and the centre column; at 230 um, 4; at 240 um, none. The centre column is the north column plus
-# the keep-out's width, so that the pocket beside the keep-out is as wide as
-# the keep-out, or wider where the top's cells (flops at their scan twin's
-# size, and 20% for the buffers and resizing of placement and the clock tree,
-# as placement measured it) would fill the columns, the band and the pocket
-# to more than 70%. The band keeps its rows west of the pocket's edge only in
-# the centre column and the west half, so with c the centre column, H and W
-# the partition's height and width, b the band and k the keep-out, that area
-# is c H + (c - k) H + b (W + c + k) + k (H - k). The die is a whole number of
-# sites wide, so that the rows run on across the column.
-set north_least 240.0
 set region_fill 0.70
-set growth      1.20
-set needed [expr {[scan_cell_area] * $growth / $region_fill}]
-set widest [expr {($needed - ($part_width + $keep_out) * $middle_band + $keep_out * $keep_out) / (2 * $part_height + $middle_band)}]
-set die_width     [expr {ceil((2 * $part_width + max($widest, $keep_out + $north_least)) / $site_width) * $site_width}]
-set centre_column [expr {$die_width - 2 * $part_width}]
-set north_column  [expr {$centre_column - $keep_out}]
 
-set die_height [expr {2 * $part_height + $middle_band}]
-set north_y    [expr {$part_height + $middle_band}]
+set south_y    [expr {ceil($part_height / $gcell - 1e-6) * $gcell - $part_height}]
+set die_width  [expr {ceil((2 * $part_width + $keep_out) / $site_width) * $site_width}]
+set band_low   [expr {$south_y + $part_height}]
+set north_y    [expr {$band_low + $middle_band}]
+set die_height [expr {ceil(($north_y + $part_height) / $site_height - 1e-6) * $site_height}]
+set column_west $part_width
+set column_east [expr {$die_width - $part_width}]
 
-puts [format "outline: %.2f x %.2f um, centre column %.0f um, top cell area %.0f um2" \
-    $die_width $die_height $centre_column [scan_cell_area]]
+puts [format "outline: %.2f x %.2f um (%.3f mm2, %.3f:1), band %.2f um, top cell area %.0f um2" \
+    $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
+    $middle_band [scan_cell_area]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site CoreSite
@@ -67,12 +67,16 @@ set_routing_layers -signal Metal1-TopMetal1
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# u_part1 and u_part3 are mirrored, so that every port window faces a column.
+# The abstract's window lies on its north edge at the east end (R0). u_part1
+# is mirrored in y, u_part2 in x and u_part3 turned by 180 degrees, so that
+# each window lies on the band at the partition's inner corner; u_part2 and
+# u_part3 meet at their inner edges, which keep their cells and wires clear
+# of the seam.
 set placement [list \
-    u_part0 0                                       0        R0 \
-    u_part1 [expr {$part_width + $centre_column}]  0        MY \
-    u_part2 0                                       $north_y R0 \
-    u_part3 [expr {$part_width + $north_column}]   $north_y MY]
+    u_part0 0            $south_y R0 \
+    u_part1 $column_east $south_y MY \
+    u_part2 0            $north_y MX \
+    u_part3 $part_width  $north_y R180]
 
 foreach {name x y orientation} $placement {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -213,108 +217,82 @@ proc fence {name boxes insts} {
 set result_cells [with_cones [members {u_result.*}]]
 set pocket_top    [expr {$die_height - $keep_out}]
 set pocket_bottom $north_y
-fence result_pocket [list [expr {$die_width - $keep_out}] $pocket_bottom $die_width $pocket_top] $result_cells
+set pocket_west   [expr {2 * $part_width}]
+fence result_pocket [list $pocket_west $pocket_bottom $die_width $pocket_top] $result_cells
 
-# The peak tracker and the fit sit in the north column between u_part2 and
-# u_part3, near its south end next to the crossbar, so that the column holds
-# logic besides the routes to their port windows.
-set peak_cells  [with_cones [members {u_engine.u_peak.* u_engine.u_fit_y.* u_engine.u_fit_x.*}]]
-# The frame sequencer north of the fence drives the partitions' control ports
-# at the band: a channel of 40 um through the middle of the fence holds the
-# repair buffers of those nets, which join no fence and would otherwise be
-# pushed to its north edge in a row.
-set peak_channel 40.0
-set peak_width  [expr {$north_column - $peak_channel}]
-set peak_height [expr {ceil([members_area $peak_cells] * $growth / $region_fill / $peak_width / 10.0) * 10.0}]
-# It starts 30 um north of the band: the partitions' nets turn from the band
-# into the column there, and with the fence down to the band the column's
-# south-east corner stayed over capacity.
-set peak_bottom [expr {$north_y + 30.0}]
-set peak_top    [expr {$peak_bottom + $peak_height}]
-set peak_west   [expr {$part_width + $peak_width / 2.0}]
-set peak_east   [expr {$peak_west + $peak_channel}]
-fence north_column [list \
-    [list $part_width $peak_bottom $peak_west $peak_top] \
-    [list $peak_east $peak_bottom [expr {$part_width + $north_column}] $peak_top]] $peak_cells
-
-# The FIFO's words stay out of the fence: they sit beside its read side and
-# read multiplexer, so that the write word and the word enables cross the
-# band instead of every stored bit. The rows next to the partitions are cut
-# by their halos, so the fence's length counts the band's rows that remain.
+# The acquisition input, its reset synchronizers and the FIFO's write side
+# sit at the west end of the middle band beside the acquisition pins. The
+# FIFO's words stay out of the fence: they sit beside its read side and read
+# multiplexer, so that the write word and the word enables cross the band
+# instead of every stored bit. The rows next to the partitions are cut by
+# their halos, so the fence's length counts the band's rows that remain.
 # The fence holds the whole acq_clk tree and the hold buffers of the input
 # ports as well, which add a third to its 160 cells where the repairs add a
 # fifth elsewhere: its cells grow by 1.35.
 set acquisition_cells [with_cones [members {u_acq_in.* u_reset_acq_* u_in_fifo.wr_* u_in_fifo.u_sync_rd_ptr.*}]]
 set acquisition_growth 1.35
-set band_rows   [expr {$middle_band - 2 * $site_height}]
-set band_length [expr {ceil([members_area $acquisition_cells] * $acquisition_growth / $region_fill / $band_rows / 10.0) * 10.0}]
-fence acquisition_band [list 0 $part_height [expr {min($part_width, $band_length)}] $north_y] $acquisition_cells
+set band_rows_free [expr {$middle_band - 2 * $site_height}]
+set band_length [expr {ceil([members_area $acquisition_cells] * $acquisition_growth / $region_fill / $band_rows_free / 10.0) * 10.0}]
+fence acquisition_band [list 0 $band_low $band_length $north_y] $acquisition_cells
 
 # ----------------------------------------------------------------------------
-# Band rows east of the centre column
+# Window approaches
 # ----------------------------------------------------------------------------
-# East of the centre column the band carries the nets between the engine and
-# the result pocket. Logic that the placer spreads along it would add nets
-# that run its length, so it keeps only a short piece of rows (19 um) every
-# 100 um for their repeaters, and its full rows under the pocket.
-proc keep_row_pieces {low high pieces} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-
-    # the rows are read in full before any is destroyed, since a new row may
-    # take the place of a destroyed one in the database
-    set band {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] < round($low * $dbu) || [$box yMax] > round($high * $dbu)} continue
-        lappend band [list [$row getName] [$row getSite] [$row getOrient] [$row getSpacing] \
-            [$box xMin] [$box xMax] [$box yMin]]
-        odb::dbRow_destroy $row
-    }
-
-    set count 0
-    foreach entry $band {
-        lassign $entry name site orient spacing row_x0 row_x1 y
-        set step [$site getWidth]
-        foreach {x0 x1} $pieces {
-            set start [expr {max($row_x0, round($x0 * $dbu))}]
-            set start [expr {$row_x0 + int(ceil(double($start - $row_x0) / $step)) * $step}]
-            set sites [expr {(min($row_x1, round($x1 * $dbu)) - $start) / $step}]
-            if {$sites <= 0} continue
-            odb::dbRow_create $block ${name}_$count $site $start $y $orient HORIZONTAL $sites $spacing
-            incr count
+# Every net of a partition ends at one of its 136 pins in a window some 70 um
+# long, on Metal2 or Metal4 at the partition's edge, so the global router
+# ends each in the row of routing cells that the edge cuts, where a fifth of
+# the horizontal tracks is free. At the ends of u_part1's window, beside the
+# south column's corner, the routes that came along that row ran one or two
+# tracks over, on nets from cells in the south column's top row. The band in
+# front of each window, as long as the window and window_reach beyond each
+# end and window_depth deep, and the south column's top window_depth hold no
+# cells, so that the routes turn into the windows from the rows above. The
+# windows are found from the partitions' pins.
+set window_reach 20.0
+set window_depth 12.0
+proc partition_window {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x0 ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {$x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         }
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
     }
-    puts "band rows: $count pieces kept"
+    lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $dbu} }
 }
-
-set band_east [expr {$part_width + $centre_column}]
-set pocket_x  [expr {$die_width - $keep_out}]
-set pieces    [list 0 $band_east $pocket_x $die_width]
-set count     [expr {max(1, round(($pocket_x - $band_east) / 100.0))}]
-set step      [expr {($pocket_x - $band_east) / $count}]
-set repeater_piece [expr {40 * $site_width}]
-
-# Each piece is centred on a TopMetal1 strap of the grid, which feeds its
-# rails; the grid builder drops rows that no strap reaches.
-set strap_pitch 75.60
-set strap_first [expr {13.60 + 2.20 / 2}]
-for {set i 0} {$i < $count} {incr i} {
-    set middle [expr {$band_east + ($i + 0.5) * $step}]
-    set middle [expr {$strap_first + round(($middle - $strap_first) / $strap_pitch) * $strap_pitch}]
-    lappend pieces [expr {$middle - $repeater_piece / 2}] [expr {$middle + $repeater_piece / 2}]
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+    lassign [partition_window [$block findInst $name]] x0 y0 x1 y1
+    if {$y1 <= $band_low + 1.0} {
+        set approach [list [expr {$x0 - $window_reach}] [expr {$band_low - $window_depth}] \
+            [expr {$x1 + $window_reach}] [expr {$band_low + $window_depth}]]
+    } else {
+        set approach [list [expr {$x0 - $window_reach}] [expr {$north_y - $window_depth}] \
+            [expr {$x1 + $window_reach}] $north_y]
+    }
+    create_blockage -region $approach
+    puts [format "window %s: %.1f to %.1f um, approach %s" $name $x0 $x1 $approach]
 }
-keep_row_pieces $part_height $north_y $pieces
+create_blockage -region [list $column_west [expr {$band_low - $window_depth}] $column_east \
+    [expr {$band_low + $window_depth}]]
+
+# The crossbar, the lanes, the frame sequencer and the peak tracker are left
+# to the placer in the band and the south column: the four windows and the
+# south column's clock and reset entry all lie within 400 um of the band's
+# centre.
 
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 # Acquisition on the west edge at the middle band, results on the east edge
 # beside the result formatter's fence, clocks, resets and test ports on the
-# south edge under the centre-south column.
-set column_west $part_width
-set column_east [expr {$part_width + $centre_column}]
-set_io_pin_constraint -pin_names [get_ports {acq_tdata* acq_tvalid acq_tlast acq_tready}] -region left:$part_height-$north_y
+# south edge under the south column.
+set_io_pin_constraint -pin_names [get_ports {acq_tdata* acq_tvalid acq_tlast acq_tready}] -region left:$band_low-$north_y
 # The result pins take the top 150 um of the pocket's edge, under the
 # keep-out: the formatter's inputs arrive at its foot from the band, and its
 # output registers beside the pins draw its logic up to the keep-out, so that

@@ -56,13 +56,15 @@ proc stitch_chains {} {
 }
 
 # At a density of 0.75 or 0.70 the placer left dense clusters (the window
-# table, the partitions' control registers) in the north column beside the
-# port windows of u_part2 and u_part3, and its wire length moved by 10% from
-# one small change to the next; at 0.65, with its routability mode, the top
-# routed within a few places of the adjusted capacity at the column's mouth.
+# table, the partitions' control registers) beside the port windows, and its
+# wire length moved by 10% from one small change to the next; 0.65 with its
+# routability mode spreads them. The band and the windows left the global
+# route one or two tracks over in a few places beside u_part1's window,
+# whatever the band's height (46 to 52 rows): the placer's swelling of cells
+# aims at 90% of the routing capacity, which leaves that margin.
 set place_density     0.65
 set place_routability 1
-set route_places_over 10
+set place_routability_target 0.90
 
 # The core reset, scan_en and test_mode reach thousands of flops across the
 # die: they get buffer trees of 8 loads a buffer, the library's fanout
@@ -78,10 +80,13 @@ set port_register_ports {res_*}
 # ----------------------------------------------------------------------------
 # Signals on Metal1 to TopMetal1, over the top's own areas; TopMetal2 carries
 # the grid. The partition's abstract states no antenna values, so its pins
-# get diodes.
+# get diodes. The band's routes run east and west on Metal1, Metal3 and
+# Metal5; beside u_part1's window, where the routes from the band's centre
+# turn into it, they ran one to eight tracks over with half of Metal1 held
+# back, whatever the band's height, and none over with 30%.
 set route_layers     {Metal1 TopMetal1}
 set route_adjustment {
-    Metal1    0.50
+    Metal1    0.30
     Metal2    0.25
     Metal3    0.25
     Metal4    0.10
