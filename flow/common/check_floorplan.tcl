@@ -45,6 +45,9 @@ proc pending_verdict {pass key} {
     if {$pass} {
         return PASS
     }
+    if {![file exists signoff/pending]} {
+        return FAIL
+    }
     set channel [open signoff/pending]
     set rows [split [read $channel] "\n"]
     close $channel

@@ -195,7 +195,7 @@ proc split_tie_nets {limit} {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
             set tie [odb::dbInst_create $block $master ${name}_tie_$ties]
-            set tie_net [odb::dbNet_create $block ${name}_tie_$ties]
+            set tie_net [odb::dbNet_create $block ${name}_tie_${ties}_net]
             [$tie findITerm $pin] connect $tie_net
             foreach item $group {
                 set iterm [lindex $item 0]
