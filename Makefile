@@ -317,12 +317,12 @@ eq-top:  $(TOP)/equiv.txt
 # The whole sign-off of both levels on the layouts that make builds, then the
 # project's own checks of what sign-off does not measure: flat timing across
 # both levels (on sign-off's parasitics), the insertion delay, the scan flush
-# of every chain, the north column's load and the routed fills. Every step
+# of every chain, the middle band's load and the routed fills. Every step
 # runs, and the target fails at the end if any failed. A level whose only
 # failures stand in signoff/pending ends SIGNOFF OPEN, which exits 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top column-load check-final
+OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final
 signoff: $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v $(TOP)/final.gds $(TOP)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/fie_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -530,25 +530,28 @@ insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# North column load
+# Middle band load
 # ----------------------------------------------------------------------------
-# The design review, R9: nets that the routed top carries across cuts of the
-# north column, 60 to 900 um above the band, against the column's tracks on
-# Metal2, Metal4 and TopMetal1 less the global router's adjustments. The
-# second run, with the limit at a fifth of the tracks, must fail.
-COLUMN_LOAD := $(PYTHON) tests/floorplan/column_load.py --def $(TOP)/final.def --cuts 60 200 400 600 900 \
-	--adjust Metal2=0.25 Metal4=0.10 TopMetal1=0.10
+# Nets that the routed top carries across vertical cuts of the middle band,
+# at the ends of each port window and 5 um outside them, at the band's
+# centre and at the south column's edges, against the band's tracks on its
+# horizontal layers less the global router's adjustments, both read from
+# the top's setup. The second run, with the limit at a fifth of the tracks,
+# must fail on a cut.
+BAND_LOAD := $(PYTHON) tests/floorplan/band_load.py --def $(TOP)/final.def --abstract $(PART)/views/fie_part.lef \
+	--tech $(TECH_LEF) --setup flow/fie_top/setup.tcl
 
-.PHONY: column-load
-column-load: $(TOP)/final.odb $(PART)/views/fie_part.lef
+.PHONY: band-load
+band-load: $(TOP)/final.odb $(PART)/views/fie_part.lef
 	@mkdir -p runs
-	@width=$$(awk '/^ *SIZE/ { print $$2; exit }' $(PART)/views/fie_part.lef); \
-	  $(COLUMN_LOAD) --part-width $$width > $(TOP)/column_load.txt; status=$$?; cat $(TOP)/column_load.txt; \
-	  if $(COLUMN_LOAD) --part-width $$width --limit 0.2 > $(TOP)/column_load_bad.txt; then \
-	    echo "column load: FAIL, the run with a limit of 20% passed"; status=1; \
-	  else echo "column load: the run with a limit of 20% failed, as it must"; fi; \
-	  { echo '# column_load.txt: written by make column-load (tests/floorplan/column_load.py)'; \
-	    cat $(TOP)/column_load.txt; } > runs/column_load.txt; \
+	@$(BAND_LOAD) > $(TOP)/band_load.txt; status=$$?; cat $(TOP)/band_load.txt; \
+	  if $(BAND_LOAD) --limit 0.2 > $(TOP)/band_load_bad.txt; then \
+	    echo "band load: FAIL, the run with a limit of 20% passed"; status=1; \
+	  elif grep -q '^cut x .*: FAIL' $(TOP)/band_load_bad.txt; then \
+	    echo "band load: the run with a limit of 20% failed on $$(grep -c '^cut x .*: FAIL' $(TOP)/band_load_bad.txt) cuts, as it must"; \
+	  else echo "band load: FAIL, the run with a limit of 20% failed on no cut"; cat $(TOP)/band_load_bad.txt; status=1; fi; \
+	  { echo '# band_load.txt: written by make band-load (tests/floorplan/band_load.py)'; \
+	    cat $(TOP)/band_load.txt; } > runs/band_load.txt; \
 	  exit $$status
 
 # ----------------------------------------------------------------------------
@@ -624,7 +627,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults column-load check-final coverage
+test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final coverage
 
 # ----------------------------------------------------------------------------
 # Run records
