@@ -125,14 +125,16 @@ $(PART)/route.sum: $(PART)/eco.odb FORCE
 $(PART)/route.odb: $(PART)/route.sum
 	FLOW_DESIGN=fie_part FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(PART)/route.log 2>&1 || { tail -20 $(PART)/route.log; exit 1; }
 
-# The shift-mode hold repair on extracted wires (flow/common/eco_route.tcl);
-# its stage 'final' gives the GDS, the views, the routed netlist and
+# The repairs on extracted wires (flow/common/eco_route.tcl), a session a
+# mode: functional setup and hold (stage 'route_func'), then shift-mode
+# hold; the stage 'final' gives the GDS, the views, the routed netlist and
 # sign-off's DEF.
 $(PART)/final.sum: $(PART)/route.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_part/setup.tcl flow/common/eco_route.tcl constraints/fie_part/shift.sdc,$(ROUTE))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_part/setup.tcl flow/common/eco_route.tcl constraints/fie_part/func.sdc constraints/fie_part/shift.sdc,$(ROUTE))
 
 $(PART)/final.odb: $(PART)/final.sum
-	FLOW_DESIGN=fie_part FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final.log 2>&1 || { tail -20 $(PART)/final.log; exit 1; }
+	FLOW_DESIGN=fie_part FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/route_func.log 2>&1 || { tail -20 $(PART)/route_func.log; exit 1; }
+	FLOW_DESIGN=fie_part FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final.log 2>&1 || { tail -20 $(PART)/final.log; exit 1; }
 
 $(PART)/gds.sum: $(PART)/final.odb FORCE
 	$(call stamp,$(PART)/final.def flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS))
@@ -211,10 +213,11 @@ $(TOP)/route.odb: $(TOP)/route.sum
 # with the shift constraints alone; its stage 'final' gives the GDS, the
 # routed netlist and sign-off's DEF.
 $(TOP)/final.sum: $(TOP)/route.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/common/eco_route.tcl constraints/fie_top/shift.sdc,$(ROUTE))
+	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/common/eco_route.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,$(ROUTE))
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
+	FLOW_DESIGN=fie_top FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/route_func.log 2>&1 || { tail -20 $(TOP)/route_func.log; exit 1; }
+	FLOW_DESIGN=fie_top FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
 
 # The partition's GDS brings its SRAMs and its own copies of the kit's cells.
 $(TOP)/gds.sum: $(TOP)/final.odb $(PART)/final.gds FORCE

@@ -1,7 +1,16 @@
 # ============================================================================
-# eco_route.tcl : shift-mode hold repair on a routed database
+# eco_route.tcl : repairs on a routed database, one mode a session
 # ============================================================================
-# The route stage repairs functional mode, where scan_en is held at 0, and
+# FLOW_ECO_MODE=func: setup and hold in functional mode on extracted wires.
+# The route stage repairs on global-route estimates with 0.15 ns of setup
+# in hand, and sign-off extracts the slow corner with some 11% more RC than
+# the flow's rules: on the partition of release 1.1 a control net across it
+# (the sequencer's busy flag into the window multiply) passed the flow by
+# 0.16 ns and missed sign-off by 0.06 ns. This round aims at func_setup_margin
+# on the flow's own extraction. It writes the stage 'route_func'.
+#
+# FLOW_ECO_MODE=shift (the default): shift-mode hold. The route stage
+# repairs functional mode, where scan_en is held at 0, and
 # the top's shift-mode round of eco_shift.tcl works on placement estimates
 # only. On extracted wires the clock reaches the registers later than the
 # placement estimate said, and scan_en into their SCE pins misses hold in
@@ -14,13 +23,23 @@
 # repair and go back after it. The result is the stage 'final', from which
 # the GDS, the routed netlist and sign-off are taken.
 
+set eco_mode shift
+if {[info exists ::env(FLOW_ECO_MODE)]} {
+    set eco_mode $::env(FLOW_ECO_MODE)
+}
+
 set hold_corner fast_1p32V_m40C
 
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 
-read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_shift
+if {$eco_mode eq "func"} {
+    read_db $build_dir/route.odb
+    read_sdc $sdc_func
+} else {
+    read_db $build_dir/route_func.odb
+    read_sdc $sdc_shift
+}
 load_settings
 set_propagated_clock [all_clocks]
 
@@ -44,6 +63,34 @@ proc report_mode {label} {
     report_tns
 }
 
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+set func_setup_margin 0.25
+set func_hold_margin  0.10
+if {$eco_mode eq "func"} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    report_mode "functional mode before the repair"
+    remove_fillers
+    set cells_before [llength [$block getInsts]]
+    repair_routed_timing -setup_margin $func_setup_margin -hold_margin $func_hold_margin -skip_layers \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    puts "eco_route: [check_wiring] wiring faults"
+    save_stage route_func
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    report_mode "functional mode after the repair"
+    report_checks -path_delay max -group_path_count 20 -format end > $build_dir/route_func.setup.rpt
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_mode "shift mode before the repair"
 report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_before.rpt

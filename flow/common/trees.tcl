@@ -75,6 +75,18 @@ proc build_fanout_tree {net limit} {
         set items $next
         incr level
     }
+    # The top level's buffers lie across the die: one strong buffer at their
+    # middle drives them, so that the net's own driver (a port buffer or a
+    # delay cell) sees one load.
+    if {[llength $items] > 1} {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double([llength $items]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 3 }]] / double([llength $items]) / $dbu}]
+        set pins [lmap item $items { load_pin {*}[lrange $item 0 1] }]
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 \
+            -location [list $x $y] -buffer_name ${name}_tree_root -net_name ${name}_tree_root
+        incr buffers
+        incr level
+    }
     puts "trees: $name, $buffers buffers in $level levels"
 }
 

@@ -159,9 +159,10 @@ proc build_outline {height} {
 #   crowd along its east edge: the 20 um beside it hold no cells, and the
 #   40 um after that half density. The routes of the west bands turn round
 #   its corners there, so both areas reach 20 um past its north and south
-#   edges. At its north-east corner the routes that run along its north
-#   edge turn into the strip, and the rows there ran one track over: the
-#   24 um west of that corner, up to the strip's end, hold no cells;
+#   edges. The routes between the bands north and south of it run along
+#   its north and south edges to its east end, and the rows beside those
+#   edges ran one track over, at one corner or another from one small change
+#   to the next: the 4 um beyond its halo along both edges hold no cells;
 # - three sites along the inner edge (below).
 proc blocked_areas {ref_y} {
     global single_width single_height sram_width dual_width dual_height core_top halo die_width site_width
@@ -173,7 +174,9 @@ proc blocked_areas {ref_y} {
         [list $single_width [expr {$core_top - $dual_height}] [expr {$sram_width - $dual_width}] $core_top 1.0] \
         [list 0 $ref_y $::west_passage [expr {$ref_y + $single_height}] 1.0] \
         [list $ref_east $ref_low [expr {$ref_east + 20.0}] $ref_high 1.0] \
-        [list [expr {$ref_east - 24.0}] [expr {$ref_high - 20.0}] $ref_east $ref_high 1.0] \
+        [list [expr {$::west_passage - $halo}] [expr {$ref_y - 2 * $halo}] $ref_east [expr {$ref_y - $halo}] 1.0] \
+        [list [expr {$::west_passage - $halo}] [expr {$ref_y + $single_height + $halo}] $ref_east \
+            [expr {$ref_y + $single_height + 2 * $halo}] 1.0] \
         [list [expr {$ref_east + 20.0}] $ref_low [expr {$ref_east + 60.0}] $ref_high 0.5] \
         [list [expr {$die_width - 3 * $site_width}] 0 $die_width $core_top 1.0]
 }
@@ -183,13 +186,16 @@ foreach inst [list $raw $acc $ref $work0 $work1] {
     lassign [macro_size $inst] width height
     set macro_area [expr {$macro_area + $width * $height}]
 }
+# The outline is the least whole number of rows at which the starting
+# utilization rounds to 63% (at most 63.5%).
+set utilization_rounding 0.005
 set least      [expr {2 * $sram_row + $single_height + 2 * $channel}]
-set first      [expr {($cell_area / $utilization + $macro_area) / $die_width}]
+set first      [expr {($cell_area / ($utilization + $utilization_rounding) + $macro_area) / $die_width}]
 set die_height [expr {ceil(max($first, $least) / $cell_row) * $cell_row}]
 
 for {set attempt 0} {$attempt < 20} {incr attempt} {
     lassign [build_outline $die_height] free blocked
-    set shortfall [expr {$cell_area / $utilization - $free}]
+    set shortfall [expr {$cell_area / ($utilization + $utilization_rounding) - $free}]
     if {$shortfall <= 0} {
         break
     }

@@ -24,34 +24,39 @@ set dbu   [$block getDbUnitsPerMicron]
 #   ---------------- middle band ----------------
 #   u_part0 (R0)  | south column | u_part1 (MY)
 # The band is the top's main logic region and the channel of every
-# partition net. Its height is set from a placed global-route trial of this
-# floorplan (band_cells); the die stays under 7 mm2 up to 27 cells.
+# partition net. Its least height is set from placed global-route trials of
+# this floorplan (band_least): at 180 um the routes beside u_part1's window
+# ran over, at 187.2 um they did not.
 #
 # The global router's cells are 15 Metal2 tracks square (7.2 um), counted
 # from the die's origin, and every partition net ends at a pin on a window's
-# edge. Where that edge cuts a row of routing cells, the row keeps a few
-# horizontal tracks over the partition, and routes came into the windows
-# along it, one or two over at u_part1's window whatever the band's height
-# (46 to 52 cell rows). So both edges of the band lie on the router's grid:
-# the south pair stands 2.7 um above the die's south edge, and the band is
-# a whole number of routing cells high. The die is a whole number of cell
-# rows high, so the north pair ends a little under its north edge.
+# edge. Where that edge cuts a row of routing cells and leaves the band only
+# a small part of it, the row keeps a few horizontal tracks, and routes came
+# into the windows along it: with the south pair's edge 2.7 um into such a
+# row, one or two ran over at u_part1's window whatever the band's height
+# (46 to 52 cell rows). So the south pair stands as far above the die's
+# south edge as it takes for the band to hold at least three quarters of
+# its first row of routing cells, and the north pair's edge lies on the
+# router's grid, at least band_least above the south pair. The die is a
+# whole number of cell rows high, so the north pair may end a little under
+# its north edge.
 set partition [[ord::get_db] findMaster fie_part]
 set part_width  [expr {double([$partition getWidth]) / $dbu}]
 set part_height [expr {double([$partition getHeight]) / $dbu}]
 
 lassign [site_size] site_width site_height
 set gcell       [expr {15 * double([[[ord::get_db_tech] findLayer Metal2] getPitch]) / $dbu}]
-set band_cells  26
-set middle_band [expr {$band_cells * $gcell}]
+set band_least  185.0
 set keep_out    300.0
 set region_fill 0.70
 
-set south_y    [expr {ceil($part_height / $gcell - 1e-6) * $gcell - $part_height}]
-set die_width  [expr {ceil((2 * $part_width + $keep_out) / $site_width) * $site_width}]
-set band_low   [expr {$south_y + $part_height}]
-set north_y    [expr {$band_low + $middle_band}]
-set die_height [expr {ceil(($north_y + $part_height) / $site_height - 1e-6) * $site_height}]
+set into_row [expr {$part_height - floor($part_height / $gcell + 1e-6) * $gcell}]
+set south_y  [expr {$into_row > 0 && $gcell - $into_row < 0.75 * $gcell ? $gcell - $into_row : 0.0}]
+set band_low [expr {$south_y + $part_height}]
+set north_y  [expr {ceil(($band_low + $band_least) / $gcell - 1e-6) * $gcell}]
+set middle_band [expr {$north_y - $band_low}]
+set die_width   [expr {ceil((2 * $part_width + $keep_out) / $site_width) * $site_width}]
+set die_height  [expr {ceil(($north_y + $part_height) / $site_height - 1e-6) * $site_height}]
 set column_west $part_width
 set column_east [expr {$die_width - $part_width}]
 

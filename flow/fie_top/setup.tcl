@@ -59,12 +59,12 @@ proc stitch_chains {} {
 # table, the partitions' control registers) beside the port windows, and its
 # wire length moved by 10% from one small change to the next; 0.65 with its
 # routability mode spreads them. The band and the windows left the global
-# route one or two tracks over in a few places beside u_part1's window,
+# route one to three tracks over in a few places beside u_part1's window,
 # whatever the band's height (46 to 52 rows): the placer's swelling of cells
-# aims at 90% of the routing capacity, which leaves that margin.
+# aims at 85% of the routing capacity, which leaves a margin there.
 set place_density     0.65
 set place_routability 1
-set place_routability_target 0.90
+set place_routability_target 0.85
 
 # The core reset, scan_en and test_mode reach thousands of flops across the
 # die: they get buffer trees of 8 loads a buffer, the library's fanout
@@ -81,14 +81,20 @@ set port_register_ports {res_*}
 # Signals on Metal1 to TopMetal1, over the top's own areas; TopMetal2 carries
 # the grid. The partition's abstract states no antenna values, so its pins
 # get diodes. The band's routes run east and west on Metal1, Metal3 and
-# Metal5; beside u_part1's window, where the routes from the band's centre
-# turn into it, they ran one to eight tracks over with half of Metal1 held
-# back, whatever the band's height, and none over with 30%.
+# Metal5. Beside u_part1's window, the farthest from the crossbar, its 136
+# routes come in along the band's first rows, which carried some 35 routes
+# each where the rows above carried 20; with half of Metal1 and a quarter of
+# Metal3 held back they ran one to eight tracks over, whatever the band's
+# height. The band's cells leave Metal1 free between their pins and Metal3
+# almost free, and the detailed router closed every such layout clean: the
+# top holds back 20% of Metal1 and 15% of Metal3. With these settings the
+# global route ended with none over at placement densities of 0.64, 0.65 and
+# 0.66.
 set route_layers     {Metal1 TopMetal1}
 set route_adjustment {
-    Metal1    0.30
+    Metal1    0.20
     Metal2    0.25
-    Metal3    0.25
+    Metal3    0.15
     Metal4    0.10
     Metal5    0.10
     TopMetal1 0.10
