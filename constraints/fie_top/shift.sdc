@@ -11,7 +11,8 @@ set shift_period 50.0
 create_clock -name clk     -period $shift_period [get_ports clk]
 create_clock -name acq_clk -period $shift_period [get_ports acq_clk]
 
-set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set core_uncertainty 0.25
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 0.45 [get_clocks acq_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk acq_clk}]
 
@@ -77,6 +78,102 @@ set_output_delay {*}$core_outside -max $shift_budget $result_outputs
 set_output_delay {*}$core_outside -min 0.0           $result_outputs
 set_input_delay  {*}$core_outside -max $shift_budget [get_ports res_tready]
 set_input_delay  {*}$core_outside -min 0.0           [get_ports res_tready]
+
+# ----------------------------------------------------------------------------
+# Partition budgets: the top's share
+# ----------------------------------------------------------------------------
+# Each partition is signed off against the port budgets of its own SDC for
+# this mode, in ns from the mean clock arrival R at its registers. With P the
+# period and U' the partition's setup uncertainty, for a budget B:
+#   the partition takes an input as reaching its pin at R + B: the top's
+#     paths into the pin must arrive by R + B;
+#   the partition makes an output leave its pin by R + P - U' - B: the
+#     top's paths from the pin must keep their delay to the capture, its
+#     setup and R less the capture clock's arrival within B (U' is the
+#     uncertainty of the whole path).
+# The top times the partitions by their Liberty view, whose setup at an
+# input pin lies some 1 ns after the clk pin's edge, so a top path into a
+# partition could take more than B unseen. Here R is the clock's arrival at
+# the partition's clk pin plus L, the middle of the least and most clock
+# tree path that the view states (the figure that the top's clock tree is
+# balanced to); before the tree, with ideal clocks, it is the clock edge.
+# The view states the range of its registers' latency, not their mean: L
+# lies some 0.1 ns under the mean at the slow corner, and the check is that
+# much tighter than the budget.
+#
+# Each input pin gets a data check against the rising edge at the clk pin,
+# on the same edge, with a setup of -(L + B + U): the check takes off the
+# top's setup uncertainty U, so that the required time is R + B. It adds to
+# the view's setup and hold checks. An output delay at the pin would replace
+# them, and set_max_delay counts from the launching clock and still takes
+# the view's setup, negative and different at each pin, off the required
+# time. The output side would need a startpoint at the partition's pin,
+# apart from the view's clock-to-output arc: sign-off refuses an input
+# delay on an inner pin, and set_max_delay -from the pin cuts the view's
+# paths through it. Flat timing (make flat-timing) holds both sides.
+
+# {patterns ns} of each -max input delay in a partition SDC, read in an
+# interpreter of its own in which every other command does nothing
+proc partition_input_budgets {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set reader [interp create -safe]
+    $reader eval {
+        set budgets {}
+        proc unknown {args} {}
+        proc get_ports {patterns} { return $patterns }
+        proc set_input_delay {args} {
+            set at [lsearch -exact $args -max]
+            if {$at >= 0} { lappend ::budgets [list [lindex $args end] [lindex $args $at+1]] }
+        }
+    }
+    $reader eval $text
+    set found [$reader eval {set budgets}]
+    interp delete $reader
+    return $found
+}
+
+# L from the view of the session's first corner, at the first slew of its
+# tables
+proc partition_insertion {master} {
+    set library [lindex [split [get_full_name [lindex [get_lib_cells */$master] 0]] /] 0]
+    set channel [open [get_property [get_libs $library] filename]]
+    set text [read $channel]
+    close $channel
+    set total 0.0
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $type;" $text]
+        if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $text $start end] -> value]} {
+            error "no $type in $library"
+        }
+        set total [expr {$total + $value}]
+    }
+    expr {$total / 2.0}
+}
+
+# Synthesis keeps the partitions black boxes, without their view: their
+# pins are timed only where the view is read.
+if {[llength [get_lib_cells -quiet */fie_part]]} {
+    set part_budgets [partition_input_budgets [file join [file dirname [info script]] .. fie_part shift.sdc]]
+    set insertion 0.0
+    if {"-reference_pin" in $core_outside} {
+        set insertion [partition_insertion fie_part]
+    }
+    # the partitions run on clk
+    foreach partition [get_cells -filter "ref_name == fie_part" *] {
+        set name [get_full_name $partition]
+        set clock_pin [get_pins $name/clk]
+        foreach item $part_budgets {
+            lassign $item patterns budget
+            set setup [expr {-($insertion + $budget + $core_uncertainty)}]
+            foreach pin [get_pins [lmap pattern $patterns { string cat $name/ $pattern }]] {
+                # required at R + B
+                set_data_check -rise_from $clock_pin -to $pin -setup $setup
+            }
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and acq_clk (input FIFO)
