@@ -6,8 +6,9 @@ set started [clock milliseconds]
 source flow/fie_top/flat_load.tcl
 set loaded [clock milliseconds]
 
-# A miss is a slack below the margin, 0 unless FLOW_MARGIN sets one (the
-# check of the check runs with a margin that the design can't meet).
+# A miss is a slack, or a port group's budget less its outside delay, below
+# the margin, 0 unless FLOW_MARGIN sets one (the check of the check runs
+# with a margin that the design can't meet).
 set margin 0.0
 if {[info exists ::env(FLOW_MARGIN)]} {
     set margin $::env(FLOW_MARGIN)
@@ -291,10 +292,16 @@ foreach side {max min} {
     dict set overall $side [list $slack [get_full_name $start] [region $start] [get_full_name $end] [region $end]]
 }
 
+# The partition was signed off against its budget, not against the top's
+# delay: an outside delay over the group's least budget is a miss too.
 foreach crossing $crossings {
     lassign $crossing instance group direction pins setup hold outside_max outside_min other_end
+    set budget_max [group_budget $direction max $pins]
+    if {$outside_max ne "none" && $budget_max ne "none" && [lindex $budget_max 0] - $outside_max < $margin} {
+        incr misses
+    }
     lappend rows [list $mode $corner $instance $group $direction $setup $hold \
-        [group_budget $direction max $pins] [group_budget $direction min $pins] $outside_max $outside_min \
+        $budget_max [group_budget $direction min $pins] $outside_max $outside_min \
         [endpoint_count $pins] $other_end $top_parasitics]
 }
 set endpoints [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]]
@@ -330,7 +337,7 @@ foreach row [lrange $rows 0 end-1] {
 foreach side {max min} word {setup hold} {
     puts [format "flat: worst %-5s %7s ns, %s (%s) to %s (%s)" $word {*}[dict get $overall $side]]
 }
-puts "flat: a miss is a slack under $margin ns; $misses found"
+puts "flat: a miss is a slack, or a budget less the outside delay, under $margin ns; $misses found"
 puts [format "flat: %s %s %s, load %.1f s, report %.1f s, %s" $mode $corner [expr {$misses ? "MISS" : "MET"}] \
     [expr {($loaded - $started) / 1000.0}] [expr {($finished - $loaded) / 1000.0}] $report]
 exit [expr {$misses ? 1 : 0}]
