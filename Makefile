@@ -166,7 +166,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	$(call synthesize,fie_top,$(TOP_RTL),constraints/fie_top/func.sdc,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_LIB) $(SRAM_LIBS),fie_part,$@) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
 
 $(TOP)/floorplan.sum: $(TOP)/synth.v $(PART)/views/fie_part.lef FORCE
-	$(call stamp,$< $(PART)/views/*.lef $(PART)/views/*.lib $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/floorplan.tcl constraints/fie_top/func.sdc,)
+	$(call stamp,$< $(PART)/views/*.lef $(PART)/views/*.lib $(PART)/views/*.arrival $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/fie_top/floorplan.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc constraints/fie_part/func.sdc constraints/fie_part/shift.sdc,)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || { tail -20 $(TOP)/floorplan.log; exit 1; }
@@ -369,7 +369,7 @@ $(TOP)/final.extract.%.spef: $(TOP)/parasitics.sum
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_TOP    := $(TOP)/final.gds $(TOP)/handoff/fie_top.lef $(TOP)/handoff/fie_top.v $(TOP)/handoff/fie_top.physical.v \
 	$(HANDOFF_SPEFS) constraints/fie_top/func.sdc constraints/fie_top/shift.sdc
-HANDOFF_VIEWS  := $(PART)/views/fie_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/fie_part_$(corner).lib)
+HANDOFF_VIEWS  := $(PART)/views/fie_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/fie_part_$(corner).lib $(PART)/views/fie_part_$(corner).arrival)
 HANDOFF_PART   := $(PART)/final.gds $(HANDOFF_VIEWS) $(PART)/final.v constraints/fie_part/func.sdc constraints/fie_part/shift.sdc
 HANDOFF_RECORD := doc/budgets.rst runs/flat_timing.csv
 

@@ -87,12 +87,10 @@ set_output_delay {*}$acq_outside -min 0.0                        [get_ports {sca
 # The top times the partitions by their Liberty view, whose setup at an
 # input pin lies some 1 ns after the clk pin's edge, so a top path into a
 # partition could take more than B unseen. Here R is the clock's arrival at
-# the partition's clk pin plus L, the middle of the least and most clock
-# tree path that the view states (the figure that the top's clock tree is
-# balanced to); before the tree, with ideal clocks, it is the clock edge.
-# The view states the range of its registers' latency, not their mean: L
-# lies some 0.1 ns under the mean at the slow corner, and the check is that
-# much tighter than the budget.
+# the partition's clk pin plus L, the mean clock arrival at the partition's
+# registers from its clk pin at the view's corner (the figure that the top's
+# clock tree is balanced to); before the tree, with ideal clocks, it is the
+# clock edge.
 #
 # Each input pin gets a data check against the rising edge at the clk pin,
 # on the same edge, with a setup of -(L + B + U): the check takes off the
@@ -127,22 +125,20 @@ proc partition_input_budgets {file} {
     return $found
 }
 
-# L from the view of the session's first corner, at the first slew of its
-# tables
+# L of the session's first corner, which the partition's flow writes beside
+# its view (the view itself states only the least and most latency of the
+# partition's clock tree, whose middle lies some 0.1 ns under the mean)
 proc partition_insertion {master} {
     set library [lindex [split [get_full_name [lindex [get_lib_cells */$master] 0]] /] 0]
-    set channel [open [get_property [get_libs $library] filename]]
-    set text [read $channel]
+    set path [file rootname [get_property [get_libs $library] filename]].arrival
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] "\n"]
     close $channel
-    set total 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set start [string first "timing_type : $type;" $text]
-        if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $text $start end] -> value]} {
-            error "no $type in $library"
-        }
-        set total [expr {$total + $value}]
+    set value [lindex $lines end]
+    if {![string is double -strict $value]} {
+        error "no mean clock arrival in $path"
     }
-    expr {$total / 2.0}
+    return $value
 }
 
 # Synthesis keeps the partitions black boxes, without their view: their

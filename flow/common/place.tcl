@@ -11,8 +11,39 @@ load_stage floorplan
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 # Synthesis buffers nets before the cells have places; they go, so that the
-# repairs buffer the nets that placement makes long.
-remove_buffers
+# repairs buffer the nets that placement makes long. A buffer that touches a
+# port or a tie cell stays: taking out the one between a tied-low scan
+# output and its tie cell joined the port to every pin that the tie held,
+# which the chain's last flop then drove.
+proc synthesis_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]] || [$inst isDoNotTouch]} continue
+        set kept 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial]} continue
+            if {[llength [$net getBTerms]] > 0} {
+                set kept 1
+            }
+            foreach other [$net getITerms] {
+                if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set kept 1
+                }
+            }
+        }
+        if {!$kept} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+set removable [synthesis_buffers]
+if {[llength $removable]} {
+    remove_buffers {*}$removable
+}
+puts "place: [llength $removable] synthesis buffers removed"
 global_placement -density $place_density
 stitch_chains
 source flow/common/trees.tcl

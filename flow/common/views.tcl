@@ -24,6 +24,17 @@ load_settings
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+
+# The partition's port budgets count from the mean clock arrival at its
+# registers, which the timing model does not state (it gives the least and
+# most latency of its clock tree). The top reads it from this file beside
+# the view: its constraints hold the top's share of each budget from it, and
+# its clock tree balances its own registers to it.
+set channel [open $build_dir/views/${design}_$corner.arrival w]
+puts $channel "# ${design}_$corner.arrival: written by flow/common/views.tcl"
+puts $channel "# mean clock arrival at the registers of clk, ns, from the clk port"
+puts $channel [format "%.4f" [mean_clock_arrival clk]]
+close $channel
 # The routing stage's Metal1 obstructions round the SRAMs reach past the
 # outline; they guide the router only, and would grow the abstract's
 # blockages past the partition's edge.

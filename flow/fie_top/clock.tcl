@@ -90,24 +90,21 @@ set branch_root [insert_buffer -load_pins [list [get_name $middle]/A] -buffer_ce
 # ----------------------------------------------------------------------------
 # Delay at the root of the top's tree
 # ----------------------------------------------------------------------------
-# The top's registers are to be clocked when the partitions' port registers
-# are: at the arrival on the partitions' clk pins plus the middle of the
-# timing model's least and most insertion delay. Buffers go in at the
-# root, one at a time, until the mean arrival at the top's registers is
-# within half a buffer of that time.
+# The top's registers are to be clocked when the partitions' registers are:
+# at the arrival on the partitions' clk pins plus the mean clock arrival at
+# the partition's registers, which its flow writes beside its timing model.
+# Buffers go in at the root, one at a time, until the mean arrival at the
+# top's registers is within half a buffer of that time.
 proc model_insertion {} {
-    set channel [open [lindex $::block_libs 0]]
-    set text [read $channel]
+    set path [file rootname [lindex $::block_libs 0]].arrival
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] "\n"]
     close $channel
-    set total 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set start [string first "timing_type : $type;" $text]
-        if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $text $start end] -> value]} {
-            error "no $type in the partition's timing model"
-        }
-        set total [expr {$total + $value}]
+    set value [lindex $lines end]
+    if {![string is double -strict $value]} {
+        error "no mean clock arrival in $path"
     }
-    return [expr {$total / 2.0}]
+    return $value
 }
 
 proc mean_arrival {pins} {
