@@ -23,37 +23,38 @@ name = "shift"
 sdc = ["constraints/fie_part/shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Port budgets: set once from flat timing of the four placed contexts (the
-# budget record, section 5): the worst outside delay of each port group plus
-# 0.5 ns. Each entry is the least budget that the constraints may give; the
-# first binds the ports that no later entry names, and the later ones tighten.
+# Port budgets: set from flat timing of the four placed contexts of the
+# floorplan (the budget record, run F4): the worst outside delay of each port
+# group plus 0.5 ns. Each entry is the least budget that the constraints may
+# give; the first binds the ports that no later entry names, and the later
+# ones tighten.
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name = "*"
-input_ns = [0, 1.8]
-output_ns = [0, 2.8]
+input_ns = [0, 1.4]
+output_ns = [0, 2.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0, 2.5]
+input_ns = [0, 1.8]
 
 [[timing.port]]
 name = "win_*"
-input_ns = [0, 2.5]
+input_ns = [0, 1.6]
 
 [[timing.port]]
 name = "pix_*"
-input_ns = [0, 2.4]
+input_ns = [0, 1.7]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0, 3.3]
+input_ns = [0, 1.7]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0, 6.1]
+input_ns = [0, 5.2]
 
 [[timing.port]]
 name = "scan_in*"
@@ -71,7 +72,7 @@ output_ns = [0, 5.1]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0, 3.2]
+output_ns = [0, 4.4]
 
 # ----------------------------------------------------------------------------
 # SRAMs, by the kit's views (the platform's single-port Liberty states its

@@ -36,27 +36,29 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Each budget is the time that the logic outside the partition may take,
 # counted from the mean clock arrival at the partition's registers. The
-# starting budgets were half the period each way (3.905 ns). They were set
-# once from flat timing of both levels (budget record, sections 3 and 5):
-# for each port group, the worst outside delay of the four placed instances
-# at the slow corner, plus a margin of 0.5 ns, rounded up to 0.1 ns. The
-# hold side stays 0 ns: the least outside delay seen is 0.014 ns, less than
-# any margin.
+# starting budgets were half the period each way (3.905 ns). They are set
+# from flat timing of both levels (budget record): for each port group, the
+# worst outside delay of the four instances at the slow corner, plus a
+# margin of 0.5 ns, rounded up to 0.1 ns. Release 1.1 set them from run F4,
+# the four placed contexts of its floorplan (the top's stage eco with its
+# placement's estimates, the routed partition with its sign-off
+# parasitics). The hold side stays 0 ns: the least outside delay seen is
+# under any margin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ports                                               budget (ns)
 set input_budgets {
-    {ctl_op* ctl_start ctl_arg*}                        2.5
-    {win_coef*}                                         2.5
-    {pix_*}                                             2.4
-    {xin_data* xin_valid}                               1.8
-    {rst_n}                                             3.3
-    {scan_in*}                                          6.1
+    {ctl_op* ctl_start ctl_arg*}                        1.8
+    {win_coef*}                                         1.6
+    {pix_*}                                             1.7
+    {xin_data* xin_valid}                               1.4
+    {rst_n}                                             1.7
+    {scan_in*}                                          5.2
 }
-# Worst outside delays of flat run F2 at the slow corner, in ns: ctl 1.940,
-# win 1.915, pix 1.895, xin 1.234, rst_n 2.727 (the registered reset),
-# scan_in 5.567 (the top's chain segment; idle in this mode, but the
+# Worst outside delays of run F4 at the slow corner, in ns: ctl 1.277,
+# win 1.086, pix 1.161, xin 0.867, rst_n 1.131 (the registered reset),
+# scan_in 4.624 (the top's chain segment; idle in this mode, but the
 # first flop of each chain still checks its scan data pin)
 foreach {patterns budget} $input_budgets {
     set ports [get_ports $patterns]
@@ -65,13 +67,13 @@ foreach {patterns budget} $input_budgets {
 }
 
 set output_budgets {
-    {sts_busy}                                          2.8
+    {sts_busy}                                          2.3
     {xout_data* xout_valid*}                            5.1
-    {scan_out*}                                         3.2
+    {scan_out*}                                         4.4
 }
-# Worst outside delays of flat run F2 at the slow corner, in ns: sts 2.243,
-# xout 4.519 (the crossbar and the routes to the far partitions),
-# scan_out 2.609
+# Worst outside delays of run F4 at the slow corner, in ns: sts 1.778,
+# xout 4.505 (the crossbar and the routes to the far partitions),
+# scan_out 3.871
 foreach {patterns budget} $output_budgets {
     set ports [get_ports $patterns]
     set_output_delay {*}$outside -max $budget $ports
