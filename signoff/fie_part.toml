@@ -24,21 +24,22 @@ sdc = ["constraints/fie_part/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets: set from flat timing of the four placed contexts of the
-# floorplan (the budget record, run F4): the worst outside delay of each port
+# floorplan (the budget record, run F4), then once more from flat timing of
+# the layouts built with them (run F5): the worst outside delay of each port
 # group plus 0.5 ns. Each entry is the least budget that the constraints may
 # give; the first binds the ports that no later entry names, and the later
 # ones tighten.
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name = "*"
-input_ns = [0, 1.4]
-output_ns = [0, 2.3]
+input_ns = [0, 1.3]
+output_ns = [0, 2.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0, 1.8]
+input_ns = [0, 1.7]
 
 [[timing.port]]
 name = "win_*"
@@ -46,33 +47,33 @@ input_ns = [0, 1.6]
 
 [[timing.port]]
 name = "pix_*"
-input_ns = [0, 1.7]
+input_ns = [0, 1.6]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0, 1.7]
+input_ns = [0, 1.9]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0, 5.2]
+input_ns = [0, 4.9]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0, 28.1]
+input_ns = [0, 28.3]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0, 28.1]
+input_ns = [0, 28.3]
 
 [[timing.port]]
 name = "xout_*"
-output_ns = [0, 5.1]
+output_ns = [0, 5.3]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0, 4.4]
+output_ns = [0, 3.7]
 
 # ----------------------------------------------------------------------------
 # SRAMs, by the kit's views (the platform's single-port Liberty states its

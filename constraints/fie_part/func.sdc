@@ -42,23 +42,24 @@ set_load 0.010 [all_outputs]
 # margin of 0.5 ns, rounded up to 0.1 ns. Release 1.1 set them from run F4,
 # the four placed contexts of its floorplan (the top's stage eco with its
 # placement's estimates, the routed partition with its sign-off
-# parasitics). The hold side stays 0 ns: the least outside delay seen is
-# under any margin.
+# parasitics), and once more from run F5, flat timing of the layouts built
+# with those budgets, on sign-off parasitics at both levels. The hold side
+# stays 0 ns: the least outside delay seen is under any margin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ports                                               budget (ns)
 set input_budgets {
-    {ctl_op* ctl_start ctl_arg*}                        1.8
+    {ctl_op* ctl_start ctl_arg*}                        1.7
     {win_coef*}                                         1.6
-    {pix_*}                                             1.7
-    {xin_data* xin_valid}                               1.4
-    {rst_n}                                             1.7
-    {scan_in*}                                          5.2
+    {pix_*}                                             1.6
+    {xin_data* xin_valid}                               1.3
+    {rst_n}                                             1.9
+    {scan_in*}                                          4.9
 }
-# Worst outside delays of run F4 at the slow corner, in ns: ctl 1.277,
-# win 1.086, pix 1.161, xin 0.867, rst_n 1.131 (the registered reset),
-# scan_in 4.624 (the top's chain segment; idle in this mode, but the
+# Worst outside delays of run F5 at the slow corner, in ns: ctl 1.132,
+# win 1.037, pix 1.083, xin 0.755, rst_n 1.327 (the registered reset),
+# scan_in 4.394 (the top's chain segment; idle in this mode, but the
 # first flop of each chain still checks its scan data pin)
 foreach {patterns budget} $input_budgets {
     set ports [get_ports $patterns]
@@ -67,13 +68,13 @@ foreach {patterns budget} $input_budgets {
 }
 
 set output_budgets {
-    {sts_busy}                                          2.3
-    {xout_data* xout_valid*}                            5.1
-    {scan_out*}                                         4.4
+    {sts_busy}                                          2.2
+    {xout_data* xout_valid*}                            5.3
+    {scan_out*}                                         3.7
 }
-# Worst outside delays of run F4 at the slow corner, in ns: sts 1.778,
-# xout 4.505 (the crossbar and the routes to the far partitions),
-# scan_out 3.871
+# Worst outside delays of run F5 at the slow corner, in ns: sts 1.621,
+# xout 4.741 (the crossbar and the routes to the far partitions),
+# scan_out 3.191
 foreach {patterns budget} $output_budgets {
     set ports [get_ports $patterns]
     set_output_delay {*}$outside -max $budget $ports

@@ -33,11 +33,11 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# The budgets of the functional mode (func.sdc, from flat run F4): the same
+# The budgets of the functional mode (func.sdc, from flat run F5): the same
 # ports and wires, so the same time outside. The scan enable and scan inputs
 # take their shift-mode figure: the top's own budget of half the 50 ns
-# period on its scan ports, and its buffering, 27.577 ns in the worst
-# instance of F4, plus 0.5 ns. The reset has no timed path in this mode (the
+# period on its scan ports, and its buffering, 27.780 ns in the worst
+# instance of F5, plus 0.5 ns. The reset has no timed path in this mode (the
 # reset wrappers take rst_n straight through) and keeps the functional
 # budget.
 source /opt/signoff/sdc.tcl
@@ -45,12 +45,12 @@ set outside [at_mean_arrival clk]
 
 # ports                                               budget (ns)
 set input_budgets {
-    {ctl_op* ctl_start ctl_arg*}                        1.8
+    {ctl_op* ctl_start ctl_arg*}                        1.7
     {win_coef*}                                         1.6
-    {pix_*}                                             1.7
-    {xin_data* xin_valid}                               1.4
-    {rst_n}                                             1.7
-    {scan_en scan_in*}                                  28.1
+    {pix_*}                                             1.6
+    {xin_data* xin_valid}                               1.3
+    {rst_n}                                             1.9
+    {scan_en scan_in*}                                  28.3
 }
 foreach {patterns budget} $input_budgets {
     set ports [get_ports $patterns]
@@ -59,9 +59,9 @@ foreach {patterns budget} $input_budgets {
 }
 
 set output_budgets {
-    {sts_busy}                                          2.3
-    {xout_data* xout_valid*}                            5.1
-    {scan_out*}                                         4.4
+    {sts_busy}                                          2.2
+    {xout_data* xout_valid*}                            5.3
+    {scan_out*}                                         3.7
 }
 foreach {patterns budget} $output_budgets {
     set ports [get_ports $patterns]

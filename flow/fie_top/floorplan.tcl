@@ -24,9 +24,14 @@ set dbu   [$block getDbUnitsPerMicron]
 #   ---------------- middle band ----------------
 #   u_part0 (R0)  | south column | u_part1 (MY)
 # The band is the top's main logic region and the channel of every
-# partition net. Its least height is set from placed global-route trials of
-# this floorplan (band_least): at 180 um the routes beside u_part1's window
-# ran over, at 187.2 um they did not.
+# partition net. Placed global-route trials of this floorplan set its height:
+# at 180 um the routes beside the windows at the south column's corners ran
+# over; at 187.2 um they ran one to three over from one small change to the
+# next; with the die as tall as the limit of 7 mm2 allows in whole cell rows
+# (193.86 um of band), none ran over at placement densities of 0.64 to 0.66
+# or with Metal3 held back 20%. So the die takes that height, the north pair
+# stands against its north edge, and the band is what is left, at least
+# band_least.
 #
 # The global router's cells are 15 Metal2 tracks square (7.2 um), counted
 # from the die's origin, and every partition net ends at a pin on a window's
@@ -36,10 +41,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # row, one or two ran over at u_part1's window whatever the band's height
 # (46 to 52 cell rows). So the south pair stands as far above the die's
 # south edge as it takes for the band to hold at least three quarters of
-# its first row of routing cells, and the north pair's edge lies on the
-# router's grid, at least band_least above the south pair. The die is a
-# whole number of cell rows high, so the north pair may end a little under
-# its north edge.
+# its first row of routing cells.
 set partition [[ord::get_db] findMaster fie_part]
 set part_width  [expr {double([$partition getWidth]) / $dbu}]
 set part_height [expr {double([$partition getHeight]) / $dbu}]
@@ -47,16 +49,20 @@ set part_height [expr {double([$partition getHeight]) / $dbu}]
 lassign [site_size] site_width site_height
 set gcell       [expr {15 * double([[[ord::get_db_tech] findLayer Metal2] getPitch]) / $dbu}]
 set band_least  185.0
+set die_limit   7.0e6
 set keep_out    300.0
 set region_fill 0.70
 
 set into_row [expr {$part_height - floor($part_height / $gcell + 1e-6) * $gcell}]
 set south_y  [expr {$into_row > 0 && $gcell - $into_row < 0.75 * $gcell ? $gcell - $into_row : 0.0}]
 set band_low [expr {$south_y + $part_height}]
-set north_y  [expr {ceil(($band_low + $band_least) / $gcell - 1e-6) * $gcell}]
-set middle_band [expr {$north_y - $band_low}]
 set die_width   [expr {ceil((2 * $part_width + $keep_out) / $site_width) * $site_width}]
-set die_height  [expr {ceil(($north_y + $part_height) / $site_height - 1e-6) * $site_height}]
+set die_height  [expr {floor($die_limit / $die_width / $site_height + 1e-6) * $site_height}]
+set north_y     [expr {$die_height - $part_height}]
+set middle_band [expr {$north_y - $band_low}]
+if {$middle_band < $band_least} {
+    error [format "the band would be %.2f um, under the %.2f um that it needs" $middle_band $band_least]
+}
 set column_west $part_width
 set column_east [expr {$die_width - $part_width}]
 
@@ -285,6 +291,21 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
 }
 create_blockage -region [list $column_west [expr {$band_low - $window_depth}] $column_east \
     [expr {$band_low + $window_depth}]]
+
+# The south column's cells talk to cells in the band on either side of it,
+# and where those stood in the band's first rows the routes between them ran
+# along those rows, past the ends of the windows beside the column's
+# corners, where the windows' own routes come in: 79 of the 147 routes that
+# crossed the band's first five rows at u_part1's window's west end ran
+# between the column and the band east of it, one or two over. The band's
+# first edge_depth on either side of the column, for edge_reach, holds no
+# cells, so that those routes cross the windows' ends in the rows above.
+set edge_depth 21.6
+set edge_reach 300.0
+create_blockage -region [list [expr {$column_west - $edge_reach}] $band_low $column_west \
+    [expr {$band_low + $edge_depth}]]
+create_blockage -region [list $column_east $band_low [expr {$column_east + $edge_reach}] \
+    [expr {$band_low + $edge_depth}]]
 
 # The crossbar, the lanes, the frame sequencer and the peak tracker are left
 # to the placer in the band and the south column: the four windows and the
