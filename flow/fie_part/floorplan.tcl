@@ -187,8 +187,9 @@ foreach inst [list $raw $acc $ref $work0 $work1] {
     set macro_area [expr {$macro_area + $width * $height}]
 }
 # The outline is the least whole number of rows at which the starting
-# utilization rounds to 63% (at most 63.5%).
-set utilization_rounding 0.005
+# utilization is at most 63%. (At 926.10 um, with 63.1%, the partition
+# routed at 69.8% and 70.3% from one change of its budgets to the next.)
+set utilization_rounding 0.0
 set least      [expr {2 * $sram_row + $single_height + 2 * $channel}]
 set first      [expr {($cell_area / ($utilization + $utilization_rounding) + $macro_area) / $die_width}]
 set die_height [expr {ceil(max($first, $least) / $cell_row) * $cell_row}]

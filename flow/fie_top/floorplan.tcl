@@ -28,10 +28,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # at 180 um the routes beside the windows at the south column's corners ran
 # over; at 187.2 um they ran one to three over from one small change to the
 # next; with the die as tall as the limit of 7 mm2 allows in whole cell rows
-# (193.86 um of band), none ran over at placement densities of 0.64 to 0.66
-# or with Metal3 held back 20%. So the die takes that height, the north pair
-# stands against its north edge, and the band is what is left, at least
-# band_least.
+# (a band of 193.86 um beside partitions of 926.10 um, 189.00 um beside
+# partitions of 929.88 um), none ran over at placement densities of 0.64 to
+# 0.66. So the die takes that height, the north pair stands against its
+# north edge, and the band is what is left, at least band_least.
 #
 # The global router's cells are 15 Metal2 tracks square (7.2 um), counted
 # from the die's origin, and every partition net ends at a pin on a window's
