@@ -14,7 +14,7 @@ clock (7.81 ns at the slow corner, 1.08 V, 125 C), as four hardened partitions `
 (``u_part0`` to ``u_part3``) and the top level ``fie_top``.
 
 The ports, packets and records are specified in the interface document of this project
-(``doc/interface.rst``). This document gives the function, the arithmetic, the schedule, the
+(stallion-fie interface). This document gives the function, the arithmetic, the schedule, the
 units and memories, the floorplan, the clocks, the resets and scan.
 
 1. Overview
@@ -394,24 +394,108 @@ This meets the requirement of at most five cycles, and no other register stands 
 4.4 Floorplan
 -------------
 
-The north row holds the raw SRAM and work bank 0 with pins facing south. The south row holds the
-accumulator SRAM and work bank 1, mirrored, with pins facing north. The reference SRAM lies in
-the west half of the middle band, pins facing south. The FFT and window datapath lies in the east
-half between the two work banks, and the port window is the east edge between the SRAM rows.
+The figures of this section come from the partition's layout of commit ``11d9785``
+([[TBD: run name of the partition layout of 11d9785]]) unless they name another.
+
+The SRAMs stand in two rows with a middle band between them. The north row holds the raw SRAM
+(west) and work bank 0 with pins facing south. The south row holds the accumulator SRAM and work
+bank 1, mirrored, with pins facing north. The reference SRAM lies in the west half of the middle
+band, pins facing south, 40 um east of the west edge. The FFT and window datapath lies in the
+east half between the two work banks. Both SRAM rows end at x = 1,480 um. East of them a corridor
+of cell rows 78.08 um wide runs the partition's full height, carries the port nets and holds the
+port registers. Every SRAM's pin edge faces logic rows, and the register behind each SRAM data
+output is placed beside its pin and held there through the timing-driven placement.
+
+The port window is the north edge over the corridor, x 1,484 to 1,556 um: from the work bank's
+4 um halo to 2 um short of the east edge. Its 136 pins lie on Metal2 and Metal4, one every two
+tracks on each layer. The two TopMetal1 straps that cross the window (2.2 um wide, one of each
+supply) are left out of it with 0.6 um on each side, because their via stacks from the edge
+row's rail fill Metal2 to Metal5 under them. This north-east corner is the partition's inner
+corner: in each of its four orientations in the top it lies on the middle band, beside the
+crossbar (5.2).
+
 Signals use Metal1 to Metal5. The grid is on Metal5, with straps across the SRAMs' Metal4 supply
-pins, and on TopMetal1, where the supply pins lie.
+pins, and on TopMetal1 (straps 2.2 um wide at a pitch of 75.6 um), where the supply pins lie.
+The router holds back 50%, 30%, 25%, 10% and 15% of the tracks on Metal1 to Metal5, and
+placement runs at a density of 0.70 in its routability mode.
 
-The width, 1,480 um, is set by the SRAM rows (a single-port and a two-port macro side by side,
-10 um apart). The height gives the standard cells 63% of the free row area, which is what the
-rows keep once the SRAMs, their 4 um halos and the gaps between the macros of a row are taken
-out. Flops are counted at the size of their scan twins. The floorplan script grows the outline
-by whole cell rows until the cells fit. The plan's first outline was 1,480 x 980 um for about
-24,000 cells.
+The width is the SRAM rows, 784.48 + 10 + 685.49 um rounded up to 1,480 um, plus the corridor:
+1,558.08 um. The corridor is as wide as the window that the ports need, 65.3 um for 136 pins at
+two tracks a pin on two layers, plus 6.8 um kept off the two straps, the 4 um halo and 2 um of
+edge clearance. The height gives the standard cells 63% of the free row area. Flops are counted
+at the size of their scan twins, and the free area is what the rows keep once the SRAMs, their
+halos, the gaps between the macros of a row and the cell-free areas below are taken out (a
+half-density area counts half). The outline is the least whole number of cell rows at which the
+starting utilization rounds to 63%: 1,558.08 x 926.10 um (1.443 mm2), with 400,828 um2 of cells
+at scan size on 635,139 um2 of free rows, 63.1%. After routing the cells take 69.8% of the rows,
+against the project's limit of 70%. The plan's first outline was 1,480 x 980 um for about 24,000
+cells.
 
-At SPC = 1 the outline is 1,480 x 963.90 um. It holds 400,872 um2 of cells at scan size, 62.2%
-of the free row area. The router holds back 30%, 25% and 10% of the tracks on Metal2, Metal3
-and Metal4. No cells stand in a 20 um strip east of the reference SRAM, and the next 40 um are
-held to half density, since that edge was where the global route ran short of tracks.
+The areas below are kept free of cells. Each stands where the routes ran short of tracks, or
+where the partition meets another.
+
+============================== ================================= ===============================
+Area                           Extent                            Reason
+============================== ================================= ===============================
+Gaps between the macros of a   10 um                             too narrow for logic
+row
+Passage west of the reference  40 um, between it and the west    takes a share of the routes
+SRAM                           edge                              between the bands north and
+                                                                 south of it, which otherwise
+                                                                 all turn round its east end
+East of the reference SRAM     20 um free and the next 40 um at  the vertical routes between
+                               half density, both reaching 20 um the SRAM rows crowd along that
+                               past its north and south edges    edge, and the west bands'
+                                                                 routes turn round its corners
+Along the reference SRAM's     4 um beyond its halo, north and   the routes between the bands
+long edges                     south                             north and south of it run
+                                                                 along those edges
+Inner (east) edge              3 sites of cells; wires kept      ``u_part2`` and ``u_part3``
+                               0.5 um from the edge on Metal1    abut at this edge in the top
+                               to Metal5
+============================== ================================= ===============================
+
+The abstract declares ``SYMMETRY X Y``, so that the top may place it in R0, MY, MX and R180. The
+grid's straps and the edge rails' via stacks reach 0.63 um past the north and south edges, and
+the abstract's obstructions followed them over the north-edge pins. On Metal2 to Metal5 the
+obstructions are therefore cut back to the outline, so that the top's router can reach the pins,
+and the supply shapes that do reach past it are obstructions of their own. The timing model
+gives only the least and most latency of the partition's clock tree. The flow therefore writes
+the mean clock arrival at the partition's registers beside each corner's timing view: 2.4566 ns
+at the slow corner, 1.5560 ns at the typical corner and 1.0552 ns at the fast corner, on the
+layout of commit ``186a933``. The top balances its clock tree to this figure (section 6) and
+counts the partitions' budgets from it (section 9).
+
+The window must lie at the inner corner on the band's edge in all four orientations. The
+arrangements weighed for it are listed below.
+
+================================== ================== ==========================================
+Arrangement                        Outline            Outcome
+================================== ================== ==========================================
+Release 1.0's SRAM rows across     1,480 x 963.90     Not used: no route reaches the window. At
+the full width, window on the                         1,480 um the north row is two SRAMs side
+north edge at the east end                            by side (784.48 + 10 + 685.49 um), each
+                                                      blocks Metal1 to Metal4 and its straps
+                                                      take Metal5, so no route from the band
+                                                      crosses them to that corner.
+SRAMs stacked in three tiers,      does not fit       Not used: the heights of the macro
+logic beside them                                     columns add to 1,013.56 um, more than the
+                                                      outline's height, and the logic strip
+                                                      beside them would be joined to the rest
+                                                      only by a 10 um gap.
+Corridor of cell rows east of the  1,558.08 x 926.10  Used. It adds the least width, 78.08 um,
+SRAM rows, window over it                             which is the window that the 136 pins need
+                                                      with its clearances. Its rows are logic
+                                                      rows, so at the same start the height
+                                                      falls from 963.90 to 926.10 um. Every
+                                                      SRAM keeps its pin edge facing logic rows.
+================================== ================== ==========================================
+
+The corridor needs the least width because its width is set by the pins alone: any window at
+that corner needs the same 72.08 um of edge, the halo and the clearance, whatever stands under
+it. It needs the least height because its rows take cells that would otherwise need rows of
+their own: at the same target of 63% the outline is 37.80 um (10 cell rows) lower than release
+1.0's 1,480 x 963.90 um, which started at 62.2% and ended at 70.9% after routing.
 
 4.5 Latencies
 -------------
@@ -471,67 +555,135 @@ at one sample a cycle each, and the peak tracker takes eight samples a cycle.
 5.2 Die and regions
 -------------------
 
-The die holds the four partitions two by two, with a centre column between them and a middle
-band of 28 cell rows (105.84 um) between the south and north pairs. The keep-out for the chip's
-process and temperature monitor is 300 x 300 um at the north-east corner. It holds no cells and
-no wiring below TopMetal2.
+The die holds the four partitions two by two around a middle band. Each partition's port window
+lies at its inner corner on the band's edge, so that the four windows meet the crossbar at the
+band's centre. The north pair abuts at its inner edges. The south pair leaves a south column
+between its partitions as wide as the keep-out, which takes the north-east corner beside
+``u_part3`` with a pocket below it. The die is therefore two partitions and the keep-out wide,
+and two partitions and the band high:
 
-The partitions are placed as listed below. W and H are the partition's width and height, c the
-centre column's width and b the band's height.
+::
 
-=========== ==================== ============= ==================================
-Instance    Origin               Orientation   Port window faces
-=========== ==================== ============= ==================================
-u_part0     (0, 0)               R0            centre-south column
-u_part1     (W + c, 0)           MY            centre-south column
-u_part2     (0, H + b)           R0            north column
-u_part3     (W + c - 300, H + b) MY            north column, west of the keep-out
-=========== ==================== ============= ==================================
+    u_part2 (MX)   | u_part3 (R180) | keep-out
+                   |                | pocket
+    ------------------ middle band ------------------
+    u_part0 (R0)   | south column   | u_part1 (MY)
 
-The centre-south column holds the crossbar at its north end, the whitening and shift lanes, the
-sequencer, the FIFO's read side and the decoder. The north column, c - 300 um wide, carries the
-routes to ``u_part2`` and ``u_part3`` and holds the peak tracker and the fit, fenced at its
-south end next to the crossbar, so that it is a logic region and not a plain channel. The
-north-east pocket, 300 um wide between ``u_part3`` and the east edge below the keep-out, holds
-the result formatter and the output FIFO in a fence beside the result pins. The middle band
-holds repeaters, and the acquisition input, its reset synchronizers and the FIFO's write side
-in a fence at its west end, where the acquisition pins lie. A fence takes the registers of its
-units by name and every gate whose outputs feed only those registers.
+The partitions are placed as listed below, with the die's origin at its south-west corner. The
+windows are given in the die's coordinates.
 
-The north column is as narrow as its routes allow. The centre column is the north column plus
-the keep-out's 300 um, or wider where the top's cells, with 20% for the buffers and resizing of
-placement and the clock tree, would fill the columns, the band and the pocket to more than 70%.
-Each region holds at most 70% cell area after placement, and a plain channel is at most 40 um
-wide. Signals use Metal1 to TopMetal1, and the grid is on TopMetal1 and TopMetal2, joined to the
-partitions' TopMetal1 pins.
+=========== ===================== ============= ======================= =====================
+Instance    Origin (um)           Orientation   Window (um)             On
+=========== ===================== ============= ======================= =====================
+u_part0     (0, 2.7)              R0            x 1,484.2 to 1,555.8    band's south edge
+u_part1     (1,858.08, 2.7)       MY            x 1,860.4 to 1,932.0    band's south edge
+u_part2     (0, 1,116.0)          MX            x 1,484.2 to 1,555.8    band's north edge
+u_part3     (1,558.08, 1,116.0)   R180          x 1,560.4 to 1,632.0    band's north edge
+=========== ===================== ============= ======================= =====================
 
-At SPC = 1 the north column is 240 um wide and the centre column 540 um. The die is
-3,500.16 x 2,033.64 um, 7.12 mm2 with an aspect of 1.72:1. The limits of 7 mm2 and 1.7:1
-together cap the die's width at about 3,450 um, which leaves the north column about 190 um. The
-global route ran about 100 gcells over at the column's south mouth at 183 um, 42 with an
-abstract that leaves TopMetal1 free over the partitions, and 9 to 76 at 206 um with a band of
-24 rows (a 6.995 mm2 die); at 240 um it routes. The band has 28 rows because at 26 the corners
-where the north column meets it stayed over capacity once the top's placement moved. The die
-therefore misses its limits of area and aspect, and both misses are listed in
-``signoff/pending``. The record of these runs is ``runs/runs.rst``, section 10.
+The north pair abuts at x = 1,558.08 um. The keep-out, 300 x 300 um at the north-east corner,
+is kept for the chip's process and temperature monitor. The regions of the top are listed
+below.
 
-The cell area of each region after placement at SPC = 1 is listed below.
+================= ===================================== ==========================================
+Region            Extent (um)                           Contents
+================= ===================================== ==========================================
+South column      x 1,558.08 to 1,858.08, y 0 to 928.8  the top's logic with the band; the clock,
+                                                        reset and test pins on the south edge
+                                                        below it
+Middle band       x 0 to 3,416.16, y 928.8 to 1,116.0   the crossbar at the centre, the top's
+                                                        logic, and the acquisition fence at the
+                                                        west end
+North-east pocket x 3,116.16 to 3,416.16,               the result formatter and the output FIFO,
+                  y 1,116.0 to 1,744.98                 fenced, beside the result pins
+Keep-out          x 3,116.16 to 3,416.16,               no cells, and Metal1 to TopMetal1
+                  y 1,744.98 to 2,044.98                obstructed; TopMetal2 may cross it
+================= ===================================== ==========================================
 
-============================= ==========
-Region                        Fill
-============================= ==========
-Centre-south column           58.6%
-North column                  55.5%
-North-east pocket             62.5%
-Middle band                   51.5%
-============================= ==========
+The crossbar, the whitening and shift lanes, the frame sequencer, the peak tracker and fit, the
+decoder, the configuration registers and the FIFO's read side are left to the placer in the band
+and the south column, since the four windows and the south column's clock and reset entry all
+lie within 400 um of the band's centre. The pocket is one fence that holds the result formatter
+and the output FIFO beside the result pins on the east edge. The acquisition input, its reset
+synchronizers and the FIFO's write side are fenced at the band's west end beside the
+acquisition pins. A fence takes the registers of its units by name and every gate whose outputs
+feed only those registers.
 
-5.3 North column routes
------------------------
+The pins of the top lie on three edges. The acquisition pins are on the west edge at the band
+(y 928.8 to 1,116.0 um), the result pins on the east edge in the pocket's top 150 um
+(y 1,594.98 to 1,744.98 um), and ``clk``, ``acq_clk``, the resets, scan and test pins on the
+south edge under the south column. Each region holds at most 70% cell area after placement, and
+a plain channel is at most 40 um wide. Signals use Metal1 to TopMetal1. The grid has TopMetal1
+straps (pitch 75.6 um) over the top's own areas and TopMetal2 straps over the whole die, and
+each partition's TopMetal1 supply pins are joined from TopMetal2.
 
-The nets of ``u_part2`` and ``u_part3`` cross the north column. The ``win_*`` and ``pix_*``
-buses run once for both partitions and branch at their windows. The column's width is taken
-from the global-route congestion map before detailed routing (5.2).
+The die is 2 x 1,558.08 + 300 = 3,416.16 um wide. It is 2.7 + 926.10 + 187.2 + 926.10 um high,
+rounded up to a whole number of cell rows, 2,044.98 um, so the north pair ends 2.88 um under
+the north edge. The south pair's offset and the band's height follow the global router's grid
+(5.3). The die is 6.986 mm2 at 1.671:1, within the limits of 7 mm2 and 1.5:1 to 1.7:1.
+
+Release 1.0 placed each window at the middle of its partition's inner edge, facing a centre
+column in the south half and, for ``u_part2`` and ``u_part3``, a north column that carried their
+routes. That column needed 240 um where the two limits left about 190 um, and the die came to
+7.12 mm2 at 1.72:1, over both limits.
+Release 1.0's floorplan and its trials are recorded in the run record (stallion-fie runs,
+section 10).
+
+The cell area of each region on the layouts of commit ``11d9785`` ([[TBD: run name of the top
+layout of 11d9785]]) is listed below, after placement and after routing.
+
+============================= ========== =====================================
+Region                        Placed     Routed
+============================= ========== =====================================
+South column                  64.2%      [[TBD: fills of the final run]]
+Middle band                   64.3%      [[TBD: fills of the final run]]
+North-east pocket             67.1%      [[TBD: fills of the final run]]
+============================= ========== =====================================
+
+5.3 Band routes
+---------------
+
+Every net of the four partitions ends at a pin in a window on the band's edge, and the crossbar
+stands at the band's centre. The band is therefore both the top's main logic region and the
+channel of every partition net. Its routes run east and west on Metal1, Metal3 and Metal5.
+
+The band's height was set from placed global-route trials of this floorplan before the die was
+fixed. At 180 um the routes beside ``u_part1``'s window, the farthest from the crossbar, ran over
+capacity, and at 187.2 um they routed. The floorplan takes a least height of 185 um and rounds it
+up to the global router's grid.
+
+The global router's cells are 15 Metal2 tracks square (7.2 um), counted from the die's origin.
+Where a window's edge cuts a row of routing cells and leaves the band a small part of it, that
+row keeps few horizontal tracks, and routes came into the windows along it. With the south
+pair's edge 2.7 um into such a row, one or two routes ran over at ``u_part1``'s window at every
+band height that was tried (46 to 52 cell rows). The south pair therefore stands 2.7 um above
+the die's south edge, so that the band's south edge lies on the grid at 928.8 um. The north
+pair's edge lies on the grid at 1,116.0 um, and the band is 26 routing cells (187.2 um) high.
+
+In front of each window the band holds no cells over the window's length and 20 um beyond each
+end, 12 um deep, and the south column's top holds none within 12 um of the band's edge on each
+side. The routes then turn into the windows from the rows above. Without these approaches, the
+routes that came along the cut row ran one or two tracks over at the ends of ``u_part1``'s
+window, on nets from cells in the south column's top row.
+
+Placement aims its swelling of cells at 85% of the routing capacity, at a density of 0.65. The
+top holds back 20% of Metal1 and 15% of Metal3 (25% of Metal2, 10% of Metal4, Metal5 and
+TopMetal1). The 136 routes to ``u_part1``'s window come in along the band's first rows, and with
+half of Metal1 and a quarter of Metal3 held back they ran one to eight tracks over whatever the
+band's height, while the band's cells leave Metal1 free between their pins and Metal3 almost
+free. With these settings the global route ended with no place over at placement densities of
+0.64, 0.65 and 0.66 (commit ``2cc4c43``).
+
+The band load measure (``make band-load``, one of the project's own checks at sign-off) takes
+the place of release 1.0's measure of the north column. It counts the routed nets that cross
+vertical cuts of the band, at each window's ends and 5 um outside them, at the band's centre and
+at the south column's edges, on the horizontal layers, with the partition nets among them. It
+holds them to the band's tracks less the global router's adjustments, both read from the top's
+setup, and its run with a limit of 20% must fail on a cut. On the routed top of commit
+``eeb48b8`` the worst cut, at the east end of ``u_part1``'s window, carries 556 nets (126
+partition nets) on 1,048.1 usable tracks (53.0%), and the run at 20% fails on 13 of 15 cuts
+(``runs/band_load.txt``). On the layouts of commit ``11d9785``: [[TBD: band load on the layouts
+of 11d9785]].
 
 6. Clocks
 =========
@@ -546,10 +698,15 @@ acq_clk      16.0 ns   acquisition, asynchronous to clk; setup uncertainty 0.45 
 shift mode   50 ns     on clk and acq_clk, scan shift at 20 MHz
 ============ ========= ========================================================
 
-``clk`` enters at the south edge under the centre-south column. The top's tree balances the four
-partitions' ``clk`` pins and its own crossbar registers to one latency, using the partition
-latency that the abstract gives. The insertion delay is at most 5.1 ns to every flop and SRAM in
-every instance (top part at most 1.8 ns, partition part at most 2.8 ns planned).
+``clk`` enters at the south edge under the south column. The partitions' ``clk`` pins are held
+out of the top's tree and driven by a branch of their own: a buffer beside the port, one at the
+middle of the four pins, and a leaf buffer 20 um into the band beside each partition's ``clk``
+pin. The top's registers are clocked when the partitions' registers are, at the arrival on the
+partitions' ``clk`` pins plus the mean clock arrival at the partition's registers that its flow
+writes beside its timing view (4.4). Delay buffers go in at the root of the top's tree until the
+two meet, or into the partitions' branch where the top's tree is the longer. The insertion delay
+is at most 5.1 ns to every flop and SRAM in every instance (top part at most 1.8 ns, partition
+part at most 2.8 ns planned).
 
 The SRAM read path is the tightest one. At the slow corner the clock-to-DOUT time is 6.4 to
 6.7 ns, 7.0 ns with the 5% derate, and a scan flop's setup adds about 0.3 ns, so 7.3 ns are
@@ -651,19 +808,38 @@ The budgets of the design are listed below.
 Budget                          Value
 =============================== =============================================================
 Partition ports, start          input delay 50% of the period, output delay 50%
+Partition ports, release 1.1    from run F4, in ns: inputs ``ctl_*`` 1.8, ``win_*`` 1.6,
+                                ``pix_*`` 1.7, ``xin_*`` 1.4, ``rst_n`` 1.7, ``scan_in``
+                                5.2 (28.1 with ``scan_en`` in shift mode); outputs
+                                ``sts_busy`` 2.3, ``xout_*`` 5.1, ``scan_out`` 4.4; from run
+                                F5: [[TBD: budgets of run F5]]
 Acquisition ports (func)        input 6.4 ns, ``acq_tready`` output 6.4 ns, on ``acq_clk``
 Result ports (func)             output 3.9 ns, ``res_tready`` input 3.9 ns, on ``clk``
 Static IR drop per rail         3% in all: top 1.0%, partition 2.0%
-Cells                           about 78,000 in all at SPC = 1 (124,000 at SPC = 2); the
-                                synthesized count is 109,226 (4 x 19,205 + 32,406)
-Area                            partition at 63% start, 1.43 mm2 (1,480 x 963.90 um) at
-                                SPC = 1; die at most 7 mm2, 7.12 mm2 as built
+Cells                           about 109,000 at SPC = 1: partition about 19,250, top about
+                                32,400; ceilings 48,000 a partition and 56,000 the top
+Area                            partition at 63% start, 1,558.08 x 926.10 um (1.443 mm2);
+                                die at most 7 mm2, 6.986 mm2 at 1.671:1
 Frame                           16,384 cycles at SPC = 1 (8,192 at SPC = 2)
 =============================== =============================================================
 
-The cell count at SPC = 1 is over its budget by 40%, and the die over its limit by 1.3%. Both
-misses are listed in ``signoff/pending``.
+The requirements estimate about 124,000 cells at SPC = 2 and about 78,000 at SPC = 1. The plan's
+figure is the measured design at SPC = 1: about 109,000 cells, 4 x 19,246 + 32,406 = 109,390 in
+the synthesis of run P11 (``make cells``). It stays above the requirements' estimate because the
+FFT's delay memory and the SRAM read registers do not shrink with the sample rate (stallion-fie
+design review, R18). The locked ceilings of 48,000 cells for the partition and 56,000 for the top
+hold.
 
-After the first flat timing run (both levels, extracted parasitics, both modes, slow and fast
-corners), the partition budgets are set once from the worst of the four placed contexts and
-recorded per port group and instance, with the budget before, after, and the flat slack.
+The partition's port budgets count from the mean clock arrival at its registers. They are set
+from flat timing of both levels: for each port group, the worst outside delay of the four
+instances at the slow corner, plus 0.5 ns, rounded up to 0.1 ns. Release 1.0 set them once, from
+run F2. Release 1.1 set them from run F4, the four placed contexts of its floorplan (the top's
+stage ``eco`` with its placement's estimates, the routed partition with its sign-off
+parasitics), and once more from flat timing of the new layouts, run F5.
+
+The top's constraints hold the top's share of each input budget. Each partition input pin gets
+a data check against the rising edge at the partition's ``clk`` pin, which requires the data by
+the ``clk`` pin's arrival, plus the partition's mean clock arrival, plus the budget. The
+outputs' share is held by flat timing, which counts a port group whose outside delay exceeds its
+budget as a miss. The budgets before and after each setting, with the flat slack of each port
+group and instance, are given in the budget record (stallion-fie budget record).
