@@ -6,13 +6,14 @@
 stallion-fie integration notes
 ==========================================
 
-The frame integration engine ``fie_top`` is a hard block of 3,500.16 x 2,033.64 um in IHP SG13G2,
-built at one sample a cycle (``SPC`` = 1). It holds four instances of the partition ``fie_part``
-and takes frames on a 16-bit AXI4-Stream in the acquisition clock domain and returns drift
-records and readouts on a 32-bit AXI4-Stream in the core clock domain. The ports and packets are
-specified in the interface document (``doc/interface.rst``); this document gives what the chip
-needs to place, join, time and test the block. Every figure names the run that made it
-(``runs/``).
+The frame integration engine ``fie_top`` is a hard block of 3,416.16 x 2,044.98 um (6.986 mm2,
+1.671:1) in IHP SG13G2, built at one sample a cycle (``SPC`` = 1). It holds four instances of
+the partition ``fie_part`` and takes frames on a 16-bit AXI4-Stream in the acquisition clock
+domain and returns drift records and readouts on a 32-bit AXI4-Stream in the core clock domain.
+The ports and packets are specified in the interface document (stallion-fie interface); this
+document gives what the chip needs to place, join, time and test the block. Every figure names
+the run that made it (``runs/``). The layouts of release 1.1 are those of commit ``11d9785``
+([[TBD: run names of the layouts of 11d9785]]).
 
 1. Views
 ========
@@ -21,65 +22,107 @@ needs to place, join, time and test the block. Every figure names the run that m
 engine comes as GDS, abstract LEF, routed netlist with and without physical cells, SPEF at the
 slow, typical and fast corners, and the SDC of the modes ``func`` and ``shift``. The partition
 comes as abstract LEF, Liberty at the three corners, GDS, routed netlist and its constraint set,
-for a chip that times the engine hierarchically. The SDC files source the sign-off's
-``/opt/signoff/sdc.tcl`` for the mean clock arrival at the port registers.
+for a chip that times the engine hierarchically. Each Liberty view was written in a session of
+its own, with that corner's Liberty alone loaded, and beside each lies a file of the same name
+with the suffix ``.arrival`` that gives the mean clock arrival at the partition's registers from
+its ``clk`` pin at that corner. The hand-off also holds the budget record and the flat timing
+table. The SDC files source the sign-off's ``/opt/signoff/sdc.tcl`` for the mean clock arrival
+at the port registers.
 
 2. Pins
 =======
 
-All signal pins lie on the die's edges, on Metal3 and Metal5 on the west and east edges and on
-Metal2 and Metal4 on the south edge. The groups are listed below, with the die's origin at its
-south-west corner.
+2.1 Engine
+----------
+
+All signal pins of the engine lie on the die's edges, on Metal3 and Metal5 on the west and east
+edges and on Metal2 and Metal4 on the south edge. The groups are listed below, with the die's
+origin at its south-west corner.
 
 ==================================================== ====== ======================================
 Pins                                                 Edge   Span (um)
 ==================================================== ====== ======================================
-``acq_tdata``, ``acq_tvalid``, ``acq_tlast``,        west   y 963.90 to 1,069.74 (middle band)
+``acq_tdata``, ``acq_tvalid``, ``acq_tlast``,        west   y 928.80 to 1,116.00 (middle band)
 ``acq_tready``
-``res_tdata``, ``res_tvalid``, ``res_tlast``,        east   y 1,583.64 to 1,733.64 (result pocket)
+``res_tdata``, ``res_tvalid``, ``res_tlast``,        east   y 1,594.98 to 1,744.98 (result pocket)
 ``res_tready``
-``clk``, ``acq_clk``, ``rst_n``, ``acq_rst_n``,      south  x 1,480.00 to 2,020.16 (centre column)
+``clk``, ``acq_clk``, ``rst_n``, ``acq_rst_n``,      south  x 1,558.08 to 1,858.08 (south column)
 ``scan_en``, ``test_mode``, ``scan_in``,
 ``scan_out``
 ==================================================== ====== ======================================
 
 The supplies ``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 4.0 um wide at a pitch
-of 75.6 um (first at 30.0 um), which the chip's grid joins from above. The block's own grid runs
-on TopMetal1 and TopMetal2 in its channels and joins each partition's TopMetal1 supply pins from
-TopMetal2. Static IR drop inside the block is 0.191% (2.29 mV) at the top and 0.076% (0.91 mV)
-in a partition, with ideal supplies at the pins (T5 and T6, W6 and W7), against shares of 1.0%
-and 2.0% of the requirements' 3%.
+of 75.6 um (first at 30.0 um) over the whole die, which the chip's grid joins from above. The
+block's own grid has TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, over its own areas,
+joined to the cell rails on Metal1, and joins each partition's TopMetal1 supply pins from
+TopMetal2. Static IR drop inside the block is [[TBD: static IR drop of the top and of a
+partition on the layouts of 11d9785]], with ideal supplies at the pins, against shares of 1.0%
+(top) and 2.0% (partition) of the requirements' 3%.
+
+2.2 Partitions
+--------------
+
+The one abstract of ``fie_part`` (1,558.08 x 926.10 um) is placed four times, as listed below.
+Each window lies at the partition's inner corner on the middle band, in the die's coordinates.
+
+=========== ===================== ============= ======================= =====================
+Instance    Origin (um)           Orientation   Window (um)             On
+=========== ===================== ============= ======================= =====================
+u_part0     (0, 2.7)              R0            x 1,484.2 to 1,555.8    band's south edge
+u_part1     (1,858.08, 2.7)       MY            x 1,860.4 to 1,932.0    band's south edge
+u_part2     (0, 1,116.0)          MX            x 1,484.2 to 1,555.8    band's north edge
+u_part3     (1,558.08, 1,116.0)   R180          x 1,560.4 to 1,632.0    band's north edge
+=========== ===================== ============= ======================= =====================
+
+In R0 all 136 signal pins of the partition lie on its north edge, x 1,484 to 1,556 um, on
+Metal2 and Metal4, one every two tracks on each layer; the two TopMetal1 straps that cross that
+span have no pin under them. The supply pins are TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um. The abstract declares ``SYMMETRY X Y``. Its obstructions on Metal2 to Metal5 end at the
+outline, so that the pins can be reached, and the supply shapes that reach 0.63 um past the
+north and south edges are obstructions of their own. ``u_part2`` and ``u_part3`` abut at
+x = 1,558.08 um, their inner edges, where the partition keeps its cells three sites and its
+wires 0.5 um (Metal1 to Metal5) from the edge.
 
 3. Keep-out
 ===========
 
-The north-east corner, 300 x 300 um (x from 3,200.16 um, y from 1,733.64 um), is kept for the
-chip's process and temperature monitor. It holds no cell, and Metal1 to TopMetal1 are
-obstructed there; the block's TopMetal2 supply straps cross it. The floorplan check
-(``make check-final``) finds no cell and no wire below TopMetal2 in it.
+The north-east corner, 300 x 300 um (x 3,116.16 to 3,416.16 um, y 1,744.98 to 2,044.98 um), is
+kept for the chip's process and temperature monitor. It holds no cell, and Metal1 to TopMetal1
+are obstructed there; the block's TopMetal2 supply straps cross it. The floorplan check (``make
+check-floorplan`` after placement, ``make check-final`` on the routed top) looks for any cell and
+any wire below TopMetal2 in it: [[TBD: keep-out check on the layouts of 11d9785]].
 
 4. Clocks
 =========
 
 The block has two clocks, ``clk`` (7.81 ns) and ``acq_clk`` (16.0 ns, asynchronous to ``clk``),
 and shift mode runs both at 50 ns. Only the input FIFO's Gray pointers and the reset
-synchronizers cross between them. The insertion delay from each clock pin to the registers at
-the slow corner, from flat timing on sign-off's parasitics (``make insertion-delay``, layouts of
-``dbce4e0``, which the release commit ``d9eea3a`` builds unchanged), is given below; the limit is
-5.1 ns.
+synchronizers cross between them. ``clk`` enters at the south edge under the south column, and
+``acq_clk`` has a tree of its own at the west end of the band.
+
+The partitions' ``clk`` pins, in their windows, are driven by a branch of their own: a buffer
+beside the port, one at the middle of the four pins, and a leaf buffer 20 um into the band
+beside each pin. The top's own registers are clocked with the partitions' registers, at the
+arrival on the partitions' ``clk`` pins plus the partition's mean clock arrival (its
+``.arrival`` file: 2.4566 ns at the slow corner, 1.5560 ns typical and 1.0552 ns fast, on the
+layout of commit ``186a933``). Delay buffers at the root of the top's tree make up the
+difference, or, where the top's tree is the longer, delay buffers in the partitions' branch.
+
+The insertion delay from each clock pin to the registers at the slow corner, from flat timing
+on sign-off's parasitics (``make insertion-delay``), is given below; the limit is 5.1 ns.
 
 =========== ======== ========= ========= ========= ======================
 Clock       Where    Min (ns)  Mean (ns) Max (ns)  SRAM clock pins (max)
 =========== ======== ========= ========= ========= ======================
-``clk``     top      2.898     2.975     3.065     none
-``clk``     u_part0  2.532     2.832     2.981     2.593 ns
-``clk``     u_part3  2.540     2.840     2.990     2.601 ns
-``acq_clk`` top      2.201     2.213     2.230     none
+``clk``     top      [[TBD]]   [[TBD]]   [[TBD]]   none
+``clk``     u_part*  [[TBD]]   [[TBD]]   [[TBD]]   [[TBD]]
+``acq_clk`` top      [[TBD]]   [[TBD]]   [[TBD]]   none
 =========== ======== ========= ========= ========= ======================
 
+The figures of this table are [[TBD: insertion delay on the layouts of 11d9785, with its run]].
 The port budgets of the interface document count from the mean clock arrival at the port
-registers, so a chip that budgets the streams from the clock pins adds about 3.0 ns (``clk``)
-and 2.2 ns (``acq_clk``) of latency at the slow corner. The SPEF and the SDC give the other
+registers, so a chip that budgets the streams from the clock pins adds that latency
+([[TBD: mean clk and acq_clk latency at the slow corner]]). The SPEF and the SDC give the other
 corners.
 
 5. Resets
@@ -96,36 +139,65 @@ from the ``rst_n`` pin.
 6. Timing
 =========
 
-The block was signed off at 7.81 ns at the slow corner (1.08 V, 125 C), with 5% derates and
-uncertainties of 0.25 ns (``clk``) and 0.45 ns (``acq_clk``) on setup and 0.05 ns on hold. The
+The block is timed for sign-off at 7.81 ns at the slow corner (1.08 V, 125 C), with 5% derates
+and uncertainties of 0.25 ns (``clk``) and 0.45 ns (``acq_clk``) on setup and 0.05 ns on hold. The
 acquisition ports are budgeted at 6.4 ns of input and output delay on ``acq_clk``, the result
-ports at 3.9 ns on ``clk``. In T5 and T6 the top's worst setup slack is +0.510 ns (slow corner)
-and its worst hold slack +0.131 ns (fast corner), and flat timing of both levels (F3) meets in
-both modes at both corners. The partition's port budgets were set once from flat run F2 and the
-partition was built and signed off with them (W6, and W7 with the release bars); the budget
-record (``doc/budgets.rst``, section 5, and ``runs/budgets.csv``) gives each port group's budget
-before and after and its flat slack in each instance. A chip that times the engine with the
-partition's Liberty views uses that constraint set. The views hold each corner's delays: each
-was written in a run of its own, with that corner's Liberty alone loaded. The budgets bind the
-partition, not the engine's own logic: in F3 the pixel inputs of ``u_part2`` and ``u_part3``
-take 2.77 ns outside against their 2.4 ns, and meet by 3.80 ns.
+ports at 3.9 ns on ``clk``. The worst slacks of the release 1.1 layouts are [[TBD: setup and
+hold slack of the top's and the partition's sign-off runs on the layouts of 11d9785]].
+
+The partition's port budgets count from the mean clock arrival at its registers. They were set
+from flat run F4, the four placed contexts of the release 1.1 floorplan: each group's worst
+outside delay at the slow corner plus 0.5 ns. They are listed below.
+
+================================ ====== ============ ============
+Group                            Dir    func (ns)    shift (ns)
+================================ ====== ============ ============
+``ctl_*``                        in     1.8          1.8
+``win_coef``                     in     1.6          1.6
+``pix_*``                        in     1.7          1.7
+``xin_*``                        in     1.4          1.4
+``rst_n``                        in     1.7          1.7
+``scan_in``                      in     5.2          28.1
+``scan_en``                      in     held at 0    28.1
+``sts_busy``                     out    2.3          2.3
+``xout_*``                       out    5.1          5.1
+``scan_out``                     out    4.4          4.4
+================================ ====== ============ ============
+
+The budgets are set once more from flat timing of the release 1.1 layouts, run F5: [[TBD:
+budgets of run F5]]. The budget record (stallion-fie budget record) gives each port group's
+budget before and after and its flat slack in each instance.
+
+The top's constraints hold the top's share of each input budget. Each partition input pin gets a
+data check against the rising edge at the partition's ``clk`` pin, which requires the data by the
+``clk`` pin's arrival plus the partition's mean clock arrival plus the budget. The budgets are
+read from the partition's SDC of the same mode, and the mean clock arrival from the ``.arrival``
+file beside the partition's Liberty view, so a chip that times the engine with the partition's
+Liberty views keeps each ``.arrival`` file beside its view; with propagated clocks the top's
+constraints stop if it is missing. On the release 1.0 layouts these checks fail at the slow corner
+in both modes, worst at ``u_part2/pix_data[2]`` (2.970 ns against the 2.4 ns budget of that
+release), which the view's own setup checks did not catch. The outputs' share is held by flat
+timing alone (``make flat-timing``), which counts a port group whose outside delay exceeds its
+budget as a miss, for outputs as for inputs.
 
 7. Power
 ========
 
-The workload run of the full-chip bench (four frames, a window and a readout) draws 129.6 mW at
-the typical corner (1.20 V, 25 C), of which the four partitions take 86.6 mW, from
-sign-off's activity-based analysis in T5 and T6. Leakage is 0.01 mW at that corner.
+The workload run of the full-chip bench (four frames, a window and a readout) draws [[TBD:
+power of the workload run at the typical corner, with the partitions' share and leakage, on the
+layouts of 11d9785]] at the typical corner (1.20 V, 25 C), from sign-off's activity-based
+analysis.
 
 8. Test
 =======
 
 The block has full scan in ten chains, ``scan_in[9:0]`` to ``scan_out[9:0]``, shifted at 50 ns
-with ``test_mode`` at 1 and ``scan_en`` at 1. Chains 0 to 7 each hold 653 of the top's flops and
-one partition chain of 2,018 (2,671 in all), chain 8 holds 650 more flops of the top's core
-domain and chain 9 the 335 flops of the acquisition domain. Every chain shifts on the routed
-netlists (``make scan-flush-top``, 10 of 10). ``scan_en`` and ``test_mode`` are not registered;
-``func`` holds both at 0.
+with ``test_mode`` at 1 and ``scan_en`` at 1. Chains 0 to 7 each run through a segment of the
+top's flops into one partition chain, chain 8 holds the rest of the top's core domain and chain
+9 the acquisition domain; their lengths are [[TBD: chain lengths on the layouts of 11d9785]].
+Every chain is shifted on the routed netlists by ``make scan-flush-top``: [[TBD: scan flush on
+the layouts of 11d9785]]. ``scan_en`` and ``test_mode`` are not registered; ``func`` holds both
+at 0.
 
 9. Throughput
 =============
@@ -138,10 +210,22 @@ processing while it is sent, and a stalled ``res_tready`` stops the engine betwe
 10. Open and unchecked
 ======================
 
-The die is 7.12 mm2 at 1.72:1, against the requirements' 7 mm2 and about 1.6:1, and the top's
-sign-off ends OPEN on that goal (T5), and its release run fails on it (T6); the partition is
-signed off, also with the release bars (W7). The kit's extra DRC rules, which a release of over
-10,000 cells leaves out, passed at the top in a run of their own (T7) and in the partition's W6.
-No density rules were checked at either level, since the layout has no metal fill: the chip's
-fill and density check must cover the block. The list of open items with their causes is
-``signoff/pending``.
+The die of release 1.1 is 6.986 mm2 at 1.671:1, within the requirements' 7 mm2 and 1.5:1 to
+1.7:1; release 1.0's die (7.12 mm2 at 1.72:1) missed both. The items below are open or unchecked
+on the release 1.1 layouts.
+
+- The sign-off of both levels on these layouts: [[TBD: sign-off runs and verdicts of the
+  layouts of 11d9785]].
+- Flat timing of these layouts and the budgets set from it, run F5: [[TBD: F5 results]].
+- The top's constraints hold its share of the partitions' input budgets, but not of the output
+  budgets, which only flat timing holds. A chip that times the engine by the partition's views
+  does not see the outputs' share.
+- The abutted edges of ``u_part2`` and ``u_part3``: a DRC run on the abutted pair (``make
+  seam-drc``, ``runs/seam_drc.txt``) and the top's DRC at sign-off: [[TBD: seam DRC result]].
+- The routed fills of the regions and the band load on these layouts: [[TBD: fills of the final
+  run and band load on the layouts of 11d9785]].
+- The kit's extra DRC rules, which a release of over 10,000 cells leaves out, passed on the
+  release 1.0 layouts at the top in a run of their own (T7) and in the partition's W6: [[TBD:
+  extra DRC rules on the layouts of 11d9785]].
+- No density rules were checked at either level, since the layout has no metal fill: the chip's
+  fill and density check must cover the block.
