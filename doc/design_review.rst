@@ -8,9 +8,10 @@ stallion-fie design review
 
 The plan was reviewed before design work by passes that had only the requirements and the plan,
 and that worked concrete cases through it. A second reading of the plan against the requirements
-added R13 to R16, and a review of the design at SPC = 1 added R17 to R22. Each finding below gives its failing case, its severity, the fix, and the test
-or run that covers it. A finding whose covering run belongs to a later stage stays open, and the
-table says so.
+added R13 to R16, a review of the design at SPC = 1 added R17 to R22, and a review of the
+floorplan of release 1.1 added R23 to R26. Each finding below gives its failing case, its
+severity, the fix, and the test or run that covers it. A finding whose covering run belongs to
+a later stage stays open, and the table says so.
 
 1. Findings
 ===========
@@ -91,10 +92,10 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - A 120 um north column is loaded to 112% of its tracks.
      - Column widened to 160 um, shared buses run once, no extra register on the crossbar
        routes there.
-     - ``make column-load`` (in CI): nets of the routed top across five cuts of the north
+     - Release 1.0: ``make column-load``, nets of the routed top across five cuts of the north
        column against its usable tracks on Metal2, Metal4 and TopMetal1; the worst cut, 60 um
-       above the band, carries 810 nets on 1,150 tracks (70.4%, ``runs/column_load.txt``). A
-       run with a limit of 20% fails.
+       above the band, carried 810 nets on 1,150 tracks (70.4%), and a run with a limit of 20%
+       failed. Release 1.1 has no north column; the band load measure takes its place (R24).
    * - R10
      - high
      - The partition's cells with the window table need 75% starting utilization, not 63%.
@@ -161,9 +162,10 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        limit of 40 um, while the top's logic overfills the centre-south column.
      - The peak tracker, the fit and the pipeline registers of the routes to ``u_part2`` and
        ``u_part3`` are placed in the north column, so it is a logic region held to 70%.
-     - The floorplan check (``make check-floorplan``, in CI): fill of the north column and
-       every channel between partitions, cut into 100 um pieces, none plain where it is
-       wider than 40 um.
+     - The floorplan check (``make check-floorplan``, in CI): fill of each region and every
+       channel between partitions, cut into 100 um pieces, none plain where it is wider than
+       40 um. Release 1.1 has no north column: the peak tracker is placed in the band and the
+       south column, and the check holds both.
    * - R17
      - high
      - At SPC = 1 one top lane serving one partition at a time at full rate needs more than a
@@ -182,17 +184,19 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        partition would take an estimated 1.46 to 1.53 mm2.
      - A budget unit by unit from the SPC = 2 netlist, and cuts made at their causes.
      - ``runs/breakdown_spc2.txt`` and ``runs/budget_spc1.rst``. The partition's outline at
-       SPC = 1 is 1,480 x 963.90 um (specification 4.4).
+       SPC = 1 was 1,480 x 963.90 um in release 1.0 and is 1,558.08 x 926.10 um in release 1.1
+       (specification 4.4).
    * - R19
      - high
      - The first plan's column and band widths were outgrown. The die needs about 3,443 um of
        width, which makes it 7.06 to 7.41 mm2.
      - The column widths come from the congestion map at SPC = 1 first, and then the
        partition's height.
-     - The global-route trials of the north column, band and abstract (``runs/runs.rst``,
-       section 10: 183 um to 260 um, one of them at 6.995 mm2). The floorplan check's die area
-       and aspect, reported OPEN as listed in ``signoff/pending``. The die goal of the top's
-       sign-off T4, missed (7.12 mm2) and listed there.
+     - Release 1.0: the global-route trials of the north column, band and abstract
+       (stallion-fie runs, section 10: 183 um to 260 um, one of them at 6.995 mm2), and the die
+       goal of the top's sign-off T4, missed (7.12 mm2). Release 1.1 (R23, R24): the floorplan
+       check's die area and aspect, 6.986 mm2 at 1.671:1, and the die goal at the top's
+       sign-off, [[TBD: sign-off run of the release 1.1 top]].
    * - R20
      - medium
      - The requirements' own figure for SPC = 1 is about 78,000 cells. The estimate is as far
@@ -223,3 +227,47 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - Bench ``acq_reset``: both resets pulsed together and released at one instant in a
        frame, with the next word on the bus. Bench ``core_reset``: ``rst_n`` released with a
        word waiting.
+   * - R23
+     - high
+     - A port window at the partition's inner corner on its north edge lies over an SRAM in
+       release 1.0's arrangement: the north row's two SRAMs fill the 1,480 um width and block
+       Metal1 to Metal4, and their straps take Metal5, so no route from the band reaches the
+       pins.
+     - A corridor of cell rows east of both SRAM rows, the partition's full height and
+       78.08 um wide, with the window on the north edge over it (specification 4.4).
+     - The partition's floorplan check (``make check-floorplan``, in CI): all 136 ports on the
+       north edge within 1,484 to 1,556 um. The partition routed with no place over
+       ([[TBD: run name of the partition layout of 11d9785]]). The top's floorplan check of
+       the die's area and aspect, and the die goal at the top's sign-off
+       ([[TBD: sign-off run of the release 1.1 top]]).
+   * - R24
+     - medium
+     - The middle band is both the top's main logic region and the channel of every partition
+       net. A height taken before the routes are known leaves them over capacity at the
+       windows, and the die is fixed by then.
+     - The band's height is taken from placed global-route trials before the die is set (180
+       um ran over, 187.2 um routed), on the global router's grid. Had the trials needed more
+       than about 214 um, the area would have been recovered at its causes.
+     - The global route of the top with no place over (commit ``2cc4c43``). ``make band-load``
+       (in CI): routed nets across 15 cuts of the band against its usable horizontal tracks;
+       the worst cut carries 53.0% on the routed top of ``eeb48b8`` (``runs/band_load.txt``),
+       and a run with a limit of 20% fails on 13 of 15 cuts. The die goal at the top's
+       sign-off ([[TBD: sign-off run of the release 1.1 top]]).
+   * - R25
+     - medium
+     - Under MX and R180 the inner edges of ``u_part2`` and ``u_part3`` abut with no channel,
+       and the partition's flow kept no clearance from that edge, so the cells or wires of one
+       partition could come within a spacing rule of the other's.
+     - Cells keep three sites and wires 0.5 um (Metal1 to Metal5) from the inner edge, and a
+       DRC run checks the abutted pair.
+     - ``make seam-drc`` (``tests/floorplan/abutted_pair.py``, ``runs/seam_drc.txt``):
+       [[TBD: seam DRC result]]. The top's DRC at sign-off
+       ([[TBD: sign-off run of the release 1.1 top]]).
+   * - R26
+     - low
+     - The abstract declared no symmetry, while the top places it in MY, MX and R180 as well
+       as R0.
+     - The abstract declares ``SYMMETRY X Y``.
+     - The top's floorplan check of each instance's orientation (``u_part0`` R0, ``u_part1``
+       MY, ``u_part2`` MX, ``u_part3`` R180), and LVS at the top's sign-off
+       ([[TBD: sign-off run of the release 1.1 top]]).
