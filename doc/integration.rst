@@ -63,7 +63,8 @@ partition on the layouts of 11d9785]], with ideal supplies at the pins, against 
 --------------
 
 The one abstract of ``fie_part`` (1,558.08 x 926.10 um) is placed four times, as listed below.
-Each window lies at the partition's inner corner on the middle band, in the die's coordinates.
+Each window lies at the partition's inner corner on the middle band; the windows are given in
+the die's coordinates.
 
 =========== ===================== ============= ======================= =====================
 Instance    Origin (um)           Orientation   Window (um)             On
@@ -111,15 +112,15 @@ difference, or, where the top's tree is the longer, delay buffers in the partiti
 The insertion delay from each clock pin to the registers at the slow corner, from flat timing
 on sign-off's parasitics (``make insertion-delay``), is given below; the limit is 5.1 ns.
 
-=========== ======== ========= ========= ========= ======================
-Clock       Where    Min (ns)  Mean (ns) Max (ns)  SRAM clock pins (max)
-=========== ======== ========= ========= ========= ======================
-``clk``     top      [[TBD]]   [[TBD]]   [[TBD]]   none
-``clk``     u_part*  [[TBD]]   [[TBD]]   [[TBD]]   [[TBD]]
-``acq_clk`` top      [[TBD]]   [[TBD]]   [[TBD]]   none
-=========== ======== ========= ========= ========= ======================
+=========== ======== ============= ============== ============= =====================
+Clock       Where    Min (ns)      Mean (ns)      Max (ns)      SRAM clock pins (max)
+=========== ======== ============= ============== ============= =====================
+``clk``     top      [[TBD: min]]  [[TBD: mean]]  [[TBD: max]]  none
+``clk``     u_part*  [[TBD: min]]  [[TBD: mean]]  [[TBD: max]]  [[TBD: max]]
+``acq_clk`` top      [[TBD: min]]  [[TBD: mean]]  [[TBD: max]]  none
+=========== ======== ============= ============== ============= =====================
 
-The figures of this table are [[TBD: insertion delay on the layouts of 11d9785, with its run]].
+The figures come from [[TBD: run of make insertion-delay on the layouts of 11d9785]].
 The port budgets of the interface document count from the mean clock arrival at the port
 registers, so a chip that budgets the streams from the clock pins adds that latency
 ([[TBD: mean clk and acq_clk latency at the slow corner]]). The SPEF and the SDC give the other
