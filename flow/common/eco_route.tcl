@@ -95,15 +95,33 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_mode "shift mode before the repair"
 report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_before.rpt
 
-# the nets of the scan-enable tree, held until now
+# The nets of the fanout trees (trees.tcl) stay held, but for those whose
+# driver breaks its load or slew limit, which the scan enable's tree is
+# judged by in this mode only (in sign-off run W11 a leaf of the partition's
+# tree drove 343 fF against a limit of 300). Freeing every tree net let the
+# repair rebuild 21 of them, 30 buffers, for that one.
+with_output_to_variable limits { report_check_types -max_capacitance -max_slew -violators }
 set freed {}
+foreach line [split $limits "\n"] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+.*VIOLATED} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch] && [string match *_tree* [$net getName]]} {
+            $net setDoNotTouch 0
+            lappend freed [$net getName]
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch] && [string match scan_en_buffered* [$net getName]]} {
         $net setDoNotTouch 0
         lappend freed [$net getName]
     }
 }
-puts "eco_route: [llength $freed] nets of the scan-enable tree freed"
+set freed [lsort -unique $freed]
+puts "eco_route: [llength $freed] nets of the fanout trees freed: [lrange $freed 0 4]"
 
 remove_fillers
 set cells_before [llength [$block getInsts]]
