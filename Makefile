@@ -506,16 +506,18 @@ flat-timing: $(FLAT_INPUTS) flow/fie_top/flat_timing.tcl
 	exit $$status
 
 # The budget record's table: each port group and instance before and after
-# the rebudget, from the flat run that the budgets were set from (its table
-# kept in runs/) and the latest flat run.
-BUDGET_BEFORE     := runs/flat_timing_f2.csv
-BUDGET_BEFORE_RUN := F2
-BUDGET_AFTER_RUN  ?= F3
+# each rebudget, from the flat run that the budgets were set from (its table
+# kept in runs/) and the flat run on the layouts built with them: release
+# 1.0's F2 and F3, then release 1.1's F4 and F5 and F5 and the latest run.
+BUDGET_AFTER_RUN ?= F6
+BUDGET_PAIRS := --pair runs/flat_timing_f2.csv F2 runs/flat_timing_f3.csv F3 \
+	--pair runs/flat_timing_f4.csv F4 runs/flat_timing_f5.csv F5 \
+	--pair runs/flat_timing_f5.csv F5 runs/flat_timing.csv $(BUDGET_AFTER_RUN)
 
 .PHONY: budget-record
-budget-record: runs/flat_timing.csv $(BUDGET_BEFORE) flow/fie_top/budget_record.py
-	$(PYTHON) flow/fie_top/budget_record.py --before $(BUDGET_BEFORE) --before-run $(BUDGET_BEFORE_RUN) \
-	  --after runs/flat_timing.csv --after-run $(BUDGET_AFTER_RUN) --out runs/budgets.csv
+budget-record: runs/flat_timing.csv runs/flat_timing_f2.csv runs/flat_timing_f3.csv runs/flat_timing_f4.csv \
+	runs/flat_timing_f5.csv flow/fie_top/budget_record.py
+	$(PYTHON) flow/fie_top/budget_record.py $(BUDGET_PAIRS) --out runs/budgets.csv
 
 # The design review, R12: slow corner, functional mode.
 insertion-delay: $(FLAT_INPUTS) flow/fie_top/insertion_delay.tcl

@@ -12,7 +12,8 @@ stallion-fie runs
 Each run below was made with ``make`` on the commit named, at four threads (routing at eight).
 Slack is the worst setup slack at the slow corner (1.08 V, 125 C) with 5% derates and the
 requirements' uncertainties, after placement with ideal clocks, unless the stage says
-otherwise. Overflow is the global router's total over the adjusted capacity; DRC is the
+otherwise. From P13 on (release 1.1, section 13) the routed slack includes the top's share of
+the partitions' input budgets. Overflow is the global router's total over the adjusted capacity; DRC is the
 detailed router's violation count.
 
 =========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
@@ -53,6 +54,12 @@ P11         fie_part  a49eb62        routed      +0.32     0       +0.10     19,
 P11         fie_part  a49eb62        final       +14.3 (s) 0       +0.10 (s) -            -                 -         0
 P12         fie_top   dbce4e0        routed      +0.58     0       +0.10     32,406       -                 1         0
 P12         fie_top   dbce4e0        final       +5.06 (s) 0       +0.15 (s) -            -                 -         0
+P13         fie_part  56e4a7f        routed      +0.16     0       +0.10     19,246       -                 0         0
+P14         fie_top   eeb48b8        routed      +0.35     0       +0.10     32,406       -                 0         0
+P17         fie_part  11d9785        routed      +0.35     0       +0.10     -            -                 0         0
+P17         fie_top   11d9785        routed      +0.44     0       +0.11     -            -                 0         0
+P19         fie_part  f55f01c        routed      +0.32     0       +0.10     19,143       400,264 um2 (s)   0         0
+P19         fie_top   f55f01c        routed      +0.45     0       +0.10     32,406       636,550 um2 (s)   0         0
 =========== ========= ============== =========== ========= ======= ========= ============ ================= ========= =====
 
 Synthesis slack (S1) is the synthesizer's own estimate from fan-out wire loads before any
@@ -479,3 +486,129 @@ the flow's 10), the router no violation; setup +0.58 ns and hold +0.10 ns at the
 shift-mode hold +0.15 ns after the stage ``final``. The fence's boxes hold 62.7% and 64.1% of
 their rows after routing, the column 58.4%, and the column's worst cut carries 64.8% of its usable
 tracks (``make check-final column-load``).
+
+13. P13 to P19: the floorplan of release 1.1
+============================================
+
+Release 1.0's die, 7.12 mm2 at 1.72:1, missed both of its limits because its width was the north
+row: two partitions, a north column that carried every net of ``u_part2`` and ``u_part3`` to the
+crossbar, and the keep-out's pocket (section 10). Release 1.1 has no north column: every port
+window lies on the partition edge that faces the middle band, at the partition's inner corner,
+the north pair abuts at its inner edges, and ``u_part0`` R0, ``u_part1`` MY, ``u_part2`` MX and
+``u_part3`` R180 place the one abstract four ways (the specification, sections 4.4 and 5.2).
+
+The layout runs below were made with ``make gds-part views-part`` and ``make gds-top`` on the
+commits named; the slack is the flow's own at the route stage, the utilization that of
+``make check-final``.
+
+====== ========= ========== =================================================================
+Run    Level     Commit     Change and result
+====== ========= ========== =================================================================
+P13    fie_part  56e4a7f    Port corridor of 78.08 um at the east edge, window on the north edge
+                            over it; read registers held at the SRAMs' data pins; tie nets split;
+                            scan-enable and reset trees before timing-driven placement. 1,558.08
+                            x 926.10 um, 0 places over, 0 router violations, 69.2% routed.
+P14    fie_top   eeb48b8    The new topology, band 187.2 um on the global router's grid: 0
+                            places over with Metal1 held back 30%, 0 router violations, die
+                            6.986 mm2 at 1.671:1.
+P15    both      2cc4c43    Functional-mode repair on extracted wires; cell-free rows of 4 um
+                            along the reference SRAM's long edges; Metal1 20% and Metal3 15% at
+                            the top, placement aimed at 85% of the routing capacity.
+P16    both      186a933    Synthesis buffers at ports kept (section 13.3); the views' mean
+                            clock arrival written beside each view.
+P17    both      11d9785    Budgets of flat run F4; 0 places over at both levels.
+P18    both      6d359c8    Budgets of flat run F5; band at the height that 7 mm2 leaves
+                            (193.86 um); the partition at 926.10 um routed at 70.3%.
+P19    both      f55f01c    The partition at 929.88 um (62.4% at the start, 69.9% routed); band
+                            189.00 um, die 3,416.16 x 2,048.76 um = 6.999 mm2 at 1.667:1; 0
+                            places over and 0 router violations at both levels.
+====== ========= ========== =================================================================
+
+13.1 The partition
+------------------
+
+The window must lie at the inner corner on the band edge in all four orientations, and in
+release 1.0's arrangement that corner is an SRAM: no route from the band crosses the north row's
+SRAMs, which block Metal1 to Metal4 and use Metal5 for their straps. A corridor of cell rows east
+of both SRAM rows, the partition's full height, carries the port nets and holds the port
+registers; it is as wide as the 136 pins need at one pin every two tracks on each of Metal2 and
+Metal4 (65.3 um), with the two TopMetal1 straps that cross the window left out of it (the first
+build had 6 router shorts between north-edge pins and the via stacks of the edge row's rail
+under those straps), the work bank's halo and a 2 um edge clearance.
+
+Global-route trials of the partition (each a whole flow of 20 to 60 s):
+
+* The shorter outline (918.54 um at first) narrowed the bands beside the reference SRAM by
+  about 20 um, and the routes that turn round its east end ran one to two tracks over at its
+  north-east or south-east corner: with the strips reaching 20 or 40 um past its edges, with
+  half-density areas west of the corners, and with Metal3 or Metal5 held back less, one to six
+  places stayed over, moving from corner to corner from one run to the next.
+* The reference SRAM's read registers stood up to 190 um round the SRAM from its data pins
+  (placement pulled them to their loads): setup at placement -0.28 ns. Held beside the pins
+  through the timing-driven placement, +0.22 ns, and the routes across the SRAM's corners fell.
+* A passage of rows west of the reference SRAM: at 60 um the placer filled it with the same
+  bridging logic (274 places over); kept free of cells, 40 um routed clean.
+* The committed arrangement keeps 4 um of cell-free rows beyond the SRAM's halo along both its
+  long edges, where the routes between the bands north and south of it run: it routed clean with
+  Metal3 held back 30% and Metal5 20% as well (a margin the corner boxes had not).
+
+Area. The timing-driven placement's own repair had buffered the one tie-high net of 3,243 reset
+pins of the flops without a reset with 568 buffers and inverters, and the scan enable with 657:
+the ties are now split into tie cells of at most 8 nearby pins, and the scan enable and reset
+get trees of 8 loads a buffer before placement, with the smallest buffer at the scan enable's
+leaves. The timing repair's buffers fell from 2,419 to 1,225. At 926.10 um (63.1% at the start)
+the partition routed at 69.8% and, after the budgets of F5, at 70.3%; it now takes the least
+whole number of rows at which its start is at most 63%, 929.88 um (62.4%), and routes at 69.9%
+(448,291 of 641,023 um2).
+
+13.2 The top
+------------
+
+The first trial of the new topology (band 189 um, die 6.973 mm2) left 6 places over, all at the
+ends of ``u_part1``'s window, the farthest from the crossbar, beside the south column's
+top-east corner. The causes found, and what was tried:
+
+* The south pair's edge cut a row of the global router's 7.2 um cells 2.7 um into the band, so
+  that row kept a few horizontal tracks, and the window's routes came in along it. Bands of 46
+  to 52 cell rows gave 5 to 8 places over alike. The band's edges now lie on the router's grid,
+  or hold at least three quarters of their first row of routing cells.
+* Cell-free approaches in front of each window (the window and 20 um beyond each end, 12 um deep)
+  and across the south column's top.
+* Placement aimed at 85% of the routing capacity; 20% of Metal1 and 15% of Metal3 held back
+  (50% and 25% before), since the band's cells leave Metal1 free between their pins and the
+  detailed router closed every such layout clean.
+* A count of the global routes across the band's first five rows at that window's west end: 147
+  routes, 79 of them between the south column and the band east of it (the whitening lane in the
+  column, the shift lane in the band), about 30 to partition pins. Fencing the lanes (into the
+  column: 81% full; split between column, band and the band's west end: 103 places over), the
+  window table into the column (544 over), a partial blockage of the column (the placer emptied
+  it and the band filled to 91%), and capacity cuts on those rows (21 to 28 over) all made it
+  worse; abutting the south pair as well moved the same congestion to the corner of the
+  column at the east edge. Cell-free rows for 300 um on either side of the column, 21.6 um
+  deep, brought it to one or two places.
+* The band's height: at 187.2 um the routes ran one to three over from one small change to the
+  next; with the die as tall as the 7 mm2 limit allows in whole rows, and the north pair against
+  its north edge, none ran over at placement densities of 0.64, 0.65 and 0.66 (one place with
+  Metal3 held back 20%). Beside partitions of 929.88 um that is a band of 189.00 um.
+
+P19's top: die 3,416.16 x 2,048.76 um = 6,998,892 um2 at 1.667:1, no place over, 0 router
+violations, the south column 66.5%, the band 69.0% and the pocket 67.3% after routing, the band's
+worst cut 557 nets on 1,145 usable tracks (48.6%, ``make band-load``).
+
+13.3 Faults found on the way
+----------------------------
+
+* Sign-off W8 (``56e4a7f``) could not read the routed netlist: a new tie cell and its net had
+  the same name. The nets now take a name of their own.
+* Removing synthesis buffers before placement took out the buffer between a tied-low scan
+  output and its tie cell, which joined the port to every pin the tie held, the SRAMs' test
+  inputs among them; stitching then drove that net from the chain's last flop. Sign-off W9 found
+  792 test inputs without a constant (``constrained``); the equivalence check fails such a
+  netlist too. Buffers that touch a port now stay.
+* W8 missed setup by 0.064 ns on a control net across the partition that the flow passed by
+  0.16 ns: the flow now has a functional-mode repair round on extracted wires with 0.25 ns in
+  hand, ahead of the shift-mode round.
+* W8 and W11 found the scan-enable tree's driver and then one of its leaves over their load
+  limit: the trees have a strong buffer at their root's middle, and the shift-mode round frees
+  the tree nets whose driver breaks a limit (freeing all of them let the repair add 30 buffers,
+  70.03% routed).

@@ -1,18 +1,18 @@
 name,figure,value
 fie_part,bench_cycles,80461
 fie_part,bench_frame_cycles,16119
-fie_part,cell_area_um2,447382
-fie_part,core_area_um2,844663
-fie_part,die_area_um2,1.42657e+06
+fie_part,cell_area_um2,448291
+fie_part,core_area_um2,1.44883e+06
+fie_part,die_area_um2,1.44883e+06
 fie_part,excepted_endpoints,0
 fie_part,exceptions,3
-fie_part,hold_slack_ns,0.082593
+fie_part,hold_slack_ns,0.085333
 fie_part,period_ns,7.81
-fie_part,power_mw,21.6594
-fie_part,setup_slack_ns,0.255411
-fie_part,synth_cells,19246
+fie_part,power_mw,21.7908
+fie_part,setup_slack_ns,0.227073
+fie_part,synth_cells,19143
 fie_part,timed_endpoints,22782
-fie_part,wire_length_um,1.26381e+06
+fie_part,wire_length_um,1.38974e+06
 fie_top,bench_cycles,80461
 fie_top,bench_frame_cycles,16119
 fie_top,cell_area_um2,730407

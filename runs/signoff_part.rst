@@ -32,6 +32,21 @@ W6     dbce4e0   PASS      none; 28 checks passed, runs/signoff.csv recorded; th
                            from flat run F2
 W7     d9eea3a   PASS      none; release 1.0: ``--release`` from a clean checkout, 29 checks
                            passed (record too)
+W8     56e4a7f   FAIL      release 1.1's first partition: gatesim, equiv, rtl, structure,
+                           crossings, power and ir (a tie cell and its net of one name stopped
+                           the netlist reader), parasitics (the same nets), electrical (the
+                           scan enable's delay cell drove 405 fF against 300; a tree's root
+                           input over its slew limit), slack (func setup -0.064 ns, a control
+                           net across the partition), constrained, record
+W9     2cc4c43   stopped   after 97 s: constrained (792 SRAM test inputs without a constant, a
+                           removed synthesis buffer had joined them to a scan output); every
+                           check run before it passed
+W10    186a933   FAIL      record only (the new layout's figures against release 1.0's); 28
+                           checks passed
+W11    fb4f8ec   stopped   after 156 s: electrical (a leaf of the scan enable's tree drove
+                           343 fF against 300 in shift mode); every other check run passed
+W12    f55f01c   PASS      none; 28 checks passed, runs/signoff.csv recorded; release 1.1's
+                           partition with the budgets of flat run F5
 ====== ========= ========= =================================================================
 
 2. W1 and W2: causes and fixes
@@ -196,3 +211,28 @@ the design's own bench counts for coverage and mutants: lines 100%, branches 97.
 of 30 (86.7%, survivors 12, 18, 20 and 30) and 18 of 20 in control logic; ``runs/mutants.rst``,
 section 7, gives the case that brought the fourth. The kit's extra DRC rules are left out of a
 release of over 10,000 cells, and density was not checked (no metal fill); sign-off notes both.
+
+7. W8 to W12: release 1.1
+=========================
+
+Release 1.1 moved the partition's port window to the north edge's east end, over a corridor of
+cell rows east of the SRAM rows (the specification, section 4.4; ``runs/runs.rst``, section 13).
+W8 to W11 found the faults that ``runs/runs.rst``, section 13.3, lists, each fixed at its cause
+before the next run. W12 ran ``signoff run signoff/fie_part.toml -j 10 --record`` on the layout of
+P19 (1,558.08 x 929.88 um, 62.4% at the start, 69.9% routed), built with the budgets of flat run
+F5. Its verdict and figures:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 95 s
+   PASS  electrical   19 of 19 items passed, 93 s
+   PASS  lvs          11 of 11 items passed, 288 s
+   PASS  drc          3 of 3 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup +0.227 ns (func, slow), hold +0.085 ns (shift, fast), shift setup +17.27 ns; static IR
+drop 0.137%; power 21.8 mW at the workload; clock latency 2.873 ns and skew 0.220 ns at the
+registers; coverage 100% of lines and 99.0% of branches; mutants 28 of 30 (93.3%) and 18 of 20
+in control logic with the partition's own bench. The kit's main and extra DRC rules pass;
+density is not checked (no metal fill).

@@ -71,45 +71,44 @@ def summary(rows, mode, instance, group, direction):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True, help="flat_timing.csv of the run the budgets came from")
-    parser.add_argument("--before-run", required=True, help="that run's name in the records")
-    parser.add_argument("--after", required=True, help="flat_timing.csv of the run after the rebudget")
-    parser.add_argument("--after-run", required=True, help="that run's name in the records")
+    parser.add_argument("--pair", nargs=4, action="append", required=True,
+                        metavar=("BEFORE", "BEFORE_RUN", "AFTER", "AFTER_RUN"),
+                        help="flat_timing.csv of the run the budgets came from and its name, then "
+                             "that of the run on the layouts built with them; repeated, one a rebudget")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-
-    before = read_flat(args.before)
-    after = read_flat(args.after)
-
-    directions = {}
-    for (mode, corner, instance, group, direction) in after:
-        if group in GROUPS:
-            directions.setdefault(group, set()).add(direction)
 
     columns = ["mode", "port_group", "direction", "instance",
                "budget_before_ns", "outside_before_ns", "setup_before_ns", "hold_before_ns", "before_run",
                "budget_after_ns", "outside_after_ns", "setup_after_ns", "hold_after_ns", "after_run"]
+    names = ", ".join(f"{pair[1]} (before) and {pair[3]} (after)" for pair in args.pair)
     with open(args.out, "w", newline="") as handle:
-        handle.write(f"# budgets.csv: written by flow/fie_top/budget_record.py from flat runs "
-                     f"{args.before_run} (before) and {args.after_run} (after)\n")
+        handle.write(f"# budgets.csv: written by flow/fie_top/budget_record.py from flat runs {names}\n")
         handle.write("# budgets max/min in ns of outside time; outside at the slow corner; "
                      "slacks the worst of the slow and fast corners; none: no path timed\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(columns)
-        for mode in MODES:
-            for group in GROUPS:
-                for direction in sorted(directions.get(group, ())):
-                    for instance in INSTANCES:
-                        old = summary(before, mode, instance, group, direction)
-                        new = summary(after, mode, instance, group, direction)
-                        writer.writerow([mode, group, direction, instance,
-                                         old[0], show(old[1]), show(old[2]), show(old[3]), args.before_run,
-                                         new[0], show(new[1]), show(new[2]), show(new[3]), args.after_run])
-    for mode in MODES:
-        for corner in CORNERS:
-            key = (mode, corner, "all", "all", "all")
-            if key not in after:
-                sys.exit(f"budget_record: {args.after}: no whole-design row for {mode} {corner}")
+        for before_path, before_run, after_path, after_run in args.pair:
+            before = read_flat(before_path)
+            after = read_flat(after_path)
+            directions = {}
+            for (mode, corner, instance, group, direction) in after:
+                if group in GROUPS:
+                    directions.setdefault(group, set()).add(direction)
+            for mode in MODES:
+                for group in GROUPS:
+                    for direction in sorted(directions.get(group, ())):
+                        for instance in INSTANCES:
+                            old = summary(before, mode, instance, group, direction)
+                            new = summary(after, mode, instance, group, direction)
+                            writer.writerow([mode, group, direction, instance,
+                                             old[0], show(old[1]), show(old[2]), show(old[3]), before_run,
+                                             new[0], show(new[1]), show(new[2]), show(new[3]), after_run])
+            for mode in MODES:
+                for corner in CORNERS:
+                    key = (mode, corner, "all", "all", "all")
+                    if key not in after:
+                        sys.exit(f"budget_record: {after_path}: no whole-design row for {mode} {corner}")
     print(f"budget_record: wrote {args.out}")
 
 
