@@ -126,6 +126,64 @@ puts "eco_route: [llength $freed] nets of the fanout trees freed: [lrange $freed
 remove_fillers
 set cells_before [llength [$block getInsts]]
 
+# Cells that drive nothing: a buffer that synthesis put behind the tie cell
+# of a tied-low scan output still drove a net of the port's name once the
+# scan chain drove the port, and the netlist read it as a second driver of
+# the port. Such a buffer goes, back to its tie cell, with their nets and
+# wires.
+proc drop_undriven {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    set inputs {}
+    set dropped 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr dropped
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        incr dropped [drop_undriven $input]
+    }
+    return $dropped
+}
+set undriven {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers == [llength [$net getITerms]] && $drivers > 0} {
+        lappend undriven [$net getName]
+    }
+}
+set dropped 0
+foreach name $undriven {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        incr dropped [drop_undriven $net]
+    }
+}
+puts "eco_route: $dropped cells that drove nothing removed"
+
 repair_routed_timing -hold_margin $hold_margin -skip_layers \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
