@@ -552,6 +552,57 @@ column-load: $(TOP)/final.odb $(PART)/views/fie_part.lef
 	  exit $$status
 
 # ----------------------------------------------------------------------------
+# North seam DRC
+# ----------------------------------------------------------------------------
+# u_part2 (MX) and u_part3 (R180) abutted at their inner edges as the top
+# places them, in a cell fie_pair of their own, through the kit's DRC runner:
+# its main rules without density, as the layouts have no metal fill, in four
+# jobs of one thread each. The extra rules are left out: the runner gives
+# them a single job on one core, near an hour on the pair against a quarter
+# hour for the main rules; SEAM_RULES= runs them too. A marker within 5 um of
+# the seam fails, and so does any other marker but those of the two rules
+# that the kit's SRAM layouts break as delivered (SEAM_ALLOW). The runs of
+# the pair overlapping by 0.3 um and of the pair 0.1 um apart must each fail
+# at the seam.
+SEAM        := $(BUILD)/seam
+SEAM_PAIR   := $(PYTHON_EXE) tests/floorplan/abutted_pair.py
+SEAM_RUNNER := $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+SEAM_RULES  ?= --disable_extra_rules
+SEAM_FLAGS  := --topcell fie_pair --no_density --mp 4 --density_thr 1 $(SEAM_RULES)
+SEAM_RUNS   := abutted:0 overlapping:-0.3 apart:0.1
+SEAM_ALLOW  := \
+	--allow metal1_pin_Offgrid $(SRAM_1P) "a Metal1 pin of the bit-line driver RM_IHPSG13_1P_BLDRV lies off the 5 nm grid" \
+	--allow M2.c1 $(SRAM_2P) "Metal2 end caps on Via1 in the row decoder RM_IHPSG13_2P_ROWDEC7 (an extra rule)"
+
+.PHONY: seam-drc
+seam-drc: $(PART)/final.gds $(PART)/views/fie_part.lef
+	@mkdir -p $(SEAM) runs
+	@width=$$(awk '/^ *SIZE/ { print $$2; exit }' $(PART)/views/fie_part.lef); status=0; \
+	for run in $(SEAM_RUNS); do \
+	  name=$${run%%:*}; gap=$${run#*:}; rm -rf $(SEAM)/$$name; start=$$(date +%s); \
+	  { echo "run $$name: gap $$gap um"; \
+	    $(SEAM_PAIR) pair --gds $(PART)/final.gds --lef $(PART)/views/fie_part.lef --gap $$gap --out $(SEAM)/$$name.gds; } > $(SEAM)/$$name.txt \
+	    || { cat $(SEAM)/$$name.txt; status=1; continue; }; \
+	  $(SEAM_RUNNER) --path $(SEAM)/$$name.gds --run_dir $(SEAM)/$$name $(SEAM_FLAGS) > $(SEAM)/$$name.log 2>&1; \
+	  $(SEAM_PAIR) markers --run $(SEAM)/$$name --layout $(SEAM)/$$name.gds --seam $$width --within 5 $(SEAM_ALLOW) >> $(SEAM)/$$name.txt; \
+	  result=$$?; cat $(SEAM)/$$name.txt; echo "seam-drc: $$name took $$(( $$(date +%s) - start )) s"; \
+	  seam=$$(grep -E '^markers: [0-9]+ in total, [1-9][0-9]* within' $(SEAM)/$$name.txt); \
+	  case $$name in \
+	    abutted) if [ $$result = 0 ]; then verdict="seam-drc: the abutted pair passed"; \
+	      else verdict="seam-drc: FAIL, the abutted pair has markers"; status=1; fi ;; \
+	    overlapping) if [ $$result != 0 ] && [ -n "$$seam" ]; then verdict="seam-drc: the overlapping pair failed, as it must"; \
+	      else verdict="seam-drc: FAIL, the overlapping pair passed"; status=1; fi ;; \
+	    *) if [ $$result != 0 ] && [ -n "$$seam" ]; then verdict="seam-drc: the pair $$gap um apart failed, as it must"; \
+	      else verdict="seam-drc: FAIL, the pair $$gap um apart passed"; status=1; fi ;; \
+	  esac; \
+	  echo "$$verdict" | tee -a $(SEAM)/$$name.txt; \
+	done; \
+	{ echo '# seam_drc.txt: written by make seam-drc (tests/floorplan/abutted_pair.py and the kit DRC runner on $(PART)/final.gds)'; \
+	  echo 'runner options: $(SEAM_FLAGS)'; \
+	  for run in $(SEAM_RUNS); do cat $(SEAM)/$${run%%:*}.txt; done; } > runs/seam_drc.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # Both levels are checked, and the target fails after both if either fails.
