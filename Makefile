@@ -577,7 +577,12 @@ SEAM_PAIR   := $(PYTHON_EXE) tests/floorplan/abutted_pair.py
 SEAM_RUNNER := $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 SEAM_RULES  ?= --disable_extra_rules
 SEAM_FLAGS  := --topcell fie_pair --no_density --mp 4 --density_thr 1 $(SEAM_RULES)
-SEAM_RUNS   := abutted:0 overlapping:-0.3 apart:0.1
+# The pair as the top places it must pass; the pair 0.1 um apart must fail
+# (Metal1 rail ends facing across the gap). An overlap is no bad input here:
+# nothing but the aligned Metal1 rails lies within 0.8 um of the inner edge,
+# so overlaps of 0.3 and 1.0 um passed and only one of 1.6 um failed; the
+# top's floorplan and placement checks hold the partitions apart.
+SEAM_RUNS   := abutted:0 apart:0.1
 SEAM_ALLOW  := \
 	--allow metal1_pin_Offgrid $(SRAM_1P) "a Metal1 pin of the bit-line driver RM_IHPSG13_1P_BLDRV lies off the 5 nm grid" \
 	--allow M2.c1 $(SRAM_2P) "Metal2 end caps on Via1 in the row decoder RM_IHPSG13_2P_ROWDEC7 (an extra rule)"

@@ -211,3 +211,77 @@ What F3 shows about the budgets:
 - ``xin_*`` takes 1.700 ns of its 1.8 ns, ``ctl_*`` 2.299 of 2.5 and ``win_*`` 2.268 of 2.5:
   within their budgets, with less margin than the 0.5 ns they were set with.
 - ``rst_n`` and the scan inputs use less than in F2.
+
+6. Release 1.1: the budgets of the new floorplan
+================================================
+
+Release 1.1 moved every port window to the partition edge that faces the middle band, at the
+partition's inner corner (the specification, sections 4.4 and 5.2), so the top's paths to the
+partitions changed and the budgets were set again, twice as the plan asks: first from the
+four placed contexts of the new floorplan, then from flat timing of the layouts built with
+those budgets. Each time a group's budget is its worst outside delay at the slow corner over
+the four instances, plus 0.5 ns, rounded up to 0.1 ns; the hold side stays 0 ns.
+
+- Run F4: ``make flat-timing FLAT_STAGE=eco`` on the layouts of commit ``186a933``: the top's
+  stage ``eco`` (placed, with its clock tree and repairs, parasitics estimated from the
+  placement) and the routed partition with its sign-off parasitics. Budgets set from it in
+  commit ``11d9785``.
+- Run F5: ``make flat-timing`` on the layouts of ``11d9785`` (P17), with the sign-off parasitics
+  of both levels. Budgets set from it in commit ``6d359c8``.
+- Run F6: ``make flat-timing`` on the layouts of ``cf07362`` (P19), with the parasitics of
+  sign-off runs W12 (partition) and T9 (top): the flat slack after.
+
+The figures below are the worst of the four instances in ``func``: outside delays and setup at
+the slow corner, hold at the fast corner. Before is release 1.0's set.
+
+========== ===== ======= ======= ======= =========== =========== =========== ========= ========
+Group      Dir   Before  F4 set  F5 set  Outside F4  Outside F5  Outside F6  Setup F6  Hold F6
+========== ===== ======= ======= ======= =========== =========== =========== ========= ========
+``ctl_*``  in    2.5     1.8     1.7     1.277       1.132       0.879       +5.007    +0.198
+``sts_*``  out   2.8     2.3     2.2     1.778       1.621       1.612       +4.764    +0.409
+``win_*``  in    2.5     1.6     1.6     1.086       1.037       1.017       +5.324    +0.322
+``pix_*``  in    2.4     1.7     1.6     1.161       1.083       0.928       +5.123    +0.256
+``xin_*``  in    1.8     1.4     1.3     0.867       0.755       0.741       +5.341    +0.243
+``xout_*`` out   5.1     5.1     5.3     4.505       4.741       4.983       +0.844    +0.501
+``rst_n``  in    3.3     1.7     1.9     1.131       1.327       1.412       +4.946    +0.550
+scan       in    6.1     5.2     4.9     4.624       4.394       4.393       +1.814    +0.193
+scan       out   3.2     4.4     3.7     3.871       3.191       1.926       +3.638    +0.486
+========== ===== ======= ======= ======= =========== =========== =========== ========= ========
+
+In ``shift`` the scan inputs and the scan enable went from 28.1 ns (release 1.0) to 28.1 (F4)
+and 28.3 ns (F5), and used 27.577, 27.780 and 27.376 ns outside in F4, F5 and F6, with a flat
+setup slack of +18.132 ns in F6; every other group keeps its functional budget. Every group of
+every instance is within its budget in F6, and ``runs/budgets.csv`` (``make budget-record``)
+holds each mode, group and instance for each rebudget.
+
+The whole flat design, worst path of each mode and corner (run F6):
+
+====== ======== ============ ===========
+Mode   Corner   Setup (ns)   Hold (ns)
+====== ======== ============ ===========
+func   slow     +0.226       +0.250
+func   fast     +2.443       +0.081
+shift  slow     +4.842       +0.250
+shift  fast     +6.803       +0.081
+====== ======== ============ ===========
+
+The worst setup path lies inside ``u_part1``'s FFT twiddle multiply, as in W12 (+0.227 ns), and
+the worst hold path from a whitening stage's register to the top's ``scan_out[0]``.
+
+The top's share. In release 1.0 the budgets bound the partition only: the top is timed with the
+partitions' Liberty views, whose setup at an input pin lies some 1 ns after the partition's
+clock edge, so F3's pixel inputs of ``u_part2`` and ``u_part3`` used 2.769 ns against 2.4 ns and
+nothing failed. From release 1.1 the top's constraints (``constraints/fie_top/func.sdc`` and
+``shift.sdc``, section "Partition budgets: the top's share") read each input budget from the
+partition's constraints of the same mode and put a data check on every partition input pin,
+against the partition's clock pin, that requires the top's data by the clock's arrival there,
+plus the mean clock arrival at the partition's registers (which the partition's flow writes
+beside each timing view), plus the budget. The top's flow repairs against these checks and
+sign-off times them. A top that exceeds a budget fails: on the release 1.0 layouts, with their
+budgets, ``signoff run signoff/fie_top.toml --only slack`` failed setup at the slow corner in
+both modes, worst ``u_part2/pix_data[2]`` at -0.570 ns (2.970 ns used against 2.4 ns), 15
+endpoints in ``func``, where the same layout had met by +0.510 ns before; with budgets that the
+layout meets (pixels at 3.0 ns in a scratch copy of the partition's constraints) it passed.
+The output budgets need a startpoint at the partition's pin apart from the view's own arcs,
+which sign-off does not accept on an inner pin; flat timing holds them: ``make flat-timing``
+counts a group whose outside delay exceeds its budget as a miss, inputs and outputs alike.

@@ -1,150 +1,150 @@
 # flat_timing.csv: written by make flat-timing (flow/fie_top/flat_timing.tcl)
 mode,corner,instance,port_group,direction,setup_slack_ns,hold_slack_ns,budget_max_ns,budget_min_ns,outside_max_ns,outside_min_ns,endpoints,other_end,top_parasitics
-func,slow_1p08V_125C,u_part0,ctl,in,3.787,1.120,2.500,0.000,2.299,0.479,25,top,extraction (final)
-func,slow_1p08V_125C,u_part0,sts,out,4.637,1.892,2.800,0.000,1.689,1.082,1,top,extraction (final)
-func,slow_1p08V_125C,u_part0,win,in,5.133,0.992,2.500,0.000,1.299,0.444,15,top,extraction (final)
-func,slow_1p08V_125C,u_part0,pix,in,4.444,0.890,2.400,0.000,2.114,0.369,19,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xin,in,4.413,0.997,1.800,0.000,1.700,0.539,33,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xout,out,1.548,1.506,5.100,0.000,4.451,0.736,526,top,extraction (final)
-func,slow_1p08V_125C,u_part0,rst_n,in,4.479,2.218,3.300,0.000,2.134,1.674,1,top,extraction (final)
-func,slow_1p08V_125C,u_part0,scan,in,2.021,0.639,6.100,0.000,4.486,0.100,2,port,extraction (final)
-func,slow_1p08V_125C,u_part0,scan,out,5.298,1.150,3.200,0.000,1.132,0.031,2,top,extraction (final)
-func,slow_1p08V_125C,u_part1,ctl,in,3.965,1.094,2.500,0.000,2.182,0.543,25,top,extraction (final)
-func,slow_1p08V_125C,u_part1,sts,out,3.850,2.520,2.800,0.000,2.289,1.633,1,top,extraction (final)
-func,slow_1p08V_125C,u_part1,win,in,5.322,0.856,2.500,0.000,1.236,0.406,15,top,extraction (final)
-func,slow_1p08V_125C,u_part1,pix,in,4.429,1.064,2.400,0.000,2.128,0.492,19,top,extraction (final)
-func,slow_1p08V_125C,u_part1,xin,in,4.815,1.272,1.800,0.000,1.395,0.739,33,top,extraction (final)
-func,slow_1p08V_125C,u_part1,xout,out,1.501,1.175,5.100,0.000,4.418,0.367,419,top,extraction (final)
-func,slow_1p08V_125C,u_part1,rst_n,in,4.469,2.228,3.300,0.000,2.144,1.683,1,top,extraction (final)
-func,slow_1p08V_125C,u_part1,scan,in,2.206,0.625,6.100,0.000,4.365,0.093,2,port,extraction (final)
-func,slow_1p08V_125C,u_part1,scan,out,5.119,1.407,3.200,0.000,0.828,0.353,2,top,extraction (final)
-func,slow_1p08V_125C,u_part2,ctl,in,5.050,1.078,2.500,0.000,1.051,0.500,25,top,extraction (final)
-func,slow_1p08V_125C,u_part2,sts,out,5.418,1.204,2.800,0.000,1.033,0.450,1,top,extraction (final)
-func,slow_1p08V_125C,u_part2,win,in,4.345,1.743,2.500,0.000,2.264,1.240,15,top,extraction (final)
-func,slow_1p08V_125C,u_part2,pix,in,3.796,1.571,2.400,0.000,2.769,0.959,19,top,extraction (final)
-func,slow_1p08V_125C,u_part2,xin,in,4.968,1.129,1.800,0.000,1.062,0.612,33,top,extraction (final)
-func,slow_1p08V_125C,u_part2,xout,out,1.502,1.513,5.100,0.000,4.534,0.511,516,top,extraction (final)
-func,slow_1p08V_125C,u_part2,rst_n,in,4.564,2.139,3.300,0.000,2.080,1.624,1,top,extraction (final)
-func,slow_1p08V_125C,u_part2,scan,in,1.315,1.207,6.100,0.000,5.255,0.566,2,port,extraction (final)
-func,slow_1p08V_125C,u_part2,scan,out,4.426,1.322,3.200,0.000,1.153,0.448,2,top,extraction (final)
-func,slow_1p08V_125C,u_part3,ctl,in,4.607,1.005,2.500,0.000,1.458,0.464,25,top,extraction (final)
-func,slow_1p08V_125C,u_part3,sts,out,5.293,1.237,2.800,0.000,1.170,0.497,1,top,extraction (final)
-func,slow_1p08V_125C,u_part3,win,in,4.340,1.738,2.500,0.000,2.268,1.235,15,top,extraction (final)
-func,slow_1p08V_125C,u_part3,pix,in,3.797,1.579,2.400,0.000,2.768,0.970,19,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xin,in,4.723,1.163,1.800,0.000,1.543,0.659,33,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xout,out,1.899,1.426,5.100,0.000,3.812,0.665,419,top,extraction (final)
-func,slow_1p08V_125C,u_part3,rst_n,in,4.562,2.141,3.300,0.000,2.082,1.626,1,top,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,in,1.354,1.126,6.100,0.000,5.196,0.503,2,port,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,out,2.595,1.212,3.200,0.000,2.650,0.581,2,top,extraction (final)
-func,slow_1p08V_125C,all,all,all,0.255,0.205,none,none,none,none,54994,none,extraction (final)
-func,fast_1p32V_m40C,u_part0,ctl,in,6.169,0.371,2.500,0.000,0.840,0.202,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,sts,out,6.460,0.655,2.800,0.000,0.669,0.425,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,win,in,6.643,0.359,2.500,0.000,0.496,0.159,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,pix,in,6.396,0.308,2.400,0.000,0.763,0.134,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,xin,in,6.418,0.360,1.800,0.000,0.608,0.200,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,xout,out,5.406,0.490,5.100,0.000,1.611,0.255,526,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,rst_n,in,6.416,0.764,3.300,0.000,0.761,0.578,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,scan,in,3.009,0.198,6.100,0.000,4.130,0.029,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part0,scan,out,6.673,0.380,3.200,0.000,0.465,0.001,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,ctl,in,6.241,0.363,2.500,0.000,0.793,0.199,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,sts,out,6.212,0.854,2.800,0.000,0.857,0.601,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,win,in,6.693,0.308,2.500,0.000,0.454,0.153,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,pix,in,6.386,0.365,2.400,0.000,0.772,0.175,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,xin,in,6.541,0.449,1.800,0.000,0.513,0.286,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,xout,out,5.334,0.386,5.100,0.000,1.658,0.141,419,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,rst_n,in,6.410,0.769,3.300,0.000,0.767,0.583,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,scan,in,3.078,0.192,6.100,0.000,4.084,0.025,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part1,scan,out,6.641,0.481,3.200,0.000,0.311,0.123,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,ctl,in,6.616,0.381,2.500,0.000,0.403,0.189,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,sts,out,6.753,0.397,2.800,0.000,0.414,0.183,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,win,in,6.340,0.635,2.500,0.000,0.835,0.461,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,pix,in,6.151,0.548,2.400,0.000,1.011,0.344,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,xin,in,6.593,0.399,1.800,0.000,0.405,0.224,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,xout,out,5.419,0.454,5.100,0.000,1.609,0.160,516,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,rst_n,in,6.409,0.770,3.300,0.000,0.776,0.591,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,scan,in,2.763,0.414,6.100,0.000,4.397,0.206,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part2,scan,out,6.404,0.431,3.200,0.000,0.435,0.167,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,ctl,in,6.523,0.356,2.500,0.000,0.509,0.175,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,sts,out,6.700,0.411,2.800,0.000,0.470,0.201,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,win,in,6.336,0.630,2.500,0.000,0.838,0.457,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,pix,in,6.151,0.556,2.400,0.000,1.010,0.351,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,xin,in,6.509,0.412,1.800,0.000,0.564,0.238,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,xout,out,5.551,0.466,5.100,0.000,1.378,0.237,419,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,rst_n,in,6.408,0.771,3.300,0.000,0.778,0.593,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,in,2.787,0.367,6.100,0.000,4.369,0.170,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,out,5.728,0.436,3.200,0.000,1.029,0.240,2,top,extraction (final)
-func,fast_1p32V_m40C,all,all,all,2.447,0.081,none,none,none,none,54994,none,extraction (final)
-shift,slow_1p08V_125C,u_part0,ctl,in,45.977,1.120,2.500,0.000,2.299,0.479,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,sts,out,46.827,1.892,2.800,0.000,1.689,1.082,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,win,in,47.323,0.992,2.500,0.000,1.299,0.444,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,pix,in,46.634,0.890,2.400,0.000,2.114,0.369,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xin,in,46.603,0.997,1.800,0.000,1.700,0.539,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xout,out,43.738,1.506,5.100,0.000,4.451,0.736,526,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part0,scan,in,14.301,0.639,28.100,0.000,27.805,0.100,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part0,scan,out,47.488,1.150,3.200,0.000,1.132,0.031,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,ctl,in,46.155,1.094,2.500,0.000,2.182,0.543,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,sts,out,46.040,2.520,2.800,0.000,2.289,1.633,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,win,in,47.512,0.856,2.500,0.000,1.236,0.406,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,pix,in,46.619,1.064,2.400,0.000,2.128,0.492,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,xin,in,47.005,1.272,1.800,0.000,1.395,0.739,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,xout,out,43.691,1.175,5.100,0.000,4.418,0.367,419,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part1,scan,in,14.518,0.625,28.100,0.000,27.598,0.093,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part1,scan,out,47.309,1.407,3.200,0.000,0.828,0.353,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,ctl,in,47.240,1.078,2.500,0.000,1.051,0.500,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,sts,out,47.608,1.204,2.800,0.000,1.033,0.450,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,win,in,46.535,1.743,2.500,0.000,2.264,1.240,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,pix,in,45.986,1.571,2.400,0.000,2.769,0.959,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,xin,in,47.158,1.129,1.800,0.000,1.062,0.612,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,xout,out,43.692,1.513,5.100,0.000,4.534,0.511,516,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part2,scan,in,14.514,1.207,28.100,0.000,27.611,0.566,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part2,scan,out,46.616,1.322,3.200,0.000,1.153,0.448,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,ctl,in,46.797,1.005,2.500,0.000,1.458,0.464,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,sts,out,47.483,1.237,2.800,0.000,1.170,0.497,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,win,in,46.530,1.738,2.500,0.000,2.268,1.235,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,pix,in,45.986,1.579,2.400,0.000,2.768,0.970,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xin,in,46.913,1.163,1.800,0.000,1.543,0.659,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xout,out,44.089,1.426,5.100,0.000,3.812,0.665,419,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,in,14.646,1.126,28.100,0.000,27.471,0.503,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,out,44.785,1.212,3.200,0.000,2.650,0.581,2,top,extraction (final)
-shift,slow_1p08V_125C,all,all,all,4.935,0.205,none,none,none,none,69066,none,extraction (final)
-shift,fast_1p32V_m40C,u_part0,ctl,in,48.359,0.371,2.500,0.000,0.840,0.202,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,sts,out,48.650,0.655,2.800,0.000,0.669,0.425,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,win,in,48.833,0.359,2.500,0.000,0.496,0.159,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,pix,in,48.586,0.308,2.400,0.000,0.763,0.134,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,xin,in,48.608,0.360,1.800,0.000,0.608,0.200,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,xout,out,47.596,0.490,5.100,0.000,1.611,0.255,526,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part0,scan,in,20.569,0.198,28.100,0.000,26.259,0.029,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part0,scan,out,48.863,0.380,3.200,0.000,0.465,0.001,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,ctl,in,48.431,0.363,2.500,0.000,0.793,0.199,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,sts,out,48.402,0.854,2.800,0.000,0.857,0.601,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,win,in,48.883,0.308,2.500,0.000,0.454,0.152,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,pix,in,48.576,0.365,2.400,0.000,0.772,0.175,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,xin,in,48.731,0.449,1.800,0.000,0.513,0.286,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,xout,out,47.524,0.386,5.100,0.000,1.658,0.141,419,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part1,scan,in,20.695,0.192,28.100,0.000,26.137,0.025,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part1,scan,out,48.831,0.481,3.200,0.000,0.311,0.123,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,ctl,in,48.806,0.381,2.500,0.000,0.403,0.189,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,sts,out,48.943,0.397,2.800,0.000,0.414,0.183,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,win,in,48.530,0.635,2.500,0.000,0.835,0.461,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,pix,in,48.341,0.548,2.400,0.000,1.011,0.344,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,xin,in,48.783,0.399,1.800,0.000,0.405,0.224,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,xout,out,47.609,0.454,5.100,0.000,1.609,0.160,516,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,in,20.692,0.414,28.100,0.000,26.142,0.206,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,out,48.594,0.431,3.200,0.000,0.435,0.167,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,ctl,in,48.712,0.356,2.500,0.000,0.509,0.175,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,sts,out,48.890,0.411,2.800,0.000,0.470,0.201,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,win,in,48.526,0.630,2.500,0.000,0.838,0.457,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,pix,in,48.341,0.555,2.400,0.000,1.010,0.351,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,xin,in,48.699,0.412,1.800,0.000,0.564,0.238,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,xout,out,47.741,0.466,5.100,0.000,1.378,0.237,419,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,rst_n,in,none,none,3.300,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,in,20.769,0.367,28.100,0.000,26.063,0.170,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,out,47.918,0.436,3.200,0.000,1.029,0.240,2,top,extraction (final)
-shift,fast_1p32V_m40C,all,all,all,6.755,0.081,none,none,none,none,69066,none,extraction (final)
+func,slow_1p08V_125C,u_part0,ctl,in,5.007,0.698,1.700,0.000,0.879,0.148,25,top,extraction (final)
+func,slow_1p08V_125C,u_part0,sts,out,4.764,1.599,2.200,0.000,1.612,0.898,1,top,extraction (final)
+func,slow_1p08V_125C,u_part0,win,in,5.456,0.789,1.600,0.000,0.840,0.326,15,top,extraction (final)
+func,slow_1p08V_125C,u_part0,pix,in,5.123,0.670,1.600,0.000,0.668,0.155,19,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xin,in,5.566,0.644,1.300,0.000,0.561,0.139,33,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xout,out,1.091,1.848,5.300,0.000,4.727,0.869,526,top,extraction (final)
+func,slow_1p08V_125C,u_part0,rst_n,in,4.987,1.629,1.900,0.000,1.368,0.918,1,top,extraction (final)
+func,slow_1p08V_125C,u_part0,scan,in,1.921,0.497,4.900,0.000,4.253,-0.027,2,port,extraction (final)
+func,slow_1p08V_125C,u_part0,scan,out,4.454,1.462,3.700,0.000,1.073,0.854,2,top,extraction (final)
+func,slow_1p08V_125C,u_part1,ctl,in,5.230,0.599,1.700,0.000,0.732,0.098,25,top,extraction (final)
+func,slow_1p08V_125C,u_part1,sts,out,5.329,1.264,2.200,0.000,1.035,0.551,1,top,extraction (final)
+func,slow_1p08V_125C,u_part1,win,in,5.436,0.814,1.600,0.000,0.857,0.353,15,top,extraction (final)
+func,slow_1p08V_125C,u_part1,pix,in,5.138,0.766,1.600,0.000,0.928,0.239,19,top,extraction (final)
+func,slow_1p08V_125C,u_part1,xin,in,5.578,0.625,1.300,0.000,0.566,0.147,33,top,extraction (final)
+func,slow_1p08V_125C,u_part1,xout,out,1.694,1.567,5.300,0.000,4.399,0.701,419,top,extraction (final)
+func,slow_1p08V_125C,u_part1,rst_n,in,4.946,1.667,1.900,0.000,1.412,0.958,1,top,extraction (final)
+func,slow_1p08V_125C,u_part1,scan,in,1.971,0.494,4.900,0.000,4.228,-0.022,2,port,extraction (final)
+func,slow_1p08V_125C,u_part1,scan,out,3.638,1.493,3.700,0.000,1.926,0.854,2,top,extraction (final)
+func,slow_1p08V_125C,u_part2,ctl,in,5.103,0.614,1.700,0.000,0.804,0.107,25,top,extraction (final)
+func,slow_1p08V_125C,u_part2,sts,out,5.282,1.282,2.200,0.000,1.054,0.538,1,top,extraction (final)
+func,slow_1p08V_125C,u_part2,win,in,5.327,0.812,1.600,0.000,1.013,0.349,15,top,extraction (final)
+func,slow_1p08V_125C,u_part2,pix,in,5.217,0.669,1.600,0.000,0.602,0.201,19,top,extraction (final)
+func,slow_1p08V_125C,u_part2,xin,in,5.341,0.677,1.300,0.000,0.741,0.164,33,top,extraction (final)
+func,slow_1p08V_125C,u_part2,xout,out,1.360,1.982,5.300,0.000,4.856,1.078,516,top,extraction (final)
+func,slow_1p08V_125C,u_part2,rst_n,in,5.169,1.464,1.900,0.000,1.096,0.672,1,top,extraction (final)
+func,slow_1p08V_125C,u_part2,scan,in,1.814,0.592,4.900,0.000,4.393,0.090,2,port,extraction (final)
+func,slow_1p08V_125C,u_part2,scan,out,3.875,1.599,3.700,0.000,1.652,0.818,2,top,extraction (final)
+func,slow_1p08V_125C,u_part3,ctl,in,5.160,0.575,1.700,0.000,0.869,0.080,25,top,extraction (final)
+func,slow_1p08V_125C,u_part3,sts,out,4.977,1.368,2.200,0.000,1.548,0.824,1,top,extraction (final)
+func,slow_1p08V_125C,u_part3,win,in,5.324,0.816,1.600,0.000,1.017,0.353,15,top,extraction (final)
+func,slow_1p08V_125C,u_part3,pix,in,5.312,0.665,1.600,0.000,0.532,0.199,19,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xin,in,5.426,0.667,1.300,0.000,0.675,0.160,33,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xout,out,0.844,1.670,5.300,0.000,4.983,0.837,419,top,extraction (final)
+func,slow_1p08V_125C,u_part3,rst_n,in,5.166,1.467,1.900,0.000,1.099,0.675,1,top,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,in,1.824,0.599,4.900,0.000,4.382,0.092,2,port,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,out,3.755,2.021,3.700,0.000,1.848,0.771,2,top,extraction (final)
+func,slow_1p08V_125C,all,all,all,0.226,0.250,none,none,none,none,54994,none,extraction (final)
+func,fast_1p32V_m40C,u_part0,ctl,in,6.595,0.240,1.700,0.000,0.366,0.073,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,sts,out,6.528,0.527,2.200,0.000,0.589,0.315,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,win,in,6.730,0.322,1.600,0.000,0.346,0.170,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,pix,in,6.592,0.256,1.600,0.000,0.391,0.069,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,xin,in,6.770,0.243,1.300,0.000,0.235,0.061,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,xout,out,5.305,0.609,5.300,0.000,1.658,0.315,526,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,rst_n,in,6.537,0.606,1.900,0.000,0.518,0.334,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,scan,in,3.002,0.197,4.900,0.000,4.073,0.004,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part0,scan,out,6.461,0.500,3.700,0.000,0.394,0.337,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,ctl,in,6.673,0.231,1.700,0.000,0.315,0.048,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,sts,out,6.730,0.409,2.200,0.000,0.381,0.191,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,win,in,6.714,0.342,1.600,0.000,0.359,0.186,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,pix,in,6.650,0.290,1.600,0.000,0.376,0.100,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,xin,in,6.737,0.258,1.300,0.000,0.262,0.085,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,xout,out,5.384,0.501,5.300,0.000,1.650,0.231,419,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,rst_n,in,6.514,0.628,1.900,0.000,0.541,0.356,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,scan,in,3.034,0.193,4.900,0.000,4.056,0.003,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part1,scan,out,6.193,0.504,3.700,0.000,0.672,0.330,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,ctl,in,6.629,0.198,1.700,0.000,0.339,0.043,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,sts,out,6.705,0.420,2.200,0.000,0.401,0.195,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,win,in,6.688,0.336,1.600,0.000,0.428,0.181,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,pix,in,6.687,0.264,1.600,0.000,0.247,0.075,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,xin,in,6.689,0.257,1.300,0.000,0.304,0.071,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,xout,out,5.264,0.650,5.300,0.000,1.809,0.368,516,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,rst_n,in,6.599,0.550,1.900,0.000,0.427,0.252,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,scan,in,2.987,0.219,4.900,0.000,4.107,0.036,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part2,scan,out,6.266,0.486,3.700,0.000,0.588,0.271,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,ctl,in,6.642,0.205,1.700,0.000,0.369,0.050,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,sts,out,6.598,0.452,2.200,0.000,0.564,0.287,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,win,in,6.684,0.340,1.600,0.000,0.432,0.184,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,pix,in,6.722,0.265,1.600,0.000,0.219,0.092,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,xin,in,6.702,0.255,1.300,0.000,0.299,0.065,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,xout,out,5.205,0.556,5.300,0.000,1.760,0.305,419,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,rst_n,in,6.597,0.553,1.900,0.000,0.429,0.255,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,in,2.988,0.226,4.900,0.000,4.105,0.040,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,out,6.190,0.636,3.700,0.000,0.735,0.252,2,top,extraction (final)
+func,fast_1p32V_m40C,all,all,all,2.443,0.081,none,none,none,none,54994,none,extraction (final)
+shift,slow_1p08V_125C,u_part0,ctl,in,47.197,0.698,1.700,0.000,0.879,0.148,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,sts,out,46.954,1.599,2.200,0.000,1.612,0.898,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,win,in,47.645,0.789,1.600,0.000,0.840,0.326,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,pix,in,47.313,0.670,1.600,0.000,0.668,0.155,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xin,in,47.756,0.644,1.300,0.000,0.561,0.138,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xout,out,43.281,1.848,5.300,0.000,4.727,0.869,526,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,slow_1p08V_125C,u_part0,scan,in,18.209,0.497,28.300,0.000,27.327,-0.027,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part0,scan,out,46.644,1.462,3.700,0.000,1.073,0.854,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,ctl,in,47.420,0.599,1.700,0.000,0.732,0.098,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,sts,out,47.519,1.264,2.200,0.000,1.035,0.551,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,win,in,47.626,0.814,1.600,0.000,0.857,0.353,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,pix,in,47.328,0.766,1.600,0.000,0.928,0.239,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,xin,in,47.768,0.625,1.300,0.000,0.566,0.147,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,xout,out,43.884,1.567,5.300,0.000,4.399,0.701,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,slow_1p08V_125C,u_part1,scan,in,18.132,0.494,28.300,0.000,27.376,-0.022,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part1,scan,out,45.828,1.493,3.700,0.000,1.926,0.854,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,ctl,in,47.293,0.614,1.700,0.000,0.804,0.107,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,sts,out,47.472,1.282,2.200,0.000,1.054,0.538,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,win,in,47.517,0.812,1.600,0.000,1.014,0.349,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,pix,in,47.406,0.669,1.600,0.000,0.602,0.201,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,xin,in,47.531,0.677,1.300,0.000,0.741,0.164,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,xout,out,43.550,1.982,5.300,0.000,4.856,1.078,516,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,slow_1p08V_125C,u_part2,scan,in,18.189,0.592,28.300,0.000,27.374,0.090,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part2,scan,out,46.065,1.599,3.700,0.000,1.652,0.818,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,ctl,in,47.350,0.575,1.700,0.000,0.869,0.080,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,sts,out,47.167,1.368,2.200,0.000,1.548,0.824,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,win,in,47.513,0.816,1.600,0.000,1.018,0.353,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,pix,in,47.502,0.665,1.600,0.000,0.532,0.199,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xin,in,47.616,0.667,1.300,0.000,0.675,0.160,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xout,out,43.034,1.670,5.300,0.000,4.983,0.837,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,in,18.205,0.599,28.300,0.000,27.367,0.092,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,out,45.945,2.021,3.700,0.000,1.848,0.771,2,top,extraction (final)
+shift,slow_1p08V_125C,all,all,all,4.842,0.250,none,none,none,none,69066,none,extraction (final)
+shift,fast_1p32V_m40C,u_part0,ctl,in,48.785,0.240,1.700,0.000,0.366,0.073,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,sts,out,48.718,0.527,2.200,0.000,0.589,0.315,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,win,in,48.920,0.322,1.600,0.000,0.346,0.170,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,pix,in,48.782,0.256,1.600,0.000,0.391,0.069,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,xin,in,48.960,0.243,1.300,0.000,0.236,0.061,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,xout,out,47.495,0.609,5.300,0.000,1.658,0.315,526,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,fast_1p32V_m40C,u_part0,scan,in,22.065,0.197,28.300,0.000,25.942,0.004,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part0,scan,out,48.651,0.500,3.700,0.000,0.394,0.337,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,ctl,in,48.863,0.231,1.700,0.000,0.315,0.048,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,sts,out,48.920,0.409,2.200,0.000,0.381,0.191,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,win,in,48.904,0.342,1.600,0.000,0.359,0.186,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,pix,in,48.840,0.290,1.600,0.000,0.376,0.100,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,xin,in,48.927,0.258,1.300,0.000,0.262,0.085,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,xout,out,47.574,0.501,5.300,0.000,1.650,0.231,419,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,fast_1p32V_m40C,u_part1,scan,in,22.105,0.193,28.300,0.000,25.895,0.003,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part1,scan,out,48.383,0.504,3.700,0.000,0.672,0.330,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,ctl,in,48.819,0.198,1.700,0.000,0.339,0.043,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,sts,out,48.895,0.420,2.200,0.000,0.401,0.195,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,win,in,48.878,0.336,1.600,0.000,0.428,0.181,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,pix,in,48.877,0.264,1.600,0.000,0.247,0.075,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,xin,in,48.879,0.257,1.300,0.000,0.304,0.071,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,xout,out,47.454,0.650,5.300,0.000,1.809,0.368,516,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,in,21.988,0.219,28.300,0.000,26.025,0.036,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,out,48.456,0.486,3.700,0.000,0.588,0.271,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,ctl,in,48.832,0.205,1.700,0.000,0.369,0.050,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,sts,out,48.788,0.452,2.200,0.000,0.564,0.287,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,win,in,48.874,0.340,1.600,0.000,0.432,0.184,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,pix,in,48.912,0.265,1.600,0.000,0.219,0.092,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,xin,in,48.892,0.255,1.300,0.000,0.299,0.065,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,xout,out,47.395,0.556,5.300,0.000,1.760,0.305,419,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,in,21.996,0.226,28.300,0.000,26.021,0.040,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,out,48.380,0.636,3.700,0.000,0.735,0.252,2,top,extraction (final)
+shift,fast_1p32V_m40C,all,all,all,6.803,0.081,none,none,none,none,69066,none,extraction (final)
