@@ -15,16 +15,16 @@ fie_part,timed_endpoints,22782
 fie_part,wire_length_um,1.38974e+06
 fie_top,bench_cycles,80461
 fie_top,bench_frame_cycles,16119
-fie_top,cell_area_um2,730407
-fie_top,core_area_um2,7.11807e+06
-fie_top,die_area_um2,7.11807e+06
+fie_top,cell_area_um2,723242
+fie_top,core_area_um2,6.99889e+06
+fie_top,die_area_um2,6.99889e+06
 fie_top,excepted_endpoints,132
 fie_top,exceptions,18
-fie_top,hold_slack_ns,0.130755
+fie_top,hold_slack_ns,0.131407
 fie_top,max_delays_ns,7.81
 fie_top,period_ns,7.81
-fie_top,power_mw,129.599
-fie_top,setup_slack_ns,0.50956
+fie_top,power_mw,129.517
+fie_top,setup_slack_ns,0.352879
 fie_top,synth_cells,32406
-fie_top,timed_endpoints,37072
-fie_top,wire_length_um,2.42695e+06
+fie_top,timed_endpoints,37084
+fie_top,wire_length_um,2.24777e+06

@@ -34,6 +34,11 @@ T6     d9eea3a   FAIL       release 1.0 (``--release``, clean checkout): 30 chec
                             allow
 T7     d9eea3a   PARTIAL    ``--only drc`` with the kit's extra rules, on the release layouts:
                             drc passed
+T8     f55f01c   stopped    release 1.1's top, after 86 s: structure (six top scan outputs with
+                            a second driver, a synthesis buffer left behind each one's tie
+                            cell); every other check run had passed
+T9     cf07362   PASS       none; 30 checks passed, runs/signoff.csv recorded (``--record``); the
+                            die goal met (6,998,892 um2) and the frame goal (16,119 cycles)
 ====== ========= ========== =================================================================
 
 The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
@@ -236,3 +241,38 @@ rules):
            note: density was not checked
 
 The density rules were not checked: the layouts have no metal fill.
+
+8. T8 and T9: release 1.1
+=========================
+
+Release 1.1's top has no north column: the partitions' windows face the middle band at their
+inner corners, ``u_part0`` R0, ``u_part1`` MY, ``u_part2`` MX and ``u_part3`` R180 place the one
+abstract four ways, and the die is 3,416.16 x 2,048.76 um (the specification, section 5.2;
+``runs/runs.rst``, section 13). T8 stopped on the structure check: synthesis had put a buffer
+behind the tie cell of each tied-low top scan output, and once the scan chains drove those
+ports the buffers still drove nets of the ports' names, which the netlist read as second
+drivers. The flow's shift-mode round now removes cells that drive nothing; the partition's
+layout did not change. T9 ran ``signoff run signoff/fie_top.toml -j 10 --record`` on the layouts
+of P19 (commit ``cf07362``), beside the partition's W12 on the same partition GDS:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 20 s
+   PASS  slack        42 of 42 items passed, 112 s
+   PASS  gatesim      20 of 20 items passed, 277 s
+   PASS  lvs          10 of 10 items passed, 494 s
+   PASS  mutants      2 of 2 items passed, 637 s
+   PASS  drc          3 of 3 items passed, 1233 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fie_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures: setup +0.353 ns (func, slow), +0.421 ns (shift, slow); hold +0.131 ns (fast, both
+modes); the top's share of the partitions' input budgets is part of these checks. Die 6,998,892
+um2 (limit 7,000,000), frame 16,119 cycles (limit 16,384). Static IR drop 0.164% (1.97 mV);
+power 129.5 mW at the workload, 87.2 mW of it in the partitions; clock latency 3.224 ns and
+skew 0.152 ns at the top's registers, port skew 0.082 ns. Coverage 99.5% of lines and 98.3% of
+branches; mutants 28 of 30 (93.3%) and 19 of 20 in control logic. DRC with the kit's main and
+extra rules passes on the whole die, the seam of the abutted ``u_part2`` and ``u_part3``
+included; density is not checked (no metal fill).
