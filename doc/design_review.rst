@@ -78,10 +78,11 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - ``scan_en`` and ``test_mode`` unregistered and off the chains. In test mode every
        reset wrapper passes the ``rst_n`` pin.
      - ``make scan-flush-part`` and ``make scan-flush-top`` (in CI): a random pattern shifted
-       through every chain of each level's routed netlist, 2 chains of 2,681 flops in the
-       partition and 10 chains at the top (8 through the partitions, 3,448 flops each), all
-       pass (``runs/scan_flush_part.txt``, ``runs/scan_flush_top.txt``). A chain with a broken
-       scan enable or a cut scan input fails (``make scan-flush-faults``).
+       through every chain of each level's routed netlist, 2 chains of 2,018 flops in the
+       partition and 10 chains at the top (8 through the partitions, 2,671 flops each), all
+       pass on the layouts of P19 (``runs/scan_flush_part.txt``, ``runs/scan_flush_top.txt``).
+       A chain with a broken scan enable or a cut scan input fails (``make
+       scan-flush-faults``).
    * - R8
      - medium
      - A 32-bit accumulator and a 16-bit slice wrap on bright frames with a large weight.
@@ -103,8 +104,8 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        first synthesis at 63%.
      - The floorplan check (``make check-floorplan``, in CI): starting utilization of the
        partition on its floorplan, 63% within 2 points. ``make check-final`` (in CI): the
-       routed partition's utilization with its tree, repair buffers and diodes, 68.8% against
-       at most 70% (``runs/check_final.txt``).
+       routed partition's utilization with its tree, repair buffers and diodes, 69.9% against
+       at most 70% on the layout of P19 (``runs/check_final.txt``).
    * - R11
      - high
      - Line buffers in the top overfill the centre-south column (116%).
@@ -112,7 +113,7 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        at most 70% cell area.
      - The floorplan check (``make check-floorplan``, in CI): cell area of each top region
        and fence after placement, at most 70%. ``make check-final`` (in CI): the same on the
-       routed top, 50.1% to 65.6% in the regions and up to 61.6% in the fences
+       routed top of P19, 66.5% to 69.0% in the regions and 63.1% and 67.3% in the fences
        (``runs/check_final.txt``).
    * - R12
      - medium
@@ -121,10 +122,11 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - SRAM clock pins are tapped earlier in the tree, no sink is pushed later, and the
        read-path budget includes setup.
      - ``make insertion-delay``: from the top's ``clk`` pin to every flop and SRAM clock pin,
-       flat, slow corner, sign-off parasitics. The latest sink is at 3.471 ns (the top's
-       output FIFO) against 5.1 ns; in each partition the SRAMs' latest clock pin is at 3.04
-       to 3.08 ns, before the flops' mean of 3.27 to 3.32 ns (``runs/insertion_delay.csv``).
-       A run with a limit of 3.0 ns fails. The read paths meet setup in the sign-off runs.
+       flat, slow corner, sign-off parasitics. On the layouts of P19 the latest sink is at
+       3.688 ns (the reference SRAM's read register in ``u_part0``) against 5.1 ns; in each
+       partition the SRAMs' latest clock pin is at 3.301 to 3.309 ns, before the flops' mean
+       of 3.518 to 3.526 ns (``runs/insertion_delay.csv``). A run with a limit of 3.0 ns
+       fails. The read paths meet setup in the sign-off runs (W12, T9).
    * - R13
      - high
      - ``acq_rst_n`` alone, shortly before a ``clk`` edge, clears the FIFO read side and the
@@ -184,7 +186,7 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        partition would take an estimated 1.46 to 1.53 mm2.
      - A budget unit by unit from the SPC = 2 netlist, and cuts made at their causes.
      - ``runs/breakdown_spc2.txt`` and ``runs/budget_spc1.rst``. The partition's outline at
-       SPC = 1 was 1,480 x 963.90 um in release 1.0 and is 1,558.08 x 926.10 um in release 1.1
+       SPC = 1 was 1,480 x 963.90 um in release 1.0 and is 1,558.08 x 929.88 um in release 1.1
        (specification 4.4).
    * - R19
      - high
@@ -195,8 +197,8 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - Release 1.0: the global-route trials of the north column, band and abstract
        (stallion-fie runs, section 10: 183 um to 260 um, one of them at 6.995 mm2), and the die
        goal of the top's sign-off T4, missed (7.12 mm2). Release 1.1 (R23, R24): the floorplan
-       check's die area and aspect, 6.986 mm2 at 1.671:1, and the die goal at the top's
-       sign-off, [[TBD: sign-off run of the release 1.1 top]].
+       check's die area and aspect, 6.999 mm2 at 1.667:1, and the die goal at the top's
+       sign-off, met in T9 (6,998,892 um2).
    * - R20
      - medium
      - The requirements' own figure for SPC = 1 is about 78,000 cells. The estimate is as far
@@ -236,23 +238,26 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - A corridor of cell rows east of both SRAM rows, the partition's full height and
        78.08 um wide, with the window on the north edge over it (specification 4.4).
      - The partition's floorplan check (``make check-floorplan``, in CI): all 136 ports on the
-       north edge within 1,484 to 1,556 um. The partition routed with no place over
-       ([[TBD: run name of the partition layout of 11d9785]]). The top's floorplan check of
-       the die's area and aspect, and the die goal at the top's sign-off
-       ([[TBD: sign-off run of the release 1.1 top]]).
+       north edge within 1,484 to 1,556 um. The partition routed with no place over and no
+       router violation (P19), and W12 passes. The top's floorplan check of the die's area and
+       aspect, and the die goal at the top's sign-off, met in T9.
    * - R24
      - medium
      - The middle band is both the top's main logic region and the channel of every partition
        net. A height taken before the routes are known leaves them over capacity at the
        windows, and the die is fixed by then.
-     - The band's height is taken from placed global-route trials before the die is set (180
-       um ran over, 187.2 um routed), on the global router's grid. Had the trials needed more
-       than about 214 um, the area would have been recovered at its causes.
-     - The global route of the top with no place over (commit ``2cc4c43``). ``make band-load``
-       (in CI): routed nets across 15 cuts of the band against its usable horizontal tracks;
-       the worst cut carries 53.0% on the routed top of ``eeb48b8`` (``runs/band_load.txt``),
-       and a run with a limit of 20% fails on 13 of 15 cuts. The die goal at the top's
-       sign-off ([[TBD: sign-off run of the release 1.1 top]]).
+     - The band's height is taken from placed global-route trials (180 um ran over, 187.2 um
+       ran one to three over from one small change to the next): the die is as tall as the
+       limit of 7 mm2 allows in whole cell rows, and the band takes what is left between the
+       pairs, 189.00 um (the floorplan stops below 185 um). Cell-free approaches in front of
+       the windows and cell-free rows of the band beside the south column let the routes
+       reach the windows' ends from the rows above.
+     - The global route of P19 with no place over at placement densities of 0.64 to 0.66, and
+       no router violation. ``make band-load`` (in CI): routed nets across 15 cuts of the band
+       against its usable horizontal tracks; on P19 the worst cut, at the west end of
+       ``u_part1``'s window, carries 557 nets on 1,145.0 tracks (48.6%,
+       ``runs/band_load.txt``), and the run with a limit of 20% must fail. The die goal at the
+       top's sign-off, met in T9.
    * - R25
      - medium
      - Under MX and R180 the inner edges of ``u_part2`` and ``u_part3`` abut with no channel,
@@ -260,14 +265,16 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        partition could come within a spacing rule of the other's.
      - Cells keep three sites and wires 0.5 um (Metal1 to Metal5) from the inner edge, and a
        DRC run checks the abutted pair.
-     - ``make seam-drc`` (``tests/floorplan/abutted_pair.py``, ``runs/seam_drc.txt``):
-       [[TBD: seam DRC result]]. The top's DRC at sign-off
-       ([[TBD: sign-off run of the release 1.1 top]]).
+     - ``make seam-drc`` (``tests/floorplan/abutted_pair.py``, ``runs/seam_drc.txt``), run
+       on the first partition layout of release 1.1 (commit ``56e4a7f``, 1,558.08 x
+       926.10 um): the kit's main rules find no marker within 5 um of the seam of the abutted
+       pair, and the pair 0.1 um apart fails with 246 markers at the seam. The top's sign-off
+       DRC in T9, main and extra rules, covers the seam of the final layouts and passes.
    * - R26
      - low
      - The abstract declared no symmetry, while the top places it in MY, MX and R180 as well
        as R0.
      - The abstract declares ``SYMMETRY X Y``.
      - The top's floorplan check of each instance's orientation (``u_part0`` R0, ``u_part1``
-       MY, ``u_part2`` MX, ``u_part3`` R180), and LVS at the top's sign-off
-       ([[TBD: sign-off run of the release 1.1 top]]).
+       MY, ``u_part2`` MX, ``u_part3`` R180), passed on the routed top of P19, and LVS at
+       the top's sign-off, passed in T9.

@@ -6,14 +6,14 @@
 stallion-fie integration notes
 ==========================================
 
-The frame integration engine ``fie_top`` is a hard block of 3,416.16 x 2,044.98 um (6.986 mm2,
-1.671:1) in IHP SG13G2, built at one sample a cycle (``SPC`` = 1). It holds four instances of
+The frame integration engine ``fie_top`` is a hard block of 3,416.16 x 2,048.76 um (6.999 mm2,
+1.667:1) in IHP SG13G2, built at one sample a cycle (``SPC`` = 1). It holds four instances of
 the partition ``fie_part`` and takes frames on a 16-bit AXI4-Stream in the acquisition clock
 domain and returns drift records and readouts on a 32-bit AXI4-Stream in the core clock domain.
 The ports and packets are specified in the interface document (stallion-fie interface); this
 document gives what the chip needs to place, join, time and test the block. Every figure names
-the run that made it (``runs/``). The layouts of release 1.1 are those of commit ``11d9785``
-([[TBD: run names of the layouts of 11d9785]]).
+the run that made it (``runs/``). The layouts of release 1.1 are those of layout run P19
+(commit ``cf07362``), judged by sign-off runs W12 (partition) and T9 (top).
 
 1. Views
 ========
@@ -42,9 +42,9 @@ origin at its south-west corner.
 ==================================================== ====== ======================================
 Pins                                                 Edge   Span (um)
 ==================================================== ====== ======================================
-``acq_tdata``, ``acq_tvalid``, ``acq_tlast``,        west   y 928.80 to 1,116.00 (middle band)
+``acq_tdata``, ``acq_tvalid``, ``acq_tlast``,        west   y 929.88 to 1,118.88 (middle band)
 ``acq_tready``
-``res_tdata``, ``res_tvalid``, ``res_tlast``,        east   y 1,594.98 to 1,744.98 (result pocket)
+``res_tdata``, ``res_tvalid``, ``res_tlast``,        east   y 1,598.76 to 1,748.76 (result pocket)
 ``res_tready``
 ``clk``, ``acq_clk``, ``rst_n``, ``acq_rst_n``,      south  x 1,558.08 to 1,858.08 (south column)
 ``scan_en``, ``test_mode``, ``scan_in``,
@@ -55,24 +55,24 @@ The supplies ``VDD`` and ``VSS`` are pins on TopMetal2: horizontal straps 4.0 um
 of 75.6 um (first at 30.0 um) over the whole die, which the chip's grid joins from above. The
 block's own grid has TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, over its own areas,
 joined to the cell rails on Metal1, and joins each partition's TopMetal1 supply pins from
-TopMetal2. Static IR drop inside the block is [[TBD: static IR drop of the top and of a
-partition on the layouts of 11d9785]], with ideal supplies at the pins, against shares of 1.0%
-(top) and 2.0% (partition) of the requirements' 3%.
+TopMetal2. Static IR drop inside the block is 0.164% (1.97 mV) in the top (T9) and 0.137% in a
+partition (W12), with ideal supplies at the pins, against shares of 1.0% (top) and 2.0%
+(partition) of the requirements' 3%.
 
 2.2 Partitions
 --------------
 
-The one abstract of ``fie_part`` (1,558.08 x 926.10 um) is placed four times, as listed below.
+The one abstract of ``fie_part`` (1,558.08 x 929.88 um) is placed four times, as listed below.
 Each window lies at the partition's inner corner on the middle band; the windows are given in
 the die's coordinates.
 
 =========== ===================== ============= ======================= =====================
 Instance    Origin (um)           Orientation   Window (um)             On
 =========== ===================== ============= ======================= =====================
-u_part0     (0, 2.7)              R0            x 1,484.2 to 1,555.8    band's south edge
-u_part1     (1,858.08, 2.7)       MY            x 1,860.4 to 1,932.0    band's south edge
-u_part2     (0, 1,116.0)          MX            x 1,484.2 to 1,555.8    band's north edge
-u_part3     (1,558.08, 1,116.0)   R180          x 1,560.4 to 1,632.0    band's north edge
+u_part0     (0, 0)                R0            x 1,484.2 to 1,555.8    band's south edge
+u_part1     (1,858.08, 0)         MY            x 1,860.4 to 1,932.0    band's south edge
+u_part2     (0, 1,118.88)         MX            x 1,484.2 to 1,555.8    band's north edge
+u_part3     (1,558.08, 1,118.88)  R180          x 1,560.4 to 1,632.0    band's north edge
 =========== ===================== ============= ======================= =====================
 
 In R0 all 136 signal pins of the partition lie on its north edge, x 1,484 to 1,556 um, on
@@ -87,11 +87,12 @@ wires 0.5 um (Metal1 to Metal5) from the edge.
 3. Keep-out
 ===========
 
-The north-east corner, 300 x 300 um (x 3,116.16 to 3,416.16 um, y 1,744.98 to 2,044.98 um), is
+The north-east corner, 300 x 300 um (x 3,116.16 to 3,416.16 um, y 1,748.76 to 2,048.76 um), is
 kept for the chip's process and temperature monitor. It holds no cell, and Metal1 to TopMetal1
 are obstructed there; the block's TopMetal2 supply straps cross it. The floorplan check (``make
 check-floorplan`` after placement, ``make check-final`` on the routed top) looks for any cell and
-any wire below TopMetal2 in it: [[TBD: keep-out check on the layouts of 11d9785]].
+any wire below TopMetal2 in it. On the routed top of P19 it finds no cell and no wire or pin
+below TopMetal2 there, and every layer below TopMetal2 obstructed.
 
 4. Clocks
 =========
@@ -104,10 +105,11 @@ synchronizers cross between them. ``clk`` enters at the south edge under the sou
 The partitions' ``clk`` pins, in their windows, are driven by a branch of their own: a buffer
 beside the port, one at the middle of the four pins, and a leaf buffer 20 um into the band
 beside each pin. The top's own registers are clocked with the partitions' registers, at the
-arrival on the partitions' ``clk`` pins plus the partition's mean clock arrival (its
-``.arrival`` file: 2.4566 ns at the slow corner, 1.5560 ns typical and 1.0552 ns fast, on the
-layout of commit ``186a933``). Delay buffers at the root of the top's tree make up the
-difference, or, where the top's tree is the longer, delay buffers in the partitions' branch.
+arrival on the partitions' ``clk`` pins plus the partition's mean clock arrival, which its
+``.arrival`` file gives at each corner. On the partition's layout of P19, sign-off run W12 gives
+a clock latency of 2.873 ns at its registers, with a skew of 0.220 ns. Delay buffers at the root
+of the top's tree make up the difference, or, where the top's tree is the longer, delay buffers
+in the partitions' branch.
 
 The insertion delay from each clock pin to the registers at the slow corner, from flat timing
 on sign-off's parasitics (``make insertion-delay``), is given below; the limit is 5.1 ns.
@@ -115,16 +117,19 @@ on sign-off's parasitics (``make insertion-delay``), is given below; the limit i
 =========== ======== ============= ============== ============= =====================
 Clock       Where    Min (ns)      Mean (ns)      Max (ns)      SRAM clock pins (max)
 =========== ======== ============= ============== ============= =====================
-``clk``     top      [[TBD: min]]  [[TBD: mean]]  [[TBD: max]]  none
-``clk``     u_part*  [[TBD: min]]  [[TBD: mean]]  [[TBD: max]]  [[TBD: max]]
-``acq_clk`` top      [[TBD: min]]  [[TBD: mean]]  [[TBD: max]]  none
+``clk``     top      3.300         3.386          3.459         none
+``clk``     u_part*  3.166 - 3.175 3.518 - 3.526  3.680 - 3.688 3.301 - 3.309
+``acq_clk`` top      2.242         2.262          2.298         none
 =========== ======== ============= ============== ============= =====================
 
-The figures come from [[TBD: run of make insertion-delay on the layouts of 11d9785]].
-The port budgets of the interface document count from the mean clock arrival at the port
-registers, so a chip that budgets the streams from the clock pins adds that latency
-([[TBD: mean clk and acq_clk latency at the slow corner]]). The SPEF and the SDC give the other
-corners.
+The figures come from ``make insertion-delay`` on the layouts of P19, with the parasitics of
+sign-off runs W12 and T9; a partition's row gives the least and the most of the four instances.
+The latest sink is the reference SRAM's read register in ``u_part0``. The port budgets of the
+interface document count from the mean clock arrival at the port registers, so a chip that
+budgets the streams from the clock pins adds that latency: at the slow corner the top's
+registers have a mean arrival of 3.386 ns on ``clk`` and 2.262 ns on ``acq_clk`` (above), and
+sign-off run T9 gives a clock latency of 3.224 ns at the top's registers, with a skew of
+0.152 ns and a port skew of 0.082 ns. The SPEF and the SDC give the other corners.
 
 5. Resets
 =========
@@ -143,31 +148,46 @@ from the ``rst_n`` pin.
 The block is timed for sign-off at 7.81 ns at the slow corner (1.08 V, 125 C), with 5% derates
 and uncertainties of 0.25 ns (``clk``) and 0.45 ns (``acq_clk``) on setup and 0.05 ns on hold. The
 acquisition ports are budgeted at 6.4 ns of input and output delay on ``acq_clk``, the result
-ports at 3.9 ns on ``clk``. The worst slacks of the release 1.1 layouts are [[TBD: setup and
-hold slack of the top's and the partition's sign-off runs on the layouts of 11d9785]].
+ports at 3.9 ns on ``clk``. On the layouts of P19 both sign-off runs pass. Their worst slacks
+are listed below.
+
+====== ========== ======== ============================= ==================
+Run    Level      Checks   Setup, func, slow (ns)        Hold, fast (ns)
+====== ========== ======== ============================= ==================
+W12    fie_part   28       +0.227                        +0.085
+T9     fie_top    30       +0.353                        +0.131
+====== ========== ======== ============================= ==================
+
+In shift mode T9's worst setup slack is +0.421 ns at the slow corner, and its checks include the
+top's share of the partitions' input budgets.
+
+Flat timing of both levels on these layouts, run F6, meets in ``func`` by +0.226 ns (setup) and
++0.250 ns (hold) at the slow corner and by +2.443 ns and +0.081 ns at the fast corner.
 
 The partition's port budgets count from the mean clock arrival at its registers. They were set
-from flat run F4, the four placed contexts of the release 1.1 floorplan: each group's worst
-outside delay at the slow corner plus 0.5 ns. They are listed below.
+twice, each time from each group's worst outside delay at the slow corner plus 0.5 ns: from
+flat run F4, the four placed contexts of the release 1.1 floorplan, and from flat run F5 on the
+layouts built with F4's budgets. The budgets of F5 are in force. Both sets are listed below, in
+ns.
 
-================================ ====== ============ ============
-Group                            Dir    func (ns)    shift (ns)
-================================ ====== ============ ============
-``ctl_*``                        in     1.8          1.8
-``win_coef``                     in     1.6          1.6
-``pix_*``                        in     1.7          1.7
-``xin_*``                        in     1.4          1.4
-``rst_n``                        in     1.7          1.7
-``scan_in``                      in     5.2          28.1
-``scan_en``                      in     held at 0    28.1
-``sts_busy``                     out    2.3          2.3
-``xout_*``                       out    5.1          5.1
-``scan_out``                     out    4.4          4.4
-================================ ====== ============ ============
+============== ====== ========== ========== ========== ==========
+Group          Dir    F4 func    F4 shift   F5 func    F5 shift
+============== ====== ========== ========== ========== ==========
+``ctl_*``      in     1.8        1.8        1.7        1.7
+``win_coef``   in     1.6        1.6        1.6        1.6
+``pix_*``      in     1.7        1.7        1.6        1.6
+``xin_*``      in     1.4        1.4        1.3        1.3
+``rst_n``      in     1.7        1.7        1.9        1.9
+``scan_in``    in     5.2        28.1       4.9        28.3
+``scan_en``    in     held at 0  28.1       held at 0  28.3
+``sts_busy``   out    2.3        2.3        2.2        2.2
+``xout_*``     out    5.1        5.1        5.3        5.3
+``scan_out``   out    4.4        4.4        3.7        3.7
+============== ====== ========== ========== ========== ==========
 
-The budgets are set once more from flat timing of the release 1.1 layouts, run F5: [[TBD:
-budgets of run F5]]. The budget record (stallion-fie budget record) gives each port group's
-budget before and after and its flat slack in each instance.
+In run F6 every port group of every instance is within its budget. The budget record
+(stallion-fie budget record, section 6) gives each port group's budget before and after and
+its flat slack in each instance.
 
 The top's constraints hold the top's share of each input budget. Each partition input pin gets a
 data check against the rising edge at the partition's ``clk`` pin, which requires the data by the
@@ -184,21 +204,21 @@ budget as a miss, for outputs as for inputs.
 7. Power
 ========
 
-The workload run of the full-chip bench (four frames, a window and a readout) draws [[TBD:
-power of the workload run at the typical corner, with the partitions' share and leakage, on the
-layouts of 11d9785]] at the typical corner (1.20 V, 25 C), from sign-off's activity-based
-analysis.
+The workload run of the full-chip bench (four frames, a window and a readout) draws 129.5 mW at
+the typical corner (1.20 V, 25 C), of which the four partitions take 87.2 mW, from sign-off's
+activity-based analysis in T9.
 
 8. Test
 =======
 
 The block has full scan in ten chains, ``scan_in[9:0]`` to ``scan_out[9:0]``, shifted at 50 ns
-with ``test_mode`` at 1 and ``scan_en`` at 1. Chains 0 to 7 each run through a segment of the
-top's flops into one partition chain, chain 8 holds the rest of the top's core domain and chain
-9 the acquisition domain; their lengths are [[TBD: chain lengths on the layouts of 11d9785]].
-Every chain is shifted on the routed netlists by ``make scan-flush-top``: [[TBD: scan flush on
-the layouts of 11d9785]]. ``scan_en`` and ``test_mode`` are not registered; ``func`` holds both
-at 0.
+with ``test_mode`` at 1 and ``scan_en`` at 1. Chains 0 to 7 each run through 653 of the top's
+flops into one partition chain of 2,018 (2,671 in all), chain 8 holds the other 650 flops of the
+top's core domain and chain 9 the 335 flops of the acquisition domain, 22,353 scan flops in all.
+On the routed netlists of P19 ``make scan-flush-top`` shifts a random pattern through every
+chain and passes on all 10, with every scan flop on a chain, and ``make scan-flush-part`` passes
+on both chains of the partition. ``scan_en`` and ``test_mode`` are not registered; ``func``
+holds both at 0.
 
 9. Throughput
 =============
@@ -211,22 +231,18 @@ processing while it is sent, and a stalled ``res_tready`` stops the engine betwe
 10. Open and unchecked
 ======================
 
-The die of release 1.1 is 6.986 mm2 at 1.671:1, within the requirements' 7 mm2 and 1.5:1 to
-1.7:1; release 1.0's die (7.12 mm2 at 1.72:1) missed both. The items below are open or unchecked
-on the release 1.1 layouts.
+The die of release 1.1 is 6.999 mm2 at 1.667:1, within the requirements' 7 mm2 and 1.5:1 to
+1.7:1, and T9 meets the die goal; release 1.0's die (7.12 mm2 at 1.72:1) missed both. W12 and
+T9 pass the kit's main and extra DRC rules. The items below are open or unchecked on the release
+1.1 layouts.
 
-- The sign-off of both levels on these layouts: [[TBD: sign-off runs and verdicts of the
-  layouts of 11d9785]].
-- Flat timing of these layouts and the budgets set from it, run F5: [[TBD: F5 results]].
 - The top's constraints hold its share of the partitions' input budgets, but not of the output
   budgets, which only flat timing holds. A chip that times the engine by the partition's views
   does not see the outputs' share.
-- The abutted edges of ``u_part2`` and ``u_part3``: a DRC run on the abutted pair (``make
-  seam-drc``, ``runs/seam_drc.txt``) and the top's DRC at sign-off: [[TBD: seam DRC result]].
-- The routed fills of the regions and the band load on these layouts: [[TBD: fills of the final
-  run and band load on the layouts of 11d9785]].
-- The kit's extra DRC rules, which a release of over 10,000 cells leaves out, passed on the
-  release 1.0 layouts at the top in a run of their own (T7) and in the partition's W6: [[TBD:
-  extra DRC rules on the layouts of 11d9785]].
+- The abutted edges of ``u_part2`` and ``u_part3``: the project's own DRC run on the abutted pair
+  (``make seam-drc``) was made on the first partition layout of release 1.1 (commit
+  ``56e4a7f``, 1,558.08 x 926.10 um). With the kit's main rules it found no marker within 5 um
+  of the seam, and the pair 0.1 um apart failed with 246 markers there. On the final layouts
+  the seam is covered by the top's sign-off DRC in T9, with the main and extra rules.
 - No density rules were checked at either level, since the layout has no metal fill: the chip's
   fill and density check must cover the block.

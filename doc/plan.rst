@@ -394,8 +394,8 @@ This meets the requirement of at most five cycles, and no other register stands 
 4.4 Floorplan
 -------------
 
-The figures of this section come from the partition's layout of commit ``11d9785``
-([[TBD: run name of the partition layout of 11d9785]]) unless they name another.
+The figures of this section come from the partition's layout of run P19 (commit ``cf07362``;
+the partition's layout is unchanged since ``f55f01c``) unless they name another.
 
 The SRAMs stand in two rows with a middle band between them. The north row holds the raw SRAM
 (west) and work bank 0 with pins facing south. The south row holds the accumulator SRAM and work
@@ -426,10 +426,11 @@ edge clearance. The height gives the standard cells 63% of the free row area. Fl
 at the size of their scan twins, and the free area is what the rows keep once the SRAMs, their
 halos, the gaps between the macros of a row and the cell-free areas below are taken out (a
 half-density area counts half). The outline is the least whole number of cell rows at which the
-starting utilization rounds to 63%: 1,558.08 x 926.10 um (1.443 mm2), with 400,828 um2 of cells
-at scan size on 635,139 um2 of free rows, 63.1%. After routing the cells take 69.8% of the rows,
-against the project's limit of 70%. The plan's first outline was 1,480 x 980 um for about 24,000
-cells.
+starting utilization is at most 63%: 1,558.08 x 929.88 um (1.449 mm2), with 400,264 um2 of cells
+at scan size on 641,023 um2 of free rows, 62.4%. After routing the cells take 69.9% of the rows
+(448,291 um2), against the project's limit of 70%. One row lower, at 926.10 um with a start of
+63.1%, the partition routed at 69.8% and then at 70.3% after one change of its budgets. The
+plan's first outline was 1,480 x 980 um for about 24,000 cells.
 
 The areas below are kept free of cells. Each stands where the routes ran short of tracks, or
 where the partition meets another.
@@ -461,10 +462,10 @@ the abstract's obstructions followed them over the north-edge pins. On Metal2 to
 obstructions are therefore cut back to the outline, so that the top's router can reach the pins,
 and the supply shapes that do reach past it are obstructions of their own. The timing model
 gives only the least and most latency of the partition's clock tree. The flow therefore writes
-the mean clock arrival at the partition's registers beside each corner's timing view: 2.4566 ns
-at the slow corner, 1.5560 ns at the typical corner and 1.0552 ns at the fast corner, on the
-layout of commit ``186a933``. The top balances its clock tree to this figure (section 6) and
-counts the partitions' budgets from it (section 9).
+the mean clock arrival at the partition's registers beside each corner's timing view. The top
+balances its clock tree to this figure (section 6) and counts the partitions' budgets from it
+(section 9). On the layout of P19, sign-off run W12 gives a clock latency of 2.873 ns at the
+partition's registers, with a skew of 0.220 ns.
 
 The window must lie at the inner corner on the band's edge in all four orientations. The
 arrangements weighed for it are listed below.
@@ -483,19 +484,20 @@ logic beside them                                     columns add to 1,013.56 um
                                                       outline's height, and the logic strip
                                                       beside them would be joined to the rest
                                                       only by a 10 um gap.
-Corridor of cell rows east of the  1,558.08 x 926.10  Used. It adds the least width, 78.08 um,
+Corridor of cell rows east of the  1,558.08 x 929.88  Used. It adds the least width, 78.08 um,
 SRAM rows, window over it                             which is the window that the 136 pins need
                                                       with its clearances. Its rows are logic
-                                                      rows, so at the same start the height
-                                                      falls from 963.90 to 926.10 um. Every
+                                                      rows, so at a like start the height
+                                                      falls from 963.90 to 929.88 um. Every
                                                       SRAM keeps its pin edge facing logic rows.
 ================================== ================== ==========================================
 
 The corridor needs the least width because its width is set by the pins alone: any window at
 that corner needs the same 72.08 um of edge, the halo and the clearance, whatever stands under
 it. It needs the least height because its rows take cells that would otherwise need rows of
-their own: at the same target of 63% the outline is 37.80 um (10 cell rows) lower than release
-1.0's 1,480 x 963.90 um, which started at 62.2% and ended at 70.9% after routing.
+their own: with a start of at most 63% the outline is 34.02 um (9 cell rows) lower than release
+1.0's 1,480 x 963.90 um, which started at 62.2% and ended at 70.9% after routing, where the
+partition of P19 starts at 62.4% and ends at 69.9%.
 
 4.5 Latencies
 -------------
@@ -575,10 +577,10 @@ windows are given in the die's coordinates.
 =========== ===================== ============= ======================= =====================
 Instance    Origin (um)           Orientation   Window (um)             On
 =========== ===================== ============= ======================= =====================
-u_part0     (0, 2.7)              R0            x 1,484.2 to 1,555.8    band's south edge
-u_part1     (1,858.08, 2.7)       MY            x 1,860.4 to 1,932.0    band's south edge
-u_part2     (0, 1,116.0)          MX            x 1,484.2 to 1,555.8    band's north edge
-u_part3     (1,558.08, 1,116.0)   R180          x 1,560.4 to 1,632.0    band's north edge
+u_part0     (0, 0)                R0            x 1,484.2 to 1,555.8    band's south edge
+u_part1     (1,858.08, 0)         MY            x 1,860.4 to 1,932.0    band's south edge
+u_part2     (0, 1,118.88)         MX            x 1,484.2 to 1,555.8    band's north edge
+u_part3     (1,558.08, 1,118.88)  R180          x 1,560.4 to 1,632.0    band's north edge
 =========== ===================== ============= ======================= =====================
 
 The north pair abuts at x = 1,558.08 um. The keep-out, 300 x 300 um at the north-east corner,
@@ -588,16 +590,16 @@ below.
 ================= ===================================== ==========================================
 Region            Extent (um)                           Contents
 ================= ===================================== ==========================================
-South column      x 1,558.08 to 1,858.08, y 0 to 928.8  the top's logic with the band; the clock,
-                                                        reset and test pins on the south edge
+South column      x 1,558.08 to 1,858.08,               the top's logic with the band; the clock,
+                  y 0 to 929.88                         reset and test pins on the south edge
                                                         below it
-Middle band       x 0 to 3,416.16, y 928.8 to 1,116.0   the crossbar at the centre, the top's
-                                                        logic, and the acquisition fence at the
+Middle band       x 0 to 3,416.16,                      the crossbar at the centre, the top's
+                  y 929.88 to 1,118.88                  logic, and the acquisition fence at the
                                                         west end
 North-east pocket x 3,116.16 to 3,416.16,               the result formatter and the output FIFO,
-                  y 1,116.0 to 1,744.98                 fenced, beside the result pins
+                  y 1,118.88 to 1,748.76                fenced, beside the result pins
 Keep-out          x 3,116.16 to 3,416.16,               no cells, and Metal1 to TopMetal1
-                  y 1,744.98 to 2,044.98                obstructed; TopMetal2 may cross it
+                  y 1,748.76 to 2,048.76                obstructed; TopMetal2 may cross it
 ================= ===================================== ==========================================
 
 The crossbar, the whitening and shift lanes, the frame sequencer, the peak tracker and fit, the
@@ -610,17 +612,18 @@ acquisition pins. A fence takes the registers of its units by name and every gat
 feed only those registers.
 
 The pins of the top lie on three edges. The acquisition pins are on the west edge at the band
-(y 928.8 to 1,116.0 um), the result pins on the east edge in the pocket's top 150 um
-(y 1,594.98 to 1,744.98 um), and ``clk``, ``acq_clk``, the resets, scan and test pins on the
+(y 929.88 to 1,118.88 um), the result pins on the east edge in the pocket's top 150 um
+(y 1,598.76 to 1,748.76 um), and ``clk``, ``acq_clk``, the resets, scan and test pins on the
 south edge under the south column. Each region holds at most 70% cell area after placement, and
 a plain channel is at most 40 um wide. Signals use Metal1 to TopMetal1. The grid has TopMetal1
 straps (pitch 75.6 um) over the top's own areas and TopMetal2 straps over the whole die, and
 each partition's TopMetal1 supply pins are joined from TopMetal2.
 
-The die is 2 x 1,558.08 + 300 = 3,416.16 um wide. It is 2.7 + 926.10 + 187.2 + 926.10 um high,
-rounded up to a whole number of cell rows, 2,044.98 um, so the north pair ends 2.88 um under
-the north edge. The south pair's offset and the band's height follow the global router's grid
-(5.3). The die is 6.986 mm2 at 1.671:1, within the limits of 7 mm2 and 1.5:1 to 1.7:1.
+The die is 2 x 1,558.08 + 300 = 3,416.16 um wide, and as tall as the limit of 7 mm2 allows in
+whole cell rows: 542 rows, 2,048.76 um. The south pair stands on the die's south edge and the
+north pair against its north edge, and the band takes the height left between them,
+2,048.76 - 2 x 929.88 = 189.00 um (5.3). The die is 6,998,892 um2 (6.999 mm2) at 1.667:1, within
+the limits of 7 mm2 and 1.5:1 to 1.7:1.
 
 Release 1.0 placed each window at the middle of its partition's inner edge, facing a centre
 column in the south half and, for ``u_part2`` and ``u_part3``, a north column that carried their
@@ -629,16 +632,21 @@ routes. That column needed 240 um where the two limits left about 190 um, and th
 Release 1.0's floorplan and its trials are recorded in the run record (stallion-fie runs,
 section 10).
 
-The cell area of each region on the layouts of commit ``11d9785`` ([[TBD: run name of the top
-layout of 11d9785]]) is listed below, after placement and after routing.
+The cell area of each region and fence on the layouts of run P19 (commit ``cf07362``) is listed
+below, after placement (``make check-floorplan``) and after routing (``make check-final``).
 
-============================= ========== =====================================
+============================= ========== ==========
 Region                        Placed     Routed
-============================= ========== =====================================
-South column                  64.2%      [[TBD: fills of the final run]]
-Middle band                   64.3%      [[TBD: fills of the final run]]
-North-east pocket             67.1%      [[TBD: fills of the final run]]
-============================= ========== =====================================
+============================= ========== ==========
+South column                  64.5%      66.5%
+Middle band                   62.2%      69.0%
+North-east pocket             65.0%      67.3%
+Acquisition fence             57.1%      63.1%
+============================= ========== ==========
+
+Every 100 um piece of the four channels that the check measures, between the partitions and
+between ``u_part3`` and the die's east edge, holds cells after routing (44 pieces, the least at
+48% fill), so no channel is plain.
 
 5.3 Band routes
 ---------------
@@ -647,43 +655,70 @@ Every net of the four partitions ends at a pin in a window on the band's edge, a
 stands at the band's centre. The band is therefore both the top's main logic region and the
 channel of every partition net. Its routes run east and west on Metal1, Metal3 and Metal5.
 
-The band's height was set from placed global-route trials of this floorplan before the die was
-fixed. At 180 um the routes beside ``u_part1``'s window, the farthest from the crossbar, ran over
-capacity, and at 187.2 um they routed. The floorplan takes a least height of 185 um and rounds it
-up to the global router's grid.
+The band's height was set from placed global-route trials of this floorplan. At 180 um the
+routes beside ``u_part1``'s window, the farthest from the crossbar, ran over capacity. At
+187.2 um they ran one to three tracks over from one small change to the next. With the die as
+tall as the limit of 7 mm2 allows in whole cell rows, and the north pair against its north
+edge, none ran over. The floorplan therefore takes the die's height from the limit, and the
+band is the height left between the pairs, 189.00 um beside partitions of 929.88 um. The
+floorplan stops if that is less than 185 um.
 
 The global router's cells are 15 Metal2 tracks square (7.2 um), counted from the die's origin.
 Where a window's edge cuts a row of routing cells and leaves the band a small part of it, that
-row keeps few horizontal tracks, and routes came into the windows along it. With the south
-pair's edge 2.7 um into such a row, one or two routes ran over at ``u_part1``'s window at every
-band height that was tried (46 to 52 cell rows). The south pair therefore stands 2.7 um above
-the die's south edge, so that the band's south edge lies on the grid at 928.8 um. The north
-pair's edge lies on the grid at 1,116.0 um, and the band is 26 routing cells (187.2 um) high.
+row keeps few horizontal tracks, and routes came into the windows along it. With the earlier
+partitions of 926.10 um the south pair's edge lay 2.7 um into such a row, one or two routes ran
+over at ``u_part1``'s window at every band height that was tried (46 to 52 cell rows), and the
+south pair stood 2.7 um above the die's south edge. The floorplan raises the south pair only
+where the band would hold less than three quarters of that row. The edge at 929.88 um lies
+1.08 um into a row, so the band holds 85% of it, and the south pair needs no shift. The north
+pair's edge at 1,118.88 um lies 2.88 um into a row.
 
-In front of each window the band holds no cells over the window's length and 20 um beyond each
-end, 12 um deep, and the south column's top holds none within 12 um of the band's edge on each
-side. The routes then turn into the windows from the rows above. Without these approaches, the
-routes that came along the cut row ran one or two tracks over at the ends of ``u_part1``'s
-window, on nets from cells in the south column's top row.
+The areas below hold no cells, so that the routes turn into the windows from the rows above.
+
+=============================== ============================ ==================================
+Area                            Extent                       Reason
+=============================== ============================ ==================================
+Window approaches               each window and 20 um beyond the routes that came along the
+                                each end, 12 um deep         cut row ran one or two tracks over
+                                                             at the ends of ``u_part1``'s
+                                                             window
+South column's top              12 um under the band's edge  the same routes, on nets from
+                                and the band's first 12 um   cells in the column's top row
+                                over it
+Band beside the south column    the band's first 21.6 um,    79 of the 147 global routes across
+                                300 um on either side of the the band's first five rows at the
+                                column                       west end of ``u_part1``'s window
+                                                             ran between the column and the
+                                                             band east of it
+=============================== ============================ ==================================
 
 Placement aims its swelling of cells at 85% of the routing capacity, at a density of 0.65. The
 top holds back 20% of Metal1 and 15% of Metal3 (25% of Metal2, 10% of Metal4, Metal5 and
 TopMetal1). The 136 routes to ``u_part1``'s window come in along the band's first rows, and with
 half of Metal1 and a quarter of Metal3 held back they ran one to eight tracks over whatever the
 band's height, while the band's cells leave Metal1 free between their pins and Metal3 almost
-free. With these settings the global route ended with no place over at placement densities of
-0.64, 0.65 and 0.66 (commit ``2cc4c43``).
+free. With the band of 189.00 um the global route ended with no place over at placement
+densities of 0.64, 0.65 and 0.66, and with one place over when Metal3 was held back 20%. The
+layouts of run P19 (commit ``cf07362``) have no place over and no router violation.
 
 The band load measure (``make band-load``, one of the project's own checks at sign-off) takes
 the place of release 1.0's measure of the north column. It counts the routed nets that cross
 vertical cuts of the band, at each window's ends and 5 um outside them, at the band's centre and
 at the south column's edges, on the horizontal layers, with the partition nets among them. It
 holds them to the band's tracks less the global router's adjustments, both read from the top's
-setup, and its run with a limit of 20% must fail on a cut. On the routed top of commit
-``eeb48b8`` the worst cut, at the east end of ``u_part1``'s window, carries 556 nets (126
-partition nets) on 1,048.1 usable tracks (53.0%), and the run at 20% fails on 13 of 15 cuts
-(``runs/band_load.txt``). On the layouts of commit ``11d9785``: [[TBD: band load on the layouts
-of 11d9785]].
+setup, and its run with a limit of 20% must fail on a cut. Three of its 15 cuts on the layouts
+of P19 are listed below.
+
+=============================================== ======= ================ =============== =======
+Cut                                             Nets    Partition nets   Usable tracks   Load
+=============================================== ======= ================ =============== =======
+x 1,860.38 um, west end of ``u_part1``'s window 557     131              1,145.0         48.6%
+x 1,708.08 um, band centre                      412     220              1,145.0         36.0%
+x 1,484.18 um, west end of the west windows     178     19               1,145.0         15.5%
+=============================================== ======= ================ =============== =======
+
+The worst cut is the west end of ``u_part1``'s window. West of the windows the band carries
+about 16% of its tracks.
 
 6. Clocks
 =========
@@ -706,7 +741,9 @@ partitions' ``clk`` pins plus the mean clock arrival at the partition's register
 writes beside its timing view (4.4). Delay buffers go in at the root of the top's tree until the
 two meet, or into the partitions' branch where the top's tree is the longer. The insertion delay
 is at most 5.1 ns to every flop and SRAM in every instance (top part at most 1.8 ns, partition
-part at most 2.8 ns planned).
+part at most 2.8 ns planned). On the layouts of run P19 the latest sink is at 3.688 ns, the
+reference SRAM's read register in ``u_part0``, at the slow corner with the parasitics of
+sign-off runs W12 and T9 (stallion-fie integration notes, section 4).
 
 The SRAM read path is the tightest one. At the slow corner the clock-to-DOUT time is 6.4 to
 6.7 ns, 7.0 ns with the 5% derate, and a scan flop's setup adds about 0.3 ns, so 7.3 ns are
@@ -812,20 +849,23 @@ Partition ports, release 1.1    from run F4, in ns: inputs ``ctl_*`` 1.8, ``win_
                                 ``pix_*`` 1.7, ``xin_*`` 1.4, ``rst_n`` 1.7, ``scan_in``
                                 5.2 (28.1 with ``scan_en`` in shift mode); outputs
                                 ``sts_busy`` 2.3, ``xout_*`` 5.1, ``scan_out`` 4.4; from run
-                                F5: [[TBD: budgets of run F5]]
+                                F5, in force: inputs ``ctl_*`` 1.7, ``win_*`` 1.6, ``pix_*``
+                                1.6, ``xin_*`` 1.3, ``rst_n`` 1.9, ``scan_in`` 4.9 (28.3 in
+                                shift mode); outputs ``sts_busy`` 2.2, ``xout_*`` 5.3,
+                                ``scan_out`` 3.7
 Acquisition ports (func)        input 6.4 ns, ``acq_tready`` output 6.4 ns, on ``acq_clk``
 Result ports (func)             output 3.9 ns, ``res_tready`` input 3.9 ns, on ``clk``
 Static IR drop per rail         3% in all: top 1.0%, partition 2.0%
-Cells                           about 109,000 at SPC = 1: partition about 19,250, top about
+Cells                           about 109,000 at SPC = 1: partition about 19,150, top about
                                 32,400; ceilings 48,000 a partition and 56,000 the top
-Area                            partition at 63% start, 1,558.08 x 926.10 um (1.443 mm2);
-                                die at most 7 mm2, 6.986 mm2 at 1.671:1
+Area                            partition at most 63% at the start, 1,558.08 x 929.88 um
+                                (1.449 mm2, 62.4%); die at most 7 mm2, 6.999 mm2 at 1.667:1
 Frame                           16,384 cycles at SPC = 1 (8,192 at SPC = 2)
 =============================== =============================================================
 
 The requirements estimate about 124,000 cells at SPC = 2 and about 78,000 at SPC = 1. The plan's
-figure is the measured design at SPC = 1: about 109,000 cells, 4 x 19,246 + 32,406 = 109,390 in
-the synthesis of run P11 (``make cells``). It stays above the requirements' estimate because the
+figure is the measured design at SPC = 1: about 109,000 cells, 4 x 19,143 + 32,406 = 108,978 in
+the synthesis of run P19 (``make cells``). It stays above the requirements' estimate because the
 FFT's delay memory and the SRAM read registers do not shrink with the sample rate (stallion-fie
 design review, R18). The locked ceilings of 48,000 cells for the partition and 56,000 for the top
 hold.
@@ -835,7 +875,10 @@ from flat timing of both levels: for each port group, the worst outside delay of
 instances at the slow corner, plus 0.5 ns, rounded up to 0.1 ns. Release 1.0 set them once, from
 run F2. Release 1.1 set them from run F4, the four placed contexts of its floorplan (the top's
 stage ``eco`` with its placement's estimates, the routed partition with its sign-off
-parasitics), and once more from flat timing of the new layouts, run F5.
+parasitics), and once more from flat timing of the new layouts, run F5. Flat timing of the
+final layouts of P19, run F6, finds every port group of every instance within its budget, and
+the whole design meets in ``func`` by +0.226 ns (setup) and +0.250 ns (hold) at the slow corner
+and by +2.443 ns and +0.081 ns at the fast corner.
 
 The top's constraints hold the top's share of each input budget. Each partition input pin gets
 a data check against the rising edge at the partition's ``clk`` pin, which requires the data by
