@@ -266,10 +266,11 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - Cells keep three sites and wires 0.5 um (Metal1 to Metal5) from the inner edge, and a
        DRC run checks the abutted pair.
      - ``make seam-drc`` (``tests/floorplan/abutted_pair.py``, ``runs/seam_drc.txt``), run
-       on the first partition layout of release 1.1 (commit ``56e4a7f``, 1,558.08 x
-       926.10 um): the kit's main rules find no marker within 5 um of the seam of the abutted
-       pair, and the pair 0.1 um apart fails with 246 markers at the seam. The top's sign-off
-       DRC in T9, main and extra rules, covers the seam of the final layouts and passes.
+       first on the first partition layout of release 1.1 (commit ``56e4a7f``, 1,558.08 x
+       926.10 um) and again on the final one (1,558.08 x 929.88 um): the kit's main rules
+       find no marker within 5 um of the seam of the abutted pair, and the pair 0.1 um
+       apart fails with 247 markers at the seam. The top's sign-off DRC in T9 and T10 covers
+       the seam of the final layouts and passes.
    * - R26
      - low
      - The abstract declared no symmetry, while the top places it in MY, MX and R180 as well

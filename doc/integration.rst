@@ -241,8 +241,9 @@ T9 pass the kit's main and extra DRC rules. The items below are open or unchecke
   does not see the outputs' share.
 - The abutted edges of ``u_part2`` and ``u_part3``: the project's own DRC run on the abutted pair
   (``make seam-drc``) was made on the first partition layout of release 1.1 (commit
-  ``56e4a7f``, 1,558.08 x 926.10 um). With the kit's main rules it found no marker within 5 um
-  of the seam, and the pair 0.1 um apart failed with 246 markers there. On the final layouts
-  the seam is covered by the top's sign-off DRC in T9, with the main and extra rules.
+  ``56e4a7f``, 1,558.08 x 926.10 um) and again on the final one. With the kit's main rules it
+  found no marker within 5 um of the seam, and the pair 0.1 um apart failed with 247 markers
+  there. The seam is also covered by the top's sign-off DRC in T9 (main and extra rules) and
+  T10 (main rules).
 - No density rules were checked at either level, since the layout has no metal fill: the chip's
   fill and density check must cover the block.

@@ -47,6 +47,8 @@ W11    fb4f8ec   stopped   after 156 s: electrical (a leaf of the scan enable's 
                            343 fF against 300 in shift mode); every other check run passed
 W12    f55f01c   PASS      none; 28 checks passed, runs/signoff.csv recorded; release 1.1's
                            partition with the budgets of flat run F5
+W13    f9878fd   PASS      none; release 1.1: ``--release`` from a clean checkout, 29 checks
+                           passed (record too)
 ====== ========= ========= =================================================================
 
 2. W1 and W2: causes and fixes
@@ -236,3 +238,22 @@ drop 0.137%; power 21.8 mW at the workload; clock latency 2.873 ns and skew 0.22
 registers; coverage 100% of lines and 99.0% of branches; mutants 28 of 30 (93.3%) and 18 of 20
 in control logic with the partition's own bench. The kit's main and extra DRC rules pass;
 density is not checked (no metal fill).
+
+8. W13: release 1.1
+===================
+
+W13 is the partition's run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``f9878fd`` (release 1.1): the make target synthesized and laid out both levels from the
+committed files (the layouts equal P19's, the DEF files byte for byte) and ran ``signoff run
+signoff/fie_part.toml -j 10 --release``. Its verdict:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every figure that W12 recorded was measured again with the same value. With the release bars
+only the design's own bench counts for coverage and mutants: mutants 26 of 30 (86.7%, survivors
+12, 18, 20 and 30, as in W7) and 18 of 20 in control logic. The kit's extra DRC rules are left
+out of a release of over 10,000 cells (W12 ran them), and density was not checked (no metal
+fill); sign-off notes both.

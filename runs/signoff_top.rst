@@ -39,6 +39,8 @@ T8     f55f01c   stopped    release 1.1's top, after 86 s: structure (six top sc
                             cell); every other check run had passed
 T9     cf07362   PASS       none; 30 checks passed, runs/signoff.csv recorded (``--record``); the
                             die goal met (6,998,892 um2) and the frame goal (16,119 cycles)
+T10    f9878fd   PASS       none; release 1.1: ``--release`` from a clean checkout, 31 checks
+                            passed (record too)
 ====== ========= ========== =================================================================
 
 The partition's whole run W4 (``signoff run signoff/fie_part.toml --record -j 6``, on
@@ -276,3 +278,25 @@ skew 0.152 ns at the top's registers, port skew 0.082 ns. Coverage 99.5% of line
 branches; mutants 28 of 30 (93.3%) and 19 of 20 in control logic. DRC with the kit's main and
 extra rules passes on the whole die, the seam of the abutted ``u_part2`` and ``u_part3``
 included; density is not checked (no metal fill).
+
+9. T10: release 1.1
+===================
+
+T10 is the top's run of the same ``make signoff SIGNOFF_FLAGS=--release`` on the clean checkout
+of ``f9878fd`` (release 1.1), after W13, on the layouts that the checkout built (equal to P19's):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure that T9 recorded was measured again with the same value; the die goal (6,998,892
+um2 against at most 7,000,000) and the frame goal (16,119 against 16,384 cycles) pass. Mutants
+28 of 30 (survivors 1 and 31) and 19 of 20 in control logic by the design's bench. The project's
+own checks that the target runs then passed on the same layouts: flat timing (met in both modes
+at both corners, as F6), insertion delay, the scan flush of every chain, the band load and the
+routed fills. The whole target took 20 minutes, and ``make handoff`` on the same checkout then
+collected the hand-off views (22 files, with their sizes and MD5 sums in
+``build/handoff/MANIFEST.txt``).
