@@ -281,3 +281,12 @@ output word 10 (got 0xffeb00b4, expected 0xffe80032); without it, it passes, at 
 at ``FIE_SPC=2`` (``make bench``). Mutants 18 and 20 are still caught by the partition's own
 bench alone: the full-chip bench never holds ``test_mode`` at 1 while the reset falls, and its
 scenes give no butterfly input of exactly 0x8000.
+
+8. Release 1.1
+==============
+
+The RTL of release 1.1 is that of release 1.0 (frozen as of ``f27f588``); only the layouts
+changed. The mutant checks of its sign-off runs drew the same survivors, each for the reason
+given above: W12 (partition, with its own bench) 28 of 30 and 18 of 20 in control logic; W13
+(the release, the design's bench alone) 26 of 30, survivors 12, 18, 20 and 30, and 18 of 20;
+T9 and T10 (top) 28 of 30, survivors 1 and 31, and 19 of 20.
