@@ -107,8 +107,8 @@ foreach line [split $text "\n"] {
         }
         set in_obs 0
     } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-    } elseif {$in_obs && $layer in $port_layers && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;} $line -> lead x0 y0 x1 y1]} {
-        set line [format "%s%s %s %s %s ;" $lead [expr {max($x0, $ox0)}] [expr {max($y0, $oy0)}] \
+    } elseif {$in_obs && $layer in $port_layers && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+        set line [format "%s%s %s %s %s ;" $indent [expr {max($x0, $ox0)}] [expr {max($y0, $oy0)}] \
             [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}]]
     }
     lappend clipped $line

@@ -52,7 +52,7 @@ Closed in 1.1: the die and aspect limits (signed off by the die goal), the parti
 utilization (69.9%), the top's sign-off and release, the pixel-budget overrun of 1.0, and the
 planned cell count (corrected in the specification, section 9, to the measured design).
 
-Open in 1.1 (none is in `signoff/pending`, which is empty):
+Open in 1.1 (the project lists no pending item: there is no `signoff/pending`):
 
 - The kit's density rules are unchecked at both levels: the layouts have no metal fill.
 - The top's share of the partitions' output budgets is held by flat timing only; sign-off
