@@ -591,6 +591,9 @@ top-east corner. The causes found, and what was tried:
   its north edge, none ran over at placement densities of 0.64, 0.65 and 0.66 (one place with
   Metal3 held back 20%). Beside partitions of 929.88 um that is a band of 189.00 um.
 
+The floorplan check holds the die to at most 7 mm2 and 1.5:1 to 1.7:1; on P19's top it passes,
+and with a limit of 6.99 mm2 (``FLOW_DIE_LIMIT=6.99e6``) it fails on the die area, as it must.
+
 P19's top: die 3,416.16 x 2,048.76 um = 6,998,892 um2 at 1.667:1, no place over, 0 router
 violations, the south column 66.5%, the band 69.0% and the pocket 67.3% after routing, the band's
 worst cut 557 nets on 1,145 usable tracks (48.6%, ``make band-load``).

@@ -26,7 +26,10 @@ The verdicts (runs W13 and T10):
     SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Both runs measured every recorded figure again with the value that W12 and T9 recorded; `make
-handoff` on the same checkout collected the hand-off views (22 files).
+handoff` on the same checkout collected the hand-off views (22 files). CI's `.ci/run` on a clean
+checkout of f9878fd with an empty HOME passed, `make test` in 1,607 s. The commits after f9878fd
+change documents and run records, and one variable name in the views' script, whose views came
+out byte for byte the same.
 
 What 1.1 changes from 1.0 (release 1.0 is commit d9eea3a, and stays buildable from it):
 
@@ -46,7 +49,8 @@ What 1.1 changes from 1.0 (release 1.0 is commit d9eea3a, and stays buildable fr
   over its budget as a miss (`doc/budgets.rst`, section 6).
 - Measurements: the band's load at its cuts beside the windows (`make band-load`) in place of
   the north column's; DRC of the abutted pair (`make seam-drc`).
-- The RTL is unchanged: it is frozen as of commit f27f588.
+- The RTL is unchanged: it is declared frozen again as of commit f27f588, the last commit that
+  changed it; a later change needs a reason from a report, a review or a failing test.
 
 Closed in 1.1: the die and aspect limits (signed off by the die goal), the partition's routed
 utilization (69.9%), the top's sign-off and release, the pixel-budget overrun of 1.0, and the
