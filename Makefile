@@ -136,11 +136,19 @@ $(PART)/final.odb: $(PART)/final.sum
 	FLOW_DESIGN=fie_part FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/route_func.log 2>&1 || { tail -20 $(PART)/route_func.log; exit 1; }
 	FLOW_DESIGN=fie_part FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final.log 2>&1 || { tail -20 $(PART)/final.log; exit 1; }
 
+# The stream, then metal fill (flow/common/fill.py). The partition fills
+# Metal1 to TopMetal1, and Metal5 and TopMetal1 over its SRAMs, which hold
+# Metal1 to Metal4 of their own. TopMetal2 is the top's: its straps cross
+# the partition there, and the top fills round them.
+PART_FILL := --layers "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" --skip-cells "$(SRAM_1P) $(SRAM_2P)" --skip-above Metal4
+
 $(PART)/gds.sum: $(PART)/final.odb FORCE
-	$(call stamp,$(PART)/final.def flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS))
+	$(call stamp,$(PART)/final.def flow/common/gds.py flow/common/fill.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS) $(PART_FILL))
 
 $(PART)/final.gds: $(PART)/gds.sum
-	$(call stream_gds,fie_part,$(PART)/final.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS),$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+	$(call stream_gds,fie_part,$(PART)/final.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS),$(LAYOUT_TECH),$(GDS_EMPTY),$(PART)/stream.gds) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+	$(FILL) --gds $(PART)/stream.gds --top fie_part $(PART_FILL) --report $(PART)/fill.txt --out $@ >> $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+	rm $(PART)/stream.gds
 
 # The top reads the partition's latency from these views, so they come from
 # the routed layout with its extracted wires, one corner a session: with
@@ -220,11 +228,19 @@ $(TOP)/final.odb: $(TOP)/final.sum
 	FLOW_DESIGN=fie_top FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
 
 # The partition's GDS brings its SRAMs and its own copies of the kit's cells.
+# The top fills Metal1 to TopMetal1 round the partitions, which bring their
+# own, and TopMetal2 over the whole die; the keep-out at the north-east
+# corner holds no fill at all.
+TOP_FILL := --layers "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" --blocks fie_part --blocks-open TopMetal2 \
+	--keep-out north-east:300
+
 $(TOP)/gds.sum: $(TOP)/final.odb $(PART)/final.gds FORCE
-	$(call stamp,$(TOP)/final.def $(PART)/final.gds flow/common/gds.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
+	$(call stamp,$(TOP)/final.def $(PART)/final.gds flow/common/gds.py flow/common/fill.py tools/tools.mk,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(TOP_FILL))
 
 $(TOP)/final.gds: $(TOP)/gds.sum
-	$(call stream_gds,fie_top,$(TOP)/final.def,$(TECH_LEF) $(CELL_LEF) $(PART)/views/fie_part.lef,$(CELL_GDS) $(PART)/final.gds,$(LAYOUT_TECH),$(GDS_EMPTY),$@) > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	$(call stream_gds,fie_top,$(TOP)/final.def,$(TECH_LEF) $(CELL_LEF) $(PART)/views/fie_part.lef,$(CELL_GDS) $(PART)/final.gds,$(LAYOUT_TECH),$(GDS_EMPTY),$(TOP)/stream.gds) > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	$(FILL) --gds $(TOP)/stream.gds --top fie_top $(TOP_FILL) --report $(TOP)/fill.txt --out $@ >> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	rm $(TOP)/stream.gds
 
 $(TOP)/place.png: $(TOP)/place.odb
 	FLOW_DESIGN=fie_top FLOW_STAGE=place $(VIEWER) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
@@ -325,7 +341,7 @@ eq-top:  $(TOP)/equiv.txt
 # failures stand in signoff/pending ends SIGNOFF OPEN, which exits 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final
+OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final keep-out-gds
 signoff: $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v $(TOP)/final.gds $(TOP)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/fie_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -634,6 +650,25 @@ check-floorplan: $(PART)/place.odb $(TOP)/place.odb
 # second run, with a limit of 50%, must fail.
 .PHONY: check-final
 
+# The keep-out in the top's GDS: the floorplan check reads the database, and
+# the fill is drawn in the GDS alone. The run with a Metal3 box drawn in the
+# keep-out must fail.
+KEEP_OUT_GDS := $(PYTHON_EXE) tests/floorplan/keep_out_gds.py --gds $(TOP)/final.gds --top fie_top --keep-out north-east:300
+
+.PHONY: keep-out-gds
+keep-out-gds: $(TOP)/final.gds
+	@mkdir -p runs
+	@$(KEEP_OUT_GDS) > $(TOP)/keep_out_gds.txt; status=$$?; cat $(TOP)/keep_out_gds.txt; \
+	  if $(KEEP_OUT_GDS) --add Metal3 > $(TOP)/keep_out_gds_bad.txt; then \
+	    echo "keep-out-gds: FAIL, the run with a Metal3 box in the keep-out passed"; status=1; \
+	  elif grep -q '^keep-out: FAIL, layer 30/0' $(TOP)/keep_out_gds_bad.txt; then \
+	    echo "keep-out-gds: the run with a Metal3 box in the keep-out failed on it, as it must"; \
+	  else echo "keep-out-gds: FAIL, the run with a Metal3 box failed for another reason"; cat $(TOP)/keep_out_gds_bad.txt; status=1; fi; \
+	  { echo '# keep_out_gds.txt: written by make keep-out-gds (tests/floorplan/keep_out_gds.py on $(TOP)/final.gds)'; \
+	    cat $(TOP)/keep_out_gds.txt; echo '# fill of both levels (flow/common/fill.py)'; \
+	    grep -v '^#' $(PART)/fill.txt | sed 's/^/fie_part /'; grep -v '^#' $(TOP)/fill.txt | sed 's/^/fie_top  /'; } > runs/keep_out_gds.txt; \
+	  exit $$status
+
 check-final: $(PART)/final.odb $(TOP)/final.odb
 	@mkdir -p runs
 	@status=0; for run in fie_part:final fie_top:final; do \
@@ -688,7 +723,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final coverage
+test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds coverage
 
 # ----------------------------------------------------------------------------
 # Run records

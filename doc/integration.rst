@@ -92,7 +92,13 @@ kept for the chip's process and temperature monitor. It holds no cell, and Metal
 are obstructed there; the block's TopMetal2 supply straps cross it. The floorplan check (``make
 check-floorplan`` after placement, ``make check-final`` on the routed top) looks for any cell and
 any wire below TopMetal2 in it. On the routed top of P19 it finds no cell and no wire or pin
-below TopMetal2 there, and every layer below TopMetal2 obstructed.
+below TopMetal2 there, and every layer below TopMetal2 obstructed. The database holds cell
+outlines, not their layers: ``make keep-out-gds`` reads the streamed and filled GDS, flat, and
+fails on any shape below TopMetal2 in the corner. On the GDS of P19 it failed: the n-well and
+p+ implant of ``u_part3``'s edge cells reached 0.24 um into the keep-out (and past the die's
+west and east edges beside the other partitions). From P20 the partition's rows keep one site
+free along that edge, and the check finds no shape there (``runs/keep_out_gds.txt``). Neither the
+top's nor the partitions' fill enters the keep-out.
 
 4. Clocks
 =========
@@ -245,5 +251,19 @@ T9 pass the kit's main and extra DRC rules. The items below are open or unchecke
   found no marker within 5 um of the seam, and the pair 0.1 um apart failed with 247 markers
   there. The seam is also covered by the top's sign-off DRC in T9 (main and extra rules) and
   T10 (main rules).
-- No density rules were checked at either level, since the layout has no metal fill: the chip's
-  fill and density check must cover the block.
+- Metal fill (``flow/common/fill.py``, from P20) is drawn in the GDS alone, on each layer's
+  filler datatype: the partition fills Metal1 to TopMetal1 (Metal5 and TopMetal1 over its
+  SRAMs), the top fills Metal1 to TopMetal1 round the partitions and TopMetal2 over the whole
+  die; the keep-out holds none. The kit's density rules are judged over the whole die in the
+  top's sign-off (T11). The partition's own run leaves them out: alone it has no TopMetal2,
+  which is the top's, and the kit's density deck fails it on TM2.c alone. Extraction reads the
+  database, so timing does not count the fill; each fill piece keeps 0.5 um from drawn metal on
+  Metal1 to Metal5 and 3 um on the TopMetal layers. A chip that adds its own fill over the block
+  must keep clear of this fill.
+- Shapes past the block's edge (P20's GDS, read flat): the rails of cell rows that end on the
+  die's south and north edges (in the partitions' corridors and the south column), their via
+  stacks and the ends of the partitions' TopMetal1 straps reach up to 0.63 um past the die, and
+  the n-well of the top's own rows at the die's west and east edges (the band, and the pocket
+  below the keep-out) 0.24 um. The chip's floorplan must leave 0.63 um round the block. The
+  top's rows were not drawn back from those edges: that changes the top's floorplan, whose
+  global route is sensitive to small changes (``runs/runs.rst``, section 13.2).

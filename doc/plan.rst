@@ -427,8 +427,13 @@ at the size of their scan twins, and the free area is what the rows keep once th
 halos, the gaps between the macros of a row and the cell-free areas below are taken out (a
 half-density area counts half). The outline is the least whole number of cell rows at which the
 starting utilization is at most 63%: 1,558.08 x 929.88 um (1.449 mm2), with 400,264 um2 of cells
-at scan size on 641,023 um2 of free rows, 62.4%. After routing the cells take 69.9% of the rows
-(448,291 um2), against the project's limit of 70%. One row lower, at 926.10 um with a start of
+at scan size on 640,765 um2 of free rows, 62.5%. After routing the cells take 69.9% of the rows
+(447,814 um2), against the project's limit of 70% (layout run P20; P19, without the west edge's
+site below, had 641,023 um2 of free rows, 62.4% at the start and 448,291 um2 after routing).
+The rows keep one site free along the outer (west) edge: a cell's n-well and p+ implant reach
+0.24 um past its outline, and that edge is the die's west or east edge for ``u_part0``,
+``u_part1`` and ``u_part2`` and the keep-out's west edge for ``u_part3`` (under R180), which
+holds nothing below TopMetal2. One row lower, at 926.10 um with a start of
 63.1%, the partition routed at 69.8% and then at 70.3% after one change of its budgets. The
 plan's first outline was 1,480 x 980 um for about 24,000 cells.
 
@@ -497,7 +502,7 @@ that corner needs the same 72.08 um of edge, the halo and the clearance, whateve
 it. It needs the least height because its rows take cells that would otherwise need rows of
 their own: with a start of at most 63% the outline is 34.02 um (9 cell rows) lower than release
 1.0's 1,480 x 963.90 um, which started at 62.2% and ended at 70.9% after routing, where the
-partition of P19 starts at 62.4% and ends at 69.9%.
+partition of P19 started at 62.4% and ended at 69.9% (P20: 62.5% and 69.9%).
 
 4.5 Latencies
 -------------

@@ -257,3 +257,24 @@ only the design's own bench counts for coverage and mutants: mutants 26 of 30 (8
 12, 18, 20 and 30, as in W7) and 18 of 20 in control logic. The kit's extra DRC rules are left
 out of a release of over 10,000 cells (W12 ran them), and density was not checked (no metal
 fill); sign-off notes both.
+
+9. W14: the layout of P20, with metal fill
+==========================================
+
+W14 (``signoff run signoff/fie_part.toml -j 10 --record``, 11.5 minutes) ran on the layout of
+P20: the rows keep one site free along the outer edge, and the GDS carries the partition's metal
+fill (``runs/runs.rst``, section 14). Its verdict:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 288 s
+   PASS  drc          3 of 3 items passed, 684 s
+   SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup +0.353 ns (slow, ``func``), hold +0.098 ns (fast), output setup +0.601 ns on
+``xout_data[25]``, shift setup +16.88 ns; IR drop 0.105% (VDD) and 0.086% (VSS); power 21.97
+mW on the workload; coverage 100% of lines and 99.0% of branches; mutants 28 of 30 and 18 of 20
+in control logic. The DRC ran the kit's main and extra rules (862 rules) on the filled GDS with
+no marker; the kit's density rules are left to the top's run, since the partition alone has no
+TopMetal2 (``signoff/fie_part.toml``). LVS passed with the fill in the layout. The figures are in
+``runs/signoff.csv``.

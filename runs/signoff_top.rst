@@ -300,3 +300,39 @@ at both corners, as F6), insertion delay, the scan flush of every chain, the ban
 routed fills. The whole target took 20 minutes, and ``make handoff`` on the same checkout then
 collected the hand-off views (22 files, with their sizes and MD5 sums in
 ``build/handoff/MANIFEST.txt``).
+
+11. T11 and T12: the layouts of P20, with metal fill and density rules
+=======================================================================
+
+T11 (``signoff run signoff/fie_top.toml -j 12 --record``, 26 minutes) was the first whole run on
+P20, with the fill in both levels' GDS and ``[decks] density = true``:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 128 s
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst scan_en_buffered2486_tree2494/X 306.1 fF (at most 300)
+   PASS  lvs          10 of 10 items passed, 698 s
+   PASS  drc          3 of 3 items passed, 1559 s
+   SIGNOFF FAIL fie_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+Every other check passed: the DRC ran the kit's main and extra rules and its density rules over
+the whole die with no marker, and LVS passed with the fill. Setup +0.189 ns (slow, ``func``),
+hold +0.117 ns (fast), shift setup +0.293 ns. The diagnosis and the fix (the top's shift-mode
+round holds its drivers to 270 fF) are in ``runs/runs.rst``, section 14.3.
+
+T12 (the same command, 23 minutes) ran on P20 with that fix:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1394 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS fie_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.189 ns (slow, ``func``), hold +0.117 ns (fast, both modes), shift setup +0.068 ns on
+the top's share of ``scan_en`` into ``u_part1``; worst load 276.1 fF against 300 (``shift``,
+slow); IR drop 0.093% (VDD) and 0.123% (VSS); power 130.0 mW on the workload; coverage 99.5% of
+lines and 98.3% of branches; mutants 28 of 30 and 19 of 20 in control logic; the die goal
+(6,998,892 um2) and the frame goal (16,119 cycles) met. The DRC ran the kit's main, extra and
+density rules over the whole die, the four partitions' fill in it, with no marker; LVS passed.
+The figures are in ``runs/signoff.csv``.

@@ -6,6 +6,16 @@ include = "signoff/fie_part.limits.toml"
 design = "designs/fie_part.json"
 patience = 2
 
+# The kit's density rules are chip rules: they measure the die, and
+# TopMetal2 is the top's layer (its straps cross the partition there, and the
+# top fills round them), so the partition alone, with no TopMetal2, fails
+# TM2.c and nothing else (the kit's density deck on the filled partition).
+# They are judged in the top's run, over the whole die with the four
+# partitions' fill in it. The fill's own rules (MFil, TM1Fil) are in the
+# main rules, which run here.
+[decks]
+density = false
+
 [files]
 synth = "build/fie_part/synth.v"
 def = "build/fie_part/final.def"

@@ -11,8 +11,11 @@ patience = 3
 # on the 7.12 mm2 die, with the partitions checked in their own runs, they
 # passed in 17 minutes. Sign-off still leaves them out of a release of over
 # 10,000 cells.
+# The kit's density rules after fill (flow/common/fill.py): the whole die,
+# the partitions' own fill included.
 [decks]
 extra_rules = true
+density = true
 
 [files]
 synth = "build/fie_top/synth.v"

@@ -31,6 +31,7 @@ ROUTE          = laypnr -threads $(ROUTE_THREADS) -exit
 # KLayout's Python module merges the routed DEF with the cells' layouts
 PYTHON_EXE ?= /opt/eda/bin/python3
 STREAM      = $(PYTHON_EXE) flow/common/gds.py
+FILL        = $(PYTHON_EXE) flow/common/fill.py
 
 # $(call stream_gds,TOP,DEF,LEFS,GDS_FILES,TECH,ALLOW_EMPTY,GDS)
 stream_gds = $(STREAM) --top $(1) --def $(2) --lef "$(3)" --cells "$(4)" --tech $(5) \

@@ -184,6 +184,16 @@ foreach name $undriven {
 }
 puts "eco_route: $dropped cells that drove nothing removed"
 
+# The flow's extraction reads loads under sign-off's at the slow corner: in
+# sign-off run T11 the scan-enable tree's driver scan_en_buffered2486_tree2494
+# drove 306.1 fF against its limit of 300, where the flow read 280. The top's
+# drivers are held to 270 fF here (10% in hand). repair_design's own
+# -cap_margin does not serve: the repair calls it only where a limit is
+# already broken. The partition's sign-off (W14) found every load within
+# its limit, and its layout is left as it is.
+if {$design eq "fie_top"} {
+    set_max_capacitance 0.27 [current_design]
+}
 repair_routed_timing -hold_margin $hold_margin -skip_layers \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]

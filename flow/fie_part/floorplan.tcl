@@ -163,7 +163,11 @@ proc build_outline {height} {
 #   its north and south edges to its east end, and the rows beside those
 #   edges ran one track over, at one corner or another from one small change
 #   to the next: the 4 um beyond its halo along both edges hold no cells;
-# - three sites along the inner edge (below).
+# - three sites along the inner edge (below);
+# - one site along the outer (west) edge. A cell's n-well and p+ implant
+#   reach up to 0.24 um past its outline, and this edge is the die's west or
+#   east edge (u_part0, u_part1, u_part2) or the keep-out's west edge
+#   (u_part3, under R180), which holds nothing below TopMetal2.
 proc blocked_areas {ref_y} {
     global single_width single_height sram_width dual_width dual_height core_top halo die_width site_width
     set ref_east [expr {$::west_passage + $single_width + $halo}]
@@ -178,7 +182,8 @@ proc blocked_areas {ref_y} {
         [list [expr {$::west_passage - $halo}] [expr {$ref_y + $single_height + $halo}] $ref_east \
             [expr {$ref_y + $single_height + 2 * $halo}] 1.0] \
         [list [expr {$ref_east + 20.0}] $ref_low [expr {$ref_east + 60.0}] $ref_high 0.5] \
-        [list [expr {$die_width - 3 * $site_width}] 0 $die_width $core_top 1.0]
+        [list [expr {$die_width - 3 * $site_width}] 0 $die_width $core_top 1.0] \
+        [list 0 0 $site_width $core_top 1.0]
 }
 
 set macro_area 0.0
