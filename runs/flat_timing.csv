@@ -1,150 +1,150 @@
 # flat_timing.csv: written by make flat-timing (flow/fie_top/flat_timing.tcl)
 mode,corner,instance,port_group,direction,setup_slack_ns,hold_slack_ns,budget_max_ns,budget_min_ns,outside_max_ns,outside_min_ns,endpoints,other_end,top_parasitics
-func,slow_1p08V_125C,u_part0,ctl,in,5.007,0.698,1.700,0.000,0.879,0.148,25,top,extraction (final)
-func,slow_1p08V_125C,u_part0,sts,out,4.764,1.599,2.200,0.000,1.612,0.898,1,top,extraction (final)
-func,slow_1p08V_125C,u_part0,win,in,5.456,0.789,1.600,0.000,0.840,0.326,15,top,extraction (final)
-func,slow_1p08V_125C,u_part0,pix,in,5.123,0.670,1.600,0.000,0.668,0.155,19,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xin,in,5.566,0.644,1.300,0.000,0.561,0.139,33,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xout,out,1.091,1.848,5.300,0.000,4.727,0.869,526,top,extraction (final)
-func,slow_1p08V_125C,u_part0,rst_n,in,4.987,1.629,1.900,0.000,1.368,0.918,1,top,extraction (final)
-func,slow_1p08V_125C,u_part0,scan,in,1.921,0.497,4.900,0.000,4.253,-0.027,2,port,extraction (final)
-func,slow_1p08V_125C,u_part0,scan,out,4.454,1.462,3.700,0.000,1.073,0.854,2,top,extraction (final)
-func,slow_1p08V_125C,u_part1,ctl,in,5.230,0.599,1.700,0.000,0.732,0.098,25,top,extraction (final)
-func,slow_1p08V_125C,u_part1,sts,out,5.329,1.264,2.200,0.000,1.035,0.551,1,top,extraction (final)
-func,slow_1p08V_125C,u_part1,win,in,5.436,0.814,1.600,0.000,0.857,0.353,15,top,extraction (final)
-func,slow_1p08V_125C,u_part1,pix,in,5.138,0.766,1.600,0.000,0.928,0.239,19,top,extraction (final)
-func,slow_1p08V_125C,u_part1,xin,in,5.578,0.625,1.300,0.000,0.566,0.147,33,top,extraction (final)
-func,slow_1p08V_125C,u_part1,xout,out,1.694,1.567,5.300,0.000,4.399,0.701,419,top,extraction (final)
-func,slow_1p08V_125C,u_part1,rst_n,in,4.946,1.667,1.900,0.000,1.412,0.958,1,top,extraction (final)
-func,slow_1p08V_125C,u_part1,scan,in,1.971,0.494,4.900,0.000,4.228,-0.022,2,port,extraction (final)
-func,slow_1p08V_125C,u_part1,scan,out,3.638,1.493,3.700,0.000,1.926,0.854,2,top,extraction (final)
-func,slow_1p08V_125C,u_part2,ctl,in,5.103,0.614,1.700,0.000,0.804,0.107,25,top,extraction (final)
-func,slow_1p08V_125C,u_part2,sts,out,5.282,1.282,2.200,0.000,1.054,0.538,1,top,extraction (final)
-func,slow_1p08V_125C,u_part2,win,in,5.327,0.812,1.600,0.000,1.013,0.349,15,top,extraction (final)
-func,slow_1p08V_125C,u_part2,pix,in,5.217,0.669,1.600,0.000,0.602,0.201,19,top,extraction (final)
-func,slow_1p08V_125C,u_part2,xin,in,5.341,0.677,1.300,0.000,0.741,0.164,33,top,extraction (final)
-func,slow_1p08V_125C,u_part2,xout,out,1.360,1.982,5.300,0.000,4.856,1.078,516,top,extraction (final)
-func,slow_1p08V_125C,u_part2,rst_n,in,5.169,1.464,1.900,0.000,1.096,0.672,1,top,extraction (final)
-func,slow_1p08V_125C,u_part2,scan,in,1.814,0.592,4.900,0.000,4.393,0.090,2,port,extraction (final)
-func,slow_1p08V_125C,u_part2,scan,out,3.875,1.599,3.700,0.000,1.652,0.818,2,top,extraction (final)
-func,slow_1p08V_125C,u_part3,ctl,in,5.160,0.575,1.700,0.000,0.869,0.080,25,top,extraction (final)
-func,slow_1p08V_125C,u_part3,sts,out,4.977,1.368,2.200,0.000,1.548,0.824,1,top,extraction (final)
-func,slow_1p08V_125C,u_part3,win,in,5.324,0.816,1.600,0.000,1.017,0.353,15,top,extraction (final)
-func,slow_1p08V_125C,u_part3,pix,in,5.312,0.665,1.600,0.000,0.532,0.199,19,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xin,in,5.426,0.667,1.300,0.000,0.675,0.160,33,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xout,out,0.844,1.670,5.300,0.000,4.983,0.837,419,top,extraction (final)
-func,slow_1p08V_125C,u_part3,rst_n,in,5.166,1.467,1.900,0.000,1.099,0.675,1,top,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,in,1.824,0.599,4.900,0.000,4.382,0.092,2,port,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,out,3.755,2.021,3.700,0.000,1.848,0.771,2,top,extraction (final)
-func,slow_1p08V_125C,all,all,all,0.226,0.250,none,none,none,none,54994,none,extraction (final)
-func,fast_1p32V_m40C,u_part0,ctl,in,6.595,0.240,1.700,0.000,0.366,0.073,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,sts,out,6.528,0.527,2.200,0.000,0.589,0.315,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,win,in,6.730,0.322,1.600,0.000,0.346,0.170,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,pix,in,6.592,0.256,1.600,0.000,0.391,0.069,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,xin,in,6.770,0.243,1.300,0.000,0.235,0.061,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,xout,out,5.305,0.609,5.300,0.000,1.658,0.315,526,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,rst_n,in,6.537,0.606,1.900,0.000,0.518,0.334,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,scan,in,3.002,0.197,4.900,0.000,4.073,0.004,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part0,scan,out,6.461,0.500,3.700,0.000,0.394,0.337,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,ctl,in,6.673,0.231,1.700,0.000,0.315,0.048,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,sts,out,6.730,0.409,2.200,0.000,0.381,0.191,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,win,in,6.714,0.342,1.600,0.000,0.359,0.186,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,pix,in,6.650,0.290,1.600,0.000,0.376,0.100,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,xin,in,6.737,0.258,1.300,0.000,0.262,0.085,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,xout,out,5.384,0.501,5.300,0.000,1.650,0.231,419,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,rst_n,in,6.514,0.628,1.900,0.000,0.541,0.356,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,scan,in,3.034,0.193,4.900,0.000,4.056,0.003,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part1,scan,out,6.193,0.504,3.700,0.000,0.672,0.330,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,ctl,in,6.629,0.198,1.700,0.000,0.339,0.043,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,sts,out,6.705,0.420,2.200,0.000,0.401,0.195,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,win,in,6.688,0.336,1.600,0.000,0.428,0.181,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,pix,in,6.687,0.264,1.600,0.000,0.247,0.075,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,xin,in,6.689,0.257,1.300,0.000,0.304,0.071,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,xout,out,5.264,0.650,5.300,0.000,1.809,0.368,516,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,rst_n,in,6.599,0.550,1.900,0.000,0.427,0.252,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,scan,in,2.987,0.219,4.900,0.000,4.107,0.036,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part2,scan,out,6.266,0.486,3.700,0.000,0.588,0.271,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,ctl,in,6.642,0.205,1.700,0.000,0.369,0.050,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,sts,out,6.598,0.452,2.200,0.000,0.564,0.287,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,win,in,6.684,0.340,1.600,0.000,0.432,0.184,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,pix,in,6.722,0.265,1.600,0.000,0.219,0.092,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,xin,in,6.702,0.255,1.300,0.000,0.299,0.065,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,xout,out,5.205,0.556,5.300,0.000,1.760,0.305,419,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,rst_n,in,6.597,0.553,1.900,0.000,0.429,0.255,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,in,2.988,0.226,4.900,0.000,4.105,0.040,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,out,6.190,0.636,3.700,0.000,0.735,0.252,2,top,extraction (final)
-func,fast_1p32V_m40C,all,all,all,2.443,0.081,none,none,none,none,54994,none,extraction (final)
-shift,slow_1p08V_125C,u_part0,ctl,in,47.197,0.698,1.700,0.000,0.879,0.148,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,sts,out,46.954,1.599,2.200,0.000,1.612,0.898,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,win,in,47.645,0.789,1.600,0.000,0.840,0.326,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,pix,in,47.313,0.670,1.600,0.000,0.668,0.155,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xin,in,47.756,0.644,1.300,0.000,0.561,0.138,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xout,out,43.281,1.848,5.300,0.000,4.727,0.869,526,top,extraction (final)
+func,slow_1p08V_125C,u_part0,ctl,in,5.083,0.613,1.700,0.000,0.890,0.024,25,top,extraction (final)
+func,slow_1p08V_125C,u_part0,sts,out,4.731,1.657,2.200,0.000,1.661,0.978,1,top,extraction (final)
+func,slow_1p08V_125C,u_part0,win,in,5.608,0.826,1.600,0.000,0.712,0.216,15,top,extraction (final)
+func,slow_1p08V_125C,u_part0,pix,in,5.029,0.652,1.600,0.000,1.018,0.139,19,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xin,in,5.497,0.620,1.300,0.000,0.547,0.104,33,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xout,out,1.035,1.920,5.300,0.000,5.181,0.932,526,top,extraction (final)
+func,slow_1p08V_125C,u_part0,rst_n,in,5.663,1.011,1.900,0.000,0.660,0.278,1,top,extraction (final)
+func,slow_1p08V_125C,u_part0,scan,in,1.757,0.728,4.900,0.000,4.451,0.179,2,port,extraction (final)
+func,slow_1p08V_125C,u_part0,scan,out,4.279,1.143,3.700,0.000,1.199,0.405,2,top,extraction (final)
+func,slow_1p08V_125C,u_part1,ctl,in,5.247,0.620,1.700,0.000,0.785,0.033,25,top,extraction (final)
+func,slow_1p08V_125C,u_part1,sts,out,5.251,1.339,2.200,0.000,1.102,0.617,1,top,extraction (final)
+func,slow_1p08V_125C,u_part1,win,in,5.589,0.843,1.600,0.000,0.728,0.229,15,top,extraction (final)
+func,slow_1p08V_125C,u_part1,pix,in,5.000,0.751,1.600,0.000,1.176,0.194,19,top,extraction (final)
+func,slow_1p08V_125C,u_part1,xin,in,5.621,0.589,1.300,0.000,0.459,0.040,33,top,extraction (final)
+func,slow_1p08V_125C,u_part1,xout,out,1.990,1.535,5.300,0.000,4.238,0.768,419,top,extraction (final)
+func,slow_1p08V_125C,u_part1,rst_n,in,5.303,1.338,1.900,0.000,0.990,0.577,1,top,extraction (final)
+func,slow_1p08V_125C,u_part1,scan,in,1.860,0.625,4.900,0.000,4.375,0.094,2,port,extraction (final)
+func,slow_1p08V_125C,u_part1,scan,out,4.200,1.080,3.700,0.000,1.266,0.347,2,top,extraction (final)
+func,slow_1p08V_125C,u_part2,ctl,in,5.030,0.543,1.700,0.000,0.933,-0.029,25,top,extraction (final)
+func,slow_1p08V_125C,u_part2,sts,out,5.240,1.320,2.200,0.000,1.103,0.586,1,top,extraction (final)
+func,slow_1p08V_125C,u_part2,win,in,5.323,0.855,1.600,0.000,0.965,0.330,15,top,extraction (final)
+func,slow_1p08V_125C,u_part2,pix,in,5.237,0.624,1.600,0.000,0.564,0.107,19,top,extraction (final)
+func,slow_1p08V_125C,u_part2,xin,in,5.449,0.646,1.300,0.000,0.603,0.129,33,top,extraction (final)
+func,slow_1p08V_125C,u_part2,xout,out,0.746,1.752,5.300,0.000,4.932,0.844,516,top,extraction (final)
+func,slow_1p08V_125C,u_part2,rst_n,in,5.651,1.023,1.900,0.000,0.671,0.288,1,top,extraction (final)
+func,slow_1p08V_125C,u_part2,scan,in,1.856,0.593,4.900,0.000,4.402,0.077,2,port,extraction (final)
+func,slow_1p08V_125C,u_part2,scan,out,4.092,1.326,3.700,0.000,1.434,0.672,2,top,extraction (final)
+func,slow_1p08V_125C,u_part3,ctl,in,5.011,0.588,1.700,0.000,1.042,0.016,25,top,extraction (final)
+func,slow_1p08V_125C,u_part3,sts,out,4.928,1.442,2.200,0.000,1.608,0.910,1,top,extraction (final)
+func,slow_1p08V_125C,u_part3,win,in,5.319,0.859,1.600,0.000,0.969,0.334,15,top,extraction (final)
+func,slow_1p08V_125C,u_part3,pix,in,5.261,0.627,1.600,0.000,0.722,0.111,19,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xin,in,5.513,0.608,1.300,0.000,0.657,0.119,33,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xout,out,0.914,1.627,5.300,0.000,4.829,0.851,419,top,extraction (final)
+func,slow_1p08V_125C,u_part3,rst_n,in,5.375,1.273,1.900,0.000,0.947,0.538,1,top,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,in,1.889,0.600,4.900,0.000,4.370,0.086,2,port,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,out,3.483,2.097,3.700,0.000,2.627,0.861,2,top,extraction (final)
+func,slow_1p08V_125C,all,all,all,0.187,0.241,none,none,none,none,54994,none,extraction (final)
+func,fast_1p32V_m40C,u_part0,ctl,in,6.673,0.172,1.700,0.000,0.321,-0.004,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,sts,out,6.468,0.596,2.200,0.000,0.650,0.389,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,win,in,6.791,0.256,1.600,0.000,0.269,0.080,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,pix,in,6.668,0.207,1.600,0.000,0.349,0.013,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,xin,in,6.822,0.192,1.300,0.000,0.182,0.010,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,xout,out,5.089,0.686,5.300,0.000,1.974,0.385,526,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,rst_n,in,6.802,0.361,1.900,0.000,0.240,0.081,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,scan,in,2.968,0.245,4.900,0.000,4.126,0.060,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part0,scan,out,6.348,0.386,3.700,0.000,0.477,0.177,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,ctl,in,6.727,0.147,1.700,0.000,0.291,-0.016,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,sts,out,6.656,0.487,2.200,0.000,0.451,0.267,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,win,in,6.777,0.274,1.600,0.000,0.281,0.093,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,pix,in,6.636,0.223,1.600,0.000,0.416,0.037,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,xin,in,6.822,0.178,1.300,0.000,0.202,-0.014,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,xout,out,5.436,0.555,5.300,0.000,1.633,0.319,419,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,rst_n,in,6.679,0.473,1.900,0.000,0.356,0.187,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,scan,in,3.002,0.219,4.900,0.000,4.100,0.040,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part1,scan,out,6.318,0.366,3.700,0.000,0.503,0.158,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,ctl,in,6.646,0.158,1.700,0.000,0.343,-0.010,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,sts,out,6.645,0.482,2.200,0.000,0.459,0.260,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,win,in,6.721,0.282,1.600,0.000,0.362,0.116,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,pix,in,6.743,0.193,1.600,0.000,0.252,0.014,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,xin,in,6.734,0.208,1.300,0.000,0.277,0.023,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,xout,out,5.179,0.632,5.300,0.000,1.714,0.346,516,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,rst_n,in,6.792,0.371,1.900,0.000,0.248,0.089,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,scan,in,3.008,0.205,4.900,0.000,4.097,0.019,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part2,scan,out,6.292,0.467,3.700,0.000,0.547,0.283,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,ctl,in,6.659,0.155,1.700,0.000,0.370,-0.010,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,sts,out,6.533,0.527,2.200,0.000,0.631,0.366,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,win,in,6.717,0.286,1.600,0.000,0.366,0.120,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,pix,in,6.738,0.198,1.600,0.000,0.257,0.018,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,xin,in,6.771,0.190,1.300,0.000,0.244,0.018,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,xout,out,5.238,0.614,5.300,0.000,1.677,0.358,419,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,rst_n,in,6.695,0.459,1.900,0.000,0.350,0.181,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,in,3.017,0.201,4.900,0.000,4.089,0.024,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,out,6.025,0.729,3.700,0.000,1.028,0.339,2,top,extraction (final)
+func,fast_1p32V_m40C,all,all,all,2.396,0.075,none,none,none,none,54994,none,extraction (final)
+shift,slow_1p08V_125C,u_part0,ctl,in,47.273,0.613,1.700,0.000,0.890,0.024,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,sts,out,46.921,1.657,2.200,0.000,1.661,0.978,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,win,in,47.798,0.826,1.600,0.000,0.712,0.216,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,pix,in,47.219,0.652,1.600,0.000,1.018,0.139,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xin,in,47.687,0.620,1.300,0.000,0.547,0.104,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xout,out,43.225,1.920,5.300,0.000,5.181,0.932,526,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part0,scan,in,18.209,0.497,28.300,0.000,27.327,-0.027,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part0,scan,out,46.644,1.462,3.700,0.000,1.073,0.854,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,ctl,in,47.420,0.599,1.700,0.000,0.732,0.098,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,sts,out,47.519,1.264,2.200,0.000,1.035,0.551,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,win,in,47.626,0.814,1.600,0.000,0.857,0.353,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,pix,in,47.328,0.766,1.600,0.000,0.928,0.239,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,xin,in,47.768,0.625,1.300,0.000,0.566,0.147,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,xout,out,43.884,1.567,5.300,0.000,4.399,0.701,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,scan,in,17.094,0.728,28.300,0.000,28.033,0.179,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part0,scan,out,46.469,1.143,3.700,0.000,1.199,0.405,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,ctl,in,47.437,0.620,1.700,0.000,0.785,0.033,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,sts,out,47.441,1.339,2.200,0.000,1.102,0.617,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,win,in,47.779,0.843,1.600,0.000,0.728,0.229,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,pix,in,47.190,0.750,1.600,0.000,1.176,0.194,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,xin,in,47.811,0.589,1.300,0.000,0.459,0.040,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,xout,out,44.180,1.535,5.300,0.000,4.238,0.768,419,top,extraction (final)
 shift,slow_1p08V_125C,u_part1,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part1,scan,in,18.132,0.494,28.300,0.000,27.376,-0.022,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part1,scan,out,45.828,1.493,3.700,0.000,1.926,0.854,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,ctl,in,47.293,0.614,1.700,0.000,0.804,0.107,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,sts,out,47.472,1.282,2.200,0.000,1.054,0.538,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,win,in,47.517,0.812,1.600,0.000,1.014,0.349,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,pix,in,47.406,0.669,1.600,0.000,0.602,0.201,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,xin,in,47.531,0.677,1.300,0.000,0.741,0.164,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,xout,out,43.550,1.982,5.300,0.000,4.856,1.078,516,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,scan,in,16.884,0.625,28.300,0.000,28.248,0.094,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part1,scan,out,46.390,1.080,3.700,0.000,1.266,0.347,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,ctl,in,47.220,0.543,1.700,0.000,0.933,-0.029,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,sts,out,47.430,1.320,2.200,0.000,1.103,0.586,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,win,in,47.513,0.855,1.600,0.000,0.965,0.330,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,pix,in,47.426,0.624,1.600,0.000,0.564,0.107,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,xin,in,47.639,0.646,1.300,0.000,0.603,0.129,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,xout,out,42.936,1.752,5.300,0.000,4.932,0.844,516,top,extraction (final)
 shift,slow_1p08V_125C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part2,scan,in,18.189,0.592,28.300,0.000,27.374,0.090,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part2,scan,out,46.065,1.599,3.700,0.000,1.652,0.818,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,ctl,in,47.350,0.575,1.700,0.000,0.869,0.080,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,sts,out,47.167,1.368,2.200,0.000,1.548,0.824,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,win,in,47.513,0.816,1.600,0.000,1.018,0.353,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,pix,in,47.502,0.665,1.600,0.000,0.532,0.199,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xin,in,47.616,0.667,1.300,0.000,0.675,0.160,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xout,out,43.034,1.670,5.300,0.000,4.983,0.837,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,scan,in,16.986,0.593,28.300,0.000,28.161,0.077,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part2,scan,out,46.282,1.326,3.700,0.000,1.434,0.672,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,ctl,in,47.201,0.588,1.700,0.000,1.042,0.016,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,sts,out,47.118,1.442,2.200,0.000,1.608,0.910,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,win,in,47.509,0.859,1.600,0.000,0.969,0.334,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,pix,in,47.451,0.627,1.600,0.000,0.722,0.111,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xin,in,47.703,0.608,1.300,0.000,0.657,0.119,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xout,out,43.104,1.627,5.300,0.000,4.829,0.851,419,top,extraction (final)
 shift,slow_1p08V_125C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,in,18.205,0.599,28.300,0.000,27.367,0.092,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,out,45.945,2.021,3.700,0.000,1.848,0.771,2,top,extraction (final)
-shift,slow_1p08V_125C,all,all,all,4.842,0.250,none,none,none,none,69066,none,extraction (final)
-shift,fast_1p32V_m40C,u_part0,ctl,in,48.785,0.240,1.700,0.000,0.366,0.073,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,sts,out,48.718,0.527,2.200,0.000,0.589,0.315,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,win,in,48.920,0.322,1.600,0.000,0.346,0.170,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,pix,in,48.782,0.256,1.600,0.000,0.391,0.069,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,xin,in,48.960,0.243,1.300,0.000,0.236,0.061,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,xout,out,47.495,0.609,5.300,0.000,1.658,0.315,526,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,in,16.984,0.600,28.300,0.000,28.163,0.086,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,out,45.673,2.097,3.700,0.000,2.627,0.861,2,top,extraction (final)
+shift,slow_1p08V_125C,all,all,all,5.086,0.241,none,none,none,none,69066,none,extraction (final)
+shift,fast_1p32V_m40C,u_part0,ctl,in,48.862,0.172,1.700,0.000,0.321,-0.004,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,sts,out,48.658,0.596,2.200,0.000,0.650,0.389,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,win,in,48.981,0.256,1.600,0.000,0.269,0.080,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,pix,in,48.858,0.207,1.600,0.000,0.349,0.013,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,xin,in,49.012,0.192,1.300,0.000,0.182,0.010,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,xout,out,47.279,0.686,5.300,0.000,1.974,0.385,526,top,extraction (final)
 shift,fast_1p32V_m40C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part0,scan,in,22.065,0.197,28.300,0.000,25.942,0.004,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part0,scan,out,48.651,0.500,3.700,0.000,0.394,0.337,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,ctl,in,48.863,0.231,1.700,0.000,0.315,0.048,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,sts,out,48.920,0.409,2.200,0.000,0.381,0.191,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,win,in,48.904,0.342,1.600,0.000,0.359,0.186,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,pix,in,48.840,0.290,1.600,0.000,0.376,0.100,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,xin,in,48.927,0.258,1.300,0.000,0.262,0.085,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,xout,out,47.574,0.501,5.300,0.000,1.650,0.231,419,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,scan,in,21.674,0.245,28.300,0.000,26.160,0.060,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part0,scan,out,48.538,0.386,3.700,0.000,0.477,0.177,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,ctl,in,48.916,0.147,1.700,0.000,0.291,-0.016,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,sts,out,48.846,0.487,2.200,0.000,0.451,0.267,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,win,in,48.967,0.274,1.600,0.000,0.281,0.093,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,pix,in,48.826,0.223,1.600,0.000,0.416,0.037,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,xin,in,49.012,0.178,1.300,0.000,0.202,-0.014,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,xout,out,47.626,0.555,5.300,0.000,1.633,0.319,419,top,extraction (final)
 shift,fast_1p32V_m40C,u_part1,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part1,scan,in,22.105,0.193,28.300,0.000,25.895,0.003,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part1,scan,out,48.383,0.504,3.700,0.000,0.672,0.330,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,ctl,in,48.819,0.198,1.700,0.000,0.339,0.043,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,sts,out,48.895,0.420,2.200,0.000,0.401,0.195,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,win,in,48.878,0.336,1.600,0.000,0.428,0.181,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,pix,in,48.877,0.264,1.600,0.000,0.247,0.075,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,xin,in,48.879,0.257,1.300,0.000,0.304,0.071,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,xout,out,47.454,0.650,5.300,0.000,1.809,0.368,516,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,scan,in,21.652,0.219,28.300,0.000,26.183,0.040,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part1,scan,out,48.508,0.366,3.700,0.000,0.503,0.158,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,ctl,in,48.836,0.158,1.700,0.000,0.343,-0.010,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,sts,out,48.835,0.482,2.200,0.000,0.459,0.260,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,win,in,48.911,0.282,1.600,0.000,0.362,0.116,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,pix,in,48.933,0.193,1.600,0.000,0.252,0.014,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,xin,in,48.924,0.208,1.300,0.000,0.277,0.023,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,xout,out,47.369,0.632,5.300,0.000,1.714,0.346,516,top,extraction (final)
 shift,fast_1p32V_m40C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,in,21.988,0.219,28.300,0.000,26.025,0.036,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,out,48.456,0.486,3.700,0.000,0.588,0.271,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,ctl,in,48.832,0.205,1.700,0.000,0.369,0.050,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,sts,out,48.788,0.452,2.200,0.000,0.564,0.287,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,win,in,48.874,0.340,1.600,0.000,0.432,0.184,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,pix,in,48.912,0.265,1.600,0.000,0.219,0.092,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,xin,in,48.892,0.255,1.300,0.000,0.299,0.065,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,xout,out,47.395,0.556,5.300,0.000,1.760,0.305,419,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,in,21.601,0.205,28.300,0.000,26.237,0.019,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,out,48.482,0.467,3.700,0.000,0.547,0.283,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,ctl,in,48.848,0.155,1.700,0.000,0.370,-0.010,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,sts,out,48.723,0.527,2.200,0.000,0.631,0.366,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,win,in,48.907,0.286,1.600,0.000,0.366,0.120,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,pix,in,48.928,0.198,1.600,0.000,0.257,0.018,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,xin,in,48.961,0.190,1.300,0.000,0.244,0.018,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,xout,out,47.428,0.614,5.300,0.000,1.677,0.358,419,top,extraction (final)
 shift,fast_1p32V_m40C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,in,21.996,0.226,28.300,0.000,26.021,0.040,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,out,48.380,0.636,3.700,0.000,0.735,0.252,2,top,extraction (final)
-shift,fast_1p32V_m40C,all,all,all,6.803,0.081,none,none,none,none,69066,none,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,in,21.599,0.201,28.300,0.000,26.240,0.024,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,out,48.215,0.729,3.700,0.000,1.028,0.339,2,top,extraction (final)
+shift,fast_1p32V_m40C,all,all,all,6.839,0.075,none,none,none,none,69066,none,extraction (final)
