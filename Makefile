@@ -341,7 +341,7 @@ eq-top:  $(TOP)/equiv.txt
 # failures stand in signoff/pending ends SIGNOFF OPEN, which exits 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final keep-out-gds
+OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final keep-out-gds outline-gds fill-timing
 signoff: $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v $(TOP)/final.gds $(TOP)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/fie_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -669,6 +669,84 @@ keep-out-gds: $(TOP)/final.gds
 	    grep -v '^#' $(PART)/fill.txt | sed 's/^/fie_part /'; grep -v '^#' $(TOP)/fill.txt | sed 's/^/fie_top  /'; } > runs/keep_out_gds.txt; \
 	  exit $$status
 
+# The fill's effect on timing. The fill is drawn in the GDS alone, and
+# sign-off's extraction does not count it (runs/runs.rst, section 15): each
+# level's fill boxes (flow/common/fill_boxes.py) go into a copy of its
+# routed database as fill, which the layout tool's extraction counts as
+# floating metal (flow/common/parasitics.tcl, FLOW_FILL). Each level alone
+# (the top with the partition's views) and both flat are timed in both modes
+# at the slow and fast corners on the extraction with the fill and without
+# it (flow/common/fill_timing.tcl, flow/fie_top/flat_fill.tcl). A run with
+# a margin of 1 ns must miss.
+FILL_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FILL_TIMING_MODES   := func shift
+
+.SECONDARY: $(PART)/final.fill.txt $(TOP)/final.fill.txt
+
+$(BUILD)/%/final.fill.txt: $(BUILD)/%/final.gds flow/common/fill_boxes.py
+	$(PYTHON_EXE) flow/common/fill_boxes.py --gds $< --top $* --out $@
+
+$(PART)/parasitics.sum: $(PART)/final.odb FORCE
+	$(call stamp,$< $(LAYOUT_COMMON) flow/common/parasitics.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,)
+
+$(PART)/final.extract.%.spef: $(PART)/parasitics.sum
+	FLOW_DESIGN=fie_part FLOW_STAGE=final FLOW_PARASITICS=extract FLOW_CORNER=$* $(PNR) flow/common/parasitics.tcl > $(PART)/final.extract.$*.log 2>&1 || { tail -20 $(PART)/final.extract.$*.log; exit 1; }
+
+$(BUILD)/%/final.extract_fill.slow_1p08V_125C.spef $(BUILD)/%/final.extract_fill.fast_1p32V_m40C.spef: $(BUILD)/%/parasitics.sum $(BUILD)/%/final.fill.txt flow/common/fill_shapes.tcl
+	for corner in $(FILL_TIMING_CORNERS); do \
+	  FLOW_DESIGN=$* FLOW_STAGE=final FLOW_PARASITICS=extract FLOW_CORNER=$$corner FLOW_FILL=$(BUILD)/$*/final.fill.txt \
+	    $(PNR) flow/common/parasitics.tcl > $(BUILD)/$*/final.extract_fill.$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/final.extract_fill.$$corner.log; exit 1; }; \
+	done
+
+FILL_TIMING_SPEFS := $(foreach level,$(PART) $(TOP),$(foreach kind,extract extract_fill,$(foreach corner,$(FILL_TIMING_CORNERS),$(level)/final.$(kind).$(corner).spef)))
+
+.PHONY: fill-timing
+fill-timing: $(FILL_TIMING_SPEFS) $(PART)/final.v $(TOP)/final.v flow/common/fill_timing.tcl flow/fie_top/flat_fill.tcl flow/fie_top/flat_load.tcl
+	@mkdir -p runs
+	@status=0; rm -f $(BUILD)/fill_timing.txt; \
+	for mode in $(FILL_TIMING_MODES); do for corner in $(FILL_TIMING_CORNERS); do for kind in extract extract_fill; do \
+	  for design in fie_part fie_top; do \
+	    FLOW_DESIGN=$$design FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SPEF=$(BUILD)/$$design/final.$$kind.$$corner.spef \
+	      $(PNR) flow/common/fill_timing.tcl > $(BUILD)/$$design/fill_timing.$$mode.$$kind.$$corner.log 2>&1 || status=1; \
+	    grep '^fill_timing:' $(BUILD)/$$design/fill_timing.$$mode.$$kind.$$corner.log >> $(BUILD)/fill_timing.txt || { tail -20 $(BUILD)/$$design/fill_timing.$$mode.$$kind.$$corner.log; status=1; }; \
+	  done; \
+	  FLOW_STAGE=final FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PART_SPEF=$(PART)/final.$$kind.$$corner.spef \
+	    FLOW_TOP_SPEF=$(TOP)/final.$$kind.$$corner.spef $(PNR) flow/fie_top/flat_fill.tcl > $(BUILD)/flat_fill.$$mode.$$kind.$$corner.log 2>&1 || status=1; \
+	  grep '^fill_timing:' $(BUILD)/flat_fill.$$mode.$$kind.$$corner.log >> $(BUILD)/fill_timing.txt || { tail -20 $(BUILD)/flat_fill.$$mode.$$kind.$$corner.log; status=1; }; \
+	done; done; done; \
+	cat $(BUILD)/fill_timing.txt; \
+	if FLOW_DESIGN=fie_part FLOW_MODE=func FLOW_CORNER=slow_1p08V_125C FLOW_SPEF=$(PART)/final.extract_fill.slow_1p08V_125C.spef FLOW_MARGIN=1.0 \
+	    $(PNR) flow/common/fill_timing.tcl > $(BUILD)/fill_timing_bad.log 2>&1; then \
+	  echo "fill-timing: FAIL, the run with a margin of 1 ns passed"; status=1; \
+	elif grep -q 'MISS$$' $(BUILD)/fill_timing_bad.log; then echo "fill-timing: the run with a margin of 1 ns missed, as it must"; \
+	else echo "fill-timing: FAIL, the run with a margin of 1 ns failed for another reason"; tail -5 $(BUILD)/fill_timing_bad.log; status=1; fi; \
+	{ echo '# fill_timing.txt: written by make fill-timing (flow/common/fill_timing.tcl, flow/fie_top/flat_fill.tcl)'; \
+	  echo '# worst slack in ns on the layout tool'"'"'s extraction of each level without its fill (extract) and with it (extract_fill)'; \
+	  cat $(BUILD)/fill_timing.txt; } > runs/fill_timing.txt; \
+	exit $$status
+
+# Every shape of each level's GDS inside the outline that its abstract
+# declares: the partition's abstract, by which the top places it, and the
+# engine's, by which the chip places it. The run with a Metal3 box drawn
+# across the north edge must fail on it.
+OUTLINE_GDS = $(PYTHON_EXE) tests/floorplan/outline_gds.py --gds $(BUILD)/$(1)/final.gds --top $(1) --lef $(2)
+
+.PHONY: outline-gds
+outline-gds: $(PART)/final.gds $(PART)/views/fie_part.lef $(TOP)/final.gds $(TOP)/handoff/fie_top.lef
+	@mkdir -p runs
+	@status=0; for level in fie_part:$(PART)/views/fie_part.lef fie_top:$(TOP)/handoff/fie_top.lef; do \
+	  design=$${level%%:*}; lef=$${level#*:}; \
+	  $(call OUTLINE_GDS,$$design,$$lef) > $(BUILD)/$$design/outline_gds.txt || status=1; cat $(BUILD)/$$design/outline_gds.txt; \
+	  if $(call OUTLINE_GDS,$$design,$$lef) --add Metal3 > $(BUILD)/$$design/outline_gds_bad.txt; then \
+	    echo "outline-gds: FAIL, the run with a Metal3 box across $$design's north edge passed"; status=1; \
+	  elif grep -q '^outline: FAIL, layer 30/0: .* past the north edge' $(BUILD)/$$design/outline_gds_bad.txt; then \
+	    echo "outline-gds: the run with a Metal3 box across $$design's north edge failed on it, as it must"; \
+	  else echo "outline-gds: FAIL, the run with a Metal3 box failed for another reason"; cat $(BUILD)/$$design/outline_gds_bad.txt; status=1; fi; \
+	done; \
+	{ echo '# outline_gds.txt: written by make outline-gds (tests/floorplan/outline_gds.py on each level'"'"'s final.gds)'; \
+	  cat $(PART)/outline_gds.txt $(TOP)/outline_gds.txt; } > runs/outline_gds.txt; \
+	exit $$status
+
 check-final: $(PART)/final.odb $(TOP)/final.odb
 	@mkdir -p runs
 	@status=0; for run in fie_part:final fie_top:final; do \
@@ -693,7 +771,7 @@ model-test:
 
 # Four-state simulation: no stream control output is unknown after reset.
 xcheck:
-	BUILD_DIR=$(BUILD)/xcheck bash tests/xcheck/run.sh
+	SIM="$(SIM)" BUILD_DIR=$(BUILD)/xcheck bash tests/xcheck/run.sh
 
 # Unit tests at both settings of SPC: the FFT, arithmetic and partition
 # scripts build both themselves, the engine and top control scripts take
@@ -723,7 +801,7 @@ coverage:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds coverage
+test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds outline-gds coverage
 
 # ----------------------------------------------------------------------------
 # Run records

@@ -132,6 +132,8 @@ what = "unread_input"
 names = ["win_coef[15]"]
 reason = "window entries are Q1.15 in 0 .. 0x7FFF, so bit 15 of each coefficient lane is always 0 and the multiplier has no row for it"
 
-[[retimed]]
-registers = ["g_fft_single.u_fft.*line_valid*"]
-reason = "the register check finds the next state of the valid bits of the FFT's delay lines different from the RTL, while the equivalence check of the flow (make eq-part) proves the netlist equal to the RTL; they rest on the random runs"
+# No [[retimed]] entry: synthesis keeps every register of the FFT's delay
+# lines' valid bits under its own name and polarity (the ladder of its stages
+# gives each of the 62 as kept, same), and make eq-part proves the placed
+# netlist equal to the RTL. Sign-off's register check still finds 59 of them
+# different from the RTL; signoff/pending lists that as a fault of the check.

@@ -53,3 +53,6 @@ max = 16384                       # SPC = 1, the sizing parameter's setting; 8,1
 [[goal]]
 figure = "die_area_um2"           # the whole outline, keep-out included: under 7 mm2
 max = 7000000
+
+[decks]
+density = true                    # the die is filled: the kit's density rules hold over the whole die

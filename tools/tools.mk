@@ -51,6 +51,12 @@ prove_equal = $(PYTHON) $(EQUIV_SCRIPT) --top $(1) --rtl "$(2)" --lib "$(3)" --b
 	--wall $(EQUIV_WALL_S) --threads $(THREADS) --result $(9)
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# the four-state reset check (tests/xcheck/run.sh) runs in Poppy
+SIM := poppy sim
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -exit

@@ -68,12 +68,20 @@ proc report_mode {label} {
 # ----------------------------------------------------------------------------
 set func_setup_margin 0.25
 set func_hold_margin  0.10
+# The metal fill is drawn in the GDS after this stage. Put into a copy of the
+# routed partition as fill, it added 8.1% to the nets' capacitance, and took
+# 0.14 ns off the worst setup path at the slow corner (a weak gate driving a
+# long net), which then missed (runs/runs.rst, section 15). The repair counts
+# that share on the wires of paths near its target (-fill_share 0.008: 8%,
+# and 0.06 ns more in hand).
+set func_fill_share 0.008
 if {$eco_mode eq "func"} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     report_mode "functional mode before the repair"
     remove_fillers
     set cells_before [llength [$block getInsts]]
     repair_routed_timing -setup_margin $func_setup_margin -hold_margin $func_hold_margin -skip_layers \
+        -fill_share $func_fill_share \
         -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
     puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"

@@ -17,6 +17,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 load_stage $stage
 
+# FLOW_FILL names a list of the GDS's fill boxes (flow/common/fill_boxes.py)
+# to put into this copy of the database as fill before it is extracted; the
+# extraction counts fill shapes as floating metal. The copy is not saved.
+if {[info exists ::env(FLOW_FILL)]} {
+    source flow/common/fill_shapes.tcl
+    add_fill $::env(FLOW_FILL)
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -36,9 +44,13 @@ foreach net [[ord::get_db_block] getNets] {
 # technology LEF's via resistances, as sign-off does; the estimate, the
 # platform's wire values. FLOW_CORNER asks for one corner's extraction, in
 # a file of its own.
-set spef $build_dir/$stage.$kind.spef
+set spef_kind $kind
+if {[info exists ::env(FLOW_FILL)]} {
+    set spef_kind ${kind}_fill
+}
+set spef $build_dir/$stage.$spef_kind.spef
 if {[info exists ::env(FLOW_CORNER)]} {
-    set spef $build_dir/$stage.$kind.$corner.spef
+    set spef $build_dir/$stage.$spef_kind.$corner.spef
 }
 switch $kind {
     estimate {

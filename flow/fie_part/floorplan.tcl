@@ -97,31 +97,52 @@ set west_passage 40.0
 # that the datapath between the work banks keeps the east half. The gap
 # between the macros of a row is too narrow for logic and stays empty. Both
 # rows end at the corridor's west edge.
+#
+# The core, and so the rows and the grid, keep a row (3.78 um) from the
+# north and south edges. A cell's rails, active and p+ implant reach up to
+# 0.22 um past its row, the grid's via stacks from an edge rail up to
+# TopMetal1 up to 0.63 um past the rail's centre line, and the straps 0.22
+# um past the core: with the core at those edges all of them lay past the
+# outline that the abstract declares, where the top abuts the partition to
+# the die's edge or to the band. (The core stays on whole rows from the
+# die's origin.) The SRAMs, whose shapes lie inside their own outlines,
+# stand against the edges as before, outside the core, so the rows given up
+# are the corridor's first and last; the macro placer keeps to the core, so
+# they are placed in the database.
+proc place_sram {inst orientation x y} {
+    global block dbu
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set box [$inst getBBox]
+    if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+        error "[$inst getName] lies at [$box xMin] [$box yMin], not at $x $y"
+    }
+}
+
 proc build_outline {height} {
     global block dbu die_width sram_width raw acc ref work0 work1 single_width single_height dual_width dual_height halo
-    global core_top core_end
+    global core_top core_end cell_row
     initialize_floorplan -die_area [list 0 0 $die_width $height] \
-        -core_area [list 0 0 $die_width $height] -site CoreSite
+        -core_area [list 0 $cell_row $die_width [expr {$height - $cell_row}]] -site CoreSite
 
     set core     [$block getCoreArea]
-    set core_top [expr {double([$core yMax]) / $dbu}]
     set core_end [expr {double([$core xMax]) / $dbu}]
+    if {[$core yMin] != round($cell_row * $dbu) || [$core yMax] != round(($height - $cell_row) * $dbu)} {
+        error "the core is not one row in from the north and south edges: [$core yMin] to [$core yMax]"
+    }
+    # the SRAMs and the blocked areas count from the die's edges
+    set core_top $height
     set ref_y    [expr {round(($core_top - $single_height) / 2.0)}]
 
     # a later attempt starts from unplaced SRAMs, so that none overlaps
     foreach inst [list $raw $acc $ref $work0 $work1] {
         $inst setPlacementStatus UNPLACED
     }
-    place_macro -macro_name [$raw getName]   -orientation R0 -exact \
-        -location [list 0 [expr {$core_top - $single_height}]]
-    place_macro -macro_name [$work0 getName] -orientation R0 -exact \
-        -location [list [expr {$sram_width - $dual_width}] [expr {$core_top - $dual_height}]]
-    place_macro -macro_name [$acc getName]   -orientation MX -exact \
-        -location [list 0 0]
-    place_macro -macro_name [$work1 getName] -orientation MX -exact \
-        -location [list [expr {$sram_width - $dual_width}] 0]
-    place_macro -macro_name [$ref getName]   -orientation R0 -exact \
-        -location [list $::west_passage $ref_y]
+    place_sram $raw   R0 0 [expr {$core_top - $single_height}]
+    place_sram $work0 R0 [expr {$sram_width - $dual_width}] [expr {$core_top - $dual_height}]
+    place_sram $acc   MX 0 0
+    place_sram $work1 MX [expr {$sram_width - $dual_width}] 0
+    place_sram $ref   R0 $::west_passage $ref_y
     foreach inst [list $raw $acc $ref $work0 $work1] {
         $inst setPlacementStatus FIRM
     }
@@ -210,6 +231,16 @@ for {set attempt 0} {$attempt < 20} {incr attempt} {
 if {$shortfall > 0} {
     error "no outline up to [format %.2f $die_height] um holds the cells at [expr {100 * $utilization}]%"
 }
+# The step above grows by the shortfall's whole rows, which can overshoot:
+# take rows off again while the cells still fit.
+while {1} {
+    lassign [build_outline [expr {$die_height - $cell_row}]] lower_free lower_blocked
+    if {$cell_area / ($utilization + $utilization_rounding) - $lower_free > 0} {
+        break
+    }
+    set die_height [expr {$die_height - $cell_row}]
+}
+lassign [build_outline $die_height] free blocked
 
 foreach entry $blocked {
     lassign $entry x0 y0 x1 y1 share

@@ -15,6 +15,9 @@ if {[info exists ::env(FLOW_MODE)]} {
 set top_netlist  build/fie_top/$top_stage.v
 set part_netlist build/fie_part/final.v
 set part_spef    build/signoff/fie_part/parasitics/$corner.spef
+if {[info exists ::env(FLOW_PART_SPEF)]} {
+    set part_spef $::env(FLOW_PART_SPEF)
+}
 set sdc          constraints/fie_top/$mode.sdc
 
 # The routed top takes sign-off's extraction; a placed one, the estimate that

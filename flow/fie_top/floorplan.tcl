@@ -70,8 +70,24 @@ puts [format "outline: %.2f x %.2f um (%.3f mm2, %.3f:1), band %.2f um, top cell
     $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
     $middle_band [scan_cell_area]]
 
+# The core, and so the top's rows and its grid, keep a site (0.48 um) from
+# the west and east edges and a row (3.78 um) from the south and north
+# edges. A cell's n-well reaches 0.24 um past its row's end, its rails,
+# active and p+ implant 0.22 um past its row's long edges, and the grid's
+# via stacks from an edge rail up to TopMetal1 0.63 um past the rail: with
+# the core at the die's edges, the band's rows put n-well past the west and
+# east edges, and the south column's rows and straps reached past the south
+# edge. (The core stays on whole sites and rows from the die's origin.) The
+# partitions, whose abstracts bound their shapes, stand against the edges,
+# outside the core; the rows given up are the south column's first.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site CoreSite
+    -core_area [list $site_width $site_height [expr {$die_width - $site_width}] [expr {$die_height - $site_height}]] \
+    -site CoreSite
+set core [$block getCoreArea]
+if {[$core xMin] != round($site_width * $dbu) || [$core yMin] != round($site_height * $dbu)
+    || [$core xMax] != round(($die_width - $site_width) * $dbu) || [$core yMax] != round(($die_height - $site_height) * $dbu)} {
+    error "the core is not a site and a row in from the die's edges: [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+}
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal Metal1-TopMetal1
 
@@ -89,9 +105,17 @@ set placement [list \
     u_part2 0            $north_y MX \
     u_part3 $part_width  $north_y R180]
 
+# The macro placer keeps to the core, so the partitions are placed in the
+# database, each with the lower left corner of its outline at (x, y).
 foreach {name x y orientation} $placement {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set box [$inst getBBox]
+    if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+        error "$name lies at [$box xMin] [$box yMin], not at $x $y"
+    }
+    $inst setPlacementStatus FIRM
 }
 
 cut_rows -halo_width_x 2 -halo_width_y 2

@@ -20,5 +20,10 @@ $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tests/xcheck/fie_top_xcheck_tb.sv
 LIST
 
-poppy sim -f "$build/files.f" --top fie_top_xcheck_tb --seed 1 +define+FUNCTIONAL -nospecify "$@" | tee "$build/xcheck.log"
+# the simulator's command comes from tools/tools.mk, through make xcheck
+if [ -z "${SIM:-}" ]; then
+    echo "xcheck: SIM is not set; run make xcheck" >&2
+    exit 1
+fi
+$SIM -f "$build/files.f" --top fie_top_xcheck_tb --seed 1 +define+FUNCTIONAL -nospecify "$@" | tee "$build/xcheck.log"
 grep -q "^1 passed, 0 failed$" "$build/xcheck.log"
