@@ -806,7 +806,7 @@ test: model-test unit lock bench xcheck synth-part synth-top cells early-part ea
 # ----------------------------------------------------------------------------
 # Run records
 # ----------------------------------------------------------------------------
-# Small placement pictures for runs/ and the README, 3 um a pixel.
+# Small placement pictures for runs/, 3 um a pixel, and the README's, 8 um a pixel.
 .PHONY: runs-pictures
 runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final.odb
 	mkdir -p runs
@@ -814,3 +814,4 @@ runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final
 	FLOW_DESIGN=fie_part FLOW_STAGE=place FLOW_PICTURE="runs/fie_part_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(PART)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_route.log 2>&1
+	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_small.png 8.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_readme.log 2>&1

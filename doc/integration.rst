@@ -79,10 +79,24 @@ In R0 all 136 signal pins of the partition lie on its north edge, x 1,484 to 1,5
 Metal2 and Metal4, one every two tracks on each layer; the two TopMetal1 straps that cross that
 span have no pin under them. The supply pins are TopMetal1 straps, 2.2 um wide at a pitch of
 75.6 um. The abstract declares ``SYMMETRY X Y``. Its obstructions on Metal2 to Metal5 end at the
-outline, so that the pins can be reached, and the supply shapes that reach 0.63 um past the
-north and south edges are obstructions of their own. ``u_part2`` and ``u_part3`` abut at
-x = 1,558.08 um, their inner edges, where the partition keeps its cells three sites and its
-wires 0.5 um (Metal1 to Metal5) from the edge.
+outline, so that the pins can be reached. ``u_part2`` and ``u_part3`` abut at x = 1,558.08 um,
+their inner edges, where the partition keeps its cells three sites and its wires 0.5 um (Metal1
+to Metal5) from the edge.
+
+2.3 Outlines
+------------
+
+Each level's abstract bounds every shape of its GDS. ``make outline-gds``
+(``tests/floorplan/outline_gds.py``) reads each level's streamed and filled GDS flat and fails on
+any shape of any layer past the outline that its abstract declares (ORIGIN and SIZE), and on a
+boundary shape that differs from it. On layout P21 it finds none in either GDS: 40 layers read
+in the partition's, 46 in the top's (``runs/outline_gds.txt``). On P20's GDS it failed on 16 and
+17 layers: cell rails, active and p+ implant 0.22 um past the north and south edges, the grid's
+via stacks and the partitions' TopMetal1 strap ends up to 0.63 um, and the n-well of the top's
+own rows 0.24 um past its west and east edges (``runs/outline_gds_p20.txt``). From P21 each
+level's core, which the rows and the grid follow, keeps a row from the north and south edges
+and, at the top, a site from the west and east edges (``runs/runs.rst``, section 15.1). The chip
+may abut the block to its neighbours with no clearance of the block's own.
 
 3. Keep-out
 ===========
@@ -94,11 +108,10 @@ check-floorplan`` after placement, ``make check-final`` on the routed top) looks
 any wire below TopMetal2 in it. On the routed top of P19 it finds no cell and no wire or pin
 below TopMetal2 there, and every layer below TopMetal2 obstructed. The database holds cell
 outlines, not their layers: ``make keep-out-gds`` reads the streamed and filled GDS, flat, and
-fails on any shape below TopMetal2 in the corner. On the GDS of P19 it failed: the n-well and
-p+ implant of ``u_part3``'s edge cells reached 0.24 um into the keep-out (and past the die's
-west and east edges beside the other partitions). From P20 the partition's rows keep one site
-free along that edge, and the check finds no shape there (``runs/keep_out_gds.txt``). Neither the
-top's nor the partitions' fill enters the keep-out.
+fails on any shape below TopMetal2 in the corner. On the GDS of P19 it failed: the n-well and p+ implant of
+``u_part3``'s edge cells reached 0.24 um into the keep-out. From P20 the partition's rows keep
+one site free along that edge; on P21 the check reads 41 layers and finds no shape in the corner
+(``runs/keep_out_gds.txt``). Neither the top's nor the partitions' fill enters the keep-out.
 
 4. Clocks
 =========
@@ -256,14 +269,11 @@ T9 pass the kit's main and extra DRC rules. The items below are open or unchecke
   SRAMs), the top fills Metal1 to TopMetal1 round the partitions and TopMetal2 over the whole
   die; the keep-out holds none. The kit's density rules are judged over the whole die in the
   top's sign-off (T11). The partition's own run leaves them out: alone it has no TopMetal2,
-  which is the top's, and the kit's density deck fails it on TM2.c alone. Extraction reads the
-  database, so timing does not count the fill; each fill piece keeps 0.5 um from drawn metal on
-  Metal1 to Metal5 and 3 um on the TopMetal layers. A chip that adds its own fill over the block
-  must keep clear of this fill.
-- Shapes past the block's edge (P20's GDS, read flat): the rails of cell rows that end on the
-  die's south and north edges (in the partitions' corridors and the south column), their via
-  stacks and the ends of the partitions' TopMetal1 straps reach up to 0.63 um past the die, and
-  the n-well of the top's own rows at the die's west and east edges (the band, and the pocket
-  below the keep-out) 0.24 um. The chip's floorplan must leave 0.63 um round the block. The
-  top's rows were not drawn back from those edges: that changes the top's floorplan, whose
-  global route is sensitive to small changes (``runs/runs.rst``, section 13.2).
+  which is the top's, and the kit's density deck fails it on TM2.c alone. Each fill piece keeps
+  0.5 um from drawn metal on Metal1 to Metal5 and 3 um on the TopMetal layers. A chip that adds
+  its own fill over the block must keep clear of this fill.
+- The fill in timing. Sign-off extracts the DEF and does not count the fill, not even as DEF
+  fill. ``make fill-timing`` puts each level's fill into a copy of its routed database and times
+  both levels alone and flat, in both modes at the slow and fast corners, on the layout tool's
+  extraction with the fill and without it (``runs/fill_timing.txt``, ``runs/runs.rst``, section
+  15.2). The SPEF files of the hand-off are without the fill.

@@ -278,3 +278,33 @@ in control logic. The DRC ran the kit's main and extra rules (862 rules) on the 
 no marker; the kit's density rules are left to the top's run, since the partition alone has no
 TopMetal2 (``signoff/fie_part.toml``). LVS passed with the fill in the layout. The figures are in
 ``runs/signoff.csv``.
+
+10. W15 and W16: the layout of P21
+==================================
+
+W15 (``signoff run signoff/fie_part.toml -j 10``, 16.8 minutes) ran on the first layout of P21
+(commit f543805): the core a row in from the north and south edges, the functional repair with
+8% of wire capacitance in hand for the fill, and no ``[[retimed]]`` entry (``runs/runs.rst``,
+section 15). Its verdict:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 78 s
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst scan_en_delayed1_tree412/X 318.7 fF (at most 300)
+   OPEN  rtl          5 of 6 items passed, 568 s
+           fail registers: 59 of 4032 registers' next states differ from the RTL: g_fft_single.u_fft.g_line.u_sdf32.line_valid[0], ... and 54 more [open: tool: ...]
+   SIGNOFF FAIL fie_part (not signed off): 27 passed; failed: electrical; open: rtl; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup +0.282 ns, hold +0.069 ns, power 22.16 mW; DRC (main and extra rules) and LVS passed.
+
+- ``rtl``: without the ``[[retimed]]`` entry, sign-off's register check finds 59 of the 62 valid
+  bits of the FFT's delay lines different from the RTL. Synthesis keeps all 62 under their own
+  names and polarity (gatesyn's ladder of stages: kept, same), and ``make eq-part`` proves the
+  placed netlist equal to the RTL, so the item is a fault of the check: it stands in
+  ``signoff/pending`` as a ``tool:`` row, and ``make eq-part`` stands in for it.
+- ``electrical``: a driver of the partition's scan-enable tree at 318.7 fF in shift mode. The
+  shift-mode round of the final stage held only the top's drivers to 270 fF (section 14.3 of
+  ``runs/runs.rst``), and the partition's tree nets stayed held, since the flow read this one
+  under 300 fF. Both levels' drivers are now held to 270 fF, and the limit is set before the tree
+  nets are judged, so that a tree net over it is freed for the repair
+  (``flow/common/eco_route.tcl``).

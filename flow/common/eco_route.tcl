@@ -75,7 +75,13 @@ set func_hold_margin  0.10
 # that share on the wires of paths near its target (-fill_share 0.008: 8%,
 # and 0.06 ns more in hand).
 set func_fill_share 0.008
+# Drivers are held to 270 fF in this round as in the shift-mode round below,
+# where the reason is given: a load over it found first in shift mode was
+# mended there by a repair that times shift mode alone (on P21 a port net of
+# 371 fF behind xout_data[16] got a second buffer and a smaller first one,
+# and the port's functional setup fell to -0.90 ns in sign-off).
 if {$eco_mode eq "func"} {
+    set_max_capacitance 0.27 [current_design]
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     report_mode "functional mode before the repair"
     remove_fillers
@@ -102,6 +108,16 @@ if {$eco_mode eq "func"} {
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_mode "shift mode before the repair"
 report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_before.rpt
+
+# The flow's extraction reads loads under sign-off's at the slow corner: in
+# sign-off run T11 the scan-enable tree's driver scan_en_buffered2486_tree2494
+# drove 306.1 fF against its limit of 300, where the flow read 280, and in
+# W15 the partition's scan_en_delayed1_tree412 drove 318.7 fF. Both levels'
+# drivers are held to 270 fF here (10% in hand). repair_design's own
+# -cap_margin does not serve: the repair calls it only where a limit is
+# already broken. The limit is set before the trees' nets are judged below,
+# so that a tree net whose driver is over it is freed for the repair.
+set_max_capacitance 0.27 [current_design]
 
 # The nets of the fanout trees (trees.tcl) stay held, but for those whose
 # driver breaks its load or slew limit, which the scan enable's tree is
@@ -192,16 +208,6 @@ foreach name $undriven {
 }
 puts "eco_route: $dropped cells that drove nothing removed"
 
-# The flow's extraction reads loads under sign-off's at the slow corner: in
-# sign-off run T11 the scan-enable tree's driver scan_en_buffered2486_tree2494
-# drove 306.1 fF against its limit of 300, where the flow read 280. The top's
-# drivers are held to 270 fF here (10% in hand). repair_design's own
-# -cap_margin does not serve: the repair calls it only where a limit is
-# already broken. The partition's sign-off (W14) found every load within
-# its limit, and its layout is left as it is.
-if {$design eq "fie_top"} {
-    set_max_capacitance 0.27 [current_design]
-}
 repair_routed_timing -hold_margin $hold_margin -skip_layers \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
