@@ -51,6 +51,11 @@ TOP_RTL  := $(call design_files,fie_top)
 PART := $(BUILD)/fie_part
 TOP  := $(BUILD)/fie_top
 
+# Every stage of the top times the partitions by their views, so each stamps
+# their content: a stage whose own input is unchanged runs again when the
+# partition's timing does.
+PART_VIEWS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PART)/views/fie_part_$(corner).lib $(PART)/views/fie_part_$(corner).arrival)
+
 # The equivalence checks compare functional mode: scan and test mode are held
 # off, and the scan outputs, which the RTL ties low, are not compared.
 SCAN_HOLD    := scan_en=0 test_mode=0
@@ -119,6 +124,30 @@ $(PART)/equiv.sum: $(PART)/eco.v FORCE
 $(PART)/equiv.txt: $(PART)/equiv.sum
 	$(call prove_equal,fie_part,$(PART_RTL),$(CELL_LIB) $(SRAM_LIBS),,$(call design_clocks,fie_part),$(PART)/eco.v,$(PART)/synth.stages,$(PART)/equiv,$@)
 
+# The routed netlist (stage 'final', its logic alone) is proved equal to the
+# RTL alike.
+$(PART)/final.logic.v: $(PART)/final.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_part FLOW_STAGE=final FLOW_LOGIC=1 $(PNR) flow/common/netlist.tcl > $(PART)/final_logic.log 2>&1 || { tail -20 $(PART)/final_logic.log; exit 1; }
+
+$(PART)/equiv_final.sum: $(PART)/final.logic.v FORCE
+	$(call stamp,$< $(PART)/synth.v $(PART_RTL) designs/fie_part.json $(EQUIV_SCRIPT) tools/tools.mk,$(SCAN_HOLD) $(SCAN_OUTPUTS))
+
+$(PART)/equiv_final.txt: $(PART)/equiv_final.sum
+	$(call prove_equal,fie_part,$(PART_RTL),$(CELL_LIB) $(SRAM_LIBS),,$(call design_clocks,fie_part),$(PART)/final.logic.v,$(PART)/synth.stages,$(PART)/equiv_final,$@)
+
+# The check of the check: the routed netlist with its first two-input NAND
+# made a NOR must fail.
+$(PART)/final.logic_bad.v: $(PART)/final.logic.v
+	awk '!done && / sg13g2_nand2_1 / { sub(/ sg13g2_nand2_1 /, " sg13g2_nor2_1 "); done = 1 } { print }' $< > $@
+	grep -q ' sg13g2_nor2_1 ' $@
+
+$(PART)/equiv_final_bad.txt: $(PART)/final.logic_bad.v $(PART)/equiv_final.txt
+	@if $(call prove_equal,fie_part,$(PART_RTL),$(CELL_LIB) $(SRAM_LIBS),,$(call design_clocks,fie_part),$(PART)/final.logic_bad.v,$(PART)/synth.stages,$(PART)/equiv_final_bad,$(PART)/equiv_final_bad.result) > $(PART)/equiv_final_bad.log 2>&1; then \
+	  echo "eq-part-final: FAIL, the netlist with a NAND made a NOR was proved equal"; exit 1; \
+	elif grep -q '^FAIL fie_part: eqcheck exit 1, not equivalent' $(PART)/equiv_final_bad.log; then \
+	  echo "eq-part-final: the netlist with a NAND made a NOR failed, as it must" | tee $@; \
+	else echo "eq-part-final: FAIL, the bad netlist's run failed for another reason"; tail -5 $(PART)/equiv_final_bad.log; exit 1; fi
+
 $(PART)/route.sum: $(PART)/eco.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/common/route.tcl flow/common/tracks.tcl flow/fie_part/setup.tcl constraints/fie_part/func.sdc,$(ROUTE))
 
@@ -180,13 +209,13 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || { tail -20 $(TOP)/floorplan.log; exit 1; }
 
 $(TOP)/place.sum: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/common/place.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,)
+	$(call stamp,$< $(PART_VIEWS) $(LAYOUT_COMMON) flow/common/place.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,)
 
 $(TOP)/place.odb: $(TOP)/place.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/common/place.tcl > $(TOP)/place.log 2>&1 || { tail -20 $(TOP)/place.log; exit 1; }
 
 $(TOP)/clock.sum: $(TOP)/place.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/common/clock.tcl flow/fie_top/setup.tcl flow/fie_top/clock.tcl constraints/fie_top/func.sdc,)
+	$(call stamp,$< $(PART_VIEWS) $(LAYOUT_COMMON) flow/common/clock.tcl flow/fie_top/setup.tcl flow/fie_top/clock.tcl constraints/fie_top/func.sdc,)
 
 $(TOP)/clock.odb: $(TOP)/clock.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/clock.tcl > $(TOP)/clock.log 2>&1 || { tail -20 $(TOP)/clock.log; exit 1; }
@@ -194,7 +223,7 @@ $(TOP)/clock.odb: $(TOP)/clock.sum
 # The repair round of functional mode, then the hold repair of shift mode in
 # a session of its own, with the shift constraints alone.
 $(TOP)/eco.sum: $(TOP)/clock.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/common/eco.tcl flow/fie_top/setup.tcl flow/fie_top/eco.tcl flow/fie_top/eco_shift.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,)
+	$(call stamp,$< $(PART_VIEWS) $(LAYOUT_COMMON) flow/common/eco.tcl flow/fie_top/setup.tcl flow/fie_top/eco.tcl flow/fie_top/eco_shift.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,)
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	FLOW_DESIGN=fie_top $(PNR) flow/fie_top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
@@ -211,8 +240,17 @@ $(TOP)/equiv.sum: $(TOP)/eco.v FORCE
 $(TOP)/equiv.txt: $(TOP)/equiv.sum
 	$(call prove_equal,fie_top,$(TOP_RTL),$(CELL_LIB) $(SRAM_LIBS),fie_part,$(call design_clocks,fie_top),$(TOP)/eco.v,$(TOP)/synth.stages,$(TOP)/equiv,$@)
 
+$(TOP)/final.logic.v: $(TOP)/final.odb flow/common/netlist.tcl
+	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_LOGIC=1 $(PNR) flow/common/netlist.tcl > $(TOP)/final_logic.log 2>&1 || { tail -20 $(TOP)/final_logic.log; exit 1; }
+
+$(TOP)/equiv_final.sum: $(TOP)/final.logic.v FORCE
+	$(call stamp,$< $(TOP)/synth.v $(TOP_RTL) designs/fie_top.json $(EQUIV_SCRIPT) tools/tools.mk,$(SCAN_HOLD) $(SCAN_OUTPUTS))
+
+$(TOP)/equiv_final.txt: $(TOP)/equiv_final.sum
+	$(call prove_equal,fie_top,$(TOP_RTL),$(CELL_LIB) $(SRAM_LIBS),fie_part,$(call design_clocks,fie_top),$(TOP)/final.logic.v,$(TOP)/synth.stages,$(TOP)/equiv_final,$@)
+
 $(TOP)/route.sum: $(TOP)/eco.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/common/route.tcl flow/common/tracks.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,$(ROUTE))
+	$(call stamp,$< $(PART_VIEWS) $(LAYOUT_COMMON) flow/common/route.tcl flow/common/tracks.tcl flow/fie_top/setup.tcl constraints/fie_top/func.sdc,$(ROUTE))
 
 $(TOP)/route.odb: $(TOP)/route.sum
 	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
@@ -221,7 +259,7 @@ $(TOP)/route.odb: $(TOP)/route.sum
 # with the shift constraints alone; its stage 'final' gives the GDS, the
 # routed netlist and sign-off's DEF.
 $(TOP)/final.sum: $(TOP)/route.odb FORCE
-	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/common/eco_route.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,$(ROUTE))
+	$(call stamp,$< $(PART_VIEWS) $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/common/eco_route.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,$(ROUTE))
 
 $(TOP)/final.odb: $(TOP)/final.sum
 	FLOW_DESIGN=fie_top FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/route_func.log 2>&1 || { tail -20 $(TOP)/route_func.log; exit 1; }
@@ -319,7 +357,7 @@ runs/breakdown_spc$(SPC).txt: $(foreach level,fie_part fie_top,$(BREAKDOWN)/$(le
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: lock early-part early-top eq-part eq-top signoff
+.PHONY: lock early-part early-top eq-part eq-top eq-part-final eq-top-final signoff
 
 lock:
 	$(SIGNOFF) lock
@@ -332,6 +370,8 @@ early-top: $(TOP)/place.odb
 
 eq-part: $(PART)/equiv.txt
 eq-top:  $(TOP)/equiv.txt
+eq-part-final: $(PART)/equiv_final.txt $(PART)/equiv_final_bad.txt
+eq-top-final:  $(TOP)/equiv_final.txt
 
 # The whole sign-off of both levels on the layouts that make builds, then the
 # project's own checks of what sign-off does not measure: flat timing across
@@ -341,7 +381,7 @@ eq-top:  $(TOP)/equiv.txt
 # failures stand in signoff/pending ends SIGNOFF OPEN, which exits 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final keep-out-gds outline-gds fill-timing
+OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final keep-out-gds outline-gds fill-timing eq-part-final eq-top-final
 signoff: $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v $(TOP)/final.gds $(TOP)/final.v
 	@status=0; \
 	$(SIGNOFF) run signoff/fie_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -208,7 +208,17 @@ foreach name $undriven {
 }
 puts "eco_route: $dropped cells that drove nothing removed"
 
-repair_routed_timing -hold_margin $hold_margin -skip_layers \
+# The top's share of each partition's scan_en budget is the one shift-mode
+# setup path near its limit (+0.068 ns in T12); with the fill it missed by
+# 0.047 ns on P21 (make fill-timing). At the top this round keeps the fill's
+# share in hand as the functional round does: 8% on the wires of paths near
+# the target, and 0.008 of the shift period (0.4 ns). The partition's shift
+# paths have 16 ns in hand, and its round is left as it is.
+set shift_fill_args {}
+if {$design eq "fie_top"} {
+    set shift_fill_args [list -fill_share 0.008]
+}
+repair_routed_timing -hold_margin $hold_margin -skip_layers {*}$shift_fill_args \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 

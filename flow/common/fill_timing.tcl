@@ -25,9 +25,9 @@ switch $mode {
 if {![file exists $spef]} {
     error "fill_timing: no $spef"
 }
-if {[file mtime $build_dir/final.odb] > [file mtime $spef]} {
-    error "fill_timing: $spef is older than $build_dir/final.odb"
-}
+# The SPEF's freshness is make's: it is extracted again whenever the
+# content of the stage 'final' changes (parasitics.sum), which a rewrite of
+# the same database does not.
 
 read_db $build_dir/final.odb
 load_settings

@@ -36,8 +36,17 @@ foreach file [list $top_netlist $part_netlist $part_spef $top_spef $sdc] {
     }
 }
 
-# Parasitics older than their layout belong to another netlist.
-foreach {spef layout} [list $part_spef build/fie_part/final.odb $top_spef build/fie_top/$top_stage.odb] {
+# Sign-off's parasitics older than their layout belong to another netlist.
+# Files that FLOW_PART_SPEF and FLOW_TOP_SPEF name are make's, extracted
+# again whenever the layout's content changes.
+set checked_spefs {}
+if {![info exists ::env(FLOW_PART_SPEF)]} {
+    lappend checked_spefs $part_spef build/fie_part/final.odb
+}
+if {![info exists ::env(FLOW_TOP_SPEF)]} {
+    lappend checked_spefs $top_spef build/fie_top/$top_stage.odb
+}
+foreach {spef layout} $checked_spefs {
     if {[file exists $layout] && [file mtime $layout] > [file mtime $spef]} {
         error "flat: $spef is older than $layout"
     }

@@ -284,7 +284,13 @@ fence acquisition_band [list 0 $band_low $band_length $north_y] $acquisition_cel
 # cells, so that the routes turn into the windows from the rows above. The
 # windows are found from the partitions' pins.
 set window_reach 20.0
-set window_depth 12.0
+# The partition's edge cuts the band's first row of routing cells 1.08 um
+# in (929.88 um in 928.8 to 936.0), and at 12 um the approach ended short of
+# the second row's top: on the clean build of f543805's successor the global
+# route ran one track over in the cut row at the east end of u_part0's
+# window, by the south column's corner. At 14.4 um (two rows of routing
+# cells) the approach takes the cut row and the whole row above it.
+set window_depth 14.4
 proc partition_window {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set x0 ""
