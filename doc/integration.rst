@@ -12,8 +12,11 @@ the partition ``fie_part`` and takes frames on a 16-bit AXI4-Stream in the acqui
 domain and returns drift records and readouts on a 32-bit AXI4-Stream in the core clock domain.
 The ports and packets are specified in the interface document (stallion-fie interface); this
 document gives what the chip needs to place, join, time and test the block. Every figure names
-the run that made it (``runs/``). The layouts of release 1.1 are those of layout run P19
-(commit ``cf07362``), judged by sign-off runs W12 (partition) and T9 (top).
+the run that made it (``runs/``). The layouts of release 1.2 are those of layout run P21
+(commit ``794f384``), judged by sign-off runs W16 (partition) and T14 (top). The outline,
+keep-out and fill notes below are of P21; the clock, timing, power and test figures are still
+those of release 1.1's layouts (P19, runs W12 and T9) where they name those runs, and the
+release 1.2 runs' figures are in the README and ``runs/signoff.csv``.
 
 1. Views
 ========

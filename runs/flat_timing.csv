@@ -1,150 +1,150 @@
 # flat_timing.csv: written by make flat-timing (flow/fie_top/flat_timing.tcl)
 mode,corner,instance,port_group,direction,setup_slack_ns,hold_slack_ns,budget_max_ns,budget_min_ns,outside_max_ns,outside_min_ns,endpoints,other_end,top_parasitics
-func,slow_1p08V_125C,u_part0,ctl,in,5.083,0.613,1.700,0.000,0.890,0.024,25,top,extraction (final)
-func,slow_1p08V_125C,u_part0,sts,out,4.731,1.657,2.200,0.000,1.661,0.978,1,top,extraction (final)
-func,slow_1p08V_125C,u_part0,win,in,5.608,0.826,1.600,0.000,0.712,0.216,15,top,extraction (final)
-func,slow_1p08V_125C,u_part0,pix,in,5.029,0.652,1.600,0.000,1.018,0.139,19,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xin,in,5.497,0.620,1.300,0.000,0.547,0.104,33,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xout,out,1.035,1.920,5.300,0.000,5.181,0.932,526,top,extraction (final)
-func,slow_1p08V_125C,u_part0,rst_n,in,5.663,1.011,1.900,0.000,0.660,0.278,1,top,extraction (final)
-func,slow_1p08V_125C,u_part0,scan,in,1.757,0.728,4.900,0.000,4.451,0.179,2,port,extraction (final)
-func,slow_1p08V_125C,u_part0,scan,out,4.279,1.143,3.700,0.000,1.199,0.405,2,top,extraction (final)
-func,slow_1p08V_125C,u_part1,ctl,in,5.247,0.620,1.700,0.000,0.785,0.033,25,top,extraction (final)
-func,slow_1p08V_125C,u_part1,sts,out,5.251,1.339,2.200,0.000,1.102,0.617,1,top,extraction (final)
-func,slow_1p08V_125C,u_part1,win,in,5.589,0.843,1.600,0.000,0.728,0.229,15,top,extraction (final)
-func,slow_1p08V_125C,u_part1,pix,in,5.000,0.751,1.600,0.000,1.176,0.194,19,top,extraction (final)
-func,slow_1p08V_125C,u_part1,xin,in,5.621,0.589,1.300,0.000,0.459,0.040,33,top,extraction (final)
-func,slow_1p08V_125C,u_part1,xout,out,1.990,1.535,5.300,0.000,4.238,0.768,419,top,extraction (final)
-func,slow_1p08V_125C,u_part1,rst_n,in,5.303,1.338,1.900,0.000,0.990,0.577,1,top,extraction (final)
-func,slow_1p08V_125C,u_part1,scan,in,1.860,0.625,4.900,0.000,4.375,0.094,2,port,extraction (final)
-func,slow_1p08V_125C,u_part1,scan,out,4.200,1.080,3.700,0.000,1.266,0.347,2,top,extraction (final)
-func,slow_1p08V_125C,u_part2,ctl,in,5.030,0.543,1.700,0.000,0.933,-0.029,25,top,extraction (final)
-func,slow_1p08V_125C,u_part2,sts,out,5.240,1.320,2.200,0.000,1.103,0.586,1,top,extraction (final)
-func,slow_1p08V_125C,u_part2,win,in,5.323,0.855,1.600,0.000,0.965,0.330,15,top,extraction (final)
-func,slow_1p08V_125C,u_part2,pix,in,5.237,0.624,1.600,0.000,0.564,0.107,19,top,extraction (final)
-func,slow_1p08V_125C,u_part2,xin,in,5.449,0.646,1.300,0.000,0.603,0.129,33,top,extraction (final)
-func,slow_1p08V_125C,u_part2,xout,out,0.746,1.752,5.300,0.000,4.932,0.844,516,top,extraction (final)
-func,slow_1p08V_125C,u_part2,rst_n,in,5.651,1.023,1.900,0.000,0.671,0.288,1,top,extraction (final)
-func,slow_1p08V_125C,u_part2,scan,in,1.856,0.593,4.900,0.000,4.402,0.077,2,port,extraction (final)
-func,slow_1p08V_125C,u_part2,scan,out,4.092,1.326,3.700,0.000,1.434,0.672,2,top,extraction (final)
-func,slow_1p08V_125C,u_part3,ctl,in,5.011,0.588,1.700,0.000,1.042,0.016,25,top,extraction (final)
-func,slow_1p08V_125C,u_part3,sts,out,4.928,1.442,2.200,0.000,1.608,0.910,1,top,extraction (final)
-func,slow_1p08V_125C,u_part3,win,in,5.319,0.859,1.600,0.000,0.969,0.334,15,top,extraction (final)
-func,slow_1p08V_125C,u_part3,pix,in,5.261,0.627,1.600,0.000,0.722,0.111,19,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xin,in,5.513,0.608,1.300,0.000,0.657,0.119,33,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xout,out,0.914,1.627,5.300,0.000,4.829,0.851,419,top,extraction (final)
-func,slow_1p08V_125C,u_part3,rst_n,in,5.375,1.273,1.900,0.000,0.947,0.538,1,top,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,in,1.889,0.600,4.900,0.000,4.370,0.086,2,port,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,out,3.483,2.097,3.700,0.000,2.627,0.861,2,top,extraction (final)
-func,slow_1p08V_125C,all,all,all,0.187,0.241,none,none,none,none,54994,none,extraction (final)
-func,fast_1p32V_m40C,u_part0,ctl,in,6.673,0.172,1.700,0.000,0.321,-0.004,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,sts,out,6.468,0.596,2.200,0.000,0.650,0.389,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,win,in,6.791,0.256,1.600,0.000,0.269,0.080,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,pix,in,6.668,0.207,1.600,0.000,0.349,0.013,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,xin,in,6.822,0.192,1.300,0.000,0.182,0.010,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,xout,out,5.089,0.686,5.300,0.000,1.974,0.385,526,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,rst_n,in,6.802,0.361,1.900,0.000,0.240,0.081,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part0,scan,in,2.968,0.245,4.900,0.000,4.126,0.060,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part0,scan,out,6.348,0.386,3.700,0.000,0.477,0.177,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,ctl,in,6.727,0.147,1.700,0.000,0.291,-0.016,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,sts,out,6.656,0.487,2.200,0.000,0.451,0.267,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,win,in,6.777,0.274,1.600,0.000,0.281,0.093,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,pix,in,6.636,0.223,1.600,0.000,0.416,0.037,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,xin,in,6.822,0.178,1.300,0.000,0.202,-0.014,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,xout,out,5.436,0.555,5.300,0.000,1.633,0.319,419,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,rst_n,in,6.679,0.473,1.900,0.000,0.356,0.187,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,scan,in,3.002,0.219,4.900,0.000,4.100,0.040,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part1,scan,out,6.318,0.366,3.700,0.000,0.503,0.158,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,ctl,in,6.646,0.158,1.700,0.000,0.343,-0.010,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,sts,out,6.645,0.482,2.200,0.000,0.459,0.260,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,win,in,6.721,0.282,1.600,0.000,0.362,0.116,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,pix,in,6.743,0.193,1.600,0.000,0.252,0.014,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,xin,in,6.734,0.208,1.300,0.000,0.277,0.023,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,xout,out,5.179,0.632,5.300,0.000,1.714,0.346,516,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,rst_n,in,6.792,0.371,1.900,0.000,0.248,0.089,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part2,scan,in,3.008,0.205,4.900,0.000,4.097,0.019,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part2,scan,out,6.292,0.467,3.700,0.000,0.547,0.283,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,ctl,in,6.659,0.155,1.700,0.000,0.370,-0.010,25,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,sts,out,6.533,0.527,2.200,0.000,0.631,0.366,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,win,in,6.717,0.286,1.600,0.000,0.366,0.120,15,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,pix,in,6.738,0.198,1.600,0.000,0.257,0.018,19,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,xin,in,6.771,0.190,1.300,0.000,0.244,0.018,33,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,xout,out,5.238,0.614,5.300,0.000,1.677,0.358,419,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,rst_n,in,6.695,0.459,1.900,0.000,0.350,0.181,1,top,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,in,3.017,0.201,4.900,0.000,4.089,0.024,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,out,6.025,0.729,3.700,0.000,1.028,0.339,2,top,extraction (final)
-func,fast_1p32V_m40C,all,all,all,2.396,0.075,none,none,none,none,54994,none,extraction (final)
-shift,slow_1p08V_125C,u_part0,ctl,in,47.273,0.613,1.700,0.000,0.890,0.024,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,sts,out,46.921,1.657,2.200,0.000,1.661,0.978,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,win,in,47.798,0.826,1.600,0.000,0.712,0.216,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,pix,in,47.219,0.652,1.600,0.000,1.018,0.139,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xin,in,47.687,0.620,1.300,0.000,0.547,0.104,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xout,out,43.225,1.920,5.300,0.000,5.181,0.932,526,top,extraction (final)
+func,slow_1p08V_125C,u_part0,ctl,in,4.878,0.639,1.700,0.000,1.068,0.174,25,top,extraction (final)
+func,slow_1p08V_125C,u_part0,sts,out,4.749,1.592,2.200,0.000,1.267,0.567,1,top,extraction (final)
+func,slow_1p08V_125C,u_part0,win,in,5.437,0.779,1.600,0.000,1.006,0.389,15,top,extraction (final)
+func,slow_1p08V_125C,u_part0,pix,in,5.342,0.635,1.600,0.000,0.634,0.242,19,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xin,in,5.319,0.696,1.300,0.000,0.676,0.209,33,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xout,out,1.681,1.771,5.300,0.000,4.395,0.783,526,top,extraction (final)
+func,slow_1p08V_125C,u_part0,rst_n,in,5.316,1.322,1.900,0.000,1.227,0.789,1,top,extraction (final)
+func,slow_1p08V_125C,u_part0,scan,in,2.226,0.485,4.900,0.000,4.275,0.002,2,port,extraction (final)
+func,slow_1p08V_125C,u_part0,scan,out,4.580,1.247,3.700,0.000,1.064,0.201,2,top,extraction (final)
+func,slow_1p08V_125C,u_part1,ctl,in,5.055,0.668,1.700,0.000,0.967,0.187,25,top,extraction (final)
+func,slow_1p08V_125C,u_part1,sts,out,5.051,1.439,2.200,0.000,1.077,0.531,1,top,extraction (final)
+func,slow_1p08V_125C,u_part1,win,in,5.365,0.830,1.600,0.000,1.052,0.420,15,top,extraction (final)
+func,slow_1p08V_125C,u_part1,pix,in,5.097,0.786,1.600,0.000,0.813,0.324,19,top,extraction (final)
+func,slow_1p08V_125C,u_part1,xin,in,5.360,0.569,1.300,0.000,0.656,0.166,33,top,extraction (final)
+func,slow_1p08V_125C,u_part1,xout,out,1.385,1.565,5.300,0.000,4.256,0.502,419,top,extraction (final)
+func,slow_1p08V_125C,u_part1,rst_n,in,5.303,1.334,1.900,0.000,1.239,0.801,1,top,extraction (final)
+func,slow_1p08V_125C,u_part1,scan,in,2.266,0.467,4.900,0.000,4.254,-0.008,2,port,extraction (final)
+func,slow_1p08V_125C,u_part1,scan,out,4.583,1.260,3.700,0.000,1.112,0.177,2,top,extraction (final)
+func,slow_1p08V_125C,u_part2,ctl,in,4.908,0.619,1.700,0.000,1.018,0.188,25,top,extraction (final)
+func,slow_1p08V_125C,u_part2,sts,out,4.701,1.779,2.200,0.000,1.209,0.640,1,top,extraction (final)
+func,slow_1p08V_125C,u_part2,win,in,5.310,0.807,1.600,0.000,1.123,0.409,15,top,extraction (final)
+func,slow_1p08V_125C,u_part2,pix,in,5.316,0.660,1.600,0.000,0.654,0.260,19,top,extraction (final)
+func,slow_1p08V_125C,u_part2,xin,in,5.204,0.689,1.300,0.000,0.760,0.254,33,top,extraction (final)
+func,slow_1p08V_125C,u_part2,xout,out,1.168,1.910,5.300,0.000,4.991,0.891,516,top,extraction (final)
+func,slow_1p08V_125C,u_part2,rst_n,in,5.794,0.890,1.900,0.000,0.819,0.420,1,top,extraction (final)
+func,slow_1p08V_125C,u_part2,scan,in,2.117,0.558,4.900,0.000,4.436,0.093,2,port,extraction (final)
+func,slow_1p08V_125C,u_part2,scan,out,4.471,1.810,3.700,0.000,1.302,0.642,2,top,extraction (final)
+func,slow_1p08V_125C,u_part3,ctl,in,5.009,0.611,1.700,0.000,0.873,0.178,25,top,extraction (final)
+func,slow_1p08V_125C,u_part3,sts,out,4.803,1.537,2.200,0.000,1.252,0.552,1,top,extraction (final)
+func,slow_1p08V_125C,u_part3,win,in,5.306,0.811,1.600,0.000,1.127,0.412,15,top,extraction (final)
+func,slow_1p08V_125C,u_part3,pix,in,5.309,0.665,1.600,0.000,0.660,0.264,19,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xin,in,5.254,0.638,1.300,0.000,0.728,0.213,33,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xout,out,1.772,1.661,5.300,0.000,4.388,0.725,419,top,extraction (final)
+func,slow_1p08V_125C,u_part3,rst_n,in,5.791,0.894,1.900,0.000,0.822,0.423,1,top,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,in,2.117,0.581,4.900,0.000,4.419,0.123,2,port,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,out,4.523,1.737,3.700,0.000,1.282,0.705,2,top,extraction (final)
+func,slow_1p08V_125C,all,all,all,0.281,0.227,none,none,none,none,54994,none,extraction (final)
+func,fast_1p32V_m40C,u_part0,ctl,in,6.548,0.232,1.700,0.000,0.440,0.080,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,sts,out,6.497,0.544,2.200,0.000,0.465,0.189,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,win,in,6.685,0.297,1.600,0.000,0.379,0.170,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,pix,in,6.716,0.250,1.600,0.000,0.284,0.115,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,xin,in,6.722,0.258,1.300,0.000,0.284,0.117,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,xout,out,5.394,0.597,5.300,0.000,1.575,0.285,526,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,rst_n,in,6.665,0.485,1.900,0.000,0.493,0.311,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part0,scan,in,3.051,0.152,4.900,0.000,4.079,0.014,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part0,scan,out,6.498,0.364,3.700,0.000,0.381,0.054,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,ctl,in,6.639,0.246,1.700,0.000,0.384,0.100,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,sts,out,6.608,0.494,2.200,0.000,0.387,0.173,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,win,in,6.666,0.326,1.600,0.000,0.392,0.191,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,pix,in,6.640,0.296,1.600,0.000,0.345,0.138,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,xin,in,6.728,0.214,1.300,0.000,0.284,0.081,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,xout,out,5.423,0.508,5.300,0.000,1.557,0.170,419,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,rst_n,in,6.654,0.496,1.900,0.000,0.504,0.321,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,scan,in,3.078,0.144,4.900,0.000,4.066,0.011,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part1,scan,out,6.512,0.362,3.700,0.000,0.381,0.041,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,ctl,in,6.570,0.227,1.700,0.000,0.419,0.085,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,sts,out,6.489,0.603,2.200,0.000,0.442,0.215,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,win,in,6.653,0.307,1.600,0.000,0.475,0.177,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,pix,in,6.695,0.270,1.600,0.000,0.300,0.129,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,xin,in,6.677,0.253,1.300,0.000,0.321,0.110,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,xout,out,5.226,0.623,5.300,0.000,1.813,0.307,516,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,rst_n,in,6.827,0.339,1.900,0.000,0.351,0.183,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part2,scan,in,3.046,0.177,4.900,0.000,4.103,0.054,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part2,scan,out,6.452,0.553,3.700,0.000,0.466,0.207,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,ctl,in,6.598,0.226,1.700,0.000,0.370,0.083,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,sts,out,6.520,0.522,2.200,0.000,0.452,0.178,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,win,in,6.649,0.310,1.600,0.000,0.478,0.179,15,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,pix,in,6.689,0.274,1.600,0.000,0.305,0.105,19,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,xin,in,6.691,0.234,1.300,0.000,0.313,0.096,33,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,xout,out,5.420,0.567,5.300,0.000,1.569,0.265,419,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,rst_n,in,6.824,0.343,1.900,0.000,0.355,0.186,1,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,in,3.034,0.175,4.900,0.000,4.118,0.051,2,port,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,out,6.476,0.532,3.700,0.000,0.453,0.227,2,top,extraction (final)
+func,fast_1p32V_m40C,all,all,all,2.453,0.086,none,none,none,none,54994,none,extraction (final)
+shift,slow_1p08V_125C,u_part0,ctl,in,47.068,0.639,1.700,0.000,1.068,0.174,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,sts,out,46.938,1.592,2.200,0.000,1.267,0.567,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,win,in,47.626,0.778,1.600,0.000,1.007,0.389,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,pix,in,47.532,0.635,1.600,0.000,0.634,0.242,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xin,in,47.509,0.696,1.300,0.000,0.676,0.209,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xout,out,43.871,1.771,5.300,0.000,4.394,0.783,526,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part0,scan,in,17.094,0.728,28.300,0.000,28.033,0.179,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part0,scan,out,46.469,1.143,3.700,0.000,1.199,0.405,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,ctl,in,47.437,0.620,1.700,0.000,0.785,0.033,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,sts,out,47.441,1.339,2.200,0.000,1.102,0.617,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,win,in,47.779,0.843,1.600,0.000,0.728,0.229,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,pix,in,47.190,0.750,1.600,0.000,1.176,0.194,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,xin,in,47.811,0.589,1.300,0.000,0.459,0.040,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part1,xout,out,44.180,1.535,5.300,0.000,4.238,0.768,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,scan,in,14.791,0.485,28.300,0.000,27.837,0.002,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part0,scan,out,46.770,1.247,3.700,0.000,1.064,0.201,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,ctl,in,47.245,0.668,1.700,0.000,0.967,0.187,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,sts,out,47.241,1.439,2.200,0.000,1.077,0.531,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,win,in,47.555,0.830,1.600,0.000,1.052,0.420,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,pix,in,47.287,0.786,1.600,0.000,0.813,0.324,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,xin,in,47.549,0.569,1.300,0.000,0.657,0.166,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,xout,out,43.575,1.565,5.300,0.000,4.256,0.502,419,top,extraction (final)
 shift,slow_1p08V_125C,u_part1,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part1,scan,in,16.884,0.625,28.300,0.000,28.248,0.094,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part1,scan,out,46.390,1.080,3.700,0.000,1.266,0.347,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,ctl,in,47.220,0.543,1.700,0.000,0.933,-0.029,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,sts,out,47.430,1.320,2.200,0.000,1.103,0.586,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,win,in,47.513,0.855,1.600,0.000,0.965,0.330,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,pix,in,47.426,0.624,1.600,0.000,0.564,0.107,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,xin,in,47.639,0.646,1.300,0.000,0.603,0.129,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part2,xout,out,42.936,1.752,5.300,0.000,4.932,0.844,516,top,extraction (final)
+shift,slow_1p08V_125C,u_part1,scan,in,14.707,0.467,28.300,0.000,27.903,-0.008,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part1,scan,out,46.773,1.260,3.700,0.000,1.112,0.177,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,ctl,in,47.098,0.619,1.700,0.000,1.018,0.188,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,sts,out,46.891,1.779,2.200,0.000,1.209,0.640,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,win,in,47.500,0.807,1.600,0.000,1.123,0.409,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,pix,in,47.506,0.660,1.600,0.000,0.654,0.260,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,xin,in,47.394,0.688,1.300,0.000,0.760,0.253,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,xout,out,43.358,1.910,5.300,0.000,4.991,0.891,516,top,extraction (final)
 shift,slow_1p08V_125C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part2,scan,in,16.986,0.593,28.300,0.000,28.161,0.077,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part2,scan,out,46.282,1.326,3.700,0.000,1.434,0.672,2,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,ctl,in,47.201,0.588,1.700,0.000,1.042,0.016,25,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,sts,out,47.118,1.442,2.200,0.000,1.608,0.910,1,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,win,in,47.509,0.859,1.600,0.000,0.969,0.334,15,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,pix,in,47.451,0.627,1.600,0.000,0.722,0.111,19,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xin,in,47.703,0.608,1.300,0.000,0.657,0.119,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xout,out,43.104,1.627,5.300,0.000,4.829,0.851,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part2,scan,in,14.882,0.558,28.300,0.000,27.862,0.093,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part2,scan,out,46.661,1.810,3.700,0.000,1.302,0.642,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,ctl,in,47.199,0.611,1.700,0.000,0.873,0.178,25,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,sts,out,46.993,1.537,2.200,0.000,1.252,0.552,1,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,win,in,47.496,0.811,1.600,0.000,1.127,0.412,15,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,pix,in,47.499,0.665,1.600,0.000,0.660,0.264,19,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xin,in,47.443,0.638,1.300,0.000,0.728,0.213,33,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xout,out,43.962,1.661,5.300,0.000,4.388,0.725,419,top,extraction (final)
 shift,slow_1p08V_125C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,in,16.984,0.600,28.300,0.000,28.163,0.086,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,out,45.673,2.097,3.700,0.000,2.627,0.861,2,top,extraction (final)
-shift,slow_1p08V_125C,all,all,all,5.086,0.241,none,none,none,none,69066,none,extraction (final)
-shift,fast_1p32V_m40C,u_part0,ctl,in,48.862,0.172,1.700,0.000,0.321,-0.004,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,sts,out,48.658,0.596,2.200,0.000,0.650,0.389,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,win,in,48.981,0.256,1.600,0.000,0.269,0.080,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,pix,in,48.858,0.207,1.600,0.000,0.349,0.013,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,xin,in,49.012,0.192,1.300,0.000,0.182,0.010,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part0,xout,out,47.279,0.686,5.300,0.000,1.974,0.385,526,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,in,14.880,0.581,28.300,0.000,27.864,0.123,4038,port,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,out,46.713,1.737,3.700,0.000,1.282,0.705,2,top,extraction (final)
+shift,slow_1p08V_125C,all,all,all,5.522,0.227,none,none,none,none,69066,none,extraction (final)
+shift,fast_1p32V_m40C,u_part0,ctl,in,48.738,0.232,1.700,0.000,0.441,0.080,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,sts,out,48.687,0.544,2.200,0.000,0.465,0.189,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,win,in,48.875,0.297,1.600,0.000,0.379,0.170,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,pix,in,48.906,0.250,1.600,0.000,0.284,0.115,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,xin,in,48.912,0.258,1.300,0.000,0.284,0.117,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,xout,out,47.583,0.597,5.300,0.000,1.575,0.285,526,top,extraction (final)
 shift,fast_1p32V_m40C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part0,scan,in,21.674,0.245,28.300,0.000,26.160,0.060,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part0,scan,out,48.538,0.386,3.700,0.000,0.477,0.177,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,ctl,in,48.916,0.147,1.700,0.000,0.291,-0.016,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,sts,out,48.846,0.487,2.200,0.000,0.451,0.267,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,win,in,48.967,0.274,1.600,0.000,0.281,0.093,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,pix,in,48.826,0.223,1.600,0.000,0.416,0.037,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,xin,in,49.012,0.178,1.300,0.000,0.202,-0.014,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,xout,out,47.626,0.555,5.300,0.000,1.633,0.319,419,top,extraction (final)
+shift,fast_1p32V_m40C,u_part0,scan,in,21.087,0.152,28.300,0.000,26.123,0.014,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part0,scan,out,48.688,0.364,3.700,0.000,0.381,0.054,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,ctl,in,48.829,0.246,1.700,0.000,0.384,0.100,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,sts,out,48.798,0.494,2.200,0.000,0.387,0.173,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,win,in,48.856,0.326,1.600,0.000,0.392,0.191,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,pix,in,48.829,0.296,1.600,0.000,0.345,0.138,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,xin,in,48.918,0.214,1.300,0.000,0.284,0.081,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,xout,out,47.613,0.508,5.300,0.000,1.557,0.170,419,top,extraction (final)
 shift,fast_1p32V_m40C,u_part1,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part1,scan,in,21.652,0.219,28.300,0.000,26.183,0.040,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part1,scan,out,48.508,0.366,3.700,0.000,0.503,0.158,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,ctl,in,48.836,0.158,1.700,0.000,0.343,-0.010,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,sts,out,48.835,0.482,2.200,0.000,0.459,0.260,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,win,in,48.911,0.282,1.600,0.000,0.362,0.116,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,pix,in,48.933,0.193,1.600,0.000,0.252,0.014,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,xin,in,48.924,0.208,1.300,0.000,0.277,0.023,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part2,xout,out,47.369,0.632,5.300,0.000,1.714,0.346,516,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,scan,in,21.028,0.144,28.300,0.000,26.179,0.011,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part1,scan,out,48.702,0.362,3.700,0.000,0.381,0.041,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,ctl,in,48.759,0.227,1.700,0.000,0.419,0.085,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,sts,out,48.679,0.603,2.200,0.000,0.442,0.215,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,win,in,48.843,0.307,1.600,0.000,0.475,0.177,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,pix,in,48.885,0.270,1.600,0.000,0.300,0.129,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,xin,in,48.867,0.253,1.300,0.000,0.321,0.110,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,xout,out,47.416,0.623,5.300,0.000,1.813,0.307,516,top,extraction (final)
 shift,fast_1p32V_m40C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,in,21.601,0.205,28.300,0.000,26.237,0.019,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,out,48.482,0.467,3.700,0.000,0.547,0.283,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,ctl,in,48.848,0.155,1.700,0.000,0.370,-0.010,25,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,sts,out,48.723,0.527,2.200,0.000,0.631,0.366,1,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,win,in,48.907,0.286,1.600,0.000,0.366,0.120,15,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,pix,in,48.928,0.198,1.600,0.000,0.257,0.018,19,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,xin,in,48.961,0.190,1.300,0.000,0.244,0.018,33,top,extraction (final)
-shift,fast_1p32V_m40C,u_part3,xout,out,47.428,0.614,5.300,0.000,1.677,0.358,419,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,in,21.149,0.177,28.300,0.000,26.102,0.054,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,out,48.642,0.553,3.700,0.000,0.466,0.207,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,ctl,in,48.788,0.226,1.700,0.000,0.370,0.083,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,sts,out,48.710,0.522,2.200,0.000,0.452,0.178,1,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,win,in,48.839,0.310,1.600,0.000,0.478,0.179,15,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,pix,in,48.879,0.274,1.600,0.000,0.305,0.105,19,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,xin,in,48.880,0.234,1.300,0.000,0.313,0.096,33,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,xout,out,47.610,0.567,5.300,0.000,1.569,0.265,419,top,extraction (final)
 shift,fast_1p32V_m40C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,in,21.599,0.201,28.300,0.000,26.240,0.024,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,out,48.215,0.729,3.700,0.000,1.028,0.339,2,top,extraction (final)
-shift,fast_1p32V_m40C,all,all,all,6.839,0.075,none,none,none,none,69066,none,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,in,21.146,0.175,28.300,0.000,26.104,0.051,4038,port,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,out,48.666,0.532,3.700,0.000,0.453,0.227,2,top,extraction (final)
+shift,fast_1p32V_m40C,all,all,all,6.965,0.086,none,none,none,none,69066,none,extraction (final)

@@ -308,3 +308,19 @@ Setup +0.282 ns, hold +0.069 ns, power 22.16 mW; DRC (main and extra rules) and 
   under 300 fF. Both levels' drivers are now held to 270 fF, and the limit is set before the tree
   nets are judged, so that a tree net over it is freed for the repair
   (``flow/common/eco_route.tcl``).
+
+W16 is the partition's run in the release run of release 1.2: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on a clean checkout of commit 794f384 (47.7 minutes
+for both levels' builds, both sign-offs and the project's own checks):
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 521 s
+   SIGNOFF FAIL fie_part (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every other check passed: setup +0.282 ns, output setup +0.717 ns on ``xout_data[16]``, hold
++0.069 ns, IR drop 0.087% (VDD) and 0.092% (VSS), power 22.16 mW, coverage 100% of lines and
+97.6% of branches, mutants 26 of 30 and 18 of 20 in control logic by the design's own bench,
+DRC (590 rules; the release leaves the extra rules out over 10,000 cells) and LVS. The one
+failure is the register check of section 10, which ``signoff/pending`` lists as a ``tool:`` row;
+under the release bars a listed item fails.

@@ -336,3 +336,46 @@ lines and 98.3% of branches; mutants 28 of 30 and 19 of 20 in control logic; the
 (6,998,892 um2) and the frame goal (16,119 cycles) met. The DRC ran the kit's main, extra and
 density rules over the whole die, the four partitions' fill in it, with no marker; LVS passed.
 The figures are in ``runs/signoff.csv``.
+
+12. T13 and the quick runs of P21
+=================================
+
+T13 (``signoff run signoff/fie_top.toml -j 12``) ran on the top as it stood in the working
+build after commit 6006023, while CI's dry run of that commit ran beside it. The dry run's
+clean build placed the top otherwise: the top's placement had not run again in the working
+build when the partition's views changed, since its stamp did not hold them, and the clean
+build's global route ran one track over (``runs/runs.rst``, section 15.4). T13 was stopped in
+its DRC, after 25 checks had passed, none had failed; its layout is not the release's.
+
+On the layout of commit 794f384 (the clean-build fixes), ``signoff run --only
+parasitics,electrical,slack`` passed at both levels:
+
+.. code-block:: text
+
+   fie_part: PASS  electrical 19 of 19; PASS  slack 42 of 42; setup +0.282 ns, hold +0.069 ns
+   fie_top:  PASS  electrical 19 of 19; PASS  slack 42 of 42; setup +0.299 ns, hold +0.125 ns
+
+The whole runs of release 1.2 are W16 and T14 (section 13).
+
+13. T14 and T15: release 1.2
+============================
+
+T14 is the top's run in the release run of release 1.2 (``runs/signoff_part.rst``, section 10):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail fie_part: build/signoff/fie_part/report.json says FAIL
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.29873, recorded as 0.068184 (within 0.156)
+   SIGNOFF FAIL fie_top (not signed off): 29 passed; failed: levels, record; not applicable: frozen, rebuilt, faults
+
+Setup +0.318 ns (func, slow) and +0.299 ns (shift, the top's share of ``scan_en`` into
+``u_part1``), hold +0.125 ns (fast), IR drop 0.096% (VDD) and 0.120% (VSS), power 130.8 mW,
+coverage 99.5% and 98.3%, mutants 28 of 30 and 19 of 20, die 6,998,892 um2, 16,119 cycles a
+frame, the kit's main DRC rules and density rules over the die, LVS. ``levels`` fails because
+the partition's run does (the ``tool:`` row). ``record`` compared the setup slack with T12's,
++0.068 ns, which the shift-mode change of section 15.4 of ``runs/runs.rst`` moved by more than
+2% of the period: T15 (``signoff run signoff/fie_top.toml --record``, on the same layout in the
+working build, whose DEF equals the release run's) writes the top's figures to
+``runs/signoff.csv``.
