@@ -155,15 +155,17 @@ $(PART)/route.odb: $(PART)/route.sum
 	FLOW_DESIGN=fie_part FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(PART)/route.log 2>&1 || { tail -20 $(PART)/route.log; exit 1; }
 
 # The repairs on extracted wires (flow/common/eco_route.tcl), a session a
-# mode: functional setup and hold (stage 'route_func'), then shift-mode
-# hold; the stage 'final' gives the GDS, the views, the routed netlist and
-# sign-off's DEF.
+# mode: functional setup and hold (stage 'route_func'), shift-mode hold,
+# then functional setup alone on what the shift-mode round changed; the
+# stage 'final' gives the GDS, the views, the routed netlist and sign-off's
+# DEF.
 $(PART)/final.sum: $(PART)/route.odb FORCE
 	$(call stamp,$< $(LAYOUT_COMMON) flow/fie_part/setup.tcl flow/common/eco_route.tcl constraints/fie_part/func.sdc constraints/fie_part/shift.sdc,$(ROUTE))
 
 $(PART)/final.odb: $(PART)/final.sum
 	FLOW_DESIGN=fie_part FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/route_func.log 2>&1 || { tail -20 $(PART)/route_func.log; exit 1; }
 	FLOW_DESIGN=fie_part FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final.log 2>&1 || { tail -20 $(PART)/final.log; exit 1; }
+	FLOW_DESIGN=fie_part FLOW_ECO_MODE=setup FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final_setup.log 2>&1 || { tail -20 $(PART)/final_setup.log; exit 1; }
 
 # The stream, then metal fill (flow/common/fill.py). The partition fills
 # Metal1 to TopMetal1, and Metal5 and TopMetal1 over its SRAMs, which hold
@@ -255,8 +257,9 @@ $(TOP)/route.sum: $(TOP)/eco.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sum
 	FLOW_DESIGN=fie_top FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/route.tcl > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
 
-# The shift-mode hold repair on extracted wires, in a session of its own
-# with the shift constraints alone; its stage 'final' gives the GDS, the
+# The repairs on extracted wires, as the partition's: functional setup and
+# hold, shift-mode hold in a session of its own with the shift constraints
+# alone, then functional setup alone; the stage 'final' gives the GDS, the
 # routed netlist and sign-off's DEF.
 $(TOP)/final.sum: $(TOP)/route.odb FORCE
 	$(call stamp,$< $(PART_VIEWS) $(LAYOUT_COMMON) flow/fie_top/setup.tcl flow/common/eco_route.tcl constraints/fie_top/func.sdc constraints/fie_top/shift.sdc,$(ROUTE))
@@ -264,6 +267,7 @@ $(TOP)/final.sum: $(TOP)/route.odb FORCE
 $(TOP)/final.odb: $(TOP)/final.sum
 	FLOW_DESIGN=fie_top FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/route_func.log 2>&1 || { tail -20 $(TOP)/route_func.log; exit 1; }
 	FLOW_DESIGN=fie_top FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
+	FLOW_DESIGN=fie_top FLOW_ECO_MODE=setup FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final_setup.log 2>&1 || { tail -20 $(TOP)/final_setup.log; exit 1; }
 
 # The partition's GDS brings its SRAMs and its own copies of the kit's cells.
 # The top fills Metal1 to TopMetal1 round the partitions, which bring their

@@ -279,3 +279,39 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - The top's floorplan check of each instance's orientation (``u_part0`` R0, ``u_part1``
        MY, ``u_part2`` MX, ``u_part3`` R180), passed on the routed top of P19, and LVS at
        the top's sign-off, passed in T9.
+
+2. Changes to the RTL after the freeze
+======================================
+
+The RTL was frozen for release 1.1 (commit f27f588). One change was made after it, for
+release 1.2, and it was reviewed by a pass that had no part in it, with the diff, the
+modules and the reason alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The valid bits of the FFT's delay lines were an unpacked array reset in a loop. Yosys's
+       ``read_slang``, which sign-off uses to read the RTL, puts element 0 of such an array
+       at its most significant bit, and synthesis names element i as bit [i], so sign-off's
+       register check compared each bit of the three longest lines with the bit at the other
+       end (59 registers, runs W15 and W16).
+     - ``line_valid`` is a packed vector in ``fie_fft_sdf`` and ``fie_fft_sdf_serial``, reset
+       by one assignment; the shift and the read of the last bit are unchanged. The review
+       found the function the same at every depth in use (16, 8, 4, 2 and 32, 16, 8, 4, 2)
+       and asked for the source comment to name the reader; it was reworded so. It listed the
+       other unpacked arrays with a reset (the tag pipes, depth 3, and ``uv_q`` of the top's
+       whitening, depth 4), which the register check passes.
+     - The synthesised partition proved equal to the RTL before the change, and the routed
+       netlists to the RTL after it (``runs/runs.rst``, section 16.1); the review's random
+       simulation of old against new, 100,000 cycles at each depth, no mismatch; the
+       register check of W17 and T16.
+
+The RTL is frozen again as of the commit that makes this change, for release 1.2.

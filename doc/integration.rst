@@ -12,11 +12,12 @@ the partition ``fie_part`` and takes frames on a 16-bit AXI4-Stream in the acqui
 domain and returns drift records and readouts on a 32-bit AXI4-Stream in the core clock domain.
 The ports and packets are specified in the interface document (stallion-fie interface); this
 document gives what the chip needs to place, join, time and test the block. Every figure names
-the run that made it (``runs/``). The layouts of release 1.2 are those of layout run P21
-(commit ``794f384``), judged by sign-off runs W16 (partition) and T14 (top). The outline,
-keep-out and fill notes below are of P21; the clock, timing, power and test figures are still
-those of release 1.1's layouts (P19, runs W12 and T9) where they name those runs, and the
-release 1.2 runs' figures are in the README and ``runs/signoff.csv``.
+the run that made it (``runs/``). The layouts of release 1.2 are those of layout run P22 (the
+release commit that the README names), judged by sign-off runs W17 (partition) and T16 (top);
+P22 changes P21's tie cells and last repair, not its outlines. The outline, keep-out and fill
+notes below are of P21 and P22; the clock, timing, power and test figures are still those of
+release 1.1's layouts (P19, runs W12 and T9) where they name those runs, and the release 1.2
+runs' figures are in the README and ``runs/signoff.csv``.
 
 1. Views
 ========
@@ -92,8 +93,8 @@ to Metal5) from the edge.
 Each level's abstract bounds every shape of its GDS. ``make outline-gds``
 (``tests/floorplan/outline_gds.py``) reads each level's streamed and filled GDS flat and fails on
 any shape of any layer past the outline that its abstract declares (ORIGIN and SIZE), and on a
-boundary shape that differs from it. On layout P21 it finds none in either GDS: 40 layers read
-in the partition's, 46 in the top's (``runs/outline_gds.txt``). On P20's GDS it failed on 16 and
+boundary shape that differs from it. On layouts P21 and P22 it finds none in either GDS: on
+P22, 41 layers read in the partition's, 46 in the top's (``runs/outline_gds.txt``). On P20's GDS it failed on 16 and
 17 layers: cell rails, active and p+ implant 0.22 um past the north and south edges, the grid's
 via stacks and the partitions' TopMetal1 strap ends up to 0.63 um, and the n-well of the top's
 own rows 0.24 um past its west and east edges (``runs/outline_gds_p20.txt``). From P21 each
@@ -113,7 +114,7 @@ below TopMetal2 there, and every layer below TopMetal2 obstructed. The database 
 outlines, not their layers: ``make keep-out-gds`` reads the streamed and filled GDS, flat, and
 fails on any shape below TopMetal2 in the corner. On the GDS of P19 it failed: the n-well and p+ implant of
 ``u_part3``'s edge cells reached 0.24 um into the keep-out. From P20 the partition's rows keep
-one site free along that edge; on P21 the check reads 41 layers and finds no shape in the corner
+one site free along that edge; on P21 and P22 the check reads 41 layers and finds no shape in the corner
 (``runs/keep_out_gds.txt``). Neither the top's nor the partitions' fill enters the keep-out.
 
 4. Clocks

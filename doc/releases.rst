@@ -279,3 +279,30 @@ The README's table of targets as it stood at P20 (commit 5000895), before releas
      - DRC clean
      - no marker within 5 um of the seam (the pair 0.1 um apart fails, as it must) on release 1.1's partition; T12's DRC on the whole die of P20
      - f9878fd, ``make seam-drc``; T12
+
+A first release 1.2 (794f384)
+-----------------------------
+
+Commit 794f384 (layout P21) was made release 1.2 first. ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` on a clean checkout of it (47.7 minutes) gave (runs W16 and T14,
+``runs/signoff_part.rst`` section 10, ``runs/signoff_top.rst`` section 13)::
+
+    SIGNOFF FAIL fie_part (not signed off): 28 passed; failed: rtl
+    SIGNOFF FAIL fie_top (not signed off): 29 passed; failed: levels, record
+
+The partition failed only on sign-off's register check of the FFT delay lines' valid bits, then
+listed as a ``tool:`` row (under the release bars a listed item fails); the top's ``levels``
+followed from it, and ``record`` compared the top's setup slack with T12's. Every project check
+passed on it: flat timing 0 misses (func setup +0.281 ns, hold +0.086 ns), insertion delay
+3.669 ns (partitions) and 3.597 ns (top), band load 50.2%, routed fills (partition 70.5%,
+listed as open against the project's 70%; column 66.3%, band 69.0%, pocket 66.8%), keep-out
+and outline clean in both GDS files, fill timing >= 0 (worst +0.040 ns, the top's shift
+mode), both routed netlists equivalent. ``make handoff`` gave 22 files, and CI's dry run of it
+passed (``make test`` 2,362 s beside the release run). Sign-off figures of that layout:
+partition setup +0.282 ns, hold +0.069 ns, IR drop 0.092%, 22.16 mW; top setup +0.318 ns
+(func) and +0.299 ns (shift), hold +0.125 ns, IR drop 0.120%, 130.8 mW.
+
+The register check's failure came from the reading of the RTL: Yosys's ``read_slang`` puts
+element 0 of an unpacked array at the vector's top bit, where synthesis names it bit 0, and the
+valid bits are now a packed vector (``runs/runs.rst``, section 16.1). Release 1.2 is layout
+P22, below.

@@ -40,7 +40,10 @@ module fie_fft_sdf #(
   // ---------------------------------------------------------------------------
   logic [31:0] line_lo    [DEPTH];
   logic [31:0] line_hi    [DEPTH];
-  logic        line_valid [DEPTH];
+  // Yosys's read_slang puts element 0 of an unpacked array at its most
+  // significant bit, and synthesis names element i as bit [i]. The valid
+  // bits are a packed vector, which gives bit i the same name in both.
+  logic [DEPTH-1:0] line_valid;
   logic [31:0] sum_lo;
   logic [31:0] sum_hi;
   logic [31:0] difference_lo;
@@ -75,9 +78,7 @@ module fie_fft_sdf #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        line_valid[i] <= 1'b0;
-      end
+      line_valid <= '0;
     end else begin
       line_valid[0] <= in_valid;
       for (int i = 1; i < DEPTH; i++) begin

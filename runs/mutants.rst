@@ -290,3 +290,45 @@ changed. The mutant checks of its sign-off runs drew the same survivors, each fo
 given above: W12 (partition, with its own bench) 28 of 30 and 18 of 20 in control logic; W13
 (the release, the design's bench alone) 26 of 30, survivors 12, 18, 20 and 30, and 18 of 20;
 T9 and T10 (top) 28 of 30, survivors 1 and 31, and 19 of 20.
+
+9. Release 1.2 (P22)
+====================
+
+Release 1.2 changes the RTL in one place: the valid bits of the FFT's delay lines are a packed
+vector (``runs/runs.rst``, section 16.1). The changed sources draw new mutants. W17 (partition,
+with its own bench) caught 28 of 30 (86.7% by the design's bench alone) and 17 of 20 in control
+logic; T16 (top) 28 of 30 and 19 of 20. The survivors:
+
+===== ===== ============================================================================ ==========
+Level No.   Mutant                                                                       Outcome
+===== ===== ============================================================================ ==========
+top   1     ``fie_frame_seq``: next_state[2] stuck at 0 in the peak capture              no effect
+top   4     ``fie_async_fifo``: word 1 never reset                                       no effect
+top   96    ``fie_acc_ctl`` (u_part0): ``dest_beat`` stuck at 1 in the odd-value clock   no effect
+            gate's enable
+part  12    ``fie_fft_serial``: ``c64_tag_pipe`` never reset                             no effect
+part  30    ``fie_raw_stream``: ``stage_offset`` never reset                             no effect
+part  91    ``fie_part_seq``: ``busy`` stuck at 1 in the INV_ROW select                  no effect
+part  103   ``fie_fft_sdf_serial`` (distance-2 stage): ``second`` stuck at 0 in the      unreachable
+            output valid
+part  111   ``fie_raw_stream``: ``zero_a`` stuck at 0 in the read enable                 no effect
+===== ===== ============================================================================ ==========
+
+Top 4 is survivor c of section 1, and the others but 111 are those of section 6, for the
+reasons given there. Partition 111 is new:
+
+- In shift mode the mutant also reads the raw SRAM on issue cycles whose first word lies outside
+  the frame or in another partition's rows, a word that is then replaced by zero
+  (``stage_zero_a``). In those cycles ``fie_part`` holds the pixel write back
+  (``raw_write = raw_write_request && !raw_read``), so no write goes to the read address and the
+  wrapper's one-access assertion cannot fire; the held word waits in the packer's two-word
+  buffer, which empties within two cycles. The mutant changes only the cycle of some raw writes,
+  not their address, data or order. Evidence: the partition bench (``tests/unit/part/run.sh``,
+  both tests at SPC = 2 and 1, Verilator with assertions) passes with the mutant as without it;
+  a sweep bench outside the repository of 30,720 shift-step source runs (shift 0 to 3, ten row
+  offsets, all 64 column offsets, pixels into the other raw half every cycle, every other cycle
+  or at random, four start phases) gave the same raw writes and the same ``xout`` beats, each in
+  the same cycle, with the design, with the mutant, and with reads on every issue and second
+  cycle; no packer overflow and no assertion. The full-chip bench was not run on it.
+
+These stay survivors for the mutant check, since its prover leaves them undecided.

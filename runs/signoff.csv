@@ -1,30 +1,30 @@
 name,figure,value
 fie_part,bench_cycles,80461
 fie_part,bench_frame_cycles,16119
-fie_part,cell_area_um2,447814
-fie_part,core_area_um2,1.44883e+06
+fie_part,cell_area_um2,445098
+fie_part,core_area_um2,1.43705e+06
 fie_part,die_area_um2,1.44883e+06
 fie_part,excepted_endpoints,0
 fie_part,exceptions,3
-fie_part,hold_slack_ns,0.098296
+fie_part,hold_slack_ns,0.09154
 fie_part,period_ns,7.81
-fie_part,power_mw,21.9675
-fie_part,setup_slack_ns,0.353323
-fie_part,synth_cells,19143
+fie_part,power_mw,22.0875
+fie_part,setup_slack_ns,0.352728
+fie_part,synth_cells,19157
 fie_part,timed_endpoints,22782
-fie_part,wire_length_um,1.39405e+06
+fie_part,wire_length_um,1.45924e+06
 fie_top,bench_cycles,80461
 fie_top,bench_frame_cycles,16119
-fie_top,cell_area_um2,720799
-fie_top,core_area_um2,6.99889e+06
+fie_top,cell_area_um2,722746
+fie_top,core_area_um2,6.97111e+06
 fie_top,die_area_um2,6.99889e+06
 fie_top,excepted_endpoints,132
 fie_top,exceptions,18
-fie_top,hold_slack_ns,0.116609
+fie_top,hold_slack_ns,0.136134
 fie_top,max_delays_ns,7.81
 fie_top,period_ns,7.81
-fie_top,power_mw,129.976
-fie_top,setup_slack_ns,0.068184
+fie_top,power_mw,130.787
+fie_top,setup_slack_ns,0.3301
 fie_top,synth_cells,32406
 fie_top,timed_endpoints,37084
-fie_top,wire_length_um,2.25587e+06
+fie_top,wire_length_um,2.2682e+06

@@ -324,3 +324,32 @@ Every other check passed: setup +0.282 ns, output setup +0.717 ns on ``xout_data
 DRC (590 rules; the release leaves the extra rules out over 10,000 cells) and LVS. The one
 failure is the register check of section 10, which ``signoff/pending`` lists as a ``tool:`` row;
 under the release bars a listed item fails.
+
+11. W17: the layout of P22
+==========================
+
+W17 (``signoff run signoff/fie_part.toml -j 8 --record``, 11.6 minutes, signoff 1.6d) ran on
+P22's partition (``runs/runs.rst``, section 16): the valid bits of the FFT's delay lines as a
+packed vector, the SRAMs' tie cells held in groups of neighbouring pins, and no row in
+``signoff/pending``. The last repair session of P22 (functional setup after the shift-mode
+round) leaves the partition's DEF and GDS as they were in W17 (the same SHA-256 as W17's
+inputs).
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 393 s
+   PASS  mutants      2 of 2 items passed, 506 s
+   PASS  drc          3 of 3 items passed, 693 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fie_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+- ``rtl``: every register's next state equal to the RTL, with the recoded valid bits.
+- Setup +0.353 ns (``w64_re[1]`` into the 64-point twiddle multiply), hold +0.092 ns at the fast
+  corner, output setup +0.568 ns (``xout_data[23]``); 0 slew, load or fanout pins over.
+- Cell area 445,098 um2 (P21 451,601), 23,251 placed cells, 19,157 synthesised; wire
+  1,459,238 um; 0 router violations; DRC 862 rules, 0 markers; LVS passed.
+- IR drop 0.087% (VDD and VSS); power 22.09 mW on the workload at the typical corner.
+- Coverage 100% of lines and 97.6% of branches by the design's own bench; mutants 28 of 30
+  (86.7% by the design's own bench alone) and 17 of 20 in control logic (W16: 26 of 30 and
+  18 of 20); sign-off names survivor 12, ``c64_tag_pipe`` never reset
+  (``rtl/fie_fft_serial.sv``, line 225), which no test yet tells apart.

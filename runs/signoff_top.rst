@@ -376,6 +376,35 @@ coverage 99.5% and 98.3%, mutants 28 of 30 and 19 of 20, die 6,998,892 um2, 16,1
 frame, the kit's main DRC rules and density rules over the die, LVS. ``levels`` fails because
 the partition's run does (the ``tool:`` row). ``record`` compared the setup slack with T12's,
 +0.068 ns, which the shift-mode change of section 15.4 of ``runs/runs.rst`` moved by more than
-2% of the period: T15 (``signoff run signoff/fie_top.toml --record``, on the same layout in the
-working build, whose DEF equals the release run's) writes the top's figures to
-``runs/signoff.csv``.
+2% of the period. T15, the same run with ``--record`` on that layout, was cut off when its
+machine was shut down and recorded nothing; T16 (section 14) records P22's figures instead.
+
+14. T16: the layout of P22
+==========================
+
+T16 (``signoff run signoff/fie_top.toml -j 10 --record``, 25.1 minutes, signoff 1.6d) ran on
+P22's top (``runs/runs.rst``, section 16), after W17 had passed on P22's partition
+(``runs/signoff_part.rst``, section 11):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 743 s
+   PASS  mutants      2 of 2 items passed, 803 s
+   PASS  drc          3 of 3 items passed, 1502 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fie_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+- Setup +0.330 ns in both modes at the slow corner (``u_decoder.pix_data[7]`` into
+  ``u_part0``'s ``pix_data`` port, the top's share of its budget); hold +0.136 ns at the fast
+  corner (``u_config``'s entry registers); 0 slew, load or fanout pins over.
+- A quick run before the last repair session (``--only parasitics,slack,electrical``, on the
+  layout before section 16.3) read functional setup at +0.141 ns at
+  ``u_shift_lane.part_hi[23]``, the path of section 16.3; that session lifted it.
+- Die 6,998,892 um2 at 1.667:1, 16,119 cycles a frame (the goals); cell area 722,746 um2,
+  32,406 synthesised cells; 0 router violations; the kit's main DRC rules and density rules
+  over the die; LVS.
+- IR drop 0.107% (VDD) and 0.130% (VSS); power 130.8 mW on the workload at the typical corner.
+- Coverage 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19 of 20, survivors 1, 4
+  and 96 (``runs/mutants.rst``, section 9).

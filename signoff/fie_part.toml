@@ -132,8 +132,8 @@ what = "unread_input"
 names = ["win_coef[15]"]
 reason = "window entries are Q1.15 in 0 .. 0x7FFF, so bit 15 of each coefficient lane is always 0 and the multiplier has no row for it"
 
-# No [[retimed]] entry: synthesis keeps every register of the FFT's delay
-# lines' valid bits under its own name and polarity (the ladder of its stages
-# gives each of the 62 as kept, same), and make eq-part proves the placed
-# netlist equal to the RTL. Sign-off's register check still finds 59 of them
-# different from the RTL; signoff/pending lists that as a fault of the check.
+# No [[retimed]] entry: synthesis keeps every register under its own name.
+# The valid bits of the FFT's delay lines are a packed vector, which the RTL
+# reader and synthesis number alike; as an unpacked array the reader put
+# element 0 at the top bit, and the register check compared each bit with
+# the one at the other end of its line (runs/runs.rst, section 16.1).

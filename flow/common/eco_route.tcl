@@ -36,6 +36,9 @@ set ::clock_tree_built 1
 if {$eco_mode eq "func"} {
     read_db $build_dir/route.odb
     read_sdc $sdc_func
+} elseif {$eco_mode eq "setup"} {
+    read_db $build_dir/final.odb
+    read_sdc $sdc_func
 } else {
     read_db $build_dir/route_func.odb
     read_sdc $sdc_shift
@@ -99,6 +102,44 @@ if {$eco_mode eq "func"} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     report_mode "functional mode after the repair"
     report_checks -path_delay max -group_path_count 20 -format end > $build_dir/route_func.setup.rpt
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Functional setup after the shift-mode round
+# ----------------------------------------------------------------------------
+# FLOW_ECO_MODE=setup, after the shift-mode round. That round times shift
+# mode alone, where the functional paths have 40 ns, and its buffers can
+# slow them: on the first layout with the SRAMs' shared tie cells (P22) it
+# put a sg13g2_buf_1 (max_cap11444) behind u_shift_lane.bil[11] at the
+# top, which then drove 149 fF over 400 um (0.93 ns), and the top's
+# functional setup read -0.053 ns with the fill (runs/runs.rst, section
+# 16). This round reads the stage 'final' in functional mode and repairs
+# setup alone, to the first round's margin and with the fill's share: the
+# first round left every path at or above them, so this one changes only
+# the paths that the shift-mode round slowed. It makes no hold or limit
+# repair, and writes the stage 'final' again.
+set setup_last_margin $func_setup_margin
+if {$eco_mode eq "setup"} {
+    set_max_capacitance 0.27 [current_design]
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    report_mode "functional mode after the shift-mode round"
+    remove_fillers
+    set cells_before [llength [$block getInsts]]
+    repair_routed_timing -setup_margin $setup_last_margin -skip_hold -skip_design -skip_layers \
+        -fill_share $func_fill_share \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    puts "eco_route: [check_wiring] wiring faults"
+    puts "antenna: [check_antennas -report_file $build_dir/final.antenna.rpt] nets over the ratio"
+    save_stage final
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    report_mode "functional mode at the end"
+    report_checks -path_delay max -group_path_count 20 -format end > $build_dir/final.setup.rpt
     exit 0
 }
 

@@ -47,7 +47,7 @@ puts "place: [llength $removable] synthesis buffers removed"
 global_placement -density $place_density
 stitch_chains
 source flow/common/trees.tcl
-split_tie_nets 8
+split_tie_nets 8 15.0
 
 # A design that names a least fanout gets buffer trees on its resets and
 # test enables ahead of the timing-driven placement and its repairs, which

@@ -176,11 +176,44 @@ proc build_fanout_trees {least limit} {
 # net like a signal, with a tree of some 570 buffers and inverters. Each
 # group of at most a set number of nearby pins gets a tie cell of its own at
 # the group's middle instead.
-proc split_tie_nets {limit} {
+#
+# The pins of one SRAM are grouped apart from the cells', along its edge,
+# neighbours within a given span, and those ties and their nets are held
+# (dont_touch): the layout tool's own tie repair would otherwise give every
+# pin of a block a tie cell of its own (RSZ-9912), 1,006 cells in the
+# partition. The span keeps each tie's wire short, so that it does not run
+# along the channel in front of the SRAM's pins, where its signals turn.
+# The flops' reset pins keep the tool's repair, which keeps those nets
+# short: a long constant net into a reset pin is one that a switching
+# neighbour could flip.
+proc split_edge_groups {items limit span} {
+    set xs [lmap item $items { lindex $item 2 }]
+    set ys [lmap item $items { lindex $item 3 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+    set groups {}
+    set group  {}
+    foreach item [lsort -integer -index $axis $items] {
+        set at [lindex $item $axis]
+        if {[llength $group] == 0} {
+            set start $at
+        } elseif {[llength $group] >= $limit || $at - $start > $span} {
+            lappend groups $group
+            set group {}
+            set start $at
+        }
+        lappend group $item
+    }
+    lappend groups $group
+    return $groups
+}
+
+proc split_tie_nets {limit span} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set ties  0
     set nets  0
+    set held  0
     foreach net [$block getNets] {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -192,36 +225,61 @@ proc split_tie_nets {limit} {
         set master [[$driver getInst] getMaster]
         if {![string match sg13g2_tie* [$master getName]]} continue
         if {[llength [$net getBTerms]] > 0} continue
-        set items {}
+        # the loads by kind: one class for each SRAM, one for the cells
+        set classes [dict create]
+        set count 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             lassign [pin_point $iterm] x y
-            lappend items [list $iterm {} $x $y]
+            set inst [$iterm getInst]
+            set class [expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}]
+            dict lappend classes $class [list $iterm {} $x $y]
+            incr count
         }
-        if {[llength $items] <= $limit} continue
+        if {$count <= $limit && [dict size $classes] == 1} continue
         incr nets
-        set pin [[$driver getMTerm] getName]
+        set pin  [[$driver getMTerm] getName]
         set name [$net getName]
-        set groups [split_groups $items $limit]
-        foreach group [lrange $groups 1 end] {
-            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
-            set tie [odb::dbInst_create $block $master ${name}_tie_$ties]
-            set tie_net [odb::dbNet_create $block ${name}_tie_${ties}_net]
-            [$tie findITerm $pin] connect $tie_net
-            foreach item $group {
-                set iterm [lindex $item 0]
-                $iterm disconnect
-                $iterm connect $tie_net
+        set first 1
+        dict for {class items} $classes {
+            if {$class eq ""} {
+                set groups [split_groups $items $limit]
+            } else {
+                set groups [split_edge_groups $items $limit [expr {round($span * $dbu)}]]
             }
-            $tie setLocation $x $y
-            $tie setPlacementStatus PLACED
-            incr ties
+            foreach group $groups {
+                set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+                set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
+                if {$first} {
+                    # the synthesised tie cell keeps the first group
+                    set tie     [$driver getInst]
+                    set tie_net $net
+                    set kept    [lmap item $group { lindex $item 0 }]
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isOutputSignal] || $iterm in $kept} continue
+                        $iterm disconnect
+                    }
+                    set first 0
+                } else {
+                    set tie     [odb::dbInst_create $block $master ${name}_tie_$ties]
+                    set tie_net [odb::dbNet_create $block ${name}_tie_${ties}_net]
+                    [$tie findITerm $pin] connect $tie_net
+                    foreach item $group {
+                        set iterm [lindex $item 0]
+                        $iterm disconnect
+                        $iterm connect $tie_net
+                    }
+                    incr ties
+                }
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                if {$class ne ""} {
+                    $tie setDoNotTouch 1
+                    $tie_net setDoNotTouch 1
+                    incr held
+                }
+            }
         }
-        set first [lindex $groups 0]
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $first { lindex $item 2 }]] / double([llength $first]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $first { lindex $item 3 }]] / double([llength $first]))}]
-        [$driver getInst] setLocation $x $y
     }
-    puts "ties: $nets tie nets split, $ties tie cells added, at most $limit pins each"
+    puts "ties: $nets tie nets split, $ties tie cells added, at most $limit pins each, $held held at the SRAMs' pins within $span um"
 }

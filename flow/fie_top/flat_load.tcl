@@ -36,20 +36,34 @@ foreach file [list $top_netlist $part_netlist $part_spef $top_spef $sdc] {
     }
 }
 
-# Sign-off's parasitics older than their layout belong to another netlist.
-# Files that FLOW_PART_SPEF and FLOW_TOP_SPEF name are make's, extracted
-# again whenever the layout's content changes.
-set checked_spefs {}
-if {![info exists ::env(FLOW_PART_SPEF)]} {
-    lappend checked_spefs $part_spef build/fie_part/final.odb
-}
-if {![info exists ::env(FLOW_TOP_SPEF)]} {
-    lappend checked_spefs $top_spef build/fie_top/$top_stage.odb
-}
-foreach {spef layout} $checked_spefs {
-    if {[file exists $layout] && [file mtime $layout] > [file mtime $spef]} {
-        error "flat: $spef is older than $layout"
+# Sign-off's parasitics belong to the layout that its run read: the DEF
+# whose SHA-256 its report.json gives. A DEF of other content is another
+# netlist. A database saved again with the same content (a repair round
+# that changes nothing) keeps them, so the check is by content, not by
+# date. Files that FLOW_PART_SPEF and FLOW_TOP_SPEF name are make's,
+# extracted again whenever the layout's content changes.
+proc signoff_layout_check {level spef} {
+    set report build/signoff/$level/report.json
+    set def    build/$level/final.def
+    if {![file exists $report]} {
+        error "flat: no $report, so $spef cannot be matched to its layout"
     }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {![regexp "\"[string map {. \\.} $def]\":\\s*\"(\[0-9a-f\]+)\"" $text -> recorded]} {
+        error "flat: $report names no SHA-256 of $def"
+    }
+    set current [lindex [exec sha256sum $def] 0]
+    if {$current ne $recorded} {
+        error "flat: $spef is of another layout: $def is $current, sign-off read $recorded"
+    }
+}
+if {![info exists ::env(FLOW_PART_SPEF)]} {
+    signoff_layout_check fie_part $part_spef
+}
+if {![info exists ::env(FLOW_TOP_SPEF)] && $top_stage eq "final"} {
+    signoff_layout_check fie_top $top_spef
 }
 
 # ----------------------------------------------------------------------------
