@@ -306,3 +306,22 @@ The register check's failure came from the reading of the RTL: Yosys's ``read_sl
 element 0 of an unpacked array at the vector's top bit, where synthesis names it bit 0, and the
 valid bits are now a packed vector (``runs/runs.rst``, section 16.1). Release 1.2 is layout
 P22, below.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit d5ecdec (layout P22). ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` on a clean checkout of it built both levels (DEFs byte-equal to the working
+build's, which W17 and T16 signed off), ran ``signoff run --release`` at each level and then the
+project's own checks, all of which passed, in 40.4 minutes (runs W18 and T17)::
+
+    SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their figures equal W17's and T16's: partition setup +0.353 ns, hold +0.092 ns; top setup
++0.330 ns, hold +0.136 ns; die 6,998,892 um2, 16,119 cycles a frame. Each own check passed and
+its bad-input run failed as it must (flat timing, insertion delay, scan flushes, band load,
+routed fills, keep-out and outline in the GDS, fill timing, equivalence of both routed
+netlists); the run rewrote no record in ``runs/`` with other content. ``make handoff`` on the
+same checkout collected 23 files. CI's ``.ci/run`` on another clean checkout of d5ecdec with an
+empty HOME, beside the release run, passed: ``make test`` in 1,997 s.

@@ -353,3 +353,12 @@ inputs).
   (86.7% by the design's own bench alone) and 17 of 20 in control logic (W16: 26 of 30 and
   18 of 20); sign-off names survivor 12, ``c64_tag_pipe`` never reset
   (``rtl/fie_fft_serial.sv``, line 225), which no test yet tells apart.
+
+W18 is the partition's run in the release run of release 1.2: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on a clean checkout of commit d5ecdec (40.4 minutes
+for both levels' builds, both sign-offs and the project's own checks). The build's DEF equals
+W17's (the same SHA-256), and so do its figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

@@ -408,3 +408,10 @@ P22's top (``runs/runs.rst``, section 16), after W17 had passed on P22's partiti
 - IR drop 0.107% (VDD) and 0.130% (VSS); power 130.8 mW on the workload at the typical corner.
 - Coverage 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19 of 20, survivors 1, 4
   and 96 (``runs/mutants.rst``, section 9).
+
+T17 is the top's run in the release run of release 1.2 (``runs/signoff_part.rst``, section 11,
+W18), on a DEF equal to T16's, with T16's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults

@@ -15,15 +15,16 @@ records in `runs/`.
 
 ## Targets and measured results at release 1.2
 
-Layout P22 (`runs/runs.rst`, section 16), sign-off runs W17 (partition) and T16 (top) with
-signoff 1.6d on the working build of the release commit; the project's own checks are named by
-their make target, on the same build. The release run on a clean checkout is in
-`doc/releases.rst`.
+Release 1.2 is commit d5ecdec, layout P22 (`runs/runs.rst`, section 16). Its release run,
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean checkout of d5ecdec (40.4
+minutes), gave SIGNOFF PASS at both levels (W18, 29 checks; T17, 31 checks) and passed every
+project check, with the same figures as W17 and T16 on the working build and byte-equal DEFs;
+the figures below name those runs, and the project's checks their make target.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | W17 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, die and frame goals and density met | T16 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks | W18 (W17) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks, die and frame goals and density met | T17 (T16) |
 | Die | under 7 mm2, 1.5:1 to 1.7:1 | 3,416.16 x 2,048.76 um = 6,998,892 um2, 1.667:1 | T16 |
 | Shapes inside the outline | every layer, both GDS files | none past either outline (P20: 16 and 17 layers past, up to 0.63 um) | `make outline-gds` |
 | Keep-out | no cells, nothing below TopMetal2 | none in the database or the GDS | `make check-final keep-out-gds` |
@@ -60,14 +61,14 @@ and one RTL detail:
   check's `tool:` row, the partition's routed utilization; `signoff/pending` is empty.
 - Open: sign-off's extraction does not count the fill; the layout tool warns of reset nets
   that switching neighbours could flip (`RSZ-9971`, no glitch analysis run); the listed mutant
-  survivors and the drift bias on weak textures (`doc/releases.rst`, `runs/mutants.rst`).
+  survivors and the drift bias on weak textures (`doc/releases.rst`, `runs/mutants.rst`);
+  CI's `make test` took 1,997 s beside the release run, over the 30 minutes asked.
 
 ## Releases
 
 - 1.0: commit d9eea3a (top not signed off: die 7.12 mm2)
 - 1.1: commit f9878fd (P19, no metal fill)
-- 1.2: the commit that the release run names in `doc/releases.rst` (P22); 794f384 (P21) was a
-  first 1.2 whose release run failed
+- 1.2: commit d5ecdec (P22); 794f384 (P21) was a first 1.2 whose release run failed
 
 ## Test command
 
