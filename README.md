@@ -62,7 +62,7 @@ and one RTL detail:
 - Open: sign-off's extraction does not count the fill; the layout tool warns of reset nets
   that switching neighbours could flip (`RSZ-9971`, no glitch analysis run); the listed mutant
   survivors and the drift bias on weak textures (`doc/releases.rst`, `runs/mutants.rst`);
-  CI's `make test` took 1,997 s beside the release run, over the 30 minutes asked.
+  CI's `make test` took 1,997 s beside the release run, against about 30 minutes.
 
 ## Releases
 
@@ -70,16 +70,12 @@ and one RTL detail:
 - 1.1: commit f9878fd (P19, no metal fill)
 - 1.2: commit d5ecdec (P22); 794f384 (P21) was a first 1.2 whose release run failed
 
-## Test command
+## Test command and tools
 
     make test
 
 CI (`.ci/run`) installs what it needs and calls `make test` on a clean checkout. `make signoff`
-runs the whole sign-off of both levels, then the project's own checks; `make handoff` collects
-the hand-off views (`doc/integration.rst`).
-
-## Tools
-
-The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is
-signed off. The other tools and their versions are in `tools/README.rst`; the IHP SG13G2 kit is
-read where it is installed (`$PDK_ROOT`).
+runs both levels' whole sign-off, then the project's own checks; `make handoff` collects the
+hand-off views (`doc/integration.rst`). The project needs the machine's `signoff` command, its
+sign-off (only SIGNOFF PASS is signed off); the other tools are in `tools/README.rst`, and the
+IHP SG13G2 kit is read where it is installed (`$PDK_ROOT`).
