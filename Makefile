@@ -377,12 +377,17 @@ eq-top:  $(TOP)/equiv.txt
 eq-part-final: $(PART)/equiv_final.txt $(PART)/equiv_final_bad.txt
 eq-top-final:  $(TOP)/equiv_final.txt
 
-# The whole sign-off of both levels on the layouts that make builds, then the
-# project's own checks of what sign-off does not measure: flat timing across
-# both levels (on sign-off's parasitics), the insertion delay, the scan flush
-# of every chain, the middle band's load and the routed fills. Every step
-# runs, and the target fails at the end if any failed. A level whose only
-# failures stand in signoff/pending ends SIGNOFF OPEN, which exits 0.
+# The whole sign-off of both levels on release 1.2's layouts that make
+# builds, then the crosstalk ECO on them (eco/eco.mk): the sign-off of both
+# levels' ECO layouts and the project's own checks of what sign-off does not
+# measure, on the ECO's layouts: flat timing across both levels (on
+# sign-off's parasitics), the insertion delay, the scan flush of every
+# chain, the middle band's load, the routed fills, the GDS's outline and
+# keep-out, the fill's timing, equivalence of the routed netlists, the
+# four-state reset check, the glitch measure and the layout tool's own
+# estimate. Every step runs, and the target fails at the end if any failed.
+# A level whose only failures stand in signoff/pending ends SIGNOFF OPEN,
+# which exits 0.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := flat-timing insertion-delay scan-flush-part scan-flush-top band-load check-final keep-out-gds outline-gds fill-timing eq-part-final eq-top-final
@@ -390,7 +395,8 @@ signoff: $(PART)/final.gds $(PART)/views/fie_part.lef $(PART)/final.v $(TOP)/fin
 	@status=0; \
 	$(SIGNOFF) run signoff/fie_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/fie_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	$(MAKE) --no-print-directory xtalk-signoff || status=1; \
+	$(MAKE) --no-print-directory xtalk-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -456,8 +462,11 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF).sum
 	  if grep -Eq '^ *sg13g2_(fill|decap|antenna|tap)' fie_top/fie_top.v; then echo "handoff: physical cells in fie_top/fie_top.v"; status=1; fi; \
 	  if [ $$status = 0 ]; then mv MANIFEST.new MANIFEST.txt; cat MANIFEST.txt; else rm MANIFEST.new; exit 1; fi
 
-.PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST.txt
+# base-handoff collects the views of the layouts in this folder's build/;
+# make handoff collects those of the crosstalk ECO (eco/eco.mk).
+.PHONY: handoff base-handoff
+base-handoff: $(HANDOFF)/MANIFEST.txt
+handoff: xtalk-handoff
 
 # ----------------------------------------------------------------------------
 # Scan flush
@@ -806,6 +815,57 @@ check-final: $(PART)/final.odb $(TOP)/final.odb
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Crosstalk glitches
+# ----------------------------------------------------------------------------
+# The glitch measure (doc/plan.rst, section 10): each net ahead of a reset,
+# clock or scan-enable pin, its coupling from the layout tool's extraction
+# of the routed database (tests/noise/couplings.tcl) and its capacitance and
+# resistance from sign-off's parasitics, which must be of the same DEF
+# (tests/noise/glitch.py), against GLITCH_THRESHOLD at both corners. The
+# layout tool's own estimate (tests/noise/tool_noise.tcl) must not warn of
+# any net ahead of a set or reset pin (RSZ-9971). runs/glitch.txt keeps the
+# nets over the threshold and the worst ones at each level and corner.
+GLITCH_THRESHOLD := 0.40
+GLITCH_CORNERS   := slow_1p08V_125C:slow fast_1p32V_m40C:fast
+NOISE_HOLDING    := runs/noise_holding.txt
+GLITCH_INPUTS    := tests/noise/couplings.tcl tests/noise/quiet_nets.tcl tests/noise/glitch.py $(NOISE_HOLDING)
+
+.PHONY: glitch tool-noise noise-margin noise-holding
+glitch: $(PART)/final.odb $(TOP)/final.odb $(GLITCH_INPUTS)
+	@mkdir -p runs
+	@status=0; rm -f $(BUILD)/glitch.txt; for level in fie_part fie_top; do for pair in $(GLITCH_CORNERS); do \
+	  corner=$${pair%%:*}; side=$${pair#*:}; run=$(BUILD)/$$level/glitch.$$corner; \
+	  FLOW_DESIGN=$$level FLOW_CORNER=$$corner FLOW_REPORT=$$run.tsv $(PNR) tests/noise/couplings.tcl > $$run.log 2>&1 \
+	    || { tail -5 $$run.log; status=1; continue; }; \
+	  $(PYTHON) tests/noise/glitch.py --couplings $$run.tsv --spef $(BUILD)/signoff/$$level/parasitics/$$corner.spef \
+	    --signoff-report $(BUILD)/signoff/$$level/report.json --def $(BUILD)/$$level/final.def \
+	    --liberty $(PLATFORM)/lib/sg13g2_stdcell_$$corner.lib --holding $(NOISE_HOLDING) --corner $$side \
+	    --threshold $(GLITCH_THRESHOLD) --label "$$level $$side" --table $$run.txt --top 0 >> $(BUILD)/glitch.txt || status=1; \
+	done; done; \
+	cat $(BUILD)/glitch.txt; \
+	{ echo '# glitch.txt: written by make glitch (tests/noise/couplings.tcl, tests/noise/glitch.py)'; \
+	  echo '# peak as a share of the supply; every net over $(GLITCH_THRESHOLD), then the ten worst, at each level and corner'; \
+	  cat $(BUILD)/glitch.txt; \
+	  for level in fie_part fie_top; do for pair in $(GLITCH_CORNERS); do corner=$${pair%%:*}; \
+	    echo "# $$level $$corner"; awk -F'\t' 'NR == 2 || $$11 == "OVER" || NR <= 12' $(BUILD)/$$level/glitch.$$corner.txt \
+	      | cut -f1-3,5,6,9,10,11; done; done; } > runs/glitch.txt; \
+	exit $$status
+
+tool-noise: $(PART)/final.odb $(TOP)/final.odb tests/noise/tool_noise.tcl
+	@status=0; for level in fie_part fie_top; do \
+	  FLOW_DESIGN=$$level $(PNR) tests/noise/tool_noise.tcl > $(BUILD)/$$level/tool_noise.log 2>&1 || status=1; \
+	  grep '^tool_noise:' $(BUILD)/$$level/tool_noise.log || { tail -5 $(BUILD)/$$level/tool_noise.log; status=1; }; \
+	done; exit $$status
+
+# The receivers' noise margins and the drivers' holding resistances, from
+# the kit's transistor models (ngspice); their tables are committed.
+noise-margin:
+	$(PYTHON) tests/noise/margin.py --out runs/noise_margin.txt --work $(BUILD)/noise/margin
+
+noise-holding:
+	$(PYTHON) tests/noise/holding.py --out runs/noise_holding.txt --work $(BUILD)/noise/holding
+
+# ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 .PHONY: test model-test unit bench coverage xcheck
@@ -859,3 +919,8 @@ runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final
 	FLOW_DESIGN=fie_top FLOW_STAGE=place FLOW_PICTURE="runs/fie_top_place.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_small.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_route.png 3.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_route.log 2>&1
 	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_small.png 8.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_readme.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Crosstalk ECO of release 1.3
+# ----------------------------------------------------------------------------
+include eco/eco.mk

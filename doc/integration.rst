@@ -19,6 +19,11 @@ notes below are of P21 and P22; the clock, timing, power and test figures are st
 release 1.1's layouts (P19, runs W12 and T9) where they name those runs, and the release 1.2
 runs' figures are in the README and ``runs/signoff.csv``.
 
+Release 1.3 is release 1.2 with a crosstalk ECO on both levels' routed databases (section 9).
+Its views replace release 1.2's: the engine's and the partition's GDS, routed netlists and SPEF
+change, the partition's Liberty views change by at most 0.3 ps, and the pins, outlines, LEF
+abstracts and constraints do not change.
+
 1. Views
 ========
 

@@ -891,3 +891,123 @@ the ``clk`` pin's arrival, plus the partition's mean clock arrival, plus the bud
 outputs' share is held by flat timing, which counts a port group whose outside delay exceeds its
 budget as a miss. The budgets before and after each setting, with the flat slack of each port
 group and instance, are given in the budget record (stallion-fie budget record).
+
+10. Crosstalk on quiet nets
+===========================
+
+A net that holds still while its neighbours switch takes a glitch through its coupling
+capacitance. On an asynchronous reset a glitch clears registers in mid-frame, on a clock it
+makes an extra edge, and on a scan enable it loads the scan data at a clock edge. Timing
+sign-off does not see any of them. Every such net is judged by the measure below, at the slow
+and fast corners, on the layout with sign-off's parasitics (``make glitch``).
+
+10.1 Nets judged
+----------------
+
+A net is judged when it drives an asynchronous reset or set pin (``RESET_B``, ``SET_B``), a clock
+pin (``CLK`` of the flops and clock gates, ``A_CLK`` and ``B_CLK`` of the SRAMs, ``clk`` of a
+partition at the top) or a scan-enable pin (``SCE``, ``scan_en`` of a partition). So is every net
+ahead of it through buffers, inverters and delay cells, which takes in the reset, clock and
+scan-enable trees and the tie cells' nets into reset pins. The partition has 2,422 such nets
+and the top 4,084 (release 1.2).
+
+10.2 Threshold
+--------------
+
+The threshold is the least DC noise margin of the receiving pins, from the unity-gain points of
+each pin's first stage in the kit's transistor models (``make noise-margin``,
+``runs/noise_margin.txt``). The table below gives the least margin of each kind of pin over its
+held states, as a share of the supply.
+
+=========================== ======== ======== ========================================
+Pin                         Slow     Fast     Level where the state flips, slow / fast
+=========================== ======== ======== ========================================
+``sg13g2_sdfrbpq_1/RESET_B`` 0.422    0.406    0.548 / 0.683 V
+``sg13g2_sdfrbpq_1/CLK``     0.434    0.429    0.534 / 0.663 V
+``sg13g2_sdfrbpq_1/SCE``     0.432    0.428    0.537 / 0.664 V
+``sg13g2_slgcp_1/CLK``       0.428    0.422    0.534 / 0.658 V
+Buffers, inverters, delays  0.416 and more at both corners
+=========================== ======== ======== ========================================
+
+The threshold is 0.40 of the supply at both corners, the least margin (0.406, the reset pin
+pulled down at the fast corner) rounded down. A glitch that stays under it never reaches the
+level where a state flips, 0.13 V or more further on. The SRAMs' clock pins and the partitions'
+pins are held to the same threshold.
+
+10.3 Peak
+---------
+
+Each judged net is a victim held at its rail by its driver while every aggressor switches at
+once and the same way. Its peak at each input pin, as a share of the supply, is the sum over the
+aggressors of
+
+    Cc / C x (tau / t) x (1 - exp(-t / tau)),  tau = (R_hold + R_path) x C
+
+where Cc is the aggressor's coupling, C the victim's total capacitance, t the aggressor's edge,
+R_hold the driver's holding resistance and R_path the wire's resistance from the driver to the
+pin. All of C is put at the pin, so that tau is never too small. A fast edge gives the whole
+share Cc / C, and a slow one about R x Cc / t.
+
+- Capacitance and resistance. C and R_path are those of sign-off's parasitics at the corner,
+  input pin capacitances from Liberty added. Sign-off's extraction grounds every coupling under
+  0.1 fF, which is nearly all of it: ``_01890__tree291`` of the partition carries 1.4 fF of its
+  218.9 fF as coupling there. The coupled share is therefore taken from the layout tool's
+  extraction of the same database with its pairs kept (219.8 fF in all, 174.9 fF coupled),
+  scaled to sign-off's wire capacitance.
+- Holding resistance. The secant resistance of the driver's output pulled 0.4 of the supply off
+  its rail, the larger of its high and low states, from the kit's transistor models
+  (``make noise-holding``, ``runs/noise_holding.txt``): at the slow corner 4,211 ohm for size 1
+  buffers and inverters, 2,106, 1,053, 526 and 263 ohm for sizes 2 to 16, 4,088 ohm for the
+  high tie cell. A port is driven by ``sg13g2_buf_4``, as the constraints state.
+- Aggressors. Every net coupled to the victim is an aggressor, resets and scan enables too,
+  since they switch at reset and between shift and capture, but for tie cells' nets, which never
+  switch, and for nets of the victim's own tree, which switch with it. Each aggressor's edge is
+  the fastest transition at its driver at the corner. Coupling that the extraction does not name
+  takes the victim's fastest aggressor edge, and an aggressor with no known edge the fastest of
+  the design.
+
+10.4 Scan enables
+-----------------
+
+A scan enable is sampled only at a clock edge, so a net that reaches scan-enable pins alone is
+judged at the earliest capture edge: the clock period after the earliest clock arrival at a
+register, less 0.5 ns for the setup window. An aggressor's part decays by exp(-gap / tau) from the
+end of its edge, at its latest arrival, to that time. An aggressor that another clock launches,
+or that has no arrival, switches at the capture edge and keeps its whole part. Resets and clocks
+act at any time and keep the whole peak.
+
+10.5 The layout tool's estimate
+-------------------------------
+
+The layout tool warns of nets ahead of set and reset pins that switching neighbours could flip
+(``RSZ-9971``), from estimates of its own (``tools/README.rst``). The measure must be no kinder:
+on release 1.2 it flags every net that the tool names, ``_01890__tree291``, ``_01890__tree31``,
+``_01890__tree51`` and ``_01890__tree29`` in the partition and ``acq_rst_n`` at the top, at both
+corners. A layout passes when no judged net is over the threshold and the tool does not warn
+(``make tool-noise``).
+
+10.6 The ECO of release 1.3
+---------------------------
+
+Release 1.2 has 24 judged nets over the threshold in the partition (slow corner; 21 fast) and
+19 at the top (12 fast). The ECO (``eco/xtalk.tcl``) cures them on release 1.2's routed
+databases, in rounds that measure the layout on the tool's own extraction and cure every net
+over 0.9 of the threshold:
+
+- a tie cell's net into reset pins is split, each group of pins within 12 um getting a tie cell
+  of its own;
+- a net whose driver's holding resistance exceeds its wire's resistance gets the driver's size
+  4, then 8; a scan enable's tree keeps its slow drivers, which hold shift-mode hold;
+- any other net is split: a buffer of size 8 drives the half of its loads farther from the
+  driver, and a far group that is compact gets a chain of such repeaters along its route, one
+  every 250 um of wire;
+- a clock net gets double spacing where its tree gave it no rule, then a driver of size 8, and
+  keeps its route and the depth of its tree.
+
+Double spacing alone, a metal-only cure, took the worst net of the partition from 0.76 to 0.69
+and the flagged nets from 111 to 74 (run X1), since most of a net's coupling there is to wires
+that cross it on the layers above and below. The layout tool's own estimate then names one net
+a session, and each named net gets a session of the cure. The functional repair round of the
+base flow follows, for the reset's removal checks. The ECO's planned size, a goal of each
+level's ECO sign-off, is at most 200 cells added, 50 resized and 500 nets rerouted at either
+level, and 40 cells moved in the partition and 30 at the top.

@@ -13,6 +13,20 @@ fie_part,setup_slack_ns,0.352728
 fie_part,synth_cells,19157
 fie_part,timed_endpoints,22782
 fie_part,wire_length_um,1.45924e+06
+fie_part-eco,bench_cycles,80461
+fie_part-eco,bench_frame_cycles,16119
+fie_part-eco,cell_area_um2,447948
+fie_part-eco,core_area_um2,1.43705e+06
+fie_part-eco,die_area_um2,1.44883e+06
+fie_part-eco,excepted_endpoints,0
+fie_part-eco,exceptions,3
+fie_part-eco,hold_slack_ns,0.0915
+fie_part-eco,period_ns,7.81
+fie_part-eco,power_mw,22.1002
+fie_part-eco,setup_slack_ns,0.351539
+fie_part-eco,synth_cells,19157
+fie_part-eco,timed_endpoints,22782
+fie_part-eco,wire_length_um,1.46038e+06
 fie_top,bench_cycles,80461
 fie_top,bench_frame_cycles,16119
 fie_top,cell_area_um2,722746

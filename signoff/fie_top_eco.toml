@@ -1,0 +1,62 @@
+# ============================================================================
+# fie_top_eco.toml : engine top crosstalk ECO sign-off configuration
+# ============================================================================
+
+include = ["signoff/fie_top.limits.toml", "signoff/fie_top.common.toml"]
+name = "fie_top-eco"
+
+# The ECO's layout (eco/eco.mk): release 1.2's routed top with the reset,
+# clock and scan-enable nets cured of crosstalk glitches. Synthesis is
+# release 1.2's: the ECO changes no logic.
+[files]
+synth = "build/fie_top/synth.v"
+def = "build/eco/build/fie_top/final.def"
+gds = "build/eco/build/fie_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Hardened partition: the ECO's, with its own views
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fie_part"
+lef = "build/eco/build/fie_part/views/fie_part.lef"
+gds = "build/eco/build/fie_part/final.gds"
+lib = { slow = "build/eco/build/fie_part/views/fie_part_slow_1p08V_125C.lib", typical = "build/eco/build/fie_part/views/fie_part_typ_1p20V_25C.lib", fast = "build/eco/build/fie_part/views/fie_part_fast_1p32V_m40C.lib" }
+
+# ----------------------------------------------------------------------------
+# What the ECO may change
+# ----------------------------------------------------------------------------
+# Against release 1.2's routed top the logic, the pins and the outline
+# stand. The cure adds buffers (xtalk_*), which 'placement' does not count,
+# and resizes buffers of the reset tree, of the partitions' reset and one
+# clock buffer; those that no longer fit are moved by the legalizer.
+[frozen]
+start = "build/fie_top/final.def"
+keep = ["logic", "placement", "pins", "outline"]
+except = [
+    "_02315__tree*",
+    "clkbuf_3_0_0_clk",
+    "fanout9588",
+    "rebuffer5643",
+]
+reason = "reset tree buffers, the partitions' reset buffers and a clock buffer resized by the crosstalk cure, moved where the larger cell no longer fits"
+
+# ----------------------------------------------------------------------------
+# The ECO's own targets (doc/plan.rst, section 10)
+# ----------------------------------------------------------------------------
+# The glitch measure (make glitch) is the project's own check: every quiet
+# net under 0.40 of the supply at both corners.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
