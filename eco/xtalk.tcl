@@ -85,6 +85,34 @@ proc measure {round} {
 # ----------------------------------------------------------------------------
 # Cures
 # ----------------------------------------------------------------------------
+# A new cell stays out of the floorplan's fences, whose fill is held to 70%
+# with their own cells (flow/fie_top/floorplan.tcl): a place inside one
+# moves 3 um past its nearest edge.
+proc outside_fences {x y} {
+    set margin [expr {round(3.0 * $::dbu)}]
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+            set ways [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+                [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+            set core [$::block getCoreArea]
+            set best ""
+            foreach way [lsort -real -index 0 $ways] {
+                lassign $way distance nx ny
+                if {$nx >= [$core xMin] && $nx <= [$core xMax] && $ny >= [$core yMin] && $ny <= [$core yMax]} {
+                    set best [list $nx $ny]
+                    break
+                }
+            }
+            if {$best ne ""} {
+                lassign $best x y
+            }
+        }
+    }
+    return [list $x $y]
+}
+
 set changed_insts [dict create]
 set touched_nets  [dict create]
 set added 0
@@ -119,8 +147,10 @@ proc loads_of {net} {
 # cell of its own at its middle; the group nearest the old tie keeps it.
 set tie_span 12.0
 
-# the longest way between repeaters on a long quiet net, in um
+# the longest way between repeaters on a long quiet net, and on a clock
+# trunk, in um
 set repeat_span 250.0
+set clock_repeat_span 600.0
 proc near_groups {items limit span} {
     set left [lsort -integer -index 2 $items]
     set groups {}
@@ -171,6 +201,7 @@ proc split_tie {net} {
         incr index
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
+        lassign [outside_fences $x $y] x y
         set name "xtalk_tie_[incr ::added]"
         set cell [odb::dbInst_create $::block $master $name]
         $cell setLocation $x $y
@@ -212,6 +243,7 @@ proc buffer_driver {net} {
     } else {
         lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
     }
+    lassign [outside_fences $x $y] x y
     free_net $net
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
         -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name xtalk_buf -net_name xtalk_net]
@@ -222,7 +254,10 @@ proc buffer_driver {net} {
 }
 
 # The half of the loads farther from the driver gets a buffer of its own
-proc split_far_half {net} {
+proc split_far_half {net {cell sg13g2_buf_8} {span ""}} {
+    if {$span eq ""} {
+        set span $::repeat_span
+    }
     set driver [driver_of $net]
     set items  [loads_of $net]
     if {[llength $items] == 0} {
@@ -258,7 +293,7 @@ proc split_far_half {net} {
     set places [list [list $fx $fy]]
     if {2 * $spread < $far_distance} {
         set length [expr {[$net getWire] eq "NULL" ? $far_distance : [[$net getWire] getLength]}]
-        set count [expr {max(1, int(ceil(max($length, $far_distance) / ($::repeat_span * $::dbu))) - 1)}]
+        set count [expr {max(1, int(ceil(max($length, $far_distance) / ($span * $::dbu))) - 1)}]
         set shares {}
         for {set index $count} {$index >= 1} {incr index -1} {
             lappend shares [expr {double($index) / ($count + 1)}]
@@ -273,8 +308,8 @@ proc split_far_half {net} {
     free_net $net
     set pins [lmap item $far { load_pin {*}[lrange $item 0 1] }]
     foreach place $places {
-        lassign $place x y
-        set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        lassign [outside_fences {*}$place] x y
+        set buffer [insert_buffer -load_pins $pins -buffer_cell $cell \
             -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name xtalk_buf -net_name xtalk_net]
         set inst [$::block findInst [get_name $buffer]]
         touch_inst $inst
@@ -377,12 +412,16 @@ proc cure_net {fields} {
         split_tie $net
         return 1
     }
-    # A clock net keeps its route and the depth of its tree, so that the
-    # tree's balance and the partitions' clock arrival stand: it gets double
-    # spacing where its tree gave it no rule, then a driver of size 8.
-    # Routing it again, on the highest layers or with triple spacing, made
-    # the clock nets of the top longer and worse, and a cloned driver moved
-    # the load onto the clock port's net (runs/runs.rst, section 17).
+    # A clock net keeps its route and the depth of its tree where it can, so
+    # that the tree's balance and the partitions' clock arrival stand: it
+    # gets double spacing where its tree gave it no rule, then a driver of
+    # size 8. One that stays over the threshold itself, not only over the
+    # selection, is split with buffers of size 16, placed along its route
+    # every clock_repeat_span of wire towards the far group of its loads;
+    # the repair round after the cure mends the hold that the later edge of
+    # that branch costs. Routing a clock net again on the highest layers or
+    # with triple spacing made the top's worse, and a cloned driver moved the
+    # load onto the clock port's net (runs/runs.rst, section 17).
     if {"clock" in [split $classes ,]} {
         if {[$net getNonDefaultRule] eq "NULL"} {
             space_net $name
@@ -392,7 +431,10 @@ proc cure_net {fields} {
         if {$source ne "NULL" && [upsize [$source getInst] 8]} {
             return 1
         }
-        puts "xtalk: $name, a clock net, is left as it is"
+        if {$peak > $::threshold} {
+            return [split_far_half $net sg13g2_buf_16 $::clock_repeat_span]
+        }
+        puts "xtalk: $name, a clock net under the threshold, is left as it is"
         return 0
     }
     # A scan enable's tree is slow on purpose, for shift-mode hold: it is

@@ -38,8 +38,9 @@ foreach file [list $top_netlist $part_netlist $part_spef $top_spef $sdc] {
 
 # Sign-off's parasitics belong to the layout that its run read: the DEF
 # whose SHA-256 its report.json gives, under the DEF's path from the
-# project's root or from an ECO's folder (eco/eco.mk). A DEF of other
-# content is another netlist. A database saved again with the same content (a repair round
+# project's root, or from an ECO's folder (eco/eco.mk), whose sign-off also
+# names the released DEF that the ECO starts from. A DEF of other content
+# is another netlist. A database saved again with the same content (a repair round
 # that changes nothing) keeps them, so the check is by content, not by
 # date. Files that FLOW_PART_SPEF and FLOW_TOP_SPEF name are make's,
 # extracted again whenever the layout's content changes.
@@ -52,7 +53,9 @@ proc signoff_layout_check {level spef} {
     set channel [open $report]
     set text [read $channel]
     close $channel
-    if {![regexp "\"(\[^\"\]*/)?[string map {. \\.} $def]\":\\s*\"(\[0-9a-f\]+)\"" $text -> prefix recorded]} {
+    set key [string map {. \\.} $def]
+    if {![regexp "\"\[^\"\]+/$key\":\\s*\"(\[0-9a-f\]+)\"" $text -> recorded] &&
+        ![regexp "\"$key\":\\s*\"(\[0-9a-f\]+)\"" $text -> recorded]} {
         error "flat: $report names no SHA-256 of $def"
     }
     set current [lindex [exec sha256sum $def] 0]

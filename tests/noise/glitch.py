@@ -149,10 +149,13 @@ def path_resistance(net):
 
 # Sign-off's parasitics belong to the layout that its run read: the DEF
 # whose SHA-256 its report.json gives, under the DEF's path from the
-# project's root (or a folder's build/ that holds the same layout).
+# project's root, or from an ECO's folder (eco/eco.mk), whose sign-off
+# also names the released DEF that the ECO starts from.
 def check_layout(report, definition):
     inputs = json.load(open(report)).get('inputs', {})
-    recorded = [value for key, value in inputs.items() if key == definition or key.endswith('/' + definition)]
+    recorded = [value for key, value in inputs.items() if key.endswith('/' + definition)]
+    if not recorded:
+        recorded = [value for key, value in inputs.items() if key == definition]
     if len(recorded) != 1:
         fail(f"{report} names no single SHA-256 of {definition}")
     current = hashlib.sha256(open(definition, 'rb').read()).hexdigest()
