@@ -19,10 +19,9 @@ notes below are of P21 and P22; the clock, timing, power and test figures are st
 release 1.1's layouts (P19, runs W12 and T9) where they name those runs, and the release 1.2
 runs' figures are in the README and ``runs/signoff.csv``.
 
-Release 1.3 is release 1.2 with a crosstalk ECO on both levels' routed databases (section 9).
-Its views replace release 1.2's: the engine's and the partition's GDS, routed netlists and SPEF
-change, the partition's Liberty views change by at most 0.3 ps, and the pins, outlines, LEF
-abstracts and constraints do not change.
+Release 1.3 is release 1.2 with a crosstalk ECO on both levels' routed databases (section 10).
+Its views replace release 1.2's; the pins, outlines, LEF abstracts and constraints do not
+change.
 
 1. Views
 ========
@@ -256,7 +255,28 @@ The acquisition stream delivers up to 62.5 Mpixel/s, so ``acq_tready`` holds it 
 of that rate; no frame is dropped. A readout of the accumulator (4,097 words) holds frame
 processing while it is sent, and a stalled ``res_tready`` stops the engine between frames.
 
-10. Open and unchecked
+10. Crosstalk ECO of release 1.3
+================================
+
+Release 1.3 cures the nets ahead of reset, clock and scan-enable pins that switching neighbours
+could pull past the receivers' noise margin (stallion-fie specification, section 10), by an ECO
+on release 1.2's routed databases (``runs/runs.rst``, section 17). The changes that the chip
+sees in the views are listed below.
+
+- Engine GDS, netlists and SPEF: 177 buffers added at the top (4 of them clock buffers of size
+  16 on the ``acq_clk`` branch ``clknet_8_2_0_acq_clk`` and on the partitions' clock trunk), 39
+  resized, 19 moved; 364 nets routed again.
+- Partition GDS and netlist: 155 cells added (77 buffers and 65 tie cells among them), 39
+  resized, 24 moved; 325 nets routed again; cell area 447,948 um2 (69.97% of the core).
+- Partition Liberty views: at the slow corner the clock-to-output arcs change by up to 0.15 ns
+  at large loads, the input checks by up to 0.06 ns and the latest clock insertion by 0.09 ns (a
+  clock buffer made size 8); the mean clock arrival at the registers moves by 0.2 ps. The top's
+  ECO and sign-off run on these views, and flat timing on both ECO layouts is in
+  ``runs/eco/flat_timing.csv``.
+- The partitions' clock comes one buffer later at the top than in release 1.2, which the top's
+  repair round and sign-off take into account.
+
+11. Open and unchecked
 ======================
 
 The die of release 1.1 is 6.999 mm2 at 1.667:1, within the requirements' 7 mm2 and 1.5:1 to

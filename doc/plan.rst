@@ -1001,13 +1001,14 @@ over 0.9 of the threshold:
 - any other net is split: a buffer of size 8 drives the half of its loads farther from the
   driver, and a far group that is compact gets a chain of such repeaters along its route, one
   every 250 um of wire;
-- a clock net gets double spacing where its tree gave it no rule, then a driver of size 8, and
-  keeps its route and the depth of its tree.
+- a clock net gets double spacing where its tree gave it no rule, then a driver of size 8; one
+  still over the threshold itself gets buffers of size 16 along its route;
+- no new cell is placed inside a fence of the floorplan.
 
-Double spacing alone, a metal-only cure, took the worst net of the partition from 0.76 to 0.69
-and the flagged nets from 111 to 74 (run X1), since most of a net's coupling there is to wires
-that cross it on the layers above and below. The layout tool's own estimate then names one net
-a session, and each named net gets a session of the cure. The functional repair round of the
-base flow follows, for the reset's removal checks. The ECO's planned size, a goal of each
+Double spacing alone, a metal-only cure, took the partition's nets over the threshold only from
+36 to 30 and its worst from 0.72 to 0.62 (run X1): most of a net's coupling is to the wires that
+cross it on the layers above and below. The layout tool's own estimate then names one net a
+session, and each named net gets a session of the cure. The functional repair round of the base
+flow follows, for the reset's removal checks and the hold that a later clock branch costs. The ECO's planned size, a goal of each
 level's ECO sign-off, is at most 200 cells added, 50 resized and 500 nets rerouted at either
 level, and 40 cells moved in the partition and 30 at the top.

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. releases.rst : the notes of releases 1.0, 1.1 and the work after 1.1
+.. releases.rst : the notes of releases 1.0, 1.1 and 1.2
 .. ============================================================================
 
 ==========================================
@@ -8,7 +8,7 @@ stallion-fie releases
 
 The README gives the current release. This document keeps the notes that the README gave for
 the earlier releases and for the work between 1.1 and 1.2, as they stood then; each figure names
-its run (``runs/``).
+its run (``runs/``). Release 1.3, a crosstalk ECO on release 1.2's layouts, is in the README.
 
 Release 1.1
 -----------
@@ -325,3 +325,19 @@ routed fills, keep-out and outline in the GDS, fill timing, equivalence of both 
 netlists); the run rewrote no record in ``runs/`` with other content. ``make handoff`` on the
 same checkout collected 23 files. CI's ``.ci/run`` on another clean checkout of d5ecdec with an
 empty HOME, beside the release run, passed: ``make test`` in 1,997 s.
+
+Against 1.1, release 1.2 changes the layouts (P20 to P22, ``runs/runs.rst``, sections 14 to 16)
+and one RTL detail:
+
+- Every shape lies inside its level's outline; metal fill at both levels with the density rules
+  met over the die, and its effect on timing measured (``make fill-timing``), every slack >= 0.
+- The FFT delay lines' valid bits are a packed vector, so that sign-off's register check reads
+  them as synthesis names them (function unchanged, proved; ``doc/design_review.rst``, C1).
+- The SRAMs' tie cells are shared by neighbouring pins (partition 70.5% to 69.5% routed), and a
+  last functional setup round follows the shift-mode repair.
+- Closed: the keep-out in the GDS, shapes past the edges, the fill's timing, the register
+  check's ``tool:`` row, the partition's routed utilization; ``signoff/pending`` is empty.
+- Open at 1.2: sign-off's extraction does not count the fill; the layout tool warns of reset
+  nets that switching neighbours could flip (``RSZ-9971``, no glitch analysis run); the listed
+  mutant survivors and the drift bias on weak textures (``runs/mutants.rst``); CI's ``make test``
+  took 1,997 s beside the release run, against about 30 minutes.

@@ -42,3 +42,18 @@ fie_top,setup_slack_ns,0.3301
 fie_top,synth_cells,32406
 fie_top,timed_endpoints,37084
 fie_top,wire_length_um,2.2682e+06
+fie_top-eco,bench_cycles,80461
+fie_top-eco,bench_frame_cycles,16119
+fie_top-eco,cell_area_um2,727378
+fie_top-eco,core_area_um2,6.97111e+06
+fie_top-eco,die_area_um2,6.99889e+06
+fie_top-eco,excepted_endpoints,132
+fie_top-eco,exceptions,18
+fie_top-eco,hold_slack_ns,0.108755
+fie_top-eco,max_delays_ns,7.81
+fie_top-eco,period_ns,7.81
+fie_top-eco,power_mw,130.915
+fie_top-eco,setup_slack_ns,0.398154
+fie_top-eco,synth_cells,32406
+fie_top-eco,timed_endpoints,37084
+fie_top-eco,wire_length_um,2.28914e+06
