@@ -877,6 +877,27 @@ model-test:
 xcheck:
 	SIM="$(SIM)" BUILD_DIR=$(BUILD)/xcheck bash tests/xcheck/run.sh
 
+# The same on the routed netlists of both levels (the stage 'final', logic
+# alone), with the kit's cell models. The run with the reset pin of the
+# acquisition side's ready flop tied high must fail.
+XCHECK_NETLISTS := $(TOP)/final.logic.v $(PART)/final.logic.v
+XCHECK_FLOP     := u_acq_in.acq_tready$$_DFF_PN0_
+
+.PHONY: xcheck-netlist
+xcheck-netlist: $(XCHECK_NETLISTS)
+	@mkdir -p $(BUILD)/xcheck_netlist runs
+	@status=0; SIM="$(SIM)" BUILD_DIR=$(BUILD)/xcheck_netlist NETLISTS="$(XCHECK_NETLISTS)" bash tests/xcheck/run.sh \
+	  > $(BUILD)/xcheck_netlist/run.log 2>&1 || status=1; tail -2 $(BUILD)/xcheck_netlist/run.log; \
+	awk -v flop='\\$(XCHECK_FLOP)' '$$2 == flop { open = 1 } open && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); open = 0; tied = 1 } { print } END { exit !tied }' \
+	  $(TOP)/final.logic.v > $(BUILD)/xcheck_netlist/top_bad.v || { echo "xcheck-netlist: FAIL, no $(XCHECK_FLOP) to tie"; status=1; }; \
+	if SIM="$(SIM)" BUILD_DIR=$(BUILD)/xcheck_netlist/bad NETLISTS="$(BUILD)/xcheck_netlist/top_bad.v $(PART)/final.logic.v" \
+	    bash tests/xcheck/run.sh > $(BUILD)/xcheck_netlist/bad.log 2>&1; then \
+	  echo "xcheck-netlist: FAIL, the netlist with the ready flop's reset tied high passed"; status=1; \
+	elif grep -q 'control outputs unknown after reset' $(BUILD)/xcheck_netlist/bad.log; then \
+	  echo "xcheck-netlist: the netlist with the ready flop's reset tied high failed, as it must"; \
+	else echo "xcheck-netlist: FAIL, the bad netlist's run failed for another reason"; tail -3 $(BUILD)/xcheck_netlist/bad.log; status=1; fi; \
+	exit $$status
+
 # Unit tests at both settings of SPC: the FFT, arithmetic and partition
 # scripts build both themselves, the engine and top control scripts take
 # FIE_SPC (the engine with the package's partition latencies). Every script

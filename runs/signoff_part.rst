@@ -362,3 +362,26 @@ W17's (the same SHA-256), and so do its figures:
 .. code-block:: text
 
    SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+12. WE2: the crosstalk ECO's partition
+======================================
+
+WE2 (``signoff run signoff/fie_part_eco.toml -j 8 --record``, 14.6 minutes) ran the ECO
+configuration on the partition of the crosstalk ECO (``runs/runs.rst``, section 17): the same
+limits and shared settings as ``fie_part.toml``, the ECO's DEF and GDS, and a ``frozen`` table
+against release 1.2's DEF that keeps logic, placement, pins and outline, with the resized reset
+tree buffers, one clock buffer and one buffer that the repair round moved under ``except``.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 127 s
+           note: placement: frozen.except allows 24 changes
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS fie_part-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+- ``frozen``: logic 0 changes; 155 cells added, 39 resized, 24 moved, 325 nets rerouted, each
+  within its goal (200, 50, 40, 500).
+- Setup +0.352 ns, hold +0.092 ns (W17: +0.353 and +0.092); recovery +1.578 ns and removal
+  +0.572 ns at the slow corner.
+- Cell area 447,948 um2 (W17 445,098); IR drop 0.087%; power 22.10 mW.
+- Coverage and mutants as W17, on the same RTL: mutants 28 of 30 and 17 of 20.

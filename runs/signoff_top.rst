@@ -415,3 +415,28 @@ W18), on a DEF equal to T16's, with T16's figures:
 .. code-block:: text
 
    SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+15. TE3: the crosstalk ECO's top
+================================
+
+TE3 (``signoff run signoff/fie_top_eco.toml -j 10 --record``, 26.4 minutes) ran the ECO
+configuration on the top of the crosstalk ECO (``runs/runs.rst``, section 17), with the ECO's
+partition views and GDS (WE2's layout) and a ``frozen`` table against release 1.2's top that
+keeps logic, placement, pins and outline. TE1 and TE2 were stopped unfinished on earlier forms of
+the top's ECO, which section 17 describes; TE1 had passed every check up to DRC.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 276 s
+           note: placement: frozen.except allows 19 changes
+   PASS  drc          3 of 3 items passed, 1576 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS fie_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+- ``frozen``: logic 0 changes; 177 cells added, 39 resized, 19 moved, 364 nets rerouted, each
+  within its goal (200, 50, 30, 400).
+- Setup +0.398 ns, hold +0.109 ns (T16: +0.330 and +0.136); recovery +1.935 ns, removal
+  +0.689 ns at the slow corner.
+- Die 6,998,892 um2, frame 16,119 cycles; cell area 727,378 um2; IR drop 0.107% (VDD) and
+  0.130% (VSS); power 130.9 mW.
+- Coverage 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19 of 20, as T16.

@@ -8,8 +8,14 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-build/xcheck}
 mkdir -p "$build"
 
+# NETLISTS names routed netlists (the top's, then the partition's) to run in
+# place of the RTL, with the kit's cell models.
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-python3 -c 'import json; print("\n".join(json.load(open("designs/fie_top.json"))["files"]))' > "$build/files.f"
+if [ -n "${NETLISTS:-}" ]; then
+    printf '%s\n' $NETLISTS > "$build/files.f"
+else
+    python3 -c 'import json; print("\n".join(json.load(open("designs/fie_top.json"))["files"]))' > "$build/files.f"
+fi
 cat >> "$build/files.f" <<LIST
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
