@@ -385,3 +385,17 @@ tree buffers, one clock buffer and one buffer that the repair round moved under 
   +0.572 ns at the slow corner.
 - Cell area 447,948 um2 (W17 445,098); IR drop 0.087%; power 22.10 mW.
 - Coverage and mutants as W17, on the same RTL: mutants 28 of 30 and 17 of 20.
+
+W19 and WE3 are the partition's runs in the release run of release 1.3. A clean clone of commit
+1c77de2 built both levels of release 1.2 and the ECO (24 minutes; DEFs byte-equal to the working
+build's: base d44f3e4d..., ECO 687f3010...), was moved on to commit 383fcac, which changes records
+and documents alone, and ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` (68
+minutes for the four sign-offs and the project's checks on the ECO's layouts):
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS fie_part-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures equal W17's and WE2's (``record`` passed): setup +0.353 and +0.352 ns, hold
++0.092 ns, cell area 445,098 and 447,948 um2.

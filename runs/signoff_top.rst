@@ -440,3 +440,20 @@ the top's ECO, which section 17 describes; TE1 had passed every check up to DRC.
 - Die 6,998,892 um2, frame 16,119 cycles; cell area 727,378 um2; IR drop 0.107% (VDD) and
   0.130% (VSS); power 130.9 mW.
 - Coverage 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19 of 20, as T16.
+
+T18 and TE4 are the top's runs in that release run of release 1.3 (``runs/signoff_part.rst``,
+section 12; ECO DEF 807f5937...):
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fie_top-eco: 32 passed; not applicable: rebuilt, faults
+
+Their figures equal T16's and TE3's: setup +0.330 and +0.398 ns, hold +0.136 and +0.109 ns,
+power 130.8 and 130.9 mW. Every project check on the ECO's layouts passed in the same run, and
+the glitch measure and the layout tool's estimate failed on release 1.2's layouts, as they must.
+On the same clone moved on to commit 1b85e9f, ``make xcheck-netlist`` in the ECO's folder passed
+(416 checks) and its bad netlist failed; ``make handoff`` collected the ECO's 23 views, which
+built the ECO again first (its script's stamp changed) with byte-equal DEFs. CI's ``.ci/run`` on a
+clean checkout of 1c77de2 with an empty HOME, beside the release run, passed: ``make test`` in
+2,031 s.

@@ -17,14 +17,15 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 
 Release 1.3 is commit 383fcac: release 1.2's layouts (P22) with a crosstalk ECO at both levels
 (X2, `runs/runs.rst`, section 17). Its release run, `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_CORES=8` on a clean checkout, gave SIGNOFF PASS for each level's base configuration (W19,
-T18) and ECO configuration (WE3, TE4) and passed every project check on the ECO's layouts, with
-the figures of WE2 and TE3 on the working build and byte-equal DEFs. The figures below are of the
-ECO's layouts and name those runs; the project's checks name their make target.
+SIGNOFF_CORES=8` on a clean clone (built at 1c77de2, whose flow 383fcac keeps; 68 minutes), gave SIGNOFF PASS for each
+level's base configuration (W19, 29 checks; T18, 31) and ECO configuration (WE3, 31; TE4, 32) and
+passed every project check on the ECO's layouts, with the figures of WE2 and TE3 on the working
+build and byte-equal DEFs. Commit 1b85e9f added the netlist four-state check, run on the same
+clone. The figures below are of the ECO's layouts; the project's checks name their make target.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 30 checks; top 31 and 31 checks | W19, WE3; T18, TE4 |
+| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W19, WE3; T18, TE4 |
 | Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | worst 0.374 (partition), 0.335 (top); release 1.2: 0.700, 0.682 | `make glitch` |
 | Layout tool's warning | no `RSZ-9971` | none at either level (release 1.2: 6 and 5 nets) | `make tool-noise` |
 | ECO size | plan: at most 200 added, 50 resized, 40 / 30 moved, 500 / 400 rerouted | partition 155, 39, 24, 325; top 177, 39, 19, 364; logic, pins and outline unchanged | WE2, TE3 |
