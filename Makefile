@@ -857,6 +857,70 @@ tool-noise: $(PART)/final.odb $(TOP)/final.odb tests/noise/tool_noise.tcl
 	  grep '^tool_noise:' $(BUILD)/$$level/tool_noise.log || { tail -5 $(BUILD)/$$level/tool_noise.log; status=1; }; \
 	done; exit $$status
 
+# ----------------------------------------------------------------------------
+# Timing with crosstalk
+# ----------------------------------------------------------------------------
+# The bounding case of doc/plan.rst, section 11: each level's sign-off
+# parasitics with every coupling counted twice on the late side and at none
+# on the early side (tests/noise/si_spef.py), the coupled share of each net
+# from the layout tool's extraction with its pairs kept
+# (tests/noise/net_couplings.tcl) and the metal fill as make fill-timing
+# counts it. The partition alone, the top with the partition's views
+# (tests/noise/si_timing.tcl) and both flat with the port groups' budgets
+# (flow/fie_top/flat_timing.tcl) are timed in both modes at the slow and fast
+# corners. SI_NETS (all, clock or data) picks the nets whose couplings count,
+# to tell the clock's part from the data's. The planted run couples only the
+# nets of tests/cases/si_planted_nets.txt, a path of the partition, each at
+# its whole capacitance, and must miss at the path's endpoint.
+SI_CORNERS      := slow_1p08V_125C fast_1p32V_m40C
+SI_MODES        := func shift
+SI_NETS         ?= all
+SI              := $(BUILD)/si
+SI_PLANTED      := tests/cases/si_planted_nets.txt
+SI_LEVEL_INPUTS  = $(BUILD)/$(1)/si_couplings.tsv $(foreach kind,extract extract_fill,$(foreach corner,$(SI_CORNERS),$(BUILD)/$(1)/final.$(kind).$(corner).spef))
+SI_INPUTS       := $(call SI_LEVEL_INPUTS,fie_part) $(call SI_LEVEL_INPUTS,fie_top) $(PART)/final.v $(TOP)/final.v \
+	tests/noise/si_spef.py tests/noise/glitch.py tests/noise/si_timing.tcl tests/noise/si_report.tcl \
+	flow/fie_top/flat_timing.tcl flow/fie_top/flat_load.tcl $(SI_PLANTED)
+
+$(BUILD)/%/si_couplings.tsv: $(BUILD)/%/final.odb tests/noise/net_couplings.tcl
+	FLOW_DESIGN=$* FLOW_REPORT=$@ $(PNR) tests/noise/net_couplings.tcl > $(BUILD)/$*/si_couplings.log 2>&1 || { tail -5 $(BUILD)/$*/si_couplings.log; exit 1; }
+
+# $(call si_spef,LEVEL,CORNER,NETS,EARLY,LATE,EXTRA)
+si_spef = $(PYTHON) tests/noise/si_spef.py --spef $(BUILD)/signoff/$(1)/parasitics/$(2).spef \
+	--signoff-report $(BUILD)/signoff/$(1)/report.json --def $(BUILD)/$(1)/final.def \
+	--couplings $(BUILD)/$(1)/si_couplings.tsv --plain $(BUILD)/$(1)/final.extract.$(2).spef \
+	--fill $(BUILD)/$(1)/final.extract_fill.$(2).spef --nets $(3) --early $(4) --late $(5) $(6) --label "$(1) $(2)"
+
+.PHONY: si-timing
+si-timing: $(SI_INPUTS) tests/noise/si_run.sh tests/noise/si_classes.py
+	@mkdir -p runs
+	@PNR="$(PNR)" PYTHON="$(PYTHON)" SI_DIR=$(SI)/$(SI_NETS) SI_NETS=$(SI_NETS) SI_CORNERS="$(SI_CORNERS)" \
+	  SI_MODES="$(SI_MODES)" BUILD=$(BUILD) bash tests/noise/si_run.sh; status=$$?; \
+	{ echo '# si_timing.$(SI_NETS).txt: written by make si-timing (tests/noise/si_run.sh, si_spef.py, si_timing.tcl, flow/fie_top/flat_timing.tcl)'; \
+	  echo '# couplings of $(SI_NETS) nets; worst slack in ns and endpoints under 0 at each level, mode and corner, bounding case then refined'; \
+	  cat $(SI)/$(SI_NETS)/summary.txt; \
+	  $(PYTHON) tests/noise/si_classes.py --folder $(SI)/$(SI_NETS) || status=1; } > runs/si_timing.$(SI_NETS).txt; \
+	tail -n +3 runs/si_timing.$(SI_NETS).txt | grep -A40 '^# failing endpoints by class'; \
+	exit $$status
+
+# The check of the check: only the planted path's nets coupled, each at its
+# whole capacitance, on the partition in functional mode at the slow
+# corner; the run must miss, at the planted path's endpoint.
+.PHONY: si-timing-planted
+si-timing-planted: $(call SI_LEVEL_INPUTS,fie_part) tests/noise/si_spef.py tests/noise/si_timing.tcl tests/noise/si_report.tcl $(SI_PLANTED)
+	@mkdir -p $(SI)
+	@run=$(SI)/planted; end=$$(sed -n 's/^# endpoint \([^,]*\),.*/\1/p' $(SI_PLANTED)); \
+	[ -n "$$end" ] || { echo "si-timing-planted: FAIL, $(SI_PLANTED) names no endpoint"; exit 1; }; \
+	$(call si_spef,fie_part,slow_1p08V_125C,none,$$run.early.spef,$$run.late.spef,--plant-nets $(SI_PLANTED) --plant-share 1.0) || exit 1; \
+	if FLOW_DESIGN=fie_part FLOW_MODE=func FLOW_CORNER=slow_1p08V_125C FLOW_EARLY=$$run.early.spef FLOW_LATE=$$run.late.spef \
+	    FLOW_PATHS=$$run.paths.tsv $(PNR) tests/noise/si_timing.tcl > $$run.log 2>&1; then \
+	  echo "si-timing-planted: FAIL, the run with the planted path passed"; exit 1; \
+	elif grep -q '^si_timing: .* MISS$$' $$run.log && grep -qF "$$end" $$run.paths.tsv; then \
+	  { echo '# si_planted.txt: written by make si-timing-planted (tests/noise/si_spef.py, tests/noise/si_timing.tcl)'; \
+	    grep '^# endpoint' $(SI_PLANTED); grep '^si_timing:' $$run.log; \
+	    echo "si-timing-planted: the run with the planted path missed at its endpoint, as it must"; } | tee runs/si_planted.txt; \
+	else echo "si-timing-planted: FAIL, the planted run failed for another reason"; tail -5 $$run.log; exit 1; fi
+
 # The receivers' noise margins and the drivers' holding resistances, from
 # the kit's transistor models (ngspice); their tables are committed.
 noise-margin:

@@ -155,3 +155,18 @@ xtalk-handoff: xtalk-views
 	$(ECO_MAKE) base-handoff
 	rm -rf $(HANDOFF)
 	cp -r $(ECO)/build/handoff $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Timing with crosstalk on the ECO's layouts
+# ----------------------------------------------------------------------------
+# make si-timing (doc/plan.rst, section 11) in the ECO's folder, with the
+# couplings of all nets, of the clock nets alone and of the data nets alone,
+# and the planted run; the records go to runs/eco/. The check misses on
+# these layouts (a listed miss, runs/runs.rst section 18), so the target
+# fails while it does.
+.PHONY: si-timing-eco
+si-timing-eco: xtalk-views
+	@status=0; for nets in all clock data; do $(ECO_MAKE) si-timing SI_NETS=$$nets || status=1; done; \
+	$(ECO_MAKE) si-timing-planted || status=1; \
+	mkdir -p runs/eco; cp $(ECO)/runs/si_timing.*.txt $(ECO)/runs/si_planted.txt runs/eco/; \
+	exit $$status

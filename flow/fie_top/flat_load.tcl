@@ -118,8 +118,28 @@ proc spef_origin {file} {
 }
 
 # A boundary net is one net of the flat design: the partition's file gives its
-# part inside the instance and the top's file the rest.
+# part inside the instance and the top's file the rest. With FLOW_SIDES set,
+# each level's file is a pair, FLOW_PART_SPEF and FLOW_TOP_SPEF naming the
+# late side's file and FLOW_PART_SPEF_EARLY and FLOW_TOP_SPEF_EARLY the early
+# side's (the timing with crosstalk, tests/noise/si_spef.py).
+set sides [expr {[info exists ::env(FLOW_SIDES)] && $::env(FLOW_SIDES)}]
+if {$sides} {
+    foreach name {FLOW_PART_SPEF FLOW_TOP_SPEF FLOW_PART_SPEF_EARLY FLOW_TOP_SPEF_EARLY} {
+        if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+            error "flat: FLOW_SIDES wants $name, a file"
+        }
+    }
+}
 proc read_parasitics {} {
+    if {$::sides} {
+        foreach instance $::partitions {
+            read_spef -min -path $instance $::env(FLOW_PART_SPEF_EARLY)
+            read_spef -max -path $instance $::part_spef
+        }
+        read_spef -min $::env(FLOW_TOP_SPEF_EARLY)
+        read_spef -max $::top_spef
+        return
+    }
     foreach instance $::partitions {
         read_spef -path $instance $::part_spef
     }
@@ -137,6 +157,9 @@ if {[string match *.estimate.spef $top_spef]} {
 set parasitics_text [list \
     "partitions [join $partitions {, }]: extracted, $part_spef ([spef_origin $part_spef]), once per instance" \
     "top $top_stage: $top_kind, $top_spef ([spef_origin $top_spef])"]
+if {$sides} {
+    lappend parasitics_text "late side as above; early side $::env(FLOW_PART_SPEF_EARLY) and $::env(FLOW_TOP_SPEF_EARLY)"
+}
 
 read_parasitics
 

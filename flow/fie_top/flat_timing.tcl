@@ -316,6 +316,13 @@ foreach row $rows {
 }
 close $channel
 
+# The timing with crosstalk lists every endpoint under the margin.
+if {[info exists ::env(FLOW_PATHS)]} {
+    source tests/noise/si_report.tcl
+    set listed [si_paths "flat $mode $corner" $margin]
+    puts "flat: endpoints under $margin ns, setup [dict get $listed max], hold [dict get $listed min], in $::env(FLOW_PATHS)"
+}
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
