@@ -176,6 +176,11 @@ def main():
 
     meaning = EXIT_MEANING.get(code, "unknown exit")
     line = f"{options.top}: eqcheck exit {code}, {meaning}, {verdict}, {seconds:.0f} s"
+    # the outcome in the flow's own words, which the Makefile reads
+    outcome = meaning
+    if code == 0 and verdict != "EQUIVALENT":
+        outcome = "no verdict of equivalence in the report"
+    print(f"equivalence {options.top}: {outcome}", flush=True)
     if code != 0 or verdict != "EQUIVALENT":
         print(tail(os.path.join(folder, "run.log")))
         sys.exit(f"FAIL {line} ({folder})")

@@ -98,6 +98,43 @@ report_cell_usage      > $report.cells.rpt
 report_results         > $report.results.rpt
 report_checks -path_count 20 > $report.paths.rpt
 
+# The netlist's totals in the flow's own terms, read off the reports above
+# for flow/common/breakdown.py: its cells and their area, its registers, and
+# each library cell's count and area.
+set totals {}
+set kinds  {}
+set channel [open $report.cells.rpt]
+foreach line [split [read $channel] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} continue
+    lassign $fields count area name
+    if {$name eq "cells"} {
+        set totals [list cells $count $area]
+    } elseif {[llength $totals] && [regexp {^[0-9]+$} $count]} {
+        lappend kinds [list kind $name $count $area]
+    }
+}
+close $channel
+set registers {}
+set channel [open $report.results.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^registers ([0-9]+)$} $line -> count]} {
+        set registers [list registers $count]
+    }
+}
+close $channel
+if {![llength $totals] || ![llength $registers]} {
+    error "synth.tcl: no totals of cells or registers in $report.cells.rpt or $report.results.rpt"
+}
+set channel [open $report.totals.txt w]
+puts $channel "# totals of [dict get $option top]: written by tools/synth.tcl from the synthesis reports"
+puts $channel [join $totals " "]
+puts $channel [join $registers " "]
+foreach kind $kinds {
+    puts $channel [join $kind " "]
+}
+close $channel
+
 # ----------------------------------------------------------------------------
 # Cells by unit
 # ----------------------------------------------------------------------------

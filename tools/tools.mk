@@ -25,6 +25,20 @@ PNR = laypnr -threads $(THREADS) -exit
 ROUTE_THREADS := 8
 ROUTE          = laypnr -threads $(ROUTE_THREADS) -exit
 
+# The layout scripts keep to OpenROAD's commands and options and take
+# laypnr's own from here: its options of OpenROAD's commands as these
+# variables, its commands of its own as the procedures of the hooks.
+# extract_parasitics: the result goes to the timer at once; with the
+# couplings kept by pairs of nets for the coupling table.
+export FLOW_EXTRACT_TIMING    := -for_timing
+export FLOW_EXTRACT_COUPLINGS := -pairs -for_timing
+# clock_tree_synthesis: the limit on the tree's skew, whose value the clock
+# scripts give
+export FLOW_CTS_SKEW_LIMIT    := -max_skew
+# repair_design: the nets of ports under case analysis are buffered too
+export FLOW_REPAIR_CASE_PORTS := -case_ports
+export FLOW_LAYOUT_HOOKS      := tools/layout_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -53,8 +67,9 @@ prove_equal = $(PYTHON) $(EQUIV_SCRIPT) --top $(1) --rtl "$(2)" --lib "$(3)" --b
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-# the four-state reset check (tests/xcheck/run.sh) runs in Poppy
-SIM := poppy sim
+# the four-state reset check (tests/xcheck/run.sh) runs in Poppy, through
+# tools/simulate.sh
+SIM := tools/simulate.sh
 
 # ----------------------------------------------------------------------------
 # Pictures
