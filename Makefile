@@ -75,7 +75,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-LAYOUT_COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl flow/common/scan.tcl flow/common/fences.tcl flow/common/trees.tcl
+LAYOUT_COMMON := tools/tools.mk $(FLOW_LAYOUT_HOOKS) flow/common/kit.tcl flow/common/setup.tcl flow/common/scan.tcl flow/common/fences.tcl flow/common/trees.tcl
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -144,7 +144,7 @@ $(PART)/final.logic_bad.v: $(PART)/final.logic.v
 $(PART)/equiv_final_bad.txt: $(PART)/final.logic_bad.v $(PART)/equiv_final.txt
 	@if $(call prove_equal,fie_part,$(PART_RTL),$(CELL_LIB) $(SRAM_LIBS),,$(call design_clocks,fie_part),$(PART)/final.logic_bad.v,$(PART)/synth.stages,$(PART)/equiv_final_bad,$(PART)/equiv_final_bad.result) > $(PART)/equiv_final_bad.log 2>&1; then \
 	  echo "eq-part-final: FAIL, the netlist with a NAND made a NOR was proved equal"; exit 1; \
-	elif grep -q '^FAIL fie_part: eqcheck exit 1, not equivalent' $(PART)/equiv_final_bad.log; then \
+	elif grep -q '^equivalence fie_part: not equivalent$$' $(PART)/equiv_final_bad.log; then \
 	  echo "eq-part-final: the netlist with a NAND made a NOR failed, as it must" | tee $@; \
 	else echo "eq-part-final: FAIL, the bad netlist's run failed for another reason"; tail -5 $(PART)/equiv_final_bad.log; exit 1; fi
 
@@ -822,13 +822,13 @@ check-final: $(PART)/final.odb $(TOP)/final.odb
 # of the routed database (tests/noise/couplings.tcl) and its capacitance and
 # resistance from sign-off's parasitics, which must be of the same DEF
 # (tests/noise/glitch.py), against GLITCH_THRESHOLD at both corners. The
-# layout tool's own estimate (tests/noise/tool_noise.tcl) must not warn of
-# any net ahead of a set or reset pin (RSZ-9971). runs/glitch.txt keeps the
-# nets over the threshold and the worst ones at each level and corner.
+# router's own estimate (tests/noise/tool_noise.tcl) must not warn of reset
+# nets that neighbours could flip. runs/glitch.txt keeps the nets over the
+# threshold and the worst ones at each level and corner.
 GLITCH_THRESHOLD := 0.40
 GLITCH_CORNERS   := slow_1p08V_125C:slow fast_1p32V_m40C:fast
 NOISE_HOLDING    := runs/noise_holding.txt
-GLITCH_INPUTS    := tests/noise/couplings.tcl tests/noise/quiet_nets.tcl tests/noise/glitch.py $(NOISE_HOLDING)
+GLITCH_INPUTS    := tests/noise/couplings.tcl tests/noise/quiet_nets.tcl tests/noise/glitch.py $(NOISE_HOLDING) $(FLOW_LAYOUT_HOOKS)
 
 .PHONY: glitch tool-noise noise-margin noise-holding
 glitch: $(PART)/final.odb $(TOP)/final.odb $(GLITCH_INPUTS)
@@ -851,7 +851,7 @@ glitch: $(PART)/final.odb $(TOP)/final.odb $(GLITCH_INPUTS)
 	      | cut -f1-3,5,6,9,10,11; done; done; } > runs/glitch.txt; \
 	exit $$status
 
-tool-noise: $(PART)/final.odb $(TOP)/final.odb tests/noise/tool_noise.tcl
+tool-noise: $(PART)/final.odb $(TOP)/final.odb tests/noise/tool_noise.tcl $(FLOW_LAYOUT_HOOKS)
 	@status=0; for level in fie_part fie_top; do \
 	  FLOW_DESIGN=$$level $(PNR) tests/noise/tool_noise.tcl > $(BUILD)/$$level/tool_noise.log 2>&1 || status=1; \
 	  grep '^tool_noise:' $(BUILD)/$$level/tool_noise.log || { tail -5 $(BUILD)/$$level/tool_noise.log; status=1; }; \

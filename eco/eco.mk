@@ -61,8 +61,8 @@ $(ECO_TOP)/synth.v: $(TOP)/synth.v $(ECO)/root
 XTALK_INPUTS := eco/eco.mk eco/xtalk.tcl tests/noise/quiet_nets.tcl tests/noise/glitch.py tests/noise/tool_noise.tcl $(XTALK_HOLDING) $(LAYOUT_COMMON) \
 	flow/common/eco_route.tcl
 
-# The layout tool's own estimate (tests/noise/tool_noise.tcl) names one net
-# a session; each named net gets a session of the cure of its own, up to
+# The router's own estimate (tests/noise/tool_noise.tcl) names one net a
+# session; each named net gets a session of the cure of its own, up to
 # XTALK_TOOL_ROUNDS.
 XTALK_TOOL_ROUNDS := 4
 
@@ -73,7 +73,7 @@ define xtalk_stage
 	cd $(ECO) && for round in $$(seq $(XTALK_TOOL_ROUNDS)); do \
 	  FLOW_DESIGN=$(1) FLOW_STAGE=xtalk $(PNR) tests/noise/tool_noise.tcl > build/$(1)/xtalk_tool$$round.log 2>&1; \
 	  said=$$(grep '^tool_noise:' build/$(1)/xtalk_tool$$round.log) || { tail -20 build/$(1)/xtalk_tool$$round.log; exit 1; }; \
-	  echo "$$said"; case "$$said" in *"no RSZ-9971"*) break ;; esac; \
+	  echo "$$said"; case "$$said" in *"warns of no reset net"*) break ;; esac; \
 	  net=$$(echo "$$said" | sed -n 's/.*the worst \([^ ]*\) at .*/\1/p'); \
 	  FLOW_DESIGN=$(1) FLOW_ECO_BASE=$(CURDIR)/$(2) FLOW_XTALK_THRESHOLD=$(XTALK_THRESHOLD) FLOW_XTALK_CURE=trees \
 	    FLOW_XTALK_NETS="$$net" FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) eco/xtalk.tcl > build/$(1)/xtalk_net$$round.log 2>&1 \

@@ -55,7 +55,7 @@ set holding   runs/noise_holding.txt
 # ----------------------------------------------------------------------------
 proc measure {round} {
     set classes [quiet_net_classes]
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -pairs -for_timing
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_COUPLINGS)
     set prefix $::build_dir/xtalk_round$round
     write_spef $prefix.spef
     write_coupling_table $classes $prefix.couplings.tsv "round $round of the crosstalk ECO"
@@ -329,12 +329,10 @@ proc route_points {net x0 y0 x1 y1 shares} {
         return {}
     }
     set pieces {}
-    set itr [odb::dbWireShapeItr]
-    $itr begin $wire
-    set shape [odb::dbShape]
-    while {[$itr next $shape]} {
-        if {[$shape isVia]} continue
-        lappend pieces [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach shape [wire_shapes $wire] {
+        lassign $shape via layer left bottom right top
+        if {$via} continue
+        lappend pieces [list $left $bottom $right $top]
     }
     set count [llength $pieces]
     if {$count == 0} {
@@ -495,8 +493,9 @@ proc place_and_route {} {
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# FLOW_XTALK_NETS names nets that the layout tool's own estimate still finds
-# exposed (RSZ-9971, tests/noise/tool_noise.tcl) after the rounds: such a
+# FLOW_XTALK_NETS names nets that the router's own estimate still finds
+# exposed (its warning of reset nets that neighbours could flip,
+# tests/noise/tool_noise.tcl) after the rounds: such a
 # session reads the stage 'xtalk' again, gives each a driver of size 8 and
 # repeaters along its route, and writes the stage anew.
 set tool_nets {}
@@ -563,6 +562,6 @@ foreach net [$block getNets] {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-puts "xtalk: [check_wiring] wiring faults"
+puts "xtalk: [wiring_faults] wiring faults"
 puts "antenna: [check_antennas] nets over the ratio"
 save_stage xtalk

@@ -22,21 +22,25 @@ def module_name(name):
 
 
 def read_flat(folder):
-    """Totals of the flat netlist: cells, area, registers and cells by kind."""
+    """Totals of the flat netlist: cells, area, registers and cells by kind,
+    from the totals that synthesis writes beside it (flat.totals.txt)."""
     kinds = {}
     total = None
-    for line in open(f"{folder}/flat.cells.rpt"):
-        fields = line.split()
-        if len(fields) == 3 and fields[2] == "cells":
-            total = (int(fields[0]), float(fields[1]))
-        elif len(fields) == 3 and re.match(r"^\d+$", fields[0]) and total is not None:
-            kinds[fields[2]] = (int(fields[0]), float(fields[1]))
     registers = None
-    for line in open(f"{folder}/flat.results.rpt"):
-        if line.startswith("registers "):
-            registers = int(line.split()[1])
+    for line in open(f"{folder}/flat.totals.txt"):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "cells" and len(fields) == 3:
+            total = (int(fields[1]), float(fields[2]))
+        elif fields[0] == "registers" and len(fields) == 2:
+            registers = int(fields[1])
+        elif fields[0] == "kind" and len(fields) == 4:
+            kinds[fields[1]] = (int(fields[2]), float(fields[3]))
+        else:
+            sys.exit(f"breakdown: cannot read {folder}/flat.totals.txt: {line.strip()}")
     if total is None or registers is None:
-        sys.exit(f"breakdown: no totals in {folder}/flat.cells.rpt or flat.results.rpt")
+        sys.exit(f"breakdown: no totals of cells or registers in {folder}/flat.totals.txt")
     return total, registers, kinds
 
 

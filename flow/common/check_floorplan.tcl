@@ -494,17 +494,9 @@ proc check_keep_out {width height corner lowest} {
             # shapes, each on its own layer (a via by its lower layer).
             set wire [$net getWire]
             if {$wire ne "NULL" && [overlap [box_um [$wire getBBox]] $found] > 0} {
-                set walker [odb::dbWireShapeItr]
-                set shape  [odb::dbShape]
-                $walker begin $wire
-                while {[$walker next $shape]} {
-                    if {[$shape isVia]} {
-                        set via   [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                        set layer [$via getBottomLayer]
-                    } else {
-                        set layer [$shape getTechLayer]
-                    }
-                    set box [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+                foreach shape [wire_shapes $wire] {
+                    lassign $shape via layer left bottom right top
+                    set box [list [um $left] [um $bottom] [um $right] [um $top]]
                     if {[$layer getRoutingLevel] < $limit && [overlap $box $found] > 0} {
                         incr shapes
                         if {$first eq ""} { set first "[$net getName] [$layer getName]" }

@@ -19,7 +19,7 @@
 # at the slow and fast corners, frees the scan-enable tree that trees.tcl
 # holds, and repairs
 # hold on extracted parasitics; the new cells are placed, routed and
-# extracted again by repair_routed_timing. Fill cells come out before the
+# extracted again by the repair. Fill cells come out before the
 # repair and go back after it. The result is the stage 'final', from which
 # the GDS, the routed netlist and sign-off are taken.
 
@@ -85,21 +85,20 @@ set func_fill_share 0.008
 # and the port's functional setup fell to -0.90 ns in sign-off).
 if {$eco_mode eq "func"} {
     set_max_capacitance 0.27 [current_design]
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
     report_mode "functional mode before the repair"
     remove_fillers
     set cells_before [llength [$block getInsts]]
-    repair_routed_timing -setup_margin $func_setup_margin -hold_margin $func_hold_margin -skip_layers \
-        -fill_share $func_fill_share \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    repair_routed_wires setup_margin $func_setup_margin hold_margin $func_hold_margin faster_layers 0 \
+        fill_share $func_fill_share \
+        rules $platform_dir/rcx_patterns.rules layers [list $bottom_layer $top_layer]
     puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    puts "eco_route: [check_wiring] wiring faults"
+    puts "eco_route: [wiring_faults] wiring faults"
     save_stage route_func
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
     report_mode "functional mode after the repair"
     report_checks -path_delay max -group_path_count 20 -format end > $build_dir/route_func.setup.rpt
     exit 0
@@ -122,22 +121,21 @@ if {$eco_mode eq "func"} {
 set setup_last_margin $func_setup_margin
 if {$eco_mode eq "setup"} {
     set_max_capacitance 0.27 [current_design]
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
     report_mode "functional mode after the shift-mode round"
     remove_fillers
     set cells_before [llength [$block getInsts]]
-    repair_routed_timing -setup_margin $setup_last_margin -skip_hold -skip_design -skip_layers \
-        -fill_share $func_fill_share \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    repair_routed_wires setup_margin $setup_last_margin hold 0 limits 0 faster_layers 0 \
+        fill_share $func_fill_share \
+        rules $platform_dir/rcx_patterns.rules layers [list $bottom_layer $top_layer]
     puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    puts "eco_route: [check_wiring] wiring faults"
+    puts "eco_route: [wiring_faults] wiring faults"
     puts "antenna: [check_antennas -report_file $build_dir/final.antenna.rpt] nets over the ratio"
     save_stage final
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
     report_mode "functional mode at the end"
     report_checks -path_delay max -group_path_count 20 -format end > $build_dir/final.setup.rpt
     exit 0
@@ -146,7 +144,7 @@ if {$eco_mode eq "setup"} {
 # ----------------------------------------------------------------------------
 # Shift mode
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
 report_mode "shift mode before the repair"
 report_checks -path_delay min -group_path_count 10 -format end > $build_dir/final.hold_before.rpt
 
@@ -257,11 +255,10 @@ puts "eco_route: $dropped cells that drove nothing removed"
 # paths have 16 ns in hand, and its round is left as it is.
 set shift_fill_args {}
 if {$design eq "fie_top"} {
-    set shift_fill_args [list -fill_share 0.008]
+    set shift_fill_args [list fill_share 0.008]
 }
-repair_routed_timing -hold_margin $hold_margin -skip_layers {*}$shift_fill_args \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_routed_wires hold_margin $hold_margin faster_layers 0 {*}$shift_fill_args \
+    rules $platform_dir/rcx_patterns.rules layers [list $bottom_layer $top_layer]
 
 foreach name $freed {
     set net [$block findNet $name]
@@ -274,11 +271,11 @@ puts "eco_route: [expr {[llength [$block getInsts]] - $cells_before}] cells adde
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-puts "eco_route: [check_wiring] wiring faults"
+puts "eco_route: [wiring_faults] wiring faults"
 puts "antenna: [check_antennas -report_file $build_dir/final.antenna.rpt] nets over the ratio"
 
 save_stage final
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
 report_mode "shift mode after the repair"
 report_checks -path_delay min -group_path_count 20 -format end > $build_dir/final.hold.rpt

@@ -220,7 +220,7 @@ foreach port [get_ports -filter "direction == input"] {
     }
 }
 
-repair_design -case_ports
+repair_design {*}$::env(FLOW_REPAIR_CASE_PORTS)
 
 # Paths that placement stretched, through cells and long wires, are repaired
 # here with ideal clocks; hold waits for the clock tree.

@@ -226,14 +226,13 @@ puts "route: [count_markers $build_dir/route.drc.rpt] router violations"
 # A net that the router leads round crowded places can carry many times the
 # load of its global route; the repair reroutes or buffers it and routes
 # the change again.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_routed_wires setup_margin $setup_margin hold_margin $hold_margin \
+    rules $platform_dir/rcx_patterns.rules layers [list $bottom_layer $top_layer]
 
 # That repair mends slew and load only past their limits, by the flow's
 # rules; a last round keeps the margin on extracted wires and routes the
 # cells it adds.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 detailed_placement
@@ -265,10 +264,10 @@ proc signal_wire_length {} {
     expr {double($total) / $::dbu}
 }
 puts [format "route: signal wire length %.0f um" [signal_wire_length]]
-puts "route: [check_wiring] wiring faults"
+puts "route: [wiring_faults] wiring faults"
 puts "antenna: [check_antennas -report_file $build_dir/route.antenna.rpt] nets over the ratio after detailed routing"
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -5,6 +5,20 @@
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
+# The layout tool's own options and commands
+# ----------------------------------------------------------------------------
+# The scripts keep to OpenROAD's commands and options. The layout tool's own
+# options come from the make include of the tools (tools/tools.mk), which
+# exports them, and its own commands from the hooks that it names, as
+# procedures; a script run without them stops here.
+foreach name {FLOW_LAYOUT_HOOKS FLOW_EXTRACT_TIMING FLOW_EXTRACT_COUPLINGS FLOW_CTS_SKEW_LIMIT FLOW_REPAIR_CASE_PORTS} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set: the layout tool's own options and commands come from tools/tools.mk, through make"
+    }
+}
+source $::env(FLOW_LAYOUT_HOOKS)
+
+# ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 read_lef $tech_lef

@@ -180,9 +180,9 @@ proc build_fanout_trees {least limit} {
 # The pins of one SRAM are grouped apart from the cells', along its edge,
 # neighbours within a given span, and those ties and their nets are held
 # (dont_touch): the layout tool's own tie repair would otherwise give every
-# pin of a block a tie cell of its own (RSZ-9912), 1,006 cells in the
-# partition. The span keeps each tie's wire short, so that it does not run
-# along the channel in front of the SRAM's pins, where its signals turn.
+# pin of a block a tie cell of its own, 1,006 cells in the partition. The
+# span keeps each tie's wire short, so that it does not run along the
+# channel in front of the SRAM's pins, where its signals turn.
 # The flops' reset pins keep the tool's repair, which keeps those nets
 # short: a long constant net into a reset pin is one that a switching
 # neighbour could flip.

@@ -18,7 +18,7 @@ hold_out_of_tree $sram_clocks
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-    -max_skew 0.15
+    $::env(FLOW_CTS_SKEW_LIMIT) 0.15
 
 tap_early $sram_clocks 2
 

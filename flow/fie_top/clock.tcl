@@ -38,7 +38,7 @@ foreach region [$block getRegions] {
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-    -max_skew 0.20
+    $::env(FLOW_CTS_SKEW_LIMIT) 0.20
 
 # The tree's buffers join the fences of their loads (fences.tcl), so that an
 # exclusive fence such as the result pocket is not ringed by the buffers of

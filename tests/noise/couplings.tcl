@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 set classes [quiet_net_classes]
 puts "couplings: [dict size $classes] nets ahead of reset, clock and scan-enable pins"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -pairs -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_COUPLINGS)
 if {[info exists ::env(FLOW_SPEF)]} {
     write_spef $::env(FLOW_SPEF)
 }

@@ -202,8 +202,9 @@ proc earliest_capture {} {
 
 # The table that tests/noise/glitch.py reads: each quiet net's driver, its
 # wire capacitance, the part coupled to named and unnamed nets, and each
-# named aggressor with its coupling and fastest edge. The session must hold
-# an extraction with its pairs (extract_parasitics -pairs -for_timing).
+# named aggressor with its coupling and fastest edge, which the layout
+# tool's hooks read (net_couplings). The session must hold an extraction that
+# keeps its couplings by pairs of nets (FLOW_EXTRACT_COUPLINGS).
 proc write_coupling_table {classes report label} {
     set block [ord::get_db_block]
     set channel [open $report w]
@@ -226,21 +227,10 @@ proc write_coupling_table {classes report label} {
         } else {
             error "couplings: $name has no driver"
         }
-        with_output_to_variable said { report_net_couplings -digits 4 [get_nets -quiet [list $name]] }
-        set lines {}
-        foreach line [split [string trim $said] "\n"] {
-            if {![regexp {^\[(INFO|WARNING) } $line]} {
-                lappend lines $line
-            }
-        }
-        if {![regexp {^Net (\S+): ([0-9.]+) fF, coupled ([0-9.]+), unnamed ([0-9.]+)} [lindex $lines 0] -> reported total coupled unnamed]} {
-            error "couplings: cannot read the line for $name: [lindex $lines 0]"
-        }
+        lassign [net_couplings $name] total coupled unnamed pairs
         set aggressors {}
-        foreach line [lrange $lines 1 end] {
-            if {![regexp {^\s+(\S+)\s+([0-9.]+)$} $line -> other value]} {
-                error "couplings: cannot read a coupling of $name: $line"
-            }
+        foreach pair $pairs {
+            lassign $pair other value
             lappend aggressors [format "%s:%s:%s" $other $value [aggressor_timing $other]]
         }
         puts $channel [join [list $name [join [dict get $classes $name] ,] [quiet_tree $net] $source $total $coupled $unnamed [join $aggressors " "]] "\t"]

@@ -26,10 +26,11 @@ $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tests/xcheck/fie_top_xcheck_tb.sv
 LIST
 
-# the simulator's command comes from tools/tools.mk, through make xcheck
+# the simulator's command comes from tools/tools.mk, through make xcheck: it
+# takes the file list, the bench, the seed and the defines
 if [ -z "${SIM:-}" ]; then
     echo "xcheck: SIM is not set; run make xcheck" >&2
     exit 1
 fi
-$SIM -f "$build/files.f" --top fie_top_xcheck_tb --seed 1 +define+FUNCTIONAL -nospecify "$@" | tee "$build/xcheck.log"
+$SIM "$build/files.f" fie_top_xcheck_tb 1 +define+FUNCTIONAL "$@" | tee "$build/xcheck.log"
 grep -q "^1 passed, 0 failed$" "$build/xcheck.log"
