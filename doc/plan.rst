@@ -979,12 +979,12 @@ act at any time and keep the whole peak.
 10.5 The layout tool's estimate
 -------------------------------
 
-The layout tool warns of nets ahead of set and reset pins that switching neighbours could flip
-(``RSZ-9971``), from estimates of its own (``tools/README.rst``). The measure must be no kinder:
-on release 1.2 it flags every net that the tool names, ``_01890__tree291``, ``_01890__tree31``,
-``_01890__tree51`` and ``_01890__tree29`` in the partition and ``acq_rst_n`` at the top, at both
-corners. A layout passes when no judged net is over the threshold and the tool does not warn
-(``make tool-noise``).
+The router warns of reset nets that switching neighbours could flip, from estimates of its own
+(the tools' README, Tools, section 7). The measure must be no kinder: on release 1.2 it flags
+every net that the router names, ``_01890__tree291``, ``_01890__tree31``, ``_01890__tree51`` and
+``_01890__tree29`` in the partition and ``acq_rst_n`` at the top, at both corners. A layout
+passes when no judged net is over the threshold and the router does not warn (``make
+tool-noise``).
 
 10.6 The ECO of release 1.3
 ---------------------------

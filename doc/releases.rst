@@ -337,7 +337,7 @@ and one RTL detail:
   last functional setup round follows the shift-mode repair.
 - Closed: the keep-out in the GDS, shapes past the edges, the fill's timing, the register
   check's ``tool:`` row, the partition's routed utilization; ``signoff/pending`` is empty.
-- Open at 1.2: sign-off's extraction does not count the fill; the layout tool warns of reset
-  nets that switching neighbours could flip (``RSZ-9971``, no glitch analysis run); the listed
+- Open at 1.2: sign-off's extraction does not count the fill; the router warns of reset nets
+  that switching neighbours could flip (no glitch analysis run); the listed
   mutant survivors and the drift bias on weak textures (``runs/mutants.rst``); CI's ``make test``
   took 1,997 s beside the release run, against about 30 minutes.

@@ -299,7 +299,7 @@ Setup +0.282 ns, hold +0.069 ns, power 22.16 mW; DRC (main and extra rules) and 
 
 - ``rtl``: without the ``[[retimed]]`` entry, sign-off's register check finds 59 of the 62 valid
   bits of the FFT's delay lines different from the RTL. Synthesis keeps all 62 under their own
-  names and polarity (gatesyn's ladder of stages: kept, same), and ``make eq-part`` proves the
+  names and polarity (synthesis's ladder of stages: kept, same), and ``make eq-part`` proves the
   placed netlist equal to the RTL, so the item is a fault of the check: it stands in
   ``signoff/pending`` as a ``tool:`` row, and ``make eq-part`` stands in for it.
 - ``electrical``: a driver of the partition's scan-enable tree at 318.7 fF in shift mode. The

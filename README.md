@@ -27,7 +27,7 @@ clone. The figures below are of the ECO's layouts; the project's checks name the
 |---|---|---|---|
 | Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W19, WE3; T18, TE4 |
 | Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | worst 0.374 (partition), 0.335 (top); release 1.2: 0.700, 0.682 | `make glitch` |
-| Layout tool's warning | no `RSZ-9971` | none at either level (release 1.2: 6 and 5 nets) | `make tool-noise` |
+| Router's warning | no reset net that neighbours could flip | none at either level (release 1.2: 6 and 5 nets) | `make tool-noise` |
 | ECO size | plan: at most 200 added, 50 resized, 40 / 30 moved, 500 / 400 rerouted | partition 155, 39, 24, 325; top 177, 39, 19, 364; logic, pins and outline unchanged | WE2, TE3 |
 | Die | under 7 mm2, 1.5:1 to 1.7:1 | 3,416.16 x 2,048.76 um = 6,998,892 um2, 1.667:1 | TE3 |
 | Shapes, keep-out | inside the outline; nothing below TopMetal2 in the keep-out | none past either outline; none in the keep-out | `make outline-gds keep-out-gds` |
@@ -63,7 +63,7 @@ Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (`e
   base flow's functional repair round; metal alone did not cure the nets (run X1).
 - Views: GDS, netlists and SPEF change; the partition's Liberty views change by up to 0.15 ns;
   pins, outlines, LEF abstracts and constraints do not (`doc/integration.rst`, section 10).
-- Closed: the reset nets that switching neighbours could flip (`RSZ-9971`).
+- Closed: the router's warning of reset nets that switching neighbours could flip.
 - Open: sign-off's extraction does not count the fill nor the couplings, which the measure takes
   from the layout tool's extraction; the listed mutant survivors and the drift bias on weak
   textures (`runs/mutants.rst`); CI's `make test` against about 30 minutes.
