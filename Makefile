@@ -882,7 +882,7 @@ SI_INPUTS       := $(call SI_LEVEL_INPUTS,fie_part) $(call SI_LEVEL_INPUTS,fie_t
 	tests/noise/si_spef.py tests/noise/glitch.py tests/noise/si_timing.tcl tests/noise/si_report.tcl \
 	flow/fie_top/flat_timing.tcl flow/fie_top/flat_load.tcl $(SI_PLANTED)
 
-$(BUILD)/%/si_couplings.tsv: $(BUILD)/%/final.odb tests/noise/net_couplings.tcl
+$(BUILD)/%/si_couplings.tsv: $(BUILD)/%/final.odb tests/noise/net_couplings.tcl $(FLOW_LAYOUT_HOOKS)
 	FLOW_DESIGN=$* FLOW_REPORT=$@ $(PNR) tests/noise/net_couplings.tcl > $(BUILD)/$*/si_couplings.log 2>&1 || { tail -5 $(BUILD)/$*/si_couplings.log; exit 1; }
 
 # $(call si_spef,LEVEL,CORNER,NETS,EARLY,LATE,EXTRA)

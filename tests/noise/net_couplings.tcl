@@ -21,7 +21,7 @@ load_settings
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -pairs -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_COUPLINGS)
 
 set block [ord::get_db_block]
 set names {}
@@ -45,25 +45,8 @@ foreach name $names {
     if {![llength $net]} {
         error "net_couplings: the timer has no net $name"
     }
-    with_output_to_variable said { report_net_couplings -digits 4 $net }
-    set head ""
-    set aggressors {}
-    foreach line [split [string trim $said] "\n"] {
-        if {[regexp {^\[(INFO|WARNING) } $line]} continue
-        if {$head eq ""} {
-            if {[string match "Net *" $line]} {
-                set head $line
-            }
-            continue
-        }
-        if {![regexp {^\s+(\S+)\s+([0-9.]+)$} $line -> other value]} {
-            error "net_couplings: cannot read a coupling of $name: $line"
-        }
-        lappend aggressors "$other:$value"
-    }
-    if {![regexp {^Net (\S+): ([0-9.]+) fF, coupled ([0-9.]+), unnamed ([0-9.]+)} $head -> reported total coupled unnamed]} {
-        error "net_couplings: cannot read the line for $name: [string range $said 0 200]"
-    }
+    lassign [net_couplings $name] total coupled unnamed pairs
+    set aggressors [lmap pair $pairs { join $pair : }]
     set clock 0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
         if {[llength [get_property $pin clocks]]} {
