@@ -9,7 +9,8 @@ stallion-fie design review
 The plan was reviewed before design work by passes that had only the requirements and the plan,
 and that worked concrete cases through it. A second reading of the plan against the requirements
 added R13 to R16, a review of the design at SPC = 1 added R17 to R22, and a review of the
-floorplan of release 1.1 added R23 to R26. Each finding below gives its failing case, its
+floorplan of release 1.1 added R23 to R26. R27 and R28 are layout faults that the project's
+own measures found on releases 1.2 and 1.3. Each finding below gives its failing case, its
 severity, the fix, and the test or run that covers it. A finding whose covering run belongs to
 a later stage stays open, and the table says so.
 
@@ -279,6 +280,29 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - The top's floorplan check of each instance's orientation (``u_part0`` R0, ``u_part1``
        MY, ``u_part2`` MX, ``u_part3`` R180), passed on the routed top of P19, and LVS at
        the top's sign-off, passed in T9.
+
+   * - R27
+     - high
+     - Release 1.2: a reset, clock or scan-enable net held still while its neighbours switch
+       takes a glitch through its coupling. The measure of specification section 10 put 24
+       partition nets and 19 top nets over 0.40 of the supply (worst 0.700, a reset tree net
+       of the partition), any of which could clear registers in mid-frame, make an extra clock
+       edge or load scan data; the router warned of reset nets that neighbours could flip.
+     - Release 1.3's ECO (stage ``xtalk``): tie nets split, reset and scan-enable trees
+       strengthened and split, clock nets spaced and the two longest given repeaters.
+     - ``make glitch`` (worst 0.374 partition, 0.335 top) and ``make tool-noise`` on the ECO's
+       layouts, both failing on release 1.2's (``runs/runs.rst``, section 17).
+   * - R28
+     - high
+     - Release 1.3: timing sign-off grounds each coupling at its value, so a neighbour that
+       switches against a net, or with it, changes its delay unseen. Counted by the method of
+       specification section 11, the refined check misses setup by 3.655 ns and hold by
+       0.782 ns flat at the slow corner (``runs/runs.rst``, section 18).
+     - Open: the data nets' part needs lower loads or stronger drivers on most nets, a rule of
+       the base flow and a rebuild of both levels; the clock nets' part alone leaves hold at
+       -0.188 ns flat.
+     - ``make si-timing`` (``make si-timing-eco`` on the released layouts), a listed miss;
+       ``make si-timing-planted`` fails on a planted path, as it must.
 
 2. Changes to the RTL after the freeze
 ======================================

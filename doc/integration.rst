@@ -276,6 +276,25 @@ sees in the views are listed below.
 - The partitions' clock comes one buffer later at the top than in release 1.2, which the top's
   repair round and sign-off take into account.
 
+10.1 Release 1.4
+----------------
+
+Release 1.4 keeps release 1.3's layouts, so no view changes: GDS, LEF, Liberty, netlists, SPEF
+and constraints are those of release 1.3 (the flow's scripts take the layout tool's own options
+from ``tools/`` now, and the DEFs built from them are byte-equal to release 1.3's). What it adds
+is the timing with crosstalk of both levels (stallion-fie specification, section 11), which sign-off
+and the views leave out:
+
+- The partition's Liberty views are written from sign-off's kind of extraction, which grounds
+  each coupling at its value, so they carry no crosstalk delay inside the partition. A chip that
+  times the engine from the views does not see it. The project counts it in the flat run of
+  ``make si-timing``, where each partition instance reads the partition's own early and late
+  parasitics beside the top's.
+- On these layouts that check misses (``runs/runs.rst``, section 18): setup -3.655 ns and hold
+  -0.782 ns flat at the slow corner under the refined method, and hold -0.311 ns at the fast
+  corner. The timing of release 1.3's views and sign-off stands as signed off, without
+  crosstalk delay.
+
 11. Open and unchecked
 ======================
 

@@ -1012,3 +1012,93 @@ session, and each named net gets a session of the cure. The functional repair ro
 flow follows, for the reset's removal checks and the hold that a later clock branch costs. The ECO's planned size, a goal of each
 level's ECO sign-off, is at most 200 cells added, 50 resized and 500 nets rerouted at either
 level, and 40 cells moved in the partition and 30 at the top.
+
+11. Timing with crosstalk
+=========================
+
+A neighbour that switches while a net switches changes the net's delay through their coupling
+capacitance Cc. Switching the other way, it makes the net's driver move a charge of 2 x Cc x V
+through the coupling; switching the same way, none. Sign-off's extraction grounds every coupling
+under 0.1 fF at its value, which counts each coupling once, so its timing leaves this change out.
+``make si-timing`` measures it (``tests/noise``), and ``make si-timing-eco`` runs it on the layouts
+of the release.
+
+11.1 Capacitance of each net
+----------------------------
+
+For each net, the layout tool's extraction of the same routed database with its pairs kept gives
+the coupled share r = (coupling to named and unnamed nets) / (its capacitance in all), as for the
+glitch measure (section 10.3), and its extractions without and with the metal fill, as
+``make fill-timing`` makes them, give q = C with fill / C without. Each capacitance of the net in
+sign-off's SPEF, at every node, is scaled by
+
+- q + r on the late side: every coupling counted twice and the fill's part added;
+- q - r on the early side: every coupling counted at none and the fill's part kept.
+
+Resistances stay, and the coupling lies along the net as its capacitance does. On release 1.3's
+layouts r is 0.83 over all wire of either level (the median net 0.85): at the kit's pitches most
+of a wire's capacitance is to the wires beside it and to those that cross it on the layers above
+and below. The partition's wire capacitance of 254 pF at the slow corner becomes 62 pF early and
+485 pF late.
+
+11.2 Timing
+-----------
+
+The timer reads the early file for early arrivals and the late file for late ones, with
+on-chip variation and clock reconvergence pessimism removal, as sign-off times. A setup check
+then takes the data path and the launching clock path late and the capturing clock path early,
+and a hold check the reverse; on the part that both clock paths share the difference is credited
+back. A clock net is thus counted late on one side of each check and early on the other, outside
+the common path only. The constraints' uncertainties and 5% derates stay as they are.
+
+Three runs a mode and corner, at the slow and fast corners in functional and shift mode:
+
+- the partition alone, under its budgets;
+- the top with the partition's timing views, whose Liberty does not carry crosstalk inside the
+  partition;
+- both levels flat, each partition instance with the partition's files, against the port groups'
+  F5 budgets, as ``make flat-timing`` times them; this run counts the crosstalk inside the
+  partitions for the top's paths.
+
+The check fails on any endpoint under 0 in either method below, and on a run that stops or ends
+without a verdict.
+
+11.3 Methods
+------------
+
+- Bounding case: every coupling at twice its value late and at none early, as in 11.1.
+- Refined: a neighbour that switches slower than the net moves only part of its swing while the
+  net switches. With t_v the net's slowest transition at any of its pins on the late side and
+  t_a the neighbour's fastest edge at its driver on the early side, the neighbour moves at most
+  min(1, t_v / t_a) of its swing during the net's transition, so its coupling counts with that
+  weight on either side. Both slews come from the bounding case's runs, which bound them: a
+  net's late transition there is at least its transition under any lesser coupling, and a
+  neighbour's early edge at most its edge. Coupling that the extraction does not name, and a
+  neighbour that has no timed edge, keep the weight 1.
+
+A refinement by switching windows, which would drop a neighbour whose transitions cannot overlap
+the net's, is not applied: the windows are taken from the bounding case's arrivals, and on these
+layouts the late arrivals of the failing paths lie more than a clock period after their early
+ones, so their windows cover the whole cycle and nothing would be dropped.
+
+11.4 Pessimism and what is left out
+-----------------------------------
+
+Pessimistic: every neighbour switches at once and against the net (or with it) over the net's
+whole transition, whatever its logic and its timing; constants and nets that case analysis holds
+count as switching neighbours; the coupled share is that of the extraction without the fill,
+although the fill stands between some wires; the late and early capacitance are each applied to
+every net of a path together.
+
+Left out: coupling between the top's wires and the partition's across the partition's outline,
+since each level is extracted alone (the partition's abstract blocks Metal1 to TopMetal1, and the
+top routes no signal over it); the shape of the noise waveform beyond the change of a lumped
+load; crosstalk glitches, which section 10 measures.
+
+11.5 Check of the check
+-----------------------
+
+``make si-timing-planted`` couples only the nets of the partition's path of least setup slack
+(``tests/cases/si_planted_nets.txt``, written by ``tests/noise/si_plant.tcl``: 39 nets, +0.350 ns
+on sign-off's parasitics), each at its whole capacitance, and keeps every other net at sign-off's
+capacitance with the fill. The run must miss at that path's endpoint.
