@@ -919,15 +919,15 @@ each pin's first stage in the kit's transistor models (``make noise-margin``,
 ``runs/noise_margin.txt``). The table below gives the least margin of each kind of pin over its
 held states, as a share of the supply.
 
-=========================== ======== ======== ========================================
-Pin                         Slow     Fast     Level where the state flips, slow / fast
-=========================== ======== ======== ========================================
-``sg13g2_sdfrbpq_1/RESET_B`` 0.422    0.406    0.548 / 0.683 V
-``sg13g2_sdfrbpq_1/CLK``     0.434    0.429    0.534 / 0.663 V
-``sg13g2_sdfrbpq_1/SCE``     0.432    0.428    0.537 / 0.664 V
-``sg13g2_slgcp_1/CLK``       0.428    0.422    0.534 / 0.658 V
-Buffers, inverters, delays  0.416 and more at both corners
-=========================== ======== ======== ========================================
+============================= ======== ======== ========================================
+Pin                           Slow     Fast     Level where the state flips, slow / fast
+============================= ======== ======== ========================================
+``sg13g2_sdfrbpq_1/RESET_B``  0.422    0.406    0.548 / 0.683 V
+``sg13g2_sdfrbpq_1/CLK``      0.434    0.429    0.534 / 0.663 V
+``sg13g2_sdfrbpq_1/SCE``      0.432    0.428    0.537 / 0.664 V
+``sg13g2_slgcp_1/CLK``        0.428    0.422    0.534 / 0.658 V
+Buffers, inverters, delays    >= 0.416 >= 0.416 -
+============================= ======== ======== ========================================
 
 The threshold is 0.40 of the supply at both corners, the least margin (0.406, the reset pin
 pulled down at the fast corner) rounded down. A glitch that stays under it never reaches the
