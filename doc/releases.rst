@@ -1,5 +1,5 @@
 .. ============================================================================
-.. releases.rst : the notes of releases 1.0, 1.1 and 1.2
+.. releases.rst : the notes of releases 1.0 to 1.3
 .. ============================================================================
 
 ==========================================
@@ -8,7 +8,7 @@ stallion-fie releases
 
 The README gives the current release. This document keeps the notes that the README gave for
 the earlier releases and for the work between 1.1 and 1.2, as they stood then; each figure names
-its run (``runs/``). Release 1.3, a crosstalk ECO on release 1.2's layouts, is in the README.
+its run (``runs/``). Release 1.3, a crosstalk ECO on release 1.2's layouts, is the last section.
 
 Release 1.1
 -----------
@@ -341,3 +341,33 @@ and one RTL detail:
   that switching neighbours could flip (no glitch analysis run); the listed
   mutant survivors and the drift bias on weak textures (``runs/mutants.rst``); CI's ``make test``
   took 1,997 s beside the release run, against about 30 minutes.
+
+Release 1.3
+-----------
+
+The README's note on release 1.3, as it stood then:
+
+Release 1.3 is commit 383fcac: release 1.2's layouts (P22) with a crosstalk ECO at both levels
+(X2, ``runs/runs.rst``, section 17). Its release run, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` on a clean clone (built at 1c77de2, whose flow 383fcac keeps; 68 minutes), gave
+SIGNOFF PASS for each level's base configuration (W19, 29 checks; T18, 31) and ECO configuration
+(WE3, 31; TE4, 32) and passed every project check on the ECO's layouts, with the figures of WE2
+and TE3 on the working build and byte-equal DEFs. Commit 1b85e9f added the netlist four-state
+check, run on the same clone. CI's ``.ci/run`` on a clean checkout of 1c77de2 passed, ``make
+test`` in 2,031 s.
+
+Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (``eco/``) on release
+1.2's databases, which the base flow still builds unchanged:
+
+- A glitch measure of every net ahead of a reset, clock or scan-enable pin, with its threshold
+  from the kit's noise margins (specification, section 10). It flagged 24 partition nets and 19
+  top nets of release 1.2, every net that the router warns of among them.
+- The ECO splits tie cells' nets into reset pins, strengthens and splits the reset and
+  scan-enable trees, spaces clock nets and puts repeaters on the two longest, then runs the
+  base flow's functional repair round; metal alone did not cure the nets (run X1).
+- Views: GDS, netlists and SPEF change; the partition's Liberty views change by up to 0.15 ns;
+  pins, outlines, LEF abstracts and constraints do not (``doc/integration.rst``, section 10).
+- Closed: the router's warning of reset nets that switching neighbours could flip.
+- Open: sign-off's extraction does not count the fill nor the couplings, which the measure takes
+  from the router's extraction; the listed mutant survivors and the drift bias on weak textures
+  (``runs/mutants.rst``); CI's ``make test`` against about 30 minutes.
