@@ -478,12 +478,16 @@ handoff: xtalk-handoff
 FLUSH           := tests/scan/flush.py
 FLUSH_MODELS    := tests/unit/part/sg13g2_slgcp_1.sv
 FLUSH_TOP_STAGE ?= final
+# Verilator builds the bench with a make of its own, which an empty MAKEFLAGS
+# keeps out of this make's job slots: it builds at --threads, as in a serial
+# run.
+FLUSH_RUN       := MAKEFLAGS= $(PYTHON) $(FLUSH)
 
 $(PART)/flush.sum: $(PART)/final.v FORCE
 	$(call stamp,$< $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_part.json,)
 
 $(PART)/flush.txt: $(PART)/flush.sum
-	$(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/final.v --liberty $(CELL_LIB) --threads $(THREADS) \
+	$(FLUSH_RUN) --top fie_part --netlist $(PART)/final.v --liberty $(CELL_LIB) --threads $(THREADS) \
 	  --build $(PART)/flush --result $@ > $(PART)/flush.log 2>&1 || { tail -20 $(PART)/flush.log; exit 1; }
 	@cat $@
 
@@ -491,7 +495,7 @@ $(TOP)/flush.sum: $(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/final.v FORCE
 	$(call stamp,$(TOP)/$(FLUSH_TOP_STAGE).v $(PART)/final.v $(FLUSH) $(FLUSH_MODELS) $(CELL_LIB) designs/fie_top.json,$(FLUSH_TOP_STAGE))
 
 $(TOP)/flush.txt: $(TOP)/flush.sum
-	$(PYTHON) $(FLUSH) --top fie_top --netlist $(TOP)/$(FLUSH_TOP_STAGE).v --block $(PART)/final.v --liberty $(CELL_LIB) \
+	$(FLUSH_RUN) --top fie_top --netlist $(TOP)/$(FLUSH_TOP_STAGE).v --block $(PART)/final.v --liberty $(CELL_LIB) \
 	  --threads $(THREADS) --build $(TOP)/flush --result $@ > $(TOP)/flush.log 2>&1 || { tail -20 $(TOP)/flush.log; exit 1; }
 	@cat $@
 
@@ -513,7 +517,7 @@ scan-flush-top: $(TOP)/flush.txt
 scan-flush-faults: $(PART)/final.v
 	@status=0; for fault in break:1 cut:0; do \
 	  kind=$${fault%%:*}; chain=$${fault#*:}; log=$(PART)/flush_$$kind.log; \
-	  $(PYTHON) $(FLUSH) --top fie_part --netlist $(PART)/final.v --liberty $(CELL_LIB) --threads $(THREADS) \
+	  $(FLUSH_RUN) --top fie_part --netlist $(PART)/final.v --liberty $(CELL_LIB) --threads $(THREADS) \
 	    --build $(PART)/flush_$$kind --$$kind-chain $$chain > $$log 2>&1 && status=1; \
 	  cat $$log; \
 	  grep -q "^chain $$chain .*FAIL" $$log || status=1; \
@@ -964,21 +968,31 @@ xcheck-netlist: $(XCHECK_NETLISTS)
 
 # Unit tests at both settings of SPC: the FFT, arithmetic and partition
 # scripts build both themselves, the engine and top control scripts take
-# FIE_SPC (the engine with the package's partition latencies). Every script
-# runs, and the target fails after all of them if any failed.
-UNIT_RUNS := fft arith part engine:1 engine:2 topctl:1 topctl:2
+# FIE_SPC (the engine with the package's partition latencies). Each run is a
+# target of its own, which records its result in build/unit/NAME.result, so
+# that runs can go side by side under make -j; every run runs, and unit
+# fails after all of them if any failed or left no result. The engine's runs,
+# the longest, come first. Verilator builds each bench with a make of its
+# own, which an empty MAKEFLAGS keeps out of this make's job slots: it
+# builds with the script's -j, as in a serial run.
+UNIT_RUNS    := engine:2 engine:1 fft arith part topctl:1 topctl:2
+UNIT_NAMES   := $(subst :,_spc,$(UNIT_RUNS))
+UNIT_RESULTS := $(foreach name,$(UNIT_NAMES),$(BUILD)/unit/$(name).result)
 
-unit:
-	@failed=; mkdir -p $(BUILD)/unit; for run in $(UNIT_RUNS); do \
-	  script=$${run%%:*}; spc=; case $$run in *:*) spc=$${run#*:};; esac; \
-	  name=$$script$${spc:+_spc$$spc}; folder=$(BUILD)/unit/$$name; log=$$folder.log; \
-	  case $$script in \
-	    fft) tests/unit/fft/run.sh $$folder > $$log 2>&1 ;; \
-	    *)   FIE_SPC=$$spc PART_LATENCY=package BUILD_DIR=$$folder tests/unit/$$script/run.sh > $$log 2>&1 ;; \
-	  esac; status=$$?; \
-	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
-	  if [ $$status = 0 ]; then echo "unit $$name: pass, $$result"; \
-	  else echo "unit $$name: FAIL, $${result:-no count}, see $$log"; failed="$$failed $$name"; fi; \
+$(UNIT_RESULTS): $(BUILD)/unit/%.result: FORCE
+	@mkdir -p $(@D); rm -f $@; name=$*; script=$${name%_spc*}; spc=; \
+	case $$name in *_spc*) spc=$${name##*_spc};; esac; folder=$(BUILD)/unit/$$name; log=$$folder.log; \
+	case $$script in \
+	  fft) MAKEFLAGS= tests/unit/fft/run.sh $$folder > $$log 2>&1 ;; \
+	  *)   MAKEFLAGS= FIE_SPC=$$spc PART_LATENCY=package BUILD_DIR=$$folder tests/unit/$$script/run.sh > $$log 2>&1 ;; \
+	esac; status=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	if [ $$status = 0 ]; then echo "unit $$name: pass, $$result"; \
+	else echo "unit $$name: FAIL, $${result:-no count}, see $$log"; fi | tee $@
+
+unit: $(UNIT_RESULTS)
+	@failed=; for name in $(UNIT_NAMES); do \
+	  grep -q "^unit $$name: pass, " $(BUILD)/unit/$$name.result 2>/dev/null || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "unit: FAIL:$$failed"; exit 1; fi; echo "unit: every run passed"
 
@@ -986,11 +1000,36 @@ bench:
 	$(SIGNOFF) run signoff/fie_top.toml --only lock,design,bench --out $(BUILD)/signoff/fie_top.bench
 	$(SIGNOFF) run signoff/fie_part.toml --only lock,design,bench --out $(BUILD)/signoff/fie_part.bench
 
-coverage:
+# Coverage and mutants of each level, a target each, so that they can go
+# side by side.
+.PHONY: coverage-top coverage-part
+coverage: coverage-top coverage-part
+
+coverage-top:
 	$(SIGNOFF) run signoff/fie_top.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_top.mutants
+
+coverage-part:
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-test: model-test unit lock bench xcheck synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds outline-gds coverage
+# CI runs the tests as two sets side by side, each in a make of its own
+# (.ci/run), and make starts the prerequisites of each in the order given.
+# test-sim, three at a time: the engine's unit runs and the top's coverage
+# and mutants, the longest runs, first, then the shorter simulations.
+# test-layout, two at a time: the partition's coverage and mutants, then the
+# layout chain of both levels and its checks, each stage at THREADS and
+# routing at ROUTE_THREADS as in a serial run, in the second slot until the
+# partition's coverage ends and in both after it. The two sets share no
+# target and no file; make test runs both.
+TEST_SIM    := $(BUILD)/unit/engine_spc2.result $(BUILD)/unit/engine_spc1.result coverage-top \
+	model-test unit lock bench xcheck
+TEST_LAYOUT := coverage-part \
+	synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top \
+	final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds outline-gds
+
+.PHONY: test-sim test-layout
+test-sim:    $(TEST_SIM)
+test-layout: $(TEST_LAYOUT)
+test:        test-sim test-layout
 
 # ----------------------------------------------------------------------------
 # Run records
