@@ -65,8 +65,8 @@ Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (`e
   pins, outlines, LEF abstracts and constraints do not (`doc/integration.rst`, section 10).
 - Closed: the router's warning of reset nets that switching neighbours could flip.
 - Open: sign-off's extraction does not count the fill nor the couplings, which the measure takes
-  from the layout tool's extraction; the listed mutant survivors and the drift bias on weak
-  textures (`runs/mutants.rst`); CI's `make test` against about 30 minutes.
+  from the layout tool's extraction; the listed mutant survivors and the drift bias on weak textures
+  (`runs/mutants.rst`); CI's `make test` near 30 minutes (cut to 705 s in 0691d54's dry run).
 
 ## Releases
 
@@ -79,11 +79,11 @@ Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (`e
 
     make test
 
-CI (`.ci/run`) installs what it needs and calls `make test` on a clean checkout; it builds and
-checks release 1.2's flow and leaves the crosstalk ECO to `make signoff`, which runs both levels'
-whole sign-off, builds the ECO (`make xtalk-views`; its stage is named `xtalk`, apart from the
-base flow's post-tree repair `eco` and post-route repair `eco_route`), signs off its layouts and
-runs the project's own checks on them. `make handoff` collects the ECO's hand-off views
-(`doc/integration.rst`). The project needs the machine's `signoff` command, its
-sign-off (only SIGNOFF PASS is signed off); the other tools are in `tools/README.rst`, and the
-IHP SG13G2 kit is read where it is installed (`$PDK_ROOT`).
+CI (`.ci/run`) installs what it needs and, on a clean checkout, runs `make test` as two sets side by
+side, `make -j 3 test-sim` and `make -j 2 test-layout`; it builds and checks release 1.2's flow and
+leaves the crosstalk ECO to `make signoff`, which runs both levels' whole sign-off, builds the ECO
+(`make xtalk-views`; its stage is named `xtalk`, apart from the base flow's post-tree repair `eco`
+and post-route repair `eco_route`), signs off its layouts and runs the project's own checks on them.
+`make handoff` collects the ECO's hand-off views (`doc/integration.rst`). The project needs the
+machine's `signoff` command, its sign-off (only SIGNOFF PASS is signed off); the other tools are in
+`tools/README.rst`, and the IHP SG13G2 kit is read where it is installed (`$PDK_ROOT`).
