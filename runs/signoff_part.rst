@@ -399,3 +399,21 @@ minutes for the four sign-offs and the project's checks on the ECO's layouts):
 
 Their figures equal W17's and WE2's (``record`` passed): setup +0.353 and +0.352 ns, hold
 +0.092 ns, cell area 445,098 and 447,948 um2.
+
+13. W20 and WE4: release 1.4
+============================
+
+W20 and WE4 are the partition's runs in the release run of release 1.4. A clean clone of commit
+0313580 built both levels and the ECO from the flow whose router-specific options and commands
+now come from ``tools/`` (DEFs byte-equal to release 1.3's: base d44f3e4d..., ECO 687f3010...)
+and ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` (92 minutes with the build, the
+four sign-offs and the project's checks on the ECO's layouts). The commits after 0313580 change
+the test targets, CI's script, documents and records alone.
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS fie_part-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures equal W19's and WE3's (``record`` passed): setup +0.353 and +0.352 ns, hold
++0.092 ns, cell area 445,098 and 447,948 um2, power 22.09 and 22.10 mW.

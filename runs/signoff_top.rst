@@ -457,3 +457,19 @@ On the same clone moved on to commit 1b85e9f, ``make xcheck-netlist`` in the ECO
 built the ECO again first (its script's stamp changed) with byte-equal DEFs. CI's ``.ci/run`` on a
 clean checkout of 1c77de2 with an empty HOME, beside the release run, passed: ``make test`` in
 2,031 s.
+
+16. T19 and TE5: release 1.4
+============================
+
+T19 and TE5 are the top's runs in the same release run as W20 and WE4 (``runs/signoff_part.rst``,
+section 13; ECO DEF 807f5937..., base 5bfd14c1...):
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fie_top-eco: 32 passed; not applicable: rebuilt, faults
+
+Their figures equal T18's and TE4's (``record`` passed): setup +0.330 and +0.398 ns, hold +0.136
+and +0.109 ns, power 130.8 and 130.9 mW. Every project check on the ECO's layouts passed in the
+same run, and its 13 runs on bad input failed as they must, the glitch measure and the router's
+warning on release 1.2's layouts among them.

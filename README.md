@@ -7,27 +7,28 @@ transforms the accumulator into the next reference. It is built in IHP SG13G2 fo
 one sample a cycle, as four hardened partitions `fie_part` (one abstract placed four ways, five
 SRAMs each) and the top level `fie_top`.
 
-![Routed top, release 1.3 (crosstalk ECO X2 on layout P22)](runs/fie_top_small.png)
+![Routed top, releases 1.3 and 1.4 (crosstalk ECO X2 on layout P22)](runs/fie_top_small.png)
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_review.rst`,
-`doc/budgets.rst`, `doc/integration.rst`, `doc/releases.rst` (1.0 to 1.2); run records in
+`doc/budgets.rst`, `doc/integration.rst`, `doc/releases.rst` (1.0 to 1.3); run records in
 `runs/`.
 
-## Targets and measured results at release 1.3
+## Targets and measured results at release 1.4
 
-Release 1.3 is commit 383fcac: release 1.2's layouts (P22) with a crosstalk ECO at both levels
-(X2, `runs/runs.rst`, section 17). Its release run, `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_CORES=8` on a clean clone (built at 1c77de2, whose flow 383fcac keeps; 68 minutes), gave SIGNOFF PASS for each
-level's base configuration (W19, 29 checks; T18, 31) and ECO configuration (WE3, 31; TE4, 32) and
-passed every project check on the ECO's layouts, with the figures of WE2 and TE3 on the working
-build and byte-equal DEFs. Commit 1b85e9f added the netlist four-state check, run on the same
-clone. The figures below are of the ECO's layouts; the project's checks name their make target.
+Release 1.4 is commit RELCOMMIT: release 1.3's layouts, byte-equal (the ECO X2 on P22), with the
+router's own options and commands moved to `tools/`, a timing check with crosstalk delay, and a
+faster CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean
+clone of 0313580, whose flow the release keeps (92 minutes), gave SIGNOFF PASS for each level's
+base configuration (W20, 29 checks; T19, 31) and ECO configuration (WE4, 31; TE5, 32) and passed
+every project check on the ECO's layouts, with byte-equal DEFs. The figures below are of the ECO's layouts; the project's checks name
+their make target.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W19, WE3; T18, TE4 |
+| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W20, WE4; T19, TE5 |
 | Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | worst 0.374 (partition), 0.335 (top); release 1.2: 0.700, 0.682 | `make glitch` |
 | Router's warning | no reset net that neighbours could flip | none at either level (release 1.2: 6 and 5 nets) | `make tool-noise` |
+| Timing with crosstalk | setup and hold >= 0, both modes, slow and fast; port groups within budget | **missed** (listed): flat setup -3.655 ns, hold -0.782 ns (slow), hold -0.311 ns (fast); clock nets' coupling alone: hold -0.188 ns; the planted path misses | SI1, `make si-timing-eco` |
 | ECO size | plan: at most 200 added, 50 resized, 40 / 30 moved, 500 / 400 rerouted | partition 155, 39, 24, 325; top 177, 39, 19, 364; logic, pins and outline unchanged | WE2, TE3 |
 | Die | under 7 mm2, 1.5:1 to 1.7:1 | 3,416.16 x 2,048.76 um = 6,998,892 um2, 1.667:1 | TE3 |
 | Shapes, keep-out | inside the outline; nothing below TopMetal2 in the keep-out | none past either outline; none in the keep-out | `make outline-gds keep-out-gds` |
@@ -49,24 +50,24 @@ clone. The figures below are of the ECO's layouts; the project's checks name the
 | IR drop | partition 2.0%, top 1.0% | 0.087%; 0.130% | WE2, TE3 |
 | Power (workload, typical) | - | 130.9 mW, partitions 22.10 mW each | TE3, WE2 |
 | Routing | 0 router violations | 0 at both levels | X2 |
+| CI | `.ci/run` within 30 minutes | 705 s, the tests as two sets side by side | dry run of 0691d54 |
 
-## Release 1.3
+## Release 1.4
 
-Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (`eco/`) on release
-1.2's databases, which the base flow still builds unchanged:
+Against 1.3, release 1.4 changes no layout and no view (`doc/integration.rst`, section 10.1):
 
-- A glitch measure of every net ahead of a reset, clock or scan-enable pin, with its threshold
-  from the kit's noise margins (specification, section 10). It flagged 24 partition nets and 19
-  top nets of release 1.2, every net that the layout tool warns of among them.
-- The ECO splits tie cells' nets into reset pins, strengthens and splits the reset and
-  scan-enable trees, spaces clock nets and puts repeaters on the two longest, then runs the
-  base flow's functional repair round; metal alone did not cure the nets (run X1).
-- Views: GDS, netlists and SPEF change; the partition's Liberty views change by up to 0.15 ns;
-  pins, outlines, LEF abstracts and constraints do not (`doc/integration.rst`, section 10).
-- Closed: the router's warning of reset nets that switching neighbours could flip.
-- Open: sign-off's extraction does not count the fill nor the couplings, which the measure takes
-  from the layout tool's extraction; the listed mutant survivors and the drift bias on weak textures
-  (`runs/mutants.rst`); CI's `make test` near 30 minutes (cut to 705 s in 0691d54's dry run).
+- Timing with crosstalk delay (`make si-timing`, specification section 11): sign-off's
+  parasitics with each coupling counted twice late and at none early, weighted by the slews of
+  the net and its neighbour, the coupled share from the router's extraction; the partition, the
+  top and both flat, both modes, slow and fast. It misses on these layouts (SI1, `runs/runs.rst`
+  section 18, design review R28): 83% of the wire capacitance is coupling, and the data nets'
+  part needs lower loads or stronger drivers on most nets, a rule of the base flow and a rebuild;
+  the router's repair at the late load changed no cell.
+- The layout scripts keep to OpenROAD's commands; the router's own options and commands are in
+  `tools/`, and the DEFs are byte-equal (`runs/runs.rst`, section 19). CI runs its tests side by
+  side: `.ci/run` took 705 s in the dry run of 0691d54, where `make test` took 2,031 s at 1.3.
+- Open: timing with crosstalk; sign-off's extraction does not count the fill nor the couplings;
+  the listed mutant survivors and the drift bias on weak textures (`runs/mutants.rst`).
 
 ## Releases
 
@@ -74,6 +75,7 @@ Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (`e
 - 1.1: commit f9878fd (P19, no metal fill)
 - 1.2: commit d5ecdec (P22); 794f384 (P21) was a first 1.2 whose release run failed
 - 1.3: commit 383fcac (P22 with the crosstalk ECO X2)
+- 1.4: commit RELCOMMIT (1.3's layouts; timing with crosstalk measured, missed)
 
 ## Test command and tools
 
@@ -84,6 +86,7 @@ side, `make -j 3 test-sim` and `make -j 2 test-layout`; it builds and checks rel
 leaves the crosstalk ECO to `make signoff`, which runs both levels' whole sign-off, builds the ECO
 (`make xtalk-views`; its stage is named `xtalk`, apart from the base flow's post-tree repair `eco`
 and post-route repair `eco_route`), signs off its layouts and runs the project's own checks on them.
-`make handoff` collects the ECO's hand-off views (`doc/integration.rst`). The project needs the
+`make handoff` collects the ECO's hand-off views (`doc/integration.rst`); after `make signoff`,
+`make si-timing-eco` times the ECO's layouts with crosstalk delay (a listed miss). The project needs the
 machine's `signoff` command, its sign-off (only SIGNOFF PASS is signed off); the other tools are in
 `tools/README.rst`, and the IHP SG13G2 kit is read where it is installed (`$PDK_ROOT`).
