@@ -15,7 +15,7 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 
 ## Targets and measured results at release 1.4
 
-Release 1.4 is commit RELCOMMIT: release 1.3's layouts, byte-equal (the ECO X2 on P22), with the
+Release 1.4 is commit 399caed: release 1.3's layouts, byte-equal (the ECO X2 on P22), with the
 router's own options and commands moved to `tools/`, a timing check with crosstalk delay, and a
 faster CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean
 clone of 0313580, whose flow the release keeps (92 minutes), gave SIGNOFF PASS for each level's
@@ -75,7 +75,7 @@ Against 1.3, release 1.4 changes no layout and no view (`doc/integration.rst`, s
 - 1.1: commit f9878fd (P19, no metal fill)
 - 1.2: commit d5ecdec (P22); 794f384 (P21) was a first 1.2 whose release run failed
 - 1.3: commit 383fcac (P22 with the crosstalk ECO X2)
-- 1.4: commit RELCOMMIT (1.3's layouts; timing with crosstalk measured, missed)
+- 1.4: commit 399caed (1.3's layouts; timing with crosstalk measured, missed)
 
 ## Test command and tools
 
