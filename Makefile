@@ -1011,15 +1011,17 @@ coverage-top:
 coverage-part:
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
-# CI runs the tests as two sets side by side, each in a make of its own
-# (.ci/run), and make starts the prerequisites of each in the order given.
+# make test runs the tests as two sets side by side, each in a make of its
+# own, and make starts the prerequisites of each in the order given.
 # test-sim, three at a time: the engine's unit runs and the top's coverage
 # and mutants, the longest runs, first, then the shorter simulations.
 # test-layout, two at a time: the partition's coverage and mutants, then the
 # layout chain of both levels and its checks, each stage at THREADS and
 # routing at ROUTE_THREADS as in a serial run, in the second slot until the
 # partition's coverage ends and in both after it. The two sets share no
-# target and no file; make test runs both.
+# target and no file. -k runs every test that does not depend on a failed
+# one, -O keeps each target's output together, and make test fails after
+# both sets if either failed.
 TEST_SIM    := $(BUILD)/unit/engine_spc2.result $(BUILD)/unit/engine_spc1.result coverage-top \
 	model-test unit lock bench xcheck
 TEST_LAYOUT := coverage-part \
@@ -1029,7 +1031,13 @@ TEST_LAYOUT := coverage-part \
 .PHONY: test-sim test-layout
 test-sim:    $(TEST_SIM)
 test-layout: $(TEST_LAYOUT)
-test:        test-sim test-layout
+test:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 3 -k -O test-sim & sim=$$!; \
+	$(MAKE) --no-print-directory -j 2 -k -O test-layout & layout=$$!; \
+	wait $$sim || { echo "make test: test-sim failed"; status=1; }; \
+	wait $$layout || { echo "make test: test-layout failed"; status=1; }; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Run records

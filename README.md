@@ -81,8 +81,8 @@ Against 1.3, release 1.4 changes no layout and no view (`doc/integration.rst`, s
 
     make test
 
-CI (`.ci/run`) installs what it needs and, on a clean checkout, runs `make test` as two sets side by
-side, `make -j 3 test-sim` and `make -j 2 test-layout`; it builds and checks release 1.2's flow and
+CI (`.ci/run`) installs what it needs and calls `make test` on a clean checkout, which runs its
+tests as two sets side by side (`test-sim`, `test-layout`); it builds and checks release 1.2's flow and
 leaves the crosstalk ECO to `make signoff`, which runs both levels' whole sign-off, builds the ECO
 (`make xtalk-views`; its stage is named `xtalk`, apart from the base flow's post-tree repair `eco`
 and post-route repair `eco_route`), signs off its layouts and runs the project's own checks on them.
