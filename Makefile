@@ -1012,20 +1012,20 @@ coverage-part:
 	$(SIGNOFF) run signoff/fie_part.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/fie_part.mutants
 
 # make test runs the tests as two sets side by side, each in a make of its
-# own, and make starts the prerequisites of each in the order given.
-# test-sim, three at a time: the engine's unit runs and the top's coverage
-# and mutants, the longest runs, first, then the shorter simulations.
-# test-layout, two at a time: the partition's coverage and mutants, then the
-# layout chain of both levels and its checks, each stage at THREADS and
-# routing at ROUTE_THREADS as in a serial run, in the second slot until the
-# partition's coverage ends and in both after it. The two sets share no
-# target and no file. -k runs every test that does not depend on a failed
-# one, -O keeps each target's output together, and make test fails after
-# both sets if either failed.
-TEST_SIM    := $(BUILD)/unit/engine_spc2.result $(BUILD)/unit/engine_spc1.result coverage-top \
+# own. test-sim, three at a time, starts its prerequisites in the order
+# given: the engine's unit runs and the top's coverage and mutants, the
+# longest runs, first, then the partition's coverage and mutants and the
+# shorter simulations. test-layout runs the layout chain of both levels and
+# its checks one at a time, each stage at THREADS and routing at
+# ROUTE_THREADS, as a serial run does: three simulations of four threads
+# beside one layout stage of four make 16 threads on the machine's 15 cores,
+# 20 while the router runs. The two sets share no target and no file. -k
+# runs every test that does not depend on a failed one, -O keeps each
+# target's output together, and make test fails after both sets if either
+# failed.
+TEST_SIM    := $(BUILD)/unit/engine_spc2.result $(BUILD)/unit/engine_spc1.result coverage-top coverage-part \
 	model-test unit lock bench xcheck
-TEST_LAYOUT := coverage-part \
-	synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top \
+TEST_LAYOUT := synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top \
 	final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds outline-gds
 
 .PHONY: test-sim test-layout
@@ -1034,7 +1034,7 @@ test-layout: $(TEST_LAYOUT)
 test:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 -k -O test-sim & sim=$$!; \
-	$(MAKE) --no-print-directory -j 2 -k -O test-layout & layout=$$!; \
+	$(MAKE) --no-print-directory -k test-layout & layout=$$!; \
 	wait $$sim || { echo "make test: test-sim failed"; status=1; }; \
 	wait $$layout || { echo "make test: test-layout failed"; status=1; }; \
 	exit $$status
