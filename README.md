@@ -50,7 +50,7 @@ their make target.
 | IR drop | partition 2.0%, top 1.0% | 0.087%; 0.130% | WE2, TE3 |
 | Power (workload, typical) | - | 130.9 mW, partitions 22.10 mW each | TE3, WE2 |
 | Routing | 0 router violations | 0 at both levels | X2 |
-| CI | `.ci/run` within 30 minutes | 621 s (`make test` 618 s, two sets side by side) | dry run of e1e10b7 |
+| CI | `.ci/run` within 30 minutes | 633 s (`make test` 630 s, two sets side by side) | dry run of 9fba656 |
 
 ## Release 1.4
 
@@ -65,7 +65,7 @@ Against 1.3, release 1.4 changes no layout and no view (`doc/integration.rst`, s
   the router's repair at the late load changed no cell.
 - The layout scripts keep to OpenROAD's commands; the router's own options and commands are in
   `tools/`, and the DEFs are byte-equal (`runs/runs.rst`, section 19). CI runs its tests side by
-  side: `.ci/run` took 621 s in the dry run of e1e10b7, where `make test` took 2,031 s at 1.3.
+  side: `.ci/run` took 633 s in the dry run of 9fba656, where `make test` took 2,031 s at 1.3.
 - Open: timing with crosstalk; sign-off's extraction does not count the fill nor the couplings;
   the listed mutant survivors and the drift bias on weak textures (`runs/mutants.rst`).
 
