@@ -20,8 +20,9 @@ router's own options and commands moved to `tools/`, a timing check with crossta
 faster CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean
 clone of 0313580, whose flow the release keeps (92 minutes), gave SIGNOFF PASS for each level's
 base configuration (W20, 29 checks; T19, 31) and ECO configuration (WE4, 31; TE5, 32) and passed
-every project check on the ECO's layouts, with byte-equal DEFs. The figures below are of the ECO's layouts; the project's checks name
-their make target.
+every project check on the ECO's layouts, with byte-equal DEFs; `make si-timing-eco` there gave
+the committed records byte for byte. Later commits change the test targets and records alone.
+The figures below are of the ECO's layouts; the project's checks name their make target.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
