@@ -60,8 +60,9 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - high
      - A configuration packet overtakes a stored frame when processing lags arrival, so it
        applies to the wrong frame.
-     - The decoder holds ``acq_tready`` low on a configuration header until every frame
-       before it has started FWD-ROW. A packet applies to the frames after it.
+     - The packet's header waits, undecoded, at the head of the 16-word input FIFO until
+       every frame before it has started its row pass (FWD-ROW), so ``acq_tready`` falls once
+       that FIFO is full. A packet applies to the frames after it.
      - Bench ``config``: frames, configuration packets of every type and a readout back to
        back, against the model.
    * - R6

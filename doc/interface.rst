@@ -41,6 +41,9 @@ scan_in         in    10     -         scan chain inputs
 scan_out        out   10     -         scan chain outputs
 =============== ===== ====== ========= ===================================================
 
+``acq_clk`` may stop between words once it has given one edge after the edge that took a
+packet's last word.
+
 1.2 Timing at the ports
 -----------------------
 
@@ -103,7 +106,8 @@ A packet of an unknown type, a packet whose ``tlast`` comes before its last word
 without ``tlast`` on its last word are dropped, and each counts one error. A packet that is too
 long is discarded through its ``tlast``. A dropped frame leaves its raw half free. A dropped
 window packet marks the pending window table as not valid, so a window packet received earlier
-and not yet applied is discarded with it. The error count is 8 bits wide, saturates at 255 and
+and not yet applied is discarded with it. A dropped weight packet leaves the pending weight and
+shift as they were. The error count is 8 bits wide, saturates at 255 and
 is cleared by ``rst_n``. Every record and readout header reports it.
 
 3. Result stream
@@ -119,8 +123,10 @@ step has completed. ``res_tlast`` is 1 on the third word. The fields are listed 
 Word   Bits      Field
 ====== ========= ==============================================================
 0      [31:28]   record type, 0x1
-0      [27:16]   frame number, counted from 0 after ``rst_n``, wrapping at 4,096
-0      [15:8]    error count
+0      [27:16]   frame number, counted from 0 after ``rst_n`` over the frames that give a record,
+                 wrapping at 4,096
+0      [15:8]    error count, the count as it stands when the record's first word enters the
+                 output FIFO
 0      [7:3]     0
 0      [2]       schedule fault: a step found a partition still busy (sticky since ``rst_n``);
                  never set in correct operation
@@ -139,7 +145,8 @@ to the reference moved down by d rows gives dy = 16 d.
 ------------------
 
 A readout packet has 4,097 words, with ``res_tlast`` on the last. Word 0 is the header,
-{4'h2, 12'h000, error count [7:0], 8'h00}. Words 1 to 4,096 are the accumulator values acc(r, c)
+{4'h2, 12'h000, error count [7:0], 8'h00}, the count as it stands when the header enters the
+output FIFO. Words 1 to 4,096 are the accumulator values acc(r, c)
 in row-major order, as 32-bit unsigned words.
 
 3.3 Back-pressure
@@ -158,8 +165,9 @@ room is made, so a stalled consumer stops the engine between frames and never lo
 --------------------------------
 
 A configuration packet (window, weight, reference reset, readout) applies to the frames that
-follow it in the stream. The decoder holds ``acq_tready`` at 0 on the packet's header, without
-taking it, until every frame before it has started its row pass (FWD-ROW). The window, weight
+follow it in the stream. The packet's header waits, undecoded, at the head of the 16-word input
+FIFO until every frame before it has started its row pass (FWD-ROW), so ``acq_tready`` falls
+once that FIFO is full. The window, weight
 and shift then go to a pending copy, and the pending copy becomes active when the next frame
 starts. A reference reset clears the reference-valid flag when the next frame starts. Two
 configuration packets of one kind without a frame between them apply together to the next
