@@ -167,6 +167,28 @@ $(PART)/final.odb: $(PART)/final.sum
 	FLOW_DESIGN=fie_part FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final.log 2>&1 || { tail -20 $(PART)/final.log; exit 1; }
 	FLOW_DESIGN=fie_part FLOW_ECO_MODE=setup FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(PART)/final_setup.log 2>&1 || { tail -20 $(PART)/final_setup.log; exit 1; }
 
+# The layout gate's figures of each routed database (route, route_func and
+# final), read after the stage has saved it: worst setup and hold slack of
+# each mode on the flow's extraction, the router's violations and the
+# unrouted nets (flow/common/gate_figures.tcl), a session a mode. The
+# recipe of final.odb writes route_func.odb too.
+GATE_FIGURES := flow/common/gate_figures.tcl $(LAYOUT_COMMON)
+
+# $(call gate_figures,LEVEL): writes $@, build/LEVEL/STAGE.gate.txt
+gate_figures = stage=$(basename $(basename $(@F))); rm -f $@; \
+	for mode in func shift; do \
+	  FLOW_DESIGN=$(1) FLOW_STAGE=$$stage FLOW_MODE=$$mode FLOW_REPORT=$(@D)/$$stage.gate.$$mode.txt \
+	    $(PNR) flow/common/gate_figures.tcl > $(@D)/$$stage.gate.$$mode.log 2>&1 || { tail -20 $(@D)/$$stage.gate.$$mode.log; exit 1; }; \
+	done; \
+	{ echo "\# $(@F): written by flow/common/gate_figures.tcl from $(@D)/$$stage.odb"; \
+	  cat $(@D)/$$stage.gate.func.txt $(@D)/$$stage.gate.shift.txt; } > $@
+
+$(PART)/route.gate.txt: $(PART)/route.odb $(GATE_FIGURES)
+	@$(call gate_figures,fie_part)
+
+$(PART)/route_func.gate.txt $(PART)/final.gate.txt: $(PART)/final.odb $(GATE_FIGURES)
+	@$(call gate_figures,fie_part)
+
 # The stream, then metal fill (flow/common/fill.py). The partition fills
 # Metal1 to TopMetal1, and Metal5 and TopMetal1 over its SRAMs, which hold
 # Metal1 to Metal4 of their own. TopMetal2 is the top's: its straps cross
@@ -269,6 +291,12 @@ $(TOP)/final.odb: $(TOP)/final.sum
 	FLOW_DESIGN=fie_top FLOW_ECO_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final.log 2>&1 || { tail -20 $(TOP)/final.log; exit 1; }
 	FLOW_DESIGN=fie_top FLOW_ECO_MODE=setup FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl > $(TOP)/final_setup.log 2>&1 || { tail -20 $(TOP)/final_setup.log; exit 1; }
 
+$(TOP)/route.gate.txt: $(TOP)/route.odb $(PART_VIEWS) $(GATE_FIGURES)
+	@$(call gate_figures,fie_top)
+
+$(TOP)/route_func.gate.txt $(TOP)/final.gate.txt: $(TOP)/final.odb $(PART_VIEWS) $(GATE_FIGURES)
+	@$(call gate_figures,fie_top)
+
 # The partition's GDS brings its SRAMs and its own copies of the kit's cells.
 # The top fills Metal1 to TopMetal1 round the partitions, which bring their
 # own, and TopMetal2 over the whole die; the keep-out at the north-east
@@ -304,10 +332,10 @@ clock-top:      $(TOP)/clock.odb
 eco-part:       $(PART)/eco.odb
 eco-top:        $(TOP)/eco.odb
 views-part:     $(PART)/views/fie_part.lef
-route-part:     $(PART)/route.odb
-route-top:      $(TOP)/route.odb
-final-top:      $(TOP)/final.odb
-final-part:     $(PART)/final.odb
+route-part:     $(PART)/route.odb $(PART)/route.gate.txt
+route-top:      $(TOP)/route.odb $(TOP)/route.gate.txt
+final-top:      $(TOP)/final.odb $(TOP)/route_func.gate.txt $(TOP)/final.gate.txt
+final-part:     $(PART)/final.odb $(PART)/route_func.gate.txt $(PART)/final.gate.txt
 gds-part:       $(PART)/final.gds
 gds-top:        $(TOP)/final.gds
 
@@ -934,6 +962,44 @@ noise-holding:
 	$(PYTHON) tests/noise/holding.py --out runs/noise_holding.txt --work $(BUILD)/noise/holding
 
 # ----------------------------------------------------------------------------
+# Layout gate
+# ----------------------------------------------------------------------------
+# Each level's stage 'final' fails on worst setup or hold slack under 0 in
+# either mode (setup at the slow corner, hold at the slow and fast corners,
+# on the flow's extraction), on a router violation or on an unrouted net,
+# unless signoff/pending holds the row LEVEL:layout-gate:ITEM that states
+# the figure (flow/common/layout_gate.py). The figures of the stages route
+# and route_func are written beside their databases and not gated: the
+# repairs after them change the layout.
+GATE_CHECK := flow/common/layout_gate.py
+GATE_FILES := $(foreach level,$(PART) $(TOP),$(foreach stage,route route_func final,$(level)/$(stage).gate.txt))
+
+.PHONY: layout-gate layout-gate-cases
+layout-gate: $(GATE_FILES) $(GATE_CHECK)
+	@$(PYTHON) $(GATE_CHECK) --pending signoff/pending --level fie_part $(PART)/final.gate.txt --level fie_top $(TOP)/final.gate.txt
+
+# The check of the check: each case of tests/cases/layout_gate (figures files
+# of both levels and a pending list, written for the case) must end as its
+# file expect says, pass or fail, with those FAIL lines: negative slack, a
+# router violation, an unrouted net, a stale row, a row under which nothing
+# fails, a missing line, an unreadable line and a missing file fail; a
+# listed miss passes.
+GATE_CASES := $(sort $(dir $(wildcard tests/cases/layout_gate/*/expect)))
+
+layout-gate-cases: $(GATE_CHECK)
+	@mkdir -p $(BUILD)/layout_gate
+	@[ -n "$(GATE_CASES)" ] || { echo "layout-gate-cases: FAIL, no case in tests/cases/layout_gate"; exit 1; }; \
+	status=0; for case in $(GATE_CASES); do name=$$(basename $$case); log=$(CURDIR)/$(BUILD)/layout_gate/$$name.log; \
+	  ( cd $$case && $(PYTHON) $(CURDIR)/$(GATE_CHECK) --pending pending \
+	      --level fie_part fie_part.gate.txt --level fie_top fie_top.gate.txt ) > $$log 2>&1; \
+	  case $$? in 0) verdict=pass;; 1) verdict=fail;; *) verdict=broken;; esac; \
+	  { echo $$verdict; sed -n 's/^layout-gate: FAIL //p' $$log; } > $$log.got; \
+	  if grep -v '^#' $$case/expect | cmp -s - $$log.got; then \
+	    echo "layout-gate-cases: $$name: $$verdict, as it must"; \
+	  else echo "layout-gate-cases: FAIL, $$name ended otherwise than $${case}expect says:"; cat $$log; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 .PHONY: test model-test unit bench coverage xcheck
@@ -1026,7 +1092,7 @@ coverage-part:
 TEST_SIM    := $(BUILD)/unit/engine_spc2.result $(BUILD)/unit/engine_spc1.result coverage-top coverage-part \
 	model-test unit lock bench xcheck
 TEST_LAYOUT := synth-part synth-top cells early-part early-top eq-part eq-top check-floorplan route-part gds-part route-top \
-	final-top gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds outline-gds
+	final-top layout-gate layout-gate-cases gds-top scan-flush-part scan-flush-top scan-flush-faults band-load check-final keep-out-gds outline-gds
 
 .PHONY: test-sim test-layout
 test-sim:    $(TEST_SIM)

@@ -63,6 +63,48 @@ proc wiring_faults {} {
     check_wiring
 }
 
+# open_wiring_nets: the names of the nets in which check_wiring finds an
+# open, each once. Every fault that it lists must be read: a line that
+# cannot be, or a count that differs from the lines, ends in an error.
+proc open_wiring_nets {} {
+    with_output_to_variable said { set count [check_wiring -verbose] }
+    set faults 0
+    set nets {}
+    foreach line [split $said "\n"] {
+        if {[regexp {^\[(INFO|WARNING) } $line] || [string trim $line] eq ""} continue
+        if {![regexp {^(\S+) (\S+) (\S+) \(\s*[-0-9.]+,\s*[-0-9.]+\)$} $line -> kind name layer]} {
+            error "wiring: cannot read a fault of check_wiring: $line"
+        }
+        incr faults
+        if {$kind eq "Open"} {
+            lappend nets $name
+        }
+    }
+    if {$faults != $count} {
+        error "wiring: check_wiring counts $count faults and lists $faults"
+    }
+    lsort -unique $nets
+}
+
+# ----------------------------------------------------------------------------
+# The router's check
+# ----------------------------------------------------------------------------
+# router_violations: the router's count of the violations in the routed
+# metal as it stands (detailed_route -check_only, which routes nothing), its
+# report written to the given file, one "violation type:" entry each.
+proc router_violations {report bottom top} {
+    file delete $report
+    detailed_route -check_only -output_drc $report \
+        -bottom_routing_layer $bottom -top_routing_layer $top
+    if {![file exists $report]} {
+        error "router: detailed_route -check_only wrote no $report"
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 # The shapes of a net's routed wire, in the order of the wire, each {via
 # layer xMin yMin xMax yMax}: via is 1 for a via, whose layer is then its
 # bottom one, and 0 for a segment; layer is a dbTechLayer, and the box is in

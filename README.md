@@ -87,6 +87,10 @@ tests as two sets side by side (`test-sim`, `test-layout`); it builds and checks
 leaves the crosstalk ECO to `make signoff`, which runs both levels' whole sign-off, builds the ECO
 (`make xtalk-views`; its stage is named `xtalk`, apart from the base flow's post-tree repair `eco`
 and post-route repair `eco_route`), signs off its layouts and runs the project's own checks on them.
+In `test-layout`, `make layout-gate` fails when a level's stage `final` has setup or hold slack under
+0 in either mode, a router violation or an unrouted net (figures in `build/LEVEL/final.gate.txt`) that
+`signoff/pending` does not list, with its figure, in a row `LEVEL:layout-gate:ITEM`; `make
+layout-gate-cases` shows it fail on the bad inputs of `tests/cases/layout_gate`.
 `make handoff` collects the ECO's hand-off views (`doc/integration.rst`); after `make signoff`,
 `make si-timing-eco` times the ECO's layouts with crosstalk delay (a listed miss). The project needs the
 machine's `signoff` command, its sign-off (only SIGNOFF PASS is signed off); the other tools are in
