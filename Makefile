@@ -972,10 +972,9 @@ noise-holding:
 # and route_func are written beside their databases and not gated: the
 # repairs after them change the layout.
 GATE_CHECK := flow/common/layout_gate.py
-GATE_FILES := $(foreach level,$(PART) $(TOP),$(foreach stage,route route_func final,$(level)/$(stage).gate.txt))
 
 .PHONY: layout-gate layout-gate-cases
-layout-gate: $(GATE_FILES) $(GATE_CHECK)
+layout-gate: $(PART)/final.gate.txt $(TOP)/final.gate.txt $(GATE_CHECK)
 	@$(PYTHON) $(GATE_CHECK) --pending signoff/pending --level fie_part $(PART)/final.gate.txt --level fie_top $(TOP)/final.gate.txt
 
 # The check of the check: each case of tests/cases/layout_gate (figures files

@@ -122,13 +122,13 @@ xtalk-views: $(ECO_PART)/final.odb $(ECO_TOP)/final.odb $(ECO_PART)/synth.v $(EC
 # ----------------------------------------------------------------------------
 # Checks, sign-off and hand-off of the ECO's layouts
 # ----------------------------------------------------------------------------
-# The project's own checks run in the ECO's folder on its layouts, and
-# their records go to runs/eco/. The four-state reset check runs on the RTL,
+# The project's own checks and the layout gate run in the ECO's folder on
+# its layouts, and their records go to runs/eco/. The four-state reset check runs on the RTL,
 # which the ECO leaves as it is, and on the ECO's routed netlists. The glitch
 # measure and the layout
 # tool's estimate must pass there and fail on release 1.2's layouts, whose
 # glitch record stays in runs/glitch.txt.
-XTALK_CHECKS := $(OWN_CHECKS) xcheck xcheck-netlist glitch tool-noise
+XTALK_CHECKS := $(OWN_CHECKS) layout-gate xcheck xcheck-netlist glitch tool-noise
 
 .PHONY: xtalk-checks xtalk-signoff
 xtalk-checks: xtalk-views
