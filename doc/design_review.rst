@@ -68,8 +68,9 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - high
      - One domain's reset alone leaves the FIFO pointers inconsistent (stale words decoded),
        or lets ``acq_tready`` accept words during a reset.
-     - Both FIFO pointers are reset only by ``rst_n`` (in each domain), and ``acq_tready``
-       is 0 from the assertion of either reset until both have released. See also R13.
+     - Both FIFO pointers, and the input register in front of the write side, are reset
+       only by ``rst_n`` (in each domain), and ``acq_tready`` is 0 from the assertion of
+       either reset until both have released. See also R13.
      - Bench ``acq_reset`` and ``core_reset``: each reset alone in mid-packet and mid-frame,
        a transfer in the first cycle after release. Top-control unit test.
    * - R7
@@ -134,11 +135,16 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        decoder asynchronously while the sequencer and the configuration registers keep
        running. They can capture a half-updated state, for example miss a frame's
        completion, so that a raw half is never freed and the input stalls until ``rst_n``.
-     - ``acq_rst_n`` reaches no core-domain flop. The FIFO pointers are kept, and the first
-       word written after the release carries a marker bit. The decoder drops the packet
-       that it was in and takes the marked word as a header.
-     - Bench ``acq_reset``. Top-control unit test of the marker. The crossing check of the
-       sign-off (the reset reaches only its synchronizers) on the netlist.
+     - ``acq_rst_n`` reaches no core-domain flop, and clears only ``acq_tready``
+       asynchronously. The in-packet flag and the marker bit take it through ``fie_sync2``,
+       at clock edges, after the input register has written every word taken before it.
+       The FIFO pointers are kept, and the first word taken after the release carries the
+       marker bit. The decoder drops the packet that it was in and takes the marked word
+       as a header.
+     - Bench ``acq_reset``. Top-control unit test of the marker, and of ``acq_rst_n`` from
+       1 ps to three cycles after the edge that takes a frame's or a readout's last word.
+       The crossing check of the sign-off (the reset reaches only its synchronizers) on the
+       netlist.
    * - R14
      - high
      - With the window table held once, a window packet accepted while frame n runs changes
@@ -154,11 +160,14 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
      - After ``rst_n`` alone in mid-packet the front end still holds the rest of the packet,
        and the decoder takes its next word as a header, which can be a valid readout or
        reference-reset packet.
-     - An in-packet flag in the acquisition domain, reset only by ``acq_rst_n`` and updated
-       by accepted beats. After ``rst_n`` alone with the flag set, the beats through the
-       next ``tlast`` are discarded.
+     - An in-packet flag in the acquisition domain, cleared only by ``acq_rst_n`` (through
+       ``fie_sync2``) and updated by accepted beats. After ``rst_n`` alone with the flag set,
+       the beats through the next ``tlast`` are discarded. A word at the edge that meets the
+       assertion of ``rst_n`` can count as transferred on one side of the port only
+       (interface 4.4).
      - Bench ``core_reset`` (rest of a frame after ``rst_n`` in mid-packet). Top-control
-       unit test.
+       unit test, also with ``rst_n`` 1 ps before, at, and 1 ps and 2 ns after the edge
+       of a frame's last word.
    * - R16
      - medium
      - The north column carries only routes, so it is a plain channel of 160 um against the

@@ -198,12 +198,29 @@ Event                                 Outcome
                                       release, the remaining beats of that packet are accepted
                                       and discarded through ``tlast``. The first word after
                                       them is decoded as a header.
+``rst_n`` at an ``acq_clk`` edge      ``acq_tready`` falls at the assertion. A word offered at an
+                                      edge that the assertion meets within the flops' setup or
+                                      hold time can count as transferred at the source and not
+                                      in the engine, or the reverse. The engine's packet
+                                      boundary is then one word off: one more packet is
+                                      discarded, or a word that is not a header is decoded as
+                                      one. That word counts as an error, unless it has
+                                      ``tlast`` and the type of a reference reset or a readout,
+                                      which is then carried out.
 ``acq_rst_n`` in mid-packet           The packet is dropped without an error count. The core
-                                      keeps running, and earlier packets complete.
-                                      The first word after the release is a header.
+                                      keeps running, and every packet whose last word was
+                                      transferred before the assertion completes. A word
+                                      offered at an edge that the assertion meets within the
+                                      flops' setup or hold time is taken or not, and a packet
+                                      that it ends completes or is dropped. The first word
+                                      after the release is a header.
 First transfer after a release        Accepted in the first cycle in which ``acq_tready`` is 1.
-                                      ``acq_tready`` rises once both reset synchronizers have
-                                      released.
+                                      ``acq_tready`` rises at the third ``acq_clk`` edge after
+                                      the later release, when the input FIFO has room. Where
+                                      the release meets an edge within the synchronizers'
+                                      recovery or removal time, it rises at the third or
+                                      fourth edge, counted from that one (top-control unit
+                                      test).
 ``res_tvalid`` during ``rst_n``       0.
 ``test_mode`` change                  Allowed only while ``rst_n`` is asserted.
 ===================================== ==========================================================

@@ -772,20 +772,23 @@ is 0. A frame in processing is lost, and every register returns to the defaults 
 document.
 
 ``rst_n`` also reaches the acquisition domain through a synchronizer there. It holds
-``acq_tready`` at 0 and resets the FIFO's write pointer, so both pointers restart together. The
-in-packet flag of the acquisition side is not reset by ``rst_n``. If a packet was in progress,
-the acquisition side accepts and discards its remaining beats through ``tlast`` before it writes
-a word into the FIFO, so the rest of an interrupted packet is never decoded as a new packet.
+``acq_tready`` at 0 and resets the input register, the marker bit and the FIFO's write side, so
+both pointers restart together. The in-packet flag of the acquisition side is not reset by
+``rst_n``. If a packet was in progress, the acquisition side accepts and discards its remaining
+beats through ``tlast`` before it writes a word into the FIFO, so the rest of an interrupted
+packet is never decoded as a new packet.
 
 7.2 Acquisition reset acq_rst_n
 -------------------------------
 
-``acq_rst_n`` resets only acquisition-domain flops: the input register, ``acq_tready`` and the
-in-packet flag. It never reaches a core-domain flop, so the core keeps running without a
-reset-domain crossing. The FIFO's pointers are kept, and the words already in the FIFO are still
-decoded. The first word written after ``acq_rst_n`` is released carries a marker bit through the
-FIFO. The decoder drops the packet that it was in, without counting an error, and takes the
-marked word as a header.
+``acq_rst_n`` resets only acquisition-domain flops. Its assertion clears ``acq_tready`` at
+once. The in-packet flag and the marker bit take it through a two-flop synchronizer
+(``fie_sync2``), so they change only at clock edges, from the third edge after the assertion,
+when the input register has written every word taken before it. The input register, the FIFO
+and the decoder are not reset by ``acq_rst_n``, so the core keeps running without a
+reset-domain crossing, and every word taken before the assertion is decoded. The first word
+taken after the release carries the marker bit through the FIFO. The decoder drops the packet
+that it was in, without counting an error, and takes the marked word as a header.
 
 7.3 Common rules
 ----------------
@@ -796,13 +799,23 @@ used: ``rst_n`` in the core domain, ``rst_n`` in the acquisition domain, and ``a
 acquisition domain. In test mode each reset wrapper passes the ``rst_n`` pin straight through.
 
 The two synchronizers of the acquisition domain can release in the same acquisition cycle or in
-adjacent ones, for example when both resets end together. The in-packet flag is reset by
-``acq_rst_n``, the flag that discards the rest of an interrupted packet and the FIFO's write
-pointer by ``rst_n``, and the input register and ``acq_tready`` by both. ``acq_tready`` is a
-register, so no word is accepted before the cycle after the later release. The registers that
-leave reset earlier see no transfer in between, and each of them holds its reset value or a
-value that only its own domain's reset decides. A release can therefore not leave two registers
-of one function a cycle apart while a transfer could change them.
+adjacent ones, for example when both resets end together. ``rst_n`` resets the flag that
+discards the rest of an interrupted packet, the input register, the marker bit and the FIFO's
+write side. ``acq_rst_n``, through ``fie_sync2`` and at clock edges, clears the in-packet flag
+and sets the marker bit. Both reset ``acq_tready``. ``acq_tready`` is a register, so no word is
+accepted before the cycle after the later release. The registers that leave reset earlier see
+no transfer in between, and each of them holds its reset value or a value that only its own
+domain's reset decides. The synchronized ``acq_rst_n`` can still hold at the edge of the first
+transfer; the in-packet flag takes the transfer, and the marker bit goes with its word. A
+release can therefore not leave two registers of one function a cycle apart while a transfer
+could change them.
+
+No register that a reset clears asynchronously feeds a register of the same clock outside that
+reset, except ``acq_tready``, whose fall at the assertion of either reset the port requires. It
+feeds the in-packet flag, which neither reset clears asynchronously, and the input register,
+which ``acq_rst_n`` does not reset. A word offered at the ``acq_clk`` edge that meets an
+assertion can therefore count as transferred on one side of the port and not on the other; the
+outcomes are in the interface document, section 4.4.
 
 After ``rst_n`` the core domain leaves reset at the second ``clk`` edge, within 15.62 ns, and
 ``acq_tready`` can rise no earlier than the third ``acq_clk`` edge, at least 32 ns after the

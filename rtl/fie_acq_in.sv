@@ -26,16 +26,35 @@ module fie_acq_in #(
   assign accept       = acq_tvalid && acq_tready;
 
   // ---------------------------------------------------------------------------
+  // Link reset as seen at clock edges
+  // ---------------------------------------------------------------------------
+  // The link reset asserts asynchronously. The registers that it clears or
+  // sets, and whose outputs reach registers outside it, take it through a
+  // synchronizer, so they change only at clock edges, from the third edge
+  // after the assertion, when the input register has written every word
+  // taken before it.
+  logic link_held_n;
+
+  fie_sync2 #(.WIDTH(1)) u_sync_link (
+    .clk   (acq_clk),
+    .rst_n (1'b1),
+    .d     (link_rst_n),
+    .q     (link_held_n)
+  );
+
+  // ---------------------------------------------------------------------------
   // Packet tracking at the port
   // ---------------------------------------------------------------------------
+  // A transfer has priority over the link reset: the synchronized reset can
+  // still hold at the edge of the first transfer after the release.
   logic in_packet_q;
   logic synced_q;
 
-  always_ff @(posedge acq_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      in_packet_q <= 1'b0;
-    end else if (accept) begin
+  always_ff @(posedge acq_clk) begin
+    if (accept) begin
       in_packet_q <= !acq_tlast;
+    end else if (!link_held_n) begin
+      in_packet_q <= 1'b0;
     end
   end
 
@@ -52,13 +71,15 @@ module fie_acq_in #(
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
+  // Only the core reset clears it, as it clears the FIFO's write side, so a
+  // word taken before the link reset is still written into the FIFO.
   logic        beat_valid_q;
   logic        beat_keep_q;
   logic        beat_last_q;
   logic [15:0] beat_data_q;
 
-  always_ff @(posedge acq_clk or negedge either_rst_n) begin
-    if (!either_rst_n) begin
+  always_ff @(posedge acq_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       beat_valid_q <= 1'b0;
       beat_keep_q  <= 1'b0;
       beat_last_q  <= 1'b0;
@@ -74,13 +95,18 @@ module fie_acq_in #(
   // ---------------------------------------------------------------------------
   // FIFO write with the resync marker
   // ---------------------------------------------------------------------------
+  // The marker is set while the synchronized link reset holds and goes with
+  // the first word written after it, which is the first word taken after the
+  // release.
   logic mark_q;
 
   assign fifo_wr_en   = beat_valid_q && beat_keep_q;
   assign fifo_wr_data = {mark_q, beat_last_q, beat_data_q};
 
-  always_ff @(posedge acq_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge acq_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mark_q <= 1'b0;
+    end else if (!link_held_n) begin
       mark_q <= 1'b1;
     end else if (fifo_wr_en) begin
       mark_q <= 1'b0;

@@ -384,9 +384,14 @@ module tb_topctl;
   int ready_in_reset;
   int valid_in_reset;
 
+  // A reset that falls during the 1 ps wait after an edge is checked from
+  // the next edge on.
+  bit in_reset;
+
   always @(posedge acq_clk or negedge rst_n or negedge acq_rst_n) begin
+    in_reset = !rst_n || !acq_rst_n;
     #1;
-    if ((!rst_n || !acq_rst_n) && acq_tready) ready_in_reset++;
+    if (in_reset && (!rst_n || !acq_rst_n) && acq_tready) ready_in_reset++;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -462,6 +467,119 @@ module tb_topctl;
     while (accepted < count) @(posedge acq_clk);
   endtask
 
+  // Both resets, with the bench's expectations cleared, so that each case
+  // starts from the defaults whatever the case before it left.
+  task automatic restart();
+    pulse_both_resets();
+    expect_q.delete();
+    have_item = 0;
+    u_top.u_engine.log_wt.delete();
+    u_top.u_engine.log_shift.delete();
+    u_top.u_engine.log_ref_reset.delete();
+    u_top.u_engine.log_win_hash.delete();
+    mismatches = 0;
+    unexpected = 0;
+  endtask
+
+  // Waits for the acq_clk edge E that takes a packet's last word, then for
+  // offset_ps after it (0: in the time step of E itself).
+  task automatic wait_last_taken(input int offset_ps);
+    do begin
+      @(posedge acq_clk);
+      #1;
+    end while (!(acq_tvalid && acq_tready && acq_tlast));
+    if (offset_ps == 0) begin
+      @(posedge acq_clk);
+    end else begin
+      #(2 * ACQ_HALF - 1 + offset_ps);
+    end
+  endtask
+
+  // A frame, then a second packet (a frame or a readout) whose last word is
+  // taken at edge E, acq_rst_n asserted offset_ps after E for three cycles,
+  // then a third frame. Every packet gives its record or readout.
+  task automatic link_reset_after_last(input int offset_ps, input bit readout, input int seed);
+    string what;
+    string kind;
+    kind = readout ? "readout" : "frame";
+    what = $sformatf("acq_rst_n %0d ps after the last word of a %s", offset_ps, kind);
+    restart();
+    send_frame(seed);
+    drain({what, ": first frame"});
+    if (readout) begin
+      send_readout();
+    end else begin
+      send_frame(seed + 1);
+    end
+    wait_last_taken(offset_ps);
+    assert_link_reset();
+    repeat (3) @(negedge acq_clk);
+    send_frame(seed + 2);
+    acq_rst_n = 1'b1;
+    check_release(what);
+    drain(what);
+  endtask
+
+  // rst_n asserted offset_ps after the edge E that offers a frame's last word
+  // (negative: before E, so the word is not taken and is offered again after
+  // the release). The frame is lost, and the next frame after the release is
+  // decoded, not discarded.
+  task automatic core_reset_at_last(input int offset_ps, input int seed);
+    string what;
+    what = $sformatf("rst_n %0d ps from the edge of a frame's last word", offset_ps);
+    restart();
+    send_frame(seed);
+    drain({what, ": first frame"});
+    send_frame(seed + 1, CUT);
+    if (offset_ps < 0) begin
+      do begin
+        @(posedge acq_clk);
+        #1;
+      end while (!(acq_tvalid && acq_tready && acq_tlast));
+      #(2 * ACQ_HALF - 1 + offset_ps);
+    end else begin
+      wait_last_taken(offset_ps);
+    end
+    rst_n = 1'b0;
+    model_reset();
+    expect_q.delete();
+    repeat (3) @(negedge acq_clk);
+    send_frame(seed + 2);
+    rst_n = 1'b1;
+    check_release(what);
+    drain(what);
+  endtask
+
+  // Counts the acq_clk edges from the release of the named resets to the
+  // edge after which acq_tready is 1 (the first edge at or after the release
+  // is edge 1). offset_ps places the release after an edge (0: in the edge's
+  // own time step).
+  task automatic ready_edge_after_release(input bit core, input int offset_ps, output int edge_no);
+    string which;
+    which = core ? "both resets" : "acq_rst_n";
+    #(1000);
+    if (core) rst_n = 1'b0;
+    acq_rst_n = 1'b0;
+    if (core) model_reset();
+    repeat (4) @(negedge acq_clk);
+    @(posedge acq_clk);
+    if (offset_ps != 0) #(offset_ps);
+    if (core) rst_n = 1'b1;
+    acq_rst_n = 1'b1;
+    edge_no = 0;
+    if (offset_ps == 0) begin
+      edge_no = 1;
+      #1;
+    end
+    while (!acq_tready && edge_no < 20) begin
+      @(posedge acq_clk);
+      #1;
+      edge_no++;
+    end
+    $display("MEASURE acq_tready rises at acq_clk edge %0d after the release of %s, %0d ps after an edge",
+             edge_no, which, offset_ps);
+  endtask
+
   function automatic int unsigned window_entry(int i, int variant);
     return variant == 0 ? 'h7FFF - i * 300 : (i % 5 == 0 ? 'h8000 + i : 'h1000 + i * 77 + variant);
   endfunction
@@ -473,6 +591,9 @@ module tb_topctl;
   int unsigned win_b[64];
   int unsigned win_c[64];
   int unsigned starts_before;
+  int          link_offsets[]    = '{1, 2000, 8000, 15999, 18000, 34000, 50000};
+  int          core_offsets[]    = '{-1, 0, 1, 2000};
+  int          release_offsets[] = '{0, 1, 8000, 15999};
 
   initial begin
     for (int i = 0; i < 64; i++) begin
@@ -617,6 +738,40 @@ module tb_topctl;
     acq_rst_n = 1'b1;
     check_release("short link reset");
     drain("link reset alone in mid-window");
+
+    // acq_rst_n between the edge E that takes a packet's last word and the
+    // next edge, and one to three cycles after E: the packet completes
+    idle_pct = 0;
+    ready_pct = 100;
+    foreach (link_offsets[i]) begin
+      link_reset_after_last(link_offsets[i], 1'b0, 40 + 3 * i);
+      link_reset_after_last(link_offsets[i], 1'b1, 80 + 3 * i);
+    end
+
+    // rst_n just before, at and after the edge that offers a last word: the
+    // next packet after the release is decoded
+    foreach (core_offsets[i]) begin
+      core_reset_at_last(core_offsets[i], 120 + 3 * i);
+    end
+
+    // the acq_clk edge at which acq_tready rises after the later release
+    foreach (release_offsets[i]) begin
+      int edge_no;
+      ready_edge_after_release(1'b0, release_offsets[i], edge_no);
+      if (release_offsets[i] == 0) begin
+        check(edge_no == 3 || edge_no == 4, $sformatf("acq_tready after acq_rst_n released at an edge: edge %0d", edge_no));
+      end else begin
+        check(edge_no == 3, $sformatf("acq_tready after acq_rst_n released %0d ps after an edge: edge %0d", release_offsets[i], edge_no));
+      end
+      ready_edge_after_release(1'b1, release_offsets[i], edge_no);
+      if (release_offsets[i] == 0) begin
+        check(edge_no == 3 || edge_no == 4, $sformatf("acq_tready after both resets released at an edge: edge %0d", edge_no));
+      end else begin
+        check(edge_no == 3, $sformatf("acq_tready after both resets released %0d ps after an edge: edge %0d", release_offsets[i], edge_no));
+      end
+    end
+    send_frame(135);
+    drain("after the release measurements");
 
     // error count saturates
     ready_pct = 60;
