@@ -147,8 +147,10 @@ in row-major order, as 32-bit unsigned words.
 
 The result stream obeys ``res_tready`` at every word. ``res_tdata`` and ``res_tlast`` are held
 while ``res_tvalid`` is 1 and ``res_tready`` is 0. The output FIFO holds 32 words. The engine
-starts a frame only when the FIFO has room for its record, and it sends readout words only as
-room is made, so a stalled consumer stops the engine between frames and never loses a word.
+starts a frame only when the FIFO has three free entries, room for its record, and a readout
+only when it has one, for the header. It then sends the readout's values in bursts of 16, each
+only when the FIFO has room for it, so a stalled consumer stops the engine between frames or
+between bursts and never loses a word.
 ``acq_tready`` then falls once both raw halves are full.
 
 4. Ordering and conflicts

@@ -255,10 +255,13 @@ SPC = 1 (commit ``803a28c``).
 3.3 Frame flow
 --------------
 
-Processing of frame n starts when frame n has fully arrived and the output FIFO has room for
-its record. Frame n + 1 arrives into the other half of the raw ping-pong meanwhile. A half is
-free again once the shift step has read it. When no half is free, ``acq_tready`` falls and no
-frame is dropped. A readout packet is served between frames, and frame processing waits for it.
+Processing of frame n starts when frame n has fully arrived and the output FIFO has three free
+entries, room for its record. Frame n + 1 arrives into the other half of the raw ping-pong
+meanwhile. A half is free again once the shift step has read it. When no half is free,
+``acq_tready`` falls and no frame is dropped. A readout packet is served between frames, and
+frame processing waits for it. The readout starts once the output FIFO has a free entry for its
+header, and each burst of 16 accumulator words waits for 16 free entries beyond the words
+already in flight to the FIFO.
 
 At SPC = 1 the engine takes a frame every 16,119 cycles, which is 125.9 us at 128 MHz and
 32.5 Mpixel/s. The acquisition stream delivers up to 62.5 Mpixel/s, a frame packet in 65.6 us.

@@ -182,8 +182,12 @@ module fie_frame_seq
   logic start_readout;
   logic frame_over;
 
+  // A readout starts only when the output FIFO has an entry free for its
+  // header, a frame only when it has three for its record (written before the
+  // next start). Once settled, out_room counts every word given to the
+  // formatter.
   assign frame_over    = (state == ST_IDLE) || ((state == ST_REF_COL) && timer_done);
-  assign start_readout = frame_over && settled && readout_req;
+  assign start_readout = frame_over && settled && readout_req && (out_room != 6'd0);
   assign start_frame   = frame_over && settled && !readout_req && (frames_pending != 2'd0)
                          && (out_room >= 6'd3);
 
