@@ -967,7 +967,8 @@ xcheck-netlist: $(XCHECK_NETLISTS)
 	exit $$status
 
 # Unit tests at both settings of SPC: the FFT, arithmetic and partition
-# scripts build both themselves, the engine and top control scripts take
+# scripts build both themselves, the engine and top control scripts and the
+# result FIFO room test (tests/unit/topctl/run_outroom.sh, the whole top) take
 # FIE_SPC (the engine with the package's partition latencies). Each run is a
 # target of its own, which records its result in build/unit/NAME.result, so
 # that runs can go side by side under make -j; every run runs, and unit
@@ -975,7 +976,7 @@ xcheck-netlist: $(XCHECK_NETLISTS)
 # the longest, come first. Verilator builds each bench with a make of its
 # own, which an empty MAKEFLAGS keeps out of this make's job slots: it
 # builds with the script's -j, as in a serial run.
-UNIT_RUNS    := engine:2 engine:1 fft arith part topctl:1 topctl:2
+UNIT_RUNS    := engine:2 engine:1 fft arith part topctl:1 topctl:2 outroom:1 outroom:2
 UNIT_NAMES   := $(subst :,_spc,$(UNIT_RUNS))
 UNIT_RESULTS := $(foreach name,$(UNIT_NAMES),$(BUILD)/unit/$(name).result)
 
@@ -984,6 +985,7 @@ $(UNIT_RESULTS): $(BUILD)/unit/%.result: FORCE
 	case $$name in *_spc*) spc=$${name##*_spc};; esac; folder=$(BUILD)/unit/$$name; log=$$folder.log; \
 	case $$script in \
 	  fft) MAKEFLAGS= tests/unit/fft/run.sh $$folder > $$log 2>&1 ;; \
+	  outroom) MAKEFLAGS= FIE_SPC=$$spc BUILD_DIR=$$folder tests/unit/topctl/run_outroom.sh > $$log 2>&1 ;; \
 	  *)   MAKEFLAGS= FIE_SPC=$$spc PART_LATENCY=package BUILD_DIR=$$folder tests/unit/$$script/run.sh > $$log 2>&1 ;; \
 	esac; status=$$?; \
 	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \

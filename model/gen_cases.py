@@ -30,6 +30,8 @@ Runs (the bench's +test=NAME):
     saturation    weight 0xFFFF on bright frames, accumulator and slice clamp
     malformed     short and long packets of every type, unknown type, error count
     window_max    window entries at, below and above 0x7FFF, then a Tukey window
+    full_fifo     res_tready held low from reset: eleven records fill the result
+                  FIFO and the port register, then a readout waits for room
 
 Drifts are in pixels, with frame(y, x) = scene(y - dy, x - dx); the first
 frame after a reset or reference reset has no reference.
@@ -51,6 +53,11 @@ CORE_RESET = [(fie_model.KIND_CORE_RESET,)]
 READY_HOLD = [(fie_model.KIND_READY, 0)]
 READY_FREE = [(fie_model.KIND_READY, 1)]
 BOTH_RESET = [(fie_model.KIND_BOTH_RESET,)]
+
+
+# The readout packet of the full_fifo run arrives while the engine still has
+# up to two frames to process (about 16,100 cycles each at SPC = 1).
+FULL_FIFO_WAIT_CYCLES = 40000
 
 
 def wait(cycles):
@@ -305,7 +312,25 @@ def window_max():
     return run
 
 
-RUNS = [workload, throughput, config, backpressure, acq_reset, core_reset, ref_reset, saturation, malformed, window_max]
+def full_fifo():
+    run = Run("full_fifo")
+    run.add(READY_HOLD)
+    run.add(fie_model.window_packet(fie_model.hann_window()))
+    run.add(fie_model.weight_packet(16, 6))
+    for n in range(11):
+        run.add(run.frame(12, 0.5 * (n % 4), -0.75 * (n % 3)))
+    run.add(fie_model.readout_packet())
+    run.add(wait(FULL_FIFO_WAIT_CYCLES))
+    run.add(READY_FREE)
+    run.add(DRAIN)
+    run.note("res_tready is held low from reset: the records of the eleven frames fill the 32-word result FIFO")
+    run.note("and the port register, so the readout finds no room and waits until res_tready rises,")
+    run.note("%d cycles after the readout packet, when the engine has finished the last two frames" % FULL_FIFO_WAIT_CYCLES)
+    return run
+
+
+RUNS = [workload, throughput, config, backpressure, acq_reset, core_reset, ref_reset, saturation, malformed, window_max,
+        full_fifo]
 
 
 # ============================================================================
