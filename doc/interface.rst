@@ -153,12 +153,11 @@ in row-major order, as 32-bit unsigned words.
 -----------------
 
 The result stream obeys ``res_tready`` at every word. ``res_tdata`` and ``res_tlast`` are held
-while ``res_tvalid`` is 1 and ``res_tready`` is 0. The output FIFO holds 32 words. The engine
-starts a frame only when the FIFO has three free entries, room for its record, and a readout
-only when it has one, for the header. It then sends the readout's values in bursts of 16, each
-only when the FIFO has room for it, so a stalled consumer stops the engine between frames or
-between bursts and never loses a word.
-``acq_tready`` then falls once both raw halves are full.
+while ``res_tvalid`` is 1 and ``res_tready`` is 0. The output FIFO holds 32 words besides the
+word on the result port. The engine starts a frame only when the FIFO has three free entries,
+room for its record, and a readout only when it has one, for the header. It then sends the
+readout's values in bursts of 16, each only when the FIFO has room for it, so a stalled consumer
+stops the engine between frames or between bursts and never loses a word. ``acq_tready`` then falls once both raw halves are full.
 
 4. Ordering and conflicts
 =========================
@@ -202,8 +201,9 @@ The outcome of each reset alone is given below.
 Event                                 Outcome
 ===================================== ==========================================================
 ``rst_n`` in mid-frame (processing)   The frame is lost and gives no record. Every core register
-                                      returns to its default (section 5). ``acq_tready`` is 0
-                                      until both domains are out of reset.
+                                      returns to its default (section 5). Result words not yet
+                                      sent are lost. ``acq_tready`` is 0 until both domains are
+                                      out of reset.
 ``rst_n`` in mid-packet               The packet is dropped without an error count. After the
                                       release, the remaining beats of that packet are accepted
                                       and discarded through ``tlast``. The first word after
@@ -223,14 +223,13 @@ Event                                 Outcome
                                       offered at an edge that the assertion meets within the
                                       flops' setup or hold time is taken or not, and a packet
                                       that it ends completes or is dropped. The first word
-                                      after the release is a header.
+                                      after the release is a header. A packet already counted
+                                      as an error keeps its count. This also ends the
+                                      discarding of the rest of a packet that ``rst_n`` cut.
 First transfer after a release        Accepted in the first cycle in which ``acq_tready`` is 1.
                                       ``acq_tready`` rises at the third ``acq_clk`` edge after
-                                      the later release, when the input FIFO has room. Where
-                                      the release meets an edge within the synchronizers'
-                                      recovery or removal time, it rises at the third or
-                                      fourth edge, counted from that one (top-control unit
-                                      test).
+                                      the later release, or the fourth where the release meets
+                                      an edge, when the input FIFO has room.
 ``res_tvalid`` during ``rst_n``       0.
 ``test_mode`` change                  Allowed only while ``rst_n`` is asserted.
 ===================================== ==========================================================
