@@ -157,7 +157,8 @@ while ``res_tvalid`` is 1 and ``res_tready`` is 0. The output FIFO holds 32 word
 word on the result port. The engine starts a frame only when the FIFO has three free entries,
 room for its record, and a readout only when it has one, for the header. It then sends the
 readout's values in bursts of 16, each only when the FIFO has room for it, so a stalled consumer
-stops the engine between frames or between bursts and never loses a word. ``acq_tready`` then falls once both raw halves are full.
+stops the engine between frames or between bursts and never loses a word. ``acq_tready`` then
+falls once both raw halves are full.
 
 4. Ordering and conflicts
 =========================
