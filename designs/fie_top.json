@@ -93,7 +93,8 @@
       "+test=ref_reset +seed=7",
       "+test=saturation +seed=8",
       "+test=malformed +seed=9",
-      "+test=window_max +seed=10"
+      "+test=window_max +seed=10",
+      "+test=band_limited +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

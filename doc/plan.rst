@@ -112,7 +112,8 @@ The whitened cross-power W = F conj(R) / \|F conj(R)\| is computed with a shift 
 a CORDIC in 14 iterations, so that it needs no divider.
 
 1. P = F conj(R) exactly: Pr = Fr Rr + Fi Ri and Pi = Fi Rr - Fr Ri (34 bits).
-2. If the reference-valid flag is clear, or P = 0, then W = 0.
+2. If the reference-valid flag is clear, or max(\|Pr\|, \|Pi\|) <= 2 (the rounding floor), then
+   W = 0.
 3. s = max(0, bitlen(max(\|Pr\|, \|Pi\|)) - 16); x = Pr >> s, y = Pi >> s.
 4. If x < 0, both x and y are negated and the result is negated at the end (rotation by 180
    degrees).
@@ -120,6 +121,30 @@ a CORDIC in 14 iterations, so that it needs no divider.
    correction 0.6072529. In iteration i = 0 .. 13, if y >= 0 the vector (x, y) is rotated by
    -atan(2^-i) and (u, v) by +atan(2^-i), else both the other way, with shifts ``>> i``.
 6. W = (sat16(u), sat16(v)).
+
+The floor of step 2 keeps the rounding residue of the forward transform out of the correlation.
+A bin whose exact value is 0 reads as the sum of the roundings of its two passes: in each pass,
+six butterfly ranks round up by 0 or 1/2 LSB, each later rank halving what earlier ranks added,
+and two twiddle multiplies round to the nearest LSB. The residue of a part is therefore a small
+integer with an upward bias. Away from the lowest frequencies it is -1, 0 or +1: in clean
+band-limited scenes with the default window, every part of every bin 0.02 cycles a pixel or
+more above the band (0.1, 0.2 or 0.35) read -1 on 5 of 194,500 parts, 0 or +1 on the others.
+The cross-power of two such bins has \|Pr\| = \|Fr Rr + Fi Ri\| <= 2 and \|Pi\| <= 2, so W = 0
+for max(\|Pr\|, \|Pi\|) <= 2 takes every one of them and keeps every bin whose cross-power
+is above 2. Without the floor, a frame and a reference of one band-limited scene share those bins,
+mostly as the same +1, and their unit weights put the peak at zero shift: a scene band-limited
+to 0.2 cycles a pixel has about 1,340 bins above 0.22 whose residues give a cross-power of 1 or
+2, against 508 bins of texture.
+
+At the lowest frequencies the upward bias of both passes adds up, and the residue reaches +3:
+in scenes with texture only from 0.25 to 0.45 cycles a pixel, 5.4% of the parts of the bins
+below 0.23 read +2 or +3, and the cross-power of two such bins reaches 13. The floor does not
+take those bins, which are few against a texture's. A floor that took them, or one set at the
+worst-case sum of the roundings, would also take the texture of weak scenes: floors of 4, 7 and
+8 give drift errors of 0.25, 5.8 and 6.1 pixels on a scene of 2,000 LSB from peak to peak with
+texture up to 0.35 cycles a pixel and the Hann window, where the floor of 2 gives 0.125. The
+figures are from ``model/weak_texture.py`` (``--residue``, and ``--floor`` for other floors);
+the drift errors on weak textures at this floor are in "Coverage and mutants", section 10.
 
 2.5 Peak and fit
 ----------------

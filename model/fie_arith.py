@@ -8,6 +8,10 @@ SIZE = 64
 TWIDDLE_ONE = 16384
 CORDIC_GAIN = 9949
 CORDIC_STEPS = 14
+# Largest max(|Pr|, |Pi|) that whitening sets to W = 0: the cross-power of two
+# bins that hold the forward transform's rounding residue alone (specification,
+# section 2.4, step 2)
+WHITEN_FLOOR = 2
 
 
 # ============================================================================
@@ -115,7 +119,7 @@ def fft64(x, inverse):
 def whiten(F, R, ref_valid):
     pr = F[0] * R[0] + F[1] * R[1]
     pi = F[1] * R[0] - F[0] * R[1]
-    if not ref_valid or (pr == 0 and pi == 0):
+    if not ref_valid or max(abs(pr), abs(pi)) <= WHITEN_FLOOR:
         return (0, 0)
 
     shift = max(0, bitlen(max(abs(pr), abs(pi))) - 16)

@@ -151,8 +151,8 @@ def whiten(f_re, f_im, r_re, r_im, ref_valid):
 
     u = np.where(flip, -u, u)
     v = np.where(flip, -v, v)
-    zero = (pr == 0) & (pi == 0)
-    return np.where(zero, 0, sat16(u)), np.where(zero, 0, sat16(v))
+    floor = largest <= fie_arith.WHITEN_FLOOR
+    return np.where(floor, 0, sat16(u)), np.where(floor, 0, sat16(v))
 
 
 def forward_2d(image, window):
@@ -559,6 +559,24 @@ def texture(seed, dy, dx, noise=1500, noise_seed=0, band=0.35, contrast=12000, l
     image = level + contrast * np.sqrt(2.0 / waves) * np.cos(2 * np.pi * (fy * y + fx * x) + phase).sum(axis=2)
     image += np.random.default_rng(noise_seed).normal(0, noise, image.shape)
     return np.clip(np.rint(image), 0, 65535).astype(np.int64)
+
+
+def band_limited(seed, band, low=2000, high=60000, lowest=0.0):
+    """Scene periodic on 64 x 64: one cosine of equal amplitude and random phase at every
+    frequency (ky, kx) of one half-plane with |ky|, |kx| <= 31 and lowest < |k| / 64 <= band,
+    scaled linearly to low .. high, without noise."""
+    phases = np.random.default_rng(seed)
+    y = np.arange(SIZE)[:, None]
+    x = np.arange(SIZE)[None, :]
+    image = np.zeros((SIZE, SIZE))
+    for ky in range(0, 32):
+        for kx in range(-31, 32):
+            if ky == 0 and kx <= 0:
+                continue
+            if lowest < np.hypot(ky, kx) / SIZE <= band:
+                image += np.cos(2 * np.pi * (ky * y + kx * x) / SIZE + phases.uniform(0, 2 * np.pi))
+    image = (image - image.min()) / (image.max() - image.min())
+    return np.rint(low + (high - low) * image).astype(np.int64)
 
 
 def packet(kind, payload, low=0):

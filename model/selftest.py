@@ -93,6 +93,8 @@ def check_whiten():
     check("whiten magnitude 16384 +- 16", worst_magnitude <= 16)
     check("whiten angle within 0.2 degree", worst_angle <= 0.2)
     check("whiten zero product", fie_arith.whiten((0, 0), (5, 7), 1) == (0, 0))
+    check("whiten floor: max(|Pr|, |Pi|) of 2 gives W = 0", fie_arith.whiten((1, 1), (1, 1), 1) == (0, 0) and fie_arith.whiten((1, -1), (0, 2), 1) == (0, 0))
+    check("whiten floor: max(|Pr|, |Pi|) of 3 gives a unit W", all(abs(abs(complex(*fie_arith.whiten(F, R, 1))) - 16384) <= 16 for F, R in (((3, 0), (1, 0)), ((0, 1), (3, 0)))))
     check("whiten without reference", fie_arith.whiten((5, 7), (5, 7), 0) == (0, 0))
     check("whiten of -1 is -16384", abs(fie_arith.whiten((-3000, 0), (3000, 0), 1)[0] + 16384) <= 4)
 
@@ -214,6 +216,19 @@ def check_drifts(name, records, drifts, tolerance):
     print("     %s: max error %.4f pixel" % (name, worst))
 
 
+def check_band_limited():
+    # clean scenes band-limited to 0.1 and 0.2 cycles a pixel, moved circularly by (3, -2)
+    # pixels, after a reference reset with the default window: exact in 1/16 pixel
+    for band in (0.1, 0.2):
+        for seed in (31, 32):
+            scene = fie_model.band_limited(seed, band)
+            moved = np.roll(scene, (3, -2), axis=(0, 1))
+            events = fie_model.ref_reset_packet() + fie_model.frame_packet(scene) + fie_model.frame_packet(moved)
+            record = fie_model.simulate(events).records[-1]
+            check("band-limited %.1f, scene %d: drift (+3, -2) measured (%+.4f, %+.4f)" % (band, seed, record["dy"] / 16, record["dx"] / 16),
+                  (record["dy"], record["dx"]) == (48, -32))
+
+
 def check_drift_cases():
     hann = fie_model.hann_window()
     flat = fie_model.tukey_window(0.5)
@@ -299,7 +314,7 @@ def hex_lines(path):
 def check_vectors():
     cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = sorted(name[:-len(".in.hex")] for name in os.listdir(cases) if name.endswith(".in.hex")) if os.path.isdir(cases) else []
-    check("bench vectors present", len(names) == 10, "%d runs" % len(names))
+    check("bench vectors present", len(names) == 11, "%d runs" % len(names))
     for name in names:
         engine = fie_model.simulate(fie_model.decode_events(hex_lines(os.path.join(cases, name + ".in.hex"))))
         expected = hex_lines(os.path.join(cases, name + ".out.hex"))
@@ -313,6 +328,7 @@ def main():
     check_small_functions()
     check_vector_model()
     check_drift_cases()
+    check_band_limited()
     check_packets()
     check_vectors()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

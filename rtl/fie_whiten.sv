@@ -19,6 +19,10 @@ module fie_whiten (
   localparam int                 TABLE_ITERS      = 6;
   localparam int                 TABLE_STAGE      = TABLE_ITERS / CORDIC_PER_STAGE;
   localparam logic signed [15:0] CORDIC_GAIN_INV  = 16'sd9949;
+  // largest max(|Pr|, |Pi|) that gives W = 0: the cross-power of two bins
+  // that hold the forward transform's rounding residue alone
+  localparam logic [17:0]        FLOOR_X          = 18'd2;
+  localparam logic signed [17:0] FLOOR_Y          = 18'sd2;
 
   // ---------------------------------------------------------------------------
   // Input register with pre-adders
@@ -178,14 +182,12 @@ module fie_whiten (
   logic signed [17:0] small_re;
   logic signed [17:0] small_im;
   logic               flip_d;
-  logic               zero_d;
 
   assign shifted_re = prod_re >>> norm_shift;
   assign shifted_im = prod_im >>> norm_shift;
   assign small_re   = shifted_re[17:0];
   assign small_im   = shifted_im[17:0];
   assign flip_d     = prod_re[32];
-  assign zero_d     = (prod_re == '0) && (prod_im == '0);
 
   logic               start_valid;
   logic               start_kill;
@@ -202,12 +204,23 @@ module fie_whiten (
       start_y     <= '0;
     end else begin
       start_valid <= prod_valid;
-      start_kill  <= prod_kill || zero_d;
+      start_kill  <= prod_kill;
       start_flip  <= flip_d;
       start_x     <= flip_d ? 18'(-small_re) : 18'(small_re);
       start_y     <= flip_d ? -small_im : small_im;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Floor of the cross-power
+  // ---------------------------------------------------------------------------
+  // W = 0 for max(|Pr|, |Pi|) <= 2. With s = 0, start_x = |Pr| and
+  // |start_y| = |Pi|; with s > 0, max(|Pr|, |Pi|) >= 2^16 and
+  // max(start_x, |start_y|) >= 2^15, so the compare on (start_x, start_y)
+  // gives the same answer and stays out of the normalization stage.
+  logic start_floor;
+
+  assign start_floor = (start_x <= FLOOR_X) && (start_y >= -FLOOR_Y) && (start_y <= FLOOR_Y);
 
   // ---------------------------------------------------------------------------
   // CORDIC vectoring of (x, y)
@@ -220,7 +233,7 @@ module fie_whiten (
   logic               cordic_positive [CORDIC_STAGES+1];
 
   assign cordic_valid[0]    = start_valid;
-  assign cordic_kill[0]     = start_kill;
+  assign cordic_kill[0]     = start_kill || start_floor;
   assign cordic_flip[0]     = start_flip;
   assign cordic_x[0]        = start_x;
   assign cordic_y[0]        = 20'(start_y);

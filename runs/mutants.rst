@@ -332,3 +332,53 @@ reasons given there. Partition 111 is new:
   cycle; no packer overflow and no assertion. The full-chip bench was not run on it.
 
 These stay survivors for the mutant check, since its prover leaves them undecided.
+
+10. Drift on weak textures
+==========================
+
+The drift error of the reference model against the texture's bandwidth, from
+``python3 model/weak_texture.py`` (whitening floor 2, specification section 2.4, step 2) and,
+for the column "Full, floor 0", ``python3 model/weak_texture.py --floor 0`` (W = 0 only for
+P = 0, the rule before the floor). Each case is a reference reset, a clean scene band-limited to
+the band in cycles a pixel (``fie_model.band_limited``: one cosine of equal amplitude and random
+phase at every frequency, periodic on 64 x 64) and the scene moved circularly by (+3, -2) or
+(-6, +5) pixels, with Gaussian pixel noise in LSB rms added to both frames, with the default
+window (flat, all 0x7FFF) or the Hann window. Pixels span 2,000 to 60,000 ("Full"), 28,000 to
+36,000 (8,000 p-p) or 31,000 to 33,000 (2,000 p-p). A figure is the largest error in pixels,
+the larger of the two axes, over three scenes and both drifts; the script also prints the mean
+and the count of cases off by more than 1/16 pixel.
+
+===== ===== ====== ============= ============ ============ ============
+Band  Noise Window Full, floor 0  Full         8,000 p-p    2,000 p-p
+===== ===== ====== ============= ============ ============ ============
+0.1   0     flat   6.0000        0.0000       0.0000       0.0625
+0.1   0     Hann   6.0625        0.6250       0.6875       0.3750
+0.1   100   flat   6.0000        6.0625       6.0000       6.0000
+0.1   100   Hann   6.0000        1.0625       1.1875       1.6250
+0.1   300   flat   6.0625        6.0625       6.0625       6.0000
+0.1   300   Hann   6.1250        1.7500       1.7500       2.5000
+0.2   0     flat   6.0000        0.0000       0.0000       0.0000
+0.2   0     Hann   0.1250        0.1250       0.1250       0.1250
+0.2   100   flat   6.0000        0.1250       0.1250       0.1875
+0.2   100   Hann   0.1250        0.1250       0.1250       0.1875
+0.2   300   flat   0.5625        0.5625       0.5625       0.5625
+0.2   300   Hann   0.1875        0.1250       0.1250       0.1875
+0.35  0     flat   0.0000        0.0000       0.0000       0.0000
+0.35  0     Hann   0.0625        0.0625       0.0000       0.1250
+0.35  100   flat   0.0625        0.0000       0.0000       0.0000
+0.35  100   Hann   0.0625        0.0625       0.0000       0.1250
+0.35  300   flat   0.0000        0.0000       0.0000       0.0625
+0.35  300   Hann   0.0000        0.0625       0.0625       0.1250
+===== ===== ====== ============= ============ ============ ============
+
+With the floor, clean scenes with the flat window are exact in 1/16 pixel at every band and
+contrast (0.0625 pixel at most); before it, every scene up to 0.2 cycles a pixel with the flat
+window read about zero drift (error 6 pixels on the drift of (-6, +5)). What stays weak:
+
+- Texture up to 0.1 cycles a pixel with pixel noise: with the flat window the drift still reads
+  about zero at 100 and 300 LSB rms (up to 6.06 pixels), where the bins above the band, lifted
+  over the floor by the noise, outnumber the 128 bins of texture by about 30 to 1.
+- The Hann window with texture up to 0.1 cycles a pixel: 0.38 to 0.69 pixel clean, and up to
+  1.62 pixels at 100 and 2.50 pixels at 300 LSB rms.
+- Texture up to 0.2 cycles a pixel at 300 LSB rms with the flat window: up to 0.56 pixel.
+- Texture up to 0.35 cycles a pixel: at most 0.125 pixel in every case.

@@ -72,6 +72,15 @@ def whiten_cases(rng):
                     if rng.random() < 0.25:
                         cases.append(((fr, fi), (rr, ri), 1))
 
+    # With R = (1, 0) or (0, 1) the product is F or F rotated by -90 degrees,
+    # so each part of P takes every value around the floor of W = 0
+    # (fie_arith.WHITEN_FLOOR) with every value of the other part up to it.
+    edge = fie_arith.WHITEN_FLOOR
+    for near in range(-edge - 2, edge + 3):
+        for other in range(-edge - 1, edge + 2):
+            for scale in ((1, 0), (0, 1)):
+                cases.append(((near, other), scale, 1))
+
     # With R = (1, 0) the product is F itself, so every shift 0..16 and every
     # power-of-two boundary of max(|Pr|, |Pi|) is reached by scaling R.
     for k in range(16):
