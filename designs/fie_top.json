@@ -94,7 +94,8 @@
       "+test=saturation +seed=8",
       "+test=malformed +seed=9",
       "+test=window_max +seed=10",
-      "+test=full_fifo +seed=11"
+      "+test=full_fifo +seed=11",
+      "+test=band_limited +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
