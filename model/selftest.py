@@ -3,9 +3,11 @@
 # selftest.py : checks of the reference model against known answers
 # ============================================================================
 
+import json
 import math
 import os
 import random
+import re
 import sys
 
 import numpy as np
@@ -314,7 +316,10 @@ def hex_lines(path):
 def check_vectors():
     cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = sorted(name[:-len(".in.hex")] for name in os.listdir(cases) if name.endswith(".in.hex")) if os.path.isdir(cases) else []
-    check("bench vectors present", len(names) == 11, "%d runs" % len(names))
+    design = os.path.join(os.path.dirname(cases), os.pardir, "designs", "fie_top.json")
+    with open(design) as channel:
+        runs = sorted(re.search(r"\+test=(\S+)", plusargs).group(1) for plusargs in json.load(channel)["bench"]["plusargs"])
+    check("bench vectors present", names == runs, "%d runs, the bench lists %d" % (len(names), len(runs)))
     for name in names:
         engine = fie_model.simulate(fie_model.decode_events(hex_lines(os.path.join(cases, name + ".in.hex"))))
         expected = hex_lines(os.path.join(cases, name + ".out.hex"))
