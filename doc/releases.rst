@@ -8,7 +8,8 @@ stallion-fie releases
 
 The README gives the current release. This document keeps the notes that the README gave for
 the earlier releases and for the work between 1.1 and 1.2, as they stood then; each figure names
-its run (``runs/``). Release 1.3, a crosstalk ECO on release 1.2's layouts, is the last section.
+its run (``runs/``). Release 1.3, a crosstalk ECO on release 1.2's layouts, and release 1.4, which
+added a timing check with crosstalk delay, are the last sections.
 
 Release 1.1
 -----------
@@ -371,3 +372,32 @@ Against 1.2, release 1.3 changes the routed layouts of both levels by an ECO (``
 - Open: sign-off's extraction does not count the fill nor the couplings, which the measure takes
   from the router's extraction; the listed mutant survivors and the drift bias on weak textures
   (``runs/mutants.rst``); CI's ``make test`` against about 30 minutes.
+
+Release 1.4
+-----------
+
+The README's note on release 1.4, as it stood then:
+
+Release 1.4 is commit 399caed: release 1.3's layouts, byte-equal (the ECO X2 on P22), with the
+router's own options and commands moved to ``tools/``, a timing check with crosstalk delay, and a
+faster CI. Its release run, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on a clean
+clone of 0313580, whose flow the release keeps (92 minutes), gave SIGNOFF PASS for each level's
+base configuration (W20, 29 checks; T19, 31) and ECO configuration (WE4, 31; TE5, 32) and passed
+every project check on the ECO's layouts, with byte-equal DEFs; ``make si-timing-eco`` there gave
+the committed records byte for byte. Later commits change the test targets and records alone.
+Its table of targets held the figures of release 1.3 (runs WE2 and TE3).
+
+Against 1.3, release 1.4 changes no layout and no view (``doc/integration.rst``, section 10.1):
+
+- Timing with crosstalk delay (``make si-timing``, specification section 11): sign-off's
+  parasitics with each coupling counted twice late and at none early, weighted by the slews of
+  the net and its neighbour, the coupled share from the router's extraction; the partition, the
+  top and both flat, both modes, slow and fast. It misses on these layouts (SI1, ``runs/runs.rst``
+  section 18, design review R28): 83% of the wire capacitance is coupling, and the data nets'
+  part needs lower loads or stronger drivers on most nets, a rule of the base flow and a rebuild;
+  the router's repair at the late load changed no cell.
+- The layout scripts keep to OpenROAD's commands; the router's own options and commands are in
+  ``tools/``, and the DEFs are byte-equal (``runs/runs.rst``, section 19). CI runs its tests side by
+  side: ``.ci/run`` took 633 s in the dry run of 9fba656, where ``make test`` took 2,031 s at 1.3.
+- Open: timing with crosstalk; sign-off's extraction does not count the fill nor the couplings;
+  the listed mutant survivors and the drift bias on weak textures (``runs/mutants.rst``).
