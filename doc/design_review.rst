@@ -10,7 +10,8 @@ The plan was reviewed before design work by passes that had only the requirement
 and that worked concrete cases through it. A second reading of the plan against the requirements
 added R13 to R16, a review of the design at SPC = 1 added R17 to R22, and a review of the
 floorplan of release 1.1 added R23 to R26. R27 and R28 are layout faults that the project's
-own measures found on releases 1.2 and 1.3. Each finding below gives its failing case, its
+own measures found on releases 1.2 and 1.3, and R29 to R31 faults of release 1.4's RTL that
+cases run against it found. Each finding below gives its failing case, its
 severity, the fix, and the test or run that covers it. A finding whose covering run belongs to
 a later stage stays open, and the table says so.
 
@@ -313,6 +314,43 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
        -0.188 ns flat.
      - ``make si-timing`` (``make si-timing-eco`` on the released layouts), a listed miss;
        ``make si-timing-planted`` fails on a planted path, as it must.
+   * - R29
+     - high
+     - Release 1.4: ``acq_rst_n`` cleared the input register asynchronously, so a word taken at
+       the ``acq_clk`` edge before the assertion was never written into the input FIFO: a
+       frame whose last pixel it was gave no record and no error, a readout no readout. The
+       same clear moved the FIFO's write enable at any time in the cycle, against pointers
+       and word clock gates that only ``rst_n`` resets.
+     - The input register is reset by ``rst_n`` alone. ``acq_rst_n`` reaches the in-packet
+       flag and the marker bit through ``fie_sync2``, at clock edges. ``acq_tready`` is the
+       one register that a reset clears asynchronously and that feeds registers outside it;
+       the outcome at its edge is in interface section 4.4 (R6, R13, R15).
+     - Top-control unit test: ``acq_rst_n`` from 1 ps to three cycles after the edge that
+       takes a frame's or a readout's last word, at SPC = 1 and 2 (16 checks fail on release
+       1.4's RTL). Sign-off's crossing check on the netlist.
+   * - R30
+     - high
+     - Release 1.4: a readout started without looking at the output FIFO's room, so with the
+       FIFO full (the consumer stalled, or slow, through two readouts; or records waiting
+       while ``res_tready`` is 0) its header and values overwrote words that were waiting.
+     - A readout starts only when the FIFO has a free entry for its header; a frame start
+       waits for three and each burst of values for its own room (specification, section
+       3.3).
+     - Bench ``full_fifo`` (``res_tready`` 0 from reset, eleven records, then a readout) and
+       the unit test ``outroom`` (a stall of 200 cycles with 33 words left, consumers ready
+       one cycle in 3 and in 33), at SPC = 1 and 2; both fail on release 1.4's RTL.
+   * - R31
+     - medium
+     - Release 1.4: whitening gave unit weight to bins that hold only the transforms' rounding
+       residue: in a clean scene band-limited to 0.2 cycles a pixel, with the default window,
+       about 1,340 such bins against 508 of texture, so the scene read zero drift, in the
+       model as in the RTL.
+     - W = 0 where max(abs(Pr), abs(Pi)) <= 2, the cross-power of two bins of residue
+       (specification, section 2.4, step 2), in the model and the RTL; every expected output
+       regenerated from the model.
+     - Bench ``band_limited`` (a clean scene to 0.2 cycles a pixel moved by (3, -2) pixels:
+       dy 48, dx -32); the model's self-test; the arithmetic unit vectors of the floor's edge;
+       the weak-texture measure (``runs/mutants.rst``, section 10).
 
 2. Changes to the RTL after the freeze
 ======================================
