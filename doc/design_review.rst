@@ -355,9 +355,11 @@ The findings are listed below. The bench runs are the ``+test=`` runs of ``tb/fi
 2. Changes to the RTL after the freeze
 ======================================
 
-The RTL was frozen for release 1.1 (commit f27f588). One change was made after it, for
-release 1.2, and it was reviewed by a pass that had no part in it, with the diff, the
-modules and the reason alone.
+The RTL was frozen for release 1.1 (commit f27f588). One change was made after it for release
+1.2 (C1) and three for release 1.5 (C2 to C4, the fixes of R29 to R31). Each was reviewed by a
+pass that had no part in it, with the diff, the modules and the reason alone; the review of C2 to
+C4 worked the cases of R29 to R31 through the code and ran its own benches, at the RTL level
+only (no timing or gate-level simulation).
 
 .. list-table::
    :header-rows: 1
@@ -385,5 +387,38 @@ modules and the reason alone.
        netlists to the RTL after it (``runs/runs.rst``, section 16.1); the review's random
        simulation of old against new, 100,000 cycles at each depth, no mismatch; the
        register check of W17 and T16.
+   * - C2
+     - high
+     - R29: the input register's reset by ``acq_rst_n``, in ``fie_acq_in``.
+     - The input register reset by ``rst_n`` alone; ``acq_rst_n`` through ``fie_sync2`` to
+       the in-packet flag (no reset of its own; a transfer has priority) and the marker bit
+       (reset by ``rst_n``). The review found no fault: a word taken before the assertion is
+       written, the marker goes with the first word after the release and no other, and
+       ``acq_tready`` is the only register that a reset clears asynchronously and that feeds
+       registers outside it. It listed two conditions: the in-packet flag is defined after
+       power-up only once ``acq_rst_n`` has been asserted (as before the change), and a pulse
+       of ``acq_rst_n`` of about 100 ps, which the interface does not forbid, can leave the
+       synchronizer's first flop settling to 1 at the only edge where it would be seen, so
+       that the first packet after it is discarded (emulated by forcing that flop).
+     - Top-control unit test (R29); its bench, with a 3 ns pulse between edges; the four-state
+       reset check (416 checks); sign-off's crossing check.
+   * - C3
+     - high
+     - R30: the readout start without room, in ``fie_frame_seq``.
+     - ``start_readout`` requires a free entry (``out_room`` not 0). The review found no
+       word that can enter the FIFO without room: ``out_room`` is exact once the sequencer
+       is settled, a frame's record words are counted some 2,000 cycles before its end, and
+       bursts wait for 16 entries beyond those in flight.
+     - Bench ``full_fifo``, unit test ``outroom``; the review's bench (68 checks at SPC = 1
+       and 2, with a monitor of writes into a full FIFO; it trips on release 1.4's RTL).
+   * - C4
+     - medium
+     - R31: the whitening floor, in ``fie_whiten``.
+     - The compare on the registered, normalized pair (``start_x``, ``start_y``) feeds the
+       first CORDIC stage's kill input; no latency changes. The review found it equal to
+       max(abs(Pr), abs(Pi)) <= 2 on P for every reachable P (a part of -2^32, which would
+       wrap, cannot occur) and bit-exact with the model on 65,000 vectors.
+     - Bench ``band_limited``; the arithmetic unit test's 30,158 whitening vectors.
 
-The RTL is frozen again as of the commit that makes this change, for release 1.2.
+The RTL is frozen again as of the commit that makes the last of these changes, for release 1.5
+(C2 to C4).
