@@ -166,6 +166,10 @@ through synchronizers inside the block; either may be asserted alone, in mid-tra
 outcomes of interface section 4.4. ``acq_tready`` is 0 from the assertion of either reset until
 both domains are out of reset, and ``res_tvalid`` is 0 while ``rst_n`` is asserted. No order of
 release is required, and both may be released in the same cycle (specification, section 7.3).
+Hold ``acq_rst_n`` low for at least one ``acq_clk`` period: a pulse of about 100 ps that ends at
+an ``acq_clk`` edge can leave the synchronizer of the in-packet flag settling to 1 at the only
+edge where it would be seen, and the first packet after it is then discarded (design review,
+C2).
 ``test_mode`` may change only while ``rst_n`` is asserted; in test mode every flop's reset comes
 from the ``rst_n`` pin.
 

@@ -8,7 +8,7 @@ fie_part,excepted_endpoints,0
 fie_part,exceptions,3
 fie_part,hold_slack_ns,0.09154
 fie_part,period_ns,7.81
-fie_part,power_mw,22.0875
+fie_part,power_mw,22.079
 fie_part,setup_slack_ns,0.352728
 fie_part,synth_cells,19157
 fie_part,timed_endpoints,22782
