@@ -1032,19 +1032,22 @@ tool-noise``).
 
 Release 1.2 has 24 judged nets over the threshold in the partition (slow corner; 21 fast) and
 19 at the top (12 fast). The ECO (``eco/xtalk.tcl``) cures them on release 1.2's routed
-databases, in rounds that measure the layout on the tool's own extraction and cure every net
-over 0.9 of the threshold:
+databases, and from release 1.5 on that release's layouts, in up to 16 rounds that measure the
+layout on the tool's own extraction and cure every net over 0.9 of the threshold:
 
 - a tie cell's net into reset pins is split, each group of pins within 12 um getting a tie cell
   of its own;
 - a net whose driver's holding resistance exceeds its wire's resistance gets the driver's size
-  4, then 8; a scan enable's tree keeps its slow drivers, which hold shift-mode hold;
+  4, then 8, and a buffer of size 8 then size 16; a scan enable's tree keeps its slow drivers,
+  which hold shift-mode hold;
+- a net whose driver is of size 16 already gets double spacing before it is split;
 - any other net is split: a buffer of size 8 drives the half of its loads farther from the
   driver, and a far group that is compact gets a chain of such repeaters along its route, one
   every 250 um of wire;
 - a clock net gets double spacing where its tree gave it no rule, then a driver of size 8; one
   still over the threshold itself gets buffers of size 16 along its route;
-- no new cell is placed inside a fence of the floorplan.
+- no new cell is placed inside a fence of the floorplan or over a macro (a partition at the top,
+  an SRAM in the partition), which has no rows.
 
 Double spacing alone, a metal-only cure, took the partition's nets over the threshold only from
 36 to 30 and its worst from 0.72 to 0.62 (run X1): most of a net's coupling is to the wires that

@@ -9,7 +9,9 @@
 # tie nets and split long nets on the reset, clock and scan-enable trees).
 # Each round extracts the layout with its couplings, runs the glitch measure
 # (tests/noise/glitch.py) on it, cures the nets over the selection share,
-# then places and routes what changed. The result is the stage 'xtalk'.
+# then places and routes what changed, up to 16 rounds; the rounds end
+# sooner when no net is left, or when a round changes none (clock nets under
+# the threshold are left as they are). The result is the stage 'xtalk'.
 
 # Both corners are loaded, so that each aggressor's fastest edge is that of
 # the fast corner; the measure weighs each net's holding at both.
@@ -22,7 +24,7 @@ source tests/noise/quiet_nets.tcl
 set base      $::env(FLOW_ECO_BASE)
 set threshold $::env(FLOW_XTALK_THRESHOLD)
 set cure      $::env(FLOW_XTALK_CURE)
-set rounds    12
+set rounds    16
 
 if {[info exists ::env(FLOW_XTALK_NETS)]} {
     read_db $build_dir/xtalk.odb
@@ -109,6 +111,49 @@ proc outside_fences {x y} {
                 lassign $best x y
             }
         }
+    }
+    return [list $x $y]
+}
+
+# A new cell also stays off the macros (the partitions at the top, the
+# SRAMs in the partition), which have no rows: a place over one moves 3 um
+# past its nearest edge that lies in the core. The middle of a group of loads
+# on two sides of a partition lies over it, and the legalizer put a buffer
+# meant for such a place up to 650 um away, where its net was exposed again.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc outside_macros {x y} {
+    set margin [expr {round(3.0 * $::dbu)}]
+    set core [$::block getCoreArea]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        set ways [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+        foreach way [lsort -real -index 0 $ways] {
+            lassign $way distance nx ny
+            if {$nx >= [$core xMin] && $nx <= [$core xMax] && $ny >= [$core yMin] && $ny <= [$core yMax]} {
+                lassign [list $nx $ny] x y
+                break
+            }
+        }
+    }
+    return [list $x $y]
+}
+
+# A place for a new cell: off the fences and the macros. Abutted macros and
+# a fence beside a macro can send a place from one to the other, so the
+# moves repeat until the place stays.
+proc free_place {x y} {
+    for {set turn 0} {$turn < 4} {incr turn} {
+        lassign [outside_macros {*}[outside_fences $x $y]] nx ny
+        if {$nx == $x && $ny == $y} break
+        lassign [list $nx $ny] x y
     }
     return [list $x $y]
 }
@@ -201,7 +246,7 @@ proc split_tie {net} {
         incr index
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
-        lassign [outside_fences $x $y] x y
+        lassign [free_place $x $y] x y
         set name "xtalk_tie_[incr ::added]"
         set cell [odb::dbInst_create $::block $master $name]
         $cell setLocation $x $y
@@ -219,16 +264,16 @@ proc split_tie {net} {
 }
 
 # A buffer or inverter of the same kind at size 4, or 8 if it is 4 already
-# or if asked for
-proc upsize {inst {least 4}} {
+# or if asked for; a buffer of size 8 goes to 16 where asked for (largest 16)
+proc upsize {inst {least 4} {largest 8}} {
     set name [[$inst getMaster] getName]
     if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $name -> kind size]} {
         return 0
     }
-    if {$size >= 8} {
+    if {$size >= 8 && !($size == 8 && $largest == 16 && $kind eq "sg13g2_buf")} {
         return 0
     }
-    set size [expr {$size < $least ? $least : 8}]
+    set size [expr {$size < $least ? $least : ($size < 8 ? 8 : 16)}]
     $inst swapMaster [[ord::get_db] findMaster ${kind}_$size]
     touch_inst $inst
     return 1
@@ -243,7 +288,7 @@ proc buffer_driver {net} {
     } else {
         lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
     }
-    lassign [outside_fences $x $y] x y
+    lassign [free_place $x $y] x y
     free_net $net
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
         -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name xtalk_buf -net_name xtalk_net]
@@ -308,7 +353,7 @@ proc split_far_half {net {cell sg13g2_buf_8} {span ""}} {
     free_net $net
     set pins [lmap item $far { load_pin {*}[lrange $item 0 1] }]
     foreach place $places {
-        lassign [outside_fences {*}$place] x y
+        lassign [free_place {*}$place] x y
         set buffer [insert_buffer -load_pins $pins -buffer_cell $cell \
             -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name xtalk_buf -net_name xtalk_net]
         set inst [$::block findInst [get_name $buffer]]
@@ -437,14 +482,26 @@ proc cure_net {fields} {
     }
     # A scan enable's tree is slow on purpose, for shift-mode hold: it is
     # split, which adds a stage, and its drivers keep their size.
+    # A repeater of size 8 whose holding resistance still exceeds its wire
+    # path's goes to size 16: splitting such a net, mostly coupled along its
+    # whole length, only moved its exposure to the new repeater's net, round
+    # after round, on the top of release 1.5.
     set source [driver_of $net]
     if {$holding > $path && $classes ne "scan_enable"} {
-        if {$source ne "NULL" && [upsize [$source getInst]]} {
+        if {$source ne "NULL" && [upsize [$source getInst] 4 16]} {
             return 1
         }
         if {$source eq "NULL" || ![is_repeater $master]} {
             return [buffer_driver $net]
         }
+    }
+    # A net whose driver is of size 16 already gets double spacing before it
+    # is split: on the top of release 1.5 a reset net behind a buffer of size
+    # 16, two thirds of its load coupled, stayed over the selection through
+    # five splits, each of which left the same wire to the new repeater.
+    if {[string match *_16 $master] && [$net getNonDefaultRule] eq "NULL"} {
+        space_net $name
+        return 0
     }
     return [split_far_half $net]
 }
@@ -522,6 +579,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr cured [cure_net $fields]
     }
     puts "xtalk: round $round, $cured nets cured by cells, [dict size $::changed_insts] cells new or resized, [dict size $::touched_nets] nets rerouted"
+    if {[dict size $::touched_nets] == 0} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
     place_and_route
 }
 if {[llength $tool_nets] == 0} {

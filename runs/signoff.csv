@@ -22,26 +22,26 @@ fie_part-eco,excepted_endpoints,0
 fie_part-eco,exceptions,3
 fie_part-eco,hold_slack_ns,0.0915
 fie_part-eco,period_ns,7.81
-fie_part-eco,power_mw,22.1002
+fie_part-eco,power_mw,22.0917
 fie_part-eco,setup_slack_ns,0.351539
 fie_part-eco,synth_cells,19157
 fie_part-eco,timed_endpoints,22782
 fie_part-eco,wire_length_um,1.46038e+06
 fie_top,bench_cycles,80461
 fie_top,bench_frame_cycles,16119
-fie_top,cell_area_um2,722746
+fie_top,cell_area_um2,724020
 fie_top,core_area_um2,6.97111e+06
 fie_top,die_area_um2,6.99889e+06
 fie_top,excepted_endpoints,132
 fie_top,exceptions,18
-fie_top,hold_slack_ns,0.136134
+fie_top,hold_slack_ns,0.149762
 fie_top,max_delays_ns,7.81
 fie_top,period_ns,7.81
-fie_top,power_mw,130.787
-fie_top,setup_slack_ns,0.3301
-fie_top,synth_cells,32406
-fie_top,timed_endpoints,37084
-fie_top,wire_length_um,2.2682e+06
+fie_top,power_mw,130.259
+fie_top,setup_slack_ns,0.371923
+fie_top,synth_cells,32436
+fie_top,timed_endpoints,37092
+fie_top,wire_length_um,2.20853e+06
 fie_top-eco,bench_cycles,80461
 fie_top-eco,bench_frame_cycles,16119
 fie_top-eco,cell_area_um2,727378
