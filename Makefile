@@ -405,7 +405,7 @@ eq-top:  $(TOP)/equiv.txt
 eq-part-final: $(PART)/equiv_final.txt $(PART)/equiv_final_bad.txt
 eq-top-final:  $(TOP)/equiv_final.txt
 
-# The whole sign-off of both levels on release 1.2's layouts that make
+# The whole sign-off of both levels on the base flow's layouts that make
 # builds, then the crosstalk ECO on them (eco/eco.mk): the sign-off of both
 # levels' ECO layouts and the project's own checks of what sign-off does not
 # measure, on the ECO's layouts: flat timing across both levels (on
@@ -1120,6 +1120,6 @@ runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final
 	FLOW_DESIGN=fie_top FLOW_STAGE=final FLOW_PICTURE="runs/fie_top_small.png 8.0" $(VIEWER) flow/common/picture.tcl > $(TOP)/picture_readme.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Crosstalk ECO of release 1.3
+# Crosstalk ECO (from release 1.3)
 # ----------------------------------------------------------------------------
 include eco/eco.mk

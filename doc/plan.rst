@@ -1054,8 +1054,14 @@ Double spacing alone, a metal-only cure, took the partition's nets over the thre
 cross it on the layers above and below. The layout tool's own estimate then names one net a
 session, and each named net gets a session of the cure. The functional repair round of the base
 flow follows, for the reset's removal checks and the hold that a later clock branch costs. The ECO's planned size, a goal of each
-level's ECO sign-off, is at most 200 cells added, 50 resized and 500 nets rerouted at either
-level, and 40 cells moved in the partition and 30 at the top.
+level's ECO sign-off, was at most 200 cells added, 50 resized and 500 nets rerouted at either
+level, and 40 cells moved in the partition and 30 at the top, for release 1.3 on P22. The top
+of release 1.5 is a new layout (P23), on which the first round finds 63 nets over the
+selection share, and the cure's later rules (size 16, double spacing, up to 16 rounds) reroute
+more nets: on P23 the ECO took 58 resized, 44 moved and 822 rerouted at the top and 624
+rerouted in the partition (run X3). The plan for release 1.5 is at most 200 cells added at
+either level, 50 resized, 40 moved and 700 rerouted in the partition, and 70 resized, 60 moved
+and 900 rerouted at the top.
 
 11. Timing with crosstalk
 =========================

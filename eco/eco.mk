@@ -1,12 +1,12 @@
 # ============================================================================
-# eco.mk : crosstalk ECO on the routed databases of release 1.2
+# eco.mk : crosstalk ECO on the base flow's routed databases
 # ============================================================================
 
 # The ECO works in a folder of its own, build/eco, laid out as the project:
 # links to the committed sources and a build/ of its own, which holds the
 # ECO's databases under the base flow's names. The base flow's repair
 # rounds, views, GDS and every check of the project then run there
-# unchanged, on the ECO's layouts, while build/ keeps release 1.2's.
+# unchanged, on the ECO's layouts, while build/ keeps the base flow's.
 ECO        := $(BUILD)/eco
 ECO_PART   := $(ECO)/build/fie_part
 ECO_TOP    := $(ECO)/build/fie_top
@@ -34,7 +34,7 @@ $(ECO)/root: $(ECO)/root.sum
 	touch $@
 
 # The synthesized netlists and their stages, which the equivalence checks
-# read, are those of release 1.2.
+# read, are the base flow's.
 $(ECO_PART)/synth.v: $(PART)/synth.v $(ECO)/root
 	rm -rf $(ECO_PART)/synth.stages
 	cp -r $(PART)/synth.stages $(ECO_PART)/
@@ -48,7 +48,7 @@ $(ECO_TOP)/synth.v: $(TOP)/synth.v $(ECO)/root
 # ----------------------------------------------------------------------------
 # Stage 'xtalk', then the base flow's functional repair round
 # ----------------------------------------------------------------------------
-# eco/xtalk.tcl cures the quiet nets of release 1.2's routed database. Its
+# eco/xtalk.tcl cures the quiet nets of the base flow's routed database. Its
 # stronger reset drivers bring the reset's removal checks closer, so the
 # result goes through the base flow's functional repair round on extracted
 # wires (flow/common/eco_route.tcl, FLOW_ECO_MODE=func: setup and hold with
@@ -126,7 +126,7 @@ xtalk-views: $(ECO_PART)/final.odb $(ECO_TOP)/final.odb $(ECO_PART)/synth.v $(EC
 # its layouts, and their records go to runs/eco/. The four-state reset check runs on the RTL,
 # which the ECO leaves as it is, and on the ECO's routed netlists. The glitch
 # measure and the layout
-# tool's estimate must pass there and fail on release 1.2's layouts, whose
+# tool's estimate must pass there and fail on the base flow's layouts, whose
 # glitch record stays in runs/glitch.txt.
 XTALK_CHECKS := $(OWN_CHECKS) layout-gate xcheck xcheck-netlist glitch tool-noise
 
@@ -137,10 +137,10 @@ xtalk-checks: xtalk-views
 	  case $$file in */noise_holding.txt|*/flat_timing_f*.csv) ;; *) cp $$file runs/eco/ ;; esac; done; \
 	for check in glitch tool-noise; do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.base.log 2>&1; then \
-	    echo "xtalk-checks: FAIL, $$check passed on release 1.2's layouts"; status=1; \
+	    echo "xtalk-checks: FAIL, $$check passed on the base flow's layouts"; status=1; \
 	  elif grep -Eq '^(glitch|tool_noise): .*FAIL' $(BUILD)/$$check.base.log; then \
-	    echo "xtalk-checks: $$check failed on release 1.2's layouts, as it must"; \
-	  else echo "xtalk-checks: FAIL, $$check on release 1.2's layouts failed for another reason"; tail -5 $(BUILD)/$$check.base.log; status=1; fi; \
+	    echo "xtalk-checks: $$check failed on the base flow's layouts, as it must"; \
+	  else echo "xtalk-checks: FAIL, $$check on the base flow's layouts failed for another reason"; tail -5 $(BUILD)/$$check.base.log; status=1; fi; \
 	done; exit $$status
 
 xtalk-signoff: xtalk-views
@@ -149,7 +149,7 @@ xtalk-signoff: xtalk-views
 	$(SIGNOFF) run signoff/fie_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# The hand-off views of release 1.3 are the ECO's.
+# The hand-off views of a release are the ECO's.
 .PHONY: xtalk-handoff
 xtalk-handoff: xtalk-views
 	$(ECO_MAKE) base-handoff

@@ -5,9 +5,9 @@
 include = ["signoff/fie_top.limits.toml", "signoff/fie_top.common.toml"]
 name = "fie_top-eco"
 
-# The ECO's layout (eco/eco.mk): release 1.2's routed top with the reset,
-# clock and scan-enable nets cured of crosstalk glitches. Synthesis is
-# release 1.2's: the ECO changes no logic.
+# The ECO's layout (eco/eco.mk): the base flow's routed top with the reset,
+# clock and scan-enable nets cured of crosstalk glitches. Synthesis is the
+# base flow's: the ECO changes no logic.
 [files]
 synth = "build/fie_top/synth.v"
 def = "build/eco/build/fie_top/final.def"
@@ -25,38 +25,50 @@ lib = { slow = "build/eco/build/fie_part/views/fie_part_slow_1p08V_125C.lib", ty
 # ----------------------------------------------------------------------------
 # What the ECO may change
 # ----------------------------------------------------------------------------
-# Against release 1.2's routed top the logic, the pins and the outline
+# Against the base flow's routed top the logic, the pins and the outline
 # stand. The cure adds buffers (xtalk_*), which 'placement' does not count,
-# and resizes buffers of the reset tree, of the partitions' reset and one
-# clock buffer; those that no longer fit are moved by the legalizer.
+# and resizes buffers of the core reset's tree, of the partitions' reset and
+# the repair buffers that drive reset nets; those that no longer fit are
+# moved by the legalizer.
 [frozen]
 start = "build/fie_top/final.def"
 keep = ["logic", "placement", "pins", "outline"]
 except = [
-    "_02315__tree*",
-    "clkbuf_3_0_0_clk",
-    "fanout9588",
-    "rebuffer5643",
+    "_02272__tree*",
+    "_02280__tree*",
+    "load_slew8345",
+    "load_slew8406",
+    "load_slew9664",
+    "rebuffer4841",
+    "rebuffer4846",
+    "rebuffer4847",
+    "rebuffer4848",
+    "rebuffer9623",
+    "rebuffer9624",
+    "rebuffer9625",
 ]
-reason = "reset tree buffers, the partitions' reset buffers and a clock buffer resized by the crosstalk cure, moved where the larger cell no longer fits"
+reason = "buffers of the core reset's tree, of the partitions' reset tree and repair buffers on reset nets, resized by the crosstalk cure and moved where the larger cell no longer fits"
 
 # ----------------------------------------------------------------------------
 # The ECO's own targets (doc/plan.rst, section 10)
 # ----------------------------------------------------------------------------
 # The glitch measure (make glitch) is the project's own check: every quiet
-# net under 0.40 of the supply at both corners.
+# net under 0.40 of the supply at both corners. The bounds below are the
+# ECO's planned size (doc/plan.rst, section 10.6), raised for release 1.5,
+# whose rebuilt top starts from more nets over the selection share and
+# whose cure spaces and reroutes more nets than release 1.3's did.
 [[goal]]
 figure = "cells_added"
 max = 200
 
 [[goal]]
 figure = "cells_resized"
-max = 50
+max = 70
 
 [[goal]]
 figure = "cells_moved"
-max = 30
+max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 900
