@@ -299,6 +299,23 @@ and the views leave out:
   corner. The timing of release 1.3's views and sign-off stands as signed off, without
   crosstalk delay.
 
+10.2 Release 1.5
+----------------
+
+Release 1.5 corrects three faults of the RTL (design review, R29 to R31) in the top's units
+alone, so the partition's netlist and base layout are release 1.4's, and the top is laid out
+again (P23); the crosstalk ECO runs on both (X3, ``runs/runs.rst``, section 20). What the chip
+sees in the views:
+
+- Pins, outlines, LEF abstracts and constraints are unchanged.
+- Engine GDS, netlists and SPEF are new. The engine's function changes at its ports where the
+  interface states it: a word taken before ``acq_rst_n`` reaches the decoder (section 4.4), a
+  readout waits for room in the output FIFO (section 3.3), and the whitening floor changes the
+  drift records' peak heights and, on weak textures, the drift (stallion-fie specification,
+  section 2.4).
+- Partition GDS, netlist and Liberty views change with the ECO on the same base layout: cell
+  area 447,890 um2 (release 1.4: 447,948 um2), setup +0.354 ns and hold +0.091 ns by sign-off.
+
 11. Open and unchecked
 ======================
 
