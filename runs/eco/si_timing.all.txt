@@ -1,86 +1,86 @@
 # si_timing.all.txt: written by make si-timing (tests/noise/si_run.sh, si_spef.py, si_timing.tcl, flow/fie_top/flat_timing.tcl)
 # couplings of all nets; worst slack in ns and endpoints under 0 at each level, mode and corner, bounding case then refined
-si_spef: bound fie_part slow_1p08V_125C: bounding case; all nets coupled; 23758 nets, 23758 coupled, 0 without wire, 0 planted; wire capacitance 254.46 pF, early 62.44, late 484.55; largest coupled share 1.001 (_04067_)
-si_spef: bound fie_part fast_1p32V_m40C: bounding case; all nets coupled; 23758 nets, 23758 coupled, 0 without wire, 0 planted; wire capacitance 199.94 pF, early 49.06, late 380.72; largest coupled share 1.001 (_04067_)
-si_spef: bound fie_top slow_1p08V_125C: bounding case; all nets coupled; 41421 nets, 41420 coupled, 0 without wire, 0 planted; wire capacitance 402.14 pF, early 97.23, late 765.60; largest coupled share 1.002 (net11748)
-si_spef: bound fie_top fast_1p32V_m40C: bounding case; all nets coupled; 41421 nets, 41420 coupled, 0 without wire, 0 planted; wire capacitance 315.97 pF, early 76.39, late 601.54; largest coupled share 1.002 (net11748)
-si_timing: bound fie_part func slow_1p08V_125C, slews of 23825 nets in build/si/all/fie_part.bound.func.slow_1p08V_125C.slews.tsv
-si_timing: bound fie_part func slow_1p08V_125C setup -3.225 hold -0.827, under 0.00 ns: 461 setup and 797 hold endpoints MISS
-si_timing: bound fie_top func slow_1p08V_125C, slews of 41423 nets in build/si/all/fie_top.bound.func.slow_1p08V_125C.slews.tsv
-si_timing: bound fie_top func slow_1p08V_125C setup -2.854 hold -0.527, under 0.00 ns: 1007 setup and 1874 hold endpoints MISS
-si_timing: bound flat func slow_1p08V_125C, endpoints under 0.0 ns, setup 2749, hold 4885, in build/si/all/flat.bound.func.slow_1p08V_125C.paths.tsv
-si_timing: bound flat func slow_1p08V_125C, worst setup  -3.840 ns, u_part0/xout_data[29]$_DFFE_PP0P_/Q (u_part0) to u_engine.u_frame_seq.fit_y_plus[13]$_DFFE_PP0P_/D (top)
-si_timing: bound flat func slow_1p08V_125C, worst hold   -0.952 ns, u_engine.u_frame_seq.ctl_arg[45]$_DFFE_PP0P_/Q (top) to u_part2/arg_q[5]$_DFF_PP0_/D (u_part2)
-si_timing: bound flat func slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 45 found
-si_timing: bound fie_part func fast_1p32V_m40C, slews of 23825 nets in build/si/all/fie_part.bound.func.fast_1p32V_m40C.slews.tsv
-si_timing: bound fie_part func fast_1p32V_m40C setup 1.219 hold -0.299, under 0.00 ns: 0 setup and 744 hold endpoints MISS
-si_timing: bound fie_top func fast_1p32V_m40C, slews of 41423 nets in build/si/all/fie_top.bound.func.fast_1p32V_m40C.slews.tsv
-si_timing: bound fie_top func fast_1p32V_m40C setup 0.516 hold -0.179, under 0.00 ns: 0 setup and 1927 hold endpoints MISS
-si_timing: bound flat func fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 4747, in build/si/all/flat.bound.func.fast_1p32V_m40C.paths.tsv
-si_timing: bound flat func fast_1p32V_m40C, worst setup   1.825 ns, scan_in[8] (port) to u_result.u_fifo.gen_word[29].word_q[24]$_DFFE_PP_/SCD (top)
-si_timing: bound flat func fast_1p32V_m40C, worst hold   -0.361 ns, u_engine.u_frame_seq.ctl_arg[45]$_DFFE_PP0P_/Q (top) to u_part2/arg_q[5]$_DFF_PP0_/D (u_part2)
-si_timing: bound flat func fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 23 found
-si_timing: bound fie_part shift slow_1p08V_125C, slews of 23825 nets in build/si/all/fie_part.bound.shift.slow_1p08V_125C.slews.tsv
-si_timing: bound fie_part shift slow_1p08V_125C setup 9.495 hold -0.827, under 0.00 ns: 0 setup and 797 hold endpoints MISS
-si_timing: bound fie_top shift slow_1p08V_125C, slews of 41423 nets in build/si/all/fie_top.bound.shift.slow_1p08V_125C.slews.tsv
-si_timing: bound fie_top shift slow_1p08V_125C setup -0.949 hold -0.527, under 0.00 ns: 243 setup and 2460 hold endpoints MISS
-si_timing: bound flat shift slow_1p08V_125C, endpoints under 0.0 ns, setup 0, hold 5515, in build/si/all/flat.bound.shift.slow_1p08V_125C.paths.tsv
-si_timing: bound flat shift slow_1p08V_125C, worst setup   4.268 ns, u_in_fifo.rd_gray_q[2]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[2].meta_q$_DFF_PP0_/D (top)
-si_timing: bound flat shift slow_1p08V_125C, worst hold   -0.952 ns, u_engine.u_frame_seq.ctl_arg[45]$_DFFE_PP0P_/Q (top) to u_part2/arg_q[5]$_DFF_PP0_/D (u_part2)
-si_timing: bound flat shift slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 40 found
-si_timing: bound fie_part shift fast_1p32V_m40C, slews of 23825 nets in build/si/all/fie_part.bound.shift.fast_1p32V_m40C.slews.tsv
-si_timing: bound fie_part shift fast_1p32V_m40C setup 17.246 hold -0.299, under 0.00 ns: 0 setup and 744 hold endpoints MISS
-si_timing: bound fie_top shift fast_1p32V_m40C, slews of 41423 nets in build/si/all/fie_top.bound.shift.fast_1p32V_m40C.slews.tsv
-si_timing: bound fie_top shift fast_1p32V_m40C setup 0.654 hold -0.179, under 0.00 ns: 0 setup and 2148 hold endpoints MISS
-si_timing: bound flat shift fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 4957, in build/si/all/flat.bound.shift.fast_1p32V_m40C.paths.tsv
-si_timing: bound flat shift fast_1p32V_m40C, worst setup   6.534 ns, u_in_fifo.rd_gray_q[2]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[2].meta_q$_DFF_PP0_/D (top)
-si_timing: bound flat shift fast_1p32V_m40C, worst hold   -0.361 ns, u_engine.u_frame_seq.ctl_arg[45]$_DFFE_PP0P_/Q (top) to u_part2/arg_q[5]$_DFF_PP0_/D (u_part2)
-si_timing: bound flat shift fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 22 found
-si_spef: refined fie_part slow_1p08V_125C: refined, 0.959 of the coupling kept; all nets coupled; 23758 nets, 23758 coupled, 0 without wire, 0 planted; wire capacitance 254.46 pF, early 70.84, late 476.16; largest coupled share 1.003 (net2292)
-si_spef: refined fie_part fast_1p32V_m40C: refined, 0.962 of the coupling kept; all nets coupled; 23758 nets, 23758 coupled, 0 without wire, 0 planted; wire capacitance 199.94 pF, early 55.16, late 374.63; largest coupled share 1.003 (net2292)
-si_spef: refined fie_top slow_1p08V_125C: refined, 0.982 of the coupling kept; all nets coupled; 41421 nets, 41420 coupled, 0 without wire, 0 planted; wire capacitance 402.14 pF, early 102.80, late 760.02; largest coupled share 1.003 (_07604_)
-si_spef: refined fie_top fast_1p32V_m40C: refined, 0.983 of the coupling kept; all nets coupled; 41421 nets, 41420 coupled, 0 without wire, 0 planted; wire capacitance 315.97 pF, early 80.58, late 597.35; largest coupled share 1.003 (_07604_)
-si_timing: refined fie_part func slow_1p08V_125C, slews of 23825 nets in build/si/all/fie_part.refined.func.slow_1p08V_125C.slews.tsv
-si_timing: refined fie_part func slow_1p08V_125C setup -3.144 hold -0.704, under 0.00 ns: 360 setup and 540 hold endpoints MISS
-si_timing: refined fie_top func slow_1p08V_125C, slews of 41423 nets in build/si/all/fie_top.refined.func.slow_1p08V_125C.slews.tsv
-si_timing: refined fie_top func slow_1p08V_125C setup -2.771 hold -0.387, under 0.00 ns: 875 setup and 1766 hold endpoints MISS
-si_timing: refined flat func slow_1p08V_125C, endpoints under 0.0 ns, setup 2310, hold 3893, in build/si/all/flat.refined.func.slow_1p08V_125C.paths.tsv
-si_timing: refined flat func slow_1p08V_125C, worst setup  -3.655 ns, u_part0/xout_data[29]$_DFFE_PP0P_/Q (u_part0) to u_engine.u_frame_seq.fit_y_plus[13]$_DFFE_PP0P_/D (top)
-si_timing: refined flat func slow_1p08V_125C, worst hold   -0.782 ns, u_engine.u_frame_seq.ctl_arg[71]$_DFFE_PP0P_/Q (top) to u_part3/arg_q[11]$_DFF_PP0_/D (u_part3)
+si_spef: bound fie_part slow_1p08V_125C: bounding case; all nets coupled; 23748 nets, 23748 coupled, 0 without wire, 0 planted; wire capacitance 254.50 pF, early 62.54, late 484.51; largest coupled share 1.001 (_04067_)
+si_spef: bound fie_part fast_1p32V_m40C: bounding case; all nets coupled; 23748 nets, 23748 coupled, 0 without wire, 0 planted; wire capacitance 199.97 pF, early 49.14, late 380.69; largest coupled share 1.001 (_04067_)
+si_spef: bound fie_top slow_1p08V_125C: bounding case; all nets coupled; 40834 nets, 40831 coupled, 0 without wire, 0 planted; wire capacitance 385.57 pF, early 96.70, late 732.55; largest coupled share 1.001 (_16383_)
+si_spef: bound fie_top fast_1p32V_m40C: bounding case; all nets coupled; 40834 nets, 40831 coupled, 0 without wire, 0 planted; wire capacitance 302.95 pF, early 75.98, late 575.57; largest coupled share 1.001 (_16383_)
+si_timing: bound fie_part func slow_1p08V_125C, slews of 23815 nets in build/si/all/fie_part.bound.func.slow_1p08V_125C.slews.tsv
+si_timing: bound fie_part func slow_1p08V_125C setup -3.304 hold -0.827, under 0.00 ns: 463 setup and 792 hold endpoints MISS
+si_timing: bound fie_top func slow_1p08V_125C, slews of 40836 nets in build/si/all/fie_top.bound.func.slow_1p08V_125C.slews.tsv
+si_timing: bound fie_top func slow_1p08V_125C setup -2.891 hold -0.479, under 0.00 ns: 1136 setup and 918 hold endpoints MISS
+si_timing: bound flat func slow_1p08V_125C, endpoints under 0.0 ns, setup 2786, hold 4012, in build/si/all/flat.bound.func.slow_1p08V_125C.paths.tsv
+si_timing: bound flat func slow_1p08V_125C, worst setup  -3.635 ns, u_part0/xout_valid[1]$_DFF_PP0_/Q (u_part0) to u_engine.u_crossbar.rd_data[17]$_DFF_PP0_/D (top)
+si_timing: bound flat func slow_1p08V_125C, worst hold   -0.836 ns, u_result.res_tdata[26]$_DFFE_PP0P_/Q (top) to res_tdata[26] (port)
+si_timing: bound flat func slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 44 found
+si_timing: bound fie_part func fast_1p32V_m40C, slews of 23815 nets in build/si/all/fie_part.bound.func.fast_1p32V_m40C.slews.tsv
+si_timing: bound fie_part func fast_1p32V_m40C setup 1.220 hold -0.298, under 0.00 ns: 0 setup and 743 hold endpoints MISS
+si_timing: bound fie_top func fast_1p32V_m40C, slews of 40836 nets in build/si/all/fie_top.bound.func.fast_1p32V_m40C.slews.tsv
+si_timing: bound fie_top func fast_1p32V_m40C setup 0.480 hold -0.163, under 0.00 ns: 0 setup and 824 hold endpoints MISS
+si_timing: bound flat func fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 3785, in build/si/all/flat.bound.func.fast_1p32V_m40C.paths.tsv
+si_timing: bound flat func fast_1p32V_m40C, worst setup   1.888 ns, scan_in[8] (port) to u_result.u_fifo.gen_word[10].word_q[19]$_DFFE_PP_/SCD (top)
+si_timing: bound flat func fast_1p32V_m40C, worst hold   -0.309 ns, u_result.res_tdata[26]$_DFFE_PP0P_/Q (top) to res_tdata[26] (port)
+si_timing: bound flat func fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 26 found
+si_timing: bound fie_part shift slow_1p08V_125C, slews of 23815 nets in build/si/all/fie_part.bound.shift.slow_1p08V_125C.slews.tsv
+si_timing: bound fie_part shift slow_1p08V_125C setup 9.365 hold -0.827, under 0.00 ns: 0 setup and 792 hold endpoints MISS
+si_timing: bound fie_top shift slow_1p08V_125C, slews of 40836 nets in build/si/all/fie_top.bound.shift.slow_1p08V_125C.slews.tsv
+si_timing: bound fie_top shift slow_1p08V_125C setup -1.275 hold -0.869, under 0.00 ns: 264 setup and 4630 hold endpoints MISS
+si_timing: bound flat shift slow_1p08V_125C, endpoints under 0.0 ns, setup 0, hold 7773, in build/si/all/flat.bound.shift.slow_1p08V_125C.paths.tsv
+si_timing: bound flat shift slow_1p08V_125C, worst setup   4.241 ns, u_in_fifo.rd_gray_q[0]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[0].meta_q$_DFF_PP0_/D (top)
+si_timing: bound flat shift slow_1p08V_125C, worst hold   -0.873 ns, scan_en (port) to u_engine.g_lane[0].u_shift_lane.part_acc[15]$_DFF_PP0_/SCE (top)
+si_timing: bound flat shift slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 42 found
+si_timing: bound fie_part shift fast_1p32V_m40C, slews of 23815 nets in build/si/all/fie_part.bound.shift.fast_1p32V_m40C.slews.tsv
+si_timing: bound fie_part shift fast_1p32V_m40C setup 17.186 hold -0.298, under 0.00 ns: 0 setup and 743 hold endpoints MISS
+si_timing: bound fie_top shift fast_1p32V_m40C, slews of 40836 nets in build/si/all/fie_top.bound.shift.fast_1p32V_m40C.slews.tsv
+si_timing: bound fie_top shift fast_1p32V_m40C setup 0.742 hold -0.291, under 0.00 ns: 0 setup and 4108 hold endpoints MISS
+si_timing: bound flat shift fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 7081, in build/si/all/flat.bound.shift.fast_1p32V_m40C.paths.tsv
+si_timing: bound flat shift fast_1p32V_m40C, worst setup   6.553 ns, u_in_fifo.rd_gray_q[0]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[0].meta_q$_DFF_PP0_/D (top)
+si_timing: bound flat shift fast_1p32V_m40C, worst hold   -0.309 ns, u_result.res_tdata[26]$_DFFE_PP0P_/Q (top) to res_tdata[26] (port)
+si_timing: bound flat shift fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 26 found
+si_spef: refined fie_part slow_1p08V_125C: refined, 0.960 of the coupling kept; all nets coupled; 23748 nets, 23748 coupled, 0 without wire, 0 planted; wire capacitance 254.50 pF, early 70.82, late 476.23; largest coupled share 1.001 (net1651)
+si_spef: refined fie_part fast_1p32V_m40C: refined, 0.963 of the coupling kept; all nets coupled; 23748 nets, 23748 coupled, 0 without wire, 0 planted; wire capacitance 199.97 pF, early 55.09, late 374.74; largest coupled share 1.001 (_12920_)
+si_spef: refined fie_top slow_1p08V_125C: refined, 0.983 of the coupling kept; all nets coupled; 40834 nets, 40831 coupled, 0 without wire, 0 planted; wire capacitance 385.57 pF, early 101.88, late 727.37; largest coupled share 1.004 (_08703_)
+si_spef: refined fie_top fast_1p32V_m40C: refined, 0.983 of the coupling kept; all nets coupled; 40834 nets, 40831 coupled, 0 without wire, 0 planted; wire capacitance 302.95 pF, early 79.92, late 571.64; largest coupled share 1.004 (_08703_)
+si_timing: refined fie_part func slow_1p08V_125C, slews of 23815 nets in build/si/all/fie_part.refined.func.slow_1p08V_125C.slews.tsv
+si_timing: refined fie_part func slow_1p08V_125C setup -3.225 hold -0.707, under 0.00 ns: 358 setup and 545 hold endpoints MISS
+si_timing: refined fie_top func slow_1p08V_125C, slews of 40836 nets in build/si/all/fie_top.refined.func.slow_1p08V_125C.slews.tsv
+si_timing: refined fie_top func slow_1p08V_125C setup -2.822 hold -0.370, under 0.00 ns: 1080 setup and 363 hold endpoints MISS
+si_timing: refined flat func slow_1p08V_125C, endpoints under 0.0 ns, setup 2320, hold 2533, in build/si/all/flat.refined.func.slow_1p08V_125C.paths.tsv
+si_timing: refined flat func slow_1p08V_125C, worst setup  -3.487 ns, u_part0/xout_valid[1]$_DFF_PP0_/Q (u_part0) to u_engine.u_crossbar.rd_data[17]$_DFF_PP0_/D (top)
+si_timing: refined flat func slow_1p08V_125C, worst hold   -0.722 ns, u_result.res_tdata[26]$_DFFE_PP0P_/Q (top) to res_tdata[26] (port)
 si_timing: refined flat func slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 37 found
-si_timing: refined fie_part func fast_1p32V_m40C, slews of 23825 nets in build/si/all/fie_part.refined.func.fast_1p32V_m40C.slews.tsv
-si_timing: refined fie_part func fast_1p32V_m40C setup 1.255 hold -0.262, under 0.00 ns: 0 setup and 478 hold endpoints MISS
-si_timing: refined fie_top func fast_1p32V_m40C, slews of 41423 nets in build/si/all/fie_top.refined.func.fast_1p32V_m40C.slews.tsv
-si_timing: refined fie_top func fast_1p32V_m40C setup 0.540 hold -0.134, under 0.00 ns: 0 setup and 1846 hold endpoints MISS
-si_timing: refined flat func fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 3702, in build/si/all/flat.refined.func.fast_1p32V_m40C.paths.tsv
-si_timing: refined flat func fast_1p32V_m40C, worst setup   1.858 ns, scan_in[8] (port) to u_result.u_fifo.gen_word[29].word_q[24]$_DFFE_PP_/SCD (top)
-si_timing: refined flat func fast_1p32V_m40C, worst hold   -0.311 ns, u_engine.u_frame_seq.ctl_arg[45]$_DFFE_PP0P_/Q (top) to u_part2/arg_q[5]$_DFF_PP0_/D (u_part2)
-si_timing: refined flat func fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 21 found
-si_timing: refined fie_part shift slow_1p08V_125C, slews of 23825 nets in build/si/all/fie_part.refined.shift.slow_1p08V_125C.slews.tsv
-si_timing: refined fie_part shift slow_1p08V_125C setup 9.687 hold -0.704, under 0.00 ns: 0 setup and 540 hold endpoints MISS
-si_timing: refined fie_top shift slow_1p08V_125C, slews of 41423 nets in build/si/all/fie_top.refined.shift.slow_1p08V_125C.slews.tsv
-si_timing: refined fie_top shift slow_1p08V_125C setup -0.865 hold -0.387, under 0.00 ns: 179 setup and 1851 hold endpoints MISS
-si_timing: refined flat shift slow_1p08V_125C, endpoints under 0.0 ns, setup 0, hold 3982, in build/si/all/flat.refined.shift.slow_1p08V_125C.paths.tsv
-si_timing: refined flat shift slow_1p08V_125C, worst setup   4.270 ns, u_in_fifo.rd_gray_q[2]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[2].meta_q$_DFF_PP0_/D (top)
-si_timing: refined flat shift slow_1p08V_125C, worst hold   -0.782 ns, u_engine.u_frame_seq.ctl_arg[71]$_DFFE_PP0P_/Q (top) to u_part3/arg_q[11]$_DFF_PP0_/D (u_part3)
-si_timing: refined flat shift slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 34 found
-si_timing: refined fie_part shift fast_1p32V_m40C, slews of 23825 nets in build/si/all/fie_part.refined.shift.fast_1p32V_m40C.slews.tsv
-si_timing: refined fie_part shift fast_1p32V_m40C setup 17.301 hold -0.262, under 0.00 ns: 0 setup and 479 hold endpoints MISS
-si_timing: refined fie_top shift fast_1p32V_m40C, slews of 41423 nets in build/si/all/fie_top.refined.shift.fast_1p32V_m40C.slews.tsv
-si_timing: refined fie_top shift fast_1p32V_m40C setup 0.678 hold -0.134, under 0.00 ns: 0 setup and 1885 hold endpoints MISS
-si_timing: refined flat shift fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 3744, in build/si/all/flat.refined.shift.fast_1p32V_m40C.paths.tsv
-si_timing: refined flat shift fast_1p32V_m40C, worst setup   6.536 ns, u_in_fifo.rd_gray_q[2]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[2].meta_q$_DFF_PP0_/D (top)
-si_timing: refined flat shift fast_1p32V_m40C, worst hold   -0.311 ns, u_engine.u_frame_seq.ctl_arg[45]$_DFFE_PP0P_/Q (top) to u_part2/arg_q[5]$_DFF_PP0_/D (u_part2)
-si_timing: refined flat shift fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 21 found
+si_timing: refined fie_part func fast_1p32V_m40C, slews of 23815 nets in build/si/all/fie_part.refined.func.fast_1p32V_m40C.slews.tsv
+si_timing: refined fie_part func fast_1p32V_m40C setup 1.256 hold -0.262, under 0.00 ns: 0 setup and 484 hold endpoints MISS
+si_timing: refined fie_top func fast_1p32V_m40C, slews of 40836 nets in build/si/all/fie_top.refined.func.fast_1p32V_m40C.slews.tsv
+si_timing: refined fie_top func fast_1p32V_m40C setup 0.497 hold -0.130, under 0.00 ns: 0 setup and 280 hold endpoints MISS
+si_timing: refined flat func fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 2245, in build/si/all/flat.refined.func.fast_1p32V_m40C.paths.tsv
+si_timing: refined flat func fast_1p32V_m40C, worst setup   1.929 ns, scan_in[8] (port) to u_result.u_fifo.gen_word[10].word_q[19]$_DFFE_PP_/SCD (top)
+si_timing: refined flat func fast_1p32V_m40C, worst hold   -0.267 ns, u_result.res_tdata[26]$_DFFE_PP0P_/Q (top) to res_tdata[26] (port)
+si_timing: refined flat func fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 23 found
+si_timing: refined fie_part shift slow_1p08V_125C, slews of 23815 nets in build/si/all/fie_part.refined.shift.slow_1p08V_125C.slews.tsv
+si_timing: refined fie_part shift slow_1p08V_125C setup 9.551 hold -0.708, under 0.00 ns: 0 setup and 545 hold endpoints MISS
+si_timing: refined fie_top shift slow_1p08V_125C, slews of 40836 nets in build/si/all/fie_top.refined.shift.slow_1p08V_125C.slews.tsv
+si_timing: refined fie_top shift slow_1p08V_125C setup -1.218 hold -0.785, under 0.00 ns: 252 setup and 3785 hold endpoints MISS
+si_timing: refined flat shift slow_1p08V_125C, endpoints under 0.0 ns, setup 0, hold 5957, in build/si/all/flat.refined.shift.slow_1p08V_125C.paths.tsv
+si_timing: refined flat shift slow_1p08V_125C, worst setup   4.244 ns, u_in_fifo.rd_gray_q[0]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[0].meta_q$_DFF_PP0_/D (top)
+si_timing: refined flat shift slow_1p08V_125C, worst hold   -0.787 ns, scan_en (port) to u_engine.g_lane[0].u_shift_lane.part_acc[15]$_DFF_PP0_/SCE (top)
+si_timing: refined flat shift slow_1p08V_125C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 35 found
+si_timing: refined fie_part shift fast_1p32V_m40C, slews of 23815 nets in build/si/all/fie_part.refined.shift.fast_1p32V_m40C.slews.tsv
+si_timing: refined fie_part shift fast_1p32V_m40C setup 17.240 hold -0.262, under 0.00 ns: 0 setup and 484 hold endpoints MISS
+si_timing: refined fie_top shift fast_1p32V_m40C, slews of 40836 nets in build/si/all/fie_top.refined.shift.fast_1p32V_m40C.slews.tsv
+si_timing: refined fie_top shift fast_1p32V_m40C setup 0.762 hold -0.267, under 0.00 ns: 0 setup and 3254 hold endpoints MISS
+si_timing: refined flat shift fast_1p32V_m40C, endpoints under 0.0 ns, setup 0, hold 5262, in build/si/all/flat.refined.shift.fast_1p32V_m40C.paths.tsv
+si_timing: refined flat shift fast_1p32V_m40C, worst setup   6.555 ns, u_in_fifo.rd_gray_q[0]$_DFFE_PP0P_/Q (top) to u_in_fifo.u_sync_rd_ptr.gen_bit[0].meta_q$_DFF_PP0_/D (top)
+si_timing: refined flat shift fast_1p32V_m40C, worst hold   -0.269 ns, scan_en (port) to u_engine.g_lane[0].u_shift_lane.part_acc[15]$_DFF_PP0_/SCE (top)
+si_timing: refined flat shift fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 23 found
 # failing endpoints by class: count and worst slack in ns, at the slow / fast corner
 # method   class                  slow             fast
-# bound    band bus       452   -3.840       0        -
-# bound    partition     1716   -3.225       0        -
-# bound    top            581   -2.854       0        -
+# bound    band bus       357   -3.635       0        -
+# bound    partition     1728   -3.304       0        -
+# bound    top            701   -2.891       0        -
 # bound    scan             0        -       0        -
-# bound    hold         10400   -0.952    9704   -0.361
-# refined  band bus       437   -3.655       0        -
-# refined  partition     1324   -3.144       0        -
-# refined  top            549   -2.771       0        -
+# bound    hold         11785   -0.873   10866   -0.309
+# refined  band bus       292   -3.487       0        -
+# refined  partition     1320   -3.225       0        -
+# refined  top            708   -2.822       0        -
 # refined  scan             0        -       0        -
-# refined  hold          7875   -0.782    7446   -0.311
+# refined  hold          8490   -0.787    7507   -0.269
