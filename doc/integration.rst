@@ -324,8 +324,11 @@ The die of release 1.1 is 6.999 mm2 at 1.667:1, within the requirements' 7 mm2 a
 T9 pass the kit's main and extra DRC rules. The items below are open or unchecked on the release
 1.1 layouts.
 
-- Timing with crosstalk delay misses at both levels (section 10.1; ``runs/runs.rst``, section
-  18). Sign-off, the views and the SPEF of the hand-off leave the couplings grounded at their
+- The glitch measure misses at the top's fast corner on release 1.5's ECO layout: one reset net
+  of the ECO's repeaters, ``xtalk_net12097``, reads 0.434 of the supply against 0.40 on
+  sign-off's parasitics (``runs/runs.rst``, section 21).
+- Timing with crosstalk delay misses at both levels (section 10.1; ``runs/runs.rst``, sections
+  18 and 20). Sign-off, the views and the SPEF of the hand-off leave the couplings grounded at their
   value.
 - The top's constraints hold its share of the partitions' input budgets, but not of the output
   budgets, which only flat timing holds. A chip that times the engine by the partition's views

@@ -382,3 +382,37 @@ window read about zero drift (error 6 pixels on the drift of (-6, +5)). What sta
   1.62 pixels at 100 and 2.50 pixels at 300 LSB rms.
 - Texture up to 0.2 cycles a pixel at 300 LSB rms with the flat window: up to 0.56 pixel.
 - Texture up to 0.35 cycles a pixel: at most 0.125 pixel in every case.
+
+11. Release 1.5
+===============
+
+Release 1.5 changes the top's RTL in three units (``fie_acq_in``, ``fie_frame_seq``,
+``fie_whiten``) and regenerates every expected output, and its bench has two more runs
+(``full_fifo``, ``band_limited``). In its release run, W22 (partition, design's bench) caught 26
+of 30 (86.7%) and 17 of 20 in control logic, and T21 (top) 28 of 30 (93.3%) and 19 of 20; both
+pass the bars. The survivors:
+
+===== ===== ============================================================================ ==========
+Level No.   Mutant                                                                       Outcome
+===== ===== ============================================================================ ==========
+top   1     ``fie_frame_seq``: next_state[2] stuck at 0 in the peak capture              no effect
+top   31    ``fie_window`` (u_part3): ``signed_pipe`` never reset                        open
+top   96    ``fie_acc_ctl`` (u_part0): ``dest_beat`` stuck at 1 in the odd-value clock   no effect
+            gate's enable
+part  12    ``fie_fft_serial``: ``c64_tag_pipe`` never reset                             no effect
+part  18    ``fie_reset_sync`` (the FFT line's reset): ``rst_n`` inverted in the test    open
+            mode select
+part  20    ``fie_fft_bf``: bit 3 of the constant 16'h8000 inverted in a butterfly's     open
+            compare
+part  30    ``fie_raw_stream``: ``stage_offset`` never reset                             no effect
+part  91    ``fie_part_seq``: ``busy`` stuck at 1 in the INV_ROW select                  no effect
+part  103   ``fie_fft_sdf_serial`` (distance-2 stage): ``second`` stuck at 0 in the      unreachable
+            output valid
+part  111   ``fie_raw_stream``: ``zero_a`` stuck at 0 in the read enable                 no effect
+===== ===== ============================================================================ ==========
+
+Top 1 and 96 and partition 12, 30, 91, 103 and 111 are the survivors of section 9, for the
+reasons given there. Top 31 and partition 18 and 20 survive for the first time; they are not
+analysed, and no test yet kills them. They stay open, listed misses of the rule that a surviving
+mutant gets a better test.
+

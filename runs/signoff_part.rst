@@ -417,3 +417,27 @@ the test targets, CI's script, documents and records alone.
 
 Their figures equal W19's and WE3's (``record`` passed): setup +0.353 and +0.352 ns, hold
 +0.092 ns, cell area 445,098 and 447,948 um2, power 22.09 and 22.10 mW.
+
+14. W21, WE5, W22 and WE6: release 1.5
+======================================
+
+Release 1.5 keeps the partition's RTL and base layout (P22, DEF d44f3e4d...) and changes its ECO
+(X3, DEF 5f0322e4..., ``runs/runs.rst``, section 20). W21 and WE5 ran on the working build with
+``--record``: W21 passed; WE5 failed only on ``frozen``, whose list named X2's moved cells, and on
+the ECO's planned size (624 nets rerouted against 500). Commit 5dcb9b9 names X3's moved cells
+and states the plan for release 1.5. W22 and WE6 are the partition's runs in the release run of
+release 1.5, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on a clean clone of
+5dcb9b9, which built both levels and the ECO again with byte-equal DEFs:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS fie_part-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+- W22: setup +0.353 ns, hold +0.092 ns, cell area 445,098 um2, IR drop 0.087%, power 22.08 mW
+  (the bench's activity after the whitening floor).
+- WE6: setup +0.354 ns, hold +0.091 ns, cell area 447,890 um2; 145 cells added, 43 resized, 31
+  moved, 624 nets rerouted, each within the plan for release 1.5.
+- Coverage by the design's bench 100% of lines and 97.6% of branches; mutants 26 of 30 and 17 of
+  20 (``runs/mutants.rst``, section 11).
+

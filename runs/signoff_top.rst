@@ -473,3 +473,26 @@ Their figures equal T18's and TE4's (``record`` passed): setup +0.330 and +0.398
 and +0.109 ns, power 130.8 and 130.9 mW. Every project check on the ECO's layouts passed in the
 same run, and its 13 runs on bad input failed as they must, the glitch measure and the router's
 warning on release 1.2's layouts among them.
+
+17. T20, TE6, T21 and TE7: release 1.5
+======================================
+
+Release 1.5 lays the top out again from the corrected RTL (P23, DEF 72474afc...) and runs the
+crosstalk ECO on it (X3, DEF d28dd2ec..., ``runs/runs.rst``, section 20). T20 and TE6 ran on the
+working build with ``--record``: T20 passed (30 checks); TE6 failed only on the ECO's planned
+size of release 1.3 (58 resized, 44 moved, 822 rerouted) and on ``levels``, since WE5 had
+failed. T21 and TE7 are the top's runs in the release run of release 1.5 on a clean clone of
+5dcb9b9 (``runs/signoff_part.rst``, section 14):
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fie_top-eco: 32 passed; not applicable: rebuilt, faults
+
+- T21: setup +0.372 ns, hold +0.150 ns, power 130.26 mW, IR drop 0.146% (VSS).
+- TE7: setup +0.368 ns, hold +0.138 ns, cell area 727,754 um2, IR drop 0.103% (VDD) and 0.146%
+  (VSS), power 130.36 mW; 100 cells added, 58 resized, 44 moved, 822 nets rerouted, each within
+  the plan for release 1.5; die 6,998,892 um2 at 1.667:1, 16,119 cycles a frame.
+- Coverage by the design's bench 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19
+  of 20 (``runs/mutants.rst``, section 11); 24 gate-level runs pass.
+

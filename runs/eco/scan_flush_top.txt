@@ -9,6 +9,6 @@ chain 5   length 2671   PASS  256 bits, through u_part2 chain 1
 chain 6   length 2671   PASS  256 bits, through u_part3 chain 0
 chain 7   length 2671   PASS  256 bits, through u_part3 chain 1
 chain 8   length 650    PASS  2277 bits
-chain 9   length 335    PASS  2592 bits
-scan flops 22353, on traced chains 22353: PASS
+chain 9   length 337    PASS  2590 bits
+scan flops 22355, on traced chains 22355: PASS
 11 passed, 0 failed

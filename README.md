@@ -7,68 +7,80 @@ transforms the accumulator into the next reference. It is built in IHP SG13G2 fo
 one sample a cycle, as four hardened partitions `fie_part` (one abstract placed four ways, five
 SRAMs each) and the top level `fie_top`.
 
-![Routed top, releases 1.3 and 1.4 (crosstalk ECO X2 on layout P22)](runs/fie_top_small.png)
+![Routed top, release 1.5 (crosstalk ECO X3 on layout P23)](runs/fie_top_small.png)
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_review.rst`,
-`doc/budgets.rst`, `doc/integration.rst`, `doc/releases.rst` (1.0 to 1.3); run records in
+`doc/budgets.rst`, `doc/integration.rst`, `doc/releases.rst` (1.0 to 1.4); run records in
 `runs/`.
 
-## Targets and measured results at release 1.4
+## Targets and measured results at release 1.5
 
-Release 1.4 is commit 399caed: release 1.3's layouts, byte-equal (the ECO X2 on P22), with the
-router's own options and commands moved to `tools/`, a timing check with crosstalk delay, and a
-faster CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean
-clone of 0313580, whose flow the release keeps (92 minutes), gave SIGNOFF PASS for each level's
-base configuration (W20, 29 checks; T19, 31) and ECO configuration (WE4, 31; TE5, 32) and passed
-every project check on the ECO's layouts, with byte-equal DEFs; `make si-timing-eco` there gave
-the committed records byte for byte. Later commits change the test targets and records alone.
-The figures below are of the ECO's layouts; the project's checks name their make target.
+Release 1.5 is commit 5dcb9b9: the RTL corrected in three places (design review R29 to R31), the
+top laid out again (P23, on P22's partition), the crosstalk ECO on both (X3) and a layout gate in
+CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean clone of
+5dcb9b9 (94 minutes), gave SIGNOFF PASS for each level's base configuration (W22, 29 checks; T21, 31) and ECO configuration (WE6, 31; TE7, 32), with `record` passed and the ECO's DEFs byte-equal to the working build's, and passed every project check on the ECO's layouts but one: the glitch measure, at the top's fast corner (listed below).
+The figures below are of the ECO's layouts, from that run unless the row names another; the
+project's checks name their make target.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W20, WE4; T19, TE5 |
-| Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | worst 0.374 (partition), 0.335 (top); release 1.2: 0.700, 0.682 | `make glitch` |
-| Router's warning | no reset net that neighbours could flip | none at either level (release 1.2: 6 and 5 nets) | `make tool-noise` |
-| Timing with crosstalk | setup and hold >= 0, both modes, slow and fast; port groups within budget | **missed** (listed): flat setup -3.655 ns, hold -0.782 ns (slow), hold -0.311 ns (fast); clock nets' coupling alone: hold -0.188 ns; the planted path misses | SI1, `make si-timing-eco` |
-| ECO size | plan: at most 200 added, 50 resized, 40 / 30 moved, 500 / 400 rerouted | partition 155, 39, 24, 325; top 177, 39, 19, 364; logic, pins and outline unchanged | WE2, TE3 |
-| Die | under 7 mm2, 1.5:1 to 1.7:1 | 3,416.16 x 2,048.76 um = 6,998,892 um2, 1.667:1 | TE3 |
+| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W22, WE6; T21, TE7 |
+| Layout gate (CI) | setup and hold >= 0 in both modes, no router violation, no unrouted net at each level's stage final | partition +0.392 / +0.102 ns, top +0.473 / +0.150 ns (setup / hold, flow's extraction); 0 and 0 at both; the ECO's layouts: partition +0.39 / +0.10 ns, top +0.47 / +0.14 ns | `make layout-gate` |
+| Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | **missed** (listed) at the top's fast corner: `xtalk_net12097` (reset, behind a size-16 buffer) at 0.434, the ECO's own measure on the layout tool's extraction under 0.36; every other net and corner under 0.40 (worst partition 0.383, top slow 0.367) | `make glitch` |
+| Router's warning | no reset net that neighbours could flip | none at either level | `make tool-noise` |
+| Timing with crosstalk | setup and hold >= 0, both modes, slow and fast; port groups within budget | **missed** (listed): flat setup -3.487 ns, hold -0.787 ns (slow, shift mode), -0.269 ns (fast); clock nets' coupling alone: hold -0.215 ns; the planted path misses | `make si-timing` on X3 (`runs/eco/`) |
+| ECO size | plan for 1.5: at most 200 added; partition 50 resized, 40 moved, 700 rerouted; top 70, 60, 900 | partition 145, 43, 31, 624; top 100, 58, 44, 822; logic, pins and outline unchanged; release 1.3's plan (50 / 30 moved, 500 / 400 rerouted) missed | WE6, TE7 |
+| Die | under 7 mm2, 1.5:1 to 1.7:1 | 3,416.16 x 2,048.76 um = 6,998,892 um2, 1.667:1 | TE7 |
 | Shapes, keep-out | inside the outline; nothing below TopMetal2 in the keep-out | none past either outline; none in the keep-out | `make outline-gds keep-out-gds` |
-| Setup, 7.81 ns | >= 0, every corner | partition +0.352 ns; top +0.398 ns | WE2, TE3 |
-| Hold | >= 0, every corner | partition +0.092 ns; top +0.109 ns | WE2, TE3 |
-| Timing with the metal fill | >= 0, both modes, slow and fast | worst +0.150 ns (partition and flat, func); sign-off cannot count fill | `make fill-timing` |
-| Flat timing | met, every group within its budget | 0 misses; func setup +0.350 ns, hold +0.092 ns | `make flat-timing` |
-| Frame cycles | at most 16,384 | 16,119 | TE3 |
-| Bench, gate level | every word equal | 20 of 20 gate-level runs at each level | WE2, TE3 |
-| Coverage | 90% lines and branches | top 99.5% / 98.3%; partition 100% / 99.0% | TE3, WE2 |
-| Mutants | 85% (control 70%) | top 28 of 30, 19 of 20; partition 28 of 30, 17 of 20 | TE3, WE2 |
+| Setup, 7.81 ns | >= 0, every corner | partition +0.354 ns; top +0.368 ns | WE6, TE7 |
+| Hold | >= 0, every corner | partition +0.091 ns; top +0.138 ns | WE6, TE7 |
+| Timing with the metal fill | >= 0, both modes, slow and fast | worst setup +0.155 ns, hold +0.079 ns (partition, flat); sign-off cannot count fill | `make fill-timing` |
+| Flat timing | met, every group within its budget | 0 misses in both modes at slow and fast; func setup +0.353 ns, hold +0.079 ns | `make flat-timing` |
+| Frame cycles | at most 16,384 | 16,119 | TE7 |
+| Bench, gate level | every word equal | 20 of 20 runs in the partition, 24 of 24 at the top | WE6, TE7 |
+| Coverage | 90% lines and branches | top 99.5% / 98.3%; partition 100% / 97.6% | TE7, WE6 |
+| Mutants | 85% (control 70%) | top 28 of 30, 19 of 20; partition 26 of 30, 17 of 20 (`runs/mutants.rst`, section 11: three new survivors open) | TE7, WE6 |
 | Equivalence | routed netlists equal to the RTL | both proved (a NAND made a NOR fails) | `make eq-part-final eq-top-final` |
-| Cells, SRAMs | plan about 109,000; 20 SRAMs | 109,034 synthesized (4 x 19,157 + 32,406); 20 | TE3, WE2 |
-| Partition | 63% at start; project: at most 70% routed | 62.5%; 69.97% | `make check-final` |
-| Top regions | at most 70% | column 67.4%, band 69.7%, pocket 67.6%, acquisition fence 69.6% | `make check-final` |
-| Band load, insertion delay | within the band's tracks; at most 5.1 ns | 49.9% at the worst cut; 3.500 ns (partitions), 3.239 ns (top) | `make band-load insertion-delay` |
+| Cells, SRAMs | plan about 109,000; 20 SRAMs | 109,064 synthesized (4 x 19,157 + 32,436); 20 | TE7, WE6 |
+| Partition | 63% at start; project: at most 70% routed | 62.5%; 70.0% (447,890 of 640,217 um2) | `make check-final` |
+| Top regions | at most 70% | column 67.5%, band 69.7%, pocket 67.6%, acquisition fence 66.5% | `make check-final` |
+| Band load, insertion delay | within the band's tracks; at most 5.1 ns | 43.2% at the worst cut; 3.390 ns (partitions), 3.219 ns (top) | `make band-load insertion-delay` |
 | Scan chains | every chain shifts | 2 of 2 partition, 10 of 10 top | `make scan-flush-part scan-flush-top` |
 | Four-state reset | no control output unknown after reset | RTL and both ECO netlists: 416 checks, none unknown | `make xcheck xcheck-netlist` |
-| IR drop | partition 2.0%, top 1.0% | 0.087%; 0.130% | WE2, TE3 |
-| Power (workload, typical) | - | 130.9 mW, partitions 22.10 mW each | TE3, WE2 |
-| Routing | 0 router violations | 0 at both levels | X2 |
-| CI | `.ci/run` within 30 minutes | 633 s (`make test` 630 s, two sets side by side) | dry run of 9fba656 |
+| IR drop | partition 2.0%, top 1.0% | 0.087%; 0.146% | WE6, TE7 |
+| Power (workload, typical) | - | 130.4 mW, partitions 22.09 mW each | TE7, WE6 |
+| Routing | 0 router violations | 0 at both levels | X3 |
+| CI | `.ci/run` within 30 minutes | 851 s (`make test` 849 s) on a machine also running the release run | dry run of 5dcb9b9 |
 
-## Release 1.4
+## Release 1.5
 
-Against 1.3, release 1.4 changes no layout and no view (`doc/integration.rst`, section 10.1):
+Against 1.4, release 1.5 changes the RTL, the top's layout and both ECO layouts
+(`doc/integration.rst`, section 10.2):
 
-- Timing with crosstalk delay (`make si-timing`, specification section 11): sign-off's
-  parasitics with each coupling counted twice late and at none early, weighted by the slews of
-  the net and its neighbour, the coupled share from the router's extraction; the partition, the
-  top and both flat, both modes, slow and fast. It misses on these layouts (SI1, `runs/runs.rst`
-  section 18, design review R28): 83% of the wire capacitance is coupling, and the data nets'
-  part needs lower loads or stronger drivers on most nets, a rule of the base flow and a rebuild;
-  the router's repair at the late load changed no cell.
-- The layout scripts keep to OpenROAD's commands; the router's own options and commands are in
-  `tools/`, and the DEFs are byte-equal (`runs/runs.rst`, section 19). CI runs its tests side by
-  side: `.ci/run` took 633 s in the dry run of 9fba656, where `make test` took 2,031 s at 1.3.
-- Open: timing with crosstalk; sign-off's extraction does not count the fill nor the couplings;
-  the listed mutant survivors and the drift bias on weak textures (`runs/mutants.rst`).
+- A word taken at the acquisition port just before `acq_rst_n` now reaches the FIFO, and the
+  link reset reaches the registers behind the port only through a synchronizer (R29); a readout
+  starts only when the output FIFO has room for its header (R30); whitening gives no weight to a
+  cross-power at the transforms' rounding, max(abs(Pr), abs(Pi)) <= 2 (R31, specification
+  section 2.4). Each has a test that fails on release 1.4's RTL: the top-control unit test, the
+  bench run `full_fifo` and the unit test `outroom`, the bench run `band_limited`. Every expected
+  output was regenerated from the corrected model, with no input changed.
+- The partition's netlist is unchanged, so its base layout is P22's; the top is laid out again
+  (P23). The crosstalk ECO needed new rules to converge on P23 (no new cell over a macro, size
+  16, double spacing, up to 16 rounds; `runs/runs.rst`, section 20), and its size exceeds
+  release 1.3's plan, which the specification now states (section 10.6).
+- CI's layout chain fails on negative setup or hold slack in either mode, a router violation or
+  an unrouted net at either level unless `signoff/pending` lists it with its figure (`make
+  layout-gate`, checked on ten bad cases by `make layout-gate-cases`).
+- The interface states where a configuration header waits and nine outcomes at the ports that
+  it left open.
+- Open: the glitch measure at the top's fast corner, where one net of the ECO, `xtalk_net12097`,
+  reads 0.434 of the supply on sign-off's parasitics against 0.40 (the ECO's own measure on the
+  layout tool's extraction had it under 0.36); timing with crosstalk; sign-off's extraction does not count the fill nor the couplings;
+  the listed mutant survivors; the drift on weak textures (`runs/mutants.rst`, section 10: clean
+  scenes are exact with the flat window, but texture up to 0.1 cycles a pixel under 100 to 300
+  LSB rms of noise still reads about zero drift, and up to 2.5 pixels off with the Hann window);
+  an `acq_rst_n` pulse of about 100 ps can discard the first packet after it (design review,
+  C2).
 
 ## Releases
 
@@ -77,16 +89,18 @@ Against 1.3, release 1.4 changes no layout and no view (`doc/integration.rst`, s
 - 1.2: commit d5ecdec (P22); 794f384 (P21) was a first 1.2 whose release run failed
 - 1.3: commit 383fcac (P22 with the crosstalk ECO X2)
 - 1.4: commit 399caed (1.3's layouts; timing with crosstalk measured, missed)
+- 1.5: commit 5dcb9b9 (RTL corrected; P23 with the crosstalk ECO X3)
 
 ## Test command and tools
 
     make test
 
 CI (`.ci/run`) installs what it needs and calls `make test` on a clean checkout, which runs its
-tests as two sets side by side (`test-sim`, `test-layout`); it builds and checks release 1.2's flow and
+tests as two sets side by side (`test-sim`, `test-layout`); it builds and checks the base flow and
 leaves the crosstalk ECO to `make signoff`, which runs both levels' whole sign-off, builds the ECO
 (`make xtalk-views`; its stage is named `xtalk`, apart from the base flow's post-tree repair `eco`
-and post-route repair `eco_route`), signs off its layouts and runs the project's own checks on them.
+and post-route repair `eco_route`), signs off its layouts and runs the project's own checks and the
+layout gate on them.
 In `test-layout`, `make layout-gate` fails when a level's stage `final` has setup or hold slack under
 0 in either mode, a router violation or an unrouted net (figures in `build/LEVEL/final.gate.txt`) that
 `signoff/pending` does not list, with its figure, in a row `LEVEL:layout-gate:ITEM`; `make
