@@ -7,14 +7,15 @@
 # FLOW_XTALK_CURE the cure: 'spacing' (a non-default rule of double spacing
 # on every flagged net, metal alone) or 'trees' (stronger drivers, split
 # tie nets and split long nets on the reset, clock and scan-enable trees).
-# Each round extracts the layout with its couplings, runs the glitch measure
-# (tests/noise/glitch.py) on it, cures the nets over the selection share,
-# then places and routes what changed, up to 16 rounds; the rounds end
-# sooner when no net is left, or when a round changes none (clock nets under
-# the threshold are left as they are). The result is the stage 'xtalk'.
+# Each round extracts the layout as sign-off does and again with its
+# couplings kept, runs the glitch measure (tests/noise/glitch.py) at both
+# corners, cures the nets over the selection share, then places and routes
+# what changed, up to 16 rounds; the rounds end sooner when no net is left,
+# or when a round changes none (clock nets under the threshold are left as
+# they are). The result is the stage 'xtalk'.
 
-# Both corners are loaded, so that each aggressor's fastest edge is that of
-# the fast corner; the measure weighs each net's holding at both.
+# Both corners are loaded; the measure reads each corner's aggressor edges
+# and holding resistances.
 set hold_corner fast_1p32V_m40C
 
 source flow/$::env(FLOW_DESIGN)/setup.tcl
@@ -25,6 +26,16 @@ set base      $::env(FLOW_ECO_BASE)
 set threshold $::env(FLOW_XTALK_THRESHOLD)
 set cure      $::env(FLOW_XTALK_CURE)
 set rounds    16
+
+# The via resistances of the technology LEF, read before the database,
+# whose vias carry the platform's wire values, a tenth of them
+# (flow/common/parasitics.tcl).
+set lef_vias {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set lef_vias [$layer getName] [$layer getResistance]
+    }
+}
 
 if {[info exists ::env(FLOW_XTALK_NETS)]} {
     read_db $build_dir/xtalk.odb
@@ -45,30 +56,83 @@ dict for {layer share} $route_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# The measure here reads the layout tool's own extraction, which lies within
-# some 2% of sign-off's totals; nets are cured down to 0.9 of the threshold
-# so that the check on sign-off's parasitics at both corners still passes.
+# The measure takes each net's capacitance and resistance from an
+# extraction made as sign-off makes its own: the kit's rules, the technology
+# LEF's via resistances, and the capacitance scaled for each corner by the
+# SPEF's unit (1.12 at the slow corner, 0.88 at the fast one, as in
+# flow/common/parasitics.tcl). The database's via values would give a long
+# net some a third of sign-off's wire path. The coupling tables, one a corner
+# with that corner's aggressor edges, come from a second extraction with the
+# database's via values and the couplings kept by pairs, as make glitch
+# takes them (tests/noise/couplings.tcl). Nets are cured down to 0.9 of
+# the threshold, for the differences left between this extraction and
+# sign-off's.
 set selection [expr {0.9 * $threshold}]
-set liberty   $cell_lib
 set holding   runs/noise_holding.txt
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_scales {slow 1.12 fast 0.88}
+set side_corners  [dict create slow $corner fast $hold_corner]
 
 # ----------------------------------------------------------------------------
 # Measure
 # ----------------------------------------------------------------------------
+proc set_via_resistances {values} {
+    dict for {name ohms} $values {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+}
+
+# A copy of a SPEF with its capacitance unit scaled
+proc scaled_spef {path scale out} {
+    set in [open $path]
+    set channel [open $out w]
+    set done 0
+    while {[gets $in line] >= 0} {
+        if {!$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+            set line [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+            set done 1
+        }
+        puts $channel $line
+    }
+    close $in
+    close $channel
+    if {!$done} {
+        error "xtalk: $path has no *C_UNIT line"
+    }
+}
+
 proc measure {round} {
     set classes [quiet_net_classes]
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_COUPLINGS)
     set prefix $::build_dir/xtalk_round$round
+    set database_vias {}
+    foreach name [dict keys $::lef_vias] {
+        dict set database_vias $name [[[ord::get_db_tech] findLayer $name] getResistance]
+    }
+    set_via_resistances $::lef_vias
+    extract_parasitics -ext_model_file $::extraction_rules
     write_spef $prefix.spef
-    write_coupling_table $classes $prefix.couplings.tsv "round $round of the crosstalk ECO"
+    set_via_resistances $database_vias
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_COUPLINGS)
     set flagged [dict create]
-    foreach side {slow fast} {
+    dict for {side scale} $::corner_scales {
+        set ::edge_scene [dict get $::side_corners $side]
+        write_coupling_table $classes $prefix.couplings_$side.tsv "round $round of the crosstalk ECO, $side corner"
+        scaled_spef $prefix.spef $scale $prefix.$side.spef
+        set label "$::design round $round $side"
+        file delete $prefix.glitch_$side.txt
+        # glitch.py exits 1 where nets are over the selection share, which
+        # the summary line tells from a measure that did not run
         catch {
-            exec python3 tests/noise/glitch.py --couplings $prefix.couplings.tsv --spef $prefix.spef \
-                --liberty $::liberty --holding $::holding --corner $side --threshold $::selection \
-                --label "$::design round $round $side" --table $prefix.glitch_$side.txt --top 0
+            exec python3 tests/noise/glitch.py --couplings $prefix.couplings_$side.tsv --spef $prefix.$side.spef \
+                --liberty [view_at $::cell_lib $::edge_scene] --holding $::holding --corner $side --threshold $::selection \
+                --label $label --table $prefix.glitch_$side.txt --top 0
         } said
         puts $said
+        if {[string first "glitch: $label: " $said] < 0} {
+            error "xtalk: the glitch measure of $label did not run"
+        }
+        unset ::edge_scene
+        file delete $prefix.$side.spef
         set channel [open $prefix.glitch_$side.txt]
         foreach line [split [read $channel] "\n"] {
             set fields [split $line "\t"]

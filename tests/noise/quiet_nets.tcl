@@ -149,9 +149,31 @@ proc foreign_nets {} {
     return $foreign
 }
 
+# The fastest edge at a driver pin or an input port, in ns: the least slew
+# of the session's corner, or, in a session with both corners loaded
+# (eco/xtalk.tcl), of the corner that ::edge_scene names.
+proc fastest_edge {source} {
+    if {![info exists ::edge_scene]} {
+        return [get_property $source slew_min]
+    }
+    with_output_to_variable text {
+        report_slews -scenes $::edge_scene -digits 6 $source
+    }
+    set slews {}
+    foreach {match least greatest} [regexp -all -inline {[\^v] (\S+):(\S+)} $text] {
+        lappend slews $least $greatest
+    }
+    set slews [lsearch -all -inline -regexp $slews {^[0-9.eE+-]+$}]
+    if {[llength $slews] == 0} {
+        return -
+    }
+    return [tcl::mathfunc::min {*}$slews]
+}
+
 # An aggressor's fastest edge and latest arrival at its driver, in ns, as
 # edge:arrival; 'static' for a tie cell's net, '-' where the timer knows
-# no driver or another clock launches the net.
+# no driver or another clock launches the net. With both corners loaded the
+# arrival is the later corner's.
 proc aggressor_timing {name} {
     set net [get_nets -quiet [list $name]]
     if {[llength $net] == 0} {
@@ -166,7 +188,7 @@ proc aggressor_timing {name} {
         }
     }
     foreach source [concat $sources [get_ports -quiet -of_objects $net -filter "direction == input"]] {
-        lappend edges [get_property $source slew_min]
+        lappend edges [fastest_edge $source]
         foreach side {rise fall} {
             lappend arrivals [get_property $source arrival_max_$side]
         }

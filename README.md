@@ -15,6 +15,9 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 
 ## Targets and measured results at release 1.5
 
+Release 1.5 is not signed off: the project's glitch measure misses at the top's fast corner, and
+the miss stands in `signoff/pending` with its figure.
+
 Release 1.5 is commit 5dcb9b9: the RTL corrected in three places (design review R29 to R31), the
 top laid out again (P23, on P22's partition), the crosstalk ECO on both (X3) and a layout gate in
 CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean clone of
