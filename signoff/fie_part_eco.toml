@@ -20,19 +20,16 @@ gds = "build/eco/build/fie_part/final.gds"
 # stand. The cure adds buffers and tie cells (xtalk_*), which 'placement'
 # does not count, and resizes buffers of the reset tree and one clock
 # buffer; those that no longer fit are moved by the legalizer, which also
-# moves four cells beside new or larger ones by one site.
+# moves a repair buffer beside a new cell.
 [frozen]
 start = "build/fie_part/final.def"
 keep = ["logic", "placement", "pins", "outline"]
 except = [
     "_01890__tree*",
     "clkbuf_16_1_0_clk",
-    "_17660_",
-    "_17701_",
-    "max_cap4702",
-    "rebuffer2277",
+    "rebuffer1507",
 ]
-reason = "reset tree buffers and a clock buffer resized by the crosstalk cure, moved where the larger cell no longer fits, and four cells beside new or larger ones moved one site by the legalizer"
+reason = "reset tree buffers and a clock buffer resized by the crosstalk cure, moved where the larger cell no longer fits, and a repair buffer beside a new cell moved by the legalizer"
 
 # ----------------------------------------------------------------------------
 # The ECO's own targets (doc/plan.rst, section 10)

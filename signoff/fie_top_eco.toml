@@ -36,15 +36,9 @@ keep = ["logic", "placement", "pins", "outline"]
 except = [
     "_02272__tree*",
     "_02280__tree*",
-    "load_slew8345",
-    "load_slew8406",
-    "load_slew9664",
-    "rebuffer4841",
     "rebuffer4846",
-    "rebuffer4847",
     "rebuffer4848",
     "rebuffer9623",
-    "rebuffer9624",
     "rebuffer9625",
 ]
 reason = "buffers of the core reset's tree, of the partitions' reset tree and repair buffers on reset nets, resized by the crosstalk cure and moved where the larger cell no longer fits"
