@@ -1033,7 +1033,10 @@ tool-noise``).
 Release 1.2 has 24 judged nets over the threshold in the partition (slow corner; 21 fast) and
 19 at the top (12 fast). The ECO (``eco/xtalk.tcl``) cures them on release 1.2's routed
 databases, and from release 1.5 on that release's layouts, in up to 16 rounds that measure the
-layout on the tool's own extraction and cure every net over 0.9 of the threshold:
+layout and cure every net over 0.9 of the threshold. The measure is this section's, on the
+layout tool's extraction made as sign-off makes its own (the kit's rules, the technology LEF's
+via resistances, each corner's capacitance scaled by 1.12 or 0.88) and on a coupling table of
+each corner, with that corner's aggressor edges. The cures:
 
 - a tie cell's net into reset pins is split, each group of pins within 12 um getting a tie cell
   of its own;
@@ -1056,12 +1059,12 @@ session, and each named net gets a session of the cure. The functional repair ro
 flow follows, for the reset's removal checks and the hold that a later clock branch costs. The ECO's planned size, a goal of each
 level's ECO sign-off, was at most 200 cells added, 50 resized and 500 nets rerouted at either
 level, and 40 cells moved in the partition and 30 at the top, for release 1.3 on P22. The top
-of release 1.5 is a new layout (P23), on which the first round finds 63 nets over the
+of release 1.5 is a new layout (P23), on which the first round finds 46 nets over the
 selection share, and the cure's later rules (size 16, double spacing, up to 16 rounds) reroute
-more nets: on P23 the ECO took 58 resized, 44 moved and 822 rerouted at the top and 624
-rerouted in the partition (run X3). The plan for release 1.5 is at most 200 cells added at
-either level, 50 resized, 40 moved and 700 rerouted in the partition, and 70 resized, 60 moved
-and 900 rerouted at the top.
+more nets: on P23 the ECO takes 37 resized, 23 moved and 643 rerouted at the top, and 20
+resized, 12 moved and 295 rerouted in the partition (run X4). The plan for release 1.5 is at
+most 200 cells added at either level, 50 resized, 40 moved and 700 rerouted in the partition,
+and 70 resized, 60 moved and 900 rerouted at the top.
 
 11. Timing with crosstalk
 =========================

@@ -1,7 +1,7 @@
 # check_final.txt: written by make check-final (flow/common/check_floorplan.tcl on the routed databases)
 check_floorplan: fie_part, build/fie_part/final.odb
-CHECK PASS  cells placed                        0 unplaced of 45892                           none unplaced
-CHECK PASS  final utilization                   70.0% (447890 of 640217 um2)                  at most 70%
+CHECK PASS  cells placed                        0 unplaced of 45919                           none unplaced
+CHECK PASS  final utilization                   69.9% (447515 of 640217 um2)                  at most 70%
 CHECK PASS  orientation g_bank[0].u_work.u_macro  R0, FIRM                                      R0
 CHECK PASS  orientation g_bank[1].u_work.u_macro  MX, FIRM                                      MX
 CHECK PASS  orientation u_acc.u_macro           MX, FIRM                                      MX
@@ -19,18 +19,18 @@ CHECK PASS  scan chain 1 end                    ends on coef_q[0]$_DFF_PP0_     
 CHECK PASS  synchronizer first stages           1: {u_reset.stage_q$_DFF_PN0_}                at least one, by structure
 check_floorplan: fie_part, 17 checks, 0 failed, 0 open in signoff/pending
 check_floorplan: fie_top, build/fie_top/final.odb
-CHECK PASS  cells placed                        0 unplaced of 83480                           none unplaced
+CHECK PASS  cells placed                        0 unplaced of 83534                           none unplaced
 CHECK PASS  die area                            3416.16 x 2048.76 um, 6.999 mm2               at most 7.000 mm2
 CHECK PASS  die aspect                          1.667:1                                       1.5:1 to 1.7:1
 CHECK PASS  orientation u_part0                 R0, FIRM                                      R0
 CHECK PASS  orientation u_part1                 MY, FIRM                                      MY
 CHECK PASS  orientation u_part2                 MX, FIRM                                      MX
 CHECK PASS  orientation u_part3                 R180, FIRM                                    R180
-CHECK PASS  fill south column                   67.5% (181491 of 268693 um2)                  at most 70%
-CHECK PASS  fill north-east pocket              67.6% (126444 of 187150 um2)                  at most 70%
-CHECK PASS  fill middle band                    69.7% (419820 of 602043 um2)                  at most 70%
+CHECK PASS  fill south column                   67.4% (181130 of 268693 um2)                  at most 70%
+CHECK PASS  fill north-east pocket              67.5% (126368 of 187150 um2)                  at most 70%
+CHECK PASS  fill middle band                    69.7% (419771 of 602043 um2)                  at most 70%
 CHECK PASS  fence result_pocket members         6423 instances, 0 outside                     at least one, all inside one box
-CHECK PASS  fill fence result_pocket            67.6% (126444 of 187150 um2)                  at most 70%
+CHECK PASS  fill fence result_pocket            67.5% (126368 of 187150 um2)                  at most 70%
 CHECK PASS  fence acquisition_band members      183 instances, 0 outside                      at least one, all inside one box
 CHECK PASS  fill fence acquisition_band         66.5% (4766 of 7171 um2)                      at most 70%
 CHECK PASS  channel u_part0 - u_part1           300.0 um wide, 0 of 9 pieces plain, least fill 62%  plain at most 40 um

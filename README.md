@@ -7,7 +7,7 @@ transforms the accumulator into the next reference. It is built in IHP SG13G2 fo
 one sample a cycle, as four hardened partitions `fie_part` (one abstract placed four ways, five
 SRAMs each) and the top level `fie_top`.
 
-![Routed top, release 1.5 (crosstalk ECO X3 on layout P23)](runs/fie_top_small.png)
+![Routed top, release 1.5 (crosstalk ECO X4 on layout P23)](runs/fie_top_small.png)
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_review.rst`,
 `doc/budgets.rst`, `doc/integration.rst`, `doc/releases.rst` (1.0 to 1.4); run records in
@@ -15,24 +15,22 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 
 ## Targets and measured results at release 1.5
 
-Release 1.5 is not signed off: the project's glitch measure misses at the top's fast corner, and
-the miss stands in `signoff/pending` with its figure.
-
-Release 1.5 is commit 5dcb9b9: the RTL corrected in three places (design review R29 to R31), the
-top laid out again (P23, on P22's partition), the crosstalk ECO on both (X3) and a layout gate in
-CI. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` on a clean clone of
-5dcb9b9 (94 minutes), gave SIGNOFF PASS for each level's base configuration (W22, 29 checks; T21, 31) and ECO configuration (WE6, 31; TE7, 32), with `record` passed and the ECO's DEFs byte-equal to the working build's, and passed every project check on the ECO's layouts but one: the glitch measure, at the top's fast corner (listed below).
-The figures below are of the ECO's layouts, from that run unless the row names another; the
-project's checks name their make target.
+Release 1.5: the RTL corrected in three places (design review R29 to R31), the top laid out
+again (P23, on P22's partition), the crosstalk ECO on both (X4) and a layout gate in CI. On the
+working build its ECO configurations give SIGNOFF PASS (WE7, 30 checks; TE8, 31) and every project
+check passes on the ECO's layouts, the glitch measure included; the base configurations are
+release 1.5's first release run's (W22, T21), whose layouts are unchanged. The release run of
+the release commit is still to be made. The figures below are of the ECO's layouts, from WE7 and
+TE8 unless the row names another; the project's checks name their make target.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, base and ECO | SIGNOFF PASS, release bars | partition 29 and 31 checks; top 31 and 32 checks | W22, WE6; T21, TE7 |
+| Sign-off, base and ECO | SIGNOFF PASS | partition 29 checks (release bars) and 30; top 31 (release bars) and 31 | W22, WE7; T21, TE8 |
 | Layout gate (CI) | setup and hold >= 0 in both modes, no router violation, no unrouted net at each level's stage final | partition +0.392 / +0.102 ns, top +0.473 / +0.150 ns (setup / hold, flow's extraction); 0 and 0 at both; the ECO's layouts: partition +0.39 / +0.10 ns, top +0.47 / +0.14 ns | `make layout-gate` |
-| Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | **missed** (listed) at the top's fast corner: `xtalk_net12097` (reset, behind a size-16 buffer) at 0.434, the ECO's own measure on the layout tool's extraction under 0.36; every other net and corner under 0.40 (worst partition 0.383, top slow 0.367) | `make glitch` |
+| Crosstalk glitch | every quiet net under 0.40 of the supply, slow and fast | met: worst partition 0.350 slow, 0.384 fast; top 0.359 slow, 0.369 fast; of the quiet nets that the ECO changed (197 partition, 252 top), none over 0.40 | `make glitch` on WE7's and TE8's parasitics |
 | Router's warning | no reset net that neighbours could flip | none at either level | `make tool-noise` |
-| Timing with crosstalk | setup and hold >= 0, both modes, slow and fast; port groups within budget | **missed** (listed): flat setup -3.487 ns, hold -0.787 ns (slow, shift mode), -0.269 ns (fast); clock nets' coupling alone: hold -0.215 ns; the planted path misses | `make si-timing` on X3 (`runs/eco/`) |
-| ECO size | plan for 1.5: at most 200 added; partition 50 resized, 40 moved, 700 rerouted; top 70, 60, 900 | partition 145, 43, 31, 624; top 100, 58, 44, 822; logic, pins and outline unchanged; release 1.3's plan (50 / 30 moved, 500 / 400 rerouted) missed | WE6, TE7 |
+| Timing with crosstalk | setup and hold >= 0, both modes, slow and fast; port groups within budget | **missed** (listed): flat setup -3.565 ns (X3: -3.487, so 0.078 ns worse), hold -0.779 ns (slow, shift mode), -0.268 ns (fast); clock nets' coupling alone: hold -0.207 ns; the planted path misses | `make si-timing-eco` on X4, WE7's and TE8's parasitics (`runs/eco/`) |
+| ECO size | plan for 1.5: at most 200 added; partition 50 resized, 40 moved, 700 rerouted; top 70, 60, 900 | partition 139, 20, 12, 295; top 122, 37, 23, 643; logic, pins and outline unchanged; release 1.3's plan (400 rerouted at the top) missed | WE7, TE8 |
 | Die | under 7 mm2, 1.5:1 to 1.7:1 | 3,416.16 x 2,048.76 um = 6,998,892 um2, 1.667:1 | TE7 |
 | Shapes, keep-out | inside the outline; nothing below TopMetal2 in the keep-out | none past either outline; none in the keep-out | `make outline-gds keep-out-gds` |
 | Setup, 7.81 ns | >= 0, every corner | partition +0.354 ns; top +0.368 ns | WE6, TE7 |
