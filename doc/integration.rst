@@ -304,7 +304,7 @@ and the views leave out:
 
 Release 1.5 corrects three faults of the RTL (design review, R29 to R31) in the top's units
 alone, so the partition's netlist and base layout are release 1.4's, and the top is laid out
-again (P23); the crosstalk ECO runs on both (X3, ``runs/runs.rst``, section 20). What the chip
+again (P23); the crosstalk ECO runs on both (X4, ``runs/runs.rst``, section 22). What the chip
 sees in the views:
 
 - Pins, outlines, LEF abstracts and constraints are unchanged.
@@ -314,7 +314,7 @@ sees in the views:
   drift records' peak heights and, on weak textures, the drift (stallion-fie specification,
   section 2.4).
 - Partition GDS, netlist and Liberty views change with the ECO on the same base layout: cell
-  area 447,890 um2 (release 1.4: 447,948 um2), setup +0.354 ns and hold +0.091 ns by sign-off.
+  area 447,515 um2 (release 1.4: 447,948 um2), setup +0.354 ns and hold +0.092 ns by sign-off.
 
 11. Open and unchecked
 ======================
@@ -324,11 +324,9 @@ The die of release 1.1 is 6.999 mm2 at 1.667:1, within the requirements' 7 mm2 a
 T9 pass the kit's main and extra DRC rules. The items below are open or unchecked on the release
 1.1 layouts.
 
-- The glitch measure misses at the top's fast corner on release 1.5's ECO layout: one reset net
-  of the ECO's repeaters, ``xtalk_net12097``, reads 0.434 of the supply against 0.40 on
-  sign-off's parasitics (``runs/runs.rst``, section 21).
 - Timing with crosstalk delay misses at both levels (section 10.1; ``runs/runs.rst``, sections
-  18 and 20). Sign-off, the views and the SPEF of the hand-off leave the couplings grounded at their
+  18, 20 and 22); on release 1.5's layouts its flat setup is 0.078 ns worse than on the first
+  release commit's ECO (-3.565 against -3.487 ns). Sign-off, the views and the SPEF of the hand-off leave the couplings grounded at their
   value.
 - The top's constraints hold its share of the partitions' input budgets, but not of the output
   budgets, which only flat timing holds. A chip that times the engine by the partition's views

@@ -496,3 +496,23 @@ failed. T21 and TE7 are the top's runs in the release run of release 1.5 on a cl
 - Coverage by the design's bench 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19
   of 20 (``runs/mutants.rst``, section 11); 24 gate-level runs pass.
 
+
+18. TE8, T22 and TE9: release 1.5 on X4
+=======================================
+
+X4 is the crosstalk ECO with its glitch measure on the parasitics that sign-off reads
+(``runs/runs.rst``, section 22; DEF a541fb9f...). TE8 ran on the working build with ``--record``
+and passed (31 checks). T22 and TE9 are the top's runs in the release run of commit 466beca on a
+clean clone (``runs/signoff_part.rst``, section 15), with byte-equal DEFs:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fie_top-eco: 32 passed; not applicable: rebuilt, faults
+
+- T22: setup +0.372 ns, hold +0.150 ns, power 130.26 mW, IR drop 0.146%.
+- TE9: setup +0.369 ns, hold +0.137 ns, cell area 727,268 um2, IR drop 0.146%, power 130.35 mW;
+  122 cells added, 37 resized, 23 moved, 643 nets rerouted, each within the plan for release
+  1.5; die 6,998,892 um2 at 1.667:1, 16,119 cycles a frame.
+- Coverage by the design's bench 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19
+  of 20 (``runs/mutants.rst``, section 11); 24 gate-level runs pass.
