@@ -1055,14 +1055,20 @@ each corner, with that corner's aggressor edges. The cures:
 Double spacing alone, a metal-only cure, took the partition's nets over the threshold only from
 36 to 30 and its worst from 0.72 to 0.62 (run X1): most of a net's coupling is to the wires that
 cross it on the layers above and below. The layout tool's own estimate then names one net a
-session, and each named net gets a session of the cure. The functional repair round of the base
+session, and each named net gets a session of the cure. At the top a last session then times
+the layout on the layout tool's extraction and gives each buffer or inverter of size 1 on the
+worst setup path through ``u_part0/xout_valid[1]`` that drives more than 0.1 pF a size of 4, and
+routes its net again with double spacing: that path, the worst of the timing with crosstalk
+(section 11), lost 0.078 ns in run X4 to the cure's new wires beside it, and its buffer of size 1
+on a 0.17 pF net to loads 700 um apart took 1.7 ns of it at the late load. Without the spacing
+the net, with its sharper edge, was routed beside two nets of the clock tree. The functional repair round of the base
 flow follows, for the reset's removal checks and the hold that a later clock branch costs. The ECO's planned size, a goal of each
 level's ECO sign-off, was at most 200 cells added, 50 resized and 500 nets rerouted at either
 level, and 40 cells moved in the partition and 30 at the top, for release 1.3 on P22. The top
 of release 1.5 is a new layout (P23), on which the first round finds 46 nets over the
 selection share, and the cure's later rules (size 16, double spacing, up to 16 rounds) reroute
-more nets: on P23 the ECO takes 37 resized, 23 moved and 643 rerouted at the top, and 20
-resized, 12 moved and 295 rerouted in the partition (run X4). The plan for release 1.5 is at
+more nets: on P23 the ECO takes 38 resized, 24 moved and 652 rerouted at the top, and 20
+resized, 12 moved and 295 rerouted in the partition (run X5). The plan for release 1.5 is at
 most 200 cells added at either level, 50 resized, 40 moved and 700 rerouted in the partition,
 and 70 resized, 60 moved and 900 rerouted at the top.
 

@@ -66,6 +66,17 @@ XTALK_INPUTS := eco/eco.mk eco/xtalk.tcl tests/noise/quiet_nets.tcl tests/noise/
 # XTALK_TOOL_ROUNDS.
 XTALK_TOOL_ROUNDS := 4
 
+# Pins whose worst setup path the cure's wiring made slower with crosstalk,
+# a level at a time: a last session of the cure sizes up the weak drivers of
+# large loads on that path and gives their nets double spacing
+# (eco/xtalk.tcl, stage 'xtalk_paths'). At the top, the path from the
+# first partition's xout_valid[1] into the crossbar, the worst of the timing
+# with crosstalk, lost 0.078 ns to the cure's new wires beside it (runs/runs.rst
+# section 22.4); its buffer of size 1 driving 0.17 pF to loads 700 um apart
+# took 1.7 ns of it.
+XTALK_PATHS_fie_part :=
+XTALK_PATHS_fie_top  := u_part0/xout_valid[1]
+
 define xtalk_stage
 	cd $(ECO) && FLOW_DESIGN=$(1) FLOW_ECO_BASE=$(CURDIR)/$(2) FLOW_XTALK_THRESHOLD=$(XTALK_THRESHOLD) \
 	  FLOW_XTALK_CURE=trees FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) eco/xtalk.tcl > build/$(1)/xtalk.log 2>&1 \
@@ -79,18 +90,23 @@ define xtalk_stage
 	    FLOW_XTALK_NETS="$$net" FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) eco/xtalk.tcl > build/$(1)/xtalk_net$$round.log 2>&1 \
 	    || { tail -20 build/$(1)/xtalk_net$$round.log; exit 1; }; \
 	done
-	cp $(ECO)/build/$(1)/xtalk.odb $(ECO)/build/$(1)/route.odb
+	$(if $(XTALK_PATHS_$(1)),cd $(ECO) && FLOW_DESIGN=$(1) FLOW_ECO_BASE=$(CURDIR)/$(2) FLOW_XTALK_THRESHOLD=$(XTALK_THRESHOLD) \
+	  FLOW_XTALK_CURE=trees FLOW_XTALK_PATHS="$(XTALK_PATHS_$(1))" FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) eco/xtalk.tcl \
+	  > build/$(1)/xtalk_paths.log 2>&1 || { tail -20 build/$(1)/xtalk_paths.log; exit 1; })
+	cp $(ECO)/build/$(1)/$(if $(XTALK_PATHS_$(1)),xtalk_paths,xtalk).odb $(ECO)/build/$(1)/route.odb
 	cd $(ECO) && FLOW_DESIGN=$(1) FLOW_ECO_MODE=func FLOW_THREADS=$(ROUTE_THREADS) $(ROUTE) flow/common/eco_route.tcl \
 	  > build/$(1)/eco_route_func.log 2>&1 || { tail -20 build/$(1)/eco_route_func.log; exit 1; }
 	cp $(ECO)/build/$(1)/route_func.odb $(ECO)/build/$(1)/final.odb
 	cp $(ECO)/build/$(1)/route_func.def $(ECO)/build/$(1)/final.def
-	rm -f $(ECO)/build/$(1)/final.v $(ECO)/build/$(1)/final.logic.v
+	rm -f $(addprefix $(ECO)/build/$(1)/,$(ECO_DATED))
 endef
 
 # make in the ECO's folder holds the stage 'final' as it is (ECO_HELD), so
-# what follows from it by date alone, the routed netlists, is removed with
-# each new stage and built again; what follows by content stamps is built
-# again by its stamp.
+# what follows from it by date alone, the routed netlists, the layout gate's
+# figures and the coupling table of the timing with crosstalk, is removed
+# with each new stage and built again; what follows by content stamps is
+# built again by its stamp.
+ECO_DATED := final.v final.logic.v route_func.gate.txt final.gate.txt si_couplings.tsv
 
 $(ECO_PART)/xtalk.sum: $(PART)/final.odb $(ECO)/root FORCE
 	$(call stamp,$< $(XTALK_INPUTS) flow/fie_part/setup.tcl constraints/fie_part/func.sdc constraints/fie_part/shift.sdc,$(XTALK_THRESHOLD) $(ROUTE))

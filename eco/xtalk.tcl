@@ -37,7 +37,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-if {[info exists ::env(FLOW_XTALK_NETS)]} {
+if {[info exists ::env(FLOW_XTALK_NETS)] || [info exists ::env(FLOW_XTALK_PATHS)]} {
     read_db $build_dir/xtalk.odb
 } else {
     read_db $base
@@ -624,8 +624,70 @@ if {[info exists ::env(FLOW_XTALK_NETS)]} {
     set tool_nets $::env(FLOW_XTALK_NETS)
 }
 
+# FLOW_XTALK_PATHS names pins whose worst setup path the cure's wiring made
+# slower with crosstalk: the new wires beside that path's nets add coupled
+# capacitance, which counts about twice at a late edge. Such a session reads
+# the stage 'xtalk', times it on the layout tool's extraction, gives each
+# buffer or inverter of size 1 on the worst setup path through each named
+# pin that drives more than path_load of capacitance a size of 4, and writes
+# the stage 'xtalk_paths'. The sized driver's net is routed again with
+# double spacing: its sharper edge couples more into its neighbours, and on
+# the top of release 1.5 the net, routed again without the rule, ran beside
+# two nets of the clock tree and took the hold with crosstalk of a scan
+# enable 0.018 ns further below zero.
+set path_pins {}
+if {[info exists ::env(FLOW_XTALK_PATHS)]} {
+    set path_pins $::env(FLOW_XTALK_PATHS)
+}
+set path_load 0.100
+
+# a net's largest total capacitance in pF, from the timer's report
+proc net_load {name} {
+    sta::with_output_to_variable text { report_net -digits 4 $name }
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "xtalk: no total capacitance in the report of net $name"
+    }
+    return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
+proc size_path {through} {
+    set pins [get_pins -quiet $through]
+    if {[llength $pins] != 1} {
+        error "xtalk: no pin $through"
+    }
+    set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+    if {[llength $ends] != 1} {
+        error "xtalk: no setup path through $through"
+    }
+    set path_end [lindex $ends 0]
+    puts [format "xtalk: worst setup path through %s ends at %s, slack %.3f ns" $through \
+        [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    set sized 0
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(?:buf|inv)_1$} $master]} continue
+        set net  [get_full_name [get_nets -of_objects $pin]]
+        set load [net_load $net]
+        if {$load <= $::path_load} continue
+        upsize $inst 4
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                space_net [[$iterm getNet] getName]
+            }
+        }
+        puts [format "xtalk: %s (%s) drives %s, %.3f pF: now %s, its net with double spacing" \
+            [$inst getName] $master $net $load [[$inst getMaster] getName]]
+        incr sized
+    }
+    return $sized
+}
+
 remove_fillers
-if {[llength $tool_nets] > 0} {
+if {[llength $tool_nets] > 0 || [llength $path_pins] > 0} {
     set rounds 0
 }
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -649,7 +711,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     place_and_route
 }
-if {[llength $tool_nets] == 0} {
+if {[llength $tool_nets] == 0 && [llength $path_pins] == 0} {
     set flagged [measure end]
     puts [format "xtalk: %d nets left over %.2f of the supply" [llength $flagged] $selection]
 }
@@ -671,6 +733,19 @@ foreach name $tool_nets {
     place_and_route
 }
 
+if {[llength $path_pins] > 0} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_EXTRACT_TIMING)
+    set ::changed_insts [dict create]
+    set ::touched_nets  [dict create]
+    global_route -start_incremental -allow_congestion
+    set sized 0
+    foreach through $path_pins {
+        incr sized [size_path $through]
+    }
+    puts "xtalk: $sized drivers sized on the paths through [join $path_pins {, }]"
+    place_and_route
+}
+
 # The cure's cells and nets are held, so that the repairs after this stage
 # leave them as they are.
 foreach inst [$block getInsts] {
@@ -689,4 +764,8 @@ global_connect
 check_placement -verbose
 puts "xtalk: [wiring_faults] wiring faults"
 puts "antenna: [check_antennas] nets over the ratio"
-save_stage xtalk
+if {[llength $path_pins] > 0} {
+    save_stage xtalk_paths
+} else {
+    save_stage xtalk
+}

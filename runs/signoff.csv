@@ -44,7 +44,7 @@ fie_top,timed_endpoints,37092
 fie_top,wire_length_um,2.20853e+06
 fie_top-eco,bench_cycles,80461
 fie_top-eco,bench_frame_cycles,16119
-fie_top-eco,cell_area_um2,727268
+fie_top-eco,cell_area_um2,727275
 fie_top-eco,core_area_um2,6.97111e+06
 fie_top-eco,die_area_um2,6.99889e+06
 fie_top-eco,excepted_endpoints,132
@@ -52,8 +52,8 @@ fie_top-eco,exceptions,18
 fie_top-eco,hold_slack_ns,0.137291
 fie_top-eco,max_delays_ns,7.81
 fie_top-eco,period_ns,7.81
-fie_top-eco,power_mw,130.346
+fie_top-eco,power_mw,130.345
 fie_top-eco,setup_slack_ns,0.368935
 fie_top-eco,synth_cells,32436
 fie_top-eco,timed_endpoints,37092
-fie_top-eco,wire_length_um,2.22333e+06
+fie_top-eco,wire_length_um,2.22336e+06

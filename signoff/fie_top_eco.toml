@@ -29,7 +29,8 @@ lib = { slow = "build/eco/build/fie_part/views/fie_part_slow_1p08V_125C.lib", ty
 # stand. The cure adds buffers (xtalk_*), which 'placement' does not count,
 # and resizes buffers of the core reset's tree, of the partitions' reset and
 # the repair buffers that drive reset nets; those that no longer fit are
-# moved by the legalizer.
+# moved by the legalizer. Its last session sizes up rebuffer8704, the weak
+# driver of the path from u_part0's xout_valid[1], which moves one row.
 [frozen]
 start = "build/fie_top/final.def"
 keep = ["logic", "placement", "pins", "outline"]
@@ -38,10 +39,11 @@ except = [
     "_02280__tree*",
     "rebuffer4846",
     "rebuffer4848",
+    "rebuffer8704",
     "rebuffer9623",
     "rebuffer9625",
 ]
-reason = "buffers of the core reset's tree, of the partitions' reset tree and repair buffers on reset nets, resized by the crosstalk cure and moved where the larger cell no longer fits"
+reason = "buffers of the core reset's tree, of the partitions' reset tree and repair buffers on reset nets, resized by the crosstalk cure, and the driver that its last session sizes up on the path from u_part0's xout_valid[1], moved where the larger cell no longer fits"
 
 # ----------------------------------------------------------------------------
 # The ECO's own targets (doc/plan.rst, section 10)

@@ -26,5 +26,5 @@ cut x  1860.38 um:  482 nets ( 103 partition nets) against 1145.0 usable tracks,
 cut x  1931.98 um:  425 nets (  82 partition nets) against 1145.0 usable tracks,  37.1%: PASS  [u_part1 window east end]
 cut x  1936.98 um:  420 nets (  73 partition nets) against 1145.0 usable tracks,  36.7%: PASS  [u_part1 window east end + 5 um]
 worst cut x 1855.38 um: 488 nets, 42.6%
-40856 nets, 479 partition nets, 338316 wire segments read
+40856 nets, 479 partition nets, 338327 wire segments read
 band load: PASS

@@ -19,7 +19,7 @@ CHECK PASS  scan chain 1 end                    ends on coef_q[0]$_DFF_PP0_     
 CHECK PASS  synchronizer first stages           1: {u_reset.stage_q$_DFF_PN0_}                at least one, by structure
 check_floorplan: fie_part, 17 checks, 0 failed, 0 open in signoff/pending
 check_floorplan: fie_top, build/fie_top/final.odb
-CHECK PASS  cells placed                        0 unplaced of 83534                           none unplaced
+CHECK PASS  cells placed                        0 unplaced of 83536                           none unplaced
 CHECK PASS  die area                            3416.16 x 2048.76 um, 6.999 mm2               at most 7.000 mm2
 CHECK PASS  die aspect                          1.667:1                                       1.5:1 to 1.7:1
 CHECK PASS  orientation u_part0                 R0, FIRM                                      R0
@@ -28,7 +28,7 @@ CHECK PASS  orientation u_part2                 MX, FIRM                        
 CHECK PASS  orientation u_part3                 R180, FIRM                                    R180
 CHECK PASS  fill south column                   67.4% (181130 of 268693 um2)                  at most 70%
 CHECK PASS  fill north-east pocket              67.5% (126368 of 187150 um2)                  at most 70%
-CHECK PASS  fill middle band                    69.7% (419771 of 602043 um2)                  at most 70%
+CHECK PASS  fill middle band                    69.7% (419778 of 602043 um2)                  at most 70%
 CHECK PASS  fence result_pocket members         6423 instances, 0 outside                     at least one, all inside one box
 CHECK PASS  fill fence result_pocket            67.5% (126368 of 187150 um2)                  at most 70%
 CHECK PASS  fence acquisition_band members      183 instances, 0 outside                      at least one, all inside one box

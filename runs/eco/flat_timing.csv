@@ -5,7 +5,7 @@ func,slow_1p08V_125C,u_part0,sts,out,5.058,1.552,2.200,0.000,1.371,0.876,1,top,e
 func,slow_1p08V_125C,u_part0,win,in,5.339,0.825,1.600,0.000,0.785,0.363,15,top,extraction (final)
 func,slow_1p08V_125C,u_part0,pix,in,4.741,0.741,1.600,0.000,1.004,0.258,19,top,extraction (final)
 func,slow_1p08V_125C,u_part0,xin,in,5.467,0.637,1.300,0.000,0.537,0.160,33,top,extraction (final)
-func,slow_1p08V_125C,u_part0,xout,out,0.901,1.901,5.300,0.000,4.972,1.078,526,top,extraction (final)
+func,slow_1p08V_125C,u_part0,xout,out,1.241,1.901,5.300,0.000,4.632,1.078,526,top,extraction (final)
 func,slow_1p08V_125C,u_part0,rst_n,in,5.515,1.193,1.900,0.000,0.894,0.511,1,top,extraction (final)
 func,slow_1p08V_125C,u_part0,scan,in,2.065,0.593,4.900,0.000,4.249,0.171,2,port,extraction (final)
 func,slow_1p08V_125C,u_part0,scan,out,4.619,1.078,3.700,0.000,0.773,0.540,2,top,extraction (final)
@@ -32,10 +32,10 @@ func,slow_1p08V_125C,u_part3,sts,out,5.454,1.109,2.200,0.000,1.154,0.617,1,top,e
 func,slow_1p08V_125C,u_part3,win,in,5.334,0.889,1.600,0.000,0.958,0.392,15,top,extraction (final)
 func,slow_1p08V_125C,u_part3,pix,in,5.169,0.672,1.600,0.000,0.879,0.196,19,top,extraction (final)
 func,slow_1p08V_125C,u_part3,xin,in,5.487,0.638,1.300,0.000,0.523,0.149,33,top,extraction (final)
-func,slow_1p08V_125C,u_part3,xout,out,1.256,1.785,5.300,0.000,4.637,0.705,419,top,extraction (final)
+func,slow_1p08V_125C,u_part3,xout,out,1.326,1.785,5.300,0.000,4.566,0.705,419,top,extraction (final)
 func,slow_1p08V_125C,u_part3,rst_n,in,5.372,1.323,1.900,0.000,1.042,0.646,1,top,extraction (final)
 func,slow_1p08V_125C,u_part3,scan,in,1.978,0.547,4.900,0.000,4.370,0.117,2,port,extraction (final)
-func,slow_1p08V_125C,u_part3,scan,out,3.573,2.147,3.700,0.000,2.627,0.798,2,top,extraction (final)
+func,slow_1p08V_125C,u_part3,scan,out,3.463,2.147,3.700,0.000,2.725,0.798,2,top,extraction (final)
 func,slow_1p08V_125C,all,all,all,0.354,0.228,none,none,none,none,54997,none,extraction (final)
 func,fast_1p32V_m40C,u_part0,ctl,in,6.635,0.236,1.700,0.000,0.304,0.053,25,top,extraction (final)
 func,fast_1p32V_m40C,u_part0,sts,out,6.624,0.527,2.200,0.000,0.526,0.332,1,top,extraction (final)
@@ -46,7 +46,7 @@ func,fast_1p32V_m40C,u_part0,xout,out,5.191,0.677,5.300,0.000,1.765,0.412,526,to
 func,fast_1p32V_m40C,u_part0,rst_n,in,6.730,0.447,1.900,0.000,0.340,0.182,1,top,extraction (final)
 func,fast_1p32V_m40C,u_part0,scan,in,3.044,0.199,4.900,0.000,4.133,0.017,2,port,extraction (final)
 func,fast_1p32V_m40C,u_part0,scan,out,6.482,0.398,3.700,0.000,0.306,0.236,2,top,extraction (final)
-func,fast_1p32V_m40C,u_part1,ctl,in,6.679,0.236,1.700,0.000,0.262,0.054,25,top,extraction (final)
+func,fast_1p32V_m40C,u_part1,ctl,in,6.679,0.236,1.700,0.000,0.261,0.054,25,top,extraction (final)
 func,fast_1p32V_m40C,u_part1,sts,out,6.796,0.363,2.200,0.000,0.389,0.189,1,top,extraction (final)
 func,fast_1p32V_m40C,u_part1,win,in,6.709,0.304,1.600,0.000,0.306,0.149,15,top,extraction (final)
 func,fast_1p32V_m40C,u_part1,pix,in,6.575,0.255,1.600,0.000,0.358,0.054,19,top,extraction (final)
@@ -72,14 +72,14 @@ func,fast_1p32V_m40C,u_part3,xin,in,6.809,0.213,1.300,0.000,0.204,0.049,33,top,e
 func,fast_1p32V_m40C,u_part3,xout,out,5.214,0.619,5.300,0.000,1.724,0.271,419,top,extraction (final)
 func,fast_1p32V_m40C,u_part3,rst_n,in,6.667,0.505,1.900,0.000,0.405,0.241,1,top,extraction (final)
 func,fast_1p32V_m40C,u_part3,scan,in,3.045,0.201,4.900,0.000,4.091,0.036,2,port,extraction (final)
-func,fast_1p32V_m40C,u_part3,scan,out,6.049,0.733,3.700,0.000,1.027,0.298,2,top,extraction (final)
+func,fast_1p32V_m40C,u_part3,scan,out,6.013,0.733,3.700,0.000,1.060,0.298,2,top,extraction (final)
 func,fast_1p32V_m40C,all,all,all,2.401,0.079,none,none,none,none,54997,none,extraction (final)
 shift,slow_1p08V_125C,u_part0,ctl,in,47.171,0.701,1.700,0.000,0.834,0.191,25,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,sts,out,47.248,1.552,2.200,0.000,1.371,0.876,1,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,win,in,47.528,0.825,1.600,0.000,0.785,0.363,15,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,pix,in,46.931,0.741,1.600,0.000,1.004,0.258,19,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,xin,in,47.656,0.637,1.300,0.000,0.537,0.160,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part0,xout,out,43.091,1.901,5.300,0.000,4.972,1.078,526,top,extraction (final)
+shift,slow_1p08V_125C,u_part0,xout,out,43.431,1.901,5.300,0.000,4.632,1.078,526,top,extraction (final)
 shift,slow_1p08V_125C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
 shift,slow_1p08V_125C,u_part0,scan,in,14.738,0.593,28.300,0.000,27.727,0.171,4038,port,extraction (final)
 shift,slow_1p08V_125C,u_part0,scan,out,46.809,1.078,3.700,0.000,0.773,0.540,2,top,extraction (final)
@@ -106,10 +106,10 @@ shift,slow_1p08V_125C,u_part3,sts,out,47.644,1.109,2.200,0.000,1.154,0.617,1,top
 shift,slow_1p08V_125C,u_part3,win,in,47.524,0.889,1.600,0.000,0.958,0.392,15,top,extraction (final)
 shift,slow_1p08V_125C,u_part3,pix,in,47.359,0.672,1.600,0.000,0.879,0.196,19,top,extraction (final)
 shift,slow_1p08V_125C,u_part3,xin,in,47.676,0.637,1.300,0.000,0.524,0.149,33,top,extraction (final)
-shift,slow_1p08V_125C,u_part3,xout,out,43.446,1.785,5.300,0.000,4.637,0.705,419,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,xout,out,43.516,1.785,5.300,0.000,4.566,0.705,419,top,extraction (final)
 shift,slow_1p08V_125C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
 shift,slow_1p08V_125C,u_part3,scan,in,14.793,0.547,28.300,0.000,27.751,0.117,4038,port,extraction (final)
-shift,slow_1p08V_125C,u_part3,scan,out,45.763,2.147,3.700,0.000,2.627,0.798,2,top,extraction (final)
+shift,slow_1p08V_125C,u_part3,scan,out,45.653,2.147,3.700,0.000,2.725,0.798,2,top,extraction (final)
 shift,slow_1p08V_125C,all,all,all,5.340,0.228,none,none,none,none,69071,none,extraction (final)
 shift,fast_1p32V_m40C,u_part0,ctl,in,48.825,0.236,1.700,0.000,0.304,0.053,25,top,extraction (final)
 shift,fast_1p32V_m40C,u_part0,sts,out,48.814,0.527,2.200,0.000,0.526,0.332,1,top,extraction (final)
@@ -120,7 +120,7 @@ shift,fast_1p32V_m40C,u_part0,xout,out,47.381,0.677,5.300,0.000,1.765,0.412,526,
 shift,fast_1p32V_m40C,u_part0,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
 shift,fast_1p32V_m40C,u_part0,scan,in,21.024,0.199,28.300,0.000,26.029,0.017,4038,port,extraction (final)
 shift,fast_1p32V_m40C,u_part0,scan,out,48.672,0.398,3.700,0.000,0.306,0.236,2,top,extraction (final)
-shift,fast_1p32V_m40C,u_part1,ctl,in,48.869,0.236,1.700,0.000,0.262,0.054,25,top,extraction (final)
+shift,fast_1p32V_m40C,u_part1,ctl,in,48.869,0.236,1.700,0.000,0.261,0.054,25,top,extraction (final)
 shift,fast_1p32V_m40C,u_part1,sts,out,48.986,0.363,2.200,0.000,0.389,0.189,1,top,extraction (final)
 shift,fast_1p32V_m40C,u_part1,win,in,48.899,0.304,1.600,0.000,0.306,0.149,15,top,extraction (final)
 shift,fast_1p32V_m40C,u_part1,pix,in,48.765,0.255,1.600,0.000,0.358,0.054,19,top,extraction (final)
@@ -137,7 +137,7 @@ shift,fast_1p32V_m40C,u_part2,xin,in,48.985,0.219,1.300,0.000,0.237,0.057,33,top
 shift,fast_1p32V_m40C,u_part2,xout,out,47.334,0.630,5.300,0.000,1.756,0.297,516,top,extraction (final)
 shift,fast_1p32V_m40C,u_part2,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
 shift,fast_1p32V_m40C,u_part2,scan,in,21.023,0.187,28.300,0.000,26.046,0.025,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part2,scan,out,48.507,0.471,3.700,0.000,0.510,0.261,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part2,scan,out,48.507,0.472,3.700,0.000,0.510,0.261,2,top,extraction (final)
 shift,fast_1p32V_m40C,u_part3,ctl,in,48.832,0.208,1.700,0.000,0.289,0.034,25,top,extraction (final)
 shift,fast_1p32V_m40C,u_part3,sts,out,48.949,0.378,2.200,0.000,0.443,0.236,1,top,extraction (final)
 shift,fast_1p32V_m40C,u_part3,win,in,48.862,0.298,1.600,0.000,0.369,0.144,15,top,extraction (final)
@@ -146,5 +146,5 @@ shift,fast_1p32V_m40C,u_part3,xin,in,48.999,0.213,1.300,0.000,0.204,0.049,33,top
 shift,fast_1p32V_m40C,u_part3,xout,out,47.404,0.619,5.300,0.000,1.724,0.271,419,top,extraction (final)
 shift,fast_1p32V_m40C,u_part3,rst_n,in,none,none,1.900,0.000,none,none,0,none,extraction (final)
 shift,fast_1p32V_m40C,u_part3,scan,in,21.031,0.201,28.300,0.000,26.043,0.036,4038,port,extraction (final)
-shift,fast_1p32V_m40C,u_part3,scan,out,48.239,0.733,3.700,0.000,1.027,0.298,2,top,extraction (final)
+shift,fast_1p32V_m40C,u_part3,scan,out,48.203,0.733,3.700,0.000,1.060,0.298,2,top,extraction (final)
 shift,fast_1p32V_m40C,all,all,all,6.903,0.079,none,none,none,none,69071,none,extraction (final)

@@ -2,12 +2,12 @@
 # couplings of data nets; worst slack in ns and endpoints under 0 at each level, mode and corner, bounding case then refined
 si_spef: bound fie_part slow_1p08V_125C: bounding case; data nets coupled; 23742 nets, 22581 coupled, 0 without wire, 0 planted; wire capacitance 254.10 pF, early 72.52, late 473.76; largest coupled share 1.001 (_04067_)
 si_spef: bound fie_part fast_1p32V_m40C: bounding case; data nets coupled; 23742 nets, 22581 coupled, 0 without wire, 0 planted; wire capacitance 199.65 pF, early 56.98, late 372.24; largest coupled share 1.001 (_04067_)
-si_spef: bound fie_top slow_1p08V_125C: bounding case; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 386.10 pF, early 110.28, late 719.91; largest coupled share 1.001 (_10380_)
-si_spef: bound fie_top fast_1p32V_m40C: bounding case; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 303.37 pF, early 86.65, late 565.65; largest coupled share 1.001 (_10380_)
+si_spef: bound fie_top slow_1p08V_125C: bounding case; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 385.99 pF, early 110.30, late 719.69; largest coupled share 1.001 (_10380_)
+si_spef: bound fie_top fast_1p32V_m40C: bounding case; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 303.28 pF, early 86.67, late 565.47; largest coupled share 1.001 (_10380_)
 si_timing: bound fie_part func slow_1p08V_125C, slews of 23809 nets in build/si/data/fie_part.bound.func.slow_1p08V_125C.slews.tsv
 si_timing: bound fie_part func slow_1p08V_125C setup -2.929 hold -0.229, under 0.00 ns: 270 setup and 36 hold endpoints MISS
 si_timing: bound fie_top func slow_1p08V_125C, slews of 40858 nets in build/si/data/fie_top.bound.func.slow_1p08V_125C.slews.tsv
-si_timing: bound fie_top func slow_1p08V_125C setup -2.363 hold 0.138, under 0.00 ns: 541 setup and 0 hold endpoints MISS
+si_timing: bound fie_top func slow_1p08V_125C setup -2.363 hold 0.138, under 0.00 ns: 538 setup and 0 hold endpoints MISS
 si_timing: bound flat func slow_1p08V_125C, endpoints under 0.0 ns, setup 1770, hold 144, in build/si/data/flat.bound.func.slow_1p08V_125C.paths.tsv
 si_timing: bound flat func slow_1p08V_125C, worst setup  -2.929 ns, u_part2/g_fft_single.u_fft.result_valid$_DFF_PP0_/Q (u_part2) to u_part2/xout_data[22]$_DFFE_PP0P_/D (u_part2)
 si_timing: bound flat func slow_1p08V_125C, worst hold   -0.229 ns, u_part2/u_work_agen.fft_address_q[5]$_DFF_P_/Q (u_part2) to u_part2/u_ref.u_macro/A_BM[63] (u_part2)
@@ -38,12 +38,12 @@ si_timing: bound flat shift fast_1p32V_m40C, worst hold   -0.105 ns, u_part0/u_w
 si_timing: bound flat shift fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 1 found
 si_spef: refined fie_part slow_1p08V_125C: refined, 0.955 of the coupling kept; data nets coupled; 23742 nets, 22581 coupled, 0 without wire, 0 planted; wire capacitance 254.10 pF, early 78.59, late 467.70; largest coupled share 1.003 (net2292)
 si_spef: refined fie_part fast_1p32V_m40C: refined, 0.959 of the coupling kept; data nets coupled; 23742 nets, 22581 coupled, 0 without wire, 0 planted; wire capacitance 199.65 pF, early 61.34, late 367.89; largest coupled share 1.003 (net2292)
-si_spef: refined fie_top slow_1p08V_125C: refined, 0.980 of the coupling kept; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 386.10 pF, early 113.81, late 716.38; largest coupled share 1.004 (_08703_)
-si_spef: refined fie_top fast_1p32V_m40C: refined, 0.981 of the coupling kept; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 303.37 pF, early 89.42, late 562.87; largest coupled share 1.004 (_08703_)
+si_spef: refined fie_top slow_1p08V_125C: refined, 0.980 of the coupling kept; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 385.99 pF, early 113.83, late 716.15; largest coupled share 1.004 (_08703_)
+si_spef: refined fie_top fast_1p32V_m40C: refined, 0.981 of the coupling kept; data nets coupled; 40856 nets, 39434 coupled, 0 without wire, 0 planted; wire capacitance 303.28 pF, early 89.44, late 562.70; largest coupled share 1.004 (_08703_)
 si_timing: refined fie_part func slow_1p08V_125C, slews of 23809 nets in build/si/data/fie_part.refined.func.slow_1p08V_125C.slews.tsv
 si_timing: refined fie_part func slow_1p08V_125C setup -2.925 hold -0.229, under 0.00 ns: 268 setup and 36 hold endpoints MISS
 si_timing: refined fie_top func slow_1p08V_125C, slews of 40858 nets in build/si/data/fie_top.refined.func.slow_1p08V_125C.slews.tsv
-si_timing: refined fie_top func slow_1p08V_125C setup -2.363 hold 0.138, under 0.00 ns: 539 setup and 0 hold endpoints MISS
+si_timing: refined fie_top func slow_1p08V_125C setup -2.363 hold 0.138, under 0.00 ns: 536 setup and 0 hold endpoints MISS
 si_timing: refined flat func slow_1p08V_125C, endpoints under 0.0 ns, setup 1759, hold 144, in build/si/data/flat.refined.func.slow_1p08V_125C.paths.tsv
 si_timing: refined flat func slow_1p08V_125C, worst setup  -2.925 ns, u_part2/g_fft_single.u_fft.result_valid$_DFF_PP0_/Q (u_part2) to u_part2/xout_data[22]$_DFFE_PP0P_/D (u_part2)
 si_timing: refined flat func slow_1p08V_125C, worst hold   -0.229 ns, u_part2/u_work_agen.fft_address_q[5]$_DFF_P_/Q (u_part2) to u_part2/u_ref.u_macro/A_BM[63] (u_part2)
@@ -74,12 +74,12 @@ si_timing: refined flat shift fast_1p32V_m40C, worst hold   -0.105 ns, u_part0/u
 si_timing: refined flat shift fast_1p32V_m40C, a miss is a slack, or a budget less the outside delay, under 0.0 ns; 1 found
 # failing endpoints by class: count and worst slack in ns, at the slow / fast corner
 # method   class                  slow             fast
-# bound    band bus       212   -2.774       0        -
+# bound    band bus       212   -1.834       0        -
 # bound    partition     1064   -2.929       0        -
 # bound    top            494   -2.363       0        -
 # bound    scan             0        -       0        -
 # bound    hold           374   -0.229     536   -0.105
-# refined  band bus       211   -2.771       0        -
+# refined  band bus       211   -1.831       0        -
 # refined  partition     1056   -2.925       0        -
 # refined  top            492   -2.363       0        -
 # refined  scan             0        -       0        -
