@@ -304,8 +304,8 @@ and the views leave out:
 
 Release 1.5 corrects three faults of the RTL (design review, R29 to R31) in the top's units
 alone, so the partition's netlist and base layout are release 1.4's, and the top is laid out
-again (P23); the crosstalk ECO runs on both (X4, ``runs/runs.rst``, section 22). What the chip
-sees in the views:
+again (P23); the crosstalk ECO runs on both (X5, ``runs/runs.rst``, sections 22 and 24). What
+the chip sees in the views:
 
 - Pins, outlines, LEF abstracts and constraints are unchanged.
 - Engine GDS, netlists and SPEF are new. The engine's function changes at its ports where the
@@ -325,9 +325,9 @@ T9 pass the kit's main and extra DRC rules. The items below are open or unchecke
 1.1 layouts.
 
 - Timing with crosstalk delay misses at both levels (section 10.1; ``runs/runs.rst``, sections
-  18, 20 and 22); on release 1.5's layouts its flat setup is 0.078 ns worse than on the first
-  release commit's ECO (-3.565 against -3.487 ns). Sign-off, the views and the SPEF of the hand-off leave the couplings grounded at their
-  value.
+  18, 20, 22 and 24); on release 1.5's layouts its flat setup is -3.155 ns and its hold -0.779 ns
+  (slow) and -0.268 ns (fast). Sign-off, the views and the SPEF of the hand-off leave the
+  couplings grounded at their value.
 - The top's constraints hold its share of the partitions' input budgets, but not of the output
   budgets, which only flat timing holds. A chip that times the engine by the partition's views
   does not see the outputs' share.

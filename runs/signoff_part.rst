@@ -462,3 +462,23 @@ DEFs are byte-equal to the working build's (base d44f3e4d..., ECO 23207064...):
 - Coverage by the design's bench 100% of lines and 97.6% of branches; mutants 26 of 30 and 17 of
   20 (``runs/mutants.rst``, section 11). WE7, with the partition's own bench counted too, caught
   28 of 30.
+
+16. W24 and WE9: release 1.5 on X5
+==================================
+
+X5 leaves the partition's ECO as X4's (``runs/runs.rst``, section 24; DEF 23207064...). W24 and
+WE9 are the partition's runs in the release run of commit 316f8a8, ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on a clean clone, whose DEFs are byte-equal to the
+working build's (base d44f3e4d..., ECO 23207064...):
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS fie_part-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+- W24: setup +0.353 ns, hold +0.092 ns, cell area 445,098 um2, IR drop 0.087%, power 22.08 mW.
+- WE9: setup +0.354 ns, hold +0.092 ns, cell area 447,515 um2, power 22.09 mW; 139 cells added,
+  20 resized, 12 moved, 295 nets rerouted, each within the plan for release 1.5.
+- Coverage by the design's bench 100% of lines and 97.6% of branches; mutants 26 of 30 and 17 of
+  20 (``runs/mutants.rst``, section 11).
+

@@ -516,3 +516,27 @@ clean clone (``runs/signoff_part.rst``, section 15), with byte-equal DEFs:
   1.5; die 6,998,892 um2 at 1.667:1, 16,119 cycles a frame.
 - Coverage by the design's bench 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19
   of 20 (``runs/mutants.rst``, section 11); 24 gate-level runs pass.
+
+19. TE10, TE11, T23 and TE12: release 1.5 on X5
+===============================================
+
+X5 is X4 with a last session of the ECO that gives ``rebuffer8704``, the weak driver on the worst
+path of the timing with crosstalk, a size of 4 and its net double spacing (``runs/runs.rst``,
+section 24). TE10 ran with ``--record`` on the working build of a first trial without the spacing,
+and passed (31 checks; setup +0.366 ns, hold +0.137 ns); the trial was dropped for its hold with
+crosstalk. TE11 ran with ``--record`` on X5 (DEF 599c99c3...) and passed (31 checks). T23 and
+TE12 are the top's runs in the release run of commit 316f8a8 on a clean clone
+(``runs/signoff_part.rst``, section 16), with byte-equal DEFs:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fie_top-eco: 32 passed; not applicable: rebuilt, faults
+
+- T23: setup +0.372 ns, hold +0.150 ns, power 130.26 mW, IR drop 0.146%.
+- TE12: setup +0.369 ns, hold +0.137 ns, cell area 727,275 um2, IR drop 0.146%, power 130.34 mW;
+  122 cells added, 38 resized, 24 moved, 652 nets rerouted, each within the plan for release
+  1.5; die 6,998,892 um2 at 1.667:1, 16,119 cycles a frame.
+- Coverage by the design's bench 99.5% of lines and 98.3% of branches; mutants 28 of 30 and 19
+  of 20 (``runs/mutants.rst``, section 11); 24 gate-level runs pass.
+
